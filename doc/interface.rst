@@ -1,0 +1,368 @@
+================================================================
+gunwale-mtd interface
+================================================================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports of ``mtd_top`` and
+``mtd_part`` and in the configuration ring, fully enough to verify the
+design from. The algorithms behind the reports are in the
+specification (doc/spec.rst). All times count rising edges of the
+named clock. Widths follow the parameters ``WINDOW_SIDE`` (W, 8 as
+built) and the scan chain counts of section 7.
+
+2 Top ports
+===========
+
+The top ports are listed below by interface. Every input is sampled
+by a register and every output is driven by a register, except the
+clocks, the asynchronous inputs and ``scan_out``.
+
+.. table:: mtd_top ports
+
+   ======================= ===== ====== ========= ======================================
+   Port                    Dir   Width  Edge      Function
+   ======================= ===== ====== ========= ======================================
+   ``clk``                 in    1      west      Core clock, 88.128 MHz
+   ``rst_n``               in    1      west      Core reset, active low, asynchronous
+   ``smp_lo_valid``        in    1      west      Low-beam sample valid
+   ``smp_lo_i``            in    16     west      Low-beam in-phase sample, signed
+   ``smp_lo_q``            in    16     west      Low-beam quadrature sample, signed
+   ``smp_hi_valid``        in    1      west      High-beam sample valid
+   ``smp_hi_i``            in    16     west      High-beam in-phase sample, signed
+   ``smp_hi_q``            in    16     west      High-beam quadrature sample, signed
+   ``smp_pulse``           in    1      west      Pulse start strobe
+   ``smp_azimuth``         in    12     west      Antenna azimuth in ACP, with ``smp_pulse``
+   ``rpt_valid``           out   1      east      Report valid
+   ``rpt_data``            out   48     east      Report word (section 4)
+   ``rpt_ready``           in    1      east      Host takes the report
+   ``ring_clk``            in    1      south     Ring clock, 25 MHz, asynchronous to clk
+   ``ring_rst_n``          in    1      south     Ring reset, active low, asynchronous
+   ``ring_in``             in    1      south     Ring serial input
+   ``ring_en``             in    1      south     Ring shift enable
+   ``ring_load``           in    1      south     Ring load request
+   ``ring_out``            out   1      south     Ring serial output
+   ``scan_clk``            in    1      south     Scan shift clock, 20 MHz
+   ``test_mode``           in    1      south     Test mode, static
+   ``scan_en``             in    1      south     Scan shift enable
+   ``scan_in``             in    NSC    south     Scan chain inputs
+   ``scan_out``            out   NSC    south     Scan chain outputs, 0 unless test_mode
+   ``pwr_mtd_ok``          in    1      south     VDD_MTD power good, asynchronous
+   ======================= ===== ====== ========= ======================================
+
+NSC is the total number of scan chains (section 7).
+
+3 Sample input
+==============
+
+3.1 Pulses and range cells
+--------------------------
+
+A pulse starts in the cycle in which ``smp_pulse`` is 1. ``smp_azimuth``
+is sampled in that cycle. Each later cycle with ``smp_lo_valid`` at 1
+carries one range cell, numbered from 0 in order of arrival. The
+high-beam sample of the same cell arrives in the same cycle with
+``smp_hi_valid`` at 1. Cells numbered 960 and above are ignored.
+
+The source must keep two valid cycles at least 68 cycles apart, which
+is the range-cell period. A valid that comes sooner is dropped and
+sets the ``rate_error`` status bit. A valid on only one of the two
+beams is taken as a cell whose other beam is 0, and sets
+``beam_error``. A valid in the same cycle as ``smp_pulse`` belongs to
+the new pulse as its cell 0.
+
+3.2 Pulses, CPIs and blanking
+-----------------------------
+
+Pulses are numbered 0 to 7 within a coherent processing interval
+(CPI). The pulse after pulse 7 is pulse 0 of the next CPI. The azimuth
+of a CPI is the azimuth sampled with its pulse 0, and its azimuth cell
+is bits 11:4 of that azimuth (256 cells a scan). Bits 11:7 select one
+of 32 sectors.
+
+At pulse 0 the active settings are taken from the shadow registers
+(section 5), and the CPI is then blanked when its azimuth cell lies
+outside the azimuth extent or its sector is set in ``blank_mask``. A
+blanked CPI sends nothing to the partitions and gives no reports.
+
+A pulse is open from its ``smp_pulse`` until W void cells have been
+sent after the last range cell of the range extent. A ``smp_pulse``
+while a pulse is open closes it at once and sets ``pulse_abort``. If
+the closed pulse was pulse 7, its CPI ends as usual, except that cells
+still waiting for their CFAR window are not decided. If it was pulse 0
+to 6, the CPI is dropped. The new pulse becomes pulse 0 of a new CPI in
+both cases.
+
+3.3 Previous-CPI sums
+---------------------
+
+The CFAR uses the window sums of the previous CPI (spec section 5.4)
+only when the previous CPI was processed and adjacent. The first
+non-blanked CPI after a core reset, after a blanked CPI, after a
+dropped CPI or after a change of either extent is marked fresh and
+uses its own window alone.
+
+4 Report port
+=============
+
+4.1 Handshake
+-------------
+
+``rpt_valid`` and ``rpt_data`` come from a register. A report is taken
+at a rising edge of ``clk`` at which ``rpt_valid`` and ``rpt_ready``
+are both 1. ``rpt_data`` does not change while ``rpt_valid`` is 1 and
+``rpt_ready`` is 0. ``rpt_valid`` is 0 while the core domain is in
+reset and in the first cycle after it.
+
+4.2 Report words
+----------------
+
+Two kinds of report leave the port. A detection report gives one range
+cell and one Doppler filter.
+
+.. table:: Detection report
+
+   ======= ============ ======================================================
+   Bits    Field        Meaning
+   ======= ============ ======================================================
+   47      kind         0
+   46:44   filter       0 for the clutter-map detection, 1 to 7 for CFAR
+   43:34   range        Range cell, 0 to 959
+   33:22   azimuth      Azimuth of the CPI's pulse 0, in ACP
+   21:16   reserved     0
+   15:0    magnitude    Filter magnitude of the cell (spec section 5.2)
+   ======= ============ ======================================================
+
+An end-of-CPI report follows all detection reports of its CPI and
+precedes those of the next CPI. One is sent for every CPI that reached
+the end of its pulse 7, including CPIs in which no partition took
+part.
+
+.. table:: End-of-CPI report
+
+   ======= ============ ======================================================
+   Bits    Field        Meaning
+   ======= ============ ======================================================
+   47      kind         1
+   46:44   reserved     0
+   43:40   partitions   Bit k set when partition k took part in the CPI
+   39:34   reserved     0
+   33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part
+   21:16   sequence     Count of end-of-CPI reports since core reset, modulo 64
+   15:0    detections   Detection reports of this CPI sent before it, saturating
+   ======= ============ ======================================================
+
+4.3 Order
+---------
+
+Reports of one partition leave in increasing range order, and within a
+range cell in increasing filter order. Reports of different partitions
+within one CPI may interleave in any order. Reports are lost only when
+a partition's report buffer is full (spec section 5.6), and each loss
+is counted in that partition's ``dropped`` status.
+
+5 Configuration ring
+====================
+
+5.1 Shifting and loading
+------------------------
+
+The ring is a shift register of 480 bits in the ``ring_clk`` domain. At
+each rising edge of ``ring_clk`` with ``ring_en`` at 1, every bit moves
+one place toward bit 0, ``ring_in`` enters at bit 479 and bit 0 leaves.
+``ring_out`` shows bit 0 from a register, so a host that shifts 480
+bits in, least significant first, reads the old contents out in the
+same order.
+
+A rising edge of ``ring_clk`` with ``ring_load`` at 1 and ``ring_en`` at
+0 is a load request. The request is refused when the core domain is in
+reset, or while the previous load has not finished its handshake. An
+accepted request copies the configuration bits (427:0) into a holding
+register that neither ``ring_rst_n`` nor a later ring write changes
+until the handshake is over, and the core copies the holding register
+into the shadow registers. On completion the status bits (479:428) are
+refreshed from the core. A load takes at most 12 ``ring_clk`` cycles
+when both clocks run.
+
+The outcome of the last request is kept in ``load_status``. A
+``ring_rst_n`` clears the ring, the outcome and any request that has
+not yet reached the core. A request that the core has already seen is
+completed from the holding register, so the core keeps either the
+complete old settings or the complete new ones. A core reset cancels a
+pending request and returns the shadow and active settings to their
+reset values.
+
+5.2 Register map
+----------------
+
+The ring holds the following fields. Configuration fields reach the
+partitions and the top at pulse 0 of the next CPI after a completed
+load. Status fields are read-only; what is shifted into them is
+overwritten at the next completed load.
+
+.. table:: Ring fields
+
+   ========= ================= ===== ======= ===============================================
+   Bits      Field             Kind  Reset   Meaning
+   ========= ================= ===== ======= ===============================================
+   9:0       range_first       cfg   0       First range cell of the extent
+   19:10     range_last        cfg   959     Last range cell of the extent
+   27:20     az_first          cfg   0       First azimuth cell of the extent
+   35:28     az_last           cfg   255     Last azimuth cell; the extent wraps if below az_first
+   67:36     blank_mask        cfg   0       Bit s blanks sector s
+   73:68     map_on            cfg   16      Map threshold above the level, in quasi-log steps
+   79:74     map_off           cfg   8       Map threshold while the cell's hysteresis bit is set
+   83:80     learn_scans       cfg   2       Scans of map learning after a clear
+   91:84     cfar_scale        cfg   48      CFAR threshold factor, in units of 1/16
+   107:92    cfar_floor        cfg   64      Lowest CFAR threshold
+   427:108   switch_range      cfg   0       Sector s at bits 108+10s+9:108+10s; cells below take the high beam
+   429:428   load_status       sts   0       0 none, 1 applied, 2 refused in core reset, 3 refused busy
+   433:430   part_ready        sts   0       Partition k has finished its clear sweep and takes part
+   434       isolated          sts   0       Partition outputs are clamped
+   435       power_good        sts   0       ``pwr_mtd_ok`` as synchronized
+   439:436   part_learning     sts   0       Partition k is learning its clutter map
+   471:440   dropped           sts   0       Partition k's lost detections at bits 440+8k+7:440+8k
+   472       rate_error        sts   0       Sticky: a valid less than 68 cycles after the last
+   473       beam_error        sts   0       Sticky: a valid on one beam only
+   474       pulse_abort       sts   0       Sticky: a pulse start while a pulse was open
+   479:475   reserved          sts   0       0
+   ========= ================= ===== ======= ===============================================
+
+The Reset column gives the shadow and active settings after a core
+reset. The ring itself resets to all zeros. A range extent with
+``range_first`` above ``range_last`` or ``range_last`` above 959 is
+taken as empty, and its CPIs send only their pulse headers. Sticky
+bits clear at a core reset only.
+
+6 Partition ports
+=================
+
+6.1 Port list
+-------------
+
+Every input is registered inside the partition at its first clock edge
+and every output comes from a register.
+
+.. table:: mtd_part ports
+
+   ======================= ===== ====== ==================================================
+   Port                    Dir   Width  Function
+   ======================= ===== ====== ==================================================
+   ``clk``                 in    1      Gated core clock from the top
+   ``rst_n``               in    1      Partition reset, active low, asynchronous assert
+   ``test_mode``           in    1      Test mode
+   ``scan_en``             in    1      Scan shift enable
+   ``scan_in``             in    8      Scan chain inputs
+   ``scan_out``            out   8      Scan chain outputs
+   ``seg_valid``           in    1      Segment event for this partition
+   ``seg_kind``            in    2      0 cell, 1 pulse start, 2 end of pulse
+   ``seg_range``           in    10     Cell: absolute range cell
+   ``seg_void``            in    1      Cell: no data (window padding after the extent)
+   ``seg_i``               in    16     Cell: in-phase sample of the selected beam
+   ``seg_q``               in    16     Cell: quadrature sample of the selected beam
+   ``seg_pulse``           in    3      Pulse start and end: pulse number
+   ``seg_azimuth``         in    12     Pulse start: CPI azimuth in ACP
+   ``seg_fresh``           in    1      Pulse start: no previous-CPI sums for this CPI
+   ``cfg_index``           in    2      Partition number k, static
+   ``cfg_map_on``          in    6      As the ring field
+   ``cfg_map_off``         in    6      As the ring field
+   ``cfg_learn_scans``     in    4      As the ring field
+   ``cfg_cfar_scale``      in    8      As the ring field
+   ``cfg_cfar_floor``      in    16     As the ring field
+   ``rpt_valid``           out   1      Report valid
+   ``rpt_data``            out   48     Report word; kind 1 is the end marker
+   ``rpt_stop``            in    1      Merge stage asks the partition to stop
+   ``sts_idle``            out   1      Nothing in flight and nothing to send
+   ``sts_ready``           out   1      Clear sweep finished
+   ``sts_learning``        out   1      Clutter map is learning
+   ``sts_dropped``         out   8      Lost detections since reset, saturating
+   ======================= ===== ====== ==================================================
+
+The ``cfg_`` inputs change only in the
+cycle of a pulse-0 header and are taken with it.
+
+6.2 Segment events
+------------------
+
+A segment event is a cycle with ``seg_valid`` at 1. The top sends a
+partition the cells of its window, range 240k-W to 240k+239+W within 0
+to 959, and every pulse start and end of pulse while the partition is
+out of reset. Void cells after an extent that ends at 959 carry range
+numbers up to 959+W, so partition 3's window reaches 959+W. Two cells
+reach a partition at least 68 cycles apart.
+A pulse start or end of pulse may follow any event by one cycle, and
+events are handled in order of arrival. A void cell carries the range
+number that it stands for and I and Q at 0.
+
+The sequence for one pulse is a pulse start, the pulse's cells in
+increasing range, and an end of pulse, in which the last W cells are
+void when the extent ends inside the window.
+
+6.3 Report and stop
+-------------------
+
+A report is passed at each rising edge with ``rpt_valid`` at 1; there
+is no ready. When ``rpt_stop`` is 1 at an edge, at most two more
+reports follow it, in the next two cycles. The partition sends a
+detection report as in section 4.2 and an end marker with ``kind`` 1,
+azimuth at bits 33:22 and all other bits 0. It sends exactly one
+marker for each end of pulse 7 that it receives, after every report of
+that CPI, whether it took part in the CPI or not.
+
+6.4 Status
+----------
+
+``sts_idle`` is 1 only when the partition holds no event, has no
+processing under way, no clear sweep, no map write-back and no report
+to send, so its clock can stop without loss. It falls at the latest
+one cycle after an event has been taken. ``sts_ready`` rises when the
+clear sweep after reset has finished.
+
+7 Scan
+======
+
+The top has 8 chains of its own and each partition 8, so NSC is 40.
+Top chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and partition k
+uses bits 8+8k to 15+8k. In ``shift`` every flip-flop is clocked by
+``scan_clk`` through the top's clock multiplexers. Chains are stitched
+by the layout flow; in the RTL ``scan_out`` is 0.
+
+8 Reset
+=======
+
+.. table:: Resets
+
+   ============== ======================= ============== =============================================
+   Reset          Domain                  Minimum length What it clears
+   ============== ======================= ============== =============================================
+   ``rst_n``      clk, partitions         200 ns         Top core logic, shadow and active settings,
+                                                         the ring's holding register and handshake,
+                                                         and every partition
+   ``ring_rst_n`` ring_clk                120 ns         Ring shift register, outcome and a request
+                                                         that the core has not yet seen
+   ============== ======================= ============== =============================================
+
+Both resets assert asynchronously and release through a two-stage
+synchronizer of their own clock. The minimum length covers three
+cycles of ``ring_clk`` and every handshake stage in both clocks. While
+``rst_n`` is low, ``rpt_valid`` is 0 and the ring refuses loads. While
+``ring_rst_n`` is low, the ring neither shifts nor loads, and
+``ring_out`` is 0. In ``test_mode`` both synchronizers are bypassed.
+
+9 Power domain control
+======================
+
+``pwr_mtd_ok`` at 1 says that VDD_MTD is up and good. The board drops
+it no later than it starts to cut VDD_MTD, and keeps it low for at
+least 1 us. Its fall closes the clamps on every partition output at
+once, with no clock. Its rise is synchronized. After 16 cycles the
+clamps open and the partition inputs are released, and 4 cycles later
+the partition reset is released. The partitions then clear their maps
+and delay lines (about 2,100 cycles) and take part from the first CPI
+whose pulse 0 arrives after that.
+
+While the domain is off the top keeps working, and end-of-CPI reports
+carry partition mask 0. Reports in flight from a partition when the
+clamps close are dropped whole. In ``test_mode`` the clamps are open,
+the partition reset is released and partition inputs are not forced.

@@ -1,0 +1,460 @@
+================================================================
+gunwale-mtd specification
+================================================================
+
+1 Design
+========
+
+gunwale-mtd is the moving-target detector of one processing channel of
+an airport surveillance radar, built in IHP SG13G2. It covers 960
+range cells of 1/16 nmi (60 nmi) at a range-cell rate of 1.296 MHz.
+The core clock runs at 68 times that rate, 88.128 MHz (11.347 ns), so
+every range cell has a slot of 68 cycles.
+
+An always-on top (``mtd_top``, supply VDD_AO) takes two beams, picks
+one for each range cell from a sector table, and broadcasts the cells
+to four identical partitions (``mtd_part``, instances ``u_part0`` to
+``u_part3`` from west to east, supply VDD_MTD). Partition k owns range
+cells 240k to 240k+239 and also receives W cells on each side, where W
+is the CFAR window side (``WINDOW_SIDE``, 8 as built). Each partition
+stores seven pulses of an eight-pulse CPI. On the last pulse it runs
+one complex multiply-accumulate lane through eight Doppler filters.
+Filter 0 is thresholded against a recursive clutter map, filters 1 to 7
+against a mean-level CFAR. The top merges the reports onto one 48-bit
+valid/ready port, and a register ring at 25 MHz configures the block.
+The ports, the report words and the ring are given in the interface
+document (doc/interface.rst).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The design has three clocks, listed below.
+
+.. table:: Clocks
+
+   ============ ========= ========= =======================================================
+   Clock        Period    Source    Reaches
+   ============ ========= ========= =======================================================
+   ``clk``      11.347 ns west pin  Top core logic, and each partition through its clock gate
+   ``ring_clk`` 40 ns     south pin Ring and ring side of the configuration handshake
+   ``scan_clk`` 50 ns     south pin Every flip-flop in ``shift``
+   ============ ========= ========= =======================================================
+
+``clk`` and ``ring_clk`` each pass a clock multiplexer (``mtd_clock_mux``)
+that selects ``scan_clk`` when ``test_mode`` is 1. Each partition's
+``clk`` pin is driven by a clock gate (``mtd_clock_gate``) in the top,
+placed at that pin. The gate opens for every segment event to its
+partition, while the partition reports itself busy, and through the
+reset release and the clear sweep. ``test_mode`` forces it open.
+``clk`` and ``ring_clk`` are asynchronous, and every crossing between
+them is listed in section 3.7.
+
+2.2 Modes
+---------
+
+The design is timed and tested in three modes.
+
+.. table:: Modes
+
+   =========== ============== =======================================================
+   Mode        Levels         Conditions
+   =========== ============== =======================================================
+   ``func``    top, partition ``test_mode`` 0, VDD_MTD on
+   ``standby`` top            ``test_mode`` 0, VDD_MTD off, ``pwr_mtd_ok`` 0
+   ``shift``   top, partition ``test_mode`` 1, ``scan_en`` 1, every flip-flop on ``scan_clk``
+   =========== ============== =======================================================
+
+In ``shift`` VDD_MTD is on. ``test_mode`` bypasses the reset
+synchronizers, releases the partition reset, opens the clamps and
+stops the forcing of partition inputs, so that no scanned register of
+``mtd_power_ctrl`` can disturb a partition chain.
+
+2.3 Resets
+----------
+
+``rst_n`` resets the core domain of the top and, through
+``mtd_power_ctrl``, every partition. ``ring_rst_n`` resets the ring
+domain alone. The minimum lengths and the effect of each reset are in
+the interface document, section 8. A partition is held in reset while
+the core domain is in reset or VDD_MTD is not enabled and good. No port
+accepts a transfer while the logic behind it is in reset.
+
+3 Top
+=====
+
+3.1 Data flow
+-------------
+
+The top units in data-flow order are listed below. Clock gates, clock
+multiplexers, synchronizers and SRAMs are used only through wrappers
+(``mtd_clock_gate``, ``mtd_clock_mux``, ``mtd_sync``,
+``mtd_reset_sync``, ``mtd_sram``).
+
+.. table:: Top units
+
+   ==================== ==========================================================================
+   Unit                 Function
+   ==================== ==========================================================================
+   ``mtd_input``        Registers both beams, the pulse strobe and the azimuth at the west edge
+   ``mtd_timing``       Counts cells, forms CPIs, applies extents and blanking, sends void cells
+   ``mtd_beam_select``  Chooses the beam of each cell from the CPI's sector
+   ``mtd_segment``      Broadcast bus with one register stage under each partition
+   ``mtd_clamp``        Plain-gate clamps on every partition output, then three plain registers
+   ``mtd_merge``        One merge stage under each partition, flowing east to the output register
+   ``mtd_ring``         Ring shift register, holding register and load request in ``ring_clk``
+   ``mtd_config``       Shadow and active settings, core side of the load handshake, status
+   ``mtd_power_ctrl``   Power-good synchronizer, isolation, partition reset and clock enables
+   ==================== ==========================================================================
+
+3.2 Timing and void cells
+-------------------------
+
+``mtd_timing`` numbers the cells of each pulse (interface section
+3.1) and keeps those inside the range extent. After the last cell of
+the extent it sends W void cells, 68 cycles apart, numbered on from
+``range_last``, also beyond 959, so that every cell of the extent gets
+its full window. It then sends the end of pulse. Void cells are sent only for windows that reach past
+the extent, so a partition sees void cells only at its east end.
+Cells below ``range_first`` are neither sent nor replaced by void
+cells, because the CFAR counts the reference cells that hold data.
+
+At each pulse 0 the active settings are copied from the shadow
+registers, the CPI's sector and blanking are fixed, and the fresh flag
+is set as in interface section 3.3. Settings therefore change only at
+a CPI boundary, and every pulse of a CPI uses the same extents, beams
+and thresholds.
+
+3.3 Beam selection
+------------------
+
+For a CPI in sector s and a cell of range r, the high beam is used
+when r is below ``switch_range[s]``, and the low beam otherwise.
+
+3.4 Segment bus
+---------------
+
+The bus runs east along the spine with one register stage under each
+partition. Stage k gives partition k the cells of its window and every
+pulse start and end of pulse, but only while partition k is out of
+reset. The stage that gives an end of pulse 7 to a live partition also
+counts it for the merge (section 3.5).
+
+3.5 Merge and end-of-CPI reports
+--------------------------------
+
+Merge stage k takes the stream of stage k-1 from the west (none for
+k = 0) and the stream of partition k, and passes one stream east. The
+output register after stage 3 drives the report port. Each stage
+keeps the counters below.
+
+.. table:: Merge stage state
+
+   ================ ====================================================================
+   Name             Meaning
+   ================ ====================================================================
+   ``outstanding``  Ends of pulse 7 that have passed segment stage k, less barriers passed
+   ``skip``         Barriers at which partition k owes no marker
+   ``west_mark``    The west stream has delivered its marker for the current barrier
+   ``part_mark``    Partition k has delivered its marker for the current barrier
+   ================ ====================================================================
+
+A partition counts as live from the release of its reset until its
+reset is asserted again. When partition k becomes live, ``skip`` is
+loaded with ``outstanding``, because the partition never saw those
+ends of pulse. A detection from an input passes east only while that
+input's marker flag is clear, and the two inputs share the stage
+fairly. A marker sets its flag and goes no further.
+
+The barrier passes when ``outstanding`` is above 0, the west marker
+has arrived (stage 0 needs none), and partition k is not live, or
+``skip`` is above 0, or ``part_mark`` is set. The stage then sends
+one marker east, whose partition mask is the west mask with bit k set
+when the partition's own marker was used, and whose azimuth is the OR
+of the two. It then decrements ``outstanding`` and ``skip`` (when above
+0) and clears both flags.
+
+The output register turns each marker into an end-of-CPI report with
+the sequence number and the count of detections that passed it since
+the last end-of-CPI report. Each end-of-CPI report therefore follows
+every report of its CPI and precedes every report of the next CPI.
+``outstanding`` saturates at 255, which takes a host stall of more
+than 1.5 s.
+
+3.6 Clamps and the isolation pipeline
+-------------------------------------
+
+Every partition output passes a clamp built from plain gates: an AND
+gate for outputs whose idle value is 0 and an OR gate for
+``sts_idle``, whose idle value is 1. The clamp is closed when
+``pwr_mtd_ok`` is 0 or the isolation register in ``mtd_power_ctrl`` is
+set, and open in ``test_mode``. The fall of ``pwr_mtd_ok`` closes the
+clamps without any clock.
+
+Behind the clamps, the report and status signals pass three plain
+registers before any control logic reads them. That is one more stage
+than the ``pwr_mtd_ok`` synchronizer, so a report that was clamped in
+part, or a valid that went metastable, reaches the third register no
+sooner than the synchronized power-good falls. All three registers and
+the stage's skid buffer are then emptied, and the report is dropped
+whole.
+
+The skid buffer of each merge stage holds 8 reports, which covers the
+reports in flight between the stop decision and the partition's
+response (two cycles in the partition, its output register, three
+isolation registers and the stop register).
+
+3.7 Configuration handshake
+---------------------------
+
+A load request in the ring domain copies the configuration bits into
+the holding register and raises ``req``. The core side synchronizes
+``req`` in two stages, copies the holding register into the shadow
+registers with the status snapshot into its status register, and
+raises ``ack``. The ring side synchronizes ``ack``, captures the
+status snapshot into the ring and the outcome into ``load_status``,
+and drops ``req``; the core then drops ``ack``. A new request is
+refused until both ``req`` and the synchronized ``ack`` are 0. The
+holding register and the status snapshot are held steady by the
+handshake, so they cross as qualified data.
+
+``ring_rst_n`` clears ``req`` but neither the holding register nor the
+``ack`` synchronizer, which are reset by the core reset only. A core
+reset, seen in the ring domain through ``mtd_reset_sync``, clears
+``req`` and refuses new requests while it lasts.
+
+3.8 Power control
+-----------------
+
+``mtd_power_ctrl`` synchronizes ``pwr_mtd_ok`` in two stages and runs
+the sequence below. The core reset returns it to ``off``.
+
+.. table:: Power states
+
+   =========== ======= ========= ========= =============================================
+   State       Clamps  Inputs    Reset     Leaves
+   =========== ======= ========= ========= =============================================
+   ``off``     closed  forced 0  asserted  to ``settle`` when power-good rises
+   ``settle``  closed  forced 0  asserted  to ``release`` after 16 cycles
+   ``release`` open    free      asserted  to ``run`` after 4 cycles
+   ``run``     open    free      released  to ``off`` when power-good falls
+   =========== ======= ========= ========= =============================================
+
+A fall of the synchronized power-good in any state returns to ``off``
+at once.
+
+4 Partition
+===========
+
+4.1 Units
+---------
+
+The partition units are listed below.
+
+.. table:: Partition units
+
+   ==================== ===========================================================================
+   Unit                 Function
+   ==================== ===========================================================================
+   ``mtd_part_input``   Segment input registers, event queue, window index, store writes
+   ``mtd_store``        Store macro, its access schedule, pulse store and delay line
+   ``mtd_doppler``      One complex MAC lane, coefficient ROM, eight accumulators, magnitude
+   ``mtd_clutter_map``  Four map macros, 8-cell word buffer, recursive update, hysteresis
+   ``mtd_cfar``         Window of 2W+1 cells by 7 filters, running sums, threshold
+   ``mtd_report``       Report format, report buffer, markers, dropped count
+   ``mtd_part_ctrl``    Reset, clear sweep of map and delay line, participation, status
+   ==================== ===========================================================================
+
+4.2 Events and participation
+----------------------------
+
+The partition handles segment events in order of arrival. After its
+reset is released it clears its maps and delay line. It takes part in
+a CPI when the CPI's pulse-0 header arrives after the clear sweep has
+finished, and then processes every pulse of that CPI. In a CPI in
+which it does not take part it ignores cells, but it still sends one
+marker for the end of pulse 7.
+
+4.3 Slot schedule
+-----------------
+
+On pulses 0 to 6 each cell is written into the pulse store. On pulse 7
+each cell starts a slot of 68 cycles, in which the store macro sees at
+most 4 reads of the pulse store and 6 accesses of the delay line.
+
+.. table:: Pulse-7 slot, for a cell arriving in cycle 0
+
+   ============ ==================================================================
+   Cycles       Work
+   ============ ==================================================================
+   1 to 5       Four reads of the cell's pulses 0 to 6
+   6 to 69      64 complex multiply-accumulates, pulse by pulse, filters inner
+   70 to 75     Magnitudes into the CFAR window; the window shifts
+   any          Delay-line reads and writes for the cell under test
+   ============ ==================================================================
+
+The lane starts the next cell's reads while the last multiply-
+accumulates of the previous cell run, so one cell leaves the lane every
+68 cycles.
+
+5 Algorithms
+============
+
+5.1 Doppler filters
+-------------------
+
+Let x_p = I_p + jQ_p be the sample of pulse p of a cell, for p = 0 to 7.
+Filter k gives
+
+  X_k = sum over p of x_p C[k][p]
+
+with the coefficients
+
+  C[k][p] = round(w_p cos(2 pi k p / 8)) - j round(w_p sin(2 pi k p / 8))
+
+where rounding goes half away from zero and the window is the 8-point
+Hamming window scaled by 16384:
+
+  w = 1311, 4147, 10521, 15630, 15630, 10521, 4147, 1311
+
+The accumulators are exact:
+
+  A_re = sum of (I_p C_re - Q_p C_im), A_im = sum of (I_p C_im + Q_p C_re)
+
+5.2 Magnitude
+-------------
+
+  re = floor(A_re / 2^14), im = floor(A_im / 2^14)
+
+  a = |re|, b = |im|
+
+  m_k = min(65535, floor((max(a, b) + floor(min(a, b) / 2)) / 4))
+
+5.3 Clutter map
+---------------
+
+Each partition keeps a map cell for each of its 240 owned range cells
+and each of 256 azimuth cells. A map cell is one byte: bit 7 is the
+hysteresis bit H, bits 6:0 the level L. Level 127 marks a cell that
+has not been learnt, and the clear sweep writes it into every cell.
+
+The measured level is the quasi-logarithm of the filter-0 magnitude m:
+
+  q = m for m < 8
+
+  q = 8 (e - 2) + (floor(m / 2^(e-3)) mod 8) for m >= 8, with e the index of m's highest set bit
+
+so q lies in 0 to 111. The partition learns for ``learn_scans`` scans
+after each clear. It counts a scan when a CPI that it takes part in
+has an azimuth cell below that of the last CPI that it took part in.
+Each decided cell (section 5.4) of a CPI is then updated, for the CPI's
+azimuth cell, by the first rule that applies:
+
+1. L = 127: L becomes q and H becomes 0, with no report.
+2. Learning: L becomes floor((L + q + 1) / 2) and H becomes 0, with no report.
+3. q > L + t, where t is ``map_off`` when H is 1 and ``map_on`` otherwise:
+   filter 0 is reported with magnitude m, H becomes 1 and L is kept.
+4. Otherwise H becomes 0, and L moves one step toward q.
+
+Rule 1 lets a cell that was outside the extent or blanked during
+learning learn on its first visit, instead of reporting clutter for
+ever.
+
+5.4 CFAR
+--------
+
+A cell is decided on pulse 7 when it is owned by the partition, lies
+inside the range extent, and W more cells (data or void) have followed
+it within the same pulse. For such a cell r, its reference cells are
+r-W to r-1 and r+1 to r+W, and the cells among them inside the range
+extent and within 0 to 959 hold data. Let n_c be their number and S_c[f]
+the sum of their filter-f magnitudes, for f = 1 to 7.
+
+The delay line keeps n_c and S_c of every decided cell for the next
+CPI. When the CPI is not fresh, n_p and S_p[f] are the values of the
+previous CPI for the same cell, else 0. The clear sweep writes 0 into
+the delay line. Then
+
+  n = n_c + n_p, S[f] = S_c[f] + S_p[f]
+
+  R(n) = floor((65536 + floor(n / 2)) / n)
+
+  mean[f] = floor(S[f] R(n) / 65536)
+
+  T[f] = max(cfar_floor, floor(mean[f] cfar_scale / 16))
+
+and filter f of cell r is reported when n > 0 and m_f > T[f].
+
+5.5 Report order
+----------------
+
+For each decided cell, the filter-0 report comes first, then filters
+1 to 7. Cells are decided in increasing range.
+
+5.6 Report buffer
+-----------------
+
+Each partition has a report buffer of 8 entries. A detection enters
+only while at least 3 entries are free and no marker is waiting; else
+it is lost and counted in ``sts_dropped``. A marker enters whenever an
+entry is free; else it waits in a counter and enters, in order, before
+any later detection.
+
+6 Memories
+==========
+
+Each partition has five RM_IHPSG13_1P_2048x64_c2_bm_bist macros
+(784.48 x 626.70 um, pins on one long edge), always behind
+``mtd_sram``. ``A_DLY`` is tied to 1 and the BIST port is tied off.
+
+6.1 Store macro
+---------------
+
+The store holds the pulse store and the delay line. The window index
+of a cell is l = r - (240k - W), from 0 to 239+2W.
+
+.. table:: Store macro words
+
+   ================= ========================= =====================================================
+   Words             Content                   Layout
+   ================= ========================= =====================================================
+   4l to 4l+3        Pulses 0 to 6 of cell l   Pulse p in word 4l + p/2, bits 31:0 for even p,
+                                               63:32 for odd p, as {I, Q}
+   1056+3o to +2     Delay line of owned cell o Word 0 S[3], S[2], S[1] in bits 62:0 (21 bits each),
+                                               word 1 S[6], S[5], S[4], word 2 n at bits 25:21 and
+                                               S[7] at bits 20:0
+   ================= ========================= =====================================================
+
+The pulse store uses 1,024 words at W = 8 and at most 1,056 at W = 12,
+and the delay line 720, so the macro holds at most 1,776 live words.
+
+6.2 Map macros
+--------------
+
+``u_map0`` to ``u_map3`` hold the clutter map. The macro is bits 7:6
+of the azimuth cell, and the word is {azimuth cell bits 5:0, o / 8},
+30 words at a stride of 32. Owned cell o is byte o mod 8 of its word,
+at bits 8(o mod 8)+7 to 8(o mod 8). Only the macro of the CPI's azimuth
+cell is enabled in a CPI, and it sees one read and one write for every
+8 decided cells.
+
+7 Verification figures
+======================
+
+The sustained workload prints the figure lines below.
+
+.. table:: Figure lines
+
+   ============================ =================================================================
+   Figure                       Meaning
+   ============================ =================================================================
+   ``cell_cycles``              Mean cycles per range cell at the report port over a full pulse
+   ``report_latency_cycles``    Largest cycles from a cell's pulse-7 sample to its last report
+   ``window_side``              W as built
+   ``peak_from_ns``             Start of the last pulse of a CPI through dense clutter
+   ``peak_to_ns``               End of that pulse
+   ``idle_from_ns``             Start of a blanked sector with the domain on
+   ``idle_to_ns``               End of that sector
+   ============================ =================================================================
