@@ -137,7 +137,10 @@ cell and one Doppler filter.
 An end-of-CPI report follows all detection reports of its CPI and
 precedes those of the next CPI. One is sent for every CPI that reached
 the end of its pulse 7, including CPIs in which no partition took
-part.
+part. A partition is live from the release of its reset. A live
+partition that was still clearing its map, or that was released after
+the CPI's pulse 0, sets its bit in the partition mask but gives no
+detections for the CPI.
 
 .. table:: End-of-CPI report
 
@@ -146,7 +149,7 @@ part.
    ======= ============ ======================================================
    47      kind         1
    46:44   reserved     0
-   43:40   partitions   Bit k set when partition k took part in the CPI
+   43:40   partitions   Bit k set when partition k was live and its end marker was merged
    39:34   reserved     0
    33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part
    21:16   sequence     Count of end-of-CPI reports since core reset, modulo 64

@@ -95,19 +95,34 @@ multiplexers, synchronizers and SRAMs are used only through wrappers
 
 .. table:: Top units
 
-   ==================== ==========================================================================
-   Unit                 Function
-   ==================== ==========================================================================
-   ``mtd_input``        Registers both beams, the pulse strobe and the azimuth at the west edge
-   ``mtd_timing``       Counts cells, forms CPIs, applies extents and blanking, sends void cells
-   ``mtd_beam_select``  Chooses the beam of each cell from the CPI's sector
-   ``mtd_segment``      Broadcast bus with one register stage under each partition
-   ``mtd_clamp``        Plain-gate clamps on every partition output, then three plain registers
-   ``mtd_merge``        One merge stage under each partition, flowing east to the output register
-   ``mtd_ring``         Ring shift register, holding register and load request in ``ring_clk``
-   ``mtd_config``       Shadow and active settings, core side of the load handshake, status
-   ``mtd_power_ctrl``   Power-good synchronizer, isolation, partition reset and clock enables
-   ==================== ==========================================================================
+   ======================== ==========================================================================
+   Unit                     Function
+   ======================== ==========================================================================
+   ``mtd_input``            Registers both beams, the pulse strobe and the azimuth at the west edge
+   ``mtd_timing``           Counts cells, forms CPIs, applies extents and blanking, sends void cells
+   ``mtd_beam_select``      Chooses the beam of each cell from the CPI's sector
+   ``mtd_segment``          Broadcast bus with one register stage under each partition
+   ``mtd_isolation_force``  Holds every partition input at 0 while the domain is off
+   ``mtd_clamp``            Plain-gate clamps on every partition output, then three plain registers
+   ``mtd_merge``            One merge stage under each partition, flowing east to the output register
+   ``mtd_merge_output``     Report port register, sequence numbers and detection counts
+   ``mtd_ring``             Ring shift register, holding register and load request in ``ring_clk``
+   ``mtd_config``           Shadow and active settings, core side of the load handshake, status
+   ``mtd_power_ctrl``       Power-good synchronizer, isolation, partition reset and clock enables
+   ======================== ==========================================================================
+
+The latencies of the top without backpressure are given below. Edge 0
+is the edge at which the first register takes the word.
+
+.. table:: Top latencies
+
+   ================================================ ================================
+   Path                                             Edges
+   ================================================ ================================
+   Sample at the input register to ``seg_valid``    5 + k at partition k
+   Pulse strobe at the input register to its header 3 + k at partition k, at least
+   Partition ``rpt_valid`` to ``rpt_valid`` at port 6 + 2 (3 - k) for partition k
+   ================================================ ================================
 
 3.2 Timing and void cells
 -------------------------
@@ -116,22 +131,48 @@ multiplexers, synchronizers and SRAMs are used only through wrappers
 3.1) and keeps those inside the range extent. After the last cell of
 the extent it sends W void cells, 68 cycles apart, numbered on from
 ``range_last``, also beyond 959, so that every cell of the extent gets
-its full window. It then sends the end of pulse. Void cells are sent only for windows that reach past
-the extent, so a partition sees void cells only at its east end.
-Cells below ``range_first`` are neither sent nor replaced by void
-cells, because the CFAR counts the reference cells that hold data.
+its full window. It then sends the end of pulse. Void cells are sent
+only for windows that reach past the extent, so a partition sees void
+cells only at its east end. Cells below ``range_first`` are neither
+sent nor replaced by void cells, because the CFAR counts the reference
+cells that hold data.
+
+The 68-cycle rule of interface section 3.1 is measured from the last
+cell taken or void cell sent. A valid that comes less than 68 cycles
+after a void cell is therefore dropped and sets ``rate_error``, so
+that no partition ever sees two cells closer than 68 cycles. A source
+that keeps its cells 68 cycles apart and starts its next pulse after
+the void cells of the last one never meets this case.
 
 At each pulse 0 the active settings are copied from the shadow
 registers, the CPI's sector and blanking are fixed, and the fresh flag
 is set as in interface section 3.3. Settings therefore change only at
 a CPI boundary, and every pulse of a CPI uses the same extents, beams
-and thresholds.
+and thresholds. The cells trail the pulse strobe by one register, so a
+cell that arrives with its pulse-0 strobe already sees the new
+settings. A CPI counts as processed for the next CPI's fresh flag when
+it reached the end of its pulse 7 unblanked, and an extent counts as
+changed when the shadow extents differ from the active ones at the
+copy.
+
+A pulse with an empty range extent closes as soon as its start has
+been sent, so its end of pulse follows its start. A pulse start that
+aborts an open pulse sends the end of the closed pulse, with the
+closed pulse's number, before the new pulse start, unless the CPI is
+blanked. A pulse start less than 8 cycles after the last pulse start
+that was taken is ignored and sets ``pulse_abort``, which bounds the
+headers waiting to be sent.
+
+Cells and void cells pass the timing unit with a fixed latency.
+Headers wait in a queue of one end and one start and take the cycles
+between cells, but never overtake a cell that was taken before them.
 
 3.3 Beam selection
 ------------------
 
 For a CPI in sector s and a cell of range r, the high beam is used
-when r is below ``switch_range[s]``, and the low beam otherwise.
+when r is below ``switch_range[s]``, and the low beam otherwise. A
+beam whose valid is 0 in the cell's cycle gives I and Q of 0.
 
 3.4 Segment bus
 ---------------
@@ -139,8 +180,16 @@ when r is below ``switch_range[s]``, and the low beam otherwise.
 The bus runs east along the spine with one register stage under each
 partition. Stage k gives partition k the cells of its window and every
 pulse start and end of pulse, but only while partition k is out of
-reset. The stage that gives an end of pulse 7 to a live partition also
-counts it for the merge (section 3.5).
+reset. Every end of pulse 7 that passes stage k is counted by merge
+stage k (section 3.5), whether or not partition k is out of reset.
+
+Each stage keeps its own copy of the partition settings, loaded from
+the active settings in the cycle in which it gives its partition a
+pulse-0 header, so the ``cfg_`` inputs change only with that header.
+``mtd_isolation_force`` holds every partition input at 0 (segment,
+settings, ``rpt_stop``, ``scan_en`` and ``scan_in``) while the clamps
+are closed by the isolation register, except in ``test_mode``.
+``cfg_index`` is tied to k.
 
 3.5 Merge and end-of-CPI reports
 --------------------------------
@@ -161,20 +210,24 @@ keeps the counters below.
    ``part_mark``    Partition k has delivered its marker for the current barrier
    ================ ====================================================================
 
-A partition counts as live from the release of its reset until its
-reset is asserted again. When partition k becomes live, ``skip`` is
-loaded with ``outstanding``, because the partition never saw those
-ends of pulse. A detection from an input passes east only while that
-input's marker flag is clear, and the two inputs share the stage
-fairly. A marker sets its flag and goes no further.
+A partition counts as live from the cycle after its reset is released
+until the cycle after its reset is asserted again, which is exactly
+when the segment stage gives it events. When partition k becomes live,
+``skip`` is loaded with ``outstanding``, because the partition never
+saw those ends of pulse. While ``skip`` is above 0 the partition's
+stream waits, because its reports and markers belong to later
+barriers. A detection from an input passes east only while that
+input's marker flag is clear, and the two inputs take turns when both
+have a detection. A marker sets its flag and goes no further.
 
 The barrier passes when ``outstanding`` is above 0, the west marker
 has arrived (stage 0 needs none), and partition k is not live, or
-``skip`` is above 0, or ``part_mark`` is set. The stage then sends
-one marker east, whose partition mask is the west mask with bit k set
-when the partition's own marker was used, and whose azimuth is the OR
-of the two. It then decrements ``outstanding`` and ``skip`` (when above
-0) and clears both flags.
+``skip`` is above 0, or ``part_mark`` is set. A barrier that can pass
+goes ahead of any detection. The stage then sends one marker east,
+whose partition mask is the west mask with bit k set when the
+partition's own marker was used, and whose azimuth is the OR of the
+two. It then decrements ``outstanding`` and ``skip`` (when above 0)
+and clears both flags.
 
 The output register turns each marker into an end-of-CPI report with
 the sequence number and the count of detections that passed it since
@@ -182,6 +235,11 @@ the last end-of-CPI report. Each end-of-CPI report therefore follows
 every report of its CPI and precedes every report of the next CPI.
 ``outstanding`` saturates at 255, which takes a host stall of more
 than 1.5 s.
+
+Every link between stages, and the link into the output register, is
+a valid/ready link whose ready comes from a register. The receiver
+holds two reports, so ``rpt_ready`` steers only the load of the port
+register.
 
 3.6 Clamps and the isolation pipeline
 -------------------------------------
@@ -191,20 +249,23 @@ gate for outputs whose idle value is 0 and an OR gate for
 ``sts_idle``, whose idle value is 1. The clamp is closed when
 ``pwr_mtd_ok`` is 0 or the isolation register in ``mtd_power_ctrl`` is
 set, and open in ``test_mode``. The fall of ``pwr_mtd_ok`` closes the
-clamps without any clock.
+clamps without any clock. The partition's ``scan_out`` passes its
+clamp and is then gated by ``test_mode``.
 
 Behind the clamps, the report and status signals pass three plain
 registers before any control logic reads them. That is one more stage
 than the ``pwr_mtd_ok`` synchronizer, so a report that was clamped in
 part, or a valid that went metastable, reaches the third register no
-sooner than the synchronized power-good falls. All three registers and
-the stage's skid buffer are then emptied, and the report is dropped
-whole.
+sooner than the synchronized power-good falls. While the synchronized
+power-good is 0, the valid bits of all three registers and the
+stage's skid buffer are cleared, and the report is dropped whole.
 
 The skid buffer of each merge stage holds 8 reports, which covers the
 reports in flight between the stop decision and the partition's
 response (two cycles in the partition, its output register, three
-isolation registers and the stop register).
+isolation registers and the stop register). The stop register is set
+when the buffer will hold 2 or more reports after the current cycle,
+because 6 more can still arrive.
 
 3.7 Configuration handshake
 ---------------------------
@@ -225,6 +286,15 @@ handshake, so they cross as qualified data.
 reset, seen in the ring domain through ``mtd_reset_sync``, clears
 ``req`` and refuses new requests while it lasts.
 
+The ring side completes a load only in a cycle without ``ring_en``, so
+a shift never meets the status capture. When a refused request meets
+the completion of the previous one, the status bits are refreshed and
+``load_status`` shows the refusal, which is the outcome of the last
+request. The status fields come from the third isolation register of
+each partition, ``isolated`` is the isolation register or the
+synchronized power-good at 0, and ``power_good`` is the synchronized
+power-good.
+
 3.8 Power control
 -----------------
 
@@ -243,7 +313,14 @@ the sequence below. The core reset returns it to ``off``.
    =========== ======= ========= ========= =============================================
 
 A fall of the synchronized power-good in any state returns to ``off``
-at once.
+at once. The partition reset comes from a flip-flop of its own and is
+held released in ``test_mode``.
+
+The clock gate of partition k is enabled in ``release`` and for 16
+cycles after it, in every cycle in which stage k gives the partition
+an event and for 8 cycles after it, and while the partition's
+``sts_idle`` after the isolation pipeline is 0. ``test_mode`` opens
+it through the gate's test enable.
 
 4 Partition
 ===========

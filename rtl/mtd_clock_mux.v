@@ -1,0 +1,19 @@
+// ============================================================
+// mtd_clock_mux.v : functional or scan clock select
+// ============================================================
+
+module mtd_clock_mux (
+    input  wire clk_func,
+    input  wire clk_scan,
+    input  wire test_mode,
+    output wire clk_out
+);
+
+    sg13g2_mux2_2 u_mux (
+        .A0 (clk_func),
+        .A1 (clk_scan),
+        .S  (test_mode),
+        .X  (clk_out)
+    );
+
+endmodule

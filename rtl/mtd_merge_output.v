@@ -1,0 +1,61 @@
+// ============================================================
+// mtd_merge_output.v : report port register and CPI reports
+// ============================================================
+
+module mtd_merge_output (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // stream from the last merge stage
+    input  wire        in_valid,
+    input  wire [47:0] in_data,
+    output wire        in_ready,
+
+    // report port
+    output wire        rpt_valid,
+    output wire [47:0] rpt_data,
+    input  wire        rpt_ready
+);
+
+    localparam [15:0] COUNT_MAX = 16'hFFFF;
+
+    reg [5:0]  sequence_number;
+    reg [15:0] detections;
+
+    wire accept    = in_valid & in_ready;
+    wire is_marker = in_data[47];
+
+    // a marker becomes the end-of-CPI report
+    wire [47:0] cpi_report = {1'b1, 3'd0, in_data[43:40], 6'd0, in_data[33:22], sequence_number, detections};
+    wire [47:0] word       = is_marker ? cpi_report : in_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_number <= 6'd0;
+            detections      <= 16'd0;
+        end else if (accept) begin
+            if (is_marker) begin
+                sequence_number <= sequence_number + 6'd1;
+                detections      <= 16'd0;
+            end else if (detections != COUNT_MAX) begin
+                detections <= detections + 16'd1;
+            end
+        end
+    end
+
+    // The port register is the head of a two-entry buffer, so rpt_ready
+    // only steers the head load and the upstream ready stays registered.
+    mtd_merge_skid #(
+        .WIDTH (48)
+    ) u_port (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .in_valid   (in_valid),
+        .in_data    (word),
+        .in_ready   (in_ready),
+        .head_valid (rpt_valid),
+        .head_data  (rpt_data),
+        .pop        (rpt_ready)
+    );
+
+endmodule

@@ -1,0 +1,55 @@
+// ============================================================
+// mtd_merge_skid.v : two-entry buffer with registered ready
+// ============================================================
+
+module mtd_merge_skid #(
+    parameter WIDTH = 48
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    // upstream
+    input  wire             in_valid,
+    input  wire [WIDTH-1:0] in_data,
+    output wire             in_ready,
+
+    // head
+    output reg              head_valid,
+    output reg  [WIDTH-1:0] head_data,
+    input  wire             pop
+);
+
+    reg             skid_valid;
+    reg [WIDTH-1:0] skid_data;
+
+    wire accept    = in_valid & ~skid_valid;
+    wire head_free = ~head_valid | pop;
+
+    wire [WIDTH-1:0] head_candidate = skid_valid ? skid_data : in_data;
+
+    // pop reaches only the head load and the two valid flags
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            head_data  <= {WIDTH{1'b0}};
+        end else if (head_free) begin
+            head_valid <= skid_valid | accept;
+            head_data  <= head_candidate;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_data  <= {WIDTH{1'b0}};
+        end else begin
+            skid_valid <= (skid_valid | accept) & ~head_free;
+            if (!skid_valid) begin
+                skid_data <= in_data;
+            end
+        end
+    end
+
+    assign in_ready = ~skid_valid;
+
+endmodule
