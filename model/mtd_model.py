@@ -1,0 +1,348 @@
+# ============================================================
+# mtd_model.py : transaction-level reference model of the detector
+# ============================================================
+
+import math
+
+WINDOW_SIDE = 8
+CELLS       = 960
+OWNED       = 240
+PARTITIONS  = 4
+MASK32      = 0xFFFFFFFF
+
+HAMMING = [1311, 4147, 10521, 15630, 15630, 10521, 4147, 1311]
+
+# Settings after a core reset, as ring fields
+RESET_SETTINGS = {
+    "range_first":  0,
+    "range_last":   959,
+    "az_first":     0,
+    "az_last":      255,
+    "blank_mask":   0,
+    "map_on":       16,
+    "map_off":      8,
+    "learn_scans":  2,
+    "cfar_scale":   48,
+    "cfar_floor":   64,
+    "switch_range": [0] * 32,
+}
+
+# Ring field positions (low bit, width)
+RING_FIELDS = {
+    "range_first":  (0, 10),
+    "range_last":   (10, 10),
+    "az_first":     (20, 8),
+    "az_last":      (28, 8),
+    "blank_mask":   (36, 32),
+    "map_on":       (68, 6),
+    "map_off":      (74, 6),
+    "learn_scans":  (80, 4),
+    "cfar_scale":   (84, 8),
+    "cfar_floor":   (92, 16),
+}
+SWITCH_RANGE_BASE = 108
+
+
+def settings(**changes):
+    value = dict(RESET_SETTINGS)
+    value["switch_range"] = list(RESET_SETTINGS["switch_range"])
+    for name, field in changes.items():
+        if name not in value:
+            raise KeyError(name)
+        value[name] = list(field) if name == "switch_range" else field
+    return value
+
+
+def ring_image(config):
+    image = 0
+    for name, (low, width) in RING_FIELDS.items():
+        image |= (config[name] & ((1 << width) - 1)) << low
+    for sector in range(32):
+        image |= (config["switch_range"][sector] & 0x3FF) << (SWITCH_RANGE_BASE + 10 * sector)
+    return image
+
+
+# ------------------------------------------------------------
+# Doppler coefficients
+# ------------------------------------------------------------
+
+def round_half_away(x):
+    fraction = abs(x) - math.floor(abs(x))
+    if abs(fraction - 0.5) < 1e-6:
+        raise ValueError("coefficient too close to a half")
+    return int(math.copysign(math.floor(abs(x) + 0.5), x))
+
+
+def coefficients():
+    table = []
+    for k in range(8):
+        row = []
+        for p in range(8):
+            angle = 2.0 * math.pi * ((k * p) % 8) / 8.0
+            real = round_half_away(HAMMING[p] * math.cos(angle))
+            imag = -round_half_away(HAMMING[p] * math.sin(angle))
+            row.append((real, imag))
+        table.append(row)
+    return table
+
+
+COEFF = coefficients()
+
+
+def magnitudes(samples):
+    """Filter magnitudes m_0..m_7 of one cell from its eight (I, Q) samples."""
+    result = []
+    for k in range(8):
+        acc_re = 0
+        acc_im = 0
+        for p in range(8):
+            i, q = samples[p]
+            c_re, c_im = COEFF[k][p]
+            acc_re += i * c_re - q * c_im
+            acc_im += i * c_im + q * c_re
+        re = acc_re >> 14
+        im = acc_im >> 14
+        a = abs(re)
+        b = abs(im)
+        result.append(min(65535, (max(a, b) + (min(a, b) >> 1)) >> 2))
+    return result
+
+
+def quasi_log(m):
+    if m < 8:
+        return m
+    e = m.bit_length() - 1
+    return 8 * (e - 2) + ((m >> (e - 3)) & 7)
+
+
+def reciprocal(n):
+    return (65536 + n // 2) // n
+
+
+# ------------------------------------------------------------
+# Stimulus recipe, repeated exactly by the benches
+# ------------------------------------------------------------
+
+SINE16 = [round(32767 * math.sin(2 * math.pi * i / 16)) for i in range(16)]
+
+
+def mix(x):
+    x &= MASK32
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & MASK32
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & MASK32
+    x ^= x >> 16
+    return x
+
+
+def key(a, b, c, d, e):
+    return mix(a * 0x9E3779B1 + b * 0x85EBCA77 + c * 0xC2B2AE3D + d * 0x27D4EB2F + e * 0x165667B1)
+
+
+def saturate16(x):
+    return max(-32768, min(32767, x))
+
+
+class Scene:
+    """Stationary clutter, moving targets and noise, keyed by CPI tag."""
+
+    def __init__(self, seed, clutter_amp, clutter_density, noise_mask, target_amp, target_density,
+                 still_amp=0, still_density=0):
+        self.seed = seed
+        self.clutter_amp = clutter_amp
+        self.clutter_density = clutter_density
+        self.noise_mask = noise_mask
+        self.target_amp = target_amp
+        self.target_density = target_density
+        self.still_amp = still_amp
+        self.still_density = still_density
+
+    def words(self):
+        word0 = ((self.seed & 0xFFFF) | (self.clutter_amp & 0xFFFF) << 16 | (self.clutter_density & 0x1FF) << 32
+                 | (self.still_amp & 0xFFFF) << 48)
+        word1 = ((self.noise_mask & 0xFFFF) | (self.target_amp & 0xFFFF) << 16 | (self.target_density & 0x1FF) << 32
+                 | (self.still_density & 0x1FF) << 48)
+        return word0, word1
+
+    def sample(self, tag, beam, pulse, cell):
+        i = 0
+        q = 0
+
+        clutter = key(self.seed, cell, beam, 0, 1)
+        if (clutter & 0xFF) < self.clutter_density:
+            amp = ((((clutter >> 8) & 0xFF) + 1) * self.clutter_amp) >> 8
+            phase = (clutter >> 16) & 15
+            i += (amp * SINE16[(phase + 4) & 15]) >> 15
+            q += (amp * SINE16[phase]) >> 15
+
+        target = key(self.seed, cell, 0, tag, 2)
+        if (target & 0xFF) < self.target_density:
+            amp = ((((target >> 8) & 0xFF) + 64) * self.target_amp) >> 8
+            step = (target >> 16) & 15
+            phase = (((target >> 20) & 15) + step * pulse) & 15
+            i += (amp * SINE16[(phase + 4) & 15]) >> 15
+            q += (amp * SINE16[phase]) >> 15
+
+        # zero-Doppler target whose strength follows tag bits 13:10
+        still = key(self.seed, cell, 0, 0, 4)
+        if (still & 0xFF) < self.still_density:
+            amp = (self.still_amp * ((tag >> 10) & 15)) >> 3
+            phase = (still >> 8) & 15
+            i += (amp * SINE16[(phase + 4) & 15]) >> 15
+            q += (amp * SINE16[phase]) >> 15
+
+        noise = key(self.seed, cell, beam, tag, 3 + 16 * pulse)
+        half = self.noise_mask >> 1
+        i += (noise & self.noise_mask) - half
+        q += ((noise >> 16) & self.noise_mask) - half
+        return saturate16(i), saturate16(q)
+
+
+# ------------------------------------------------------------
+# Report words
+# ------------------------------------------------------------
+
+def detection_word(filter_index, cell, azimuth, magnitude):
+    return (filter_index & 7) << 44 | (cell & 0x3FF) << 34 | (azimuth & 0xFFF) << 22 | (magnitude & 0xFFFF)
+
+
+def marker_word(azimuth):
+    return 1 << 47 | (azimuth & 0xFFF) << 22
+
+
+# ------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------
+
+class Partition:
+    """One partition at event level: pulse starts, cells and ends of pulse."""
+
+    def __init__(self, index):
+        self.index = index
+        self.clear()
+
+    def clear(self):
+        self.map = [[0x7F] * OWNED for _ in range(256)]
+        self.delay = [(0, [0] * 8) for _ in range(OWNED)]
+        self.scans = 0
+        self.last_azimuth_cell = None
+        self.cpi = None
+
+    def window(self):
+        low = OWNED * self.index - WINDOW_SIDE
+        high = OWNED * self.index + OWNED - 1 + WINDOW_SIDE
+        return low, high
+
+    def owns(self, cell):
+        return OWNED * self.index <= cell < OWNED * (self.index + 1)
+
+    def pulse_start(self, pulse, azimuth, fresh, config, takes_part):
+        """Returns nothing; a pulse 0 opens a CPI."""
+        if pulse == 0:
+            self.cpi = {
+                "azimuth": azimuth,
+                "fresh": fresh,
+                "config": dict(config),
+                "part": takes_part,
+                "cells": {},
+                "learning": False,
+            }
+            if takes_part:
+                azimuth_cell = (azimuth >> 4) & 0xFF
+                if self.last_azimuth_cell is not None and azimuth_cell < self.last_azimuth_cell:
+                    self.scans = min(self.scans + 1, 15)
+                self.last_azimuth_cell = azimuth_cell
+                self.cpi["learning"] = self.scans < config["learn_scans"]
+        self.pulse = pulse
+        self.pulse_cells = []
+
+    def cell(self, cell, void, sample):
+        if self.cpi is None:
+            return
+        self.pulse_cells.append((cell, void))
+        if not void:
+            self.cpi["cells"].setdefault(cell, [None] * 8)[self.pulse] = sample
+
+    def end_of_pulse(self, pulse):
+        """Returns the report words of the pulse, marker included on pulse 7."""
+        if pulse != 7:
+            return []
+        cpi = self.cpi
+        self.cpi = None
+        if cpi is None:
+            return [marker_word(0)]
+        reports = []
+        if cpi["part"]:
+            reports = self.decide(cpi)
+        return reports + [marker_word(cpi["azimuth"])]
+
+    def decide(self, cpi):
+        config = cpi["config"]
+        azimuth = cpi["azimuth"]
+        azimuth_cell = (azimuth >> 4) & 0xFF
+
+        data = {}
+        for cell, void in self.pulse_cells:
+            if not void:
+                samples = cpi["cells"][cell]
+                if any(s is None for s in samples):
+                    raise RuntimeError("cell %d lacks a pulse" % cell)
+                data[cell] = magnitudes(samples)
+
+        reports = []
+        order = self.pulse_cells
+        for position, (cell, void) in enumerate(order):
+            if void or not self.owns(cell):
+                continue
+            if position + WINDOW_SIDE >= len(order):
+                continue
+            owned = cell - OWNED * self.index
+            m = data[cell]
+
+            # clutter map
+            byte = self.map[azimuth_cell][owned]
+            hysteresis = byte >> 7
+            level = byte & 0x7F
+            q = quasi_log(m[0])
+            if level == 127:
+                level = q
+                hysteresis = 0
+            elif cpi["learning"]:
+                level = (level + q + 1) >> 1
+                hysteresis = 0
+            else:
+                threshold = config["map_off"] if hysteresis else config["map_on"]
+                if q > level + threshold:
+                    reports.append(detection_word(0, cell, azimuth, m[0]))
+                    hysteresis = 1
+                else:
+                    hysteresis = 0
+                    if level < q:
+                        level += 1
+                    elif level > q:
+                        level -= 1
+            self.map[azimuth_cell][owned] = hysteresis << 7 | level
+
+            # CFAR
+            count = 0
+            sums = [0] * 8
+            for reference in list(range(cell - WINDOW_SIDE, cell)) + list(range(cell + 1, cell + WINDOW_SIDE + 1)):
+                if reference in data:
+                    count += 1
+                    for f in range(1, 8):
+                        sums[f] += data[reference][f]
+            if cpi["fresh"]:
+                previous_count, previous_sums = 0, [0] * 8
+            else:
+                previous_count, previous_sums = self.delay[owned]
+            self.delay[owned] = (count, list(sums))
+            total = count + previous_count
+            if total > 0:
+                factor = reciprocal(total)
+                for f in range(1, 8):
+                    mean = ((sums[f] + previous_sums[f]) * factor) >> 16
+                    threshold = max(config["cfar_floor"], (mean * config["cfar_scale"]) >> 4)
+                    if m[f] > threshold:
+                        reports.append(detection_word(f, cell, azimuth, m[f]))
+        return reports

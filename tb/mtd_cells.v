@@ -1,0 +1,68 @@
+// ============================================================
+// mtd_cells.v : behavioural kit cells for simulation only
+// ============================================================
+
+`timescale 1ns/1ps
+
+// ------------------------------------------------------------
+// Latch-based clock gate
+// ------------------------------------------------------------
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+    reg enable_latch;
+
+    // transparent while CLK is low
+    always @(*) begin
+        if (!CLK) begin
+            enable_latch = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// ------------------------------------------------------------
+// Two-input multiplexer
+// ------------------------------------------------------------
+module sg13g2_mux2_2 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
+
+// ------------------------------------------------------------
+// Two-input AND
+// ------------------------------------------------------------
+module sg13g2_and2_1 (
+    output wire X,
+    input  wire A,
+    input  wire B
+);
+
+    assign X = A & B;
+
+endmodule
+
+// ------------------------------------------------------------
+// Two-input OR
+// ------------------------------------------------------------
+module sg13g2_or2_1 (
+    output wire X,
+    input  wire A,
+    input  wire B
+);
+
+    assign X = A | B;
+
+endmodule

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# ============================================================
+# run_bench.sh : build and run both testbenches
+# ============================================================
+
+set -u
+
+# simulator, bench and runs
+mode=${1:-verilator}
+which=${2:-all}
+shift $(( $# > 2 ? 2 : $# ))
+only="$*"
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+work=build/bench/$mode
+period=11.347
+threads=4
+mkdir -p "$work"
+
+# runs, as the sign-off configuration lists them
+top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
+          config_mid_cpi pulse_abort power_cycle stall_order"
+part_runs="workload stop sweep_ends participation clock_gate hysteresis"
+
+# sources
+: "${PDK_ROOT:?PDK_ROOT must name the PDK folder}"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/mtd_cells.v"
+rtl=$(ls rtl/*.v rtl/*.sv 2>/dev/null)
+if [ -z "$rtl" ]; then
+    echo "no RTL in rtl/"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+passed=0
+failed=0
+summary=""
+
+# ------------------------------------------------------------
+# Build
+# ------------------------------------------------------------
+build() {
+    local bench=$1
+    if [ "$mode" = verilator ]; then
+        verilator --binary --timing --assert --timescale 1ns/1ps -j $threads -DFUNCTIONAL \
+            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+            --top-module "$bench" -Mdir "$work/$bench" \
+            $models $rtl "tb/$bench.sv" > "$work/$bench.build.log" 2>&1
+    else
+        tools/simulate.sh build "$bench" "$work/cache" $threads $models $rtl "tb/$bench.sv" \
+            > "$work/$bench.build.log" 2>&1
+    fi
+}
+
+# ------------------------------------------------------------
+# One run; passes on a last bench line of BENCH PASS with no error
+# ------------------------------------------------------------
+run() {
+    local bench=$1
+    local name=$2
+    local log="$work/$bench.$name.log"
+    local start
+    local seconds
+    local verdict
+    start=$(date +%s.%N)
+    if [ "$mode" = verilator ]; then
+        "$work/$bench/V$bench" "+test=$name" "+period_ns=$period" > "$log" 2>&1
+    else
+        tools/simulate.sh run "$bench" "$work/cache" $threads $models $rtl "tb/$bench.sv" \
+            "+test=$name" "+period_ns=$period" > "$log" 2>&1
+    fi
+    local status=$?
+    seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')
+
+    # the simulator's own closing report lines start with "- "
+    local last
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    verdict=PASS
+    if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] \
+        || grep -q 'BENCH FAIL\|BENCH ERROR\|%Error\|Assertion failed\|\$error' "$log"; then
+        verdict=FAIL
+    fi
+    if [ $verdict = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    local figures
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    printf '%-4s %-12s %-18s %6.2f s  %s\n' "$verdict" "$bench" "$name" "$seconds" "$figures"
+    summary="$summary$verdict $bench $name $seconds\n"
+}
+
+run_bench() {
+    local bench=$1
+    local runs=$2
+    if ! build "$bench"; then
+        echo "FAIL build $bench, see $work/$bench.build.log"
+        tail -20 "$work/$bench.build.log"
+        failed=$((failed + 1))
+        return
+    fi
+    local total_start
+    total_start=$(date +%s.%N)
+    for name in $runs; do
+        if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
+            continue
+        fi
+        run "$bench" "$name"
+    done
+    printf '%s: %s s of runs\n' "$bench" "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')"
+}
+
+if [ "$which" = all ] || [ "$which" = top ]; then
+    run_bench mtd_top_tb "$top_runs"
+fi
+if [ "$which" = all ] || [ "$which" = part ]; then
+    run_bench mtd_part_tb "$part_runs"
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
