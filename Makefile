@@ -1,0 +1,127 @@
+# ============================================================
+# Makefile : synthesis, layout, checks and sign-off
+# ============================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+THREADS       := 4
+
+export TMPDIR := /tmp
+
+# design sources
+# File lists come from the design descriptions, in their order.
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL    := $(if $(wildcard design.json),$(call json_files,design.json),$(sort $(wildcard rtl/*.v rtl/*.sv)))
+PART_RTL   := $(if $(wildcard designs/mtd_part.json),$(call json_files,designs/mtd_part.json),$(TOP_RTL))
+SDC_FILES  := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+# build folders
+# The equivalence checker refuses paths through the build link, so it gets the real path.
+BUILD      := build
+BUILD_REAL  = $(realpath $(BUILD))
+PART_SYNTH := $(BUILD)/mtd_part/synth
+TOP_SYNTH  := $(BUILD)/mtd_top/synth
+PART_EQUIV := $(BUILD)/mtd_part/equiv
+
+# content stamps
+# $(call stamp,STAMP,FILES,WORDS) writes the hash of the files' contents and the words into
+# STAMP, but only when it differs from the one there, so a stage reruns on a change of
+# content and never on a date alone.
+define stamp
+@mkdir -p $(dir $(1))
+@hash=$$({ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64); \
+    if [[ ! -f $(1) || "$$(< $(1))" != "$$hash" ]]; then echo "$$hash" > $(1); fi
+endef
+
+include tools/tools.mk
+include flow/flow.mk
+
+# The layout flow may point these at its placed, scan-stitched partition.
+PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
+PART_CI_DONE    ?= $(PART_SYNTH)/done
+PART_EARLY      ?= $(PART_SYNTH)/mtd_part.v
+
+.PHONY: ci synth-part synth-top equiv-part early early-part early-top test signoff FORCE
+
+ci: place-part equiv-part early
+
+# ------------------------------------------------------------
+# synthesis
+# ------------------------------------------------------------
+
+synth-part: $(PART_SYNTH)/done
+synth-top:  $(TOP_SYNTH)/done
+
+SYNTH_INPUTS := $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(PART_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$@,$(PART_RTL) $(SYNTH_INPUTS),mtd_part $(PART_RTL) $(SYNTH_VERSION) $(THREADS))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(SYNTH_INPUTS),mtd_top $(TOP_RTL) $(SYNTH_VERSION) $(THREADS))
+
+# $(call synthesize,LEVEL,RTL_FILES)
+define synthesize
+rm -rf $(@D)/stages $(@D)/constraints $@
+$(call synth_run,$(1),$(@D),constraints/$(1).func.sdc,$(2)) || { tail -n 40 $(@D)/synth.log; exit 1; }
+mkdir -p $(@D)/constraints
+cp constraints/*.sdc $(@D)/constraints/
+$(call synth_summary,$(@D))
+touch $@
+endef
+
+$(PART_SYNTH)/done: $(PART_SYNTH)/inputs.sha256
+	$(call synthesize,mtd_part,$(PART_RTL))
+
+$(TOP_SYNTH)/done: $(TOP_SYNTH)/inputs.sha256
+	$(call synthesize,mtd_top,$(TOP_RTL))
+
+# ------------------------------------------------------------
+# equivalence of the partition netlist with its RTL
+# ------------------------------------------------------------
+# scan_en is held at 0 and the scan outputs, which the RTL ties to 0, are taken off both sides.
+
+equiv-part: $(PART_EQUIV)/done
+
+EQUIV_WALL_S := 3600
+
+$(PART_EQUIV)/inputs.sha256: $(PART_CI_DONE) FORCE
+	$(call stamp,$@,$(PART_RTL) $(PART_CI_NETLIST) tools/equiv.job.in tools/drop_outputs.py tools/tools.mk,$(PART_RTL) $(PART_CI_NETLIST) $(EQUIV_WALL_S) $(THREADS))
+
+$(PART_EQUIV)/done: $(PART_EQUIV)/inputs.sha256
+	rm -rf $(@D)/ref $(@D)/net $(@D)/stages $@
+	mkdir -p $(@D)/ref $(@D)/net
+	$(call equiv_reference,mtd_part,$(@D)/ref/mtd_part.ref.v,$(PART_RTL),scan_out) > $(@D)/ref/ref.log 2>&1 \
+	    || { tail -n 20 $(@D)/ref/ref.log; exit 1; }
+	$(call drop_outputs,mtd_part,$(PART_CI_NETLIST),$(@D)/net/mtd_part.v,scan_out)
+	cp -r $(PART_SYNTH)/stages $(@D)/stages
+	$(call equiv_job,mtd_part,clk,$(@D)/ref/mtd_part.ref.v,$(EQUIV_WALL_S)) > $(@D)/job.yaml
+	$(call equiv_run,$(BUILD_REAL)/mtd_part/equiv) || { tail -n 30 $(@D)/run.log; exit 1; }
+	tail -n 3 $(@D)/run.log
+	touch $@
+
+# ------------------------------------------------------------
+# early sign-off: constraints of every level
+# ------------------------------------------------------------
+
+early: early-part early-top
+
+early-part: $(PART_CI_DONE)
+	signoff run signoff/mtd_part.toml --early $(PART_EARLY)
+
+early-top: $(TOP_SYNTH)/done
+	signoff run signoff/mtd_top.toml --early $(TOP_SYNTH)/mtd_top.v
+
+# ------------------------------------------------------------
+# benches and sign-off
+# ------------------------------------------------------------
+
+test:
+	bash tb/run_bench.sh
+
+signoff:
+	signoff run signoff/mtd_part.toml
+	signoff run signoff/mtd_top.toml
+
+FORCE:

@@ -1,0 +1,567 @@
+# ============================================================
+# lib.tcl : common procedures of the layout flow
+# ============================================================
+
+# ------------------------------------------------------------
+# Run control
+# ------------------------------------------------------------
+
+proc flow_fail {message} {
+  puts "FLOW-FAIL: $message"
+  exit 1
+}
+
+proc flow_setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    flow_fail "setting $name is not given"
+  }
+  return $default
+}
+
+proc flow_require_file {path} {
+  if {![file exists $path]} {
+    flow_fail "missing file $path"
+  }
+  return $path
+}
+
+proc save_stage {name} {
+  set out [flow_setting FLOW_OUT]
+  write_db  $out/$name.odb
+  write_def $out/$name.def
+  write_verilog $out/$name.v
+  puts "FLOW-STAGE: $name saved in $out"
+}
+
+proc load_stage {name} {
+  set out [flow_setting FLOW_OUT]
+  read_db [flow_require_file $out/$name.odb]
+}
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+# Unmatched objects in an SDC are only warnings in the timer, so the
+# log of read_sdc is searched and any unmatched name stops the run.
+proc read_checked_sdc {sdc} {
+  flow_require_file $sdc
+  set log [file join [flow_setting FLOW_OUT] sdc_read.log]
+  tee -file $log [list read_sdc $sdc]
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  set misses [regexp -all -line -inline {^.*(?:not found|does nothing|matches nothing).*$} $text]
+  if {[llength $misses] > 0} {
+    foreach line $misses {
+      puts "FLOW-SDC: $line"
+    }
+    flow_fail "[llength $misses] constraint object(s) match nothing in $sdc"
+  }
+}
+
+# check_setup counts an endpoint that only a set_max_delay reaches as
+# unconstrained, so each listed endpoint is looked up once more and
+# passes only if a timed path ends there.
+proc check_constraints {} {
+  set report [file join [flow_setting FLOW_OUT] check_setup.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set failures 0
+  set delay_only 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (is|are) ([0-9]+) (.*)$} $line -> verb count what]} {
+      set section $what
+      if {![string match "unconstrained endpoint*" $what]} {
+        puts "FLOW-SETUP: $line"
+        incr failures $count
+      }
+      continue
+    }
+    if {[string match "unconstrained endpoint*" $section] && [regexp {^  (\S+)$} $line -> name]} {
+      if {[string first / $name] >= 0} {
+        set object [get_pins $name]
+      } else {
+        set object [get_ports $name]
+      }
+      if {[llength [find_timing_paths -to $object -path_delay max]] > 0} {
+        incr delay_only
+      } else {
+        puts "FLOW-SETUP: unconstrained endpoint $name"
+        incr failures
+      }
+    }
+  }
+  if {$failures > 0} {
+    flow_fail "check_setup reports $failures constraint gap(s), see $report"
+  }
+  puts "FLOW-SETUP: constraints complete, $delay_only endpoint(s) timed by path delays alone"
+}
+
+# ------------------------------------------------------------
+# Database queries
+# ------------------------------------------------------------
+
+proc block_instances {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+proc is_physical_only {master} {
+  set type [$master getType]
+  if {[string match "CORE_SPACER" $type] || [string match "CORE_WELLTAP" $type]} {
+    return 1
+  }
+  return [regexp {_(fill|decap)_[0-9]+$} [$master getName]]
+}
+
+proc std_cell_area {{patterns *}} {
+  set area 0.0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [is_physical_only $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
+  }
+  return $area
+}
+
+proc row_area {} {
+  set area 0.0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + double([$box dx]) * [$box dy] / ($units * $units)}]
+  }
+  return $area
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# ------------------------------------------------------------
+# Macro checks
+# ------------------------------------------------------------
+
+# Each macro must be fixed inside the core, on the site and row grid,
+# in its planned orientation, and clear of every other macro.
+proc check_macros {expected} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set errors 0
+  set boxes {}
+  foreach inst [block_instances] {
+    set name [$inst getName]
+    if {![dict exists $expected $name]} {
+      puts "FLOW-MACRO: $name has no planned place"
+      incr errors
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      puts "FLOW-MACRO: $name is not fixed ([$inst getPlacementStatus])"
+      incr errors
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "FLOW-MACRO: $name lies outside the core"
+      incr errors
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+      puts "FLOW-MACRO: $name is off the site grid"
+      incr errors
+    }
+    if {[$inst getOrient] ne [dict get $expected $name]} {
+      puts "FLOW-MACRO: $name is [$inst getOrient], planned [dict get $expected $name]"
+      incr errors
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach name [dict keys $expected] {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "FLOW-MACRO: planned macro $name is not in the netlist"
+      incr errors
+    }
+  }
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
+      if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+        puts "FLOW-MACRO: $name_a overlaps $name_b"
+        incr errors
+      }
+    }
+  }
+  if {$errors > 0} {
+    flow_fail "$errors illegal macro placement(s)"
+  }
+  puts "FLOW-MACRO: [llength $boxes] macros placed as planned"
+}
+
+# ------------------------------------------------------------
+# Supply checks
+# ------------------------------------------------------------
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 20} {
+          puts "FLOW-SUPPLY: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open supply pin(s) unconnected"
+  }
+  puts "FLOW-SUPPLY: every supply pin is connected"
+}
+
+proc check_supply_grid {nets} {
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net} message]} {
+      flow_fail "supply net $net fails the grid check: $message"
+    }
+  }
+}
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+
+# Constrains a group of ports to a stretch of one edge, given as
+# fractions of the edge length from its low end.
+proc pin_group_region {edge from to patterns} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  if {$edge eq "bottom" || $edge eq "top"} {
+    set length [expr {double([$die dx]) / $units}]
+  } else {
+    set length [expr {double([$die dy]) / $units}]
+  }
+  set ports {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    flow_fail "pin group $patterns matches no port"
+  }
+  set begin [format %.2f [expr {$from * $length}]]
+  set end   [format %.2f [expr {$to * $length}]]
+  set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+  return [llength $ports]
+}
+
+proc check_pins_placed {} {
+  set loose 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      puts "FLOW-PIN: [$bterm getName] is not placed"
+      incr loose
+    }
+  }
+  if {$loose > 0} {
+    flow_fail "$loose port(s) not placed"
+  }
+}
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+# Swaps each plain flop for the scan flop of the same drive and ties
+# its scan enable to the given net; scan data is wired at stitching.
+proc scan_swap_flops {pairs enable_net exclude} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable [$block findNet $enable_net]
+  if {$enable eq "NULL"} {
+    flow_fail "scan enable net $enable_net not found"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $pairs $master_name]} {
+      continue
+    }
+    if {[regexp $exclude [$inst getName]]} {
+      continue
+    }
+    set scan_master [$db findMaster [dict get $pairs $master_name]]
+    if {$scan_master eq "NULL"} {
+      flow_fail "scan twin of $master_name not found"
+    }
+    set scan_inst [replace_master $inst $scan_master]
+    [$scan_inst findITerm SCE] connect $enable
+    incr swapped
+  }
+  puts "FLOW-SCAN: $swapped flops swapped to scan flops"
+  return $swapped
+}
+
+# The scan twin has more pins, which swapMaster refuses, so the flop is
+# made anew under the same name with every connection carried over.
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name  [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    set iterm [$scan_inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      flow_fail "$name: pin $pin has no twin on [$master getName]"
+    }
+    $iterm connect $net
+  }
+  if {$status ne "NONE"} {
+    $scan_inst setOrient $orient
+    $scan_inst setLocation $x $y
+    $scan_inst setPlacementStatus $status
+  }
+  return $scan_inst
+}
+
+# Orders the scan flops by location: flops are sorted along a
+# serpentine over horizontal bands, then cut into chains of equal
+# length, so every chain covers one stretch of the die.
+proc scan_stitch {flops chain_count band_height inputs outputs avoid_last {gate_port ""}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set band  [expr {round($band_height * $units)}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -command scan_order_compare $keyed] {
+    lappend ordered [lindex $item 2]
+  }
+  set total [llength $ordered]
+  set lengths {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set stop [expr {($chain + 1) * $total / $chain_count}]
+    set members [lrange $ordered $start [expr {$stop - 1}]]
+    set start $stop
+    set members [scan_move_from_end $members $avoid_last]
+    set source_net [scan_port_net [lindex $inputs $chain]]
+    foreach inst $members {
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect $source_net
+      set source_net [scan_output_net $inst]
+    }
+    scan_drive_output [lindex $outputs $chain] $source_net $gate_port
+    lappend lengths [llength $members]
+  }
+  puts "FLOW-SCAN: $chain_count chains, lengths $lengths"
+  return $lengths
+}
+
+# A chain must not end on a synchronizer's first stage, so such a flop
+# is moved to the head of its chain.
+proc scan_move_from_end {members avoid_last} {
+  set moved {}
+  while {[llength $members] > 1 && [regexp $avoid_last [[lindex $members end] getName]]} {
+    lappend moved [lindex $members end]
+    set members [lrange $members 0 end-1]
+    if {[llength $moved] > 8} {
+      flow_fail "chain ends in a run of synchronizer stages"
+    }
+  }
+  return [concat $moved $members]
+}
+
+proc scan_order_compare {a b} {
+  set row_a [lindex $a 0]
+  set row_b [lindex $b 0]
+  if {$row_a != $row_b} {
+    return [expr {$row_a < $row_b ? -1 : 1}]
+  }
+  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
+}
+
+proc scan_port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    flow_fail "scan port $port not found"
+  }
+  return [$bterm getNet]
+}
+
+# The chain reads Q, which every scan flop of the kit has; a flop whose
+# Q is unloaded gets a fresh net.
+proc scan_output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "scan_q_[scan_net_index]"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc scan_net_index {} {
+  global scan_net_counter
+  if {![info exists scan_net_counter]} {
+    set scan_net_counter 0
+  }
+  return [incr scan_net_counter]
+}
+
+# A scan output port is tied low in the RTL: the port is moved to a
+# net of its own, driven by the chain through a buffer beside the pin,
+# or through an AND with the gate port where the port must stay 0
+# outside test mode, and the cells that drove the constant are removed.
+proc scan_drive_output {port chain_net gate_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    flow_fail "scan port $port not found"
+  }
+  set old_net [$bterm getNet]
+  if {[$old_net getName] eq $port} {
+    $old_net rename "${port}_tied"
+  }
+  set port_net [odb::dbNet_create $block $port]
+  $bterm connect $port_net
+  remove_dead_drivers $old_net
+
+  set index [scan_net_index]
+  if {$gate_port eq ""} {
+    set master [[ord::get_db] findMaster [flow_setting FLOW_SCAN_BUFFER sg13g2_buf_2]]
+    set driver [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    [$driver findITerm A] connect $chain_net
+  } else {
+    set master [[ord::get_db] findMaster [flow_setting FLOW_SCAN_GATE sg13g2_and2_1]]
+    set driver [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    [$driver findITerm A] connect $chain_net
+    [$driver findITerm B] connect [scan_port_net $gate_port]
+  }
+  [$driver findITerm X] connect $port_net
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+# Removes the cells that drove a net which has lost its last load, and
+# so on back through buffers and ties, which the RTL's constant left.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(tiehi|tielo|buf_[0-9]+|inv_[0-9]+)$} [[$inst getMaster] getName]]} {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $input
+  }
+}
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+# Utilization counts standard cells without fill and decap over the
+# placement rows, which stop short of every macro.
+proc report_placed_design {dir} {
+  set cells [std_cell_area]
+  set rows  [row_area]
+  set wns   [worst_slack -max]
+  set tns   [total_negative_slack -max]
+  set hold  [worst_slack -min]
+  set stream [open [file join $dir placed.rpt] w]
+  foreach {label value} [list \
+      cell_area_um2   $cells \
+      row_area_um2    $rows \
+      utilization     [expr {$cells / $rows}] \
+      setup_wns_ns    [expr {min(0.0, $wns)}] \
+      setup_tns_ns    $tns \
+      worst_setup_ns  $wns \
+      worst_hold_ns   $hold \
+      instances       [llength [[ord::get_db_block] getInsts]]] {
+    puts $stream [format "%-16s %.4f" $label $value]
+    puts [format "FLOW-PLACED: %-16s %.4f" $label $value]
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $dir setup_paths.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir limits.rpt]
+}

@@ -1,0 +1,66 @@
+# ============================================================
+# place.tcl : placement, scan stitching and repair of mtd_part
+# ============================================================
+
+set density_headroom 0.10
+set place_until      [flow_setting FLOW_PLACE_UNTIL detailed]
+set reports          [flow_setting FLOW_OUT]
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+
+set density [expr {min(0.90, [std_cell_area] / [row_area] + $density_headroom)}]
+global_placement -timing_driven -density $density -random_seed 1
+
+# ------------------------------------------------------------
+# Scan stitching
+# ------------------------------------------------------------
+
+# Chains follow the placed flops, so they are stitched only now.
+set scan_step stitch
+source [file join $flow_block_dir scan.tcl]
+detailed_placement
+check_constraints
+
+if {$place_until eq "global"} {
+  return
+}
+save_stage 3_1_global
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+# scan_en fans out to every flop; repair_design builds its buffer
+# tree against the library's fanout and slew limits.
+estimate_parasitics -placement
+repair_design
+
+# Setup repair runs only where repair_design left a miss, and keeps the
+# logic and pin order, so the netlist stays easy to prove equal.
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -skip_pin_swap
+}
+
+# ------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------
+
+detailed_placement
+improve_placement
+
+# The improvement moves cells along their nets and can stretch a few
+# nets into macro pins past their slew limit, so repair runs once more
+# on the final places.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+report_placed_design $reports

@@ -1,0 +1,62 @@
+# ============================================================
+# scan.tcl : scan flop swap and chain stitching of mtd_top
+# ============================================================
+
+# The top's chains hold top flops alone: partitions keep chains of
+# their own on scan_in[15:8] to scan_in[39:32].
+set scan_chain_count  [flow_setting FLOW_SCAN_CHAINS 8]
+set scan_enable_port  scan_en
+set scan_band_height  [expr {8 * 3.78}]
+
+# First stages of synchronizers, which no chain may end on.
+set scan_avoid_last   {(sync|reset)_stage1(_reg)?(\$\S*)?$}
+
+set scan_pairs {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+if {![info exists scan_step]} {
+  set scan_step swap
+}
+
+# ------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------
+
+if {$scan_step eq "swap"} {
+  set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+  scan_swap_flops $scan_pairs [$enable_net getName] {^$}
+  return
+}
+
+# ------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------
+
+set scan_flops {}
+set scan_masters [dict values $scan_pairs]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lappend scan_flops $inst
+  }
+}
+
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_inputs  "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+
+# The top's scan outputs stay 0 outside test mode, as the partitions'
+# do through their clamps.
+set scan_lengths [scan_stitch $scan_flops $scan_chain_count $scan_band_height $scan_inputs $scan_outputs $scan_avoid_last test_mode]
+
+set report [open [file join [flow_setting FLOW_OUT] scan_chains.rpt] w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  puts $report [format "chain %-3d %6d" $chain [lindex $scan_lengths $chain]]
+}
+close $report
