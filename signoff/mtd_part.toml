@@ -1,0 +1,45 @@
+# ============================================================
+# mtd_part.toml : sign-off configuration of the partition
+# ============================================================
+
+include = "signoff/mtd_part.limits.toml"
+design  = "designs/mtd_part.json"
+
+[files]
+synth = "build/mtd_part/synth/mtd_part.v"
+def   = "build/mtd_part/final/mtd_part.def"
+gds   = "build/mtd_part/final/mtd_part.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# modes
+# port budgets
+# Every partition port is registered on both sides. The top's side,
+# with the spine wires, takes 60% of the period and the partition keeps
+# 40% between its pin and its first or last register.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.808]
+output_ns = [0.0, 6.808]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mtd_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mtd_part.shift.sdc"]

@@ -1,0 +1,33 @@
+# ============================================================
+# mtd_top.toml : sign-off configuration of the top
+# ============================================================
+
+include = "signoff/mtd_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mtd_top/synth/mtd_top.v"
+def   = "build/mtd_top/final/mtd_top.def"
+gds   = "build/mtd_top/final/mtd_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "mtd_part"
+lef  = "build/mtd_part/views/mtd_part.lef"
+gds  = "build/mtd_part/final/mtd_part.gds"
+lib  = { slow = "build/mtd_part/views/mtd_part_slow.lib", typical = "build/mtd_part/views/mtd_part_typ.lib", fast = "build/mtd_part/views/mtd_part_fast.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mtd_top.func.sdc"]
+
+[[mode]]
+name = "standby"
+sdc  = ["constraints/mtd_top.standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mtd_top.shift.sdc"]
