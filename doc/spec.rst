@@ -336,45 +336,84 @@ The partition units are listed below.
    Unit                 Function
    ==================== ===========================================================================
    ``mtd_part_input``   Segment input registers, event queue, window index, store writes
-   ``mtd_store``        Store macro, its access schedule, pulse store and delay line
-   ``mtd_doppler``      One complex MAC lane, coefficient ROM, eight accumulators, magnitude
-   ``mtd_clutter_map``  Four map macros, 8-cell word buffer, recursive update, hysteresis
-   ``mtd_cfar``         Window of 2W+1 cells by 7 filters, running sums, threshold
+   ``mtd_store``        Store macro port, its arbitration and read capture
+   ``mtd_doppler``      Slot sequencer, one complex MAC lane, coefficient ROM, magnitude
+   ``mtd_clutter_map``  Four map macros, read-modify-write per decided cell, hysteresis
+   ``mtd_cfar``         Window of 2W+1 cells, running sums, delay line, threshold
    ``mtd_report``       Report format, report buffer, markers, dropped count
-   ``mtd_part_ctrl``    Reset, clear sweep of map and delay line, participation, status
+   ``mtd_part_ctrl``    Clear sweep of map and delay line, participation, CPI context, status
    ==================== ===========================================================================
 
 4.2 Events and participation
 ----------------------------
 
-The partition handles segment events in order of arrival. After its
-reset is released it clears its maps and delay line. It takes part in
-a CPI when the CPI's pulse-0 header arrives after the clear sweep has
-finished, and then processes every pulse of that CPI. In a CPI in
-which it does not take part it ignores cells, but it still sends one
-marker for the end of pulse 7.
+The partition handles segment events in order of arrival. Events pass
+the input registers into a queue of four entries, and the head of the
+queue leaves when its unit can take it. A pulse start or end of pulse
+leaves at once, a cell of pulse 0 to 6 when the store port is free, and
+a cell of pulse 7 when the lane has finished the slot of the previous
+cell.
+
+After its reset is released the partition clears its maps and delay
+line. It takes part in a CPI when the CPI's pulse-0 header arrives
+after the clear sweep has finished, and then processes every pulse of
+that CPI. In a CPI in which it does not take part it ignores cells, but
+it still sends one marker for the end of pulse 7.
+
+The pulse-0 header sets the CPI context (azimuth, fresh flag, the
+``cfg_`` values and the learning decision). The pulse-7 header copies
+it into the processing context that the CFAR, the map and the report
+format use, so a following CPI can start while the last cells of the
+previous one are still processed.
 
 4.3 Slot schedule
 -----------------
 
-On pulses 0 to 6 each cell is written into the pulse store. On pulse 7
-each cell starts a slot of 68 cycles, in which the store macro sees at
-most 4 reads of the pulse store and 6 accesses of the delay line.
+On pulses 0 to 6 each cell is written into the pulse store in the first
+cycle in which the store port is free. On pulse 7 each cell starts a
+slot of 68 cycles. Cycle 0 is the cycle in which the cell leaves the
+event queue, two cycles after its segment event. The products of one
+pulse are formed once in a two-stage multiplier (I and Q times the
+window weight w_p and times d_p = round(w_p / sqrt 2)), and each filter
+then adds or subtracts them as its coefficient signs say. This is exact,
+because every coefficient part is 0, plus or minus w_p, or plus or
+minus d_p.
 
-.. table:: Pulse-7 slot, for a cell arriving in cycle 0
+.. table:: Pulse-7 slot, for a cell leaving the queue in cycle 0
 
    ============ ==================================================================
    Cycles       Work
    ============ ==================================================================
-   1 to 5       Four reads of the cell's pulses 0 to 6
-   6 to 69      64 complex multiply-accumulates, pulse by pulse, filters inner
-   70 to 75     Magnitudes into the CFAR window; the window shifts
-   any          Delay-line reads and writes for the cell under test
+   1 to 4       Products of pulse 7, from the cell itself
+   6 to 54      Reads of pulses 0 to 6, one read for each pulse, every 8 cycles
+   9 to 60      Products of pulses 0 to 6, four in every 8 cycles
+   58 to 60     Delay-line reads for the cell that becomes the cell under test
+   8 to 71      64 complex multiply-accumulates, pulse 7 then 0 to 6, filters inner
+   68 to 75     Magnitudes of filters 0 to 7 enter the CFAR window, which shifts
+   68 to 73     Clutter-map read, update and masked write of the cell under test
+   73 to 80     Reports of the cell under test enter the report buffer, filter 0 first
+   after 75     Three delay-line writes of the cell under test, between lane reads
    ============ ==================================================================
 
-The lane starts the next cell's reads while the last multiply-
-accumulates of the previous cell run, so one cell leaves the lane every
-68 cycles.
+The next cell's slot starts no sooner than cycle 68, while the last
+multiply-accumulates and magnitudes of this cell run. The store port
+gives the clear sweep first priority, then the lane reads, then the
+delay-line writes and last the pulse-store writes.
+
+A cell is decided in the slot of the cell W places after it. When
+cells arrive every 68 cycles, its reports therefore leave ``rpt_data``
+W x 68 + 77 to W x 68 + 84 cycles after its own segment event.
+
+4.4 Markers
+-----------
+
+The end of pulse 7 queues a marker, with the CPI's azimuth when the
+partition took part and 0 otherwise. A queued marker is released once
+no pulse-7 cell has left the event queue for 120 cycles, which covers
+the last decision of the CPI, and it then enters the report buffer as
+section 5.6 says. The azimuths of four waiting markers are kept.
+Markers beyond them are counted and are sent after the kept ones with
+azimuth 0.
 
 5 Algorithms
 ============
@@ -506,6 +545,8 @@ of a cell is l = r - (240k - W), from 0 to 239+2W.
 
 The pulse store uses 1,024 words at W = 8 and at most 1,056 at W = 12,
 and the delay line 720, so the macro holds at most 1,776 live words.
+A pulse is written with a 32-bit write mask, and delay-line words are
+written whole, with the unused bits at 0.
 
 6.2 Map macros
 --------------
@@ -514,8 +555,17 @@ and the delay line 720, so the macro holds at most 1,776 live words.
 of the azimuth cell, and the word is {azimuth cell bits 5:0, o / 8},
 30 words at a stride of 32. Owned cell o is byte o mod 8 of its word,
 at bits 8(o mod 8)+7 to 8(o mod 8). Only the macro of the CPI's azimuth
-cell is enabled in a CPI, and it sees one read and one write for every
-8 decided cells.
+cell is enabled in a CPI, and it sees one read and one byte-masked
+write for every decided cell.
+
+6.3 Clear sweep
+---------------
+
+The clear sweep runs for 2,048 cycles from the release of the partition
+reset. It writes level 127 with the hysteresis bit clear into every
+byte of all four map macros, one address a cycle in all four at once,
+and 0 into the 720 delay-line words in its first 720 cycles.
+``sts_ready`` rises in the cycle after the last write.
 
 7 Verification figures
 ======================
