@@ -27,7 +27,7 @@ The findings on limits, errors and mode changes are listed below.
    ==== ======== ========================================================= ============================================================= ==============================
    ID   Severity Failing case                                              Fix                                                           Covered by
    ==== ======== ========================================================= ============================================================= ==============================
-   L1   high     The domain is cut with the report port stalled; a merge   Clamps close combinationally on the fall of ``pwr_mtd_ok``;   ``power_cut``, standby
+   L1   high     The domain is cut with the report port stalled; a merge   Clamps close combinationally on the fall of ``pwr_mtd_ok``;   ``power_cycle``, standby
                  stage holds an unknown report and ``rpt_valid`` goes      only the release is synchronized and sequenced                four-state simulation
                  unknown before the synchronized power-good closes the
                  clamps
@@ -36,11 +36,11 @@ The findings on limits, errors and mode changes are listed below.
                  ``scan_en`` to 0 on about half the cycles
    L3   high     After a clear every clutter cell is detected, its         The map learns for ``learn_scans`` scans after a clear, with  ``map_learning``
                  hysteresis bit is set and the map never learns            no filter-0 reports
-   L4   high     A mid-CPI ring load or partition release mixes pulses     Settings apply at pulse 0; a partition takes part only from   ``ring_mid_cpi``,
+   L4   high     A mid-CPI ring load or partition release mixes pulses     Settings apply at pulse 0; a partition takes part only from   ``config_mid_cpi``,
                  from different settings or unwritten store words          a pulse 0 after its clear sweep; extent changes mark the CPI  ``power_cycle``
                                                                            fresh
    L5   medium   A ring load during core reset was lost silently, and a    Load is a request held until the core acknowledges;           ``ring_reset_sweep``,
-                 ``ring_rst_n`` after a load let the core copy a cleared   refused in core reset; outcome in ``load_status``             ``ring_refused``
+                 ``ring_rst_n`` after a load let the core copy a cleared   refused in core reset; outcome in ``load_status``             ``reset_core``
                  ring
    ==== ======== ========================================================= ============================================================= ==============================
 
@@ -60,9 +60,9 @@ The findings on budgets are listed below.
                  W = 12                                                    after trial synthesis
    B3   medium   Four chains a partition cannot stay within 5% as W        Chain counts of both levels set from measured flip-flop       Floorplan and scan check
                  moves                                                     counts at one target length                                   script
-   B4   medium   TM2.bR was applied only between two wide lines; a narrow  The rule is applied where either line is wider than 5 um     Own TM2.bR check
-                 strap 2 um from a wide one fails DRC
-   B5   low      The utilization target depended on an unstated halo,     Utilization is cell area over rows that stop 10 um from       Floorplan check script
+   B4   medium   TM2.bR was applied only between two wide lines; a         The rule is applied where either line is wider than 5 um      Own TM2.bR check
+                 narrow strap 2 um from a wide one fails DRC
+   B5   low      The utilization target depended on an unstated halo,      Utilization is cell area over rows that stop 10 um from       Floorplan check script
                  and differs from the sign-off command's figure            every macro
    ==== ======== ========================================================= ============================================================= ==============================
 
@@ -76,15 +76,15 @@ The findings on ordinary operation are listed below.
    ==== ======== ========================================================= ============================================================= ==============================
    ID   Severity Failing case                                              Fix                                                           Covered by
    ==== ======== ========================================================= ============================================================= ==============================
-   O1   medium   At the sweep ends only half the reference cells hold      Cells carry their absolute range and a void flag; the         ``sweep_ends``,
-                 data, and partition 0 receives 248 cells, so counting     threshold is scaled to the reference cells that hold data     ``short_extent``
+   O1   medium   At the sweep ends only half the reference cells hold      Cells carry their absolute range and a void flag; the         ``extents``
+                 data, and partition 0 receives 248 cells, so counting     threshold is scaled to the reference cells that hold data
                  misplaces its owned cells
    O2   medium   Registered on both sides, the partition sees ready a      ``rpt_`` is valid/stop, stop acts within two cycles, and      ``backpressure``
                  cycle late and loses or repeats a report                  each merge stage has a skid buffer
-   O3   medium   A clock gate that stops while a report waits leaves       A gate closes only while its partition reports itself idle    ``blank_stall``
+   O3   medium   A clock gate that stops while a report waits leaves       A gate closes only while its partition reports itself idle    ``stall_order``
                  ``rpt_valid`` frozen high and the merge repeats it
-   O4   low      After a reset or a blanked sector the previous-CPI sums   Such a CPI is fresh and uses its own window alone             ``sweep_ends``,
-                 are zero or from a distant azimuth                                                                                      ``blank_stall``
+   O4   low      After a reset or a blanked sector the previous-CPI sums   Such a CPI is fresh and uses its own window alone             ``extents``,
+                 are zero or from a distant azimuth                                                                                      ``stall_order``
    ==== ======== ========================================================= ============================================================= ==============================
 
 2.4 Second round
@@ -99,12 +99,12 @@ The second round worked four cases through the specification.
    ==== ======== ========================================================= ============================================================= ==============================
    S1   high     Cells opened after the learning period still hold level   The clear writes an unlearnt level (127); a cell holding it   ``map_learning``
                  0, so steady clutter is reported on every scan            takes the measured level on its first visit with no report
-   S2   high     The clamps close at different times on valid and data,    Three plain registers behind the clamps, one more than the    ``power_cut``
+   S2   high     The clamps close at different times on valid and data,    Three plain registers behind the clamps, one more than the    ``power_cycle``
                  so a report in flight can be taken valid but corrupt      synchronizer; their contents are dropped when the
                                                                            synchronized power-good falls
    S3   high     ``ring_rst_n`` during the core's copy mixes old settings  The core copies from a holding register that ``ring_rst_n``   ``ring_reset_sweep``
                  and zeros                                                 does not clear and the handshake holds steady
-   S4   high     Under a long stall an end-of-CPI report overtakes, or     Each partition sends a marker through its report buffer; the  ``long_stall``
+   S4   high     Under a long stall an end-of-CPI report overtakes, or     Each partition sends a marker through its report buffer; the  ``stall_order``
                  follows, reports of the wrong CPI                         merge passes a barrier only when every live partition's
                                                                            marker has arrived
    ==== ======== ========================================================= ============================================================= ==============================

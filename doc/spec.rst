@@ -444,7 +444,7 @@ The accumulators are exact:
 
   re = floor(A_re / 2^14), im = floor(A_im / 2^14)
 
-  a = |re|, b = |im|
+  a = abs(re), b = abs(im)
 
   m_k = min(65535, floor((max(a, b) + floor(min(a, b) / 2)) / 4))
 
@@ -533,15 +533,15 @@ of a cell is l = r - (240k - W), from 0 to 239+2W.
 
 .. table:: Store macro words
 
-   ================= ========================= =====================================================
-   Words             Content                   Layout
-   ================= ========================= =====================================================
-   4l to 4l+3        Pulses 0 to 6 of cell l   Pulse p in word 4l + p/2, bits 31:0 for even p,
-                                               63:32 for odd p, as {I, Q}
-   1056+3o to +2     Delay line of owned cell o Word 0 S[3], S[2], S[1] in bits 62:0 (21 bits each),
-                                               word 1 S[6], S[5], S[4], word 2 n at bits 25:21 and
-                                               S[7] at bits 20:0
-   ================= ========================= =====================================================
+   ================= =========================== =====================================================
+   Words             Content                     Layout
+   ================= =========================== =====================================================
+   4l to 4l+3        Pulses 0 to 6 of cell l     Pulse p in word 4l + p/2, bits 31:0 for even p,
+                                                 63:32 for odd p, as {I, Q}
+   1056+3o to +2     Delay line of owned cell o  Word 0 S[3], S[2], S[1] in bits 62:0 (21 bits each),
+                                                 word 1 S[6], S[5], S[4], word 2 n at bits 25:21 and
+                                                 S[7] at bits 20:0
+   ================= =========================== =====================================================
 
 The pulse store uses 1,024 words at W = 8 and at most 1,056 at W = 12,
 and the delay line 720, so the macro holds at most 1,776 live words.
