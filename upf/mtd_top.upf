@@ -36,15 +36,17 @@ add_pst_state run     -pst mtd_states -state {ON ON GND}
 add_pst_state standby -pst mtd_states -state {ON OFF GND}
 
 # isolation
-# The clamps are plain AND and OR gates written in the RTL (instances
-# u_clamp* in the top), so the strategy names them rather than asking
-# for inserted cells. Outputs whose idle value is 1 (sts_idle) clamp high.
+# The clamps are plain AND and OR gates written in the RTL (cells
+# u_clamp_* in u_clamp0 to u_clamp3), so the strategy names them rather
+# than asking for inserted cells. Outputs whose idle value is 1
+# (sts_idle) clamp high. The enable is clamp_close of the power control,
+# which rises at the fall of pwr_mtd_ok without waiting for a clock.
 set_isolation iso_mtd_low \
     -domain PD_MTD \
     -applies_to outputs \
     -clamp_value 0 \
     -isolation_supply_set PD_AO.primary \
-    -isolation_signal u_power_ctrl/iso \
+    -isolation_signal u_power/clamp_close \
     -isolation_sense high \
     -location parent
 
@@ -53,7 +55,7 @@ set_isolation iso_mtd_high \
     -elements {u_part0/sts_idle u_part1/sts_idle u_part2/sts_idle u_part3/sts_idle} \
     -clamp_value 1 \
     -isolation_supply_set PD_AO.primary \
-    -isolation_signal u_power_ctrl/iso \
+    -isolation_signal u_power/clamp_close \
     -isolation_sense high \
     -location parent
 
