@@ -2,7 +2,7 @@
 # ============================================================
 # simulate.sh : four-state simulator commands for the benches
 # ============================================================
-# simulate.sh build|run BENCH CACHE THREADS FILES... [+PLUSARGS...]
+# simulate.sh build|run|netlist|trace BENCH CACHE THREADS FILES... [+PLUSARGS...]
 
 set -u
 
@@ -20,6 +20,14 @@ case $action in
     run)
         exec poppy sim --top "$bench" --timescale 1ns/1ps -DFUNCTIONAL \
             --threads "$threads" --seed 1 --cache "$cache" "$@"
+        ;;
+    netlist)
+        exec poppy sim --top "$bench" --timescale 1ns/1ps -nospecify \
+            --threads "$threads" --seed 1 --cache "$cache" "$@"
+        ;;
+    trace)
+        exec poppy sim --top "$bench" --timescale 1ns/1ps -nospecify \
+            --threads "$threads" --seed 1 --cache "$cache" "$@" +vcd_arrays
         ;;
     *)
         echo "simulate.sh: unknown action $action"
