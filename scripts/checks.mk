@@ -1,0 +1,120 @@
+# ============================================================
+# checks.mk : own checks that the sign-off does not make
+# ============================================================
+
+CHECKS := $(BUILD)/checks
+
+# inputs, each one a path that may point at a later netlist or layout
+SCAN_PART_NETLIST ?= $(BUILD)/mtd_part/layout/3_place.v
+SCAN_PART_REPORT  ?= $(BUILD)/mtd_part/layout/scan_chains.rpt
+SCAN_TOP_NETLIST  ?= $(BUILD)/mtd_top/layout/3_place.v
+SCAN_TOP_REPORT   ?= $(BUILD)/mtd_top/layout/scan_chains.rpt
+XSTATE_NETLIST    ?= $(BUILD)/mtd_top/synth/mtd_top.v
+CLAMP_NETLIST     ?= $(BUILD)/mtd_top/synth/mtd_top.v
+CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
+TM2_DEF           ?= $(BUILD)/mtd_top/layout/3_place.def
+TM2_LEFS          ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                     $(BUILD)/mtd_part/views/mtd_part.lef
+POWER_FULL_REPORT ?= $(BUILD)/signoff/mtd_top/report.json
+POWER_IDLE_REPORT ?= $(BUILD)/signoff/mtd_top-idle/report.json
+
+.PHONY: own-checks own-checks-bad \
+        check-scan-part check-scan-top check-scan-bad \
+        check-xstate-reset check-xstate-standby check-xstate-netlist \
+        check-xstate-reset-bad check-xstate-standby-bad \
+        check-clamps check-clamps-bad check-tm2 check-tm2-bad \
+        check-idle-power check-idle-power-bad
+
+# check-idle-power stays out until the sign-off power runs exist.
+own-checks: check-scan-part check-scan-top check-xstate-reset check-xstate-standby \
+            check-xstate-netlist check-clamps check-tm2
+
+own-checks-bad: check-scan-bad check-xstate-reset-bad check-xstate-standby-bad \
+                check-clamps-bad check-tm2-bad check-idle-power-bad
+
+# A bad input passes only when its check ran and found the fault (exit 1);
+# exit 0 is a missed fault and exit 2 a check that could not run.
+# $(call expect_fault,NAME,COMMAND)
+expect_fault = status=0; $(2) || status=$$?; \
+    if [[ $$status -ne 1 ]]; then echo "FAIL $(1): bad input not caught (exit $$status)"; exit 1; fi; \
+    echo "PASS $(1): bad input caught"
+
+# ------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------
+
+check-scan-part:
+	python3 scripts/check_scan_shift.py --level part --netlist $(SCAN_PART_NETLIST) \
+	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_part --threads $(THREADS)
+
+check-scan-top:
+	python3 scripts/check_scan_shift.py --level top --netlist $(SCAN_TOP_NETLIST) \
+	    --report $(SCAN_TOP_REPORT) --part-netlist $(SCAN_PART_NETLIST) --part-report $(SCAN_PART_REPORT) \
+	    --work $(CHECKS)/scan_top --threads $(THREADS)
+
+check-scan-bad:
+	python3 scripts/mutate_netlist.py --netlist $(SCAN_PART_NETLIST) \
+	    --edits tests/cases/scan_shift/broken_link.edit --output $(CHECKS)/scan_bad/mtd_part.v
+	$(call expect_fault,scan_shift,python3 scripts/check_scan_shift.py --level part --netlist $(CHECKS)/scan_bad/mtd_part.v \
+	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_bad --threads $(THREADS))
+
+# ------------------------------------------------------------
+# Four-state reset and standby
+# ------------------------------------------------------------
+
+check-xstate-reset:
+	python3 scripts/check_xstate.py --test reset --work $(CHECKS)/xstate_rtl --threads $(THREADS)
+
+check-xstate-standby:
+	python3 scripts/check_xstate.py --test standby --work $(CHECKS)/xstate_rtl --threads $(THREADS)
+
+check-xstate-netlist:
+	python3 scripts/check_xstate.py --test reset --netlist $(XSTATE_NETLIST) \
+	    --work $(CHECKS)/xstate_netlist --threads $(THREADS)
+	python3 scripts/check_xstate.py --test standby --netlist $(XSTATE_NETLIST) \
+	    --work $(CHECKS)/xstate_netlist --threads $(THREADS)
+
+check-xstate-reset-bad:
+	$(call expect_fault,xstate_reset,python3 scripts/check_xstate.py --test reset \
+	    --patch tests/cases/xstate_reset/unreset_count.patch --work $(CHECKS)/xstate_reset_bad --threads $(THREADS))
+
+check-xstate-standby-bad:
+	$(call expect_fault,xstate_standby,python3 scripts/check_xstate.py --test standby \
+	    --patch tests/cases/xstate_standby/no_async_clamp.patch --work $(CHECKS)/xstate_standby_bad --threads $(THREADS))
+
+# ------------------------------------------------------------
+# Clamps
+# ------------------------------------------------------------
+
+check-clamps:
+	python3 scripts/check_clamps.py --netlist $(CLAMP_NETLIST) --part-ports $(CLAMP_PART_PORTS) \
+	    --upf upf/mtd_top.upf --list $(CHECKS)/clamps/clamp_list.tsv
+
+check-clamps-bad:
+	python3 scripts/mutate_netlist.py --netlist $(CLAMP_NETLIST) \
+	    --edits tests/cases/clamps/removed_clamp.edit --output $(CHECKS)/clamps_bad/mtd_top.v
+	$(call expect_fault,clamps,python3 scripts/check_clamps.py --netlist $(CHECKS)/clamps_bad/mtd_top.v \
+	    --part-ports $(CLAMP_PART_PORTS) --upf upf/mtd_top.upf --list $(CHECKS)/clamps_bad/clamp_list.tsv)
+
+# ------------------------------------------------------------
+# TopMetal2 spacing
+# ------------------------------------------------------------
+
+check-tm2:
+	python3 scripts/check_tm2_spacing.py --def $(TM2_DEF) $(addprefix --lef ,$(TM2_LEFS)) \
+	    --markers $(CHECKS)/tm2/markers.txt
+
+check-tm2-bad:
+	$(call expect_fault,tm2_spacing,python3 scripts/check_tm2_spacing.py --def tests/cases/tm2_spacing/planted_strap.def \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --markers $(CHECKS)/tm2_bad/markers.txt)
+
+# ------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------
+
+check-idle-power:
+	python3 scripts/check_idle_power.py --full $(POWER_FULL_REPORT) --idle $(POWER_IDLE_REPORT)
+
+check-idle-power-bad:
+	$(call expect_fault,idle_power,python3 scripts/check_idle_power.py \
+	    --full tests/cases/idle_power/full.json --idle tests/cases/idle_power/idle.json)
