@@ -36,13 +36,15 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
 PART_CI_DONE    ?= $(PART_SYNTH)/done
 PART_EARLY      ?= $(PART_SYNTH)/mtd_part.v
 
-.PHONY: ci synth-part synth-top equiv-part early early-part early-top test signoff FORCE
+.PHONY: ci synth-part synth-top equiv-part early early-part early-top test signoff \
+        layout timing-part timing-top FORCE
 
 ci: place-part equiv-part early
 
@@ -119,6 +121,17 @@ early-top: $(TOP_SYNTH)/done
 
 test:
 	bash tb/run_bench.sh
+
+layout: layout-part layout-top
+
+# Timing of each level's final layout, the part of sign-off that layout work is judged by.
+SIGNOFF_CORES := 8
+
+timing-part: layout-part
+	signoff run signoff/mtd_part.toml --only slack,electrical,clocks --out $(BUILD)/signoff/part_timing -j $(SIGNOFF_CORES)
+
+timing-top: layout-top
+	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
 signoff:
 	signoff run signoff/mtd_part.toml

@@ -16,7 +16,19 @@ grid is on TopMetal2.
 
 The flow scripts are in ``flow/`` and run by the make targets below.
 Each stage writes a database, a DEF and a netlist into the level's
-``layout`` folder under ``build/``.
+``layout`` folder under ``build/``, and each stage after placement
+reruns when its own script, the common scripts or the stage before it
+change.
+
+The flow reads the flow platform's technology LEF, cell LEF, SRAM LEF
+and cell Liberty, which are the views that sign-off reads. The
+platform's technology LEF names its generated vias ``viagen56`` and
+``viagen67`` where the kit's names ``viaTop1Array`` and
+``viaTop2Array``, so a database made from the kit's LEF cannot be read
+by sign-off. The SRAM's Liberty is the kit's: the platform's copy
+differs in one line only, a load limit of 6.4e-14 pF on the data
+outputs, which no wire meets. Parasitics are estimated with the
+platform's layer values and extracted with its pattern rules.
 
 .. table:: Layout targets
 
@@ -25,18 +37,34 @@ Each stage writes a database, a DEF and a netlist into the level's
    =================== ===============================================================
    ``floorplan-part``  Outline, macros, rows, pins, scan flop swap, power grid
    ``gpl-part``        Global placement and scan stitching of the partition
-   ``place-part``      Repair, detailed placement, picture and floorplan check
+   ``place-part``      Port buffers, repair, detailed placement, picture, floorplan check
+   ``cts-part``        Clock tree, SDC read again, setup and hold repair
+   ``grt-part``        Global route, repair on routes, antenna repair
+   ``route-part``      Detailed route
+   ``eco-part``        Repair on extracted wires of the routed database
+   ``final-part``      Fill, final database, DEF, netlist, SPEF, picture, GDS
    ``abstract-part``   LEF abstract and slow, typical and fast timing views
+   ``layout-part``     ``final-part`` and ``abstract-part``
    ``floorplan-top``   Die, partitions, clock gates, pins, scan swap, power grid
-   ``place-top``       Placement, stitching, repair, picture and floorplan check
+   ``place-top``       Placement, stitching, port buffers, repair, floorplan check
+   ``cts-top``         Clock trees, SDC read again, setup and hold repair
+   ``grt-top``         Hold repair in shift, global route, antenna repair
+   ``route-top``       Detailed route
+   ``eco-top``         Repair on extracted wires of the routed database
+   ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
+   ``layout-top``      ``final-top``
    =================== ===============================================================
 
+``make timing-part`` and ``make timing-top`` run the timing groups of
+sign-off (slack, electrical, clocks) on each level's final layout.
+
 Every figure in this document comes from the layout runs of this
-revision (``make place-part``, then ``make place-top``) on the netlists
-that synthesis wrote from its RTL. The derived values are printed by the
-flow into ``floorplan.rpt`` and ``placed.rpt`` of each level's layout
-folder. Timing at placement uses ideal clocks and estimated wires, so
-all slacks here are estimates.
+revision (``make layout-part``, then ``make layout-top``) on the
+netlists that synthesis wrote from its RTL, and from the sign-off
+timing runs named in section 9. The derived values are printed by the
+flow into ``floorplan.rpt``, ``placed.rpt`` and one report per later
+stage (``4_cts.rpt`` and so on) in each level's layout folder. Slacks
+at placement use ideal clocks and estimated wires and are estimates.
 
 2 Partition floorplan
 =====================
@@ -283,6 +311,12 @@ A tap reaches 10 um either side of its strap's centre, which leaves
 13.18 um to the next strap, and its run beside the neighbours' ends
 is shorter than 50 um.
 
+The platform's technology LEF has no spacing table for TopMetal2, so
+neither the router nor its checker knows this rule. The top's grid
+step therefore checks every pair of TopMetal2 shapes itself and stops
+on a pair closer than 5 um that runs side by side for over 50 um where
+either is wider than 5 um. The run checked 272 shapes and found none.
+
 4.4 IR drop
 -----------
 
@@ -329,26 +363,87 @@ section 7).
    mtd_top    5,664    708
    ========== ======== ================
 
-6 Clock plan
-============
+6 Clock trees
+=============
+
+6.1 Plan
+--------
 
 ``clk`` enters at the west end of the spine and passes the clock
-multiplexer to the top's tree. Each partition's ``clk`` pin is driven
-by its gate in the spine right below it, and each partition builds
-its own tree from that pin. ``ring_clk`` stays in the spine.
+multiplexer ``u_clk_mux`` to the top's tree, which reaches the top
+registers and the four partition clock gates ``u_gate0`` to
+``u_gate3``. Each gate is fixed in the spine right under its
+partition's ``clk`` pin, and each partition builds its own tree from
+that pin. ``ring_clk`` passes ``u_ring_clk_mux`` to a tree of its own
+in the spine. In shift both multiplexers pass ``scan_clk`` into the
+same trees.
 
-The trees are not built yet: the clock step of both levels is empty,
-and placement times both levels with ideal clocks. The partition's
-timing views therefore carry no insertion delay, and the skew between
-the top's tree and the partitions' trees is open until the trees are
-built.
+6.2 Settings
+------------
+
+Both levels build their trees with the settings below. The kit's
+fanout limit of 8 holds on clock nets too, so no leaf cluster takes
+more than 8 sinks.
+
+.. table:: Tree settings
+
+   ============================ ========== =========================================
+   Setting                      Value      Reason
+   ============================ ========== =========================================
+   Sinks per leaf cluster       8          Fanout limit of the cell library
+   Distance between buffers     400 um     160 um gave a trunk of 21 levels
+   Skew limit                   0.15 ns    Bound on the skew spent on timing
+   Hold margin after the tree   0.10 ns    Hold into the SRAMs and extraction
+   ============================ ========== =========================================
+
+Once the tree stands, the SDC is read again with ``clock_tree_built``
+set, so the port budgets count from the registers' mean clock arrival,
+and setup and hold are repaired at the slow and fast corners together.
+The partition's views then carry its insertion delay, which the top's
+tree balances against its own registers.
+
+6.3 Results
+-----------
+
+The trees of the run are listed below (from the tree builder's
+report, estimated wires).
+
+.. table:: Clock trees of the run
+
+   ========== ========== ========= ========= ================== ============
+   Level      Clock      Sinks     Buffers   Latency (ns)       Levels
+   ========== ========== ========= ========= ================== ============
+   mtd_part   clk        5,290     830       1.58 to 1.70       12
+   mtd_top    clk        4,753     809       2.72 to 4.39       20 to 31
+   mtd_top    ring_clk   915       166       1.43 to 1.45       12
+   ========== ========== ========= ========= ================== ============
+
+The top's range of ``clk`` includes the partition gates, which the
+tree reaches earlier by the partitions' own insertion delay.
+
+6.4 Hold in shift
+-----------------
+
+The scan chains of the top run through ring and core registers alike.
+In shift both trees carry ``scan_clk``, so a chain hop between a ring
+register (about 1.4 ns of latency) and a core register (up to 4.4 ns)
+misses hold. The functional mode holds ``clk`` and ``ring_clk`` apart
+for hold and never times such a hop. The top therefore repairs hold in
+a run of its own on the shift SDC after the tree (``4_1_shift``).
+That run took the worst hold slack in shift from -2.39 ns to
++0.32 ns at the slow corner and from -1.34 ns to +0.10 ns at the fast
+one, for 62,000 um2 of delay cells (utilization from 55.7% to 62.2%).
 
 7 Placement
 ===========
 
-Both levels run timing-driven global placement, repair_design (and
-setup repair where a miss remains), detailed placement with
-improvement, and a last repair_design on the final places. Timing is
+Both levels run timing-driven global placement, buffers on the ports,
+repair_design (and setup repair where a miss remains), detailed
+placement with improvement, and a last repair_design on the final
+places. Every port that switches meets a buffer first, as sign-off
+requires: buffer_ports leaves out the ports that case analysis holds
+still in the functional mode (``scan_out`` and ``ring_load`` at the
+top), so these get a buffer of their own, held with dont_touch. Timing is
 at the slow corner (1.08 V, 125 C) with the SDC's 5% derates and
 uncertainty. The goal for this stage is a worst setup slack no worse
 than -0.57 ns (5% of the period) at both levels.
@@ -358,19 +453,160 @@ than -0.57 ns (5% of the period) at both levels.
    ========== ============ ============== ========== ========== ============ ============================
    Level      Cells area   Utilization    WNS (ns)   TNS (ns)   Worst hold   Layout folder
    ========== ============ ============== ========== ========== ============ ============================
-   mtd_part   522,603 um2  51.9%          0.00       0.00       -0.68 ns     ``build/mtd_part/layout``
-   mtd_top    508,418 um2  53.8%          0.00       0.00       0.20 ns      ``build/mtd_top/layout``
+   mtd_part   522,923 um2  51.9%          0.00       0.00       -0.67 ns     ``build/mtd_part/layout``
+   mtd_top    512,080 um2  54.1%          0.00       0.00       0.31 ns      ``build/mtd_top/layout``
    ========== ============ ============== ========== ========== ============ ============================
 
-The worst setup slack is +0.95 ns in the partition and +2.30 ns at
-the top. On 4 threads the partition's floorplan took 0.9 s, its
-placement 7.4 s and its three timing views 3.8 s, and the top's
-floorplan 0.8 s and placement 9.1 s. The partition's hold misses are into the SRAMs with ideal
-clocks and are left to repair after the tree. The layout pictures are
+The worst setup slack is +0.57 ns in the partition and +2.99 ns at
+the top. On 8 threads each level's floorplan and placement took about
+6 s. The partition's hold misses are into the SRAMs with ideal
+clocks and are repaired after the tree. The layout pictures are
 ``3_place.png`` in each layout folder.
 
-8 Checks
-========
+8 Routing
+=========
+
+8.1 Global route
+----------------
+
+Signals route on Metal1 to Metal5 in the partition and on Metal1 to
+TopMetal1 at the top. Global routing keeps a share of each layer's
+capacity in reserve for detailed routing, because a crowded Metal2
+slows it most. The shares are listed below.
+
+.. table:: Global route capacity reserve
+
+   =============== ========== ========== =====================
+   Level           Metal2     Metal3     Metal4 and above
+   =============== ========== ========== =====================
+   mtd_part        0.40       0.25       0.15
+   mtd_top         0.35       0.25       0.15
+   =============== ========== ========== =====================
+
+At 0.65 and 0.5 on Metal2 and Metal3 the partition's north band
+overflowed by 418 tracks where it meets the column gap, and the top by
+34 tracks on the gcells of the partitions' pin edge, which lie mostly
+over the blocks. Detailed routing starts only where no gcell edge is
+short of real tracks and the overflow against the reserved capacity
+is at most 10 tracks in the partition and 20 at the top. The run left
+3 and 11 tracks, all on edges with real tracks free.
+
+After the global route, setup and hold are repaired on the routes'
+estimates and the routes are updated. Antennas are repaired with
+``sg13g2_antennanp`` diodes at a 10% margin below the ratios, and
+checked. The partition's abstract carries the antenna values of its
+pins, so the top's check sees the nets that cross its edges.
+
+8.2 Detailed route and repair
+-----------------------------
+
+The router runs on 8 threads and ends with no marker at either
+level. A last pass opens a ring of wire that the router can leave on
+a net. The routed database is then extracted, and its remaining
+setup, hold and limit misses are repaired in a scripted change
+(``eco.tcl``): each round repairs on extracted wires, routes the
+changed nets and extracts again, and a round that loses is undone.
+The hold margin there is 0.05 ns.
+
+8.3 Fill
+--------
+
+Gaps in the rows are filled with ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` alone. The kit's decap cells break the M1.b rule
+and are not used. The flow stops if the final layout has a router
+marker, an antenna violation or a wiring fault.
+
+8.4 Results
+-----------
+
+The routed results of the run are listed below. Slacks are the
+flow's, on extracted wires with the nominal extraction rules at both
+corners, so they are estimates. Section 9 gives sign-off's.
+
+.. table:: Routed results of the run
+
+   ========== ============ ======== ========== ========== ========== ========== ========= =========
+   Level      Cells area   Util.    Setup      Hold       Setup      Hold       Overflow  Markers
+                                    slow (ns)  slow (ns)  fast (ns)  fast (ns)
+   ========== ============ ======== ========== ========== ========== ========== ========= =========
+   mtd_part   549,134 um2  54.5%    +0.67      +0.14      +2.99      +0.05      3         0
+   mtd_top    591,754 um2  62.6%    +3.10      +0.12      +4.86      +0.06      11        0
+   ========== ============ ======== ========== ========== ========== ========== ========= =========
+
+On 8 threads the partition went from netlist to GDS and views in
+about one minute (tree 12 s, global route 6 s, detailed route 9 s),
+and the top in about 50 s (detailed route 8 s). The pictures are
+``4_cts.png`` and ``6_final.png`` in each layout folder.
+
+9 Final views
+=============
+
+9.1 Files
+---------
+
+The final step writes the database, the DEF and the netlist before
+extraction, which drops the router's patches, then the SPEF of the
+nominal extraction. KLayout reads the DEF with the platform's LEF
+files and layer map, replaces each cell's LEF view by its layout
+(the platform's cell and SRAM GDS, and at the top the partition's
+GDS) and writes the GDS. Pins are drawn on the pin datatype of their
+layer with a text label, as the decks read them.
+
+.. table:: Final files
+
+   ===================================== =============================================
+   File                                  Content
+   ===================================== =============================================
+   ``build/LEVEL/final/LEVEL.odb``       Final database
+   ``build/LEVEL/final/LEVEL.def``       Final DEF, read by sign-off
+   ``build/LEVEL/final/LEVEL.v``         Netlist without fill cells
+   ``build/LEVEL/final/LEVEL.spef``      Nominal extraction
+   ``build/LEVEL/final/LEVEL.gds``       Merged GDS, read by sign-off
+   ``build/mtd_part/views/mtd_part.lef`` Abstract of the final partition
+   ``build/mtd_part/views/*.lib``        Timing views, slow, typ and fast
+   ===================================== =============================================
+
+9.2 Partition views
+-------------------
+
+Each timing view is written in a run of its own with one corner
+loaded, so it holds that corner's clock-to-output alone, from the
+extracted final layout and the functional SDC without its driving
+cell (``no_port_drivers``), which write_timing_model would otherwise
+count into every arc. The abstract blocks every layer that the
+partition uses over its whole area, and keeps the TopMetal1 supply
+stripes and the signal pins with their antenna values.
+
+9.3 Sign-off timing
+-------------------
+
+The timing groups of sign-off (``--only slack,electrical,clocks``)
+were run on the final layouts of this revision into
+``build/signoff/part_timing`` and ``build/signoff/top_timing``. Its
+results are listed below.
+
+.. table:: Sign-off timing of the run
+
+   ========== ========== ============ ============ ============ ============ ================
+   Level      Mode       Setup slow   Hold slow    Setup fast   Hold fast    Verdict
+   ========== ========== ============ ============ ============ ============ ================
+   mtd_part   func       +0.496 ns    +0.198 ns    +2.971 ns    +0.033 ns    Passed
+   mtd_part   shift      +25.3 ns     +0.198 ns    +27.1 ns     +0.033 ns    Passed
+   mtd_top    func       +2.995 ns    +0.131 ns    +4.905 ns    +0.085 ns    Passed
+   mtd_top    shift      +17.08 ns    -1.257 ns    +24.02 ns    -0.572 ns    Failed
+   ========== ========== ============ ============ ============ ============ ================
+
+The partition passed every slack, electrical and clock item, with a
+clock latency of 1.54 ns, a register skew of 0.27 ns and a port skew
+of 0.20 ns at the slow corner. The top's standby mode equals its
+functional mode. The top fails three items: 26 hold misses in shift
+on the holding-register crossing from the ring to the core, a port
+skew in shift of 2.01 ns against 1.5 ns, both from the 2.6 ns between
+the ring and core trees in shift (section 6.4), and the port buffer
+check on ``ring_load``.
+
+10 Checks
+=========
 
 The flow stops with a non-zero exit on any of the following.
 
@@ -382,6 +618,12 @@ The flow stops with a non-zero exit on any of the following.
   grid, turned against the plan or overlapping another.
 * A supply pin without a net, or a supply net that fails the grid
   check.
+* A pair of wide TopMetal2 shapes in the top's grid closer than the
+  kit's TM2.bR spacing (section 4.3).
+* A global route with a gcell edge short of real tracks, or with more
+  overflow than the level's limit (section 8.1).
+* A final layout with a router marker, an antenna violation or a
+  wiring fault, or a GDS cell without a layout.
 
 After placement, ``scripts/check_floorplan.py`` reads the placed DEF
 and the flow's settings and holds them to the plan: utilization at
@@ -394,12 +636,29 @@ synchronizer stage) and the routing layers against the locked limits.
 breaks the plan (``tests/cases/floorplan_bad``) and passes only if the
 check fails there.
 
-9 Open points
-=============
+11 Open points
+==============
 
-* Clock trees, routing, IR drop and the final timing views are not
-  done.
-* The partition's timing views are written from the placed database
-  with ideal clocks.
+* IR drop is not computed, because the workload's power is not yet
+  available to the layout flow.
+* The flow's own routed slacks use the nominal extraction rules at
+  both corners, where sign-off scales them by 1.12 at the slow corner
+  and 0.88 at the fast one.
+* Both levels leave a few tracks of global-route overflow against the
+  reserved capacity (3 and 11), on edges with real tracks free; the
+  detailed routes are clean.
+* The top fails sign-off in shift: 26 hold misses (-1.26 ns) and a
+  port skew of 2.01 ns, because the ring tree clocks about 2.6 ns
+  before the core tree there; and ``ring_load`` meets logic beside its
+  buffer. A ring tree delayed at its multiplexer to the core tree's
+  latency is the intended cure, and would save most of the 62,000 um2
+  of shift hold cells.
+* The top's ``clk`` tree reaches the partition gates 1.6 ns before
+  its last register and runs up to 31 levels along the spine.
 * Top signals on TopMetal1 run east-west, against the kit's preferred
   direction, because the supply bars use that layer.
+* The platform's SRAM Liberty, which sign-off reads, gives the data
+  outputs a load limit of 6.4e-14 pF; the flow repairs against the
+  kit's 0.064 pF.
+* DRC, LVS and the other sign-off groups were not run on these
+  layouts.

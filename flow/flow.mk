@@ -1,25 +1,40 @@
-# ============================================================
-# flow.mk : layout stages of the partition and the top
-# ============================================================
-
-OPENROAD    ?= openroad
+OPENROAD       ?= openroad
+KLAYOUT        ?= klayout
+LAYOUT_THREADS := 8
 
 PART_LAYOUT := $(BUILD)/mtd_part/layout
 PART_VIEWS  := $(BUILD)/mtd_part/views
+PART_FINAL  := $(BUILD)/mtd_part/final
 TOP_LAYOUT  := $(BUILD)/mtd_top/layout
+TOP_FINAL   := $(BUILD)/mtd_top/final
 
 PART_NETLIST ?= $(PART_SYNTH)/mtd_part.v
 TOP_NETLIST  ?= $(TOP_SYNTH)/mtd_top.v
 PART_LAYOUT_SDC ?= constraints/mtd_part.func.sdc
 TOP_LAYOUT_SDC  ?= constraints/mtd_top.func.sdc
+TOP_SHIFT_SDC   ?= constraints/mtd_top.shift.sdc
 
-FLOW_COMMON     := flow/lib.tcl flow/run.tcl flow/flow.mk
-PART_FLOW_FILES := $(FLOW_COMMON) $(sort $(wildcard flow/mtd_part/*.tcl))
-TOP_FLOW_FILES  := $(FLOW_COMMON) $(sort $(wildcard flow/mtd_top/*.tcl))
+# Placement stages hash the scripts that they run; each later stage
+# hashes its own step and the common files (stage_files).
+FLOW_COMMON     := flow/lib.tcl flow/run.tcl
+PLACE_STEPS     := setup floorplan scan pdn place
+PART_FLOW_FILES := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_part/$(step).tcl)
+TOP_FLOW_FILES  := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_top/$(step).tcl)
 
-KIT_LEFS  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-PART_LEFS := $(KIT_LEFS) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef
-TOP_LEFS  := $(KIT_LEFS) $(PART_VIEWS)/mtd_part.lef
+# $(call stage_files,BLOCK,STEPS)
+stage_files = $(FLOW_COMMON) $(foreach step,$(2),flow/$(1)/$(step).tcl)
+
+# The flow platform's views of the kit are those that sign-off reads.
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+PART_LEFS      := $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+TOP_LEFS       := $(PLATFORM_LEFS) $(PART_VIEWS)/mtd_part.lef
+CELL_GDS       := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+PART_GDS_CELLS := $(CELL_GDS) $(PLATFORM_DIR)/gds/$(SRAM_MACRO).gds
+TOP_GDS_CELLS  := $(CELL_GDS) $(PART_FINAL)/mtd_part.gds
+
+# Repair after the tree runs at the slow and fast corners together.
+REPAIR_CORNERS := slow fast
 
 # The placed, scan-stitched partition is what equivalence and the early
 # sign-off judge.
@@ -27,23 +42,33 @@ PART_CI_NETLIST := $(PART_LAYOUT)/3_place.v
 PART_CI_DONE    := $(PART_LAYOUT)/3_place.done
 PART_EARLY      := $(PART_LAYOUT)/3_place.def
 
-.PHONY: floorplan-part gpl-part place-part abstract-part floorplan-top place-top \
-        check-floorplan check-floorplan-bad
+.PHONY: floorplan-part gpl-part place-part cts-part grt-part route-part eco-part final-part \
+        abstract-part layout-part floorplan-top place-top cts-top grt-top route-top eco-top \
+        final-top layout-top check-floorplan check-floorplan-bad
 
 # ------------------------------------------------------------
 # Stage runner
 # ------------------------------------------------------------
 
+# Layout runs take their own thread count, which leaves the synthesis
+# stamps alone.
 # $(call layout_stage,BLOCK,OUT_DIR,STAGE,FROM,STEPS,LOG,SETTINGS)
 layout_stage = mkdir -p $(2) && env FLOW_BLOCK=$(1) FLOW_OUT=$(2) FLOW_STAGE=$(3) FLOW_FROM=$(4) \
-    FLOW_STEPS="$(5)" FLOW_THREADS=$(THREADS) $(7) \
-    $(call layout_run,flow/run.tcl) > $(2)/$(6).log 2>&1 \
+    FLOW_STEPS="$(5)" FLOW_THREADS=$(LAYOUT_THREADS) $(7) \
+    $(let THREADS,$(LAYOUT_THREADS),$(call layout_run,flow/run.tcl)) > $(2)/$(6).log 2>&1 \
     || { grep -E 'FLOW-|ERROR|Error' $(2)/$(6).log | tail -n 30; exit 1; }
 
 # $(call layout_picture,LEFS,DEF,PNG)
 layout_picture = env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(1)" FLOW_DEF=$(2) FLOW_IMAGE=$(3) \
-    $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(3:.png=.picture.log) 2>&1 \
+    $(OPENROAD) -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(3:.png=.picture.log) 2>&1 \
     || { tail -n 20 $(3:.png=.picture.log); exit 1; }
+
+# $(call stream_gds,DEF,LEFS,CELL_GDS,TOP,GDS)
+# The LEF/DEF reader finds relative LEF paths from the DEF's folder, so
+# every path is made absolute.
+stream_gds = $(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(1) -rd lefs="$(abspath $(2))" -rd layouts="$(abspath $(3))" \
+    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd top=$(4) -rd out=$(5) > $(5:.gds=.gds.log) 2>&1 \
+    || { tail -n 20 $(5:.gds=.gds.log); exit 1; }
 
 # ------------------------------------------------------------
 # Partition
@@ -52,10 +77,16 @@ layout_picture = env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(1)" FLOW_DEF=$(2) FL
 floorplan-part: $(PART_LAYOUT)/2_floorplan.odb
 gpl-part:       $(PART_LAYOUT)/3_1_global.done
 place-part:     $(PART_CI_DONE)
+cts-part:       $(PART_LAYOUT)/4_cts.odb
+grt-part:       $(PART_LAYOUT)/5_1_grt.odb
+route-part:     $(PART_LAYOUT)/5_2_route.odb
+eco-part:       $(PART_LAYOUT)/5_3_eco.odb
+final-part:     $(PART_FINAL)/mtd_part.gds
 abstract-part:  $(PART_VIEWS)/done
+layout-part:    final-part abstract-part
 
 $(PART_LAYOUT)/inputs.sha256: $(PART_SYNTH)/done FORCE
-	$(call stamp,$@,$(PART_NETLIST) $(SDC_FILES) $(PART_FLOW_FILES) flow/picture.tcl,mtd_part $(THREADS))
+	$(call stamp,$@,$(PART_NETLIST) $(SDC_FILES) $(PART_FLOW_FILES) flow/picture.tcl,mtd_part $(PART_NETLIST) $(PART_LAYOUT_SDC) $(LAYOUT_THREADS))
 
 $(PART_LAYOUT)/2_floorplan.odb: $(PART_LAYOUT)/inputs.sha256
 	$(call layout_stage,mtd_part,$(PART_LAYOUT),2_floorplan,none,setup floorplan scan pdn,2_floorplan,\
@@ -74,11 +105,51 @@ $(PART_CI_DONE): $(PART_LAYOUT)/2_floorplan.odb
 	python3 scripts/check_floorplan.py --block mtd_part --layout $(PART_LAYOUT)
 	touch $@
 
-# Each corner's timing view is written in a run of its own.
-$(PART_VIEWS)/done: $(PART_CI_DONE)
+# Stages after placement, each with its own stamp.
+PART_LATE = FLOW_SDC=$(PART_LAYOUT_SDC) FLOW_CORNERS="$(REPAIR_CORNERS)"
+
+$(PART_LAYOUT)/%.sha256: FORCE
+	$(call stamp,$@,$(call stage_files,mtd_part,setup $(PART_STEP_$*)),$* $(PART_LATE) $(LAYOUT_THREADS))
+
+PART_STEP_4_cts     := clock
+PART_STEP_5_1_grt   := global_route
+PART_STEP_5_2_route := route
+PART_STEP_5_3_eco   := eco
+PART_STEP_6_final   := final
+
+$(PART_LAYOUT)/4_cts.odb: $(PART_CI_DONE) $(PART_LAYOUT)/4_cts.sha256
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),4_cts,3_place,setup clock,4_cts,$(PART_LATE))
+	$(call layout_picture,$(PART_LEFS),$(PART_LAYOUT)/4_cts.def,$(PART_LAYOUT)/4_cts.png)
+
+$(PART_LAYOUT)/5_1_grt.odb: $(PART_LAYOUT)/4_cts.odb $(PART_LAYOUT)/5_1_grt.sha256
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),5_1_grt,4_cts,setup global_route,5_1_grt,\
+	    $(PART_LATE) FLOW_CLOCKS_BUILT=1)
+
+$(PART_LAYOUT)/5_2_route.odb: $(PART_LAYOUT)/5_1_grt.odb $(PART_LAYOUT)/5_2_route.sha256
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),5_2_route,5_1_grt,setup route,5_2_route,\
+	    $(PART_LATE) FLOW_CLOCKS_BUILT=1)
+
+$(PART_LAYOUT)/5_3_eco.odb: $(PART_LAYOUT)/5_2_route.odb $(PART_LAYOUT)/5_3_eco.sha256
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),5_3_eco,5_2_route,setup eco,5_3_eco,\
+	    $(PART_LATE) FLOW_CLOCKS_BUILT=1)
+
+# The final step writes its database before extraction, so the runner
+# saves nothing after it.
+$(PART_LAYOUT)/6_final.odb: $(PART_LAYOUT)/5_3_eco.odb $(PART_LAYOUT)/6_final.sha256
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),none,5_3_eco,setup final,6_final,\
+	    $(PART_LATE) FLOW_CLOCKS_BUILT=1 FLOW_FINAL=$(PART_FINAL))
+	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,$(PART_LAYOUT)/6_final.png)
+
+$(PART_FINAL)/mtd_part.gds: $(PART_LAYOUT)/6_final.odb flow/gds.py
+	$(call stream_gds,$(PART_FINAL)/mtd_part.def,$(PART_LEFS),$(PART_GDS_CELLS),mtd_part,$@)
+
+# Each corner's timing view is written in a run of its own, from the
+# SDC without its driving cell.
+$(PART_VIEWS)/done: $(PART_LAYOUT)/6_final.odb flow/mtd_part/abstract.tcl
 	for corner in slow typ fast; do \
-	    $(call layout_stage,mtd_part,$(PART_LAYOUT),none,3_place,setup abstract,abstract_$$corner,\
-	        FLOW_SDC=$(PART_LAYOUT_SDC) FLOW_CORNER=$$corner FLOW_NO_PORT_DRIVERS=1 FLOW_VIEWS=$(PART_VIEWS)); \
+	    $(call layout_stage,mtd_part,$(PART_LAYOUT),none,6_final,setup abstract,abstract_$$corner,\
+	        FLOW_SDC=$(PART_LAYOUT_SDC) FLOW_CORNER=$$corner FLOW_CLOCKS_BUILT=1 FLOW_NO_PORT_DRIVERS=1 \
+	        FLOW_VIEWS=$(PART_VIEWS)); \
 	done
 	touch $@
 
@@ -88,9 +159,17 @@ $(PART_VIEWS)/done: $(PART_CI_DONE)
 
 floorplan-top: $(TOP_LAYOUT)/2_floorplan.odb
 place-top:     $(TOP_LAYOUT)/3_place.done
+cts-top:       $(TOP_LAYOUT)/4_cts.odb
+grt-top:       $(TOP_LAYOUT)/5_1_grt.odb
+route-top:     $(TOP_LAYOUT)/5_2_route.odb
+eco-top:       $(TOP_LAYOUT)/5_3_eco.odb
+final-top:     $(TOP_FINAL)/mtd_top.gds
+layout-top:    final-top
+
+PART_VIEW_FILES := $(PART_VIEWS)/mtd_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/mtd_part_$(corner).lib)
 
 $(TOP_LAYOUT)/inputs.sha256: $(TOP_SYNTH)/done $(PART_VIEWS)/done FORCE
-	$(call stamp,$@,$(TOP_NETLIST) $(PART_VIEWS)/mtd_part.lef $(PART_VIEWS)/mtd_part_slow.lib $(SDC_FILES) $(TOP_FLOW_FILES),mtd_top $(THREADS))
+	$(call stamp,$@,$(TOP_NETLIST) $(PART_VIEW_FILES) $(SDC_FILES) $(TOP_FLOW_FILES),mtd_top $(TOP_NETLIST) $(TOP_LAYOUT_SDC) $(LAYOUT_THREADS))
 
 $(TOP_LAYOUT)/2_floorplan.odb: $(TOP_LAYOUT)/inputs.sha256
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),2_floorplan,none,setup floorplan scan pdn,2_floorplan,\
@@ -102,6 +181,47 @@ $(TOP_LAYOUT)/3_place.done: $(TOP_LAYOUT)/2_floorplan.odb
 	$(call layout_picture,$(TOP_LEFS),$(TOP_LAYOUT)/3_place.def,$(TOP_LAYOUT)/3_place.png)
 	python3 scripts/check_floorplan.py --block mtd_top --layout $(TOP_LAYOUT) --views $(PART_VIEWS)
 	touch $@
+
+TOP_LATE = FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_VIEWS=$(PART_VIEWS)
+
+$(TOP_LAYOUT)/%.sha256: FORCE
+	$(call stamp,$@,$(call stage_files,mtd_top,setup $(TOP_STEP_$*)),$* $(TOP_LATE) $(TOP_SHIFT_SDC) $(LAYOUT_THREADS))
+
+TOP_STEP_4_cts     := clock
+TOP_STEP_4_1_shift := shift_hold
+TOP_STEP_5_1_grt   := global_route
+TOP_STEP_5_2_route := route
+TOP_STEP_5_3_eco   := eco
+TOP_STEP_6_final   := final
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.done $(TOP_LAYOUT)/4_cts.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_cts,3_place,setup clock,4_cts,$(TOP_LATE))
+	$(call layout_picture,$(TOP_LEFS),$(TOP_LAYOUT)/4_cts.def,$(TOP_LAYOUT)/4_cts.png)
+
+# Hold in shift is repaired in a run of its own on the shift SDC.
+$(TOP_LAYOUT)/4_1_shift.odb: $(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_1_shift.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_1_shift,4_cts,setup shift_hold,4_1_shift,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_1_shift.odb $(TOP_LAYOUT)/5_1_grt.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_grt,4_1_shift,setup global_route,5_1_grt,\
+	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(TOP_LAYOUT)/5_2_route.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_2_route,5_1_grt,setup route,5_2_route,\
+	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_3_eco.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_3_eco,5_2_route,setup eco,5_3_eco,\
+	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_3_eco.odb $(TOP_LAYOUT)/6_final.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),none,5_3_eco,setup final,6_final,\
+	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1 FLOW_FINAL=$(TOP_FINAL))
+	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,$(TOP_LAYOUT)/6_final.png)
+
+$(TOP_FINAL)/mtd_top.gds: $(TOP_LAYOUT)/6_final.odb $(PART_FINAL)/mtd_part.gds flow/gds.py
+	$(call stream_gds,$(TOP_FINAL)/mtd_top.def,$(TOP_LEFS),$(TOP_GDS_CELLS),mtd_top,$@)
 
 # ------------------------------------------------------------
 # Floorplan checks

@@ -263,6 +263,64 @@ proc check_supply_grid {nets} {
   }
 }
 
+# The platform's technology LEF lacks the kit's spacing table for
+# TopMetal2 (TM2.bR), so the grid's wide lines are held to it here:
+# lines that run side by side for over run_length, where either is
+# wider than wide, keep spacing apart.
+proc check_wide_spacing {layer_name wide spacing run_length} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set wide_dbu    [expr {round($wide * $units)}]
+  set spacing_dbu [expr {round($spacing * $units)}]
+  set run_dbu     [expr {round($run_length * $units)}]
+  set boxes {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      }
+    }
+  }
+  set faults 0
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 net_a
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1 net_b
+      set width_a [expr {min($ax1 - $ax0, $ay1 - $ay0)}]
+      set width_b [expr {min($bx1 - $bx0, $by1 - $by0)}]
+      if {max($width_a, $width_b) <= $wide_dbu} {
+        continue
+      }
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$gap_x >= 0 && $gap_y < 0} {
+        set gap $gap_x
+        set run [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      } elseif {$gap_y >= 0 && $gap_x < 0} {
+        set gap $gap_y
+        set run [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      } else {
+        continue
+      }
+      if {$gap > 0 && $gap < $spacing_dbu && $run > $run_dbu} {
+        if {$faults < 20} {
+          puts [format "FLOW-SPACING: %s %s and %s %.2f um apart over %.2f um" $layer_name $net_a $net_b \
+                  [expr {double($gap) / $units}] [expr {double($run) / $units}]]
+        }
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    flow_fail "$faults pair(s) of wide $layer_name lines closer than $spacing um"
+  }
+  puts "FLOW-SPACING: $count $layer_name shapes keep $spacing um where wider than $wide um"
+}
+
 # ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
@@ -309,6 +367,44 @@ proc check_pins_placed {} {
   if {$loose > 0} {
     flow_fail "$loose port(s) not placed"
   }
+}
+
+# buffer_ports leaves out ports that case analysis holds still in the
+# functional mode (scan outputs, some test inputs), which still switch
+# in shift: each signal port whose net meets no buffer gets one of its
+# own beside the pin.
+proc buffer_open_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_sources} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^sg13g2_buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    incr added
+    set pin_box [$bterm getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$pin_box xMin]) / $units}] [expr {double([$pin_box yMin]) / $units}]]
+    # Later repairs may remove cells put in by hand unless held.
+    set_dont_touch [insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+      -buffer_name port_buffer_$added -net_name port_net_$added]
+  }
+  puts "FLOW-PORTS: $added port(s) buffered past buffer_ports"
 }
 
 # ------------------------------------------------------------
@@ -564,4 +660,79 @@ proc report_placed_design {dir} {
   close $stream
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $dir setup_paths.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir limits.rpt]
+}
+
+# Slack at each loaded corner, with utilization, into STAGE.rpt; the
+# worst paths of each corner go beside it.
+proc report_stage {dir stage} {
+  global corners
+  set cells [std_cell_area]
+  set rows  [row_area]
+  set stream [open [file join $dir $stage.rpt] w]
+  set lines [list \
+      cell_area_um2   $cells \
+      utilization     [expr {$rows > 0 ? $cells / $rows : 0.0}] \
+      instances       [llength [[ord::get_db_block] getInsts]]]
+  foreach name $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    lappend lines \
+        ${name}_setup_ns     [worst_slack -max {*}$scene] \
+        ${name}_setup_tns_ns [total_negative_slack -max {*}$scene] \
+        ${name}_hold_ns      [worst_slack -min {*}$scene] \
+        ${name}_hold_tns_ns  [total_negative_slack -min {*}$scene]
+  }
+  foreach {label value} $lines {
+    puts $stream [format "%-22s %.4f" $label $value]
+    puts [format "FLOW-REPORT: %-22s %.4f" $label $value]
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $dir ${stage}_setup.rpt]
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $dir ${stage}_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir ${stage}_limits.rpt]
+  report_clock_skew > [file join $dir ${stage}_skew.rpt]
+}
+
+# Router markers, antenna violations and wiring faults of a routed
+# stage into STAGE_checks.rpt.
+proc report_route_checks {dir stage} {
+  set drc_file [file join $dir ${stage}_drc.rpt]
+  detailed_route -check_only -output_drc $drc_file
+  set markers 0
+  if {[file exists $drc_file]} {
+    set stream [open $drc_file r]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  set antennas [check_antennas -report_file [file join $dir ${stage}_antennas.rpt]]
+  set wiring   [check_wiring]
+  set stream [open [file join $dir ${stage}_checks.rpt] w]
+  foreach {label value} [list router_markers $markers antenna_violations $antennas wiring_faults $wiring] {
+    puts $stream [format "%-20s %d" $label $value]
+    puts [format "FLOW-CHECK: %-20s %d" $label $value]
+  }
+  close $stream
+  return [expr {$markers + $antennas + $wiring}]
+}
+
+# Global route whose log is kept; returns the overflow against the
+# adjusted capacity (the total of the router's last congestion table)
+# and the count of gcell edges short of real tracks.
+proc global_route_logged {log args} {
+  tee -file $log [list global_route -verbose {*}$args]
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  set totals [regexp -all -line -inline {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} $text]
+  if {[llength $totals] == 0} {
+    flow_fail "no congestion table in $log"
+  }
+  set overflow [lindex $totals end]
+  set short 0
+  set counts [regexp -all -line -inline {GRT-9038\] Overflow: .* ([0-9]+) edges short of tracks} $text]
+  if {[llength $counts] > 0} {
+    set short [lindex $counts end]
+  }
+  puts [format "FLOW-CHECK: %-20s %d" overflow $overflow]
+  puts [format "FLOW-CHECK: %-20s %d" edges_short $short]
+  return [list $overflow $short]
 }

@@ -13,24 +13,39 @@ that the stage does not produce.
 
 .. table:: Runs
 
-   ================== ============ ========== ========= ======= ========= ========= ================
-   Run                Stage        WNS (ns)   TNS (ns)  Hold    Overflow  DRC       Cell area (um2)
-   ================== ============ ========== ========= ======= ========= ========= ================
-   synth_trial part   synthesis    +0.23 est. 0 est.    \-      \-        \-        421,364
-   synth_trial top    synthesis    +1.17 est. 0 est.    \-      \-        \-        401,852
-   ================== ============ ========== ========= ======= ========= ========= ================
+   ===================== ============== ============ ========== ======== ========== ===== =================
+   Run                   Stage          WNS (ns)     TNS (ns)   Hold     Overflow   DRC   Cell area (um2)
+   ===================== ============== ============ ========== ======== ========== ===== =================
+   synth_trial part      synthesis      +0.23 est.   0 est.     \-       \-         \-    421,364
+   synth_trial top       synthesis      +1.17 est.   0 est.     \-       \-         \-    401,852
+   platform_views        placement      +0.57 est.   0 est.     -0.67    \-         \-    522,923
+   part_clock_tree       clock tree     +1.10 est.   0 est.     +0.10    \-         \-    543,946
+   part_global_route     global route   +1.17 est.   0 est.     +0.06    3          \-    549,134
+   part_timing_signoff   GDS            +0.50        0          +0.033   3          0     549,134
+   top_shift_hold        GDS            +3.00        0          -1.26    11         0     591,754
+   ===================== ============== ============ ========== ======== ========== ===== =================
 
 The partition's cell area leaves out its five SRAM macros (491,634
-um2 each). The top's leaves out the four partitions, which it sees as
-black boxes.
+um2 each) and the fill cells. The top's leaves out the four
+partitions, which it sees as black boxes. Layout slacks marked est.
+are the flow's own, at the slow corner for setup and the fast corner
+for hold; the others are sign-off's timing groups on the final layout,
+worst over all modes (the top's hold is that of the shift mode).
+Overflow is in tracks over the global router's reserved capacity, and
+DRC is the router's marker count on the final layout.
 
 2 Records
 =========
 
 .. table:: Run records
 
-   ====================== ==========================================================
-   Record                 Subject
-   ====================== ==========================================================
-   ``synth_trial.rst``    First synthesis of the full RTL at both levels
-   ====================== ==========================================================
+   ============================= ========================================================
+   Record                        Subject
+   ============================= ========================================================
+   ``synth_trial.rst``           First synthesis of the full RTL at both levels
+   ``platform_views.rst``        Layout on the flow platform's views, as sign-off reads
+   ``part_clock_tree.rst``       Buffer distance of the partition's clock tree
+   ``part_global_route.rst``     Capacity reserve and overflow at both levels
+   ``part_timing_signoff.rst``   Partition timing at sign-off, port buffers
+   ``top_shift_hold.rst``        Top timing at sign-off, hold in shift
+   ============================= ========================================================

@@ -5,7 +5,7 @@
 set views_dir [flow_setting FLOW_VIEWS]
 file mkdir $views_dir
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # One corner is loaded in this run, so the view holds that corner's
 # clock-to-output alone.

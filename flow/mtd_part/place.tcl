@@ -29,6 +29,16 @@ if {$place_until eq "global"} {
 save_stage 3_1_global
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Every port that switches meets a buffer first, so its load and drive
+# do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+buffer_open_ports sg13g2_buf_2
+detailed_placement
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 

@@ -2,4 +2,35 @@
 # eco.tcl : engineering changes of mtd_top
 # ============================================================
 
-# No change is open.
+set hold_margin  0.05
+set setup_margin 0.0
+set reports      [flow_setting FLOW_OUT]
+
+# ------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage $reports 5_3_before
+
+# ------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------
+
+# Each round repairs on extracted wires, routes the changed nets and
+# extracts again; a round that loses is undone.
+repair_routed_timing \
+  -rounds       3 \
+  -setup_margin $setup_margin \
+  -hold_margin  $hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -repair_args  {-skip_pin_swap} \
+  -hold_args    {-skip_pin_swap}
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+report_route_checks $reports 5_3_eco
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage $reports 5_3_eco

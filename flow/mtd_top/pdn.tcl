@@ -110,3 +110,4 @@ foreach tap $tap_plan {
 
 check_supply_pins
 check_supply_grid {VDD_AO VDD_MTD VSS}
+check_wide_spacing TopMetal2 5.0 5.0 50.0

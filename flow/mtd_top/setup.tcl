@@ -8,22 +8,42 @@ set_thread_count [flow_setting FLOW_THREADS 4]
 # Views
 # ------------------------------------------------------------
 
-set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set views_dir [flow_setting FLOW_VIEWS]
-set corner    [flow_setting FLOW_CORNER slow]
+# Layout and timing read the flow platform's views of the kit, which
+# are those that sign-off reads, and the partition's own views.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views_dir    [flow_setting FLOW_VIEWS]
+set corner       [flow_setting FLOW_CORNER slow]
+set corners      [flow_setting FLOW_CORNERS $corner]
 
 set cell_corners [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-read_liberty [flow_require_file $views_dir/mtd_part_$corner.lib]
+proc corner_libraries {name} {
+  global platform_dir views_dir cell_corners
+  return [list \
+    $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib \
+    [flow_require_file $views_dir/mtd_part_$name.lib]]
+}
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach library [corner_libraries $name] {
+      read_liberty -corner $name $library
+    }
+  }
+} else {
+  foreach library [corner_libraries $corners] {
+    read_liberty $library
+  }
+}
 
 # ------------------------------------------------------------
 # Design
 # ------------------------------------------------------------
 
 if {[flow_setting FLOW_FROM none] eq "none"} {
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
   read_lef [flow_require_file $views_dir/mtd_part.lef]
 
   # Supply straps run north-south on TopMetal2 and the bars that join
@@ -43,11 +63,19 @@ if {[flow_setting FLOW_FROM none] eq "none"} {
 # Timing
 # ------------------------------------------------------------
 
-# The functional SDC holds both clocks, their uncertainty, the 5%
-# derates, the port budgets and the crossings.
-read_checked_sdc [flow_setting FLOW_SDC]
+source $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The functional SDC holds both clocks, their uncertainty, the 5%
+# derates, the port budgets and the crossings. Once the tree is built,
+# the port budgets count from the registers' mean clock arrival.
+if {[flow_setting FLOW_CLOCKS_BUILT 0]} {
+  set ::clock_tree_built 1
+}
+read_checked_sdc [flow_setting FLOW_SDC]
+if {[flow_setting FLOW_CLOCKS_BUILT 0]} {
+  set_propagated_clock [all_clocks]
+}
 
 set_dont_use {sg13g2_sighold sg13g2_antennanp}
 
