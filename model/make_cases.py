@@ -8,7 +8,7 @@ import os
 import sys
 
 from mtd_model import (
-    WINDOW_SIDE, OWNED, PARTITIONS,
+    WINDOW_SIDE, OWNED, PARTITIONS, REPORT_SLOTS, MARKERS_KEPT,
     Partition, Scene, settings, ring_image,
 )
 
@@ -86,11 +86,17 @@ def field(value, low, width):
     return value << low
 
 
-def record_header(kind, azimuth, mask_value, mask_care, count, alternative=False, measure=False, zero_azimuth=False):
+def record_header(kind, azimuth, mask_value, mask_care, count, alternative=False, measure=False, zero_azimuth=False,
+                  either_azimuth=False):
     return (field(RECORD_MARK, 56, 8) | field(kind, 52, 4) | field(int(alternative), 51, 1)
-            | field(int(measure), 50, 1) | field(int(zero_azimuth), 48, 1)
+            | field(int(measure), 50, 1) | field(int(either_azimuth), 49, 1) | field(int(zero_azimuth), 48, 1)
             | field(mask_value, 44, 4) | field(mask_care, 40, 4)
             | field(azimuth, 28, 12) | field(count, 0, 16))
+
+
+# The benches compare W with their own and refuse cases made for another
+def limit_word(limit_us):
+    return field(OP_LIMIT, 56, 8) | field(W, 40, 8) | field(limit_us, 0, 32)
 
 
 def write_words(path, words, generator_note):
@@ -130,6 +136,9 @@ class TopCase:
         self.previous = None
         self.live = self.domain
         self.ready = False
+        self.sticky = {"rate_error": 0, "beam_error": 0, "pulse_abort": 0}
+        self.loaded_sticky = dict(self.sticky)
+        self.pulse_left_open = False
         for part in self.parts:
             part.clear()
 
@@ -161,8 +170,8 @@ class TopCase:
     def ring_join(self):
         self.commands.append(field(OP_RING_JOIN, 56, 8))
 
-    def ring_load(self, reset_offset=None, repeat=False):
-        word = field(OP_RING_LOAD, 56, 8) | field(int(repeat), 17, 1)
+    def ring_load(self, reset_offset=None, repeat=False, late_error=False):
+        word = field(OP_RING_LOAD, 56, 8) | field(int(repeat), 17, 1) | field(int(late_error), 18, 1)
         self.estimate_ns += 40 * RING_NS
         if reset_offset is not None:
             word |= field(1, 16, 1) | field(reset_offset, 36, 12) | field(RING_RESET_NS, 20, 12)
@@ -171,15 +180,35 @@ class TopCase:
             self.shadow = [self.ring_config]
         self.commands.append(word)
 
+        # a one-beam valid after the core has taken its snapshot
+        self.loaded_sticky = dict(self.sticky)
+        if late_error:
+            self.sticky["beam_error"] = 1
+
     def ring_read(self, refresh=True, status=None, ready=None, isolated=None, power_good=None, learning=None,
                   rate_error=None, beam_error=None, pulse_abort=None, dropped=False, config_zero=False,
-                  status_either=False):
+                  status_either=False, snapshot=False):
         """Shift the ring out and back; a refresh load first brings the status snapshot up to date."""
         word = field(OP_RING_READ, 56, 8) | field(int(refresh), 26, 1)
         self.estimate_ns += 540 * RING_NS
+        if snapshot and not refresh:
+            # sticky errors as the last load's snapshot holds them
+            word |= (field(self.loaded_sticky["rate_error"], 17, 1) | field(1, 18, 1)
+                     | field(self.loaded_sticky["beam_error"], 19, 1) | field(1, 20, 1)
+                     | field(self.loaded_sticky["pulse_abort"], 21, 1) | field(1, 22, 1))
         if refresh:
             status = 1
             self.shadow = [self.ring_config]
+
+            # sticky errors are checked at every refresh
+            given = {"rate_error": rate_error, "beam_error": beam_error, "pulse_abort": pulse_abort}
+            for name, value in given.items():
+                if value is not None and value != self.sticky[name]:
+                    raise ValueError("%s: %s %d, the model has %d" % (self.name, name, value, self.sticky[name]))
+            rate_error = self.sticky["rate_error"]
+            beam_error = self.sticky["beam_error"]
+            pulse_abort = self.sticky["pulse_abort"]
+            self.loaded_sticky = dict(self.sticky)
         elif any(v is not None for v in (ready, isolated, power_good, learning, rate_error, beam_error, pulse_abort)):
             raise ValueError("%s: status fields need a refresh load" % self.name)
         if status is not None:
@@ -209,6 +238,7 @@ class TopCase:
         self.core_reset_state()
         if load_after:
             self.shadow = [self.ring_config]
+        self.pulse_left_open = pulse_after
 
     def ring_reset(self, shift_after=True):
         self.commands.append(field(OP_RING_RESET, 56, 8) | field(RING_RESET_NS, 0, 16) | field(int(shift_after), 32, 1))
@@ -237,7 +267,7 @@ class TopCase:
 
     # one CPI of sample traffic
     def cpi(self, azimuth, tag, cells=None, pulses=8, tail=None, cell0=False, measure=False,
-            idle=False, hooks=(), lossy=False):
+            idle=False, hooks=(), lossy=False, overflow=False):
         configs = self.shadow
         active = configs[0]
         if cells is None:
@@ -258,11 +288,24 @@ class TopCase:
             self.commands.append(field(action, 56, 8) | field(pulse, 53, 3) | field(slot, 42, 11)
                                  | field(argument, 0, 32))
 
+        # the next pulse start closes a pulse left open
+        if self.pulse_left_open:
+            self.sticky["pulse_abort"] = 1
+            self.pulse_left_open = False
+        if not any(h[2] in (HOOK_CORE_RESET, HOOK_BOTH_RESET) for h in hooks):
+            for hook in hooks:
+                if hook[2] == HOOK_ABORT:
+                    self.sticky["pulse_abort"] = 1
+                elif hook[2] == HOOK_EXTRA_VALID:
+                    self.sticky["rate_error"] = 1
+                elif hook[2] == HOOK_LOW_ONLY:
+                    self.sticky["beam_error"] = 1
+
         outcomes = []
         start_state = (copy.deepcopy(self.parts), self.previous, self.domain, self.live, self.ready)
         for config in configs:
             self.parts, self.previous, self.domain, self.live, self.ready = copy.deepcopy(start_state)
-            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure))
+            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure, overflow))
         # later state follows the first alternative; the cases keep it independent of the choice
         self.parts, self.previous, self.domain, self.live, self.ready = outcomes[0][1]
         records = [outcome[0] for outcome in outcomes]
@@ -277,7 +320,7 @@ class TopCase:
             self.records.append(header)
             self.records += words
 
-    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure):
+    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure, overflow):
         azimuth_cell = (azimuth >> 4) & 0xFF
         sector = (azimuth >> 7) & 31
         first, last = config["range_first"], config["range_last"]
@@ -382,8 +425,9 @@ class TopCase:
                 zero_azimuth = True
             else:
                 mask_value, mask_care = 0, 0xF
+        # markers beyond the kept azimuths of a partition leave with azimuth 0
         header = record_header(kind, azimuth, mask_value, mask_care, len(reports), measure=measure,
-                               zero_azimuth=zero_azimuth)
+                               zero_azimuth=zero_azimuth, either_azimuth=overflow)
         return (header, reports), self.snapshot()
 
     def snapshot(self):
@@ -393,7 +437,7 @@ class TopCase:
         self.drain()
         self.commands.append(field(OP_END, 56, 8))
         limit_us = int((1.5 * self.estimate_ns + 300000.0) / 1000.0)
-        self.commands.insert(0, field(OP_LIMIT, 56, 8) | field(limit_us, 0, 32))
+        self.commands.insert(0, limit_word(limit_us))
         self.records.append(field(RECORD_END, 56, 8))
         write_words(os.path.join(CASES, "top_%s.cmd.hex" % self.name), self.commands, self.note)
         write_words(os.path.join(CASES, "top_%s.exp.hex" % self.name), self.records, self.note)
@@ -477,6 +521,14 @@ def top_backpressure():
     case.cpi(0x228, 6, lossy=True)
     case.ready_mode(READY_ALWAYS)
     case.ring_read(dropped=True)
+
+    # a stall through pulse 7 fills the report buffers of partitions 1 and 2
+    middle = short(470, 490, learn_scans=0, cfar_scale=20, cfar_floor=8)
+    case.ring_write(middle)
+    case.ring_load()
+    case.cpi(0x230, 7, hooks=[(7, 0, HOOK_READY, READY_LOW), (7, 490 + W + 2, HOOK_READY, READY_ALWAYS)],
+             lossy=True)
+    case.ring_read(dropped=True)
     case.finish()
 
 
@@ -494,7 +546,13 @@ def top_reset_core():
     case.ring_write(single)
     case.ring_load()
     for index in range(63):
-        case.cpi((0x400 + 8 * index) & 0xFFF, 100 + index, tail=W + 1)
+        # a stall over many ends of CPI overflows the kept marker azimuths
+        if index == 10:
+            case.ready_mode(READY_LOW)
+        if index == 45:
+            case.ready_mode(READY_ALWAYS)
+        stalled = 10 <= index < 45
+        case.cpi((0x400 + 8 * index) & 0xFFF, 100 + index, tail=W + 1, lossy=stalled, overflow=stalled)
     case.ring_write(config)
     case.ring_load()
     case.ready_mode(READY_TOGGLE)
@@ -608,7 +666,14 @@ def top_extents():
     end = short(944, 959, learn_scans=0, switch_range=switch)
     case.ring_write(end)
     case.ring_load()
-    case.cpi(0xF80, 5)
+
+    # a zero-Doppler rise at the sweep end is reported from the last map macro
+    case.set_scene(HYSTERESIS)
+    case.cpi(0xF80, 0 << 10 | 5)
+    start = len(case.records)
+    case.cpi(0xF88, 8 << 10 | 6)
+    if not any(w >> 44 & 7 == 0 and (w >> 34 & 0x3FF) >= 720 for w in case.reports_of(start)):
+        raise ValueError("extents: no zero-Doppler report from partition 3")
     case.finish()
 
 
@@ -663,6 +728,11 @@ def top_config_mid_cpi():
     case.cpi(0x308, 2, hooks=[(3, 4, HOOK_RING_LOAD, 0)])
     case.cpi(0x310, 3)
     case.ring_read(ready=0xF)
+
+    # a beam error after the core copy shows only from the next load on
+    case.ring_write(second)
+    case.ring_load(late_error=True)
+    case.ring_read(refresh=False, status=1, snapshot=True)
     case.cpi(0xFB0, 4)
     case.cpi(0x900, 5)
     case.cpi(0x010, 6)
@@ -732,6 +802,26 @@ def top_power_cycle():
     case.cpi(0x640, 9)
     case.cpi(0x648, 10)
     case.ring_read(ready=0xF, isolated=0, power_good=1)
+
+    # power returns under a host stall that holds more ends of CPI than the merge chain
+    single = short(0, 0, learn_scans=1, cfar_scale=24, cfar_floor=16)
+    case.ring_write(single)
+    case.ring_load()
+    case.drain()
+    case.power(False)
+    case.wait(200)
+    case.ready_mode(READY_LOW)
+    for index in range(12):
+        case.cpi((0x700 + 8 * index) & 0xFFF, 20 + index, tail=W + 1)
+    case.power(True)
+    case.wait(200)
+    case.ready_mode(READY_ALWAYS)
+    case.wait_ready()
+    case.ring_write(config)
+    case.ring_load()
+    case.cpi(0x660, 11)
+    case.cpi(0x668, 12)
+    case.ring_read(ready=0xF, isolated=0, power_good=1)
     case.finish()
 
 
@@ -775,6 +865,7 @@ class PartCase:
         self.scene = None
         self.estimate_ns = 0.0
         self.config = settings()
+        self.held = None
         self.set_config()
 
     def set_config(self, **changes):
@@ -803,6 +894,8 @@ class PartCase:
 
     def stop_mode(self, mode, seed=1):
         self.commands.append(field(OP_PSTOP, 56, 8) | field(mode, 0, 8) | field(seed, 8, 16))
+        # a held stop starts on an empty buffer and ends at the next pulse-7 cell
+        self.held = 0 if mode == PART_STOP_HELD else None
 
     def gate(self, on):
         self.commands.append(field(OP_PGATE, 56, 8) | field(int(on), 0, 1))
@@ -820,11 +913,12 @@ class PartCase:
         extra = (field(0x3FF if end_early is None else end_early, 0, 10) | field(spacing, 10, 10)
                  | field(int(measure), 20, 1) | field(end_gap, 21, 10))
         self.commands += [word, extra]
-        self.estimate_ns += pulses * (OWNED + 3 * W) * spacing * CLOCK_NS
 
         takes_part = self.ready and not during_sweep
         part = self.part
         low, high = part.window()
+        sent = max(0, min(last + W, high) - max(first, low) + 1)
+        self.estimate_ns += pulses * (sent + 2) * spacing * CLOCK_NS
         reports = []
         for pulse in range(first_pulse, first_pulse + pulses):
             part.pulse_start(pulse, azimuth, fresh, self.config, takes_part)
@@ -837,20 +931,30 @@ class PartCase:
                 part.cell(cell, False, self.scene.sample(tag, 0, pulse, cell))
             for cell in voids:
                 part.cell(cell, True, (0, 0))
+            if pulse == 7 and cells + voids:
+                self.held = None
             reports += part.end_of_pulse(pulse)
         if first_pulse + pulses != 8:
             return
+
+        # markers beyond a full buffer and the kept azimuths leave with azimuth 0
+        zero_azimuth = not takes_part
+        if self.held is not None:
+            self.held += 1
+            zero_azimuth = zero_azimuth or self.held > REPORT_SLOTS + MARKERS_KEPT
+
         detections = [w for w in reports if w >> 47 == 0]
         kind = 1 if lossy else 0
         self.records.append(field(RECORD_MARK, 56, 8) | field(kind, 52, 4) | field(int(measure), 50, 1)
-                            | field(int(not takes_part), 49, 1) | field(azimuth, 28, 12)
+                            | field(int(zero_azimuth), 49, 1) | field(azimuth, 28, 12)
                             | field(len(detections), 0, 16))
         self.records += detections
+        return detections
 
     def finish(self):
         self.commands.append(field(OP_END, 56, 8))
         limit_us = int((1.5 * self.estimate_ns + 200000.0) / 1000.0)
-        self.commands.insert(0, field(OP_LIMIT, 56, 8) | field(limit_us, 0, 32))
+        self.commands.insert(0, limit_word(limit_us))
         self.records.append(field(RECORD_END, 56, 8))
         write_words(os.path.join(CASES, "part_%s.cmd.hex" % self.name), self.commands, self.note)
         write_words(os.path.join(CASES, "part_%s.exp.hex" % self.name), self.records, self.note)
@@ -864,6 +968,7 @@ PART_STOP_NONE   = 0
 PART_STOP_RANDOM = 1
 PART_STOP_BURSTS = 2
 PART_STOP_HOLD   = 3
+PART_STOP_HELD   = 4
 
 
 def part_workload():
@@ -878,7 +983,7 @@ def part_workload():
 
 
 def part_stop():
-    case = PartCase("stop", 2, "random stop patterns with report loss")
+    case = PartCase("stop", 2, "random stop patterns with report loss, markers behind a held stop")
     case.set_scene(DENSE)
     case.set_config(learn_scans=0, cfar_scale=16, cfar_floor=8)
     case.reset()
@@ -891,6 +996,18 @@ def part_stop():
     case.cpi(0x118, 4, first=470, last=520, lossy=True)
     case.stop_mode(PART_STOP_NONE)
     case.cpi(0x120, 5, first=470, last=520)
+    case.check(dropped=True)
+
+    # empty CPIs behind a held stop fill the buffer, the kept azimuths and the count
+    case.stop_mode(PART_STOP_HELD)
+    count = REPORT_SLOTS + MARKERS_KEPT + 2
+    for index in range(count):
+        case.cpi(0x200 + 0x10 * index, 6 + index, first=0, last=0)
+
+    # the stop ends at the first pulse-7 cell, so markers enter while cells are processed
+    case.cpi(0x300, 6 + count, first=470, last=520)
+    case.stop_mode(PART_STOP_NONE)
+    case.cpi(0x310, 7 + count, first=470, last=520)
     case.check(dropped=True)
     case.finish()
 
@@ -925,6 +1042,7 @@ def part_participation():
     case.cpi(0x010, 5, first=0, last=12, fresh=True)
     case.check(learning=True)
     case.cpi(0x020, 6, first=0, last=12)
+    case.check(learning=True)
     case.cpi(0x008, 7, first=0, last=12)
     case.cpi(0x018, 8, first=0, last=12)
     case.check(learning=False, dropped=True)
@@ -932,7 +1050,7 @@ def part_participation():
 
 
 def part_hysteresis():
-    case = PartCase("hysteresis", 0, "zero-Doppler targets that come and go at one azimuth cell")
+    case = PartCase("hysteresis", 0, "zero-Doppler targets at one azimuth cell, then learning in every map macro")
     case.set_scene(HYSTERESIS)
     case.set_config(learn_scans=0, cfar_scale=40, cfar_floor=64)
     case.reset()
@@ -942,6 +1060,27 @@ def part_hysteresis():
     case.set_config(learn_scans=0, cfar_scale=40, cfar_floor=64, map_on=20, map_off=4)
     for index, strength in enumerate([8, 2, 2, 0, 6]):
         case.cpi(0x100 + 8 * (index % 2), strength << 10 | (index + 9), first=0, last=60)
+    case.check(learning=False, dropped=True)
+
+    # learning after a clear: a rise at one azimuth cell gives no report
+    case.set_config(learn_scans=2, cfar_scale=40, cfar_floor=64, map_on=16, map_off=8)
+    case.reset()
+    case.cpi(0x500, 0 << 10 | 14, first=0, last=30, fresh=True)
+    case.cpi(0x508, 8 << 10 | 15, first=0, last=30)
+    case.check(learning=True)
+
+    # azimuth cells 0x40 and 0x50 share a macro and differ in one address bit
+    case.cpi(0x400, 0 << 10 | 16, first=0, last=30)
+    case.cpi(0x500, 8 << 10 | 17, first=0, last=30)
+    reports = case.cpi(0x400, 8 << 10 | 18, first=0, last=30)
+    case.check(learning=False)
+    if not any(w >> 44 & 7 == 0 for w in reports):
+        raise ValueError("hysteresis: no zero-Doppler report once learning has ended")
+
+    # macros 2 and 3
+    for azimuth in (0x900, 0xD00):
+        case.cpi(azimuth, 0 << 10 | 19, first=0, last=30)
+        case.cpi(azimuth + 8, 8 << 10 | 20, first=0, last=30)
     case.check(learning=False, dropped=True)
     case.finish()
 
