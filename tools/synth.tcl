@@ -18,6 +18,12 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$sram.l
 
 set_thread_count $threads
 
+# clock gate
+# The kit marks its integrated clock gate dont_use. Inferred gates get SCE on a
+# constant here, and the layout's scan step moves it to test_mode.
+set clock_gate_cell sg13g2_slgcp_1
+unset_dont_use $clock_gate_cell
+
 # layout margin
 # Paths between registers are built 5% longer than the derated estimate, to leave
 # room for what placement and the clock tree lose.
@@ -28,6 +34,10 @@ set_layout_estimate -figures {derate 0.05}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# clock gating
+# Enables of fewer bits keep their multiplexers, which cost less than a gate and its tree.
+set_clock_gating -cells $clock_gate_cell -min_bits 8
 
 # hierarchy
 # Units stay modules through the build so that cells can be counted per unit.
@@ -52,6 +62,10 @@ if {[llength $placed_cells]} {
 puts "kit cells held: [llength $placed_cells]"
 
 synthesize -stages $out_dir/stages
+
+# equivalence hints
+# The hints name the clock gates, which the checker must read as enables.
+write_hints $out_dir/stages
 
 # cells per unit
 # Cells of kept modules are named UNIT/..., and the rest are the level's own glue logic.
