@@ -9,7 +9,7 @@ This document gives what is seen at the ports of ``mtd_top`` and
 ``mtd_part`` and in the configuration ring, fully enough to verify the
 design from. The algorithms behind the reports are in the
 specification (doc/spec.rst). All times count rising edges of the
-named clock. Widths follow the parameters ``WINDOW_SIDE`` (W, 8 as
+named clock. Widths follow the parameters ``WINDOW_SIDE`` (W, 12 as
 built) and the scan chain counts of section 7.
 
 2 Top ports
@@ -51,7 +51,7 @@ clocks, the asynchronous inputs and ``scan_out``.
    ``pwr_mtd_ok``          in    1      south     VDD_MTD power good, asynchronous
    ======================= ===== ====== ========= ======================================
 
-NSC is the total number of scan chains (section 7).
+NSC is the total number of scan chains, 44 as built (section 7).
 
 3 Sample input
 ==============
@@ -256,8 +256,8 @@ and every output comes from a register.
    ``rst_n``               in    1      Partition reset, active low, asynchronous assert
    ``test_mode``           in    1      Test mode
    ``scan_en``             in    1      Scan shift enable
-   ``scan_in``             in    8      Scan chain inputs
-   ``scan_out``            out   8      Scan chain outputs
+   ``scan_in``             in    9      Scan chain inputs
+   ``scan_out``            out   9      Scan chain outputs
    ``seg_valid``           in    1      Segment event for this partition
    ``seg_kind``            in    2      0 cell, 1 pulse start, 2 end of pulse
    ``seg_range``           in    10     Cell: absolute range cell
@@ -325,11 +325,27 @@ clear sweep after reset has finished.
 7 Scan
 ======
 
-The top has 8 chains of its own and each partition 8, so NSC is 40.
-Top chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and partition k
-uses bits 8+8k to 15+8k. In ``shift`` every flip-flop is clocked by
-``scan_clk`` through the top's clock multiplexers. Chains are stitched
-by the layout flow; in the RTL ``scan_out`` is 0.
+The top has 8 chains of its own and each partition 9 (``mtd_part``
+parameter ``SCAN_CHAINS``), so NSC is 44. Partition k uses bits 8+9k
+to 16+9k of the top's ``scan_in`` and ``scan_out``, as listed below.
+
+.. table:: Scan port bits
+
+   ============== ================ =========================================
+   Chains         Bits             Partition port bits
+   ============== ================ =========================================
+   Top            7:0              \-
+   ``u_part0``    16:8             8:0
+   ``u_part1``    25:17            8:0
+   ``u_part2``    34:26            8:0
+   ``u_part3``    43:35            8:0
+   ============== ================ =========================================
+
+In ``shift`` every flip-flop is clocked by ``scan_clk`` through the
+top's clock multiplexers. Every clock gate of both levels has its test
+enable on ``test_mode``, so it is open in ``shift`` whatever its
+enable. Chains are stitched by the layout flow, and in the RTL
+``scan_out`` is 0.
 
 8 Reset
 =======

@@ -16,7 +16,7 @@ one for each range cell from a sector table, and broadcasts the cells
 to four identical partitions (``mtd_part``, instances ``u_part0`` to
 ``u_part3`` from west to east, supply VDD_MTD). Partition k owns range
 cells 240k to 240k+239 and also receives W cells on each side, where W
-is the CFAR window side (``WINDOW_SIDE``, 8 as built). Each partition
+is the CFAR window side (``WINDOW_SIDE``, 12 as built). Each partition
 stores seven pulses of an eight-pulse CPI. On the last pulse it runs
 one complex multiply-accumulate lane through eight Doppler filters.
 Filter 0 is thresholded against a recursive clutter map, filters 1 to 7
@@ -321,6 +321,43 @@ cycles after it, in every cycle in which stage k gives the partition
 an event and for 8 cycles after it, and while the partition's
 ``sts_idle`` after the isolation pipeline is 0. ``test_mode`` opens
 it through the gate's test enable.
+
+3.9 Register bank clocks
+------------------------
+
+The kit has no flip-flop with an enable, so every large register bank
+of the top is clocked through a clock gate of its own
+(``mtd_clock_gate``) instead of a hold multiplexer in front of each
+bit. Each gate's enable is a register output or a short decode of
+registers and ports, which the gate's latch takes while the clock is
+low. Every gated flip-flop keeps its asynchronous reset, and the test
+enable of every gate is ``test_mode``, so every flip-flop shifts in
+``shift``. The gates and their enables are listed below.
+
+.. table:: Clock gates of the top's register banks
+
+   ============================================== ==== ======== ========================================================
+   Gate                                           Bits Clock    Enable
+   ============================================== ==== ======== ========================================================
+   ``u_ring.u_gate_ring``                         428  ring_clk ``ring_en``: ring bits 427:0 shift
+   ``u_ring.u_gate_ring_status``                  50   ring_clk ``ring_en`` or load completion: ring bits 479:430
+   ``u_ring.u_gate_holding``                      428  ring_clk Accepted load request
+   ``u_config.u_gate_shadow``                     428  clk      Copy of the holding register
+   ``u_config.u_gate_status``                     45   clk      Copy of the holding register: status snapshot
+   ``u_config.u_gate_active``                     429  clk      Pulse 0 of a CPI: active settings and extent change flag
+   ``u_segmentk.u_gate_settings``                 40   clk      Pulse-0 header given to partition k
+   ``u_mergek.u_fifo.gen_entry[n].u_gate_entry``  48   clk      Report written into skid buffer entry n
+   ``u_mergek.gen_west.u_west.u_gate_skid``       48   clk      Word accepted into the west link's skid register
+   ``u_merge_output.u_port.u_gate_skid``          48   clk      Word accepted into the report port's skid register
+   ============================================== ==== ======== ========================================================
+
+Each merge stage has eight entry gates, and the west skid register
+exists in stages 1 to 3. All other top registers are clocked every
+cycle, among them the ring's outcome bits (429:428), the segment bus
+registers, the isolation registers, the merge stages' output registers
+and the heads of the link buffers. In a blanked sector
+only the active settings gate opens, once a CPI, so the gated banks
+hold their clocks still while no report or ring load is under way.
 
 4 Partition
 ===========

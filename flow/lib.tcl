@@ -441,6 +441,73 @@ proc scan_swap_flops {pairs enable_net exclude} {
   return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers to a
+# constant, so in shift their flops would miss scan_clk: each SCE that is
+# open or constant is moved to the test mode net, and the constant's
+# drivers are removed. Gates that the RTL places keep their own SCE.
+proc scan_tie_gate_enables {gate_master test_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $test_port]
+  if {$bterm eq "NULL"} {
+    flow_fail "test mode port $test_port not found"
+  }
+  set test_net [$bterm getNet]
+  if {$test_net eq "NULL"} {
+    set test_net [odb::dbNet_create $block $test_port]
+    $bterm connect $test_net
+  }
+  set old_nets {}
+  set gates 0
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} {
+      continue
+    }
+    incr gates
+    set sce [$inst findITerm SCE]
+    set net [$sce getNet]
+    if {$net ne "NULL" && ![net_is_constant $net]} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      $sce disconnect
+      lappend old_nets [$net getName]
+    }
+    $sce connect $test_net
+    incr tied
+  }
+  # A net may already be gone with the drivers of another.
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_drivers $net
+    }
+  }
+  puts "FLOW-SCAN: SCE of $tied of $gates clock gates ($gate_master) moved to $test_port"
+  return $tied
+}
+
+# A net is constant when a tie cell drives it, directly or through
+# buffers and inverters.
+proc net_is_constant {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
+      return 1
+    }
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      set input [[$inst findITerm A] getNet]
+      return [expr {$input ne "NULL" && [net_is_constant $input]}]
+    }
+    return 0
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
 # The scan twin has more pins, which swapMaster refuses, so the flop is
 # made anew under the same name with every connection carried over.
 proc replace_master {inst master} {

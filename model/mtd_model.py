@@ -4,7 +4,7 @@
 
 import math
 
-WINDOW_SIDE  = 8
+WINDOW_SIDE  = 12
 CELLS        = 960
 OWNED        = 240
 PARTITIONS   = 4

@@ -16,7 +16,7 @@ module mtd_clamp (
     input  wire        sts_ready,
     input  wire        sts_learning,
     input  wire [7:0]  sts_dropped,
-    input  wire [7:0]  scan_out,
+    input  wire [8:0]  scan_out,
 
     // after the third register
     output wire        report_valid,
@@ -27,7 +27,7 @@ module mtd_clamp (
     output wire [7:0]  dropped,
 
     // scan chain outputs
-    output wire [7:0]  scan_out_gated
+    output wire [8:0]  scan_out_gated
 );
 
     wire        clamp_open = ~clamp_close;
@@ -37,7 +37,7 @@ module mtd_clamp (
     wire        clamped_ready;
     wire        clamped_learning;
     wire [7:0]  clamped_dropped;
-    wire [7:0]  clamped_scan;
+    wire [8:0]  clamped_scan;
 
     // ------------------------------------------------------------
     // Clamps, idle 0
@@ -73,7 +73,7 @@ module mtd_clamp (
         .X (clamped_dropped)
     );
 
-    sg13g2_and2_1 u_clamp_scan [7:0] (
+    sg13g2_and2_1 u_clamp_scan [8:0] (
         .A (scan_out),
         .B (clamp_open),
         .X (clamped_scan)
@@ -89,7 +89,7 @@ module mtd_clamp (
         .X (clamped_idle)
     );
 
-    assign scan_out_gated = clamped_scan & {8{test_mode}};
+    assign scan_out_gated = clamped_scan & {9{test_mode}};
 
     // ------------------------------------------------------------
     // Isolation pipeline

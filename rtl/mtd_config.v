@@ -5,6 +5,7 @@
 module mtd_config (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // handshake with the ring
     input  wire         req,
@@ -73,28 +74,73 @@ module mtd_config (
     // request is high, so both cross as qualified data.
     wire copy = req_seen & ~ack;
 
+    // ------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------
+
+    wire shadow_clk;
+    wire status_clk;
+    wire active_clk;
+
+    mtd_clock_gate u_gate_shadow (
+        .clk       (clk),
+        .enable    (copy),
+        .test_mode (test_mode),
+        .clk_gated (shadow_clk)
+    );
+
+    mtd_clock_gate u_gate_status (
+        .clk       (clk),
+        .enable    (copy),
+        .test_mode (test_mode),
+        .clk_gated (status_clk)
+    );
+
+    mtd_clock_gate u_gate_active (
+        .clk       (clk),
+        .enable    (cpi_load),
+        .test_mode (test_mode),
+        .clk_gated (active_clk)
+    );
+
+    // ------------------------------------------------------------
+    // Load handshake
+    // ------------------------------------------------------------
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ack    <= 1'b0;
+            ack <= 1'b0;
+        end else if (copy) begin
+            ack <= 1'b1;
+        end else if (!req_seen) begin
+            ack <= 1'b0;
+        end
+    end
+
+    // shadow settings
+    always @(posedge shadow_clk or negedge rst_n) begin
+        if (!rst_n) begin
             shadow <= RESET_SETTINGS;
+        end else begin
+            shadow <= holding;
+        end
+    end
+
+    // status snapshot
+    always @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
             status <= 45'd0;
         end else begin
-            if (copy) begin
-                ack    <= 1'b1;
-                shadow <= holding;
-                status <= status_live;
-            end else if (!req_seen) begin
-                ack <= 1'b0;
-            end
+            status <= status_live;
         end
     end
 
     // settings of the next CPI
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             active         <= RESET_SETTINGS;
             extent_changed <= 1'b0;
-        end else if (cpi_load) begin
+        end else begin
             active         <= shadow;
             extent_changed <= shadow[35:0] != active[35:0];
         end

@@ -22,7 +22,7 @@ module mtd_isolation_force (
     input  wire [15:0] cfg_cfar_floor,
     input  wire        rpt_stop,
     input  wire        scan_en,
-    input  wire [7:0]  scan_in,
+    input  wire [8:0]  scan_in,
 
     // to the partition
     output wire        part_seg_valid,
@@ -41,7 +41,7 @@ module mtd_isolation_force (
     output wire [15:0] part_cfg_cfar_floor,
     output wire        part_rpt_stop,
     output wire        part_scan_en,
-    output wire [7:0]  part_scan_in
+    output wire [8:0]  part_scan_in
 );
 
     wire pass = ~force_low;
@@ -62,6 +62,6 @@ module mtd_isolation_force (
     assign part_cfg_cfar_floor  = cfg_cfar_floor & {16{pass}};
     assign part_rpt_stop        = rpt_stop & pass;
     assign part_scan_en         = scan_en & pass;
-    assign part_scan_in         = scan_in & {8{pass}};
+    assign part_scan_in         = scan_in & {9{pass}};
 
 endmodule

@@ -7,6 +7,7 @@ module mtd_merge #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        flush,
     input  wire        live,
     input  wire        cpi_end,
@@ -52,6 +53,7 @@ module mtd_merge #(
     mtd_merge_fifo u_fifo (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .flush      (flush),
         .write      (local_valid),
         .write_data (local_data),
@@ -95,6 +97,7 @@ module mtd_merge #(
             ) u_west (
                 .clk        (clk),
                 .rst_n      (rst_n),
+                .test_mode  (test_mode),
                 .in_valid   (west_valid),
                 .in_data    (west_data),
                 .in_ready   (west_ready),

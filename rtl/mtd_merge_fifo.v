@@ -5,6 +5,7 @@
 module mtd_merge_fifo (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        flush,
 
     // from the isolation pipeline
@@ -22,10 +23,10 @@ module mtd_merge_fifo (
 
     localparam [3:0] DEPTH = 4'd8;
 
-    reg [47:0] entry [0:7];
-    reg [2:0]  write_pointer;
-    reg [2:0]  read_pointer;
-    reg [3:0]  count;
+    wire [47:0] entry [0:7];
+    reg  [2:0]  write_pointer;
+    reg  [2:0]  read_pointer;
+    reg  [3:0]  count;
 
     wire write_taken = write & ~flush & (count != DEPTH);
     wire pop_taken   = pop & ~flush & (count != 4'd0);
@@ -56,13 +57,27 @@ module mtd_merge_fifo (
     genvar slot;
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : gen_entry
-            always @(posedge clk or negedge rst_n) begin
+            wire entry_clk;
+
+            mtd_clock_gate u_gate_entry (
+                .clk       (clk),
+                .enable    (write_taken & (write_pointer == slot)),
+                .test_mode (test_mode),
+                .clk_gated (entry_clk)
+            );
+
+            // one register per entry, each on its own gated clock
+            reg [47:0] data;
+
+            always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    entry[slot] <= 48'd0;
-                end else if (write_taken & (write_pointer == slot)) begin
-                    entry[slot] <= write_data;
+                    data <= 48'd0;
+                end else begin
+                    data <= write_data;
                 end
             end
+
+            assign entry[slot] = data;
         end
     endgenerate
 

@@ -5,6 +5,7 @@
 module mtd_merge_output (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // stream from the last merge stage
     input  wire        in_valid,
@@ -50,6 +51,7 @@ module mtd_merge_output (
     ) u_port (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .in_valid   (in_valid),
         .in_data    (word),
         .in_ready   (in_ready),

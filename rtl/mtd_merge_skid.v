@@ -7,6 +7,7 @@ module mtd_merge_skid #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_mode,
 
     // upstream
     input  wire             in_valid,
@@ -41,12 +42,27 @@ module mtd_merge_skid #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_valid <= 1'b0;
-            skid_data  <= {WIDTH{1'b0}};
         end else begin
             skid_valid <= (skid_valid | accept) & ~head_free;
-            if (!skid_valid) begin
-                skid_data <= in_data;
-            end
+        end
+    end
+
+    // The skid register is read only while skid_valid is set, so it loads
+    // only on an accepted word and keeps its clock still between words.
+    wire skid_clk;
+
+    mtd_clock_gate u_gate_skid (
+        .clk       (clk),
+        .enable    (accept),
+        .test_mode (test_mode),
+        .clk_gated (skid_clk)
+    );
+
+    always @(posedge skid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= {WIDTH{1'b0}};
+        end else begin
+            skid_data <= in_data;
         end
     end
 

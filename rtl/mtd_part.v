@@ -3,8 +3,8 @@
 // ============================================================
 
 module mtd_part #(
-    parameter WINDOW_SIDE = 8,
-    parameter SCAN_CHAINS = 8
+    parameter WINDOW_SIDE = 12,
+    parameter SCAN_CHAINS = 9
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

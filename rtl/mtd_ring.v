@@ -6,6 +6,7 @@ module mtd_ring (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         core_rst_n,
+    input  wire         test_mode,
 
     // ring port
     input  wire         ring_in,
@@ -24,7 +25,11 @@ module mtd_ring (
     localparam [1:0] OUTCOME_RESET   = 2'd2;
     localparam [1:0] OUTCOME_BUSY    = 2'd3;
 
-    reg  [479:0] ring;
+    // The ring is kept as three registers because each has a clock of its own.
+    reg  [427:0] ring_config;
+    reg  [1:0]   ring_outcome;
+    reg  [49:0]  ring_status;
+    wire [479:0] ring = {ring_status, ring_outcome, ring_config};
     wire         ack_seen;
 
     // The acknowledge synchronizer and the request are cleared by the core
@@ -45,23 +50,72 @@ module mtd_ring (
     wire complete     = req & ack_seen & ~ring_en;
     wire request_rst_n = rst_n & core_rst_n;
 
-    // shift register
+    // ------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------
+
+    wire shift_clk;
+    wire status_clk;
+    wire holding_clk;
+
+    mtd_clock_gate u_gate_ring (
+        .clk       (clk),
+        .enable    (ring_en),
+        .test_mode (test_mode),
+        .clk_gated (shift_clk)
+    );
+
+    // complete already excludes a shift
+    mtd_clock_gate u_gate_ring_status (
+        .clk       (clk),
+        .enable    (ring_en | complete),
+        .test_mode (test_mode),
+        .clk_gated (status_clk)
+    );
+
+    mtd_clock_gate u_gate_holding (
+        .clk       (clk),
+        .enable    (accept),
+        .test_mode (test_mode),
+        .clk_gated (holding_clk)
+    );
+
+    // ------------------------------------------------------------
+    // Shift register
+    // ------------------------------------------------------------
+
+    // configuration bits
+    always @(posedge shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_config <= 428'd0;
+        end else begin
+            ring_config <= ring[428:1];
+        end
+    end
+
+    // outcome
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ring <= 480'd0;
+            ring_outcome <= 2'd0;
         end else if (ring_en) begin
-            ring <= {ring_in, ring[479:1]};
+            ring_outcome <= ring[430:429];
+        end else if (refuse_busy) begin
+            ring_outcome <= OUTCOME_BUSY;
+        end else if (refuse_reset) begin
+            ring_outcome <= OUTCOME_RESET;
+        end else if (complete) begin
+            ring_outcome <= OUTCOME_APPLIED;
+        end
+    end
+
+    // status bits
+    always @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_status <= 50'd0;
+        end else if (ring_en) begin
+            ring_status <= {ring_in, ring[479:431]};
         end else begin
-            if (complete) begin
-                ring[479:430] <= status;
-            end
-            if (refuse_busy) begin
-                ring[429:428] <= OUTCOME_BUSY;
-            end else if (refuse_reset) begin
-                ring[429:428] <= OUTCOME_RESET;
-            end else if (complete) begin
-                ring[429:428] <= OUTCOME_APPLIED;
-            end
+            ring_status <= status;
         end
     end
 
@@ -77,10 +131,10 @@ module mtd_ring (
     end
 
     // holding register, steady until the handshake is over
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge holding_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             holding <= 428'd0;
-        end else if (accept) begin
+        end else begin
             holding <= ring[427:0];
         end
     end

@@ -8,6 +8,7 @@ module mtd_segment #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        live,
 
     // event from the west
@@ -70,8 +71,10 @@ module mtd_segment #(
         end
     endgenerate
 
+    // A header needs no window compare, so the settings gate's enable is
+    // decoded from the input registers alone.
     wire        for_part   = in_valid & live & ((in_kind != KIND_CELL) | in_window);
-    wire        cpi_header = for_part & (in_kind == KIND_START) & (in_pulse == 3'd0);
+    wire        cpi_header = in_valid & live & (in_kind == KIND_START) & (in_pulse == 3'd0);
 
     // bus registers
     always @(posedge clk or negedge rst_n) begin
@@ -101,14 +104,23 @@ module mtd_segment #(
     end
 
     // settings change only with a pulse-0 header
-    always @(posedge clk or negedge rst_n) begin
+    wire settings_clk;
+
+    mtd_clock_gate u_gate_settings (
+        .clk       (clk),
+        .enable    (cpi_header),
+        .test_mode (test_mode),
+        .clk_gated (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_map_on      <= 6'd0;
             cfg_map_off     <= 6'd0;
             cfg_learn_scans <= 4'd0;
             cfg_cfar_scale  <= 8'd0;
             cfg_cfar_floor  <= 16'd0;
-        end else if (cpi_header) begin
+        end else begin
             cfg_map_on      <= map_on;
             cfg_map_off     <= map_off;
             cfg_learn_scans <= learn_scans;

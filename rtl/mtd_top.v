@@ -3,7 +3,7 @@
 // ============================================================
 
 module mtd_top #(
-    parameter WINDOW_SIDE = 8
+    parameter WINDOW_SIDE = 12
 ) (
     // core clock and reset
     input  wire        clk,
@@ -37,9 +37,9 @@ module mtd_top #(
     input  wire        test_mode,
     input  wire        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [39:0] scan_in,
+    input  wire [43:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [39:0] scan_out,
+    output wire [43:0] scan_out,
 
     // domain control
     input  wire        pwr_mtd_ok
@@ -230,6 +230,7 @@ module mtd_top #(
         .clk        (ring_clock),
         .rst_n      (ring_rst_sync_n),
         .core_rst_n (ring_core_rst_n),
+        .test_mode  (test_mode),
         .ring_in    (ring_in),
         .ring_en    (ring_en),
         .ring_load  (ring_load),
@@ -243,6 +244,7 @@ module mtd_top #(
     mtd_config u_config (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .req            (load_req),
         .ack            (load_ack),
         .holding        (holding),
@@ -340,6 +342,7 @@ module mtd_top #(
     ) u_segment0 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .live            (part_live),
         .in_valid        (ev_valid[0]),
         .in_kind         (ev_kind[0]),
@@ -389,7 +392,7 @@ module mtd_top #(
     wire [15:0] part0_cfg_cfar_floor;
     wire        part0_rpt_stop;
     wire        part0_scan_en;
-    wire [7:0]  part0_scan_in;
+    wire [8:0]  part0_scan_in;
 
     mtd_isolation_force u_force0 (
         .force_low            (force_low),
@@ -409,7 +412,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg0_cfar_floor),
         .rpt_stop             (stop0),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[15:8]),
+        .scan_in              (scan_in[16:8]),
         .part_seg_valid       (part0_seg_valid),
         .part_seg_kind        (part0_seg_kind),
         .part_seg_range       (part0_seg_range),
@@ -442,7 +445,7 @@ module mtd_top #(
     wire        part0_sts_ready;
     wire        part0_sts_learning;
     wire [7:0]  part0_sts_dropped;
-    wire [7:0]  part0_scan_out;
+    wire [8:0]  part0_scan_out;
 
     mtd_part u_part0 (
         .clk             (part_clk[0]),
@@ -497,7 +500,7 @@ module mtd_top #(
         .ready          (part_ready[0]),
         .learning       (part_learning[0]),
         .dropped        (part_dropped[0]),
-        .scan_out_gated (scan_out[15:8])
+        .scan_out_gated (scan_out[16:8])
     );
 
     mtd_merge #(
@@ -505,6 +508,7 @@ module mtd_top #(
     ) u_merge0 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end0),
@@ -537,6 +541,7 @@ module mtd_top #(
     ) u_segment1 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .live            (part_live),
         .in_valid        (ev_valid[1]),
         .in_kind         (ev_kind[1]),
@@ -586,7 +591,7 @@ module mtd_top #(
     wire [15:0] part1_cfg_cfar_floor;
     wire        part1_rpt_stop;
     wire        part1_scan_en;
-    wire [7:0]  part1_scan_in;
+    wire [8:0]  part1_scan_in;
 
     mtd_isolation_force u_force1 (
         .force_low            (force_low),
@@ -606,7 +611,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg1_cfar_floor),
         .rpt_stop             (stop1),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[23:16]),
+        .scan_in              (scan_in[25:17]),
         .part_seg_valid       (part1_seg_valid),
         .part_seg_kind        (part1_seg_kind),
         .part_seg_range       (part1_seg_range),
@@ -639,7 +644,7 @@ module mtd_top #(
     wire        part1_sts_ready;
     wire        part1_sts_learning;
     wire [7:0]  part1_sts_dropped;
-    wire [7:0]  part1_scan_out;
+    wire [8:0]  part1_scan_out;
 
     mtd_part u_part1 (
         .clk             (part_clk[1]),
@@ -694,7 +699,7 @@ module mtd_top #(
         .ready          (part_ready[1]),
         .learning       (part_learning[1]),
         .dropped        (part_dropped[1]),
-        .scan_out_gated (scan_out[23:16])
+        .scan_out_gated (scan_out[25:17])
     );
 
     mtd_merge #(
@@ -702,6 +707,7 @@ module mtd_top #(
     ) u_merge1 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end1),
@@ -734,6 +740,7 @@ module mtd_top #(
     ) u_segment2 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .live            (part_live),
         .in_valid        (ev_valid[2]),
         .in_kind         (ev_kind[2]),
@@ -783,7 +790,7 @@ module mtd_top #(
     wire [15:0] part2_cfg_cfar_floor;
     wire        part2_rpt_stop;
     wire        part2_scan_en;
-    wire [7:0]  part2_scan_in;
+    wire [8:0]  part2_scan_in;
 
     mtd_isolation_force u_force2 (
         .force_low            (force_low),
@@ -803,7 +810,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg2_cfar_floor),
         .rpt_stop             (stop2),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[31:24]),
+        .scan_in              (scan_in[34:26]),
         .part_seg_valid       (part2_seg_valid),
         .part_seg_kind        (part2_seg_kind),
         .part_seg_range       (part2_seg_range),
@@ -836,7 +843,7 @@ module mtd_top #(
     wire        part2_sts_ready;
     wire        part2_sts_learning;
     wire [7:0]  part2_sts_dropped;
-    wire [7:0]  part2_scan_out;
+    wire [8:0]  part2_scan_out;
 
     mtd_part u_part2 (
         .clk             (part_clk[2]),
@@ -891,7 +898,7 @@ module mtd_top #(
         .ready          (part_ready[2]),
         .learning       (part_learning[2]),
         .dropped        (part_dropped[2]),
-        .scan_out_gated (scan_out[31:24])
+        .scan_out_gated (scan_out[34:26])
     );
 
     mtd_merge #(
@@ -899,6 +906,7 @@ module mtd_top #(
     ) u_merge2 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end2),
@@ -931,6 +939,7 @@ module mtd_top #(
     ) u_segment3 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .live            (part_live),
         .in_valid        (ev_valid[3]),
         .in_kind         (ev_kind[3]),
@@ -980,7 +989,7 @@ module mtd_top #(
     wire [15:0] part3_cfg_cfar_floor;
     wire        part3_rpt_stop;
     wire        part3_scan_en;
-    wire [7:0]  part3_scan_in;
+    wire [8:0]  part3_scan_in;
 
     mtd_isolation_force u_force3 (
         .force_low            (force_low),
@@ -1000,7 +1009,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg3_cfar_floor),
         .rpt_stop             (stop3),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[39:32]),
+        .scan_in              (scan_in[43:35]),
         .part_seg_valid       (part3_seg_valid),
         .part_seg_kind        (part3_seg_kind),
         .part_seg_range       (part3_seg_range),
@@ -1033,7 +1042,7 @@ module mtd_top #(
     wire        part3_sts_ready;
     wire        part3_sts_learning;
     wire [7:0]  part3_sts_dropped;
-    wire [7:0]  part3_scan_out;
+    wire [8:0]  part3_scan_out;
 
     mtd_part u_part3 (
         .clk             (part_clk[3]),
@@ -1088,7 +1097,7 @@ module mtd_top #(
         .ready          (part_ready[3]),
         .learning       (part_learning[3]),
         .dropped        (part_dropped[3]),
-        .scan_out_gated (scan_out[39:32])
+        .scan_out_gated (scan_out[43:35])
     );
 
     mtd_merge #(
@@ -1096,6 +1105,7 @@ module mtd_top #(
     ) u_merge3 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end3),
@@ -1117,6 +1127,7 @@ module mtd_top #(
     mtd_merge_output u_merge_output (
         .clk       (core_clk),
         .rst_n     (core_rst_n),
+        .test_mode (test_mode),
         .in_valid  (link_valid[4]),
         .in_data   (link_data[4]),
         .in_ready  (link_ready[4]),

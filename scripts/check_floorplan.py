@@ -16,7 +16,7 @@ import tomllib
 UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.04
 MACRO_HALO_UM = 10.0
-SCAN_CHAINS = 8
+SCAN_CHAINS = {"mtd_part": 9, "mtd_top": 8}
 SCAN_BALANCE = 0.05
 CHANNEL_MAX_UM = 40.0
 
@@ -499,8 +499,8 @@ def check_settings(report, root, block):
                   f"flow {match.group(0).split()[-1] if match else 'unset'}, limit {top_layer}")
     scan = read_text(os.path.join(root, "flow", block, "scan.tcl"))
     match = re.search(r"^set scan_chain_count\s+\[flow_setting FLOW_SCAN_CHAINS (\d+)\]", scan, re.M)
-    report.result("scan chain setting", bool(match) and int(match.group(1)) == SCAN_CHAINS,
-                  f"flow {match.group(1) if match else 'unset'}, planned {SCAN_CHAINS}")
+    report.result("scan chain setting", bool(match) and int(match.group(1)) == SCAN_CHAINS[block],
+                  f"flow {match.group(1) if match else 'unset'}, planned {SCAN_CHAINS[block]}")
     if block == "mtd_part":
         floorplan = read_text(os.path.join(root, "flow", block, "floorplan.tcl"))
         target = re.search(r"^set utilization_target\s+([\d.]+)", floorplan, re.M)
@@ -550,7 +550,7 @@ def main():
         check_top_blocks(report, layout, sizes)
         check_taps(report, layout)
     check_pin_sides(report, layout, arguments.block)
-    check_scan(report, layout, SCAN_CHAINS)
+    check_scan(report, layout, SCAN_CHAINS[arguments.block])
     check_settings(report, arguments.root, arguments.block)
 
     print(f"{report.passes + report.failures} checks, {report.failures} failing")
