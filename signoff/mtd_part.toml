@@ -43,3 +43,12 @@ sdc  = ["constraints/mtd_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mtd_part.shift.sdc"]
+
+# scan
+# Chains are stitched by the layout flow after global placement, so the
+# RTL ties scan_out to 0 and the netlist drives it from the chains.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow"

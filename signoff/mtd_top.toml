@@ -31,3 +31,12 @@ sdc  = ["constraints/mtd_top.standby.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mtd_top.shift.sdc"]
+
+# scan
+# Chains are stitched by the layout flow after global placement; the
+# RTL ties the top's own scan outputs to 0.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow"
