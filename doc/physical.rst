@@ -45,10 +45,12 @@ platform's layer values and extracted with its pattern rules.
    ``final-part``      Fill, final database, DEF, netlist, SPEF, picture, GDS
    ``abstract-part``   LEF abstract and slow, typical and fast timing views
    ``layout-part``     ``final-part`` and ``abstract-part``
-   ``floorplan-top``   Die, partitions, clock gates, pins, scan swap, power grid
+   ``floorplan-top``   Die, partitions, interface cells, clock gates and muxes, pins,
+                       scan swap, power grid
    ``place-top``       Placement, stitching, port buffers, repair, floorplan check
-   ``cts-top``         Clock trees, SDC read again, setup and hold repair
-   ``grt-top``         Hold repair in shift, global route, antenna repair
+   ``cts-top``         Clock trunk and trees, SDC read again, setup and hold repair
+   ``grt-top``         Ring tree delay and hold repair in shift, global route,
+                       antenna repair
    ``route-top``       Detailed route
    ``eco-top``         Repair on extracted wires of the routed database
    ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
@@ -228,7 +230,38 @@ of pins.
 
 Each clock gate ``u_gate0`` to ``u_gate3`` is fixed in the spine row
 right under the ``clk`` pin of its partition before placement, so the
-gated clock is a stub of a few microns.
+gated clock is a stub of a few microns. The clock muxes
+``u_clk_mux`` and ``u_ring_clk_mux`` are fixed in the spine row
+nearest the ``clk`` and ``ring_clk`` pins.
+
+3.3 Partition interface cells
+-----------------------------
+
+Every partition output is isolated by a clamp of the top
+(``u_clamp0`` to ``u_clamp3``), which is always on. A cell between a
+partition output and its clamp would be always-on logic with a
+floating input in standby, so no repair may reach these nets. The
+floorplan step fixes the interface cells listed below in the four
+spine rows right under the partition, each as close to its pin as the
+row allows, and holds the cells and their nets with dont_touch.
+
+.. table:: Interface cells under each partition
+
+   ====================== ======================= ==========================
+   Pins                   Cell                    Count per partition
+   ====================== ======================= ==========================
+   Outputs                Clamp (``and2_1``,      68
+                          ``or2_1`` on
+                          ``sts_idle``)
+   Inputs                 ``sg13g2_buf_2``        114
+   ``clk``                Clock gate              1
+   ``cfg_index``          None (tied)             0
+   ====================== ======================= ==========================
+
+The input buffer is the driving cell of the partition's SDC, so the
+partition sees the drive that its budgets assume. The step stops if
+a partition output reaches a port or any cell but a clamp of its own
+unit. The clamps' isolation registers are left to the placer.
 
 4 Power grid
 ============
@@ -321,8 +354,26 @@ either is wider than 5 um. The run checked 272 shapes and found none.
 -----------
 
 The budget is 0.8% per level (``ir_drop_pct`` in each level's limits
-file). No drop has been computed yet, because the workload's power is
-not yet available to the layout flow.
+file). The top's supplies enter only at the 16 TopMetal2 taps, and
+the centres of the taps, listed below, are the feed points of its drop
+analysis, on TopMetal2 at y = 10.67 um (south) and 2548.39 um (north).
+The partition is fed over its TopMetal1 supply pins.
+
+.. table:: Top supply feed points
+
+   ========== ===============================
+   Net        Tap centres x (um)
+   ========== ===============================
+   VDD_AO     1662.80, 4949.84
+   VDD_MTD    1072.16, 3332.00, 5489.12
+   VSS        1123.52, 3280.64, 5540.48
+   ========== ===============================
+
+Sign-off's power and drop groups on the partition's final layout
+(``build/signoff/part_ir``) gave 8.74 mW for the workload at the
+typical corner and a static drop of 0.020% on VDD (0.25 mV) and
+0.023% on VSS (0.28 mV), with the supplies ideal at its TopMetal1
+pins. The top's drop has not been computed.
 
 5 Scan
 ======
@@ -347,7 +398,10 @@ The chain count is a setting of each level's scan step
 4. A chain never ends on a synchronizer's first stage
    (``sync_stage1``, ``reset_stage1``): such a flop moves to the head
    of its chain.
-5. repair_design builds the ``scan_en`` buffer tree against the
+5. At the top, flops clocked through ``u_clk_mux`` come ahead of those
+   clocked through ``u_ring_clk_mux``, each group along its own
+   serpentine (section 6.4).
+6. repair_design builds the ``scan_en`` buffer tree against the
    library's fanout limit of 8.
 
 The top's chains hold top flops alone. The partitions' chains use
@@ -378,6 +432,14 @@ that pin. ``ring_clk`` passes ``u_ring_clk_mux`` to a tree of its own
 in the spine. In shift both multiplexers pass ``scan_clk`` into the
 same trees.
 
+The top's ``clk`` tree starts with a trunk that the clock step builds
+before the tree builder runs. A chain of ``sg13g2_buf_16`` runs from
+``u_clk_mux`` along the middle row of the spine to its middle, and
+splits there twice, with equal lengths, to one tap at each partition
+gate. Every register is moved to the tap of its nearest gate, and the
+tree builder then builds the four taps and the ring tree
+(``-clk_nets``), leaving the trunk as it stands.
+
 6.2 Settings
 ------------
 
@@ -387,52 +449,82 @@ more than 8 sinks.
 
 .. table:: Tree settings
 
-   ============================ ========== =========================================
-   Setting                      Value      Reason
-   ============================ ========== =========================================
-   Sinks per leaf cluster       8          Fanout limit of the cell library
-   Distance between buffers     400 um     160 um gave a trunk of 21 levels
-   Skew limit                   0.15 ns    Bound on the skew spent on timing
-   Hold margin after the tree   0.10 ns    Hold into the SRAMs and extraction
-   ============================ ========== =========================================
+   ============================ ============ =========================================
+   Setting                      Value        Reason
+   ============================ ============ =========================================
+   Sinks per leaf cluster       8            Fanout limit of the cell library
+   Distance between buffers     400 um       160 um gave a trunk of 21 levels
+   Skew limit                   0.15 ns      Bound on the skew spent on timing
+   Hold margin after the tree   0.10 ns      Hold into the SRAMs and extraction
+   Top trunk cell               buf_16       Strongest buffer of the library
+   Top trunk buffer distance    2,000 um     Same delay as 1,000 um, fewer buffers
+   Top trunk wires              Metal5, up   Twice the width and spacing
+   Top partition insertion      Not balanced Balancing put the top registers at 3.4 ns
+   ============================ ============ =========================================
+
+The top's tree ignores the partitions' insertion delay, so the top
+registers clock about as early as the partition clock pins, and the
+partition registers some 1.6 ns later. Paths from the top into a
+partition gain setup and need hold cells, those out of it lose setup
+(section 6.3).
 
 Once the tree stands, the SDC is read again with ``clock_tree_built``
 set, so the port budgets count from the registers' mean clock arrival,
 and setup and hold are repaired at the slow and fast corners together.
-The partition's views then carry its insertion delay, which the top's
-tree balances against its own registers.
+From the tree on, the top's repairs keep 15% of each capacitance and
+slew limit in hand, because sign-off extracts the slow corner 12%
+above the nominal rules.
 
 6.3 Results
 -----------
 
-The trees of the run are listed below (from the tree builder's
-report, estimated wires).
+The trees of the run are listed below, from the tree builder's report
+with estimated wires (buffers, levels) and from the flow's timing of
+the final layout on extracted wires at the slow corner (latency).
 
 .. table:: Clock trees of the run
 
-   ========== ========== ========= ========= ================== ============
-   Level      Clock      Sinks     Buffers   Latency (ns)       Levels
-   ========== ========== ========= ========= ================== ============
-   mtd_part   clk        5,290     830       1.58 to 1.70       12
-   mtd_top    clk        4,753     809       2.72 to 4.39       20 to 31
-   mtd_top    ring_clk   915       166       1.43 to 1.45       12
-   ========== ========== ========= ========= ================== ============
+   ========== ========== ========= ============ ================== ============
+   Level      Clock      Sinks     Buffers      Latency (ns)       Levels
+   ========== ========== ========= ============ ================== ============
+   mtd_part   clk        5,290     830          1.58 to 1.70       12
+   mtd_top    clk        4,753     9 + 783      1.89 to 2.39       11 to 13
+   mtd_top    ring_clk   915       6 + 166      2.14 to 2.62       16
+   ========== ========== ========= ============ ================== ============
 
-The top's range of ``clk`` includes the partition gates, which the
-tree reaches earlier by the partitions' own insertion delay.
+At the top the first figure of the buffers is that of the trunk, or of
+the ring delay cells (section 6.4), the levels count the mux, and the
+``clk`` range includes the partition clock pins. The trunk takes the
+clock from the mux to the taps in 1.3 to 1.5 ns. Sign-off measured a clock latency of 2.71 ns and a
+register skew of 0.16 ns, against 4.72 ns and 2.47 ns with the
+earlier tree, which was 20 to 31 levels deep because it delayed the
+top registers by the partitions' insertion delay. Leaving that
+balance out cost 2,700 um2 more of hold cells after the tree.
 
 6.4 Hold in shift
 -----------------
 
-The scan chains of the top run through ring and core registers alike.
-In shift both trees carry ``scan_clk``, so a chain hop between a ring
-register (about 1.4 ns of latency) and a core register (up to 4.4 ns)
-misses hold. The functional mode holds ``clk`` and ``ring_clk`` apart
-for hold and never times such a hop. The top therefore repairs hold in
-a run of its own on the shift SDC after the tree (``4_1_shift``).
-That run took the worst hold slack in shift from -2.39 ns to
-+0.32 ns at the slow corner and from -1.34 ns to +0.10 ns at the fast
-one, for 62,000 um2 of delay cells (utilization from 55.7% to 62.2%).
+In shift both trees carry ``scan_clk``, and the ring tree, far shorter
+than the core tree, clocked about 1.3 ns earlier. Two measures keep
+the shift mode from paying for it in hold cells.
+
+* The scan chains only hop from a core register to a ring register
+  (section 5), which is safe for hold and costs setup only at the
+  50 ns scan period.
+* The shift stage (``4_1_shift``, on the shift SDC) puts delay cells
+  (``sg13g2_dlygate4sd1_1``) after ``u_ring_clk_mux`` until the ring
+  registers' mean clock arrival reaches that of the core registers at
+  the slow corner. The run took 6 cells, from 1.78 to 3.02 ns against
+  3.09 ns (estimated wires). The functional mode does not see this
+  delay: ``clk`` and ``ring_clk`` keep no hold relation there, and the
+  ring port budgets follow the tree.
+
+The stage then repairs hold on the shift SDC and holds its cells with
+dont_touch, since the later repairs run in the functional mode alone
+and would size them down. The run took 10,300 um2 of hold cells
+(utilization from 56.4% to 57.5%), against 62,000 um2 without the
+two measures. The paths that still missed before that repair ran from
+the ``scan_in`` ports into the partitions' chains.
 
 7 Placement
 ===========
@@ -443,7 +535,10 @@ placement with improvement, and a last repair_design on the final
 places. Every port that switches meets a buffer first, as sign-off
 requires: buffer_ports leaves out the ports that case analysis holds
 still in the functional mode (``scan_out`` and ``ring_load`` at the
-top), so these get a buffer of their own, held with dont_touch. Timing is
+top), so these get a buffer of their own, held with dont_touch. At the
+top a repair buffer that alone takes an input port's net is held
+with dont_touch too, because a later repair could remove it and leave
+the port on logic (``ring_load`` in the earlier run). Timing is
 at the slow corner (1.08 V, 125 C) with the SDC's 5% derates and
 uncertainty. The goal for this stage is a worst setup slack no worse
 than -0.57 ns (5% of the period) at both levels.
@@ -454,10 +549,10 @@ than -0.57 ns (5% of the period) at both levels.
    Level      Cells area   Utilization    WNS (ns)   TNS (ns)   Worst hold   Layout folder
    ========== ============ ============== ========== ========== ============ ============================
    mtd_part   522,923 um2  51.9%          0.00       0.00       -0.67 ns     ``build/mtd_part/layout``
-   mtd_top    512,080 um2  54.1%          0.00       0.00       0.31 ns      ``build/mtd_top/layout``
+   mtd_top    517,619 um2  54.7%          0.00       0.00       0.29 ns      ``build/mtd_top/layout``
    ========== ============ ============== ========== ========== ============ ============================
 
-The worst setup slack is +0.57 ns in the partition and +2.99 ns at
+The worst setup slack is +0.57 ns in the partition and +3.76 ns at
 the top. On 8 threads each level's floorplan and placement took about
 6 s. The partition's hold misses are into the SRAMs with ideal
 clocks and are repaired after the tree. The layout pictures are
@@ -489,7 +584,7 @@ overflowed by 418 tracks where it meets the column gap, and the top by
 over the blocks. Detailed routing starts only where no gcell edge is
 short of real tracks and the overflow against the reserved capacity
 is at most 10 tracks in the partition and 20 at the top. The run left
-3 and 11 tracks, all on edges with real tracks free.
+3 and 10 tracks, all on edges with real tracks free.
 
 After the global route, setup and hold are repaired on the routes'
 estimates and the routes are updated. Antennas are repaired with
@@ -530,12 +625,12 @@ corners, so they are estimates. Section 9 gives sign-off's.
                                     slow (ns)  slow (ns)  fast (ns)  fast (ns)
    ========== ============ ======== ========== ========== ========== ========== ========= =========
    mtd_part   549,134 um2  54.5%    +0.67      +0.14      +2.99      +0.05      3         0
-   mtd_top    591,754 um2  62.6%    +3.10      +0.12      +4.86      +0.06      11        0
+   mtd_top    546,660 um2  57.8%    +4.14      +0.15      +5.18      +0.09      10        0
    ========== ============ ======== ========== ========== ========== ========== ========= =========
 
 On 8 threads the partition went from netlist to GDS and views in
 about one minute (tree 12 s, global route 6 s, detailed route 9 s),
-and the top in about 50 s (detailed route 8 s). The pictures are
+and the top in about 1.5 minutes (detailed route 24 s). The pictures are
 ``4_cts.png`` and ``6_final.png`` in each layout folder.
 
 9 Final views
@@ -580,10 +675,11 @@ stripes and the signal pins with their antenna values.
 9.3 Sign-off timing
 -------------------
 
-The timing groups of sign-off (``--only slack,electrical,clocks``)
-were run on the final layouts of this revision into
-``build/signoff/part_timing`` and ``build/signoff/top_timing``. Its
-results are listed below.
+The timing groups of sign-off were run on the final layouts of this
+revision: ``--only slack,electrical,clocks`` on the partition into
+``build/signoff/part_timing``, and ``--only
+slack,electrical,clocks,sdc,constrained,exceptions`` on the top into
+``build/signoff/top_timing8``. Their results are listed below.
 
 .. table:: Sign-off timing of the run
 
@@ -592,18 +688,18 @@ results are listed below.
    ========== ========== ============ ============ ============ ============ ================
    mtd_part   func       +0.496 ns    +0.198 ns    +2.971 ns    +0.033 ns    Passed
    mtd_part   shift      +25.3 ns     +0.198 ns    +27.1 ns     +0.033 ns    Passed
-   mtd_top    func       +2.995 ns    +0.131 ns    +4.905 ns    +0.085 ns    Passed
-   mtd_top    shift      +17.08 ns    -1.257 ns    +24.02 ns    -0.572 ns    Failed
+   mtd_top    func       +4.013 ns    +0.345 ns    +5.154 ns    +0.091 ns    Passed
+   mtd_top    shift      +20.14 ns    +0.230 ns    +25.13 ns    +0.056 ns    Passed
    ========== ========== ============ ============ ============ ============ ================
 
 The partition passed every slack, electrical and clock item, with a
 clock latency of 1.54 ns, a register skew of 0.27 ns and a port skew
 of 0.20 ns at the slow corner. The top's standby mode equals its
-functional mode. The top fails three items: 26 hold misses in shift
-on the holding-register crossing from the ring to the core, a port
-skew in shift of 2.01 ns against 1.5 ns, both from the 2.6 ns between
-the ring and core trees in shift (section 6.4), and the port buffer
-check on ``ring_load``.
+functional mode, and the top passed all six groups, with a clock
+latency of 2.71 ns, a register skew of 0.16 ns and a port skew of
+0.10 ns (0.07 ns in shift, against 1.5 ns). The largest slew is
+2.37 ns against 2.507 ns, on the ``test_mode`` net to the partition
+input buffers, which case analysis holds still in every mode.
 
 10 Checks
 =========
@@ -620,6 +716,9 @@ The flow stops with a non-zero exit on any of the following.
   check.
 * A pair of wide TopMetal2 shapes in the top's grid closer than the
   kit's TM2.bR spacing (section 4.3).
+* A partition output of the top that reaches a port or any cell but a
+  clamp of its own unit (section 3.3), or a top register whose clock
+  leads to neither clock mux (section 5).
 * A global route with a gcell edge short of real tracks, or with more
   overflow than the level's limit (section 8.1).
 * A final layout with a router marker, an antenna violation or a
@@ -639,22 +738,26 @@ check fails there.
 11 Open points
 ==============
 
-* IR drop is not computed, because the workload's power is not yet
-  available to the layout flow.
+* The top's IR drop is not computed. The partition's drop assumes
+  ideal supplies at its TopMetal1 pins, so the top's grid comes on
+  top of it.
 * The flow's own routed slacks use the nominal extraction rules at
   both corners, where sign-off scales them by 1.12 at the slow corner
   and 0.88 at the fast one.
 * Both levels leave a few tracks of global-route overflow against the
-  reserved capacity (3 and 11), on edges with real tracks free; the
+  reserved capacity (3 and 10), on edges with real tracks free; the
   detailed routes are clean.
-* The top fails sign-off in shift: 26 hold misses (-1.26 ns) and a
-  port skew of 2.01 ns, because the ring tree clocks about 2.6 ns
-  before the core tree there; and ``ring_load`` meets logic beside its
-  buffer. A ring tree delayed at its multiplexer to the core tree's
-  latency is the intended cure, and would save most of the 62,000 um2
-  of shift hold cells.
-* The top's ``clk`` tree reaches the partition gates 1.6 ns before
-  its last register and runs up to 31 levels along the spine.
+* The top's tree does not balance against the partitions' insertion
+  delay, so the partition registers clock about 1.6 ns after the top
+  registers. Paths out of a partition lose that much setup.
+* The clamps' isolation registers are placed freely and spread along
+  the spine, up to 3.5 mm from their clamps. The clamps are held at
+  ``and2_1``, and the largest load at sign-off is on one of them
+  (273 fF against 300 fF).
+* The ``test_mode`` net to the partition input buffers has a slew of
+  2.37 ns against a limit of 2.507 ns. Case analysis holds it still in
+  every mode, and repair leaves it alone; in one run it reached
+  3.9 ns.
 * Top signals on TopMetal1 run east-west, against the kit's preferred
   direction, because the supply bars use that layer.
 * The platform's SRAM Liberty, which sign-off reads, gives the data

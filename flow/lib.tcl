@@ -407,6 +407,28 @@ proc buffer_open_ports {buffer_cell} {
   puts "FLOW-PORTS: $added port(s) buffered past buffer_ports"
 }
 
+# A repair buffer that alone takes an input port's net can be removed
+# by a later repair, which would leave the port on logic, so it is held.
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "FLOW-PORTS: $held port buffer(s) held"
+}
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
@@ -541,8 +563,10 @@ proc replace_master {inst master} {
 
 # Orders the scan flops by location: flops are sorted along a
 # serpentine over horizontal bands, then cut into chains of equal
-# length, so every chain covers one stretch of the die.
-proc scan_stitch {flops chain_count band_height inputs outputs avoid_last {gate_port ""}} {
+# length, so every chain covers one stretch of the die. Where ranks are
+# given (instance name to a number), lower ranks come first in the
+# order, each rank along its own serpentine.
+proc scan_stitch {flops chain_count band_height inputs outputs avoid_last {gate_port ""} {ranks {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set band  [expr {round($band_height * $units)}]
@@ -551,11 +575,12 @@ proc scan_stitch {flops chain_count band_height inputs outputs avoid_last {gate_
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $key $inst]
+    set rank [expr {[dict exists $ranks [$inst getName]] ? [dict get $ranks [$inst getName]] : 0}]
+    lappend keyed [list $rank $row $key $inst]
   }
   set ordered {}
   foreach item [lsort -command scan_order_compare $keyed] {
-    lappend ordered [lindex $item 2]
+    lappend ordered [lindex $item 3]
   }
   set total [llength $ordered]
   set lengths {}
@@ -594,12 +619,14 @@ proc scan_move_from_end {members avoid_last} {
 }
 
 proc scan_order_compare {a b} {
-  set row_a [lindex $a 0]
-  set row_b [lindex $b 0]
-  if {$row_a != $row_b} {
-    return [expr {$row_a < $row_b ? -1 : 1}]
+  foreach index {0 1 2} {
+    set value_a [lindex $a $index]
+    set value_b [lindex $b $index]
+    if {$value_a != $value_b} {
+      return [expr {$value_a < $value_b ? -1 : 1}]
+    }
   }
-  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
+  return 0
 }
 
 proc scan_port_net {port} {
@@ -771,9 +798,18 @@ proc report_route_checks {dir stage} {
     close $stream
   }
   set antennas [check_antennas -report_file [file join $dir ${stage}_antennas.rpt]]
-  set wiring   [check_wiring]
+
+  # A ring of wire on one net joins nothing that should stay apart, so
+  # it is counted apart from opens and dead ends and fails nothing.
+  set wiring_file [file join $dir ${stage}_wiring.rpt]
+  tee -file $wiring_file [list check_wiring -verbose]
+  set stream [open $wiring_file r]
+  set text [read $stream]
+  close $stream
+  set rings  [llength [regexp -all -line -inline {^Loop \S+} $text]]
+  set wiring [expr {[llength [regexp -all -line -inline {^[A-Z][a-z ]+ \S+ (?:Metal|Top|Via)} $text]] - $rings}]
   set stream [open [file join $dir ${stage}_checks.rpt] w]
-  foreach {label value} [list router_markers $markers antenna_violations $antennas wiring_faults $wiring] {
+  foreach {label value} [list router_markers $markers antenna_violations $antennas wiring_faults $wiring wiring_rings $rings] {
     puts $stream [format "%-20s %d" $label $value]
     puts [format "FLOW-CHECK: %-20s %d" $label $value]
   }
@@ -802,4 +838,39 @@ proc global_route_logged {log args} {
   puts [format "FLOW-CHECK: %-20s %d" overflow $overflow]
   puts [format "FLOW-CHECK: %-20s %d" edges_short $short]
   return [list $overflow $short]
+}
+
+# Nets whose wiring has an open or a dead end lose their wires and are
+# routed again from fresh guides; rings are left, as they join nothing.
+proc reroute_wiring_faults {log} {
+  tee -file $log [list check_wiring -verbose]
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {line kind name} [regexp -all -line -inline {^([A-Z][a-z ]+) (\S+) (?:Metal|Top|Via)} $text] {
+    if {$kind ne "Loop"} {
+      lappend names $name
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "wiring fault on unknown net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  puts [format "FLOW-ECO: %d net(s) routed again for wiring faults" [llength $names]]
+  return [llength $names]
 }

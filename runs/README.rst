@@ -23,6 +23,7 @@ that the stage does not produce.
    part_global_route     global route   +1.17 est.   0 est.     +0.06    3          \-    549,134
    part_timing_signoff   GDS            +0.50        0          +0.033   3          0     549,134
    top_shift_hold        GDS            +3.00        0          -1.26    11         0     591,754
+   top_clock_trunk       GDS            +4.01        0          +0.056   10         0     546,660
    ===================== ============== ============ ========== ======== ========== ===== =================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -48,4 +49,5 @@ DRC is the router's marker count on the final layout.
    ``part_global_route.rst``     Capacity reserve and overflow at both levels
    ``part_timing_signoff.rst``   Partition timing at sign-off, port buffers
    ``top_shift_hold.rst``        Top timing at sign-off, hold in shift
+   ``top_clock_trunk.rst``       Clamp placement, scan order and clock trunk of the top
    ============================= ========================================================

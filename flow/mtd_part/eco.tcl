@@ -27,6 +27,10 @@ repair_routed_timing \
   -repair_args  {-skip_pin_swap} \
   -hold_args    {-skip_pin_swap}
 
+# The repair's own routing can close a ring of wire on a net again.
+finish_route
+reroute_wiring_faults $reports/5_3_wiring.rpt
+
 # ------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------

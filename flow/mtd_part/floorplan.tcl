@@ -13,6 +13,7 @@ set utilization_target 0.52
 set repair_allowance   0.06
 set macro_halo         10.0
 set map_gap_min        41.0
+set macro_stack_gap    2.0
 set south_band_min     60.0
 set north_band_min     60.0
 set core_margin_x      4.80
@@ -90,7 +91,8 @@ set north_band [expr {max($north_band_min, $map_area / $utilization_target / $co
 set south_band [snap_up [expr {max($south_band_min, $band_sum - $north_band)}] $row_height]
 
 set store_y [expr {$south_band}]
-set map_low_y  [snap_up [expr {$store_y + $macro_height}] $row_height]
+# Stacked macros keep a row apart: abutted, their wells break NW.b1.
+set map_low_y  [snap_up [expr {$store_y + $macro_height + $macro_stack_gap}] $row_height]
 set map_high_y [snap_up [expr {$map_low_y + $macro_height + $north_band}] $row_height]
 set north_band [expr {$map_high_y - $map_low_y - $macro_height}]
 set core_height [snap_up [expr {$map_high_y + $macro_height}] $row_height]

@@ -6,21 +6,142 @@ set cluster_size    8
 set buffer_distance 400.0
 set skew_limit      0.15
 set hold_margin     0.10
+set limit_margin    15
 set reports         [flow_setting FLOW_OUT]
+
+# ------------------------------------------------------------
+# Trunk of clk
+# ------------------------------------------------------------
+
+# clk enters at the west end of the spine and must reach registers along
+# the whole spine and the four partition gates under the partitions' clk
+# pins. A chain of strong buffers on the upper metals runs from the mux
+# to the middle of the spine and splits there twice, with equal lengths,
+# to one tap at each gate. Each tap takes the gate and the registers of
+# its quarter, and the tree builder does the rest from the taps. The
+# global router takes no net onto TopMetal1 alone, so the trunk gets
+# Metal5 and up.
+set trunk_cell    sg13g2_buf_16
+set trunk_spacing 2000.0
+set trunk_layers  Metal5-TopMetal1
+
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set trunk_nets {}
+
+# The trunk row is the spine row nearest its middle.
+set row_boxes [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set trunk_y [lindex $row_boxes [expr {[llength $row_boxes] / 2}]]
+
+proc trunk_buffer {input_net x y} {
+  global block units trunk_master trunk_nets
+  set index [llength $trunk_nets]
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  set net  [odb::dbNet_create $block clock_trunk_net_$index]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core_x [[$block getCoreArea] xMin]
+  set x [expr {$core_x + ((round($x * $units) - [$trunk_master getWidth] / 2 - $core_x) / $site) * $site}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend trunk_nets $net
+  return $net
+}
+
+# Buffers at most trunk_spacing apart from one place to the next; the
+# last one stands at the end.
+proc trunk_run {input_net from_x to_x y} {
+  global trunk_spacing
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $trunk_spacing)))}]
+  set net $input_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [trunk_buffer $net [expr {$from_x + ($to_x - $from_x) * $step / double($steps)}] $y]
+  }
+  return $net
+}
+
+set clock_mux  [$block findInst u_clk_mux.u_mux]
+set root_net   [[$clock_mux findITerm X] getNet]
+set mux_x      [expr {double([[$clock_mux getBBox] xMax]) / $units}]
+set gate_x     {}
+for {set index 0} {$index < 4} {incr index} {
+  foreach iterm [[[[$block findInst u_part$index] findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend gate_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    }
+  }
+}
+if {[llength $gate_x] != 4} {
+  flow_fail "expected 4 partition clock gates, found [llength $gate_x]"
+}
+set middle_x [expr {([lindex $gate_x 1] + [lindex $gate_x 2]) / 2.0}]
+set west_x   [expr {([lindex $gate_x 0] + [lindex $gate_x 1]) / 2.0}]
+set east_x   [expr {([lindex $gate_x 2] + [lindex $gate_x 3]) / 2.0}]
+
+# Sinks leave the mux net before the trunk hangs on it.
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set middle_net [trunk_run [trunk_buffer $root_net $mux_x $trunk_y] $mux_x $middle_x $trunk_y]
+set tap_nets {}
+foreach {branch_x side} [list $west_x 0 $east_x 2] {
+  set branch_net [trunk_run $middle_net $middle_x $branch_x $trunk_y]
+  foreach index [list $side [expr {$side + 1}]] {
+    lappend tap_nets [trunk_run $branch_net $branch_x [lindex $gate_x $index] $trunk_y]
+  }
+}
+
+# Each sink goes to the tap of the nearest gate.
+set tap_sinks {0 0 1 0 2 0 3 0}
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set nearest 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs($x - [lindex $gate_x $index]) < abs($x - [lindex $gate_x $nearest])} {
+      set nearest $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $nearest]
+  dict incr tap_sinks $nearest
+}
+puts "FLOW-TRUNK: [llength $trunk_nets] trunk buffers, tap sinks $tap_sinks"
+
+create_ndr -name clock_trunk -width {Metal4:TopMetal1 *2} -spacing {Metal4:TopMetal1 *2}
+foreach net [concat [list $root_net] $trunk_nets] {
+  if {[lsearch $tap_nets $net] >= 0} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+detailed_placement
 
 # ------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------
 
-# clk passes u_clk_mux to the top registers and to the four partition
-# gates, whose places are fixed under the partitions' clk pins; the
-# partitions' own insertion delay comes from their timing views.
-# ring_clk passes u_ring_clk_mux to the ring registers. In shift both
-# muxes pass scan_clk into the same trees.
+# The tree builder works from the taps and from the ring mux, and leaves
+# the trunk as it stands. ring_clk passes u_ring_clk_mux to the ring
+# registers. In shift both muxes pass scan_clk into the same trees.
+# The trees are not balanced against the partitions' own insertion
+# delay: that balance held the top registers 1.6 ns back, at 3.4 ns,
+# for 2,700 um2 less of hold cells into the partitions.
+set ring_net [[[$block findInst u_ring_clk_mux.u_mux] findITerm X] getNet]
 clock_tree_synthesis \
+  -clk_nets                 [lmap net [concat $tap_nets [list $ring_net]] {$net getName}] \
   -sink_clustering_size     $cluster_size \
   -distance_between_buffers $buffer_distance \
-  -max_skew                 $skew_limit
+  -max_skew                 $skew_limit \
+  -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the registers' mean clock arrival once the
@@ -33,8 +154,10 @@ set_propagated_clock [all_clocks]
 # Repair
 # ------------------------------------------------------------
 
+# Sign-off extracts the slow corner 12% above the nominal rules, so
+# capacitance and slew keep a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement

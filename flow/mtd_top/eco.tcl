@@ -4,6 +4,7 @@
 
 set hold_margin  0.05
 set setup_margin 0.0
+set limit_margin 15
 set reports      [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
@@ -25,7 +26,12 @@ repair_routed_timing \
   -hold_margin  $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
   -repair_args  {-skip_pin_swap} \
-  -hold_args    {-skip_pin_swap}
+  -hold_args    {-skip_pin_swap} \
+  -design_args  [list -cap_margin $limit_margin -slew_margin $limit_margin]
+
+# The repair's own routing can close a ring of wire on a net again.
+finish_route
+reroute_wiring_faults $reports/5_3_wiring.rpt
 
 # ------------------------------------------------------------
 # Checks

@@ -123,6 +123,7 @@ foreach row [$block getRows] {
 # Each partition's clock gate sits in the spine right under the
 # partition's clk pin, so the gated net is a short stub.
 set gates_placed 0
+set partition_gates {}
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
@@ -152,10 +153,124 @@ foreach inst [$block getInsts] {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  dict set partition_gates $index $inst
   incr gates_placed
 }
 if {$gates_placed != 4} {
   flow_fail "expected 4 partition clock gates, placed $gates_placed"
+}
+
+# ------------------------------------------------------------
+# Partition interface cells
+# ------------------------------------------------------------
+
+# Clamps sit right under the partition outputs they isolate, and every
+# partition input is driven by a buffer of its own under its pin. Both
+# nets are held from repair: a buffer between an output and its clamp
+# would be always-on logic with a floating input in standby.
+set interface_rows   4
+set interface_buffer sg13g2_buf_2
+set clamp_masters    {sg13g2_and2_1 sg13g2_or2_1}
+set core     [$block getCoreArea]
+set site_dbu [expr {round($site_width * $units)}]
+set row_dbu  [expr {round($row_height * $units)}]
+set buffer_master [[ord::get_db] findMaster $interface_buffer]
+
+set interface_cells 0
+for {set index 0} {$index < 4} {incr index} {
+  set part [$block findInst u_part$index]
+  set top_row [expr {[[$part getBBox] yMin] - round($block_halo * $units) - $row_dbu}]
+  set top_row [expr {[$core yMin] + (($top_row - [$core yMin]) / $row_dbu) * $row_dbu}]
+
+  # cells to place, each with the centre of its pin
+  set wanted {}
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_name [[$iterm getMTerm] getName]
+
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $part} {
+          continue
+        }
+        if {[[$cell getMaster] getName] ni $clamp_masters || ![string match u_clamp${index}* [$cell getName]]} {
+          flow_fail "u_part$index/$pin_name drives [$cell getName], not a clamp"
+        }
+        $cell setDoNotTouch 1
+        lappend wanted [list $pin_x $cell]
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        flow_fail "u_part$index/$pin_name reaches a port without a clamp"
+      }
+      $net setDoNotTouch 1
+      continue
+    }
+
+    # The gated clock has its gate under the pin already, and a tied
+    # input needs no driver.
+    set driver_masters {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend driver_masters [[[$other getInst] getMaster] getName]
+      }
+    }
+    if {[lsearch -regexp $driver_masters {lgcp|tiehi|tielo}] >= 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "part${index}_input_buffer_$interface_cells"]
+    set pin_net [odb::dbNet_create $block "part${index}_input_$interface_cells"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $buffer setDoNotTouch 1
+    $pin_net setDoNotTouch 1
+    incr interface_cells
+    lappend wanted [list $pin_x $buffer]
+  }
+
+  # Each cell takes the spine row nearest the partition that leaves it
+  # closest to its pin; the clock gate stays where it is.
+  set row_free {}
+  for {set row 0} {$row < $interface_rows} {incr row} {
+    lappend row_free [$core xMin]
+  }
+  set gate_box [[dict get $partition_gates $index] getBBox]
+  foreach item [lsort -integer -index 0 $wanted] {
+    lassign $item pin_x cell
+    set width  [[$cell getMaster] getWidth]
+    set target [expr {$pin_x - $width / 2}]
+    set target [expr {[$core xMin] + (($target - [$core xMin]) / $site_dbu) * $site_dbu}]
+    set best_row -1
+    for {set row 0} {$row < $interface_rows} {incr row} {
+      set x [expr {max($target, [lindex $row_free $row])}]
+      if {$row == 0 && $x < [$gate_box xMax] && $x + $width > [$gate_box xMin]} {
+        set x [$gate_box xMax]
+      }
+      if {$best_row < 0 || $x - $target < $best_x - $target} {
+        set best_row $row
+        set best_x   $x
+      }
+    }
+    set y [expr {$top_row - $best_row * $row_dbu}]
+    set orient R0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        set orient [$row getOrient]
+      }
+    }
+    $cell setOrient $orient
+    $cell setLocation $best_x $y
+    $cell setPlacementStatus FIRM
+    lset row_free $best_row [expr {$best_x + $width}]
+  }
+  puts "FLOW-INTERFACE: u_part$index has [llength $wanted] clamp and input cells under its pins"
 }
 
 # ------------------------------------------------------------
@@ -250,6 +365,38 @@ foreach tap $tap_plan {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1 -corner_avoidance 10 {*}$excludes
 check_pins_placed
+
+# ------------------------------------------------------------
+# Clock muxes
+# ------------------------------------------------------------
+
+# Each clock mux stands in the row nearest its functional clock pin, so
+# the port drives a stub and the clock trunk starts at the die edge.
+foreach {mux_name port_name} {u_clk_mux.u_mux clk u_ring_clk_mux.u_mux ring_clk} {
+  set inst [$block findInst $mux_name]
+  if {$inst eq "NULL"} {
+    flow_fail "clock mux $mux_name not found"
+  }
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+    }
+  }
+  set box   [$nearest getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$box xMin], min([$box xMax] - $width, $pin_x - $width / 2))}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_dbu) * $site_dbu}]
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+}
 
 # ------------------------------------------------------------
 # Report

@@ -4,6 +4,7 @@
 
 set hold_margin    0.10
 set overflow_limit 20
+set limit_margin   15
 set reports        [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
@@ -20,6 +21,14 @@ set_global_routing_layer_adjustment Metal2           0.35
 set_global_routing_layer_adjustment Metal3           0.25
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# The clock trunk keeps to its own layer (clock.tcl).
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    set_net_routing -layers Metal5-TopMetal1 [get_nets [$net getName]]
+  }
+}
+
 # ------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------
@@ -34,7 +43,7 @@ lassign [global_route_logged $reports/5_1_global_route.log \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement

@@ -36,6 +36,7 @@ save_stage 3_1_global
 # do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 buffer_open_ports sg13g2_buf_2
+hold_port_buffers
 detailed_placement
 
 # ------------------------------------------------------------
