@@ -40,3 +40,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# supply feed points
+# The top's supplies enter only at the 16 TopMetal2 taps on the north
+# and south edges; each point is a tap's centre on its strap.
+[power]
+sources.VDD_AO  = [["TopMetal2", 1662.80, 10.67], ["TopMetal2", 4949.84, 10.67], ["TopMetal2", 1662.80, 2548.39], ["TopMetal2", 4949.84, 2548.39]]
+sources.VDD_MTD = [["TopMetal2", 1072.16, 10.67], ["TopMetal2", 3332.00, 10.67], ["TopMetal2", 5489.12, 10.67], ["TopMetal2", 1072.16, 2548.39], ["TopMetal2", 3332.00, 2548.39], ["TopMetal2", 5489.12, 2548.39]]
+sources.VSS     = [["TopMetal2", 1123.52, 10.67], ["TopMetal2", 3280.64, 10.67], ["TopMetal2", 5540.48, 10.67], ["TopMetal2", 1123.52, 2548.39], ["TopMetal2", 3280.64, 2548.39], ["TopMetal2", 5540.48, 2548.39]]
