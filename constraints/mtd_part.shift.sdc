@@ -14,6 +14,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 # Shift mode: test mode on and every scan flip-flop loads from its chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The top holds the partition reset released in test mode.
+set_case_analysis 1 [get_ports rst_n]
 
 # variation, drive and load
 # The driving cell stays in its own file because the partition's timing views are written without it.

@@ -14,6 +14,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flip-flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets released and power good while it shifts,
+# so no recovery or removal path is timed, and none is padded, here.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n pwr_mtd_ok}]
 
 # variation, drive and load
 source $sdc_dir/derate.sdc

@@ -136,8 +136,27 @@ detailed_placement
 # delay: that balance held the top registers 1.6 ns back, at 3.4 ns,
 # for 2,700 um2 less of hold cells into the partitions.
 set ring_net [[[$block findInst u_ring_clk_mux.u_mux] findITerm X] getNet]
+
+# A net behind a register bank's clock gate gets a tree only if it is
+# listed; left out, the gate drives its whole bank (428 flops) alone.
+# The partitions' root gates drive one pin each and need none.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  if {[regexp {^u_gate[0-3]\.} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gated_nets $net
+  }
+}
+puts "FLOW-TREE: [llength $gated_nets] gated bank clocks"
+
 clock_tree_synthesis \
-  -clk_nets                 [lmap net [concat $tap_nets [list $ring_net]] {$net getName}] \
+  -clk_nets                 [lmap net [concat $tap_nets [list $ring_net] $gated_nets] {$net getName}] \
   -sink_clustering_size     $cluster_size \
   -distance_between_buffers $buffer_distance \
   -max_skew                 $skew_limit \
