@@ -15,8 +15,9 @@ CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
 TM2_DEF           ?= $(BUILD)/mtd_top/layout/3_place.def
 TM2_LEFS          ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                      $(BUILD)/mtd_part/views/mtd_part.lef
-POWER_FULL_REPORT ?= $(BUILD)/signoff/mtd_top/report.json
-POWER_IDLE_REPORT ?= $(BUILD)/signoff/mtd_top-idle/report.json
+POWER_TOP_FULL    ?= $(BUILD)/signoff/mtd_top-peak/power/instances.tsv
+POWER_TOP_IDLE    ?= $(BUILD)/signoff/mtd_top-idle/power/instances.tsv
+POWER_PART        ?= $(BUILD)/signoff/mtd_part/power/instances.tsv
 
 .PHONY: own-checks own-checks-bad \
         check-scan-part check-scan-top check-scan-bad \
@@ -113,8 +114,10 @@ check-tm2-bad:
 # ------------------------------------------------------------
 
 check-idle-power:
-	python3 scripts/check_idle_power.py --full $(POWER_FULL_REPORT) --idle $(POWER_IDLE_REPORT)
+	python3 scripts/check_idle_power.py --top-full $(POWER_TOP_FULL) --top-idle $(POWER_TOP_IDLE) \
+	    --part $(POWER_PART)
 
 check-idle-power-bad:
 	$(call expect_fault,idle_power,python3 scripts/check_idle_power.py \
-	    --full tests/cases/idle_power/full.json --idle tests/cases/idle_power/idle.json)
+	    --top-full tests/cases/idle_power/top_full.tsv --top-idle tests/cases/idle_power/top_idle.tsv \
+	    --part tests/cases/idle_power/part.tsv)

@@ -3,7 +3,17 @@
 # ============================================================
 
 include = "signoff/mtd_top.limits.toml"
+name    = "mtd_top-$window"
 design  = "design.json"
+
+# The power window is the last pulse of a CPI through dense clutter
+# (peak); the idle-power check runs the same workload over the blanked
+# sector with -D window=idle -D window_from=idle_from_ns
+# -D window_to=idle_to_ns.
+[vars]
+window      = "peak"
+window_from = "peak_from_ns"
+window_to   = "peak_to_ns"
 
 [files]
 synth = "build/mtd_top/synth/mtd_top.v"
@@ -45,6 +55,9 @@ reason = "scan flops and chains are added by the layout flow"
 # The top's supplies enter only at the 16 TopMetal2 taps on the north
 # and south edges; each point is a tap's centre on its strap.
 [power]
+workload = "test=workload"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
 sources.VDD_AO  = [["TopMetal2", 1662.80, 10.67], ["TopMetal2", 4949.84, 10.67], ["TopMetal2", 1662.80, 2548.39], ["TopMetal2", 4949.84, 2548.39]]
 sources.VDD_MTD = [["TopMetal2", 1072.16, 10.67], ["TopMetal2", 3332.00, 10.67], ["TopMetal2", 5489.12, 10.67], ["TopMetal2", 1072.16, 2548.39], ["TopMetal2", 3332.00, 2548.39], ["TopMetal2", 5489.12, 2548.39]]
 sources.VSS     = [["TopMetal2", 1123.52, 10.67], ["TopMetal2", 3280.64, 10.67], ["TopMetal2", 5540.48, 10.67], ["TopMetal2", 1123.52, 2548.39], ["TopMetal2", 3280.64, 2548.39], ["TopMetal2", 5540.48, 2548.39]]
