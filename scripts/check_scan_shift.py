@@ -11,7 +11,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\d+)\s*$")
-CHAINS_PER_LEVEL = 8
+CHAINS = {"top": 8, "part": 9}
 PARTITIONS = 4
 MARGIN = 8
 
@@ -24,7 +24,7 @@ class CheckError(Exception):
 # Inputs
 # ------------------------------------------------------------
 
-def read_chain_report(path):
+def read_chain_report(path, expected):
     if not os.path.isfile(path):
         raise CheckError(f"no scan report {path}")
     lengths = {}
@@ -41,8 +41,8 @@ def read_chain_report(path):
             if length < 1:
                 raise CheckError(f"{path}:{number}: chain {chain} has length {length}")
             lengths[chain] = length
-    if sorted(lengths) != list(range(CHAINS_PER_LEVEL)):
-        raise CheckError(f"{path}: chains {sorted(lengths)}, expected 0 to {CHAINS_PER_LEVEL - 1}")
+    if sorted(lengths) != list(range(expected)):
+        raise CheckError(f"{path}: chains {sorted(lengths)}, expected 0 to {expected - 1}")
     return lengths
 
 
@@ -134,22 +134,24 @@ def main():
 
         # chains by scan port bit
         chains = {}
-        for chain, length in read_chain_report(args.report).items():
+        for chain, length in read_chain_report(args.report, CHAINS[args.level]).items():
             chains[chain] = (f"{args.level} chain {chain}", length)
         files = kit_models() + [os.path.abspath(args.netlist)]
-        width = CHAINS_PER_LEVEL
+        width = CHAINS[args.level]
         bench = "scan_part_tb"
         if args.level == "top":
             if not args.part_netlist or not args.part_report:
                 raise CheckError("the top needs --part-netlist and --part-report")
             if not os.path.isfile(args.part_netlist):
                 raise CheckError(f"no netlist {args.part_netlist}")
-            for chain, length in read_chain_report(args.part_report).items():
+
+            # partition chains above the top's own
+            for chain, length in read_chain_report(args.part_report, CHAINS["part"]).items():
                 for part in range(PARTITIONS):
-                    bit = CHAINS_PER_LEVEL * (part + 1) + chain
+                    bit = CHAINS["top"] + CHAINS["part"] * part + chain
                     chains[bit] = (f"u_part{part} chain {chain}", length)
             files.append(os.path.abspath(args.part_netlist))
-            width = CHAINS_PER_LEVEL * (PARTITIONS + 1)
+            width = CHAINS["top"] + CHAINS["part"] * PARTITIONS
             bench = "scan_top_tb"
         files.append(os.path.join(ROOT, "tb", "own", f"{bench}.sv"))
 

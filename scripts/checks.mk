@@ -5,14 +5,14 @@
 CHECKS := $(BUILD)/checks
 
 # inputs, each one a path that may point at a later netlist or layout
-SCAN_PART_NETLIST ?= $(BUILD)/mtd_part/layout/3_place.v
+SCAN_PART_NETLIST ?= $(BUILD)/mtd_part/final/mtd_part.v
 SCAN_PART_REPORT  ?= $(BUILD)/mtd_part/layout/scan_chains.rpt
-SCAN_TOP_NETLIST  ?= $(BUILD)/mtd_top/layout/3_place.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/mtd_top/final/mtd_top.v
 SCAN_TOP_REPORT   ?= $(BUILD)/mtd_top/layout/scan_chains.rpt
-XSTATE_NETLIST    ?= $(BUILD)/mtd_top/synth/mtd_top.v
-CLAMP_NETLIST     ?= $(BUILD)/mtd_top/synth/mtd_top.v
+XSTATE_NETLIST    ?= $(BUILD)/mtd_top/final/mtd_top.v
+CLAMP_NETLIST     ?= $(BUILD)/mtd_top/final/mtd_top.v
 CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
-TM2_DEF           ?= $(BUILD)/mtd_top/layout/3_place.def
+TM2_DEF           ?= $(BUILD)/mtd_top/final/mtd_top.def
 TM2_LEFS          ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                      $(BUILD)/mtd_part/views/mtd_part.lef
 POWER_TOP_FULL    ?= $(BUILD)/signoff/mtd_top-peak/power/instances.tsv

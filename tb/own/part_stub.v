@@ -6,8 +6,8 @@
 // netlist takes it. Each pulse start gives a burst of detections and
 // each end of pulse 7 a marker, both held back by rpt_stop.
 module mtd_part #(
-    parameter WINDOW_SIDE = 8,
-    parameter SCAN_CHAINS = 8
+    parameter WINDOW_SIDE = 12,
+    parameter SCAN_CHAINS = 9
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -6,7 +6,7 @@
 
 module scan_part_tb;
 
-    localparam integer WIDTH      = 8;
+    localparam integer WIDTH      = 9;
     localparam integer MAX_CYCLES = 16384;
     localparam real    HALF_NS    = 25.0;
 

@@ -6,9 +6,12 @@
 
 module scan_top_tb;
 
-    localparam integer WIDTH      = 40;
-    localparam integer MAX_CYCLES = 16384;
-    localparam real    HALF_NS    = 25.0;
+    localparam integer TOP_CHAINS  = 8;
+    localparam integer PART_CHAINS = 9;
+    localparam integer PARTITIONS  = 4;
+    localparam integer WIDTH       = TOP_CHAINS + PARTITIONS * PART_CHAINS;
+    localparam integer MAX_CYCLES  = 16384;
+    localparam real    HALF_NS     = 25.0;
 
     logic             scan_clk  = 1'b0;
     logic [WIDTH-1:0] scan_in   = '0;

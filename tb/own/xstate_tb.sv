@@ -11,7 +11,7 @@
     force dut.part.sts_ready    = 1'bx; \
     force dut.part.sts_learning = 1'bx; \
     force dut.part.sts_dropped  = {8{1'bx}}; \
-    force dut.part.scan_out     = {8{1'bx}};
+    force dut.part.scan_out     = {PART_CHAINS{1'bx}};
 
 `define POWER_BACK(part) \
     release dut.part.rpt_valid; \
@@ -29,12 +29,15 @@ module xstate_tb;
     localparam integer RING_BITS   = 480;
     localparam integer CELLS       = 4;
     localparam integer CELL_CYCLES = 68;
-    localparam integer WINDOW_SIDE = 8;
+    localparam integer WINDOW_SIDE = 12;
     localparam integer CPI_PULSES  = 8;
+    localparam integer TOP_CHAINS  = 8;
+    localparam integer PART_CHAINS = 9;
+    localparam integer SCAN_BITS   = TOP_CHAINS + 4 * PART_CHAINS;
 
     // Cycles from the host stall to the third cut, set so that the markers
     // of partitions 0 to 2 lie between the partition and its merge stage.
-    localparam integer MARKER_WAIT = 31;
+    localparam integer MARKER_WAIT = 32;
 
     logic        clk          = 1'b0;
     logic        ring_clk     = 1'b0;
@@ -56,7 +59,7 @@ module xstate_tb;
     wire         rpt_valid;
     wire  [47:0] rpt_data;
     wire         ring_out;
-    wire  [39:0] scan_out;
+    wire  [SCAN_BITS-1:0] scan_out;
 
     mtd_top dut (
         .clk          (clk),
@@ -81,7 +84,7 @@ module xstate_tb;
         .scan_clk     (1'b0),
         .test_mode    (1'b0),
         .scan_en      (1'b0),
-        .scan_in      (40'd0),
+        .scan_in      ({SCAN_BITS{1'b0}}),
         .scan_out     (scan_out),
         .pwr_mtd_ok   (pwr_mtd_ok)
     );
