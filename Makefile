@@ -133,8 +133,14 @@ timing-part: layout-part
 timing-top: layout-top
 	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
-signoff:
-	signoff run signoff/mtd_part.toml
-	signoff run signoff/mtd_top.toml
+# The whole sign-off: the partition first, since the top's levels check
+# reads its verdict, then the top over the peak window, the top's power
+# over the blanked sector for the idle check, and the own checks.
+signoff: layout
+	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
+	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
+	$(MAKE) own-checks check-idle-power
 
 FORCE:

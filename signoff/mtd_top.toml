@@ -24,7 +24,8 @@ gds   = "build/mtd_top/final/mtd_top.gds"
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
-name = "mtd_part"
+name   = "mtd_part"
+report = "build/signoff/mtd_part/report.json"
 lef  = "build/mtd_part/views/mtd_part.lef"
 gds  = "build/mtd_part/final/mtd_part.gds"
 lib  = { slow = "build/mtd_part/views/mtd_part_slow.lib", typical = "build/mtd_part/views/mtd_part_typ.lib", fast = "build/mtd_part/views/mtd_part_fast.lib" }
