@@ -43,7 +43,7 @@ PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
 PART_CI_DONE    ?= $(PART_SYNTH)/done
 PART_EARLY      ?= $(PART_SYNTH)/mtd_part.v
 
-.PHONY: ci synth-part synth-top equiv-part early early-part early-top test signoff \
+.PHONY: ci synth-part synth-top equiv-part early early-part early-top test signoff picture \
         layout timing-part timing-top FORCE
 
 ci: place-part equiv-part early
@@ -132,6 +132,10 @@ timing-part: layout-part
 
 timing-top: layout-top
 	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
+
+# The README's picture of the routed top, about 760 pixels wide.
+picture: layout-top
+	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,doc/images/mtd_top.png,9.0)
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power

@@ -25,6 +25,9 @@ valid/ready port, and a register ring at 25 MHz configures the block.
 The ports, the report words and the ring are given in the interface
 document (doc/interface.rst).
 
+The RTL is frozen at commit b54c54e. A later RTL change needs a reason
+from a report, a review or a failing test.
+
 2 Clocks, resets and modes
 ==========================
 

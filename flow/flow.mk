@@ -58,8 +58,9 @@ layout_stage = mkdir -p $(2) && env FLOW_BLOCK=$(1) FLOW_OUT=$(2) FLOW_STAGE=$(3
     $(let THREADS,$(LAYOUT_THREADS),$(call layout_run,flow/run.tcl)) > $(2)/$(6).log 2>&1 \
     || { grep -E 'FLOW-|ERROR|Error' $(2)/$(6).log | tail -n 30; exit 1; }
 
-# $(call layout_picture,LEFS,DEF,PNG)
+# $(call layout_picture,LEFS,DEF,PNG[,UM_PER_PIXEL])
 layout_picture = env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(1)" FLOW_DEF=$(2) FLOW_IMAGE=$(3) \
+    $(if $(4),FLOW_IMAGE_RESOLUTION=$(4)) \
     $(OPENROAD) -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(3:.png=.picture.log) 2>&1 \
     || { tail -n 20 $(3:.png=.picture.log); exit 1; }
 
@@ -162,7 +163,7 @@ place-top:     $(TOP_LAYOUT)/3_place.done
 cts-top:       $(TOP_LAYOUT)/4_cts.odb
 grt-top:       $(TOP_LAYOUT)/5_1_grt.odb
 route-top:     $(TOP_LAYOUT)/5_2_route.odb
-eco-top:       $(TOP_LAYOUT)/5_3_eco.odb
+eco-top:       $(TOP_LAYOUT)/5_4_shift.odb
 final-top:     $(TOP_FINAL)/mtd_top.gds
 layout-top:    final-top
 
@@ -192,6 +193,7 @@ TOP_STEP_4_1_shift := shift_hold
 TOP_STEP_5_1_grt   := global_route
 TOP_STEP_5_2_route := route
 TOP_STEP_5_3_eco   := eco
+TOP_STEP_5_4_shift := shift_eco
 TOP_STEP_6_final   := final
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.done $(TOP_LAYOUT)/4_cts.sha256
@@ -215,8 +217,14 @@ $(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_3_eco.sha
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_3_eco,5_2_route,setup eco,5_3_eco,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
 
-$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_3_eco.odb $(TOP_LAYOUT)/6_final.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),none,5_3_eco,setup final,6_final,\
+# Hold and limits in shift are repaired once more on the routed
+# database, in a run of its own on the shift SDC.
+$(TOP_LAYOUT)/5_4_shift.odb: $(TOP_LAYOUT)/5_3_eco.odb $(TOP_LAYOUT)/5_4_shift.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_4_shift,5_3_eco,setup shift_eco,5_4_shift,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_4_shift.odb $(TOP_LAYOUT)/6_final.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),none,5_4_shift,setup final,6_final,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1 FLOW_FINAL=$(TOP_FINAL))
 	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,$(TOP_LAYOUT)/6_final.png)
 
