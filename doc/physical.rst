@@ -52,7 +52,8 @@ platform's layer values and extracted with its pattern rules.
    ``grt-top``         Ring tree delay and hold repair in shift, global route,
                        antenna repair
    ``route-top``       Detailed route
-   ``eco-top``         Repair on extracted wires of the routed database
+   ``eco-top``         Repair on extracted wires of the routed database, first in
+                       the functional mode, then in shift
    ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
    ``layout-top``      ``final-top``
    =================== ===============================================================
@@ -263,6 +264,16 @@ partition sees the drive that its budgets assume. The step stops if
 a partition output reaches a port or any cell but a clamp of its own
 unit. The clamps' isolation registers are left to the placer.
 
+Case analysis holds ``test_mode`` in every mode, so repair never
+buffers its net. The floorplan step therefore gives the four
+``test_mode`` input buffers a feed of their own: an ``sg13g2_buf_4``
+beside the port, then a chain of the same cell in the row under the
+interface cells, at most 800 um apart, with one buffer right under
+each partition's input buffer (11 buffers in all). The chain is fixed
+and held with dont_touch. Before it, one synthesis buffer drove all
+four input buffers over 4.9 mm of the spine, and sign-off read a slew
+of 3.14 ns against 2.507 ns at the far end.
+
 4 Power grid
 ============
 
@@ -378,7 +389,8 @@ pins. The top's drop has not been computed.
 5 Scan
 ======
 
-Each level has 8 chains, balanced to within 5% of their mean length.
+The partition has 9 chains and the top 8, all within 5% of one common
+length.
 The chain count is a setting of each level's scan step
 (``FLOW_SCAN_CHAINS``), so it can follow the flop counts.
 
@@ -387,7 +399,7 @@ The chain count is a setting of each level's scan step
    over, and its scan enable is tied to ``scan_en``. This comes before
    the power grid.
 2. After global placement, the flops are ordered along a serpentine
-   over bands 8 rows high and cut into 8 chains of equal length. Each
+   over bands 8 rows high and cut into chains of equal length. Each
    chain starts at ``scan_in[i]`` and reads ``Q`` of each flop into
    ``SCD`` of the next.
 3. The RTL's constant on ``scan_out[i]`` is removed. In the partition
@@ -405,15 +417,15 @@ The chain count is a setting of each level's scan step
    library's fanout limit of 8.
 
 The top's chains hold top flops alone. The partitions' chains use
-``scan_in`` and ``scan_out`` bits 8 to 39 (the interface document,
-section 7).
+``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
+(the interface document, section 7).
 
 .. table:: Scan chains of the run
 
    ========== ======== ================
    Level      Flops    Chain length
    ========== ======== ================
-   mtd_part   5,285    660 to 661
+   mtd_part   6,256    695 to 696
    mtd_top    5,664    708
    ========== ======== ================
 
@@ -440,6 +452,16 @@ gate. Every register is moved to the tap of its nearest gate, and the
 tree builder then builds the four taps and the ring tree
 (``-clk_nets``), leaving the trunk as it stands.
 
+The clock gates of the register banks (``sg13g2_slgcp_1`` outside
+``u_gate0`` to ``u_gate3``) do not hang on the tap trees. Beside each
+tap, bank buffers of the trunk cell on the tap's own input drive the
+bank gates of that quarter, at most 8 each, and the tree builder
+builds a tree behind each gate. A bank's registers then see one tree
+after the trunk, as the other registers do. As sinks of the tap trees
+the gates had put the banks' registers up to 0.8 ns after the rest,
+and the port registers 0.62 ns before the mean arrival, against the
+limit of 0.5 ns.
+
 6.2 Settings
 ------------
 
@@ -460,6 +482,7 @@ more than 8 sinks.
    Top trunk buffer distance    2,000 um     Same delay as 1,000 um, fewer buffers
    Top trunk wires              Metal5, up   Twice the width and spacing
    Top partition insertion      Not balanced Balancing put the top registers at 3.4 ns
+   Top bank gates per buffer    8            Fanout limit, gates fed beside the taps
    ============================ ============ =========================================
 
 The top's tree ignores the partitions' insertion delay, so the top
@@ -519,9 +542,15 @@ the shift mode from paying for it in hold cells.
   delay: ``clk`` and ``ring_clk`` keep no hold relation there, and the
   ring port budgets follow the tree.
 
-The stage then repairs hold on the shift SDC and holds its cells with
-dont_touch, since the later repairs run in the functional mode alone
-and would size them down. The run took 10,300 um2 of hold cells
+The stage then repairs the nets that ``test_mode`` holds still in
+the functional mode, such as the partitions' scan outputs through
+their AND gates, against their limits, and repairs hold on the shift
+SDC. It holds its cells with dont_touch, since the repairs that
+follow up to the routed database run in the functional mode alone
+and would size them down. After the functional ECO of the routed
+database a second ECO on the shift SDC (``shift_eco.tcl``, stage
+``5_4_shift``) repairs hold with a margin of 0.10 ns and the limits
+once more on extracted wires (section 8.2). The run took 10,300 um2 of hold cells
 (utilization from 56.4% to 57.5%), against 62,000 um2 without the
 two measures. The paths that still missed before that repair ran from
 the ``scan_in`` ports into the partitions' chains.
@@ -602,6 +631,16 @@ setup, hold and limit misses are repaired in a scripted change
 (``eco.tcl``): each round repairs on extracted wires, routes the
 changed nets and extracts again, and a round that loses is undone.
 The hold margin there is 0.05 ns.
+
+The routed repair calls repair_design only where a limit is already
+broken, and sign-off extracts the slow corner 12% above the nominal
+rules, so a net at 91% of its limit in the flow failed there (the Q
+of ``u_config.active[73]``, 305 fF against 300 fF). Each ECO
+therefore starts with repair_design at the 15% margin on the
+extracted wires, legalizes the new and resized cells with the others
+locked, and routes the changed nets. The shift ECO repeats both steps
+on the shift SDC, because the functional one never times the scan
+hops between the two trees.
 
 8.3 Fill
 --------
@@ -697,9 +736,15 @@ clock latency of 1.54 ns, a register skew of 0.27 ns and a port skew
 of 0.20 ns at the slow corner. The top's standby mode equals its
 functional mode, and the top passed all six groups, with a clock
 latency of 2.71 ns, a register skew of 0.16 ns and a port skew of
-0.10 ns (0.07 ns in shift, against 1.5 ns). The largest slew is
-2.37 ns against 2.507 ns, on the ``test_mode`` net to the partition
-input buffers, which case analysis holds still in every mode.
+0.10 ns (0.07 ns in shift, against 1.5 ns).
+
+The layout made by the present scripts (the test_mode feed, the bank
+buffers and the shift ECO) passed the groups slack, electrical,
+clocks, sdc, constrained, exceptions, routing and antenna in a scratch
+build (record ``top_eco``): setup +3.735 ns at the slow corner, hold
++0.018 ns in shift and +0.024 ns in the functional mode at the fast
+corner, a port skew of 0.31 ns for ``clk`` and 1.10 ns for
+``ring_clk``, and a largest slew of 1.67 ns.
 
 10 Checks
 =========
@@ -754,10 +799,6 @@ check fails there.
   the spine, up to 3.5 mm from their clamps. The clamps are held at
   ``and2_1``, and the largest load at sign-off is on one of them
   (273 fF against 300 fF).
-* The ``test_mode`` net to the partition input buffers has a slew of
-  2.37 ns against a limit of 2.507 ns. Case analysis holds it still in
-  every mode, and repair leaves it alone; in one run it reached
-  3.9 ns.
 * Top signals on TopMetal1 run east-west, against the kit's preferred
   direction, because the supply bars use that layer.
 * The platform's SRAM Liberty, which sign-off reads, gives the data

@@ -840,6 +840,36 @@ proc global_route_logged {log args} {
   return [list $overflow $short]
 }
 
+# The routed repair calls repair_design only where a limit is already
+# broken, but sign-off extracts the slow corner 12% above the nominal
+# rules. Nets inside the margin are therefore repaired here on the
+# extracted wires and routed again. Cells that the repair left alone
+# are locked while the new ones are legalized.
+proc repair_limits_routed {margin} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -cap_margin $margin -slew_margin $margin
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+}
+
 # Nets whose wiring has an open or a dead end lose their wires and are
 # routed again from fresh guides; rings are left, as they join nothing.
 proc reroute_wiring_faults {log} {

@@ -13,18 +13,24 @@ that the stage does not produce.
 
 .. table:: Runs
 
-   ===================== ============== ============ ========== ======== ========== ===== =================
-   Run                   Stage          WNS (ns)     TNS (ns)   Hold     Overflow   DRC   Cell area (um2)
-   ===================== ============== ============ ========== ======== ========== ===== =================
-   synth_trial part      synthesis      +0.23 est.   0 est.     \-       \-         \-    421,364
-   synth_trial top       synthesis      +1.17 est.   0 est.     \-       \-         \-    401,852
-   platform_views        placement      +0.57 est.   0 est.     -0.67    \-         \-    522,923
-   part_clock_tree       clock tree     +1.10 est.   0 est.     +0.10    \-         \-    543,946
-   part_global_route     global route   +1.17 est.   0 est.     +0.06    3          \-    549,134
-   part_timing_signoff   GDS            +0.50        0          +0.033   3          0     549,134
-   top_shift_hold        GDS            +3.00        0          -1.26    11         0     591,754
-   top_clock_trunk       GDS            +4.01        0          +0.056   10         0     546,660
-   ===================== ============== ============ ========== ======== ========== ===== =================
+   ============================== ============== ============ ============ ======== ========== ====== ================
+   Run                            Stage          WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ============================== ============== ============ ============ ======== ========== ====== ================
+   synth_trial part               synthesis      +0.23 est.   0 est.       \-       \-         \-     421,364
+   synth_trial top                synthesis      +1.17 est.   0 est.       \-       \-         \-     401,852
+   platform_views                 placement      +0.57 est.   0 est.       -0.67    \-         \-     522,923
+   part_clock_tree                clock tree     +1.10 est.   0 est.       +0.10    \-         \-     543,946
+   part_global_route              global route   +1.17 est.   0 est.       +0.06    3          \-     549,134
+   part_timing_signoff            GDS            +0.50        0            +0.033   3          0      549,134
+   top_shift_hold                 GDS            +3.00        0            -1.26    11         0      591,754
+   clock_gating_and_window part   synthesis      +0.04 est.   0 est.       \-       \-         \-     407,070
+   clock_gating_and_window part   placement      +0.59 est.   0 est.       -0.72    \-         \-     527,847
+   top_clock_gating top           synthesis      +2.03 est.   0 est.       \-       \-         \-     334,070
+   top_clock_gating part          placement      -0.55 est.   -13.07 est.  -0.71    \-         \-     528,081
+   top_clock_trunk                GDS            +4.01        0            +0.056   10         0      546,660
+   part_w12_layout                GDS            +0.92        0            +0.052   24         0      560,945
+   top_eco                        GDS            +3.74        0            +0.018   18         0      502,264
+   ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
 um2 each) and the fill cells. The top's leaves out the four
@@ -40,14 +46,18 @@ DRC is the router's marker count on the final layout.
 
 .. table:: Run records
 
-   ============================= ========================================================
-   Record                        Subject
-   ============================= ========================================================
-   ``synth_trial.rst``           First synthesis of the full RTL at both levels
-   ``platform_views.rst``        Layout on the flow platform's views, as sign-off reads
-   ``part_clock_tree.rst``       Buffer distance of the partition's clock tree
-   ``part_global_route.rst``     Capacity reserve and overflow at both levels
-   ``part_timing_signoff.rst``   Partition timing at sign-off, port buffers
-   ``top_shift_hold.rst``        Top timing at sign-off, hold in shift
-   ``top_clock_trunk.rst``       Clamp placement, scan order and clock trunk of the top
-   ============================= ========================================================
+   =============================== ==============================================================
+   Record                          Subject
+   =============================== ==============================================================
+   ``synth_trial.rst``             First synthesis of the full RTL at both levels
+   ``platform_views.rst``          Layout on the flow platform's views, as sign-off reads
+   ``part_clock_tree.rst``         Buffer distance of the partition's clock tree
+   ``part_global_route.rst``       Capacity reserve and overflow at both levels
+   ``part_timing_signoff.rst``     Partition timing at sign-off, port buffers
+   ``top_shift_hold.rst``          Top timing at sign-off, hold in shift
+   ``clock_gating_and_window.rst`` Clock gates, window side 12, scan chain counts
+   ``top_clock_gating.rst``        Clock gates of the top's register banks, 9 partition chains
+   ``top_clock_trunk.rst``         Clamp placement, scan order and clock trunk of the top
+   ``part_w12_layout.rst``         Partition at W = 12: macro stacking, overflow, wiring rings
+   ``top_eco.rst``                 Top limits, shift hold on routes, test_mode feed, bank gates
+   =============================== ==============================================================

@@ -62,3 +62,49 @@ to_ns    = "$window_to"
 sources.VDD_AO  = [["TopMetal2", 1662.80, 10.67], ["TopMetal2", 4949.84, 10.67], ["TopMetal2", 1662.80, 2548.39], ["TopMetal2", 4949.84, 2548.39]]
 sources.VDD_MTD = [["TopMetal2", 1072.16, 10.67], ["TopMetal2", 3332.00, 10.67], ["TopMetal2", 5489.12, 10.67], ["TopMetal2", 1072.16, 2548.39], ["TopMetal2", 3332.00, 2548.39], ["TopMetal2", 5489.12, 2548.39]]
 sources.VSS     = [["TopMetal2", 1123.52, 10.67], ["TopMetal2", 3280.64, 10.67], ["TopMetal2", 5540.48, 10.67], ["TopMetal2", 1123.52, 2548.39], ["TopMetal2", 3280.64, 2548.39], ["TopMetal2", 5540.48, 2548.39]]
+
+# crossings
+# The ring-to-core load is a four-phase handshake: the request and the
+# acknowledge cross through two-stage synchronizers, and the holding
+# register and status snapshot cross as data that the handshake holds
+# still (the specification, section 3.7).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req", "u_config.ack"]
+reason = "request and acknowledge of the ring-to-core load handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.holding"]
+to     = ["u_config.shadow"]
+reason = "held still by the handshake; the shadow loads only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.status"]
+to     = ["u_ring.ring_status"]
+reason = "status snapshot held still by the handshake; the ring captures it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.reset_stage1", "u_core_reset.reset_stage2", "u_ring_core_reset.reset_stage1", "u_ring_core_reset.reset_stage2"]
+reason = "core reset pin, released through a two-stage synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.reset_stage1", "u_ring_reset.reset_stage2"]
+reason = "ring reset pin, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_mtd_ok"]
+to     = ["u_power.u_power_sync.sync_stage1"]
+reason = "board power-good, an asynchronous pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["pwr_mtd_ok"]
+to     = ["u_clamp*.data_stage*", "u_clamp*.status_stage*", "u_clamp*.valid_stage*"]
+reason = "power-good closes the clamps without a clock; the three isolation registers behind them are emptied when the synchronized power-good falls, so a partly clamped word never leaves them"

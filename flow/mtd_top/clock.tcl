@@ -90,18 +90,32 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set middle_net [trunk_run [trunk_buffer $root_net $mux_x $trunk_y] $mux_x $middle_x $trunk_y]
-set tap_nets {}
+
+# Bank gates take the clock from bank buffers beside each tap, on the
+# tap's own input, with no tree between. A bank's tree starts at its
+# gate, and as a sink of the tap's tree the gate put the banks'
+# registers 0.8 ns after the others, which pulled the mean arrival away
+# from the port registers (0.62 ns of port skew at sign-off against
+# 0.5 ns). Each bank buffer takes at most cluster_size gates, the
+# library's fanout limit.
+set tap_nets   {}
+set tap_inputs {}
 foreach {branch_x side} [list $west_x 0 $east_x 2] {
   set branch_net [trunk_run $middle_net $middle_x $branch_x $trunk_y]
   foreach index [list $side [expr {$side + 1}]] {
-    lappend tap_nets [trunk_run $branch_net $branch_x [lindex $gate_x $index] $trunk_y]
+    set tap_net [trunk_run $branch_net $branch_x [lindex $gate_x $index] $trunk_y]
+    lappend tap_nets $tap_net
+    lappend tap_inputs [[[[$tap_net getFirstOutput] getInst] findITerm A] getNet]
   }
 }
 
-# Each sink goes to the tap of the nearest gate.
+# Each sink goes to the tap of the nearest gate; bank gates are kept
+# apart for their buffers.
 set tap_sinks {0 0 1 0 2 0 3 0}
+set bank_gates {0 {} 1 {} 2 {} 3 {}}
 foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
   set nearest 0
   for {set index 1} {$index < 4} {incr index} {
@@ -110,14 +124,38 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![regexp {^u_gate[0-3]\.} [$inst getName]]} {
+    dict lappend bank_gates $nearest [list $x $iterm]
+    continue
+  }
   $iterm connect [lindex $tap_nets $nearest]
   dict incr tap_sinks $nearest
 }
-puts "FLOW-TRUNK: [llength $trunk_nets] trunk buffers, tap sinks $tap_sinks"
+
+# Bank buffers, each at the middle of its run of gates. Their nets
+# take the default rule and layers, as the trees do: on the trunk's
+# rule and layers sign-off put their gates 0.36 ns later than the flow
+# did, and hold into the banks failed.
+set bank_nets {}
+dict for {index gates} $bank_gates {
+  set gates [lsort -real -index 0 $gates]
+  set count [llength $gates]
+  set groups [expr {($count + $cluster_size - 1) / $cluster_size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $gates [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
+    set bank_net [trunk_buffer [lindex $tap_inputs $index] $x $trunk_y]
+    foreach member $members {
+      [lindex $member 1] connect $bank_net
+    }
+    lappend bank_nets $bank_net
+  }
+}
+puts "FLOW-TRUNK: [llength $trunk_nets] trunk buffers, tap sinks $tap_sinks, [llength $bank_nets] bank buffers"
 
 create_ndr -name clock_trunk -width {Metal4:TopMetal1 *2} -spacing {Metal4:TopMetal1 *2}
 foreach net [concat [list $root_net] $trunk_nets] {
-  if {[lsearch $tap_nets $net] >= 0} {
+  if {[lsearch $tap_nets $net] >= 0 || [lsearch $bank_nets $net] >= 0} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]

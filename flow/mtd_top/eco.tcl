@@ -15,6 +15,13 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage $reports 5_3_before
 
 # ------------------------------------------------------------
+# Limits with margin
+# ------------------------------------------------------------
+
+repair_limits_routed $limit_margin
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# ------------------------------------------------------------
 # Repair on the routed database
 # ------------------------------------------------------------
 

@@ -399,6 +399,117 @@ foreach {mux_name port_name} {u_clk_mux.u_mux clk u_ring_clk_mux.u_mux ring_clk}
 }
 
 # ------------------------------------------------------------
+# Test mode feed
+# ------------------------------------------------------------
+
+# Case analysis holds test_mode in every mode, so repair never splits
+# its net, and one synthesis buffer drove the test_mode input buffers
+# of all four partitions along the spine (3.1 ns of slew at sign-off
+# against 2.507 ns). A chain of its own runs from a buffer beside the
+# port along the row under the interface cells, with at most
+# feed_spacing between buffers, and each partition's input buffer
+# hangs on the chain buffer right under it.
+set feed_cell    sg13g2_buf_4
+set feed_spacing 800.0
+set feed_port    test_mode
+set feed_master  [[ord::get_db] findMaster $feed_cell]
+
+# First free site at or east of x in the row at y, clear of the cells
+# fixed so far.
+proc free_site {x y width} {
+  set block [ord::get_db_block]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set x [$box xMax]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  flow_fail "no row at y = $y"
+}
+
+set feed_cells {}
+proc feed_buffer {input_net x y} {
+  global block feed_master feed_cells site_dbu core
+  set index [llength $feed_cells]
+  set inst [odb::dbInst_create $block $feed_master test_mode_feed_$index]
+  set net  [odb::dbNet_create $block test_mode_feed_net_$index]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set x [free_site $x $y [$feed_master getWidth]]
+  $inst setOrient [row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  lappend feed_cells $inst
+  return $net
+}
+
+# partition input buffers on the test mode pins, west to east
+set feed_taps {}
+for {set index 0} {$index < 4} {incr index} {
+  set pin_net [[[$block findInst u_part$index] findITerm $feed_port] getNet]
+  set tap ""
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  if {$tap eq "" || [[$tap getMaster] getName] ne $interface_buffer} {
+    flow_fail "u_part$index/$feed_port has no input buffer"
+  }
+  set box [$tap getBBox]
+  lappend feed_taps [list [expr {([$box xMin] + [$box xMax]) / 2}] $tap]
+}
+set feed_taps [lsort -integer -index 0 $feed_taps]
+
+set feed_bterm [$block findBTerm $feed_port]
+set port_box   [$feed_bterm getBBox]
+set low_row    [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set feed_row   [expr {$top_row - $interface_rows * $row_dbu}]
+set feed_dbu   [expr {round($feed_spacing * $units)}]
+
+set feed_net [feed_buffer [$feed_bterm getNet] [$port_box xMin] $low_row]
+set feed_x   [$port_box xMin]
+foreach item $feed_taps {
+  lassign $item tap_x tap
+  set steps [expr {max(1, int(ceil(double(abs($tap_x - $feed_x) + $feed_row - $low_row) / $feed_dbu)))}]
+  set from_x $feed_x
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($tap_x - $from_x) * $step / $steps}]
+    set feed_net [feed_buffer $feed_net $x $feed_row]
+  }
+  set feed_x $tap_x
+  # the input buffer is held, so it is let go for the change
+  set tap_input [$tap findITerm A]
+  $tap setDoNotTouch 0
+  $tap_input disconnect
+  $tap_input connect $feed_net
+  $tap setDoNotTouch 1
+}
+foreach inst $feed_cells {
+  [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+puts "FLOW-INTERFACE: [llength $feed_cells] buffers feed $feed_port to [llength $feed_taps] partitions"
+
+# ------------------------------------------------------------
 # Report
 # ------------------------------------------------------------
 

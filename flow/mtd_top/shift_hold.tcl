@@ -2,8 +2,9 @@
 # shift_hold.tcl : hold repair of mtd_top in scan shift
 # ============================================================
 
-set hold_margin 0.10
-set reports     [flow_setting FLOW_OUT]
+set hold_margin  0.10
+set limit_margin 15
+set reports      [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
 # Ring tree delay
@@ -92,6 +93,10 @@ detailed_placement
 # times a path between the two trees, so this run reads the shift SDC.
 estimate_parasitics -placement
 report_stage $reports 4_1_shift_before
+
+# Nets that test_mode holds still in the functional mode, such as the
+# partitions' scan outputs, meet their limits only in this run.
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 set cells_before [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement

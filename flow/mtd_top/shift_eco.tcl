@@ -1,0 +1,50 @@
+# ============================================================
+# shift_eco.tcl : scan shift repair of the routed mtd_top
+# ============================================================
+
+set hold_margin  0.10
+set setup_margin 0.0
+set limit_margin 15
+set reports      [flow_setting FLOW_OUT]
+
+# ------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------
+
+# This run reads the shift SDC. The functional repairs before it never
+# time the scan hops between the two trees, and leave the nets that
+# test_mode holds still in the functional mode (the scan outputs of the
+# partitions) to this run.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage $reports 5_4_before
+
+# ------------------------------------------------------------
+# Limits with margin
+# ------------------------------------------------------------
+
+repair_limits_routed $limit_margin
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# ------------------------------------------------------------
+# Hold in shift
+# ------------------------------------------------------------
+
+repair_routed_timing \
+  -rounds       3 \
+  -setup_margin $setup_margin \
+  -hold_margin  $hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -repair_args  {-skip_pin_swap} \
+  -hold_args    {-skip_pin_swap} \
+  -design_args  [list -cap_margin $limit_margin -slew_margin $limit_margin]
+
+finish_route
+reroute_wiring_faults $reports/5_4_wiring.rpt
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+report_route_checks $reports 5_4_shift
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage $reports 5_4_shift
