@@ -319,8 +319,8 @@ A fall of the synchronized power-good in any state returns to ``off``
 at once. The partition reset comes from a flip-flop of its own and is
 held released in ``test_mode``.
 
-The clock gate of partition k is enabled in ``release`` and for 16
-cycles after it, in every cycle in which stage k gives the partition
+The clock gate of partition k is enabled in ``settle`` and
+``release`` and for 16 cycles after them, in every cycle in which stage k gives the partition
 an event and for 8 cycles after it, and while the partition's
 ``sts_idle`` after the isolation pipeline is 0. ``test_mode`` opens
 it through the gate's test enable.

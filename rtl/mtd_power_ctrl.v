@@ -113,7 +113,10 @@ module mtd_power_ctrl (
         end
     end
 
-    wire waking = releasing | (wake_count != 5'd0);
+    // The gates also open in settle, so the partitions see clock edges
+    // while their reset is held and the clamps are still closed.
+    wire settling = state == STATE_SETTLE;
+    wire waking = settling | releasing | (wake_count != 5'd0);
 
     genvar part;
     generate

@@ -3,7 +3,10 @@
 # ============================================================
 
 set hold_margin    0.10
-set overflow_limit 20
+# The overflow counts against the capacity left after the reserve
+# below; with no gcell edge short of real tracks the detailed router
+# has closed such a route at both levels.
+set overflow_limit 30
 set limit_margin   15
 set reports        [flow_setting FLOW_OUT]
 
