@@ -108,3 +108,23 @@ The second round worked four cases through the specification.
                  follows, reports of the wrong CPI                         merge passes a barrier only when every live partition's
                                                                            marker has arrived
    ==== ======== ========================================================= ============================================================= ==============================
+
+2.5 Found in implementation
+---------------------------
+
+Two further faults were found while the design was implemented and
+signed off.
+
+.. table:: Found in implementation
+
+   ==== ======== ========================================================= ============================================================= ==============================
+   ID   Severity Failing case                                              Fix                                                           Covered by
+   ==== ======== ========================================================= ============================================================= ==============================
+   G1   medium   Gate-level runs from a random start: a partition whose    Partition clock gates also open in settle, giving 16 edges    Sign-off gate-level runs
+                 reset is low from time 0 sees no reset edge and no clock  with the reset held and the clamps closed
+                 until release, so a random report valid passed into the
+                 merge when the clamps opened
+   G2   medium   A partition that comes back while skip is above 0 can     The partition's stream waits while skip is above 0, so its    ``power_cycle``
+                 send a marker that the stage takes for the current        markers meet only the barriers they belong to
+                 barrier, which then waits for ever
+   ==== ======== ========================================================= ============================================================= ==============================
