@@ -30,6 +30,7 @@ that the stage does not produce.
    top_clock_trunk                GDS            +4.01        0            +0.056   10         0      546,660
    part_w12_layout                GDS            +0.92        0            +0.052   24         0      560,945
    top_eco                        GDS            +3.74        0            +0.018   18         0      502,264
+   top_signoff                    GDS            +4.26        0            -0.004   24         0      509,605
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -60,4 +61,5 @@ DRC is the router's marker count on the final layout.
    ``top_clock_trunk.rst``         Clamp placement, scan order and clock trunk of the top
    ``part_w12_layout.rst``         Partition at W = 12: macro stacking, overflow, wiring rings
    ``top_eco.rst``                 Top limits, shift hold on routes, test_mode feed, bank gates
+   ``top_signoff.rst``             Whole sign-off runs of the top, gate-level start-up fix
    =============================== ==============================================================
