@@ -64,11 +64,14 @@ The second run's results are given below.
    ir             pass      VDD_AO 0.26%, VDD_MTD 0.18%, VSS 0.26% (limit 0.8%)
    lvs            pass      10 of 10
    routing        pass      6 of 6
+   drc            pass      3 of 3
+   levels         pass      the partition's whole run passed
+   mutants        open      22 of 30 (bar 26), control 14 of 20 (bar 14)
    ============== ========= =====================================================
 
 The one hold miss runs from the port ``scan_in[42]`` to the
 partition's ``scan_in[7]`` through the buffer that the clamp plan fixes
 under the partition pin; the routed shift repair may not touch that
-net. It stands in signoff/pending. The DRC and mutant checks of this
-run had not ended when the record was written; the README gives their
-state.
+net. It stands in signoff/pending, as does the mutant miss. The run's
+verdict is SIGNOFF FAIL on slack alone, with the record check waiting
+for a first passing run.
