@@ -1,0 +1,2 @@
+set ::so::net "VDD_AO"
+set ::so::volts "1.2"
