@@ -37,6 +37,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
@@ -145,6 +146,6 @@ signoff: layout
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
-	$(MAKE) own-checks check-idle-power
+	$(MAKE) own-checks check-idle-power views check-views ir-maps
 
 FORCE:
