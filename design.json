@@ -19,6 +19,7 @@
     "rtl/mtd_timing.v",
     "rtl/mtd_beam_select.v",
     "rtl/mtd_segment.v",
+    "rtl/mtd_scan_lockup.v",
     "rtl/mtd_isolation_force.v",
     "rtl/mtd_clamp.v",
     "rtl/mtd_merge_fifo.v",

@@ -148,13 +148,22 @@ detections for the CPI.
    Bits    Field        Meaning
    ======= ============ ======================================================
    47      kind         1
-   46:44   reserved     0
+   46      lost         1 when a merged end marker came from beyond a partition's kept azimuths
+   45:44   reserved     0
    43:40   partitions   Bit k set when partition k was live and its end marker was merged
    39:34   reserved     0
-   33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part
+   33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part or
+                        every merged marker was lost
    21:16   sequence     Count of end-of-CPI reports since core reset, modulo 64
    15:0    detections   Detection reports of this CPI sent before it, saturating
    ======= ============ ======================================================
+
+A partition keeps the azimuths of four end markers that wait behind a
+stopped report port (specification, section 4.4). A marker beyond them
+is sent with ``lost`` at 1 and azimuth 0, and the end-of-CPI report
+then carries ``lost`` at 1 and the OR of the kept azimuths of the other
+merged markers. An end-of-CPI report with ``lost`` at 0 always carries
+the CPI's true azimuth, or 0 when no partition took part.
 
 4.3 Order
 ---------
@@ -309,7 +318,9 @@ A report is passed at each rising edge with ``rpt_valid`` at 1; there
 is no ready. When ``rpt_stop`` is 1 at an edge, at most two more
 reports follow it, in the next two cycles. The partition sends a
 detection report as in section 4.2 and an end marker with ``kind`` 1,
-azimuth at bits 33:22 and all other bits 0. It sends exactly one
+azimuth at bits 33:22, ``lost`` at bit 46 and all other bits 0.
+``lost`` is 1 for a marker beyond the four whose azimuths the
+partition keeps (specification, section 4.4), whose azimuth is then 0. It sends exactly one
 marker for each end of pulse 7 that it receives, after every report of
 that CPI, whether it took part in the CPI or not.
 
@@ -343,9 +354,17 @@ to 16+9k of the top's ``scan_in`` and ``scan_out``, as listed below.
 
 In ``shift`` every flip-flop is clocked by ``scan_clk`` through the
 top's clock multiplexers. Every clock gate of both levels has its test
-enable on ``test_mode``, so it is open in ``shift`` whatever its
-enable. Chains are stitched by the layout flow, and in the RTL
-``scan_out`` is 0.
+enable on ``scan_en``, so it is open in ``shift`` whatever its enable,
+and in capture it follows its enable. Chains are stitched by the layout
+flow, and in the RTL ``scan_out`` is 0.
+
+Each partition chain input passes a lockup latch in the top
+(``mtd_scan_lockup``), clocked by the top's core clock and open while
+it is low. A partition's first flip-flop is clocked through the top's
+tree and the partition's own, later than the top's flip-flops, so the
+latch holds the bit of the last shift edge until that flip-flop has
+taken it. The latch adds no shift cycle, and the chain lengths seen at
+the ports are those of the chains.
 
 8 Reset
 =======
@@ -375,7 +394,12 @@ cycles of ``ring_clk`` and every handshake stage in both clocks. While
 ``pwr_mtd_ok`` at 1 says that VDD_MTD is up and good. The board drops
 it no later than it starts to cut VDD_MTD, and keeps it low for at
 least 1 us. Its fall closes the clamps on every partition output at
-once, with no clock. Its rise is synchronized. After 16 cycles the
+once, with no clock. A fall of any length, also one shorter than a
+clock period, is caught without a clock and takes the domain through
+the whole power-down and power-up sequence, so a report caught by the
+clamps is dropped whole. Every fall must last at least 2 ns, which
+covers the catcher's minimum reset pulse at the slow corner with
+margin. Its rise is synchronized. After 16 cycles the
 clamps open and the partition inputs are released, and 4 cycles later
 the partition reset is released. The partitions then clear their maps
 and delay lines (about 2,100 cycles) and take part from the first CPI

@@ -26,7 +26,8 @@ The ports, the report words and the ring are given in the interface
 document (doc/interface.rst).
 
 The RTL is frozen at commit b54c54e. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The changes after the
+freeze and their reasons are listed in the design review, section 5.
 
 2 Clocks, resets and modes
 ==========================
@@ -51,7 +52,7 @@ that selects ``scan_clk`` when ``test_mode`` is 1. Each partition's
 ``clk`` pin is driven by a clock gate (``mtd_clock_gate``) in the top,
 placed at that pin. The gate opens for every segment event to its
 partition, while the partition reports itself busy, and through the
-reset release and the clear sweep. ``test_mode`` forces it open.
+reset release and the clear sweep. ``scan_en`` forces it open.
 ``clk`` and ``ring_clk`` are asynchronous, and every crossing between
 them is listed in section 3.7.
 
@@ -92,9 +93,9 @@ accepts a transfer while the logic behind it is in reset.
 -------------
 
 The top units in data-flow order are listed below. Clock gates, clock
-multiplexers, synchronizers and SRAMs are used only through wrappers
-(``mtd_clock_gate``, ``mtd_clock_mux``, ``mtd_sync``,
-``mtd_reset_sync``, ``mtd_sram``).
+multiplexers, synchronizers, lockup latches and SRAMs are used only
+through wrappers (``mtd_clock_gate``, ``mtd_clock_mux``, ``mtd_sync``,
+``mtd_reset_sync``, ``mtd_scan_lockup``, ``mtd_sram``).
 
 .. table:: Top units
 
@@ -106,6 +107,7 @@ multiplexers, synchronizers and SRAMs are used only through wrappers
    ``mtd_beam_select``      Chooses the beam of each cell from the CPI's sector
    ``mtd_segment``          Broadcast bus with one register stage under each partition
    ``mtd_isolation_force``  Holds every partition input at 0 while the domain is off
+   ``mtd_scan_lockup``      Lockup latches between the scan inputs and each partition's chains
    ``mtd_clamp``            Plain-gate clamps on every partition output, then three plain registers
    ``mtd_merge``            One merge stage under each partition, flowing east to the output register
    ``mtd_merge_output``     Report port register, sequence numbers and detection counts
@@ -262,6 +264,9 @@ part, or a valid that went metastable, reaches the third register no
 sooner than the synchronized power-good falls. While the synchronized
 power-good is 0, the valid bits of all three registers and the
 stage's skid buffer are cleared, and the report is dropped whole.
+Because the fall of ``pwr_mtd_ok`` is caught without a clock (section
+3.8), this holds for a fall of any length, also one shorter than a
+clock period that closes and reopens the clamps between two edges.
 
 The skid buffer of each merge stage holds 8 reports, which covers the
 reports in flight between the stop decision and the partition's
@@ -301,8 +306,16 @@ power-good.
 3.8 Power control
 -----------------
 
-``mtd_power_ctrl`` synchronizes ``pwr_mtd_ok`` in two stages and runs
-the sequence below. The core reset returns it to ``off``.
+``mtd_power_ctrl`` passes ``pwr_mtd_ok`` through a drop catcher and a
+two-stage synchronizer and runs the sequence below. The catcher is a
+reset synchronizer (``mtd_reset_sync``) whose asynchronous reset is
+``pwr_mtd_ok``, so any fall clears it at once and it returns to 1 two
+edges after ``pwr_mtd_ok`` has risen again. Its output is 0 at two
+edges at least, so the synchronizer after it never misses a fall,
+however short, and the synchronized power-good falls two edges after
+the fall of ``pwr_mtd_ok``, as with a plain synchronizer. It rises four
+edges after the rise. In ``test_mode`` the catcher passes the pin. The
+core reset returns the sequence to ``off``.
 
 .. table:: Power states
 
@@ -322,20 +335,28 @@ held released in ``test_mode``.
 The clock gate of partition k is enabled in ``settle`` and
 ``release`` and for 16 cycles after them, in every cycle in which stage k gives the partition
 an event and for 8 cycles after it, and while the partition's
-``sts_idle`` after the isolation pipeline is 0. ``test_mode`` opens
+``sts_idle`` after the isolation pipeline is 0. ``scan_en`` opens
 it through the gate's test enable.
 
 3.9 Register bank clocks
 ------------------------
 
-The kit has no flip-flop with an enable, so every large register bank
-of the top is clocked through a clock gate of its own
-(``mtd_clock_gate``) instead of a hold multiplexer in front of each
-bit. Each gate's enable is a register output or a short decode of
-registers and ports, which the gate's latch takes while the clock is
-low. Every gated flip-flop keeps its asynchronous reset, and the test
-enable of every gate is ``test_mode``, so every flip-flop shifts in
-``shift``. The gates and their enables are listed below.
+The kit has no flip-flop with an enable, so every register bank of the
+top is clocked through a clock gate of its own (``mtd_clock_gate``)
+instead of a hold multiplexer in front of each bit. Each gate's enable
+is a register output or a short decode of registers and ports, which
+the gate's latch takes while the clock is low. Every gated flip-flop
+keeps its asynchronous reset. The test enable of every gate of both
+levels is ``scan_en``, so every flip-flop shifts in ``shift`` and the
+enables are exercised in capture.
+
+A bank is gated either because it loads only on an event (a load
+gate), or because its work stops in a blanked sector (an activity
+gate). An activity gate is closed only in cycles in which no register
+below it would change, except for data bits that no logic reads while
+their valid bit is 0. Closing it therefore changes nothing that
+reaches a port or a partition. The gates and their enables are listed
+below.
 
 .. table:: Clock gates of the top's register banks
 
@@ -348,19 +369,52 @@ enable of every gate is ``test_mode``, so every flip-flop shifts in
    ``u_config.u_gate_shadow``                     428  clk      Copy of the holding register
    ``u_config.u_gate_status``                     45   clk      Copy of the holding register: status snapshot
    ``u_config.u_gate_active``                     429  clk      Pulse 0 of a CPI: active settings and extent change flag
+   ``u_beam_select.u_gate_select``                32   clk      ``cell_load``: a cell enters the segment bus
+   ``u_segmentk.u_gate_bus``                      64   clk      Activity: a valid event at the stage input or output
    ``u_segmentk.u_gate_settings``                 40   clk      Pulse-0 header given to partition k
-   ``u_mergek.u_fifo.gen_entry[n].u_gate_entry``  48   clk      Report written into skid buffer entry n
-   ``u_mergek.gen_west.u_west.u_gate_skid``       48   clk      Word accepted into the west link's skid register
-   ``u_merge_output.u_port.u_gate_skid``          48   clk      Word accepted into the report port's skid register
+   ``u_clampk.u_gate_isolation``                  180  clk      Activity: partition k clocked, or the isolation
+                                                                register changed, at one of the last three edges
+   ``u_mergek.u_gate_stage``                      79   clk      Activity: merge stage k busy (below)
+   ``u_mergek.u_fifo.gen_entry[n].u_gate_entry``  48   clk      Report written into skid buffer entry n (below the stage gate)
+   ``u_mergek.gen_west.u_west.u_gate_skid``       48   clk      Word accepted into the west link's skid register (below
+                                                                the stage gate)
+   ``u_merge_output.u_gate_port``                 72   clk      Activity: a word at the port's input, head or skid
+   ``u_merge_output.u_port.u_gate_skid``          48   clk      Word accepted into the report port's skid register (below
+                                                                the port gate)
    ============================================== ==== ======== ========================================================
 
-Each merge stage has eight entry gates, and the west skid register
-exists in stages 1 to 3. All other top registers are clocked every
-cycle, among them the ring's outcome bits (429:428), the segment bus
-registers, the isolation registers, the merge stages' output registers
-and the heads of the link buffers. In a blanked sector
-only the active settings gate opens, once a CPI, so the gated banks
-hold their clocks still while no report or ring load is under way.
+Merge stage k is busy in a cycle in which a word is offered on its
+west link or waits in the west head or skid register, its partition's
+report leaves the isolation pipeline, its skid buffer is not empty, a
+word waits in its output register, an end of pulse 7 passes segment
+stage k, ``outstanding`` is above 0, ``live`` differs from the stage's
+registered copy, ``skip`` is above 0 while that copy is 0, or the
+synchronized power-good is 0 while a skid buffer pointer is not 0.
+
+The isolation registers of partition k load only the partition's
+outputs after its clamps. Those change only after an edge of the
+partition's clock or when the clamps close or open. The clamps follow
+the isolation register of ``mtd_power_ctrl``, and ``pwr_mtd_ok`` at 0,
+whose fall sets the isolation register three edges later. Three
+registers for each partition keep its clock enable of the last three
+edges, and three shared registers keep the isolation register's.
+When the domain goes down while the partition's clock is stopped, the
+clamped values therefore enter the isolation registers three edges
+later than they would with a free clock, at the edge after the
+isolation register is set. Only the status bits could see this, and
+the status read while ``isolated`` is 1 is the clamped value (section
+3.7).
+
+Only the units below are clocked every cycle: the input registers,
+``mtd_timing``, ``mtd_power_ctrl`` with the isolation gates' enable
+registers, the synchronizers and reset synchronizers, the ring's
+outcome bits (429:428) and the control registers of ``mtd_ring`` and
+``mtd_config``. In a blanked CPI no event reaches the segment bus, so
+once the reports of earlier CPIs have left the port and each partition
+has been idle for three cycles, every gate in the table stays closed
+until the first cell or header of the next unblanked CPI, a ring load
+or a change of the power state. The top's clock tree below each gate
+then stops with it.
 
 4 Partition
 ===========
@@ -453,7 +507,10 @@ no pulse-7 cell has left the event queue for 120 cycles, which covers
 the last decision of the CPI, and it then enters the report buffer as
 section 5.6 says. The azimuths of four waiting markers are kept.
 Markers beyond them are counted and are sent after the kept ones with
-azimuth 0.
+azimuth 0 and the lost flag (bit 46 of the marker word) at 1. Merge
+stage k ORs the lost flag of its partition's marker into the flag of
+the marker that it sends east, as it does with the azimuth, and the
+output register copies it into bit 46 of the end-of-CPI report.
 
 5 Algorithms
 ============

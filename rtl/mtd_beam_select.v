@@ -5,6 +5,7 @@
 module mtd_beam_select (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // cell from the timing unit
     input  wire         cell_load,
@@ -37,11 +38,21 @@ module mtd_beam_select (
     wire [15:0] low_i  = lo_valid ? lo_i : 16'd0;
     wire [15:0] low_q  = lo_valid ? lo_q : 16'd0;
 
-    always @(posedge clk or negedge rst_n) begin
+    // the selected sample loads only with a cell
+    wire select_clk;
+
+    mtd_clock_gate u_gate_select (
+        .clk         (clk),
+        .enable      (cell_load),
+        .test_enable (test_enable),
+        .clk_gated   (select_clk)
+    );
+
+    always @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
             select_i <= 16'd0;
             select_q <= 16'd0;
-        end else if (cell_load) begin
+        end else begin
             if (cell_void) begin
                 select_i <= 16'd0;
                 select_q <= 16'd0;

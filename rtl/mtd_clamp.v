@@ -8,6 +8,8 @@ module mtd_clamp (
     input  wire        clamp_close,
     input  wire        flush,
     input  wire        test_mode,
+    input  wire        test_enable,
+    input  wire        isolation_enable,
 
     // partition outputs
     input  wire        rpt_valid,
@@ -98,6 +100,15 @@ module mtd_clamp (
     // Three stages, one more than the power-good synchronizer, so that a
     // report caught by a closing clamp is still in the pipeline when the
     // synchronized power-good falls and the flush drops it.
+    wire isolation_clk;
+
+    mtd_clock_gate u_gate_isolation (
+        .clk         (clk),
+        .enable      (isolation_enable),
+        .test_enable (test_enable),
+        .clk_gated   (isolation_clk)
+    );
+
     reg        valid_stage1;
     reg        valid_stage2;
     reg        valid_stage3;
@@ -110,7 +121,7 @@ module mtd_clamp (
 
     wire [10:0] status_clamped = {clamped_dropped, clamped_learning, clamped_ready, clamped_idle};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge isolation_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_stage1 <= 1'b0;
             valid_stage2 <= 1'b0;
@@ -122,7 +133,7 @@ module mtd_clamp (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge isolation_clk or negedge rst_n) begin
         if (!rst_n) begin
             data_stage1 <= 48'd0;
             data_stage2 <= 48'd0;
@@ -134,7 +145,7 @@ module mtd_clamp (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge isolation_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_stage1 <= 11'b00000000001;
             status_stage2 <= 11'b00000000001;

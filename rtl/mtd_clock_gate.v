@@ -5,14 +5,14 @@
 module mtd_clock_gate (
     input  wire clk,
     input  wire enable,
-    input  wire test_mode,
+    input  wire test_enable,
     output wire clk_gated
 );
 
     sg13g2_slgcp_1 u_gate (
         .CLK  (clk),
         .GATE (enable),
-        .SCE  (test_mode),
+        .SCE  (test_enable),
         .GCLK (clk_gated)
     );
 

@@ -5,7 +5,7 @@
 module mtd_config (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         test_mode,
+    input  wire         test_enable,
 
     // handshake with the ring
     input  wire         req,
@@ -83,24 +83,24 @@ module mtd_config (
     wire active_clk;
 
     mtd_clock_gate u_gate_shadow (
-        .clk       (clk),
-        .enable    (copy),
-        .test_mode (test_mode),
-        .clk_gated (shadow_clk)
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (test_enable),
+        .clk_gated   (shadow_clk)
     );
 
     mtd_clock_gate u_gate_status (
-        .clk       (clk),
-        .enable    (copy),
-        .test_mode (test_mode),
-        .clk_gated (status_clk)
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (test_enable),
+        .clk_gated   (status_clk)
     );
 
     mtd_clock_gate u_gate_active (
-        .clk       (clk),
-        .enable    (cpi_load),
-        .test_mode (test_mode),
-        .clk_gated (active_clk)
+        .clk         (clk),
+        .enable      (cpi_load),
+        .test_enable (test_enable),
+        .clk_gated   (active_clk)
     );
 
     // ------------------------------------------------------------

@@ -7,7 +7,7 @@ module mtd_merge #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_mode,
+    input  wire        test_enable,
     input  wire        flush,
     input  wire        live,
     input  wire        cpi_end,
@@ -39,7 +39,31 @@ module mtd_merge #(
     reg [7:0]  skip;
     reg        part_mark;
     reg [11:0] part_azimuth;
+    reg        part_lost;
     reg        live_seen;
+
+    // ------------------------------------------------------------
+    // Stage clock
+    // ------------------------------------------------------------
+
+    // The stage clocks only while it is busy: a word on its way in, in a
+    // buffer or at its output, a barrier that may pass, or a change of the
+    // partition's live state. No register below the gate changes in the
+    // other cycles, except the head data of an empty link buffer. The
+    // gates of the data registers below take the free clock.
+    wire stage_clk;
+    wire fifo_busy;
+    wire west_busy;
+
+    wire stage_busy = west_valid | west_busy | local_valid | fifo_busy | east_valid | cpi_end
+                    | (outstanding != 8'd0) | (live ^ live_seen) | (~live_seen & (skip != 8'd0));
+
+    mtd_clock_gate u_gate_stage (
+        .clk         (clk),
+        .enable      (stage_busy),
+        .test_enable (test_enable),
+        .clk_gated   (stage_clk)
+    );
 
     // ------------------------------------------------------------
     // Inputs
@@ -51,16 +75,18 @@ module mtd_merge #(
     wire [3:0]  local_count_next;
 
     mtd_merge_fifo u_fifo (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .flush      (flush),
-        .write      (local_valid),
-        .write_data (local_data),
-        .head_valid (local_head_valid),
-        .head_data  (local_head_data),
-        .pop        (local_pop),
-        .count_next (local_count_next)
+        .clk         (clk),
+        .stage_clk   (stage_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .flush       (flush),
+        .write       (local_valid),
+        .write_data  (local_data),
+        .head_valid  (local_head_valid),
+        .head_data   (local_head_data),
+        .pop         (local_pop),
+        .count_next  (local_count_next),
+        .busy        (fifo_busy)
     );
 
     wire        west_head_valid;
@@ -71,6 +97,7 @@ module mtd_merge #(
     wire        west_mark;
     wire [3:0]  west_mask;
     wire [11:0] west_azimuth;
+    wire        west_lost;
     wire        prefer_local;
     wire        west_take_marker;
     wire        send_west;
@@ -85,33 +112,39 @@ module mtd_merge #(
             assign west_mark       = 1'b0;
             assign west_mask       = 4'd0;
             assign west_azimuth    = 12'd0;
+            assign west_lost       = 1'b0;
+            assign west_busy       = 1'b0;
             assign prefer_local    = 1'b1;
         end else begin : gen_west
             reg        mark;
             reg [3:0]  mask;
             reg [11:0] azimuth;
+            reg        lost;
             reg        prefer;
 
             mtd_merge_skid #(
                 .WIDTH (48)
             ) u_west (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .test_mode  (test_mode),
-                .in_valid   (west_valid),
-                .in_data    (west_data),
-                .in_ready   (west_ready),
-                .head_valid (west_head_valid),
-                .head_data  (west_head_data),
-                .pop        (west_pop)
+                .clk         (clk),
+                .stage_clk   (stage_clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (west_valid),
+                .in_data     (west_data),
+                .in_ready    (west_ready),
+                .head_valid  (west_head_valid),
+                .head_data   (west_head_data),
+                .pop         (west_pop),
+                .busy        (west_busy)
             );
 
             // west marker flag
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge stage_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     mark    <= 1'b0;
                     mask    <= 4'd0;
                     azimuth <= 12'd0;
+                    lost    <= 1'b0;
                 end else begin
                     if (send_barrier) begin
                         mark <= 1'b0;
@@ -121,12 +154,13 @@ module mtd_merge #(
                     if (west_take_marker) begin
                         mask    <= west_head_data[43:40];
                         azimuth <= west_head_data[33:22];
+                        lost    <= west_head_data[46];
                     end
                 end
             end
 
             // round robin between the two inputs
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge stage_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     prefer <= 1'b0;
                 end else if (send_west) begin
@@ -139,6 +173,7 @@ module mtd_merge #(
             assign west_mark    = mark;
             assign west_mask    = mask;
             assign west_azimuth = azimuth;
+            assign west_lost    = lost;
             assign prefer_local = prefer;
         end
     endgenerate
@@ -173,7 +208,8 @@ module mtd_merge #(
 
     wire [3:0]  barrier_mask    = west_mask | (part_mark ? OWN_BIT : 4'd0);
     wire [11:0] barrier_azimuth = west_azimuth | (part_mark ? part_azimuth : 12'd0);
-    wire [47:0] barrier_word    = {1'b1, 3'd0, barrier_mask, 6'd0, barrier_azimuth, 22'd0};
+    wire        barrier_lost    = west_lost | (part_mark & part_lost);
+    wire [47:0] barrier_word    = {1'b1, barrier_lost, 2'd0, barrier_mask, 6'd0, barrier_azimuth, 22'd0};
 
     // ------------------------------------------------------------
     // Counters
@@ -183,7 +219,7 @@ module mtd_merge #(
     wire [7:0] outstanding_next = outstanding + {7'd0, count_end} - {7'd0, send_barrier};
     wire       becomes_live     = live & ~live_seen;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= 8'd0;
             skip        <= 8'd0;
@@ -202,10 +238,11 @@ module mtd_merge #(
     end
 
     // partition marker flag
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             part_mark    <= 1'b0;
             part_azimuth <= 12'd0;
+            part_lost    <= 1'b0;
         end else begin
             if (send_barrier) begin
                 part_mark <= 1'b0;
@@ -214,6 +251,7 @@ module mtd_merge #(
             end
             if (local_take_marker) begin
                 part_azimuth <= local_head_data[33:22];
+                part_lost    <= local_head_data[46];
             end
         end
     end
@@ -222,7 +260,7 @@ module mtd_merge #(
     // Output register
     // ------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             east_valid <= 1'b0;
             east_data  <= 48'd0;
@@ -239,7 +277,7 @@ module mtd_merge #(
     end
 
     // stop leaves room for the six reports that may still arrive
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             rpt_stop <= 1'b0;
         end else begin

@@ -4,8 +4,9 @@
 
 module mtd_merge_fifo (
     input  wire        clk,
+    input  wire        stage_clk,
     input  wire        rst_n,
-    input  wire        test_mode,
+    input  wire        test_enable,
     input  wire        flush,
 
     // from the isolation pipeline
@@ -18,7 +19,10 @@ module mtd_merge_fifo (
     input  wire        pop,
 
     // fill after this cycle
-    output wire [3:0]  count_next
+    output wire [3:0]  count_next,
+
+    // a change is due with no write or pop
+    output wire        busy
 );
 
     localparam [3:0] DEPTH = 4'd8;
@@ -33,7 +37,9 @@ module mtd_merge_fifo (
 
     assign count_next = flush ? 4'd0 : count + {3'd0, write_taken} - {3'd0, pop_taken};
 
-    always @(posedge clk or negedge rst_n) begin
+    // Pointers and count sit below the stage's gate, the entry gates on
+    // the free clock, so every entry register is one tree from the trunk.
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
             read_pointer  <= 3'd0;
@@ -60,10 +66,10 @@ module mtd_merge_fifo (
             wire entry_clk;
 
             mtd_clock_gate u_gate_entry (
-                .clk       (clk),
-                .enable    (write_taken & (write_pointer == slot)),
-                .test_mode (test_mode),
-                .clk_gated (entry_clk)
+                .clk         (clk),
+                .enable      (write_taken & (write_pointer == slot)),
+                .test_enable (test_enable),
+                .clk_gated   (entry_clk)
             );
 
             // one register per entry, each on its own gated clock
@@ -82,6 +88,7 @@ module mtd_merge_fifo (
     endgenerate
 
     assign head_valid = count != 4'd0;
+    assign busy       = head_valid | (flush & ((write_pointer != 3'd0) | (read_pointer != 3'd0)));
     assign head_data  = entry[read_pointer];
 
 endmodule

@@ -5,7 +5,7 @@
 module mtd_merge_output (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_mode,
+    input  wire        test_enable,
 
     // stream from the last merge stage
     input  wire        in_valid,
@@ -23,14 +23,27 @@ module mtd_merge_output (
     reg [5:0]  sequence_number;
     reg [15:0] detections;
 
+    // port clock
+    // The port's registers change only while a word is offered, held in
+    // the head or held in the skid register.
+    wire port_clk;
+    wire port_busy;
+
+    mtd_clock_gate u_gate_port (
+        .clk         (clk),
+        .enable      (in_valid | port_busy),
+        .test_enable (test_enable),
+        .clk_gated   (port_clk)
+    );
+
     wire accept    = in_valid & in_ready;
     wire is_marker = in_data[47];
 
     // a marker becomes the end-of-CPI report
-    wire [47:0] cpi_report = {1'b1, 3'd0, in_data[43:40], 6'd0, in_data[33:22], sequence_number, detections};
+    wire [47:0] cpi_report = {1'b1, in_data[46], 2'd0, in_data[43:40], 6'd0, in_data[33:22], sequence_number, detections};
     wire [47:0] word       = is_marker ? cpi_report : in_data;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             sequence_number <= 6'd0;
             detections      <= 16'd0;
@@ -49,15 +62,17 @@ module mtd_merge_output (
     mtd_merge_skid #(
         .WIDTH (48)
     ) u_port (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .in_valid   (in_valid),
-        .in_data    (word),
-        .in_ready   (in_ready),
-        .head_valid (rpt_valid),
-        .head_data  (rpt_data),
-        .pop        (rpt_ready)
+        .clk         (clk),
+        .stage_clk   (port_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .in_valid    (in_valid),
+        .in_data     (word),
+        .in_ready    (in_ready),
+        .head_valid  (rpt_valid),
+        .head_data   (rpt_data),
+        .pop         (rpt_ready),
+        .busy        (port_busy)
     );
 
 endmodule

@@ -6,8 +6,9 @@ module mtd_merge_skid #(
     parameter WIDTH = 48
 ) (
     input  wire             clk,
+    input  wire             stage_clk,
     input  wire             rst_n,
-    input  wire             test_mode,
+    input  wire             test_enable,
 
     // upstream
     input  wire             in_valid,
@@ -17,7 +18,10 @@ module mtd_merge_skid #(
     // head
     output reg              head_valid,
     output reg  [WIDTH-1:0] head_data,
-    input  wire             pop
+    input  wire             pop,
+
+    // a word is held
+    output wire             busy
 );
 
     reg             skid_valid;
@@ -29,7 +33,7 @@ module mtd_merge_skid #(
     wire [WIDTH-1:0] head_candidate = skid_valid ? skid_data : in_data;
 
     // pop reaches only the head load and the two valid flags
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
             head_data  <= {WIDTH{1'b0}};
@@ -39,7 +43,7 @@ module mtd_merge_skid #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_valid <= 1'b0;
         end else begin
@@ -52,10 +56,10 @@ module mtd_merge_skid #(
     wire skid_clk;
 
     mtd_clock_gate u_gate_skid (
-        .clk       (clk),
-        .enable    (accept),
-        .test_mode (test_mode),
-        .clk_gated (skid_clk)
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .clk_gated   (skid_clk)
     );
 
     always @(posedge skid_clk or negedge rst_n) begin
@@ -67,5 +71,6 @@ module mtd_merge_skid #(
     end
 
     assign in_ready = ~skid_valid;
+    assign busy     = head_valid | skid_valid;
 
 endmodule

@@ -19,7 +19,8 @@ module mtd_power_ctrl (
     output wire       force_low,
     output wire       part_rst_n,
     output wire       live,
-    output wire [3:0] clock_enable
+    output wire [3:0] clock_enable,
+    output wire [3:0] isolation_enable
 );
 
     localparam [1:0] STATE_OFF     = 2'd0;
@@ -38,10 +39,23 @@ module mtd_power_ctrl (
     reg [4:0] wake_count;
     reg [3:0] hold_count [0:3];
 
+    // drop catcher
+    // A fall of pwr_mtd_ok clears the catcher without a clock and it stays 0
+    // for two edges after the pin returns, so the synchronizer sees even a
+    // fall shorter than a clock period.
+    wire power_caught;
+
+    mtd_reset_sync u_power_drop (
+        .clk       (clk),
+        .rst_n_in  (pwr_mtd_ok),
+        .test_mode (test_mode),
+        .rst_n_out (power_caught)
+    );
+
     mtd_sync u_power_sync (
         .clk      (clk),
         .rst_n    (rst_n),
-        .data_in  (pwr_mtd_ok),
+        .data_in  (power_caught),
         .data_out (power_good)
     );
 
@@ -134,6 +148,42 @@ module mtd_power_ctrl (
             assign clock_enable[part] = waking | ~idle[part] | event_presented[part] | (hold_count[part] != 4'd0);
         end
     endgenerate
+
+    // ------------------------------------------------------------
+    // Isolation register clocks
+    // ------------------------------------------------------------
+
+    // A partition's outputs after the clamps change only after an edge of
+    // its clock or with the isolation register, so its isolation registers
+    // need edges only for three cycles after either.
+    reg [3:0] enable_seen1;
+    reg [3:0] enable_seen2;
+    reg [3:0] enable_seen3;
+    reg       isolate_seen1;
+    reg       isolate_seen2;
+    reg       isolate_seen3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_seen1  <= 4'd0;
+            enable_seen2  <= 4'd0;
+            enable_seen3  <= 4'd0;
+            isolate_seen1 <= 1'b1;
+            isolate_seen2 <= 1'b1;
+            isolate_seen3 <= 1'b1;
+        end else begin
+            enable_seen1  <= clock_enable;
+            enable_seen2  <= enable_seen1;
+            enable_seen3  <= enable_seen2;
+            isolate_seen1 <= isolate;
+            isolate_seen2 <= isolate_seen1;
+            isolate_seen3 <= isolate_seen2;
+        end
+    end
+
+    wire isolate_moved = (isolate != isolate_seen1) | (isolate_seen1 != isolate_seen2) | (isolate_seen2 != isolate_seen3);
+
+    assign isolation_enable = enable_seen1 | enable_seen2 | enable_seen3 | {4{isolate_moved}};
 
     // ------------------------------------------------------------
     // Isolation and reset

@@ -45,7 +45,8 @@ module mtd_report (
     // Marker queue
     // ------------------------------------------------------------
     // Azimuths of the four oldest waiting markers are kept. Markers beyond
-    // them are counted and leave with azimuth 0, after the kept ones.
+    // them are counted and leave with azimuth 0 and the lost flag, after
+    // the kept ones.
     reg  [11:0] marker_slot [0:3];
     reg  [1:0]  marker_write;
     reg  [1:0]  marker_read;
@@ -116,7 +117,8 @@ module mtd_report (
 
     assign detect_valid = map_detect_valid || cfar_detect_valid;
     assign detect_entry = map_detect_valid ? {1'b0, 3'd0, center_range, proc_azimuth, map_detect_magnitude} : {1'b0, cfar_detect_filter, center_range, proc_azimuth, cfar_detect_magnitude};
-    assign marker_entry = {1'b1, 3'd0, 10'd0, marker_head, 16'd0};
+    // a marker from the count beyond the kept azimuths says so in bit 46
+    assign marker_entry = {1'b1, marker_kept == 3'd0, 2'd0, 10'd0, marker_head, 16'd0};
 
     // Detections keep two entries free for markers
     assign marker_enter = (marker_released != 9'd0) && (buffer_count != 4'd8);

@@ -6,7 +6,7 @@ module mtd_ring (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         core_rst_n,
-    input  wire         test_mode,
+    input  wire         test_enable,
 
     // ring port
     input  wire         ring_in,
@@ -59,25 +59,25 @@ module mtd_ring (
     wire holding_clk;
 
     mtd_clock_gate u_gate_ring (
-        .clk       (clk),
-        .enable    (ring_en),
-        .test_mode (test_mode),
-        .clk_gated (shift_clk)
+        .clk         (clk),
+        .enable      (ring_en),
+        .test_enable (test_enable),
+        .clk_gated   (shift_clk)
     );
 
     // complete already excludes a shift
     mtd_clock_gate u_gate_ring_status (
-        .clk       (clk),
-        .enable    (ring_en | complete),
-        .test_mode (test_mode),
-        .clk_gated (status_clk)
+        .clk         (clk),
+        .enable      (ring_en | complete),
+        .test_enable (test_enable),
+        .clk_gated   (status_clk)
     );
 
     mtd_clock_gate u_gate_holding (
-        .clk       (clk),
-        .enable    (accept),
-        .test_mode (test_mode),
-        .clk_gated (holding_clk)
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .clk_gated   (holding_clk)
     );
 
     // ------------------------------------------------------------

@@ -8,7 +8,7 @@ module mtd_segment #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_mode,
+    input  wire        test_enable,
     input  wire        live,
 
     // event from the west
@@ -77,7 +77,18 @@ module mtd_segment #(
     wire        cpi_header = in_valid & live & (in_kind == KIND_START) & (in_pulse == 3'd0);
 
     // bus registers
-    always @(posedge clk or negedge rst_n) begin
+    // The stage clocks only while an event enters or leaves it. Its data
+    // bits then hold while out_valid is 0, where nothing reads them.
+    wire bus_clk;
+
+    mtd_clock_gate u_gate_bus (
+        .clk         (clk),
+        .enable      (in_valid | out_valid),
+        .test_enable (test_enable),
+        .clk_gated   (bus_clk)
+    );
+
+    always @(posedge bus_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
             out_kind    <= KIND_CELL;
@@ -107,10 +118,10 @@ module mtd_segment #(
     wire settings_clk;
 
     mtd_clock_gate u_gate_settings (
-        .clk       (clk),
-        .enable    (cpi_header),
-        .test_mode (test_mode),
-        .clk_gated (settings_clk)
+        .clk         (clk),
+        .enable      (cpi_header),
+        .test_enable (test_enable),
+        .clk_gated   (settings_clk)
     );
 
     always @(posedge settings_clk or negedge rst_n) begin

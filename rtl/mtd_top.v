@@ -201,6 +201,7 @@ module mtd_top #(
     mtd_beam_select u_beam_select (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .test_enable  (scan_en),
         .cell_load    (cell_load),
         .cell_void    (cell_void),
         .cell_range   (cell_range),
@@ -227,24 +228,24 @@ module mtd_top #(
     wire [44:0]  status;
 
     mtd_ring u_ring (
-        .clk        (ring_clock),
-        .rst_n      (ring_rst_sync_n),
-        .core_rst_n (ring_core_rst_n),
-        .test_mode  (test_mode),
-        .ring_in    (ring_in),
-        .ring_en    (ring_en),
-        .ring_load  (ring_load),
-        .ring_out   (ring_out),
-        .req        (load_req),
-        .ack        (load_ack),
-        .holding    (holding),
-        .status     ({5'd0, status})
+        .clk         (ring_clock),
+        .rst_n       (ring_rst_sync_n),
+        .core_rst_n  (ring_core_rst_n),
+        .test_enable (scan_en),
+        .ring_in     (ring_in),
+        .ring_en     (ring_en),
+        .ring_load   (ring_load),
+        .ring_out    (ring_out),
+        .req         (load_req),
+        .ack         (load_ack),
+        .holding     (holding),
+        .status      ({5'd0, status})
     );
 
     mtd_config u_config (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
-        .test_mode      (test_mode),
+        .test_enable    (scan_en),
         .req            (load_req),
         .ack            (load_ack),
         .holding        (holding),
@@ -278,40 +279,46 @@ module mtd_top #(
     wire [3:0] part_idle;
     wire [3:0] part_event;
     wire [3:0] clock_enable;
+    wire [3:0] isolation_enable;
     wire [3:0] part_clk;
 
     mtd_power_ctrl u_power (
-        .clk             (core_clk),
-        .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
-        .pwr_mtd_ok      (pwr_mtd_ok),
-        .idle            (part_idle),
-        .event_presented (part_event),
-        .power_good      (power_good),
-        .clamp_close     (clamp_close),
-        .isolated        (isolated),
-        .force_low       (force_low),
-        .part_rst_n      (part_rst_n),
-        .live            (part_live),
-        .clock_enable    (clock_enable)
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
+        .pwr_mtd_ok       (pwr_mtd_ok),
+        .idle             (part_idle),
+        .event_presented  (part_event),
+        .power_good       (power_good),
+        .clamp_close      (clamp_close),
+        .isolated         (isolated),
+        .force_low        (force_low),
+        .part_rst_n       (part_rst_n),
+        .live             (part_live),
+        .clock_enable     (clock_enable),
+        .isolation_enable (isolation_enable)
     );
 
     wire [3:0]  part_ready;
     wire [3:0]  part_learning;
     wire [7:0]  part_dropped [0:3];
 
+    // While isolated, the partition fields read as clamped at once, also
+    // from isolation registers whose gate has not yet taken the clamps.
+    wire [7:0] status_open = {8{~isolated}};
+
     assign status_live = {
         pulse_abort,
         beam_error,
         rate_error,
-        part_dropped[3],
-        part_dropped[2],
-        part_dropped[1],
-        part_dropped[0],
-        part_learning,
+        part_dropped[3] & status_open,
+        part_dropped[2] & status_open,
+        part_dropped[1] & status_open,
+        part_dropped[0] & status_open,
+        part_learning & status_open[3:0],
         power_good,
         isolated,
-        part_ready
+        part_ready & status_open[3:0]
     };
 
     // merge chain, one link per stage and the output register
@@ -342,7 +349,7 @@ module mtd_top #(
     ) u_segment0 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
+        .test_enable     (scan_en),
         .live            (part_live),
         .in_valid        (ev_valid[0]),
         .in_kind         (ev_kind[0]),
@@ -394,6 +401,19 @@ module mtd_top #(
     wire        part0_scan_en;
     wire [8:0]  part0_scan_in;
 
+    // lockup latches ahead of the partition's chain heads
+    wire [8:0]  part0_scan_held;
+
+    mtd_scan_lockup #(
+        .WIDTH (9)
+    ) u_lockup0 (
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .scan_in     (scan_in[16:8]),
+        .scan_out    (part0_scan_held)
+    );
+
     mtd_isolation_force u_force0 (
         .force_low            (force_low),
         .seg_valid            (part_event[0]),
@@ -412,7 +432,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg0_cfar_floor),
         .rpt_stop             (stop0),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[16:8]),
+        .scan_in              (part0_scan_held),
         .part_seg_valid       (part0_seg_valid),
         .part_seg_kind        (part0_seg_kind),
         .part_seg_range       (part0_seg_range),
@@ -433,10 +453,10 @@ module mtd_top #(
     );
 
     mtd_clock_gate u_gate0 (
-        .clk       (core_clk),
-        .enable    (clock_enable[0]),
-        .test_mode (test_mode),
-        .clk_gated (part_clk[0])
+        .clk         (core_clk),
+        .enable      (clock_enable[0]),
+        .test_enable (scan_en),
+        .clk_gated   (part_clk[0])
     );
 
     wire        part0_rpt_valid;
@@ -482,25 +502,27 @@ module mtd_top #(
     wire [47:0] report0_data;
 
     mtd_clamp u_clamp0 (
-        .clk            (core_clk),
-        .rst_n          (core_rst_n),
-        .clamp_close    (clamp_close),
-        .flush          (~power_good),
-        .test_mode      (test_mode),
-        .rpt_valid      (part0_rpt_valid),
-        .rpt_data       (part0_rpt_data),
-        .sts_idle       (part0_sts_idle),
-        .sts_ready      (part0_sts_ready),
-        .sts_learning   (part0_sts_learning),
-        .sts_dropped    (part0_sts_dropped),
-        .scan_out       (part0_scan_out),
-        .report_valid   (report0_valid),
-        .report_data    (report0_data),
-        .idle           (part_idle[0]),
-        .ready          (part_ready[0]),
-        .learning       (part_learning[0]),
-        .dropped        (part_dropped[0]),
-        .scan_out_gated (scan_out[16:8])
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clamp_close      (clamp_close),
+        .flush            (~power_good),
+        .test_mode        (test_mode),
+        .test_enable      (scan_en),
+        .isolation_enable (isolation_enable[0]),
+        .rpt_valid        (part0_rpt_valid),
+        .rpt_data         (part0_rpt_data),
+        .sts_idle         (part0_sts_idle),
+        .sts_ready        (part0_sts_ready),
+        .sts_learning     (part0_sts_learning),
+        .sts_dropped      (part0_sts_dropped),
+        .scan_out         (part0_scan_out),
+        .report_valid     (report0_valid),
+        .report_data      (report0_data),
+        .idle             (part_idle[0]),
+        .ready            (part_ready[0]),
+        .learning         (part_learning[0]),
+        .dropped          (part_dropped[0]),
+        .scan_out_gated   (scan_out[16:8])
     );
 
     mtd_merge #(
@@ -508,7 +530,7 @@ module mtd_top #(
     ) u_merge0 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
-        .test_mode   (test_mode),
+        .test_enable (scan_en),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end0),
@@ -541,7 +563,7 @@ module mtd_top #(
     ) u_segment1 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
+        .test_enable     (scan_en),
         .live            (part_live),
         .in_valid        (ev_valid[1]),
         .in_kind         (ev_kind[1]),
@@ -593,6 +615,19 @@ module mtd_top #(
     wire        part1_scan_en;
     wire [8:0]  part1_scan_in;
 
+    // lockup latches ahead of the partition's chain heads
+    wire [8:0]  part1_scan_held;
+
+    mtd_scan_lockup #(
+        .WIDTH (9)
+    ) u_lockup1 (
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .scan_in     (scan_in[25:17]),
+        .scan_out    (part1_scan_held)
+    );
+
     mtd_isolation_force u_force1 (
         .force_low            (force_low),
         .seg_valid            (part_event[1]),
@@ -611,7 +646,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg1_cfar_floor),
         .rpt_stop             (stop1),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[25:17]),
+        .scan_in              (part1_scan_held),
         .part_seg_valid       (part1_seg_valid),
         .part_seg_kind        (part1_seg_kind),
         .part_seg_range       (part1_seg_range),
@@ -632,10 +667,10 @@ module mtd_top #(
     );
 
     mtd_clock_gate u_gate1 (
-        .clk       (core_clk),
-        .enable    (clock_enable[1]),
-        .test_mode (test_mode),
-        .clk_gated (part_clk[1])
+        .clk         (core_clk),
+        .enable      (clock_enable[1]),
+        .test_enable (scan_en),
+        .clk_gated   (part_clk[1])
     );
 
     wire        part1_rpt_valid;
@@ -681,25 +716,27 @@ module mtd_top #(
     wire [47:0] report1_data;
 
     mtd_clamp u_clamp1 (
-        .clk            (core_clk),
-        .rst_n          (core_rst_n),
-        .clamp_close    (clamp_close),
-        .flush          (~power_good),
-        .test_mode      (test_mode),
-        .rpt_valid      (part1_rpt_valid),
-        .rpt_data       (part1_rpt_data),
-        .sts_idle       (part1_sts_idle),
-        .sts_ready      (part1_sts_ready),
-        .sts_learning   (part1_sts_learning),
-        .sts_dropped    (part1_sts_dropped),
-        .scan_out       (part1_scan_out),
-        .report_valid   (report1_valid),
-        .report_data    (report1_data),
-        .idle           (part_idle[1]),
-        .ready          (part_ready[1]),
-        .learning       (part_learning[1]),
-        .dropped        (part_dropped[1]),
-        .scan_out_gated (scan_out[25:17])
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clamp_close      (clamp_close),
+        .flush            (~power_good),
+        .test_mode        (test_mode),
+        .test_enable      (scan_en),
+        .isolation_enable (isolation_enable[1]),
+        .rpt_valid        (part1_rpt_valid),
+        .rpt_data         (part1_rpt_data),
+        .sts_idle         (part1_sts_idle),
+        .sts_ready        (part1_sts_ready),
+        .sts_learning     (part1_sts_learning),
+        .sts_dropped      (part1_sts_dropped),
+        .scan_out         (part1_scan_out),
+        .report_valid     (report1_valid),
+        .report_data      (report1_data),
+        .idle             (part_idle[1]),
+        .ready            (part_ready[1]),
+        .learning         (part_learning[1]),
+        .dropped          (part_dropped[1]),
+        .scan_out_gated   (scan_out[25:17])
     );
 
     mtd_merge #(
@@ -707,7 +744,7 @@ module mtd_top #(
     ) u_merge1 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
-        .test_mode   (test_mode),
+        .test_enable (scan_en),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end1),
@@ -740,7 +777,7 @@ module mtd_top #(
     ) u_segment2 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
+        .test_enable     (scan_en),
         .live            (part_live),
         .in_valid        (ev_valid[2]),
         .in_kind         (ev_kind[2]),
@@ -792,6 +829,19 @@ module mtd_top #(
     wire        part2_scan_en;
     wire [8:0]  part2_scan_in;
 
+    // lockup latches ahead of the partition's chain heads
+    wire [8:0]  part2_scan_held;
+
+    mtd_scan_lockup #(
+        .WIDTH (9)
+    ) u_lockup2 (
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .scan_in     (scan_in[34:26]),
+        .scan_out    (part2_scan_held)
+    );
+
     mtd_isolation_force u_force2 (
         .force_low            (force_low),
         .seg_valid            (part_event[2]),
@@ -810,7 +860,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg2_cfar_floor),
         .rpt_stop             (stop2),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[34:26]),
+        .scan_in              (part2_scan_held),
         .part_seg_valid       (part2_seg_valid),
         .part_seg_kind        (part2_seg_kind),
         .part_seg_range       (part2_seg_range),
@@ -831,10 +881,10 @@ module mtd_top #(
     );
 
     mtd_clock_gate u_gate2 (
-        .clk       (core_clk),
-        .enable    (clock_enable[2]),
-        .test_mode (test_mode),
-        .clk_gated (part_clk[2])
+        .clk         (core_clk),
+        .enable      (clock_enable[2]),
+        .test_enable (scan_en),
+        .clk_gated   (part_clk[2])
     );
 
     wire        part2_rpt_valid;
@@ -880,25 +930,27 @@ module mtd_top #(
     wire [47:0] report2_data;
 
     mtd_clamp u_clamp2 (
-        .clk            (core_clk),
-        .rst_n          (core_rst_n),
-        .clamp_close    (clamp_close),
-        .flush          (~power_good),
-        .test_mode      (test_mode),
-        .rpt_valid      (part2_rpt_valid),
-        .rpt_data       (part2_rpt_data),
-        .sts_idle       (part2_sts_idle),
-        .sts_ready      (part2_sts_ready),
-        .sts_learning   (part2_sts_learning),
-        .sts_dropped    (part2_sts_dropped),
-        .scan_out       (part2_scan_out),
-        .report_valid   (report2_valid),
-        .report_data    (report2_data),
-        .idle           (part_idle[2]),
-        .ready          (part_ready[2]),
-        .learning       (part_learning[2]),
-        .dropped        (part_dropped[2]),
-        .scan_out_gated (scan_out[34:26])
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clamp_close      (clamp_close),
+        .flush            (~power_good),
+        .test_mode        (test_mode),
+        .test_enable      (scan_en),
+        .isolation_enable (isolation_enable[2]),
+        .rpt_valid        (part2_rpt_valid),
+        .rpt_data         (part2_rpt_data),
+        .sts_idle         (part2_sts_idle),
+        .sts_ready        (part2_sts_ready),
+        .sts_learning     (part2_sts_learning),
+        .sts_dropped      (part2_sts_dropped),
+        .scan_out         (part2_scan_out),
+        .report_valid     (report2_valid),
+        .report_data      (report2_data),
+        .idle             (part_idle[2]),
+        .ready            (part_ready[2]),
+        .learning         (part_learning[2]),
+        .dropped          (part_dropped[2]),
+        .scan_out_gated   (scan_out[34:26])
     );
 
     mtd_merge #(
@@ -906,7 +958,7 @@ module mtd_top #(
     ) u_merge2 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
-        .test_mode   (test_mode),
+        .test_enable (scan_en),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end2),
@@ -939,7 +991,7 @@ module mtd_top #(
     ) u_segment3 (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
+        .test_enable     (scan_en),
         .live            (part_live),
         .in_valid        (ev_valid[3]),
         .in_kind         (ev_kind[3]),
@@ -991,6 +1043,19 @@ module mtd_top #(
     wire        part3_scan_en;
     wire [8:0]  part3_scan_in;
 
+    // lockup latches ahead of the partition's chain heads
+    wire [8:0]  part3_scan_held;
+
+    mtd_scan_lockup #(
+        .WIDTH (9)
+    ) u_lockup3 (
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .scan_in     (scan_in[43:35]),
+        .scan_out    (part3_scan_held)
+    );
+
     mtd_isolation_force u_force3 (
         .force_low            (force_low),
         .seg_valid            (part_event[3]),
@@ -1009,7 +1074,7 @@ module mtd_top #(
         .cfg_cfar_floor       (cfg3_cfar_floor),
         .rpt_stop             (stop3),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[43:35]),
+        .scan_in              (part3_scan_held),
         .part_seg_valid       (part3_seg_valid),
         .part_seg_kind        (part3_seg_kind),
         .part_seg_range       (part3_seg_range),
@@ -1030,10 +1095,10 @@ module mtd_top #(
     );
 
     mtd_clock_gate u_gate3 (
-        .clk       (core_clk),
-        .enable    (clock_enable[3]),
-        .test_mode (test_mode),
-        .clk_gated (part_clk[3])
+        .clk         (core_clk),
+        .enable      (clock_enable[3]),
+        .test_enable (scan_en),
+        .clk_gated   (part_clk[3])
     );
 
     wire        part3_rpt_valid;
@@ -1079,25 +1144,27 @@ module mtd_top #(
     wire [47:0] report3_data;
 
     mtd_clamp u_clamp3 (
-        .clk            (core_clk),
-        .rst_n          (core_rst_n),
-        .clamp_close    (clamp_close),
-        .flush          (~power_good),
-        .test_mode      (test_mode),
-        .rpt_valid      (part3_rpt_valid),
-        .rpt_data       (part3_rpt_data),
-        .sts_idle       (part3_sts_idle),
-        .sts_ready      (part3_sts_ready),
-        .sts_learning   (part3_sts_learning),
-        .sts_dropped    (part3_sts_dropped),
-        .scan_out       (part3_scan_out),
-        .report_valid   (report3_valid),
-        .report_data    (report3_data),
-        .idle           (part_idle[3]),
-        .ready          (part_ready[3]),
-        .learning       (part_learning[3]),
-        .dropped        (part_dropped[3]),
-        .scan_out_gated (scan_out[43:35])
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clamp_close      (clamp_close),
+        .flush            (~power_good),
+        .test_mode        (test_mode),
+        .test_enable      (scan_en),
+        .isolation_enable (isolation_enable[3]),
+        .rpt_valid        (part3_rpt_valid),
+        .rpt_data         (part3_rpt_data),
+        .sts_idle         (part3_sts_idle),
+        .sts_ready        (part3_sts_ready),
+        .sts_learning     (part3_sts_learning),
+        .sts_dropped      (part3_sts_dropped),
+        .scan_out         (part3_scan_out),
+        .report_valid     (report3_valid),
+        .report_data      (report3_data),
+        .idle             (part_idle[3]),
+        .ready            (part_ready[3]),
+        .learning         (part_learning[3]),
+        .dropped          (part_dropped[3]),
+        .scan_out_gated   (scan_out[43:35])
     );
 
     mtd_merge #(
@@ -1105,7 +1172,7 @@ module mtd_top #(
     ) u_merge3 (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
-        .test_mode   (test_mode),
+        .test_enable (scan_en),
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end3),
@@ -1125,15 +1192,15 @@ module mtd_top #(
     // ------------------------------------------------------------
 
     mtd_merge_output u_merge_output (
-        .clk       (core_clk),
-        .rst_n     (core_rst_n),
-        .test_mode (test_mode),
-        .in_valid  (link_valid[4]),
-        .in_data   (link_data[4]),
-        .in_ready  (link_ready[4]),
-        .rpt_valid (rpt_valid),
-        .rpt_data  (rpt_data),
-        .rpt_ready (rpt_ready)
+        .clk         (core_clk),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (link_valid[4]),
+        .in_data     (link_data[4]),
+        .in_ready    (link_ready[4]),
+        .rpt_valid   (rpt_valid),
+        .rpt_data    (rpt_data),
+        .rpt_ready   (rpt_ready)
     );
 
 endmodule

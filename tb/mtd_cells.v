@@ -66,3 +66,23 @@ module sg13g2_or2_1 (
     assign X = A | B;
 
 endmodule
+
+// ------------------------------------------------------------
+// Latch, open while GATE_N is low
+// ------------------------------------------------------------
+module sg13g2_dllrq_1 (
+    output reg  Q,
+    input  wire D,
+    input  wire GATE_N,
+    input  wire RESET_B
+);
+
+    always @(*) begin
+        if (!RESET_B) begin
+            Q = 1'b0;
+        end else if (!GATE_N) begin
+            Q = D;
+        end
+    end
+
+endmodule
