@@ -465,13 +465,13 @@ proc scan_swap_flops {pairs enable_net exclude} {
 
 # Synthesis ties the test enable of the clock gates that it infers to a
 # constant, so in shift their flops would miss scan_clk: each SCE that is
-# open or constant is moved to the test mode net, and the constant's
+# open or constant is moved to the scan enable net, and the constant's
 # drivers are removed. Gates that the RTL places keep their own SCE.
 proc scan_tie_gate_enables {gate_master test_port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $test_port]
   if {$bterm eq "NULL"} {
-    flow_fail "test mode port $test_port not found"
+    flow_fail "test enable port $test_port not found"
   }
   set test_net [$bterm getNet]
   if {$test_net eq "NULL"} {

@@ -7,6 +7,37 @@ set place_until      [flow_setting FLOW_PLACE_UNTIL detailed]
 set reports          [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
+# Partition slices
+# ------------------------------------------------------------
+
+# The segment stage, lockup latches, input forcing, isolation registers
+# and merge stage of partition k serve that partition alone. They stay
+# in the spine under it, beside its clamps and clock gate, so that the
+# gated trees below their clock gates stay short.
+set block [ord::get_db_block]
+set row_boxes  [lmap row [$block getRows] {$row getBBox}]
+set spine_low  [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
+set spine_high [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
+foreach index {0 1 2 3} {
+  set part_box [[$block findInst u_part$index] getBBox]
+  set region [odb::dbRegion_create $block slice$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$part_box xMin] $spine_low [$part_box xMax] $spine_high
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![regexp "^u_(segment|lockup|force|clamp|merge)$index\[./\]" [$inst getName]]} {
+      continue
+    }
+    $region addInst $inst
+    incr members
+  }
+  if {$members == 0} {
+    flow_fail "slice$index holds no cells"
+  }
+  puts "FLOW-SLICE: slice$index holds $members cells"
+}
+
+# ------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------
 

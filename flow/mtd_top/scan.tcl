@@ -6,7 +6,7 @@
 # their own on scan_in[16:8] to scan_in[43:35].
 set scan_chain_count  [flow_setting FLOW_SCAN_CHAINS 8]
 set scan_enable_port  scan_en
-set scan_test_port    test_mode
+set scan_gate_test    scan_en
 set scan_gate_master  sg13g2_slgcp_1
 set scan_band_height  [expr {8 * 3.78}]
 
@@ -29,7 +29,7 @@ if {![info exists scan_step]} {
 # ------------------------------------------------------------
 
 if {$scan_step eq "swap"} {
-  scan_tie_gate_enables $scan_gate_master $scan_test_port
+  scan_tie_gate_enables $scan_gate_master $scan_gate_test
   set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
   scan_swap_flops $scan_pairs [$enable_net getName] {^$}
   return
