@@ -53,5 +53,10 @@ equiv_run = (cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1)
 # $(call drop_outputs,TOP,IN,OUT,PORTS)
 drop_outputs = python3 tools/drop_outputs.py $(1) $(2) $(3) $(4)
 
+# simulation
+# make test runs both benches on the four-state simulator (simulate.sh).
+# Verilator runs them only when its mode is named to the bench script.
+BENCH_SIMULATOR := fourstate
+
 comma := ,
 space := $(subst ,, )
