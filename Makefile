@@ -121,7 +121,7 @@ early-top: $(TOP_SYNTH)/done
 # ------------------------------------------------------------
 
 test:
-	bash tb/run_bench.sh
+	bash tb/run_bench.sh $(BENCH_SIMULATOR)
 
 layout: layout-part layout-top
 
