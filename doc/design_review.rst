@@ -128,3 +128,72 @@ signed off.
                  send a marker that the stage takes for the current        markers meet only the barriers they belong to
                  barrier, which then waits for ever
    ==== ======== ========================================================= ============================================================= ==============================
+
+2.6 Read after the first sign-off
+---------------------------------
+
+The faults below were found by reading the design as first signed
+off, with the failing check that led to each change after the RTL
+freeze.
+
+.. table:: Read after the first sign-off
+
+   ==== ======== ========================================================= ============================================================= ==============================
+   ID   Severity Failing case                                              Fix                                                           Covered by
+   ==== ======== ========================================================= ============================================================= ==============================
+   R1   high     A fall of ``pwr_mtd_ok`` shorter than a clock period      A reset synchronizer with ``pwr_mtd_ok`` as its reset catches ``power_glitch``
+                 closes and reopens the clamps between two edges, the      the fall and holds it for two edges ahead of the
+                 synchronizer can miss it, and a half-clamped report       synchronizer, so the domain always runs the power-down
+                 leaves as a valid report                                  sequence and the report is dropped
+   R2   medium   Beyond four end markers waiting in a stalled partition,   Such markers carry the lost flag (bit 46), which the merge    ``markers_lost``, partition
+                 later markers carry azimuth 0, a real azimuth, so the     ORs into the end-of-CPI report; a report with the flag at 0   ``markers_lost``
+                 end-of-CPI report names the wrong CPI                     carries the true azimuth
+   R3   medium   Every clock gate's test enable was ``test_mode``, so in   The test enable of every gate of both levels is ``scan_en``   Sign-off gate-level runs,
+                 capture every gate was open and no enable was tested                                                                    own scan shift check
+   R4   low      ``make test`` ran the benches on the open simulator by    ``make test`` and CI run the four-state simulator; Verilator  ``make test``
+                 default                                                   runs only when named
+   R5   low      The partition's global route passed only with its         Recorded in the partition's route overflow run record         Partition layout
+                 overflow limit raised from 10 to 30 tracks
+   P1   high     The idle-power check failed at 27.2% against 15%: the     Activity and load gates on those banks (specification,        Workload idle window, own idle
+                 top's segment stages, isolation registers, merge stages,  section 3.9), and the per-partition banks placed under their   power check
+                 port and beam select clocked every cycle when blanked     partition
+   P2   medium   Shift hold into the partitions' chain heads missed by     Lockup latches on the top's clock between each scan input     Sign-off shift mode, own scan
+                 3.7 ps: a chain head is clocked through two trees, its    and its partition chain, open while the clock is low          shift check
+                 data comes straight from a port
+   ==== ======== ========================================================= ============================================================= ==============================
+
+2.7 Review of the idle clocking change
+--------------------------------------
+
+Before it was built, the change of P1, R1 and P2 was reviewed by
+working cases through it: entering and leaving a blanked sector in mid
+CPI, a report in flight at the sector edge, a domain cut and a short
+power-good fall while the gates are closed, a ring load, a core reset
+and a partition going live while gated, scan shift and capture, and
+backpressure. Entering and leaving a blanked sector, a report in
+flight, the glitch during a report burst, reset while gated, scan,
+backpressure and the lost flag were found sound. The findings are
+listed below.
+
+.. table:: Review of the idle clocking change
+
+   ==== ======== ========================================================= ============================================================= ==============================
+   ID   Severity Failing case                                              Fix                                                           Covered by
+   ==== ======== ========================================================= ============================================================= ==============================
+   C1   medium   The partition's port description still said that every   Interface section 6.3 gives ``lost`` at bit 46                Partition ``markers_lost``
+                 bit of a marker but kind and azimuth is 0
+   C2   low      A domain cut while a partition's isolation gate is        The partition status fields read 0 while ``isolated`` is 1    ``power_cycle``, ``power_glitch``
+                 closed leaves the old ready, learning and dropped values
+                 in the isolation registers for three more edges, which a
+                 ring load can read
+   C3   medium   Entry and skid gates hung below the stage gate put their  Every gate takes the free clock; only the stage's control     Sign-off hold, flat timing
+                 registers two trees from the trunk, later than the        registers sit below the stage gate
+                 isolation registers that feed them (a hold hazard)
+   C4   low      The 36 lockup latches would toggle every cycle, and the   The latches sit behind a gate that opens in ``test_mode``;    Workload idle window
+                 active settings gate still opens at every pulse 0         the specification names the active settings gate as the one
+                                                                           that opens in a blanked CPI
+   C5   low      A fall of ``pwr_mtd_ok`` narrower than the catcher's      The interface asks for falls of at least 2 ns                 Interface section 9
+                 minimum reset pulse can pass the clamps uncaught
+   C6   low      The specification cited a design review section that     The citation names sections 2.6 and 2.7                       \-
+                 did not exist
+   ==== ======== ========================================================= ============================================================= ==============================
