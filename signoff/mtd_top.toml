@@ -52,6 +52,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# lockup latches
+# Each partition chain input passes a latch that opens while the top's
+# clock is low, so a chain head clocked later through the partition's
+# tree takes the bit of the last shift edge (interface, section 7).
+[[allow]]
+what   = "latch"
+names  = ["u_lockup*.u_latch*"]
+reason = "lockup latches between the scan inputs and the partition chain heads"
+
 # supply feed points
 # The top's supplies enter only at the 16 TopMetal2 taps on the north
 # and south edges; each point is a tap's centre on its strap.

@@ -12,29 +12,42 @@ set reports          [flow_setting FLOW_OUT]
 
 # The segment stage, lockup latches, input forcing, isolation registers
 # and merge stage of partition k serve that partition alone. They stay
-# in the spine under it, beside its clamps and clock gate, so that the
-# gated trees below their clock gates stay short.
-set block [ord::get_db_block]
+# in a band at the top of the spine under it, beside its clamps and
+# clock gate, so that the gated trees below their clock gates stay
+# short. A region holds its own cells only, so each band is as tall as
+# its cells need at slice_fill and the rest of the spine stays open.
+set slice_fill 0.50
+set block      [ord::get_db_block]
+set units      [$block getDbUnitsPerMicron]
 set row_boxes  [lmap row [$block getRows] {$row getBBox}]
+set row_step   [expr {[[lindex $row_boxes 0] yMax] - [[lindex $row_boxes 0] yMin]}]
 set spine_low  [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
 set spine_high [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
 foreach index {0 1 2 3} {
-  set part_box [[$block findInst u_part$index] getBBox]
-  set region [odb::dbRegion_create $block slice$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$part_box xMin] $spine_low [$part_box xMax] $spine_high
-  set members 0
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || ![regexp "^u_(segment|lockup|force|clamp|merge)$index\[./\]" [$inst getName]]} {
       continue
     }
-    $region addInst $inst
-    incr members
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
   }
-  if {$members == 0} {
+  if {[llength $members] == 0} {
     flow_fail "slice$index holds no cells"
   }
-  puts "FLOW-SLICE: slice$index holds $members cells"
+  set part_box [[$block findInst u_part$index] getBBox]
+  set width  [expr {double([$part_box xMax] - [$part_box xMin]) / $units}]
+  set rows   [expr {int(ceil($area / $slice_fill / $width / ($row_step / double($units))))}]
+  set bottom [expr {max($spine_low, $spine_high - $rows * $row_step)}]
+  set region [odb::dbRegion_create $block slice$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$part_box xMin] $bottom [$part_box xMax] $spine_high
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "FLOW-SLICE: slice%d holds %d cells, %.0f um2, in %d rows" $index [llength $members] $area $rows]
 }
 
 # ------------------------------------------------------------
