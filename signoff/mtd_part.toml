@@ -52,3 +52,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# unread port
+# Every clock gate's test enable is scan_en, so the partition reads
+# test_mode nowhere; the port stays, as the interface gives it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode has no load in the partition since the clock gates' test enable is scan_en"
