@@ -155,12 +155,55 @@ check_macros $expected_orient
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Soft blockage in the column gap of rows 2 and 3, which must stay free
-# for the wires between the north band and the datapath block.
+# Gap mouth rows
+# Every wire between the west and east map macros crosses the north
+# band at the gap mouth, and each band rail under a TopMetal1 stripe
+# there carries a via stack that closes Metal2 to Metal5 tracks. The
+# band rows are cut from the west column's edge, just short of the
+# stripe inside the gap, to a quarter stripe pitch past the east
+# column's edge, which takes in the stripe on the east flank. The gap
+# of row 3 loses its rows too, because no strap reaches them then.
+set mouth_margin [expr {$stripe_span / $stripe_count / 4.0}]
+set mouth_x0 [expr {round(($core_margin_x + $macro_width) * $units)}]
+set mouth_x1 [expr {round(($core_margin_x + $east_x + $mouth_margin) * $units)}]
+set mouth_y0 [expr {round(($core_margin_y + $map_low_y + $macro_height) * $units)}]
+set mouth_y1 [expr {round(($core_margin_y + $map_high_y) * $units)}]
+set gap_top_y [expr {round(($core_margin_y + $map_low_y + $macro_height + $macro_halo) * $units)}]
+set site_step [$site getWidth]
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $mouth_x0 && [$box xMax] <= $mouth_x1 && [$box yMin] >= $gap_top_y} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  if {[$box yMin] < $mouth_y0 || [$box yMax] > $mouth_y1 || [$box xMin] >= $mouth_x0 || [$box xMax] <= $mouth_x1} {
+    continue
+  }
+  set name      [$row getName]
+  set row_site  [$row getSite]
+  set orient    [$row getOrient]
+  set row_x0    [$box xMin]
+  set row_x1    [$box xMax]
+  set row_y     [$box yMin]
+  odb::dbRow_destroy $row
+
+  set west_sites [expr {($mouth_x0 - $row_x0) / $site_step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_step
+  }
+  set east_x0    [expr {$row_x0 + (($mouth_x1 - $row_x0 + $site_step - 1) / $site_step) * $site_step}]
+  set east_sites [expr {($row_x1 - $east_x0) / $site_step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x0 $row_y $orient HORIZONTAL $east_sites $site_step
+  }
+}
+
+# Soft blockage in the column gap of row 2, which must stay free for
+# the wires between the north band and the datapath block.
 set gap_x0 [expr {$core_margin_x + $macro_width}]
 set gap_x1 [expr {$core_margin_x + $east_x}]
 create_blockage -soft -region [list $gap_x0 [expr {$core_margin_y + $map_low_y}] $gap_x1 [expr {$core_margin_y + $map_low_y + $macro_height}]]
-create_blockage -soft -region [list $gap_x0 [expr {$core_margin_y + $map_high_y}] $gap_x1 [expr {$core_margin_y + $core_height}]]
 
 # ------------------------------------------------------------
 # Pins

@@ -3,10 +3,7 @@
 # ============================================================
 
 set hold_margin    0.10
-# The overflow counts against the capacity left after the reserve
-# below, so a few tracks at the mouth of the column gap still have real
-# tracks under them; the detailed router has closed such a route.
-set overflow_limit 30
+set overflow_limit 10
 set reports        [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
