@@ -18,20 +18,24 @@ TM2_LEFS          ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg
 POWER_TOP_FULL    ?= $(BUILD)/signoff/mtd_top-peak/power/instances.tsv
 POWER_TOP_IDLE    ?= $(BUILD)/signoff/mtd_top-idle/power/instances.tsv
 POWER_PART        ?= $(BUILD)/signoff/mtd_part/power/instances.tsv
+FLAT_TOP_NETLIST  ?= $(BUILD)/mtd_top/final/mtd_top.v
+FLAT_PART_NETLIST ?= $(BUILD)/mtd_part/final/mtd_part.v
+FLAT_TOP_SPEF     ?= $(BUILD)/signoff/mtd_top-peak/parasitics
+FLAT_PART_SPEF    ?= $(BUILD)/signoff/mtd_part/parasitics
 
 .PHONY: own-checks own-checks-bad \
         check-scan-part check-scan-top check-scan-bad \
         check-xstate-reset check-xstate-standby check-xstate-netlist \
         check-xstate-reset-bad check-xstate-standby-bad \
         check-clamps check-clamps-bad check-tm2 check-tm2-bad \
-        check-idle-power check-idle-power-bad
+        check-idle-power check-idle-power-bad flat-timing flat-timing-bad
 
 # check-idle-power stays out until the sign-off power runs exist.
 own-checks: check-scan-part check-scan-top check-xstate-reset check-xstate-standby \
-            check-xstate-netlist check-clamps check-tm2
+            check-xstate-netlist check-clamps check-tm2 flat-timing
 
 own-checks-bad: check-scan-bad check-xstate-reset-bad check-xstate-standby-bad \
-                check-clamps-bad check-tm2-bad check-idle-power-bad
+                check-clamps-bad check-tm2-bad check-idle-power-bad flat-timing-bad
 
 # A bad input passes only when its check ran and found the fault (exit 1);
 # exit 0 is a missed fault and exit 2 a check that could not run.
@@ -121,3 +125,18 @@ check-idle-power-bad:
 	$(call expect_fault,idle_power,python3 scripts/check_idle_power.py \
 	    --top-full tests/cases/idle_power/top_full.tsv --top-idle tests/cases/idle_power/top_idle.tsv \
 	    --part tests/cases/idle_power/part.tsv)
+
+# ------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------
+
+flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
+	    --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) --lib-dir $(PLATFORM_DIR)/lib \
+	    --work $(CHECKS)/flat_timing --threads $(THREADS)
+
+flat-timing-bad:
+	$(call expect_fault,flat_timing,python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
+	    --part-netlist $(FLAT_PART_NETLIST) --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
+	    --modes func --corners slow --sdc func=tests/cases/flat_timing/no_setup_margin.sdc --lib-dir $(PLATFORM_DIR)/lib \
+	    --work $(CHECKS)/flat_timing/bad --threads $(THREADS))
