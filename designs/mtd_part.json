@@ -42,7 +42,8 @@
       "+test=sweep_ends",
       "+test=participation",
       "+test=clock_gate",
-      "+test=hysteresis"
+      "+test=hysteresis",
+      "+test=markers_lost"
     ]
   },
   "spec": "doc/spec.rst",

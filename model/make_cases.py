@@ -8,8 +8,8 @@ import os
 import sys
 
 from mtd_model import (
-    WINDOW_SIDE, OWNED, PARTITIONS, REPORT_SLOTS, MARKERS_KEPT,
-    Partition, Scene, settings, ring_image,
+    WINDOW_SIDE, OWNED, PARTITIONS, REPORT_SLOTS, MARKERS_KEPT, DETECT_ROOM,
+    Partition, Scene, StoppedPort, settings, ring_image,
 )
 
 W = WINDOW_SIDE
@@ -35,6 +35,8 @@ OP_CPI        = 0x0A
 OP_RING_JOIN  = 0x0B
 OP_DRAIN      = 0x0C
 OP_LIMIT      = 0x0D
+OP_QUIET      = 0x0E
+OP_STOPPED    = 0x0F
 
 # CPI hook actions
 HOOK_ABORT       = 1
@@ -47,6 +49,13 @@ HOOK_RING_LOAD   = 7
 HOOK_RING_RESET  = 8
 HOOK_EXTRA_VALID = 9
 HOOK_LOW_ONLY    = 10
+HOOK_GLITCH      = 11
+
+# Actions with the clocks held
+STOPPED_CORE_RESET = 1
+STOPPED_RING_RESET = 2
+STOPPED_BOTH_RESET = 3
+STOPPED_LOAD       = 4
 
 # Ready patterns
 READY_ALWAYS = 0
@@ -87,11 +96,11 @@ def field(value, low, width):
 
 
 def record_header(kind, azimuth, mask_value, mask_care, count, alternative=False, measure=False, zero_azimuth=False,
-                  either_azimuth=False):
+                  lost=False):
     return (field(RECORD_MARK, 56, 8) | field(kind, 52, 4) | field(int(alternative), 51, 1)
-            | field(int(measure), 50, 1) | field(int(either_azimuth), 49, 1) | field(int(zero_azimuth), 48, 1)
+            | field(int(measure), 50, 1) | field(int(zero_azimuth), 48, 1)
             | field(mask_value, 44, 4) | field(mask_care, 40, 4)
-            | field(azimuth, 28, 12) | field(count, 0, 16))
+            | field(azimuth, 28, 12) | field(1, 17, 1) | field(int(lost), 16, 1) | field(count, 0, 16))
 
 
 # The benches compare W with their own and refuse cases made for another
@@ -128,6 +137,10 @@ class TopCase:
         self.ring_config = None
         self.scene = None
         self.estimate_ns = 0.0
+        self.ready_low = False
+        self.ready_always = True
+        self.ends = 0
+        self.after_cpi = None
         self.core_reset_state()
 
     # state after a core reset
@@ -139,6 +152,9 @@ class TopCase:
         self.sticky = {"rate_error": 0, "beam_error": 0, "pulse_abort": 0}
         self.loaded_sticky = dict(self.sticky)
         self.pulse_left_open = False
+        self.after_cpi = None
+        self.stopped = [StoppedPort()] if self.ready_low and self.live else None
+        self.unmodelled = False
         for part in self.parts:
             part.clear()
 
@@ -150,6 +166,7 @@ class TopCase:
     def wait_ready(self):
         self.wait(READY_WAIT)
         self.ready = self.live
+        self.after_cpi = None
 
     def set_scene(self, scene):
         self.scene = scene
@@ -162,6 +179,7 @@ class TopCase:
         if reset_at_bit is not None:
             flags |= field(1, 1, 1) | field(reset_at_bit, 8, 9) | field(RING_RESET_NS, 20, 12)
         self.commands.append(field(OP_RING_WRITE, 56, 8) | flags)
+        self.after_cpi = None
         self.estimate_ns += (1000 if reset_at_bit is not None else 500) * RING_NS
         for index in range(8):
             self.commands.append((image >> (64 * index)) & ((1 << 64) - 1))
@@ -179,6 +197,9 @@ class TopCase:
         else:
             self.shadow = [self.ring_config]
         self.commands.append(word)
+        if self.after_cpi is not None:
+            tail, azimuth, took_part = self.after_cpi
+            self.after_cpi = (tail + 1, azimuth, took_part)
 
         # a one-beam valid after the core has taken its snapshot
         self.loaded_sticky = dict(self.sticky)
@@ -191,6 +212,7 @@ class TopCase:
         """Shift the ring out and back; a refresh load first brings the status snapshot up to date."""
         word = field(OP_RING_READ, 56, 8) | field(int(refresh), 26, 1)
         self.estimate_ns += 540 * RING_NS
+        self.after_cpi = None
         if snapshot and not refresh:
             # sticky errors as the last load's snapshot holds them
             word |= (field(self.loaded_sticky["rate_error"], 17, 1) | field(1, 18, 1)
@@ -240,6 +262,16 @@ class TopCase:
             self.shadow = [self.ring_config]
         self.pulse_left_open = pulse_after
 
+    def stopped_clock(self, action, load_during=False):
+        """A reset or a ring load while clk (and for a ring reset ring_clk) is held low."""
+        self.commands.append(field(OP_STOPPED, 56, 8) | field(action, 0, 4) | field(int(load_during), 8, 1))
+        self.estimate_ns += 1500 * RING_NS
+        self.after_cpi = None
+        if action in (STOPPED_CORE_RESET, STOPPED_BOTH_RESET):
+            self.core_reset_state()
+        if action == STOPPED_LOAD:
+            self.shadow = [self.ring_config]
+
     def ring_reset(self, shift_after=True):
         self.commands.append(field(OP_RING_RESET, 56, 8) | field(RING_RESET_NS, 0, 16) | field(int(shift_after), 32, 1))
 
@@ -248,6 +280,9 @@ class TopCase:
         self.power_event(good)
 
     def power_event(self, good):
+        if self.stopped is not None and good != self.domain:
+            self.stopped = None
+            self.unmodelled = True
         if good and not self.domain:
             for part in self.parts:
                 part.clear()
@@ -260,14 +295,38 @@ class TopCase:
 
     def ready_mode(self, mode, seed=1):
         self.commands.append(field(OP_READY, 56, 8) | field(mode, 0, 8) | field(seed, 8, 16))
+        self.ready_always = mode == READY_ALWAYS
+        self.unmodelled = False
+        if mode != READY_LOW:
+            self.ready_low = False
+            self.stopped = None
+            return
+        self.ready_low = True
+        self.stopped = [StoppedPort()] if self.live else None
+        if self.stopped is None or self.after_cpi is None:
+            return
+
+        # An end marker released after the last CPI command still waits in
+        # the partitions. Where that depends on timing both cases are kept,
+        # and every later CPI must come out the same in both.
+        tail, azimuth, took_part = self.after_cpi
+        if tail < W + 4:
+            waiting = StoppedPort()
+            waiting.cpi_end()
+            for k in range(PARTITIONS):
+                waiting.marker(k, azimuth if took_part else 0)
+            self.stopped = [waiting] if tail <= W + 1 else [waiting, StoppedPort()]
 
     def drain(self):
         self.commands.append(field(OP_DRAIN, 56, 8))
         self.estimate_ns += 3000 * CLOCK_NS
+        self.after_cpi = None
+        if self.ready_low:
+            raise ValueError("%s: a drain under a stopped port never ends" % self.name)
 
     # one CPI of sample traffic
     def cpi(self, azimuth, tag, cells=None, pulses=8, tail=None, cell0=False, measure=False,
-            idle=False, hooks=(), lossy=False, overflow=False):
+            idle=False, hooks=(), lossy=False, cut=False):
         configs = self.shadow
         active = configs[0]
         if cells is None:
@@ -278,6 +337,16 @@ class TopCase:
             if config["range_last"] >= cells and not any(h[2] in (HOOK_ABORT, HOOK_CORE_RESET, HOOK_BOTH_RESET)
                                                          for h in hooks):
                 raise ValueError("%s: fewer cells than the extent" % self.name)
+
+        # a blanked CPI with no hooks is a window for the quiet-clock check
+        if not hooks and all(blanked_in(config, azimuth) for config in configs):
+            self.commands.append(field(OP_QUIET, 56, 8) | field(int(self.ready_always), 32, 1)
+                                 | field(self.ends, 0, 32))
+        if self.ready_low and any(h[2] == HOOK_READY for h in hooks):
+            raise ValueError("%s: the stopped-port model ends only between CPIs" % self.name)
+        for hook in hooks:
+            if hook[2] == HOOK_READY:
+                self.ready_always = hook[3] == READY_ALWAYS
 
         word = (field(OP_CPI, 56, 8) | field(len(hooks), 53, 3) | field(int(cell0), 52, 1)
                 | field(int(measure), 51, 1) | field(int(idle), 50, 1) | field(tail, 40, 10)
@@ -302,17 +371,27 @@ class TopCase:
                     self.sticky["beam_error"] = 1
 
         outcomes = []
-        start_state = (copy.deepcopy(self.parts), self.previous, self.domain, self.live, self.ready)
+        start_state = (copy.deepcopy(self.parts), self.previous, self.domain, self.live, self.ready,
+                       copy.deepcopy(self.stopped))
         for config in configs:
-            self.parts, self.previous, self.domain, self.live, self.ready = copy.deepcopy(start_state)
-            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure, overflow))
+            self.parts, self.previous, self.domain, self.live, self.ready, self.stopped = copy.deepcopy(start_state)
+            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure))
         # later state follows the first alternative; the cases keep it independent of the choice
-        self.parts, self.previous, self.domain, self.live, self.ready = outcomes[0][1]
+        self.parts, self.previous, self.domain, self.live, self.ready, self.stopped = outcomes[0][1]
         records = [outcome[0] for outcome in outcomes]
         if len(records) == 2 and (records[0] is None) != (records[1] is None):
             raise ValueError("%s: alternatives differ in blanking" % self.name)
+        self.after_cpi = None
         if records[0] is None:
             return
+
+        # an end-of-CPI report held by a stopped port and then lost to a core reset
+        if cut:
+            records = [(header & ~field(15, 52, 4) | field(RECORD_RESET_CUT, 52, 4), words)
+                       for header, words in records]
+        if (records[0][0] >> 52) & 15 != RECORD_RESET_CUT:
+            self.ends += 1
+            self.after_cpi = (tail, azimuth, bool(records[0][0] >> 47 & 1))
         for index, record in enumerate(records):
             header, words = record
             if index + 1 < len(records):
@@ -320,15 +399,10 @@ class TopCase:
             self.records.append(header)
             self.records += words
 
-    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure, overflow):
-        azimuth_cell = (azimuth >> 4) & 0xFF
+    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure):
         sector = (azimuth >> 7) & 31
         first, last = config["range_first"], config["range_last"]
-        if config["az_first"] <= config["az_last"]:
-            inside = config["az_first"] <= azimuth_cell <= config["az_last"]
-        else:
-            inside = azimuth_cell >= config["az_first"] or azimuth_cell <= config["az_last"]
-        blanked = (not inside) or ((config["blank_mask"] >> sector) & 1) == 1
+        blanked = blanked_in(config, azimuth)
         if first > last or last > 959:
             raise ValueError("%s: empty extent" % self.name)
 
@@ -340,6 +414,7 @@ class TopCase:
         part_at_start = self.live and self.ready
         live_at_start = self.live
         power_changed = False
+        glitched = False
         reports = []
         low_only = set()
         ended = "complete"
@@ -371,7 +446,7 @@ class TopCase:
                     events.append((cell, True, (0, 0)))
 
             # partitions see the pulse up to any power event in it
-            power_hooks = [h for h in by_pulse.get(pulse, []) if h[2] in (HOOK_POWER_OFF, HOOK_POWER_ON)]
+            power_hooks = [h for h in by_pulse.get(pulse, []) if h[2] in (HOOK_POWER_OFF, HOOK_POWER_ON, HOOK_GLITCH)]
             if not blanked:
                 for part in self.parts:
                     if self.live:
@@ -388,7 +463,15 @@ class TopCase:
                                     reports.append(word)
             for hook in power_hooks:
                 power_changed = True
-                self.power_event(hook[2] == HOOK_POWER_ON)
+                if hook[2] == HOOK_GLITCH:
+                    # a drop shorter than a clock period still runs the whole sequence
+                    if hook[1] + 6 > cells:
+                        raise ValueError("%s: a glitch must leave the partitions time to return" % self.name)
+                    glitched = True
+                    self.power_event(False)
+                    self.power_event(True)
+                else:
+                    self.power_event(hook[2] == HOOK_POWER_ON)
             for hook in by_pulse.get(pulse, []):
                 if hook[2] == HOOK_RING_LOAD:
                     self.shadow = [self.ring_config]
@@ -413,7 +496,13 @@ class TopCase:
 
         # a live partition that did not take part still sends its marker, so its mask bit is left open
         zero_azimuth = False
-        if power_changed and live_at_start:
+        lost = False
+        if glitched and live_at_start and len(power_hooks_of(hooks)) == 1:
+            # every partition is live again before the end of pulse 7 and owes a marker with azimuth 0
+            kind = RECORD_CUT
+            mask_value, mask_care = 0xF, 0xF
+            zero_azimuth = True
+        elif power_changed and live_at_start:
             kind = RECORD_CUT
             mask_value, mask_care = 0, 0
         else:
@@ -425,13 +514,44 @@ class TopCase:
                 zero_azimuth = True
             else:
                 mask_value, mask_care = 0, 0xF
-        # markers beyond the kept azimuths of a partition leave with azimuth 0
+        # markers beyond the kept azimuths of a partition leave with azimuth 0 and the lost flag
+        if self.unmodelled and self.live:
+            raise ValueError("%s: CPI %03x behind a stopped port after a power change" % (self.name, azimuth))
+        if self.stopped is not None:
+            outcomes = set(self.stopped_cpi(port, reports, azimuth if part_at_start else 0) for port in self.stopped)
+            if len(outcomes) != 1:
+                raise ValueError("%s: CPI %03x depends on a marker in flight as the port stops" % (self.name, azimuth))
+            lost, kept_any, dropped = outcomes.pop()
+            if dropped and kind == RECORD_EXACT:
+                raise ValueError("%s: CPI %03x loses detections behind the stopped port" % (self.name, azimuth))
+            if part_at_start and not kept_any:
+                zero_azimuth = True
         header = record_header(kind, azimuth, mask_value, mask_care, len(reports), measure=measure,
-                               zero_azimuth=zero_azimuth, either_azimuth=overflow)
+                               zero_azimuth=zero_azimuth, lost=lost)
         return (header, reports), self.snapshot()
 
+    @staticmethod
+    def stopped_cpi(port, reports, marker_azimuth):
+        by_part = [[] for _ in range(PARTITIONS)]
+        for word in reports:
+            by_part[((word >> 34) & 0x3FF) // OWNED].append(word)
+        dropped = False
+        for k in range(PARTITIONS):
+            if len(by_part[k]) > 1:
+                raise ValueError("the stopped-port model takes one detection a partition and CPI")
+            for word in by_part[k]:
+                dropped = dropped or not port.detection(k, word)
+        port.cpi_end()
+        lost = False
+        kept_any = False
+        for k in range(PARTITIONS):
+            kept = port.marker(k, marker_azimuth)
+            lost = lost or not kept
+            kept_any = kept_any or (kept and marker_azimuth != 0)
+        return lost, kept_any, dropped
+
     def snapshot(self):
-        return self.parts, self.previous, self.domain, self.live, self.ready
+        return self.parts, self.previous, self.domain, self.live, self.ready, self.stopped
 
     def finish(self):
         self.drain()
@@ -442,6 +562,12 @@ class TopCase:
         write_words(os.path.join(CASES, "top_%s.cmd.hex" % self.name), self.commands, self.note)
         write_words(os.path.join(CASES, "top_%s.exp.hex" % self.name), self.records, self.note)
 
+    def write_bad(self, note, commands=None, records=None):
+        """A copy of the finished case with one wrong expectation, which the bench must fail."""
+        name = self.name + "_bad"
+        write_words(os.path.join(CASES, "top_%s.cmd.hex" % name), commands or self.commands, note)
+        write_words(os.path.join(CASES, "top_%s.exp.hex" % name), records or self.records, note)
+
     def reports_of(self, start):
         """Detection words among the records written since index start."""
         words = []
@@ -451,6 +577,30 @@ class TopCase:
             words += self.records[index + 1:index + 1 + count]
             index += 1 + count
         return words
+
+
+def blanked_in(config, azimuth):
+    azimuth_cell = (azimuth >> 4) & 0xFF
+    sector = (azimuth >> 7) & 31
+    if config["az_first"] <= config["az_last"]:
+        inside = config["az_first"] <= azimuth_cell <= config["az_last"]
+    else:
+        inside = azimuth_cell >= config["az_first"] or azimuth_cell <= config["az_last"]
+    return (not inside) or ((config["blank_mask"] >> sector) & 1) == 1
+
+
+def first_record_with(records, bit):
+    """Index of the first CPI record header with the given bit set."""
+    index = 0
+    while records[index] >> 56 == RECORD_MARK:
+        if records[index] >> bit & 1:
+            return index
+        index += 1 + (records[index] & 0xFFFF)
+    raise ValueError("no record with bit %d" % bit)
+
+
+def power_hooks_of(hooks):
+    return [h for h in hooks if h[2] in (HOOK_POWER_OFF, HOOK_POWER_ON, HOOK_GLITCH)]
 
 
 def pulses_closed_before_seven(by_pulse):
@@ -552,7 +702,7 @@ def top_reset_core():
         if index == 45:
             case.ready_mode(READY_ALWAYS)
         stalled = 10 <= index < 45
-        case.cpi((0x400 + 8 * index) & 0xFFF, 100 + index, tail=W + 1, lossy=stalled, overflow=stalled)
+        case.cpi((0x400 + 8 * index) & 0xFFF, 100 + index, tail=W + 1, lossy=stalled)
     case.ring_write(config)
     case.ring_load()
     case.ready_mode(READY_TOGGLE)
@@ -849,6 +999,198 @@ def top_stall_order():
     case.finish()
 
 
+def top_markers_lost():
+    case = TopCase("markers_lost", "host stall over more ends of CPI than the merge chain and the partitions keep")
+    case.set_scene(MEDIUM)
+    config = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x100, 1)
+
+    # one-cell CPIs with no detections, so only markers wait behind the port
+    quiet = short(0, 0, learn_scans=0, map_on=63, map_off=63, cfar_floor=0xFFFF)
+    case.ring_write(quiet)
+    case.ring_load()
+    case.drain()
+    case.ready_mode(READY_LOW)
+    start = len(case.records)
+    for index in range(34):
+        case.cpi(0x108 + 8 * index, 10 + index)
+    headers = []
+    index = start
+    while index < len(case.records):
+        headers.append(case.records[index])
+        index += 1 + (case.records[index] & 0xFFFF)
+    if any(h & 0xFFFF for h in headers):
+        raise ValueError("markers_lost: detections behind the stopped port")
+    flags = [(h >> 16 & 1, h >> 48 & 1) for h in headers]
+    if flags[0] != (0, 0) or (1, 0) not in flags or flags[-1] != (1, 1):
+        raise ValueError("markers_lost: the stall does not reach every partition's lost markers")
+    case.ready_mode(READY_ALWAYS)
+    case.ring_write(config)
+    case.ring_load()
+    case.cpi(0x300, 50)
+    case.cpi(0x308, 51)
+    case.ring_read(ready=0xF, dropped=True)
+    case.finish()
+
+    # bad input: the first CPI with a lost marker is expected without one
+    records = list(case.records)
+    index = first_record_with(records, 16)
+    records[index] &= ~field(1, 16, 1)
+    case.write_bad("bad input for the lost-flag check: one lost marker expected as kept", records=records)
+
+
+def top_power_glitch():
+    case = TopCase("power_glitch", "power-good drops for less than a clock period in a report burst")
+    case.set_scene(DENSE)
+    config = short(0, 40, learn_scans=0, cfar_scale=20, cfar_floor=8)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x100, 1)
+
+    # low from 20% to 45% of a period, then from 60% to 90%
+    for index, (offset, width) in enumerate([(20, 25), (60, 30)]):
+        start = len(case.records)
+        case.cpi(0x108 + 0x10 * index, 2 + 2 * index, hooks=[(7, 28, HOOK_GLITCH, offset | width << 8)])
+        if not case.reports_of(start):
+            raise ValueError("power_glitch: no reports to cut")
+        # the clear sweep after the new partition reset is still running
+        case.ring_read(ready=0, isolated=0, power_good=1, learning=0)
+        case.wait_ready()
+        case.cpi(0x110 + 0x10 * index, 3 + 2 * index)
+    case.ring_read(ready=0xF, isolated=0, power_good=1, dropped=True)
+    case.finish()
+
+
+def top_header_order():
+    case = TopCase("header_order", "pulse starts that close an open pulse, with a cell in the same cycle")
+    config = short(0, 40, learn_scans=0, cfar_scale=24, cfar_floor=16)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+    case.set_scene(MEDIUM)
+    case.cpi(0x300, 1, cell0=True)
+
+    # The end of the closed pulse and the new pulse start wait together, and
+    # cell 0 follows them. The closed pulses come from another scene, so a
+    # cell 0 that overtook its pulse start would leave a foreign pulse-0
+    # sample in the store.
+    for index, (pulse, slot) in enumerate([(3, 15), (7, 30), (0, 20)]):
+        case.set_scene(DENSE)
+        case.cpi(0x308 + 0x10 * index, 2 + 2 * index, cell0=True, hooks=[(pulse, slot, HOOK_ABORT, 0)])
+        case.set_scene(MEDIUM)
+        probe = copy.deepcopy(case)
+        probe.scene = StaleCell(MEDIUM, DENSE, 2 + 2 * index)
+        start = len(case.records)
+        case.cpi(0x310 + 0x10 * index, 3 + 2 * index, cell0=True)
+        probe.cpi(0x310 + 0x10 * index, 3 + 2 * index, cell0=True)
+        if probe.reports_of(start) == case.reports_of(start):
+            raise ValueError("header_order: a late pulse start would not change the reports")
+    case.ring_read(pulse_abort=1, rate_error=0, beam_error=0)
+    case.finish()
+
+
+class StaleCell:
+    """A scene whose cell 0 of pulse 0 comes from another scene and CPI."""
+
+    def __init__(self, scene, stale_scene, stale_tag):
+        self.scene = scene
+        self.stale_scene = stale_scene
+        self.stale_tag = stale_tag
+
+    def sample(self, tag, beam, pulse, cell):
+        if pulse == 0 and cell == 0:
+            return self.stale_scene.sample(self.stale_tag, beam, pulse, cell)
+        return self.scene.sample(tag, beam, pulse, cell)
+
+
+def top_reset_stopped():
+    case = TopCase("reset_stopped", "resets and a ring load while the clocks are held")
+    case.set_scene(MEDIUM)
+    first = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+    second = short(0, 24, learn_scans=0, cfar_scale=16, cfar_floor=8)
+    case.ring_write(first)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x300, 1, hooks=[(2, 10, HOOK_EXTRA_VALID, 20), (4, 5, HOOK_LOW_ONLY, 0)])
+    case.ring_read(ready=0xF, rate_error=1, beam_error=1, pulse_abort=0)
+
+    # reports wait in the port and the merge stages when the core reset comes
+    case.cpi(0x308, 2, hooks=[(7, 12, HOOK_READY, READY_LOW)], lossy=True, cut=True)
+    case.stopped_clock(STOPPED_CORE_RESET, load_during=True)
+    case.ready_mode(READY_ALWAYS)
+    case.ring_read(ready=0, learning=0, rate_error=0, beam_error=0, pulse_abort=0)
+    case.wait_ready()
+    case.cpi(0x310, 3)
+
+    # ring reset alone, then both
+    case.stopped_clock(STOPPED_RING_RESET)
+    case.ring_read(refresh=False, status=0, config_zero=True)
+    case.ring_write(first)
+    case.ring_load()
+    case.cpi(0x318, 4)
+    case.stopped_clock(STOPPED_BOTH_RESET)
+    case.ring_read(refresh=False, status=0, config_zero=True)
+    case.ring_write(first)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x320, 5)
+
+    # a load requested while clk is held completes once it runs
+    case.ring_write(second)
+    probe = copy.deepcopy(case)
+    probe.cpi(0x328, 6)
+    case.stopped_clock(STOPPED_LOAD)
+    case.ring_read(refresh=False, status=1)
+    start = len(case.records)
+    case.cpi(0x328, 6)
+    with_second = case.reports_of(start)
+    if probe.reports_of(start) == with_second:
+        raise ValueError("reset_stopped: the two settings give the same reports")
+    case.ring_read(ready=0xF, dropped=True)
+    case.finish()
+
+
+def top_quiet_bad():
+    case = TopCase("quiet", "")
+    case.set_scene(MEDIUM)
+    config = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16, blank_mask=1 << 0x1F)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x100, 1, tail=W + 1)
+
+    # the window opens one end-of-CPI report early, while that report still crosses the merge stages
+    case.ends -= 1
+    case.cpi(0xF80, 2, cells=25)
+    case.ends += 1
+    case.cpi(0x108, 3)
+    case.drain()
+    case.commands.append(field(OP_END, 56, 8))
+    case.commands.insert(0, limit_word(int((1.5 * case.estimate_ns + 300000.0) / 1000.0)))
+    case.records.append(field(RECORD_END, 56, 8))
+    case.write_bad("bad input for the quiet-clock check: a window armed before the last report has left")
+
+
+def top_window_bound():
+    case = TopCase("window_bound", "widest range extent with detections in the last cells")
+    case.set_scene(DENSE)
+    full = settings(learn_scans=0, cfar_scale=24, cfar_floor=16)
+    case.ring_write(full)
+    case.ring_load()
+    case.wait_ready()
+    start = len(case.records)
+    case.cpi(0x500, 1)
+    cells = [(w >> 34) & 0x3FF for w in case.reports_of(start)]
+    if max(cells) < 950 or not any(708 <= c <= 731 for c in cells):
+        raise ValueError("window_bound: no detections at the window ends of partition 3")
+    case.ring_read(ready=0xF, dropped=True)
+    case.finish()
+
+
 # ------------------------------------------------------------
 # Partition case
 # ------------------------------------------------------------
@@ -866,6 +1208,7 @@ class PartCase:
         self.estimate_ns = 0.0
         self.config = settings()
         self.held = None
+        self.blocked = None
         self.set_config()
 
     def set_config(self, **changes):
@@ -896,6 +1239,7 @@ class PartCase:
         self.commands.append(field(OP_PSTOP, 56, 8) | field(mode, 0, 8) | field(seed, 8, 16))
         # a held stop starts on an empty buffer and ends at the next pulse-7 cell
         self.held = 0 if mode == PART_STOP_HELD else None
+        self.blocked = StoppedPartition() if mode == PART_STOP_BLOCKED else None
 
     def gate(self, on):
         self.commands.append(field(OP_PGATE, 56, 8) | field(int(on), 0, 1))
@@ -937,16 +1281,22 @@ class PartCase:
         if first_pulse + pulses != 8:
             return
 
-        # markers beyond a full buffer and the kept azimuths leave with azimuth 0
-        zero_azimuth = not takes_part
+        # markers beyond a full buffer and the kept azimuths leave with azimuth 0 and the lost flag
+        detections = [w for w in reports if w >> 47 == 0]
+        lost = False
         if self.held is not None:
             self.held += 1
-            zero_azimuth = zero_azimuth or self.held > REPORT_SLOTS + MARKERS_KEPT
+            lost = self.held > REPORT_SLOTS + MARKERS_KEPT
+        if self.blocked is not None:
+            entered = [self.blocked.detection() for _ in detections]
+            if not all(entered) and not lossy:
+                raise ValueError("%s: CPI %03x loses detections behind the held stop" % (self.name, azimuth))
+            lost = not self.blocked.marker()
+        zero_azimuth = not takes_part or lost
 
-        detections = [w for w in reports if w >> 47 == 0]
         kind = 1 if lossy else 0
         self.records.append(field(RECORD_MARK, 56, 8) | field(kind, 52, 4) | field(int(measure), 50, 1)
-                            | field(int(zero_azimuth), 49, 1) | field(azimuth, 28, 12)
+                            | field(int(zero_azimuth), 49, 1) | field(int(lost), 48, 1) | field(azimuth, 28, 12)
                             | field(len(detections), 0, 16))
         self.records += detections
         return detections
@@ -959,6 +1309,11 @@ class PartCase:
         write_words(os.path.join(CASES, "part_%s.cmd.hex" % self.name), self.commands, self.note)
         write_words(os.path.join(CASES, "part_%s.exp.hex" % self.name), self.records, self.note)
 
+    def write_bad(self, note, records):
+        name = self.name + "_bad"
+        write_words(os.path.join(CASES, "part_%s.cmd.hex" % name), self.commands, note)
+        write_words(os.path.join(CASES, "part_%s.exp.hex" % name), records, note)
+
 
 # ------------------------------------------------------------
 # Partition scenarios
@@ -969,6 +1324,33 @@ PART_STOP_RANDOM = 1
 PART_STOP_BURSTS = 2
 PART_STOP_HOLD   = 3
 PART_STOP_HELD   = 4
+PART_STOP_BLOCKED = 5
+
+
+class StoppedPartition:
+    """Report buffer and marker counts of a partition whose stop stays at 1."""
+
+    def __init__(self):
+        self.buffer = 0
+        self.kept = 0
+        self.extra = 0
+
+    def detection(self):
+        if self.buffer <= REPORT_SLOTS - DETECT_ROOM and self.kept == 0 and self.extra == 0:
+            self.buffer += 1
+            return True
+        return False
+
+    def marker(self):
+        """True when the marker keeps its azimuth."""
+        if self.extra == 0 and self.kept < MARKERS_KEPT:
+            if self.buffer < REPORT_SLOTS and self.kept == 0:
+                self.buffer += 1
+            else:
+                self.kept += 1
+            return True
+        self.extra += 1
+        return False
 
 
 def part_workload():
@@ -1101,14 +1483,47 @@ def part_clock_gate():
     case.finish()
 
 
+def part_markers_lost():
+    case = PartCase("markers_lost", 1, "stop held over CPIs with detections until markers lose their azimuths")
+    case.set_scene(DENSE)
+    case.set_config(learn_scans=0, cfar_scale=16, cfar_floor=8)
+    case.reset()
+    case.cpi(0x100, 1, first=300, last=330, fresh=True)
+    case.wait(400)
+    case.stop_mode(PART_STOP_BLOCKED)
+    start = len(case.records)
+    for index in range(8):
+        case.cpi(0x108 + 8 * index, 2 + index, first=300, last=330, lossy=True)
+    flags = []
+    index = start
+    while index < len(case.records):
+        flags.append(case.records[index] >> 48 & 1)
+        index += 1 + (case.records[index] & 0xFFFF)
+    if flags[0] or not flags[-1]:
+        raise ValueError("markers_lost: the held stop does not reach the lost markers")
+    case.stop_mode(PART_STOP_NONE)
+    case.cpi(0x200, 20, first=300, last=330)
+    case.cpi(0x208, 21, first=300, last=330)
+    case.check(dropped=True)
+    case.finish()
+
+    # bad input: the first lost marker is expected with its azimuth kept
+    records = list(case.records)
+    index = first_record_with(records, 48)
+    records[index] &= ~(field(1, 48, 1) | field(1, 49, 1))
+    case.write_bad("bad input for the lost-flag check: one lost marker expected as kept", records)
+
+
 # ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
 
 TOP = [top_workload, top_backpressure, top_reset_core, top_reset_ring, top_reset_both,
        top_ring_reset_sweep, top_extents, top_map_learning, top_config_mid_cpi, top_pulse_abort,
-       top_power_cycle, top_stall_order]
-PART = [part_workload, part_stop, part_sweep_ends, part_participation, part_clock_gate, part_hysteresis]
+       top_power_cycle, top_stall_order, top_markers_lost, top_power_glitch, top_header_order, top_reset_stopped,
+       top_window_bound, top_quiet_bad]
+PART = [part_workload, part_stop, part_sweep_ends, part_participation, part_clock_gate, part_hysteresis,
+        part_markers_lost]
 
 
 def main():

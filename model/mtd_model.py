@@ -10,6 +10,10 @@ OWNED        = 240
 PARTITIONS   = 4
 REPORT_SLOTS = 8
 MARKERS_KEPT = 4
+DETECT_ROOM  = 3
+PORT_WORDS   = 3
+LINK_WORDS   = 3
+STOP_FILL    = 2
 MASK32       = 0xFFFFFFFF
 
 HAMMING = [1311, 4147, 10521, 15630, 15630, 10521, 4147, 1311]
@@ -209,8 +213,8 @@ def detection_word(filter_index, cell, azimuth, magnitude):
     return (filter_index & 7) << 44 | (cell & 0x3FF) << 34 | (azimuth & 0xFFF) << 22 | (magnitude & 0xFFFF)
 
 
-def marker_word(azimuth):
-    return 1 << 47 | (azimuth & 0xFFF) << 22
+def marker_word(azimuth, lost=False):
+    return 1 << 47 | int(lost) << 46 | (azimuth & 0xFFF) << 22
 
 
 # ------------------------------------------------------------
@@ -348,3 +352,112 @@ class Partition:
                     if m[f] > threshold:
                         reports.append(detection_word(f, cell, azimuth, m[f]))
         return reports
+
+
+# ------------------------------------------------------------
+# Merge chain behind a stopped report port
+# ------------------------------------------------------------
+
+class StoppedPort:
+    """Where the words of each partition come to rest while rpt_ready stays 0.
+
+    Every stage holds its west and partition markers for one barrier. The
+    last stage's output register and the two port registers hold three
+    words, each other stage's output register and the next stage's west
+    link three more. A partition is stopped once its skid buffer holds two
+    words, and then fills its report buffer and the kept marker azimuths.
+    Words are taken to arrive far enough apart for every stop to act
+    before the next one, so each partition may give one detection a CPI.
+    """
+
+    def __init__(self):
+        self.east = [[] for _ in range(PARTITIONS)]
+        self.west_mark = [None] * PARTITIONS
+        self.part_mark = [None] * PARTITIONS
+        self.fifo = [[] for _ in range(PARTITIONS)]
+        self.buffer = [[] for _ in range(PARTITIONS)]
+        self.kept = [[] for _ in range(PARTITIONS)]
+        self.extra = [0] * PARTITIONS
+        self.outstanding = [0] * PARTITIONS
+        self.prefer_local = [False] * PARTITIONS
+
+    def room(self, k):
+        return len(self.east[k]) < (PORT_WORDS if k == PARTITIONS - 1 else LINK_WORDS)
+
+    def step(self):
+        moved = False
+        for k in range(PARTITIONS):
+            west = self.east[k - 1] if k > 0 else []
+            if west and west[0][0] == "marker" and self.west_mark[k] is None:
+                self.west_mark[k] = west.pop(0)
+                moved = True
+            local = self.fifo[k]
+            if local and local[0][0] == "marker" and self.part_mark[k] is None:
+                self.part_mark[k] = local.pop(0)
+                moved = True
+            barrier = (self.outstanding[k] > 0 and (k == 0 or self.west_mark[k] is not None)
+                       and self.part_mark[k] is not None)
+            west_detection = bool(west) and west[0][0] == "detection" and self.west_mark[k] is None
+            local_detection = bool(local) and local[0][0] == "detection" and self.part_mark[k] is None
+            if self.room(k):
+                if barrier:
+                    parts = [self.part_mark[k]] + ([self.west_mark[k]] if k > 0 else [])
+                    azimuth = 0
+                    lost = False
+                    for part in parts:
+                        azimuth |= part[1]
+                        lost = lost or part[2]
+                    self.east[k].append(("marker", azimuth, lost))
+                    self.west_mark[k] = None
+                    self.part_mark[k] = None
+                    self.outstanding[k] -= 1
+                    moved = True
+                elif west_detection and (not local_detection or not self.prefer_local[k]):
+                    self.east[k].append(west.pop(0))
+                    self.prefer_local[k] = True
+                    moved = True
+                elif local_detection:
+                    self.east[k].append(local.pop(0))
+                    self.prefer_local[k] = False
+                    moved = True
+
+            # partition report buffer and kept markers
+            if self.buffer[k] and len(self.fifo[k]) < STOP_FILL:
+                self.fifo[k].append(self.buffer[k].pop(0))
+                moved = True
+            if len(self.buffer[k]) < REPORT_SLOTS:
+                if self.kept[k]:
+                    self.buffer[k].append(("marker", self.kept[k].pop(0), False))
+                    moved = True
+                elif self.extra[k]:
+                    self.extra[k] -= 1
+                    self.buffer[k].append(("marker", 0, True))
+                    moved = True
+        return moved
+
+    def settle(self):
+        while self.step():
+            pass
+
+    def detection(self, k, word):
+        """True when the detection enters the report buffer."""
+        entered = (len(self.buffer[k]) <= REPORT_SLOTS - DETECT_ROOM and not self.kept[k] and self.extra[k] == 0)
+        if entered:
+            self.buffer[k].append(("detection", word))
+        self.settle()
+        return entered
+
+    def cpi_end(self):
+        for k in range(PARTITIONS):
+            self.outstanding[k] += 1
+
+    def marker(self, k, azimuth):
+        """True when the marker keeps its azimuth."""
+        if self.extra[k] == 0 and len(self.kept[k]) < MARKERS_KEPT:
+            self.kept[k].append(azimuth)
+            kept = True
+        else:
+            self.extra[k] += 1
+            kept = False
+        self.settle()
+        return kept

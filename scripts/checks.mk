@@ -28,14 +28,15 @@ FLAT_PART_SPEF    ?= $(BUILD)/signoff/mtd_part/parasitics
         check-xstate-reset check-xstate-standby check-xstate-netlist \
         check-xstate-reset-bad check-xstate-standby-bad \
         check-clamps check-clamps-bad check-tm2 check-tm2-bad \
-        check-idle-power check-idle-power-bad flat-timing flat-timing-bad
+        check-idle-power check-idle-power-bad flat-timing flat-timing-bad check-bench-bad
 
 # check-idle-power stays out until the sign-off power runs exist.
 own-checks: check-scan-part check-scan-top check-xstate-reset check-xstate-standby \
             check-xstate-netlist check-clamps check-tm2 flat-timing
 
 own-checks-bad: check-scan-bad check-xstate-reset-bad check-xstate-standby-bad \
-                check-clamps-bad check-tm2-bad check-idle-power-bad flat-timing-bad
+                check-clamps-bad check-tm2-bad check-idle-power-bad flat-timing-bad \
+                check-bench-bad
 
 # A bad input passes only when its check ran and found the fault (exit 1);
 # exit 0 is a missed fault and exit 2 a check that could not run.
@@ -140,3 +141,14 @@ flat-timing-bad:
 	    --part-netlist $(FLAT_PART_NETLIST) --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
 	    --modes func --corners slow --sdc func=tests/cases/flat_timing/no_setup_margin.sdc --lib-dir $(PLATFORM_DIR)/lib \
 	    --work $(CHECKS)/flat_timing/bad --threads $(THREADS))
+
+# ------------------------------------------------------------
+# Bench checks on bad inputs
+# ------------------------------------------------------------
+
+# Each bad case must fail its run: a wrong lost flag at both levels, and
+# a gated clock that moves in a blanked CPI.
+check-bench-bad:
+	$(call expect_fault,bench_lost_top,bash tb/run_bench.sh verilator top markers_lost_bad)
+	$(call expect_fault,bench_quiet,bash tb/run_bench.sh verilator top quiet_bad)
+	$(call expect_fault,bench_lost_part,bash tb/run_bench.sh verilator part markers_lost_bad)

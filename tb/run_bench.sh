@@ -14,26 +14,36 @@ only="$*"
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-work=build/bench/$mode
+work=${BENCH_WORK:-build/bench/$mode}
+rtl_dir=${BENCH_RTL:-rtl}
 period=11.347
 threads=4
 mkdir -p "$work"
 
-# runs, as the sign-off configuration lists them
+# runs; the sign-off bench takes the first twelve top runs, an extra bench the rest
 top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
-          config_mid_cpi pulse_abort power_cycle stall_order"
-part_runs="workload stop sweep_ends participation clock_gate hysteresis"
+          config_mid_cpi pulse_abort power_cycle stall_order markers_lost power_glitch header_order
+          reset_stopped window_bound"
+part_runs="workload stop sweep_ends participation clock_gate hysteresis markers_lost"
+
+# bad inputs, run only when named, which must fail
+top_bad_runs="markers_lost_bad quiet_bad"
+part_bad_runs="markers_lost_bad"
 
 # sources
 : "${PDK_ROOT:?PDK_ROOT must name the PDK folder}"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/mtd_cells.v"
-rtl=$(ls rtl/*.v rtl/*.sv 2>/dev/null)
+rtl=$(ls "$rtl_dir"/*.v "$rtl_dir"/*.sv 2>/dev/null)
 if [ -z "$rtl" ]; then
-    echo "no RTL in rtl/"
+    echo "no RTL in $rtl_dir/"
     echo "0 passed, 1 failed"
     exit 1
 fi
+
+# The benches' probes inside the design are left out of the sign-off
+# bench, which must not reach into it. BENCH_DEFINES="" builds that bench.
+defines=${BENCH_DEFINES--DMTD_GATE_WATCH}
 
 passed=0
 failed=0
@@ -48,9 +58,9 @@ build() {
         verilator --binary --timing --assert --timescale 1ns/1ps -j $threads -DFUNCTIONAL \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
             --top-module "$bench" -Mdir "$work/$bench" \
-            $models $rtl "tb/$bench.sv" > "$work/$bench.build.log" 2>&1
+            $defines $models $rtl "tb/$bench.sv" > "$work/$bench.build.log" 2>&1
     else
-        tools/simulate.sh build "$bench" "$work/cache" $threads $models $rtl "tb/$bench.sv" \
+        tools/simulate.sh build "$bench" "$work/cache" $threads $defines $models $rtl "tb/$bench.sv" \
             > "$work/$bench.build.log" 2>&1
     fi
 }
@@ -69,7 +79,7 @@ run() {
     if [ "$mode" = verilator ]; then
         "$work/$bench/V$bench" "+test=$name" "+period_ns=$period" > "$log" 2>&1
     else
-        tools/simulate.sh run "$bench" "$work/cache" $threads $models $rtl "tb/$bench.sv" \
+        tools/simulate.sh run "$bench" "$work/cache" $threads $defines $models $rtl "tb/$bench.sv" \
             "+test=$name" "+period_ns=$period" > "$log" 2>&1
     fi
     local status=$?
@@ -105,20 +115,26 @@ run_bench() {
     fi
     local total_start
     total_start=$(date +%s.%N)
+    local name
     for name in $runs; do
         if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
             continue
         fi
         run "$bench" "$name"
     done
+    for name in $3; do
+        if echo " $only " | grep -q " $name "; then
+            run "$bench" "$name"
+        fi
+    done
     printf '%s: %s s of runs\n' "$bench" "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')"
 }
 
 if [ "$which" = all ] || [ "$which" = top ]; then
-    run_bench mtd_top_tb "$top_runs"
+    run_bench mtd_top_tb "$top_runs" "$top_bad_runs"
 fi
 if [ "$which" = all ] || [ "$which" = part ]; then
-    run_bench mtd_part_tb "$part_runs"
+    run_bench mtd_part_tb "$part_runs" "$part_bad_runs"
 fi
 
 echo "$passed passed, $failed failed"
