@@ -52,6 +52,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# further runs of the top bench, beyond the twelve that design.json holds
+[[extra_bench]]
+top      = "mtd_top_tb"
+files    = ["tb/mtd_top_tb.sv"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound"]
+
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
 # clock is low, so a chain head clocked later through the partition's
@@ -107,10 +113,10 @@ to     = ["u_ring_reset.reset_stage1", "u_ring_reset.reset_stage2"]
 reason = "ring reset pin, released through its two-stage synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["pwr_mtd_ok"]
-to     = ["u_power.u_power_sync.sync_stage1"]
-reason = "board power-good, an asynchronous pin"
+to     = ["u_power.u_power_drop.reset_stage1", "u_power.u_power_drop.reset_stage2"]
+reason = "board power-good clears the drop catcher without a clock and is released through its two stages, then synchronized again in clk"
 
 [[crossing]]
 scheme = "other"
