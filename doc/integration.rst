@@ -5,21 +5,22 @@ gunwale-mtd integration
 1 Design
 ========
 
-``mtd_top`` is delivered as one hard block of 6594.24 x 2559.06 um
-with four partitions (``u_part0`` to ``u_part3``, west to east) in a
-row above an always-on spine. Signal pins stand on the west, east and
-south edges of the spine, and the supplies enter through 16 TopMetal2
-taps on the north and south edges. The spine is supplied by VDD_AO and
-the partitions by VDD_MTD, which the board switches off in standby.
-Both supplies share VSS.
+``mtd_top`` is delivered as one hard block of 6594.24 x 2559.06 um.
+Its four partitions (``u_part0`` to ``u_part3``, west to east, each
+1623.52 x 2222.64 um) stand in a row at y = 223.02 um, with their west
+edges at x = 20.16, 1663.68, 3307.20 and 4950.72 um, above an
+always-on spine along the south edge. Signal pins stand on the west,
+east and south edges, and the supplies enter through 16 TopMetal2 taps
+on the north and south edges. The spine is supplied by VDD_AO and the
+partitions by VDD_MTD, which the board switches off in standby. Both
+supplies share VSS.
 
-Pin and tap positions in this document are read from the placed DEF of
-the top (``build/mtd_top/layout/3_place.def``), written by the
-placement run that the physical design document reports (``make
-place-top``). Coordinates are in um from the south-west corner of the
-die. Timing budgets are those of the top's constraints
-(``constraints/mtd_top.ports.sdc`` and ``constraints/mtd_top.shift.sdc``),
-which the sign-off holds to its locked port limits.
+Pin and tap positions in this document are read from the final DEF of
+the top (``build/mtd_top/final/mtd_top.def``) of the layout run at
+commit e9ceb4b, from which ``make views`` writes the LEF abstract.
+Coordinates are in um from the south-west corner of the die. Budgets
+are those of the top's constraints, which the sign-off configuration
+holds to its locked port limits.
 
 2 Pins
 ======
@@ -28,99 +29,107 @@ which the sign-off holds to its locked port limits.
 ---------------
 
 Pins on the west and east edges are Metal3 rectangles of 0.72 x 0.20
-um, and pins on the south edge are Metal4 rectangles of 0.20 x 0.72 um.
-Each position below is the pin centre along its edge, as y for the west
-and east edges and as x for the south edge. For a bus it is the range
-over all its bits, which the pin placer interleaves.
+um, and pins on the south edge are Metal4 rectangles of 0.20 x 0.72
+um, each touching the die edge. A position is the pin centre along its
+edge, y for the west and east edges and x for the south edge. For a
+bus it is the span over all its bits, which the pin placer interleaves
+with the other buses of the group.
 
 An input budget is the latest arrival of the input after the active
 clock edge (the maximum input delay), and an output budget is the time
 that the receiver outside takes before the next edge (the maximum
 output delay). For a clock the budget column gives its period. Every
-minimum delay is 0 ns. Once the clock trees are
-built, the delays are referred to the mean arrival of the clock at the
-block's registers. Until then they are referred to the ideal edge at
-the clock pin.
+minimum delay is 0 ns. The delays are referred to the mean arrival of
+the clock at the block's registers, so the chip's clock tree must
+deliver ``clk`` and ``ring_clk`` to the pins early by the block's
+insertion delay, which the timing views give (section 9.3).
 
 2.2 West edge
 -------------
 
-The clock, the core reset and the sample inputs stand on the west edge,
-between y = 77.28 and 213.36 um.
+The core clock, the core reset and the sample inputs stand on the west
+edge, between y = 81.06 and 212.10 um.
 
 .. table:: West edge pins
 
-   ================= ===== ===== ============ ============== ===================
-   Port              Dir   Width Clock        Budget         Position (um)
-   ================= ===== ===== ============ ============== ===================
-   ``clk``           in    1     own          11.347 ns      77.28
-   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      78.54
-   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      83.58 to 213.36
-   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      84.84 to 210.84
-   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      93.66 to 209.58
-   ``smp_hi_i``      in    16    ``clk``      in 5.1 ns      98.70 to 212.10
-   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      128.94
-   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      130.20
-   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      169.26 to 207.06
-   ``rst_n``         in    1     none         asynchronous   171.78
-   ================= ===== ===== ============ ============== ===================
+   ================= ===== ===== ============ ============== ================== =======
+   Port              Dir   Width Clock        Budget         Position (um)      Layer
+   ================= ===== ===== ============ ============== ================== =======
+   ``clk``           in    1     own          11.347 ns      83.58              Metal3
+   ``rst_n``         in    1     none         asynchronous   93.66              Metal3
+   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      115.08             Metal3
+   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      125.16             Metal3
+   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      137.76             Metal3
+   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      139.02 to 164.22   Metal3
+   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      81.06 to 212.10    Metal3
+   ``smp_hi_i``      in    16    ``clk``      in 5.1 ns      82.32 to 209.58    Metal3
+   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      86.10 to 204.54    Metal3
+   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      89.88 to 210.84    Metal3
+   ================= ===== ===== ============ ============== ================== =======
 
 2.3 East edge
 -------------
 
-The report port stands on the east edge, between y = 79.80 and 156.66
+The report port stands on the east edge, between y = 73.50 and 149.10
 um.
 
 .. table:: East edge pins
 
-   ================= ===== ===== ============ ============== ===================
-   Port              Dir   Width Clock        Budget         Position (um)
-   ================= ===== ===== ============ ============== ===================
-   ``rpt_data``      out   48    ``clk``      out 4.5 ns     79.80 to 156.66
-   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     115.08
-   ``rpt_ready``     in    1     ``clk``      in 5.1 ns      116.34
-   ================= ===== ===== ============ ============== ===================
+   ================= ===== ===== ============ ============== ================== =======
+   Port              Dir   Width Clock        Budget         Position (um)      Layer
+   ================= ===== ===== ============ ============== ================== =======
+   ``rpt_data``      out   48    ``clk``      out 4.5 ns     73.50 to 149.10    Metal3
+   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     106.26             Metal3
+   ``rpt_ready``     in    1     ``clk``      in 5.1 ns      110.04             Metal3
+   ================= ===== ===== ============ ============== ================== =======
 
 2.4 South edge
 --------------
 
 The ring, test and power-good pins stand in a group near the west
-corner. The top's own scan ports follow, and each partition's scan
-ports lie under that partition. Stretches of 30 um centred on each
+corner, and the top's own scan ports follow. Partition k uses scan bits
+8+9k to 16+9k (the interface specification, section 7), and most of
+them lie under partition k. The pin groups of the floorplan hold eight
+bits for each partition, so the ninth chain of partition 0 and the
+last two and three chains of partitions 1 and 2 stand under the next
+partition to the east (section 11). Stretches of 30 um centred on each
 supply tap are kept free of pins. In ``shift`` every port is timed to
 ``scan_clk`` with budgets of 20 ns in and out, so the table gives the
 functional budget.
 
 .. table:: South edge pins
 
-   =================== === ===== ============ ============== ==================
-   Port                Dir Width Clock        Budget         Position (um)
-   =================== === ===== ============ ============== ==================
-   ``test_mode``       in  1     none         static         382.08
-   ``scan_en``         in  1     ``scan_clk`` held           383.52
-   ``scan_clk``        in  1     own          50 ns          384.96
-   ``ring_rst_n``      in  1     none         asynchronous   386.40
-   ``ring_out``        out 1     ``ring_clk`` out 20 ns      387.84
-   ``ring_load``       in  1     ``ring_clk`` in 20 ns       389.28
-   ``ring_in``         in  1     ``ring_clk`` in 20 ns       390.72
-   ``ring_en``         in  1     ``ring_clk`` in 20 ns       392.16
-   ``ring_clk``        in  1     own          40 ns          393.60
-   ``pwr_mtd_ok``      in  1     none         asynchronous   395.04
-   ``scan_in[7:0]``    in  8     ``scan_clk`` held           429.60 to 785.28
-   ``scan_out[7:0]``   out 8     ``scan_clk`` 0 outside test 749.28 to 760.80
-   ``scan_out[15:8]``  out 8     ``scan_clk`` 0 outside test 1403.04 to 1547.04
-   ``scan_in[15:8]``   in  8     ``scan_clk`` held           1410.24 to 1568.64
-   ``scan_out[23:16]`` out 8     ``scan_clk`` 0 outside test 3027.36 to 3043.20
-   ``scan_in[23:16]``  in  8     ``scan_clk`` held           3047.52 to 3061.92
-   ``scan_out[31:24]`` out 8     ``scan_clk`` 0 outside test 4630.08 to 4694.88
-   ``scan_in[31:24]``  in  8     ``scan_clk`` held           4650.24 to 4726.56
-   ``scan_out[39:32]`` out 8     ``scan_clk`` 0 outside test 6250.08 to 6324.96
-   ``scan_in[39:32]``  in  8     ``scan_clk`` held           6291.84 to 6358.08
-   =================== === ===== ============ ============== ==================
+   =================== === ===== ============ ============== ====================================== =======
+   Port                Dir Width Clock        Budget         Position (um)                          Layer
+   =================== === ===== ============ ============== ====================================== =======
+   ``test_mode``       in  1     none         static         382.08                                 Metal4
+   ``scan_en``         in  1     ``scan_clk`` held           383.52                                 Metal4
+   ``scan_clk``        in  1     own          50 ns          384.96                                 Metal4
+   ``ring_rst_n``      in  1     none         asynchronous   386.40                                 Metal4
+   ``ring_out``        out 1     ``ring_clk`` out 20 ns      387.84                                 Metal4
+   ``ring_load``       in  1     ``ring_clk`` in 20 ns       389.28                                 Metal4
+   ``ring_in``         in  1     ``ring_clk`` in 20 ns       390.72                                 Metal4
+   ``ring_en``         in  1     ``ring_clk`` in 20 ns       392.16                                 Metal4
+   ``ring_clk``        in  1     own          40 ns          393.60                                 Metal4
+   ``pwr_mtd_ok``      in  1     none         asynchronous   395.04                                 Metal4
+   ``scan_in[7:0]``    in  8     ``scan_clk`` held           429.60 to 762.24                       Metal4
+   ``scan_out[7:0]``   out 8     ``scan_clk`` 0 outside test 780.96 to 791.04                       Metal4
+   ``scan_in[16:8]``   in  9     ``scan_clk`` held           1542.72 to 1601.76, bit 16 at 2962.56  Metal4
+   ``scan_out[16:8]``  out 9     ``scan_clk`` 0 outside test 1392.96 to 1404.48, bit 16 at 2964.00  Metal4
+   ``scan_in[25:17]``  in  9     ``scan_clk`` held           3041.76 to 3059.04, bits 25:24 at      Metal4
+                                                             4607.04 to 4608.48
+   ``scan_out[25:17]`` out 9     ``scan_clk`` 0 outside test 3030.24 to 3038.88, bits 25:24 at      Metal4
+                                                             4609.92 to 4611.36
+   ``scan_in[34:26]``  in  9     ``scan_clk`` held           4679.04 to 4700.64, bits 34:32 at      Metal4
+                                                             6250.08 to 6252.96
+   ``scan_out[34:26]`` out 9     ``scan_clk`` 0 outside test 4676.16 to 4687.68, bits 34:32 at      Metal4
+                                                             6254.40 to 6257.28
+   ``scan_in[43:35]``  in  9     ``scan_clk`` held           6319.20 to 6330.72, bit 43 at 6078.72  Metal4
+   ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6313.44 to 6336.48                     Metal4
+   =================== === ===== ============ ============== ====================================== =======
 
 A port marked held must not change outside ``shift``. Inside the block
-it is timed as an asynchronous input. Bits 15:8 to 39:32 of the scan
-ports serve partitions 0 to 3 in that order.
+it is timed as an asynchronous input.
 
 2.5 North edge
 --------------
@@ -134,7 +143,7 @@ section 3.2.
 3.1 Nets
 --------
 
-The block has three supply nets, listed below. Both supplies are
+The block has the three supply nets listed below. Both supplies are
 nominally 1.2 V, and the timing corners are 1.08 V at 125 C, 1.20 V at
 25 C and 1.32 V at -40 C.
 
@@ -158,8 +167,8 @@ Each tap is the end of one TopMetal2 strap widened to 20 um and drawn
 from the die edge 21.34 um into the block (10 um past the core edge).
 Every tap is a pin of its net, and all 16 must be connected. The taps
 are listed below, west to east, with the width of the strap that each
-one ends. South taps span y = 0 to 21.34 um and
-north taps y = 2537.72 to 2559.06 um.
+one ends. South taps span y = 0 to 21.34 um and north taps y = 2537.72
+to 2559.06 um.
 
 .. table:: Supply taps
 
@@ -184,8 +193,15 @@ north taps y = 2537.72 to 2559.06 um.
    N8   VSS        north  5540.48       TopMetal2    20.0       10.0
    ==== ========== ====== ============= ============ ========== =============
 
-No IR drop has been computed yet (the physical design document,
-section 4.4), so the current that each tap carries is not known.
+3.3 Drop
+--------
+
+The sign-off drop analysis feeds each net at the centres of its taps,
+on TopMetal2 at y = 10.67 um (south) and 2548.39 um (north). The
+static drop of each level is held to 0.8%, and the sum of both levels
+in series to 2% at 1.25 times the peak load. The figures of the last
+runs, which are estimates, are given in the physical design document,
+section 4.4. The analysis gives drops, not the current of each tap.
 
 4 Power domains and UPF
 =======================
@@ -193,8 +209,8 @@ section 4.4), so the current that each tap carries is not known.
 4.1 Domains
 -----------
 
-The power intent is in ``upf/mtd_top.upf`` (UPF 2.1). It defines the two
-domains below.
+The power intent is in ``upf/mtd_top.upf`` (UPF 2.1). It defines the
+two domains below.
 
 .. table:: Power domains
 
@@ -202,7 +218,7 @@ domains below.
    Domain    Elements                                     Power    Ground
    ========= ============================================ ======== ======
    PD_AO     ``mtd_top`` and every other instance         VDD_AO   VSS
-   PD_MTD    ``u_part0``, ``u_part1``, ``u_part2``,        VDD_MTD  VSS
+   PD_MTD    ``u_part0``, ``u_part1``, ``u_part2``,       VDD_MTD  VSS
              ``u_part3``
    ========= ============================================ ======== ======
 
@@ -243,34 +259,44 @@ strategies below instead of asking for inserted cells.
 
 Both strategies take their supply from PD_AO and stand in the parent
 (``mtd_top``). The isolation signal is the output ``clamp_close`` of
-the power control (``u_power``, an ``mtd_power_ctrl``). Outside
-``test_mode`` it is 1 while the power control is in ``off`` or
-``settle`` and whenever ``pwr_mtd_ok`` is 0. In ``test_mode`` it is 0.
-Partition inputs need no isolation, because they are driven from PD_AO
-and are forced to 0 while the domain is off (``mtd_isolation_force``).
+the power control (``u_power``). Outside ``test_mode`` it is 1 while
+the power control is in ``off`` or ``settle`` and whenever
+``pwr_mtd_ok`` is 0, and in ``test_mode`` it is 0. It is formed from
+``pwr_mtd_ok``, ``test_mode`` and the state register by gates alone,
+so a fall of the pin closes the clamps with no clock. Partition inputs
+need no isolation, because they are driven from PD_AO and are forced
+to 0 while the domain is off (``mtd_isolation_force``).
 
 5 Clamps
 ========
 
-5.1 Generation
---------------
+5.1 Structure
+-------------
 
 One ``mtd_clamp`` stands behind each partition (``u_clamp0`` to
 ``u_clamp3``). It instantiates a kit gate for every output bit of its
 partition. The AND gates take ``clamp_open``, the inverse of
-``clamp_close``, on their B pin and the OR gate takes ``clamp_close``.
-Synthesis keeps these gates as written (dont_touch), so the clamp list
-of the netlist is fixed by the RTL. In the synthesized top netlist
-(``make synth-top``) one ``sg13g2_a21oi_1`` forms ``clamp_close`` from
-``pwr_mtd_ok``, ``test_mode`` and a state register of ``u_power``. Its
-output reaches the OR clamps through one buffer and the AND clamps
-through one inverter and two buffers, with no register on the way.
+``clamp_close``, on their B pin, and the OR gate takes
+``clamp_close``. Synthesis keeps these gates as written, so the clamp
+list of the netlist is fixed by the RTL. The clamped ``scan_out`` bits
+then pass an AND with ``test_mode`` before they reach the block's
+scan outputs.
+
+The floorplan step fixes every clamp in the spine row right under its
+partition (y = 211.68 um), as close to its pin as the row allows, and
+holds the clamp and the net from the pin with dont_touch, so that no
+repair cell stands on the undriven net in standby. The three
+isolation registers behind the clamps are placed in the partition's
+slice band of the spine (the physical design document, section 3.4).
+In the final layout of section 1 the clamps of each partition span
+523.2 um of that row under its output pins, from x = 879.36 um under
+partition 0 to 6333.12 um under partition 3.
 
 5.2 Clamp list
 --------------
 
-Each partition has the 68 clamps below. Cell names are those of the
-synthesized and placed netlists, inside ``u_clampK`` for partition K.
+Each partition has the 69 clamps below. Cell names are those of the
+netlists, inside ``u_clampK`` for partition K.
 
 .. table:: Clamps of one partition
 
@@ -282,43 +308,32 @@ synthesized and placed netlists, inside ``u_clampK`` for partition K.
    ``sts_ready``    1     ``sg13g2_and2_1`` 0     ``u_clamp_ready``
    ``sts_learning`` 1     ``sg13g2_and2_1`` 0     ``u_clamp_learning``
    ``sts_dropped``  8     ``sg13g2_and2_1`` 0     ``u_clamp_dropped[7:0]``
-   ``scan_out``     8     ``sg13g2_and2_1`` 0     ``u_clamp_scan[7:0]``
+   ``scan_out``     9     ``sg13g2_and2_1`` 0     ``u_clamp_scan[8:0]``
    ``sts_idle``     1     ``sg13g2_or2_1``  1     ``u_clamp_idle``
    ================ ===== ================= ===== ========================
 
-The clamped ``scan_out`` bits then pass an AND with ``test_mode``
-before they reach the block's scan outputs.
+The final netlist of the layout run of section 1 holds 276 clamps, 68
+``sg13g2_and2_1`` and one ``sg13g2_or2_1`` in each ``u_clampK``,
+which covers every partition output. These counts were read from that
+netlist for this document.
 
-5.3 State of the list
----------------------
+5.3 Check
+---------
 
-The synthesized top netlist and the placed DEF of the run in section 1
-each hold 272 clamps, 67 ``sg13g2_and2_1`` and one ``sg13g2_or2_1`` in
-each ``u_clampK``, which covers every partition output. These counts
-were read from the two files for this document. No check of the
-project yet extracts the clamp list from a netlist and compares it with
-the partition's ports and with the UPF, and the sign-off does not judge
-isolation or UPF.
-
-The clamps are placed freely by global placement, and many stand far
-from their partition's pins. The spread in that run is given below.
-
-.. table:: Clamp placement in the placed top
-
-   ============ ===================== ====================== ===================
-   Instance     Partition x (um)      Clamp x (um)           Under own partition
-   ============ ===================== ====================== ===================
-   ``u_clamp0`` 20.16 to 1643.68      972.48 to 4118.88      17 of 68
-   ``u_clamp1`` 1663.68 to 3287.20    2524.80 to 4276.32     37 of 68
-   ``u_clamp2`` 3307.20 to 4930.72    2614.08 to 5004.96     27 of 68
-   ``u_clamp3`` 4950.72 to 6574.24    2639.52 to 6329.76     57 of 68
-   ============ ===================== ====================== ===================
-
-In standby the net from a partition pin to its clamp is undriven. The
-clamp output still holds its value, but a long floating net couples to
-the spine wires that it passes and can leave the clamp input between
-the rails, where the gate draws current. Keeping the clamps under their
-partitions would shorten these nets.
+``make check-upf``, which ``make views`` runs, reads the hand-off
+netlist of the top, the partition's ports and the UPF with
+``scripts/check_clamps.py``. It fails unless every load of each
+partition output bit is a clamp of its own unit and no output reaches
+a port, each clamp's value and cell match its UPF strategy, both
+strategies take the PD_AO supply and stand in the parent with a high
+sense, and each clamp enable sees ``pwr_mtd_ok`` and ``test_mode``,
+reads no register outside the power control, is open in
+``test_mode``, closed with ``pwr_mtd_ok`` at 0 and set by the
+isolation register while power is good. It writes the clamp
+list ``build/mtd_top/views/mtd_top.clamps.tsv`` with one line for each
+clamp: partition output, net, clamp instance, cell, clamp value and
+enable net. ``make check-upf-bad`` runs it on a UPF whose isolation
+supply is the switched one and passes only if the check fails there.
 
 6 Standby sequence
 ==================
@@ -326,33 +341,35 @@ partitions would shorten these nets.
 6.1 Power-down
 --------------
 
-The board powers the partitions down in the order below. The timing
-rules are those of the interface document, section 9. One core cycle
-is 11.347 ns.
+The board powers the partitions down in the order below. One core
+cycle is 11.347 ns, and edges count rising edges of ``clk`` after the
+fall of ``pwr_mtd_ok``.
 
 .. table:: Power-down at the board
 
    ==== ============================================ ===================================================
    Step Board                                        Block
    ==== ============================================ ===================================================
-   1    ``pwr_mtd_ok`` falls                         The clamps close at once, with no clock
-   2    VDD_MTD is cut, never before step 1          After the two synchronizer stages the reports in
-                                                     the isolation registers are dropped. One edge
-                                                     later the partition inputs are forced to 0 and
-                                                     the partition reset is asserted
+   1    ``pwr_mtd_ok`` falls                         The clamps close at once, with no clock, and the
+                                                     drop catcher clears
+   2    VDD_MTD is cut, never before step 1          At edge 2 the synchronized power-good falls and the
+                                                     reports in the isolation registers are dropped. At
+                                                     edge 3 the partition inputs are forced to 0 and the
+                                                     partition reset is asserted
    3    ``pwr_mtd_ok`` stays low for at least 1 us   End-of-CPI reports carry partition mask 0, and a
                                                      ring load reads ``isolated`` as 1
    ==== ============================================ ===================================================
 
 The core clock must keep running in standby, because the top keeps
-working and the synchronizer needs it. Reports of a partition that were
-in flight when the clamps closed are dropped whole.
+working and the synchronizer needs it. Reports of a partition that
+were in flight when the clamps closed are dropped whole.
 
 6.2 Power-up
 ------------
 
-The board powers the partitions up in the order below. Steps 3 to 5 are
-timed by the power control in ``clk`` cycles.
+The board powers the partitions up in the order below. The block's
+steps are timed by the power control in ``clk`` cycles from the rise
+of ``pwr_mtd_ok``.
 
 .. table:: Power-up at the board
 
@@ -360,10 +377,11 @@ timed by the power control in ``clk`` cycles.
    Step Board                                       Block                                             Time
    ==== =========================================== ================================================= ======================
    1    VDD_MTD is raised, ``pwr_mtd_ok`` still low Clamps closed, inputs forced to 0, reset asserted \-
-   2    ``pwr_mtd_ok`` rises once VDD_MTD is good,  The rise passes a two-stage synchronizer          2 cycles
+   2    ``pwr_mtd_ok`` rises once VDD_MTD is good,  The catcher and the synchronizer pass the rise    4 cycles
         at least 1 us after its last fall
-   3                                                In ``settle`` the clamps stay closed              16 cycles, 181.6 ns
-                                                    and the inputs forced to 0
+   3                                                In ``settle`` the clamps stay closed and the      16 cycles, 181.6 ns
+                                                    inputs forced to 0, and the partition clock runs
+                                                    with its reset held
    4                                                In ``release`` the clamps open and the inputs     4 cycles, 45.4 ns
                                                     are free, with the reset still asserted
    5                                                In ``run`` the partition reset is released        2,048 cycles, 23.24 us
@@ -371,32 +389,39 @@ timed by the power control in ``clk`` cycles.
    6                                                A ring load reads ``part_ready`` bit K as 1       \-
    ==== =========================================== ================================================= ======================
 
-A partition takes part from the first CPI whose pulse 0 arrives after
-its clear sweep has finished (the specification, section 4.2). A fall
-of ``pwr_mtd_ok`` at any step returns the sequence to step 1.
+The clamps open 21 cycles and the partition reset is released 25
+cycles after the rise. A partition takes part from the first CPI whose
+pulse 0 arrives after its clear sweep has finished (the specification,
+section 4.2). A fall of ``pwr_mtd_ok`` at any step returns the
+sequence to step 1.
 
 6.3 Board rules
 ---------------
 
-The board must keep to the rules below.
+The board must keep to the rules below, which the interface
+specification, section 9, gives.
 
 * VDD_AO is up whenever VDD_MTD is up.
-* ``pwr_mtd_ok`` is free of glitches. A low pulse shorter than a core
-  cycle closes the clamps but can be missed by the synchronizer, and a
-  report caught by the closing clamp is then not dropped.
+* ``pwr_mtd_ok`` falls no later than VDD_MTD starts to fall, and a
+  power-down keeps it low for at least 1 us.
+* Every fall of ``pwr_mtd_ok`` lasts at least 2 ns. A fall of any
+  such length, also one shorter than a clock period, is caught and
+  runs the whole sequence of sections 6.1 and 6.2, so the partitions
+  are reset and clear their maps again. A narrower fall can pass the
+  clamps uncaught.
 * ``rst_n`` is released before the sequence of section 6.2 can run,
   because the core reset holds the power control in ``off``.
-* In ``test_mode`` the clamps are open and the partition reset is
-  released whatever ``pwr_mtd_ok`` says, so VDD_MTD must be on for
-  every test.
+* In ``test_mode`` the clamps are open, the catcher passes the pin and
+  the partition reset is released whatever ``pwr_mtd_ok`` says, so
+  VDD_MTD must be on for every test.
 
 7 Reset sequence
 ================
 
 The block comes out of reset in the order below. Both resets assert
-asynchronously and release through two-stage synchronizers of their own
-clocks, so both clocks must run while they are low. The minimum lengths
-are those of the interface document, section 8.
+asynchronously and release through two-stage synchronizers of their
+own clocks, so both clocks must run while they are low. The minimum
+lengths are those of the interface specification, section 8.
 
 .. table:: Reset sequence
 
@@ -416,41 +441,51 @@ are those of the interface document, section 8.
    ==== ============================================ ================================================
 
 A load request during the core reset is refused, and ``load_status``
-reads 2. ``ring_rst_n`` alone clears only the ring domain, and ``rst_n``
-alone resets the core domain and every partition. In ``test_mode``
-both synchronizers are bypassed.
+reads 2. ``ring_rst_n`` alone clears only the ring domain, and
+``rst_n`` alone resets the core domain and every partition. In
+``test_mode`` both synchronizers are bypassed.
 
 8 Hand-off views
 ================
 
-The views that make writes, and those still missing, are listed below.
-Paths are under ``build/``, which is never committed, except that of
-the UPF.
+``make views`` (``flow/views.mk``) writes the hand-off views of both
+levels from the final layouts and the sign-off runs, and ``make
+signoff`` runs it, ``make check-views`` and ``make ir-maps`` after the
+sign-off runs. The views and what each is built from are listed below.
+LEVEL is ``mtd_part`` or ``mtd_top`` and CORNER one of slow, typ and
+fast. Files other than the UPF are under ``build/LEVEL/views/``,
+which is never committed.
 
 .. table:: Hand-off views
 
-   ================== ========== ===================== ============================================== ===========================
-   View               Level      Target                Path                                           State
-   ================== ========== ===================== ============================================== ===========================
-   Netlist            both       ``synth-part``,       ``LEVEL/synth/LEVEL.v``                        Written, before scan
-                                 ``synth-top``
-   Netlist, placed    both       ``place-part``,       ``LEVEL/layout/3_place.v``, ``3_place.def``    Written, scan stitched,
-                                 ``place-top``                                                        no clock tree
-   LEF abstract       mtd_part   ``abstract-part``     ``mtd_part/views/mtd_part.lef``                Written from placement
-   Liberty            mtd_part   ``abstract-part``     ``mtd_part/views/mtd_part_CORNER.lib``         Written, ideal clocks
-   LEF, Liberty       mtd_top    none                  none                                           Not written
-   DEF, routed        both       none                  ``LEVEL/final/LEVEL.def``                      Not written
-   Netlist, routed    both       none                  none                                           Not written
-   SPEF               both       none                  none                                           Not written
-   GDS                both       none                  ``LEVEL/final/LEVEL.gds``                      Not written
-   SDC                both       ``synth-part``,       ``LEVEL/synth/constraints/``                   Copied from constraints/
-                                 ``synth-top``
-   UPF                mtd_top    none                  ``upf/mtd_top.upf``                            Source, not generated
-   ================== ========== ===================== ============================================== ===========================
+   ================== ========== =============================== ================================================================
+   View               Level      File                            Built from
+   ================== ========== =============================== ================================================================
+   GDS                both       ``LEVEL.gds``                   Copy of the final GDS, the final DEF merged with the cell and
+                                                                 SRAM layouts and, at the top, the partition's GDS
+   LEF abstract       both       ``LEVEL.lef``                   The final database, in the slow session below. Every layer
+                                                                 used is blocked over the whole area, and the supply pins and
+                                                                 the signal pins with their antenna values are kept
+   Liberty            both       ``LEVEL_CORNER.lib``            The final database in a session of its own for each corner,
+                                                                 with the flow's extraction, propagated clocks and the
+                                                                 functional SDC without driving cells
+   Netlist            both       ``LEVEL.v``                     Copy of the final netlist, without fill cells
+   SPEF               both       ``LEVEL_CORNER.spef``           Copy of sign-off's extraction of that corner, taken only from
+                                                                 a run whose report names the hash of the final DEF
+   SDC                both       ``constraints/*.sdc``           Copies of the mode files and the shared files that they
+                                                                 source, each headed with its source and hash
+   Clamp list         mtd_top    ``mtd_top.clamps.tsv``          Written by ``make check-upf`` from the view netlist and the UPF
+   UPF                mtd_top    ``upf/mtd_top.upf``             Source in the repository, not generated
+   ================== ========== =============================== ================================================================
 
-The final paths are those that the sign-off configuration of each level
-reads. LEVEL is ``mtd_part`` or ``mtd_top``. CORNER is one of the three
-below.
+The partition's LEF and Liberty views are written by the layout flow
+(``make abstract-part``), because the top is laid out on them. The
+top's SPEF comes from the sign-off run ``build/signoff/mtd_top-peak``
+and the partition's from ``build/signoff/mtd_part``. A driving cell
+would be counted into every arc of a Liberty view, so the top's views
+read a copy of its constraints in which ``drive.sdc`` sets nothing, and
+the run stops if a driving cell is still set. The Liberty views hold
+the functional mode alone. The corners are listed below.
 
 .. table:: Timing corners
 
@@ -462,7 +497,10 @@ below.
    fast     1.32 V, -40 C    1.32 V, -55 C
    ======== ================ ================
 
-The SDC files are arranged by mode, as below.
+The SDC files are arranged by mode, as below. Each sources
+``derate.sdc`` and ``drive.sdc``, and the top's ``func`` and
+``standby`` files source ``mtd_top.clocks.sdc`` and
+``mtd_top.ports.sdc``.
 
 .. table:: Constraint files by mode
 
@@ -474,8 +512,11 @@ The SDC files are arranged by mode, as below.
    ``shift``   ``constraints/mtd_top.shift.sdc``      ``constraints/mtd_part.shift.sdc``
    =========== ====================================== =========================================
 
-9 Integrator's side
-===================
+9 Timing budgets
+================
+
+9.1 Integrator's side
+---------------------
 
 The block is timed, and will be signed off, with the surroundings
 below, which the chip must provide.
@@ -500,21 +541,126 @@ below, which the chip must provide.
                         the ``ring_clk`` edge, and the receiver of ``ring_out`` takes at most 20 ns
    Shift                Every port 20 ns in and 20 ns out against ``scan_clk``
    Resets               ``rst_n`` and ``ring_rst_n`` as in section 7
-   ``pwr_mtd_ok``       As in sections 6.1 and 6.3
+   ``pwr_mtd_ok``       As in section 6.3
    ``test_mode``        Static, 0 in ``func`` and ``standby``
    Scan inputs          ``scan_en`` and ``scan_in`` held still outside ``shift``
    Supplies             All 16 taps connected, VDD_AO and VDD_MTD at 1.2 V
    ==================== ===========================================================================
 
-10 Open points
+9.2 Budget shares
+-----------------
+
+Every port budget is a share of its clock period, which the sign-off
+configuration of each level fixes. Inside the block, every partition
+port is registered on both sides, and the partition's functional
+constraints give the top's side, with the spine wires, 60% of the
+period. The shares are listed below.
+
+.. table:: Port budget shares
+
+   ================================== ============ ============ ==================
+   Ports                              Clock        Outside      Share of period
+   ================================== ============ ============ ==================
+   ``smp_*``, ``rpt_ready`` (in)      ``clk``      5.1 ns       45%
+   ``rpt_valid``, ``rpt_data`` (out)  ``clk``      4.5 ns       40%
+   ``ring_*`` (in and out)            ``ring_clk`` 20 ns        50%
+   Every port (``shift``)             ``scan_clk`` 20 ns        40%
+   Partition ports, in and out        ``clk``      6.808 ns     60%, partition 40%
+   ================================== ============ ============ ==================
+
+9.3 Timing views
+----------------
+
+The Liberty views of section 8 model the top for the chip's timing in
+the functional mode. Each holds setup and hold arcs of the
+synchronous inputs and clock-to-output arcs of the synchronous
+outputs against ``clk`` or ``ring_clk``, and the shortest and longest
+clock tree paths of both clocks, which give the insertion delay that
+the chip's tree must balance.
+
+``make check-views`` (``scripts/check_views.py``) holds the views to
+the plan. It fails unless every signal pin of the top LEF lies on the
+edge that the interface specification, section 2, gives, with the
+direction and bit count planned there, and every supply shape of the
+LEF matches a tap of section 3.2. It then judges the arcs of each
+Liberty view against the budgets and clock uncertainties of the
+sign-off configuration, at 0.1 ns slew and 20 fF, with the clock edge
+taken midway between the two tree paths, and fails on any pin with a
+negative setup or hold margin or an arc to another clock. Note that it
+reads the Clock column of the edge pin tables of section 2 and the
+supply tap table of section 3.2. ``make check-views-bad`` runs it on a
+LEF with a moved pin and on a Liberty view with a slowed output, and
+passes only if both fail. The figures of the release run are in the
+README, section Targets and results.
+
+10 Scan test
+============
+
+10.1 Chains
+-----------
+
+The block has the 44 chains listed below, stitched by the layout flow.
+The lengths are those of the layout run of section 1. A shift takes as
+many ``scan_clk`` cycles as the longest chain.
+
+.. table:: Scan chains
+
+   ============== ============== ========== ============ ===================
+   Chains         Scan bits      Count      Flip-flops   Chain length
+   ============== ============== ========== ============ ===================
+   Top            7:0            8          5,688        711
+   ``u_part0``    16:8           9          6,256        695 to 696
+   ``u_part1``    25:17          9          6,256        695 to 696
+   ``u_part2``    34:26          9          6,256        695 to 696
+   ``u_part3``    43:35          9          6,256        695 to 696
+   ============== ============== ========== ============ ===================
+
+Each partition chain input passes a lockup latch in the top
+(``u_lockupK.u_latch[8:0]``, 36 in all), which holds the bit of the
+last shift edge until the later-clocked chain head has taken it (the
+interface specification, section 7). The latch adds no shift cycle.
+
+10.2 Protocol
+-------------
+
+A scan test runs with the pin settings below.
+
+.. table:: Pins in scan test
+
+   ============================ ============================================================
+   Pin                          Setting
+   ============================ ============================================================
+   VDD_AO, VDD_MTD              Both on
+   ``test_mode``                1 for the whole test
+   ``rst_n``, ``ring_rst_n``    1 (released)
+   ``pwr_mtd_ok``               1
+   ``scan_en``                  1 to shift, 0 to capture
+   ``scan_clk``                 50 ns, through both clock multiplexers to every flip-flop
+   ``clk``, ``ring_clk``        Not used
+   ``scan_in``, ``scan_out``    20 ns in and out against ``scan_clk``
+   ============================ ============================================================
+
+``test_mode`` at 1 bypasses the reset synchronizers, releases the
+partition reset, opens the clamps and stops the forcing of partition
+inputs, so no scanned register of the power control can disturb a
+partition chain. Every clock gate of both levels, synthesized gates
+included, has its test enable on ``scan_en``. With ``scan_en`` at 1
+every gate is open and every flip-flop shifts. With ``scan_en`` at 0
+each gate follows its own enable for the capture pulses, so the
+enables are tested. Outside ``test_mode`` every ``scan_out`` bit is 0.
+
+11 Open points
 ==============
 
-* The top has no LEF abstract, Liberty views, routed netlist, SPEF or
-  GDS yet, and the partition has no routed views. Clock trees and
-  routing are open at both levels.
-* The pin and tap positions come from the placement run and will be
-  checked again on the routed block.
-* No IR drop has been computed, so the tap currents are not known.
-* No check of the project produces the clamp list or compares the UPF
-  with the netlist, and no tool of the flow reads the UPF.
-* The clamps are not kept near their partitions (section 5.3).
+* The floorplan's pin groups for the partitions' scan ports hold eight
+  bits each, against nine chains for each partition. Bits 16, 25:24
+  and 34:32 stand under the next partition to the east, up to 1.6 mm
+  from the partition's own scan pins, and bits 43:40 are in no group.
+* The positions of section 2 come from the layout run at commit
+  e9ceb4b. The pin placer is free within each group, so the release
+  run can move them, and ``make check-views`` checks the edge of each
+  pin, not its position.
+* Capture (``test_mode`` 1, ``scan_en`` 0) is no mode of the
+  constraints. Its paths are timed only where they are also
+  functional paths, and hold between the core and ring trees in
+  capture is not timed.

@@ -8,7 +8,7 @@ gunwale-mtd interface
 This document gives what is seen at the ports of ``mtd_top`` and
 ``mtd_part`` and in the configuration ring, fully enough to verify the
 design from. The algorithms behind the reports are in the
-specification (doc/spec.rst). All times count rising edges of the
+specification. All times count rising edges of the
 named clock. Widths follow the parameters ``WINDOW_SIDE`` (W, 12 as
 built) and the scan chain counts of section 7.
 

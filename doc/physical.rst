@@ -10,7 +10,7 @@ and enters ``mtd_top`` four times as a block (``u_part0`` to
 ``u_part3``, west to east) with a LEF abstract and one Liberty view
 for each corner. The top holds its own logic in a spine along the
 south edge, below the row of partitions. Both levels route signals
-on Metal1 and up: the partition to Metal5, the top to TopMetal1. The
+from Metal1 up, the partition to Metal5 and the top to TopMetal1. The
 partition's supply pins are TopMetal1 stripes and the top's supply
 grid is on TopMetal2.
 
@@ -25,8 +25,8 @@ and cell Liberty, which are the views that sign-off reads. The
 platform's technology LEF names its generated vias ``viagen56`` and
 ``viagen67`` where the kit's names ``viaTop1Array`` and
 ``viaTop2Array``, so a database made from the kit's LEF cannot be read
-by sign-off. The SRAM's Liberty is the kit's: the platform's copy
-differs in one line only, a load limit of 6.4e-14 pF on the data
+by sign-off. The SRAM's Liberty is the kit's, because the platform's
+copy differs in one line only, a load limit of 6.4e-14 pF on the data
 outputs, which no wire meets. Parasitics are estimated with the
 platform's layer values and extracted with its pattern rules.
 
@@ -35,7 +35,8 @@ platform's layer values and extracted with its pattern rules.
    =================== ===============================================================
    Target              Stages
    =================== ===============================================================
-   ``floorplan-part``  Outline, macros, rows, pins, scan flop swap, power grid
+   ``floorplan-part``  Outline, macros, rows and the gap-mouth cut, pins, clock-gate
+                       test enables, scan flop swap, power grid
    ``gpl-part``        Global placement and scan stitching of the partition
    ``place-part``      Port buffers, repair, detailed placement, picture, floorplan check
    ``cts-part``        Clock tree, SDC read again, setup and hold repair
@@ -46,8 +47,9 @@ platform's layer values and extracted with its pattern rules.
    ``abstract-part``   LEF abstract and slow, typical and fast timing views
    ``layout-part``     ``final-part`` and ``abstract-part``
    ``floorplan-top``   Die, partitions, interface cells, clock gates and muxes, pins,
-                       scan swap, power grid
-   ``place-top``       Placement, stitching, port buffers, repair, floorplan check
+                       clock-gate test enables, scan swap, power grid
+   ``place-top``       Partition slice bands, placement, stitching, port buffers,
+                       repair, floorplan check
    ``cts-top``         Clock trunk and trees, SDC read again, setup and hold repair
    ``grt-top``         Ring tree delay and hold repair in shift, global route,
                        antenna repair
@@ -56,18 +58,22 @@ platform's layer values and extracted with its pattern rules.
                        the functional mode, then in shift
    ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
    ``layout-top``      ``final-top``
+   ``views``           Hand-off views of both levels, the top's LEF abstract and
+                       timing views, clamp list
    =================== ===============================================================
 
 ``make timing-part`` and ``make timing-top`` run the timing groups of
 sign-off (slack, electrical, clocks) on each level's final layout.
 
-Every figure in this document comes from the layout runs of this
-revision (``make layout-part``, then ``make layout-top``) on the
-netlists that synthesis wrote from its RTL, and from the sign-off
-timing runs named in section 9. The derived values are printed by the
-flow into ``floorplan.rpt``, ``placed.rpt`` and one report per later
-stage (``4_cts.rpt`` and so on) in each level's layout folder. Slacks
-at placement use ideal clocks and estimated wires and are estimates.
+Every figure in this document names its run. The derivations come
+from the layout runs on the netlists of commit e9ceb4b, that is
+``make layout-part`` as in the run record ``part_route_overflow``,
+with the row area after the gap-mouth cut, and ``make layout-top``. The flow
+prints the derived values into ``floorplan.rpt``, ``placed.rpt`` and
+one report per later stage (``4_cts.rpt`` and so on) in each level's
+layout folder. The figures
+of the release run (slack, skew, clock latency, utilization, power
+and drop) are in the README, section Targets and results.
 
 2 Partition floorplan
 =====================
@@ -77,8 +83,8 @@ at placement use ideal clocks and estimated wires and are estimates.
 
 The partition is drawn at R0 with every signal pin on its south edge.
 Its five SRAMs stand in two columns flush with the west and east core
-edges, in three rows, with two bands of logic between them. The
-stack from south to north is listed below.
+edges, in three rows, with two bands of logic between them. The stack
+from south to north is listed below.
 
 .. table:: Partition rows, south to north
 
@@ -87,19 +93,38 @@ stack from south to north is listed below.
    ============ ================================================ ===============
    South band   Pins, input, report, control, CFAR tail          257.04
    Row 1        ``u_store`` beside the datapath block            626.70
+   Stack gap    None                                             4.56
    Row 2        ``u_map0``, ``u_map1``                           626.70
-   North band   Clutter-map unit                                 68.82
+   North band   Clutter-map unit                                 65.04
    Row 3        ``u_map2``, ``u_map3``                           626.70
    ============ ================================================ ===============
 
 The datapath block (Doppler lane and CFAR window) fills row 1 east of
-``u_store`` and its halo, 815.92 um wide. A column gap of 41.12 um
-between the map macros of rows 2 and 3 joins the north band to the
-datapath block, and carries a soft placement blockage so that it stays
-free for wires. The core is 1610.40 x 2207.52 um and the die
-1623.52 x 2222.64 um (aspect 1.37).
+``u_store`` and its halo, 815.92 um wide. Stacked macros keep at least
+2 um apart, because abutted their wells break NW.b1, and the gap is
+snapped to rows. A column gap of 41.12 um between the map macros of
+rows 2 and 3 joins the north band to the datapath block. The core is
+1610.40 x 2207.52 um and the die 1623.52 x 2222.64 um (aspect 1.37).
 
-2.2 Derivation
+2.2 Column gap
+--------------
+
+The gap of row 2 carries a soft placement blockage, so that it stays
+free for the wires between the north band and the datapath block.
+
+The clutter-map unit drives one write port into all four map macros,
+so every bit of write data, write mask and address crosses the north
+band at the mouth of the gap, some 178 nets in all. Each band rail
+under the two TopMetal1 stripes that flank the gap (VSS at x = 790.2
+um, VDD at 841.6 um) carries a via stack from Metal1 to TopMetal1 that
+takes the Metal2 to Metal5 tracks there. The band rows are therefore
+cut from the west column's edge (x = 789.28 um) to a quarter of the
+stripe pitch past the east column's edge (856.08 um), which leaves no
+rail and no stack under either stripe. The rows in the gap of row 3
+go too, since no strap reaches them once the band rows are cut. The
+cut takes 15,979 um2 of rows (1.6%).
+
+2.3 Derivation
 --------------
 
 Utilization is standard-cell area, fill and decap excluded, over the
@@ -117,34 +142,36 @@ outline from it in the order below.
 2. Rows needed R = A / 0.52.
 3. The core width is two macro widths plus the column gap, snapped to
    the site grid. The gap is 41 um unless the Doppler lane needs a
-   wider datapath block at the target (it needs 381 um of the 816 um).
-4. With both macro columns flush with the core edges and the map rows
-   abutting ``u_store``, R = W (S + N + 3 H) - K, where W is the core
-   width, H the macro height, S and N the band heights and
-   K = (macro width + halo)(5 H + 6 halo) the keep-out.
+   wider datapath block at the target (it needs 331 um of the 816 um).
+4. With both macro columns flush with the core edges,
+   R = W (S + N + 3 H) - K, where W is the core width, H the macro
+   height, S and N the band heights and K = (macro width + halo)
+   (5 H + 6 halo) the keep-out.
 5. N holds the clutter-map unit at the target (its row height plus
    both halos), and S takes the rest.
 
-The values of the run are listed below.
+The values of the run are listed below. The stack gap and the cut
+take rows that the derivation counts, so the expected utilization as
+built is 52.8%.
 
 .. table:: Partition derivation
 
    ============================== ================
    Quantity                       Value
    ============================== ================
-   Synthesized cell area          421,554 um2
-   Scan growth (5,285 flops)      76,713 um2
-   Expected area A                523,560 um2
-   Rows needed R                  1,006,846 um2
+   Synthesized cell area          406,759 um2
+   Scan growth (6,256 flops)      90,807 um2
+   Expected area A                521,972 um2
+   Rows needed R                  1,003,793 um2
    Keep-out K                     2,537,172 um2
-   S + N                          320.60 um
-   Clutter-map area (grown)       38,360 um2
-   N (snapped to rows)            68.82 um
+   S + N                          318.71 um
+   Clutter-map area (grown)       36,692 um2
+   N (snapped to rows)            65.04 um
    S (snapped to rows)            257.04 um
-   Row area as built              1,007,050 um2
+   Row area as built              988,066 um2
    ============================== ================
 
-2.3 Macros
+2.4 Macros
 ----------
 
 Macros are found by master name and given their place by the name of
@@ -164,7 +191,7 @@ band that its pins face.
    ``u_map3``   East, 3       R0           South         North band
    ============ ============= ============ ============= ===========
 
-2.4 Pins
+2.5 Pins
 --------
 
 The signal pins are on Metal4 along the south edge, grouped so that
@@ -201,33 +228,35 @@ Top cells are placed in the spine alone. Its rows start above a
 bars, and end 4 um below the partitions. The spine height is the
 larger of 220 um and the rows that the top's expected area needs at
 55% plus the margin, the bar strip and the halo. The top's cells
-(402,029 um2 synthesized, 508,365 um2 expected) need 140 um of rows,
-so the 220 um floor sets the spine at 223.02 um after snapping to
-rows. The die is then 6594.24 x 2559.06 um.
+(338,028 um2 synthesized, 440,872 um2 expected in the run at commit
+e9ceb4b) need 122 um of rows, so the 220 um floor sets the spine at
+223.02 um after snapping to rows. It holds 38 rows, from y = 71.82 to
+215.46 um.
 
 .. table:: Top outline
 
-   ====================== ================
+   ====================== ======================
    Quantity               Value
-   ====================== ================
+   ====================== ======================
    Partition              1623.52 x 2222.64 um
    Channel                20.00 um
    Spine                  223.02 um
    North margin           113.40 um
    Die                    6594.24 x 2559.06 um
    Spine row area         945,818 um2
-   ====================== ================
+   ====================== ======================
 
 3.2 Pins and clock gates
 ------------------------
 
 The clock, reset and sample pins are on the west edge and the report
-pins on the east edge, both within the spine's height. The ring,
-scan clock, scan enable, test mode and power-good pins are on the
-south edge near the west corner, the top's own scan ports beside
-them, and each partition's scan ports under that partition's own.
-The stretches of the south edge under the supply taps are kept free
-of pins.
+pins on the east edge, both within the spine's height. The ring, scan
+clock, scan enable, test mode and power-good pins are on the south
+edge near the west corner, with the top's own scan ports beside them.
+Each partition's scan ports are grouped under that partition's own,
+in groups of eight bits (section 11). The stretches of the south edge
+under the supply taps are kept free of pins. The positions are given
+in the integration notes, section 2.
 
 Each clock gate ``u_gate0`` to ``u_gate3`` is fixed in the spine row
 right under the ``clk`` pin of its partition before placement, so the
@@ -251,10 +280,10 @@ row allows, and holds the cells and their nets with dont_touch.
    ====================== ======================= ==========================
    Pins                   Cell                    Count per partition
    ====================== ======================= ==========================
-   Outputs                Clamp (``and2_1``,      68
+   Outputs                Clamp (``and2_1``,      69
                           ``or2_1`` on
                           ``sts_idle``)
-   Inputs                 ``sg13g2_buf_2``        114
+   Inputs                 ``sg13g2_buf_2``        115
    ``clk``                Clock gate              1
    ``cfg_index``          None (tied)             0
    ====================== ======================= ==========================
@@ -262,17 +291,46 @@ row allows, and holds the cells and their nets with dont_touch.
 The input buffer is the driving cell of the partition's SDC, so the
 partition sees the drive that its budgets assume. The step stops if
 a partition output reaches a port or any cell but a clamp of its own
-unit. The clamps' isolation registers are left to the placer.
+unit.
 
 Case analysis holds ``test_mode`` in every mode, so repair never
 buffers its net. The floorplan step therefore gives the four
-``test_mode`` input buffers a feed of their own: an ``sg13g2_buf_4``
-beside the port, then a chain of the same cell in the row under the
+``test_mode`` input buffers a feed of their own, an ``sg13g2_buf_4``
+beside the port and then a chain of the same cell in the row under the
 interface cells, at most 800 um apart, with one buffer right under
 each partition's input buffer (11 buffers in all). The chain is fixed
 and held with dont_touch. Before it, one synthesis buffer drove all
 four input buffers over 4.9 mm of the spine, and sign-off read a slew
 of 3.14 ns against 2.507 ns at the far end.
+
+3.4 Partition slices
+--------------------
+
+The segment stage, lockup latches, input forcing, isolation registers
+and merge stage of partition k (the cells of ``u_segmentk``,
+``u_lockupk``, ``u_forcek``, ``u_clampk`` and ``u_mergek`` that the
+floorplan has not fixed) serve that partition alone. Before global
+placement each group is put in an inclusive region of the spine under
+its partition, beside its clamps and clock gate, so that the gated
+trees below their bank gates stay short. A region holds its own cells
+only, so a region over the whole spine under a partition left no rows
+for the rest of the top. Each band therefore spans the partition's
+width and takes the rows that its cells need at 50% fill, at the top
+of the spine. The bands of the run at commit e9ceb4b are listed below.
+
+.. table:: Partition slice bands
+
+   ========== ========== ============= ====== ===================
+   Band       Cells      Area (um2)    Rows   y (um)
+   ========== ========== ============= ====== ===================
+   ``slice0`` 1,381      54,764        18     147.42 to 215.46
+   ``slice1`` 1,842      65,070        22     132.30 to 215.46
+   ``slice2`` 1,841      65,108        22     132.30 to 215.46
+   ``slice3`` 1,844      65,139        22     132.30 to 215.46
+   ========== ========== ============= ====== ===================
+
+The merge stage of partition 0 has no west link, so its band is
+smaller.
 
 4 Power grid
 ============
@@ -302,7 +360,7 @@ pins. They connect down to the rails by via stacks and to the Metal5
 straps over the SRAMs.
 
 The stripe pitch is the die width plus the top's 20 um channel over
-a whole number of stripes near 100 um: (1623.52 + 20) / 16 =
+a whole number of stripes near 100 um, (1623.52 + 20) / 16 =
 102.72 um. The die width is rounded so that this pitch is a whole
 number of sites.
 
@@ -359,16 +417,19 @@ The platform's technology LEF has no spacing table for TopMetal2, so
 neither the router nor its checker knows this rule. The top's grid
 step therefore checks every pair of TopMetal2 shapes itself and stops
 on a pair closer than 5 um that runs side by side for over 50 um where
-either is wider than 5 um. The run checked 272 shapes and found none.
+either is wider than 5 um. The run at commit e9ceb4b checked 272
+shapes and found none.
 
 4.4 IR drop
 -----------
 
 The budget is 0.8% per level (``ir_drop_pct`` in each level's limits
-file). The top's supplies enter only at the 16 TopMetal2 taps, and
-the centres of the taps, listed below, are the feed points of its drop
-analysis, on TopMetal2 at y = 10.67 um (south) and 2548.39 um (north).
-The partition is fed over its TopMetal1 supply pins.
+file), which is 2% at 1.25 times the peak load shared equally by the
+two levels. The top's supplies enter only at the 16 TopMetal2 taps,
+and the centres of the taps, listed below, are the feed points of its
+drop analysis, on TopMetal2 at y = 10.67 um (south) and 2548.39 um
+(north). The partition is fed over its TopMetal1 supply pins, which
+its own analysis takes as ideal.
 
 .. table:: Top supply feed points
 
@@ -380,45 +441,78 @@ The partition is fed over its TopMetal1 supply pins.
    VSS        1123.52, 3280.64, 5540.48
    ========== ===============================
 
-Sign-off's power and drop groups on the partition's final layout
-(``build/signoff/part_ir``) gave 8.74 mW for the workload at the
-typical corner and a static drop of 0.020% on VDD (0.25 mV) and
-0.023% on VSS (0.28 mV), with the supplies ideal at its TopMetal1
-pins. The top's drop has not been computed.
+The static drops of the last whole sign-off runs are listed below.
+They rest on the typical corner and the workload's peak window, with
+the SRAMs seen through their Liberty views only, so they are
+estimates. The top's run predates the idle clocking change and the
+partition's the gap-mouth cut.
+
+.. table:: Static drop of the last runs
+
+   ========== ========== ============ ======================================
+   Level      Net        Drop         Run
+   ========== ========== ============ ======================================
+   mtd_top    VDD_AO     0.256%       ``mtd_top-peak``, commit 6d9057f
+   mtd_top    VDD_MTD    0.183%       ``mtd_top-peak``, commit 6d9057f
+   mtd_top    VSS        0.265%       ``mtd_top-peak``, commit 6d9057f
+   mtd_part   VDD        0.020%       ``mtd_part``, commit ca01f4f
+   mtd_part   VSS        0.023%       ``mtd_part``, commit ca01f4f
+   ========== ========== ============ ======================================
+
+``make ir-maps`` (``scripts/ir_maps.py``) draws a map of each net from
+the voltage files of the sign-off runs into ``doc/images``
+(``ir_mtd_top_VSS.png`` and so on) and checks the sum of the two
+levels on each rail at 1.25 times the peak load against 2%. VDD_MTD
+continues inside the partition as its VDD. With the figures above the
+largest sum is (0.265 + 0.023) x 1.25 = 0.36% on VSS. ``make
+ir-maps-bad`` runs it on a run whose far corner sags by 30 mV and
+passes only if it fails there. The top's VSS map is shown below.
+
+.. image:: images/ir_mtd_top_VSS.png
+   :width: 600
 
 5 Scan
 ======
 
-The partition has 9 chains and the top 8, all within 5% of one common
-length.
-The chain count is a setting of each level's scan step
-(``FLOW_SCAN_CHAINS``), so it can follow the flop counts.
+5.1 Chains
+----------
 
-1. After the floorplan, each flop (``sg13g2_dfrbp*``) is made anew as
-   its scan twin (``sg13g2_sdfrbp*``) with every connection carried
-   over, and its scan enable is tied to ``scan_en``. This comes before
-   the power grid.
-2. After global placement, the flops are ordered along a serpentine
+The partition has 9 chains and the top 8. The chain count is a
+setting of each level's scan step (``FLOW_SCAN_CHAINS``), so it can
+follow the flop counts. The scan steps run in the order below.
+
+1. After the floorplan, the test enable (SCE) of every clock gate
+   (``sg13g2_slgcp_1``) that synthesis tied to a constant or left open
+   is moved to ``scan_en``. The run at commit e9ceb4b moved all 734
+   gates of the partition, which synthesis infers. The top's 68 gates
+   are written in the RTL, which gives each its test enable on
+   ``scan_en`` already.
+2. Each flop (``sg13g2_dfrbp*``) is made anew as its scan twin
+   (``sg13g2_sdfrbp*``) with every connection carried over, and its
+   scan enable is tied to ``scan_en``. This comes before the power
+   grid.
+3. After global placement, the flops are ordered along a serpentine
    over bands 8 rows high and cut into chains of equal length. Each
    chain starts at ``scan_in[i]`` and reads ``Q`` of each flop into
    ``SCD`` of the next.
-3. The RTL's constant on ``scan_out[i]`` is removed. In the partition
+4. The RTL's constant on ``scan_out[i]`` is removed. In the partition
    the last flop drives the port through a buffer beside the pin. In
    the top it drives the port through an AND with ``test_mode``, so
    that the top's outputs stay 0 outside test mode as the partitions'
    do through their clamps.
-4. A chain never ends on a synchronizer's first stage
-   (``sync_stage1``, ``reset_stage1``): such a flop moves to the head
-   of its chain.
-5. At the top, flops clocked through ``u_clk_mux`` come ahead of those
+5. A chain never ends on a synchronizer's first stage
+   (``sync_stage1``, ``reset_stage1``), so such a flop moves to the
+   head of its chain.
+6. At the top, flops clocked through ``u_clk_mux`` come ahead of those
    clocked through ``u_ring_clk_mux``, each group along its own
    serpentine (section 6.4).
-6. repair_design builds the ``scan_en`` buffer tree against the
+7. repair_design builds the ``scan_en`` buffer tree against the
    library's fanout limit of 8.
 
 The top's chains hold top flops alone. The partitions' chains use
 ``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
-(the interface document, section 7).
+(the interface specification, section 7). The chains of the runs at
+commit e9ceb4b are listed below. They lie within 2.3% of each other.
 
 .. table:: Scan chains of the run
 
@@ -426,8 +520,33 @@ The top's chains hold top flops alone. The partitions' chains use
    Level      Flops    Chain length
    ========== ======== ================
    mtd_part   6,256    695 to 696
-   mtd_top    5,664    708
+   mtd_top    5,688    711
    ========== ======== ================
+
+5.2 Lockup latches
+------------------
+
+Each of the 36 partition chain inputs passes a lockup latch in the top
+(``u_lockupk.u_latch[8:0]``, ``sg13g2_dllrq_1``) in the partition's
+slice band. The latch is clocked by the top's core clock, which is
+``scan_clk`` in shift, through a bank gate of its own that opens in
+``test_mode``, and it is open while that clock is low.
+
+The whole sign-off run ``mtd_top-peak`` at commit 6d9057f, before the
+latches, missed hold in shift by 3.7 ps at the fast corner on one
+endpoint, from the port ``scan_in[42]`` to ``u_part3/scan_in[7]``. A
+partition's chain head is clocked through the top's tree and then the
+partition's own, some 1.6 ns after the top registers, while its data
+came from the port through the input buffer under the partition pin.
+The floorplan holds that net fixed, so the routed shift repair could
+not pad it, and hold rested on wire and buffer delay alone.
+
+With the latch the new bit leaves at the falling edge of the top's
+clock, half a scan period (25 ns) after the rising edge, so the chain
+head keeps about 25 ns less its extra insertion delay for hold,
+whatever the net under the pin. The latch closes at the rising edge
+and is timed against the port as any top register is. The latch adds
+no shift cycle.
 
 6 Clock trees
 =============
@@ -437,30 +556,38 @@ The top's chains hold top flops alone. The partitions' chains use
 
 ``clk`` enters at the west end of the spine and passes the clock
 multiplexer ``u_clk_mux`` to the top's tree, which reaches the top
-registers and the four partition clock gates ``u_gate0`` to
-``u_gate3``. Each gate is fixed in the spine right under its
-partition's ``clk`` pin, and each partition builds its own tree from
-that pin. ``ring_clk`` passes ``u_ring_clk_mux`` to a tree of its own
-in the spine. In shift both multiplexers pass ``scan_clk`` into the
-same trees.
+registers, the bank gates and the four partition clock gates
+``u_gate0`` to ``u_gate3``. Each partition gate is fixed in the spine
+right under its partition's ``clk`` pin, and each partition builds its
+own tree from that pin. ``ring_clk`` passes ``u_ring_clk_mux`` to a
+tree of its own in the spine. In shift both multiplexers pass
+``scan_clk`` into the same trees.
 
 The top's ``clk`` tree starts with a trunk that the clock step builds
 before the tree builder runs. A chain of ``sg13g2_buf_16`` runs from
 ``u_clk_mux`` along the middle row of the spine to its middle, and
 splits there twice, with equal lengths, to one tap at each partition
-gate. Every register is moved to the tap of its nearest gate, and the
-tree builder then builds the four taps and the ring tree
+gate. Every register on the free clock moves to the tap of its nearest
+gate, and the tree builder then builds the four taps and the ring tree
 (``-clk_nets``), leaving the trunk as it stands.
 
-The clock gates of the register banks (``sg13g2_slgcp_1`` outside
-``u_gate0`` to ``u_gate3``) do not hang on the tap trees. Beside each
-tap, bank buffers of the trunk cell on the tap's own input drive the
-bank gates of that quarter, at most 8 each, and the tree builder
-builds a tree behind each gate. A bank's registers then see one tree
-after the trunk, as the other registers do. As sinks of the tap trees
-the gates had put the banks' registers up to 0.8 ns after the rest,
-and the port registers 0.62 ns before the mean arrival, against the
-limit of 0.5 ns.
+Every bank gate of the top (``sg13g2_slgcp_1`` other than ``u_gate0``
+to ``u_gate3``, 64 in all, the lockup gates included) takes the free
+clock, and no gate hangs below another. Beside each tap, bank buffers
+of the trunk cell on the tap's own input drive the ``clk`` bank gates
+of that quarter, at most 8 each, and the three gates of the ring
+(``u_ring``) hang on the ring tree. The tree builder builds a tree
+behind each gate. A bank's registers then see one tree after the
+trunk, as the other registers do. As sinks of the tap trees the gates
+had put the banks' registers up to 0.8 ns after the rest, and the
+port registers 0.62 ns before the mean arrival, against the limit of
+0.5 ns. The run at commit e9ceb4b built 18 trunk buffers and 9 bank
+buffers.
+
+In a blanked sector every bank gate stays closed (the specification,
+section 3.9), so each tree below a gate stops with it. The trunk, the
+bank buffers, the tap trees with the registers that clock every cycle
+and the ring tree keep running.
 
 6.2 Settings
 ------------
@@ -488,8 +615,8 @@ more than 8 sinks.
 The top's tree ignores the partitions' insertion delay, so the top
 registers clock about as early as the partition clock pins, and the
 partition registers some 1.6 ns later. Paths from the top into a
-partition gain setup and need hold cells, those out of it lose setup
-(section 6.3).
+partition gain setup and need hold cells, and those out of it lose
+setup.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built``
 set, so the port budgets count from the registers' mean clock arrival,
@@ -501,46 +628,29 @@ above the nominal rules.
 6.3 Results
 -----------
 
-The trees of the run are listed below, from the tree builder's report
-with estimated wires (buffers, levels) and from the flow's timing of
-the final layout on extracted wires at the slow corner (latency).
-
-.. table:: Clock trees of the run
-
-   ========== ========== ========= ============ ================== ============
-   Level      Clock      Sinks     Buffers      Latency (ns)       Levels
-   ========== ========== ========= ============ ================== ============
-   mtd_part   clk        5,290     830          1.58 to 1.70       12
-   mtd_top    clk        4,753     9 + 783      1.89 to 2.39       11 to 13
-   mtd_top    ring_clk   915       6 + 166      2.14 to 2.62       16
-   ========== ========== ========= ============ ================== ============
-
-At the top the first figure of the buffers is that of the trunk, or of
-the ring delay cells (section 6.4), the levels count the mux, and the
-``clk`` range includes the partition clock pins. The trunk takes the
-clock from the mux to the taps in 1.3 to 1.5 ns. Sign-off measured a clock latency of 2.71 ns and a
-register skew of 0.16 ns, against 4.72 ns and 2.47 ns with the
-earlier tree, which was 20 to 31 levels deep because it delayed the
-top registers by the partitions' insertion delay. Leaving that
-balance out cost 2,700 um2 more of hold cells after the tree.
+The tree builder's report and the flow's skew report of each stage
+(``4_cts_skew.rpt`` and so on) are written into each level's layout
+folder. The clock latency, skew and insertion delay of the release
+run are in the README, section Targets and results.
 
 6.4 Hold in shift
 -----------------
 
 In shift both trees carry ``scan_clk``, and the ring tree, far shorter
-than the core tree, clocked about 1.3 ns earlier. Two measures keep
-the shift mode from paying for it in hold cells.
+than the core tree, clocks earlier. Three measures keep the shift mode
+from paying for it in hold cells.
 
 * The scan chains only hop from a core register to a ring register
-  (section 5), which is safe for hold and costs setup only at the
+  (section 5.1), which is safe for hold and costs setup only at the
   50 ns scan period.
 * The shift stage (``4_1_shift``, on the shift SDC) puts delay cells
-  (``sg13g2_dlygate4sd1_1``) after ``u_ring_clk_mux`` until the ring
-  registers' mean clock arrival reaches that of the core registers at
-  the slow corner. The run took 6 cells, from 1.78 to 3.02 ns against
-  3.09 ns (estimated wires). The functional mode does not see this
-  delay: ``clk`` and ``ring_clk`` keep no hold relation there, and the
-  ring port budgets follow the tree.
+  (``sg13g2_dlygate4sd1_1``, at most 16) after ``u_ring_clk_mux``
+  until the ring registers' mean clock arrival reaches that of the
+  core registers at the slow corner. The functional mode does not see
+  this delay, because ``clk`` and ``ring_clk`` keep no hold relation
+  there, and the ring port budgets follow the tree.
+* The lockup latches give every partition chain head half a scan
+  period of hold (section 5.2).
 
 The stage then repairs the nets that ``test_mode`` holds still in
 the functional mode, such as the partitions' scan outputs through
@@ -550,10 +660,7 @@ follow up to the routed database run in the functional mode alone
 and would size them down. After the functional ECO of the routed
 database a second ECO on the shift SDC (``shift_eco.tcl``, stage
 ``5_4_shift``) repairs hold with a margin of 0.10 ns and the limits
-once more on extracted wires (section 8.2). The run took 10,300 um2 of hold cells
-(utilization from 56.4% to 57.5%), against 62,000 um2 without the
-two measures. The paths that still missed before that repair ran from
-the ``scan_in`` ports into the partitions' chains.
+once more on extracted wires (section 8.2).
 
 7 Placement
 ===========
@@ -561,31 +668,19 @@ the ``scan_in`` ports into the partitions' chains.
 Both levels run timing-driven global placement, buffers on the ports,
 repair_design (and setup repair where a miss remains), detailed
 placement with improvement, and a last repair_design on the final
-places. Every port that switches meets a buffer first, as sign-off
-requires: buffer_ports leaves out the ports that case analysis holds
-still in the functional mode (``scan_out`` and ``ring_load`` at the
-top), so these get a buffer of their own, held with dont_touch. At the
-top a repair buffer that alone takes an input port's net is held
-with dont_touch too, because a later repair could remove it and leave
-the port on logic (``ring_load`` in the earlier run). Timing is
-at the slow corner (1.08 V, 125 C) with the SDC's 5% derates and
-uncertainty. The goal for this stage is a worst setup slack no worse
-than -0.57 ns (5% of the period) at both levels.
-
-.. table:: Placed results of the run
-
-   ========== ============ ============== ========== ========== ============ ============================
-   Level      Cells area   Utilization    WNS (ns)   TNS (ns)   Worst hold   Layout folder
-   ========== ============ ============== ========== ========== ============ ============================
-   mtd_part   522,923 um2  51.9%          0.00       0.00       -0.67 ns     ``build/mtd_part/layout``
-   mtd_top    517,619 um2  54.7%          0.00       0.00       0.29 ns      ``build/mtd_top/layout``
-   ========== ============ ============== ========== ========== ============ ============================
-
-The worst setup slack is +0.57 ns in the partition and +3.76 ns at
-the top. On 8 threads each level's floorplan and placement took about
-6 s. The partition's hold misses are into the SRAMs with ideal
-clocks and are repaired after the tree. The layout pictures are
-``3_place.png`` in each layout folder.
+places. At the top the partition slice bands (section 3.4) are made
+before global placement. Every port that switches meets a buffer
+first, as sign-off requires. buffer_ports leaves out the ports that
+case analysis holds still in the functional mode (``scan_out`` and
+``ring_load`` at the top), so these get a buffer of their own, held
+with dont_touch. At the top a repair buffer that alone takes an input
+port's net is held with dont_touch too, because a later repair could
+remove it and leave the port on logic. Timing is at the slow corner
+(1.08 V, 125 C) with the SDC's 5% derates and uncertainty. The goal
+for this stage is a worst setup slack no worse than -0.57 ns (5% of
+the period) at both levels. The placed figures are printed into
+``placed.rpt``, and the pictures are ``3_place.png`` in each layout
+folder.
 
 8 Routing
 =========
@@ -609,11 +704,18 @@ slows it most. The shares are listed below.
 
 At 0.65 and 0.5 on Metal2 and Metal3 the partition's north band
 overflowed by 418 tracks where it meets the column gap, and the top by
-34 tracks on the gcells of the partitions' pin edge, which lie mostly
-over the blocks. Detailed routing starts only where no gcell edge is
-short of real tracks and the overflow against the reserved capacity
-is at most 10 tracks in the partition and 20 at the top. The run left
-3 and 10 tracks, all on edges with real tracks free.
+34 tracks on the gcells of the partitions' pin edge. Detailed routing
+starts only where no gcell edge is short of real tracks and the
+overflow against the reserved capacity is at most 10 tracks in the
+partition and 30 at the top.
+
+The partition's overflow sat on the via stacks at the gap mouth
+(section 2.2). On the netlist of commit e9ceb4b the cut took it from
+15, 10 and 1 tracks to 2, 2 and 0 at placement seeds 1 to 3 (run
+record ``part_route_overflow``), and the limit, raised to 30 while it
+stood, is back at 10. The two tracks left at seed 1 are vertical, at
+x = 641 to 648 um, outside the gap mouth. The top left 12 tracks in
+the run at commit e9ceb4b, on edges with real tracks free.
 
 After the global route, setup and hold are repaired on the routes'
 estimates and the routes are updated. Antennas are repaired with
@@ -624,13 +726,13 @@ pins, so the top's check sees the nets that cross its edges.
 8.2 Detailed route and repair
 -----------------------------
 
-The router runs on 8 threads and ends with no marker at either
-level. A last pass opens a ring of wire that the router can leave on
-a net. The routed database is then extracted, and its remaining
-setup, hold and limit misses are repaired in a scripted change
-(``eco.tcl``): each round repairs on extracted wires, routes the
-changed nets and extracts again, and a round that loses is undone.
-The hold margin there is 0.05 ns.
+The router runs on 8 threads. It can leave a wire that closes a ring
+on its net, which a last pass treats. A ring that remains joins
+nothing and fails no check of the flow. The routed database is then
+extracted, and its remaining setup, hold and limit misses are
+repaired in a scripted change (``eco.tcl``). Each round repairs on
+extracted wires, routes the changed nets and extracts again, and a
+round that loses is undone. The hold margin there is 0.05 ns.
 
 The routed repair calls repair_design only where a limit is already
 broken, and sign-off extracts the slow corner 12% above the nominal
@@ -653,24 +755,10 @@ marker, an antenna violation or a wiring fault.
 8.4 Results
 -----------
 
-The routed results of the run are listed below. Slacks are the
-flow's, on extracted wires with the nominal extraction rules at both
-corners, so they are estimates. Section 9 gives sign-off's.
-
-.. table:: Routed results of the run
-
-   ========== ============ ======== ========== ========== ========== ========== ========= =========
-   Level      Cells area   Util.    Setup      Hold       Setup      Hold       Overflow  Markers
-                                    slow (ns)  slow (ns)  fast (ns)  fast (ns)
-   ========== ============ ======== ========== ========== ========== ========== ========= =========
-   mtd_part   549,134 um2  54.5%    +0.67      +0.14      +2.99      +0.05      3         0
-   mtd_top    546,660 um2  57.8%    +4.14      +0.15      +5.18      +0.09      10        0
-   ========== ============ ======== ========== ========== ========== ========== ========= =========
-
-On 8 threads the partition went from netlist to GDS and views in
-about one minute (tree 12 s, global route 6 s, detailed route 9 s),
-and the top in about 1.5 minutes (detailed route 24 s). The pictures are
-``4_cts.png`` and ``6_final.png`` in each layout folder.
+The flow's routed figures of each stage (``5_3_eco.rpt``,
+``6_final.rpt`` and so on) are on extracted wires with the nominal
+extraction rules at both corners, so they are estimates. Those of the
+release run are in the README, section Targets and results.
 
 9 Final views
 =============
@@ -700,51 +788,30 @@ layer with a text label, as the decks read them.
    ``build/mtd_part/views/*.lib``        Timing views, slow, typ and fast
    ===================================== =============================================
 
-9.2 Partition views
--------------------
+``make views`` adds the hand-off views of both levels, the top's
+abstract and timing views among them, as the integration notes,
+section 8, give.
+
+9.2 Timing views
+----------------
 
 Each timing view is written in a run of its own with one corner
 loaded, so it holds that corner's clock-to-output alone, from the
 extracted final layout and the functional SDC without its driving
-cell (``no_port_drivers``), which write_timing_model would otherwise
-count into every arc. The abstract blocks every layer that the
-partition uses over its whole area, and keeps the TopMetal1 supply
-stripes and the signal pins with their antenna values.
+cell, which write_timing_model would otherwise count into every arc.
+The partition's runs set ``no_port_drivers``, and the top's read a
+copy of its constraints in which ``drive.sdc`` sets nothing. The
+abstract of each level blocks every layer that the level uses over
+its whole area, and keeps the supply pins and the signal pins with
+their antenna values.
 
 9.3 Sign-off timing
 -------------------
 
-The timing groups of sign-off were run on the final layouts of this
-revision: ``--only slack,electrical,clocks`` on the partition into
-``build/signoff/part_timing``, and ``--only
-slack,electrical,clocks,sdc,constrained,exceptions`` on the top into
-``build/signoff/top_timing8``. Their results are listed below.
-
-.. table:: Sign-off timing of the run
-
-   ========== ========== ============ ============ ============ ============ ================
-   Level      Mode       Setup slow   Hold slow    Setup fast   Hold fast    Verdict
-   ========== ========== ============ ============ ============ ============ ================
-   mtd_part   func       +0.496 ns    +0.198 ns    +2.971 ns    +0.033 ns    Passed
-   mtd_part   shift      +25.3 ns     +0.198 ns    +27.1 ns     +0.033 ns    Passed
-   mtd_top    func       +4.013 ns    +0.345 ns    +5.154 ns    +0.091 ns    Passed
-   mtd_top    shift      +20.14 ns    +0.230 ns    +25.13 ns    +0.056 ns    Passed
-   ========== ========== ============ ============ ============ ============ ================
-
-The partition passed every slack, electrical and clock item, with a
-clock latency of 1.54 ns, a register skew of 0.27 ns and a port skew
-of 0.20 ns at the slow corner. The top's standby mode equals its
-functional mode, and the top passed all six groups, with a clock
-latency of 2.71 ns, a register skew of 0.16 ns and a port skew of
-0.10 ns (0.07 ns in shift, against 1.5 ns).
-
-The layout made by the present scripts (the test_mode feed, the bank
-buffers and the shift ECO) passed the groups slack, electrical,
-clocks, sdc, constrained, exceptions, routing and antenna in a scratch
-build (record ``top_eco``): setup +3.735 ns at the slow corner, hold
-+0.018 ns in shift and +0.024 ns in the functional mode at the fast
-corner, a port skew of 0.31 ns for ``clk`` and 1.10 ns for
-``ring_clk``, and a largest slew of 1.67 ns.
+The sign-off timing groups run on the final layouts, and their
+figures for the release run are in the README, section Targets and
+results. ``make flat-timing`` times the top and the four partitions
+as one netlist.
 
 10 Checks
 =========
@@ -764,10 +831,13 @@ The flow stops with a non-zero exit on any of the following.
 * A partition output of the top that reaches a port or any cell but a
   clamp of its own unit (section 3.3), or a top register whose clock
   leads to neither clock mux (section 5).
+* A partition slice band without cells (section 3.4).
 * A global route with a gcell edge short of real tracks, or with more
   overflow than the level's limit (section 8.1).
 * A final layout with a router marker, an antenna violation or a
   wiring fault, or a GDS cell without a layout.
+* A run of the top's timing views whose constraints still set a
+  driving cell.
 
 After placement, ``scripts/check_floorplan.py`` reads the placed DEF
 and the flow's settings and holds them to the plan: utilization at
@@ -778,31 +848,39 @@ scan flop stitched, no inverted hop, no chain ending on a first
 synchronizer stage) and the routing layers against the locked limits.
 ``make check-floorplan-bad`` runs it on a partition layout that
 breaks the plan (``tests/cases/floorplan_bad``) and passes only if the
-check fails there.
+check fails there. The hand-off views are checked by ``make
+check-views`` and ``make check-upf`` (integration notes, sections 9.3
+and 5.3), and the drop maps by ``make ir-maps`` (section 4.4), each
+with a bad case that must fail.
 
 11 Open points
 ==============
 
-* The top's IR drop is not computed. The partition's drop assumes
-  ideal supplies at its TopMetal1 pins, so the top's grid comes on
-  top of it.
 * The flow's own routed slacks use the nominal extraction rules at
   both corners, where sign-off scales them by 1.12 at the slow corner
   and 0.88 at the fast one.
 * Both levels leave a few tracks of global-route overflow against the
-  reserved capacity (3 and 10), on edges with real tracks free; the
-  detailed routes are clean.
+  reserved capacity (2 and 12 in the runs of section 8.1), on edges
+  with real tracks free.
+* At placement seed 1 the gap-mouth cut lowered the partition's setup
+  slack at the flow's report from +1.120 to +0.872 ns (run record
+  ``part_route_overflow``). The worst path is the recovery check from
+  ``rst_n`` to ``u_clutter_map.capture2[1]``, some 740 um from the
+  gap. The routed partition after the cut holds 10 rings of wire.
 * The top's tree does not balance against the partitions' insertion
   delay, so the partition registers clock about 1.6 ns after the top
   registers. Paths out of a partition lose that much setup.
-* The clamps' isolation registers are placed freely and spread along
-  the spine, up to 3.5 mm from their clamps. The clamps are held at
-  ``and2_1``, and the largest load at sign-off is on one of them
-  (273 fF against 300 fF).
+* The top's pin groups for the partitions' scan ports hold eight bits
+  each against nine chains, so some scan ports stand under the next
+  partition to the east (integration notes, sections 2.4 and 11).
+* Since every clock gate's test enable is ``scan_en``, the partition
+  reads ``test_mode`` nowhere, but the top still feeds the four
+  partition ``test_mode`` pins through the 11 buffers of section 3.3.
 * Top signals on TopMetal1 run east-west, against the kit's preferred
   direction, because the supply bars use that layer.
 * The platform's SRAM Liberty, which sign-off reads, gives the data
-  outputs a load limit of 6.4e-14 pF; the flow repairs against the
+  outputs a load limit of 6.4e-14 pF, and the flow repairs against the
   kit's 0.064 pF.
-* DRC, LVS and the other sign-off groups were not run on these
-  layouts.
+* The drop figures of section 4.4 predate the idle clocking change and
+  the gap-mouth cut. Sign-off was not run on the partition after the
+  cut, and the top was not rebuilt on the partition's new views.

@@ -23,7 +23,7 @@ Filter 0 is thresholded against a recursive clutter map, filters 1 to 7
 against a mean-level CFAR. The top merges the reports onto one 48-bit
 valid/ready port, and a register ring at 25 MHz configures the block.
 The ports, the report words and the ring are given in the interface
-document (doc/interface.rst).
+document.
 
 The RTL is frozen at commit b54c54e. A later RTL change needs a reason
 from a report, a review or a failing test. The changes after the
