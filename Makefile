@@ -141,9 +141,13 @@ picture: layout-top
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power
 # over the blanked sector for the idle check, and the own checks.
+# SIGNOFF_FLAGS=--record renews both levels' rows in runs/signoff.csv
+# after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 	$(MAKE) own-checks check-idle-power views check-views ir-maps

@@ -407,6 +407,18 @@ def trace_chains(layout, chain_count):
             port_net[pin["name"]] = pin["net"]
             ports_of_net.setdefault(pin["net"], []).append(pin["name"])
 
+    # test_mode may reach the output gates through repair buffers
+    test_nets, stack = set(), [port_net.get("test_mode")]
+    while stack:
+        current = stack.pop()
+        if current is None or current in test_nets:
+            continue
+        test_nets.add(current)
+        for component, pin in loads_of_net.get(current, []):
+            master = layout.components.get(component, {}).get("master", "")
+            if pin == "A" and SCAN_BUFFER.match(master) and "inv_" not in master:
+                stack.append(pins_of_component[component].get("X"))
+
     def reach(net):
         """SCD loads and ports reached from a net through buffers, each
         with the parity of the inverters passed on the way."""
@@ -425,7 +437,7 @@ def trace_chains(layout, chain_count):
                     outputs = pins_of_component[component]
                     flip = 1 if "inv_" in master else 0
                     stack.append((outputs.get("X", outputs.get("Y")), parity ^ flip))
-                elif pin == "A" and SCAN_GATE.match(master) and pins_of_component[component].get("B") == port_net.get("test_mode"):
+                elif pin == "A" and SCAN_GATE.match(master) and pins_of_component[component].get("B") in test_nets:
                     stack.append((pins_of_component[component].get("X"), parity))
         return scan_loads, ports
 

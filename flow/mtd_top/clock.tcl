@@ -132,6 +132,58 @@ foreach iterm $sinks {
   dict incr tap_sinks $nearest
 }
 
+# A tap's input net, which two taps may share, also drives trunk
+# buffers and holds at most cluster_size loads in all, so the taps on
+# one net take only as many gates as its free loads can buffer. Gates
+# beyond that go to the next tap east or west with room, nearest first.
+proc net_groups {net} {
+  global bank_gates tap_inputs cluster_size
+  set groups 0
+  for {set index 0} {$index < 4} {incr index} {
+    if {[lindex $tap_inputs $index] eq $net} {
+      incr groups [expr {([llength [dict get $bank_gates $index]] + $cluster_size - 1) / $cluster_size}]
+    }
+  }
+  return $groups
+}
+set net_room {}
+foreach net [lsort -unique $tap_inputs] {
+  set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+  dict set net_room $net [expr {$cluster_size - $loads}]
+}
+for {set index 0} {$index < 4} {incr index} {
+  set net [lindex $tap_inputs $index]
+  while {[net_groups $net] > [dict get $net_room $net]} {
+    set best {}
+    foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$other < 0 || $other > 3} {
+        continue
+      }
+      set other_net [lindex $tap_inputs $other]
+      dict lappend bank_gates $other {0 probe}
+      set fits [expr {$other_net eq $net ? 0 : [net_groups $other_net] <= [dict get $net_room $other_net]}]
+      dict set bank_gates $other [lrange [dict get $bank_gates $other] 0 end-1]
+      if {!$fits} {
+        continue
+      }
+      foreach gate [dict get $bank_gates $index] {
+        set distance [expr {abs([lindex $gate 0] - [lindex $gate_x $other])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $gate]
+        }
+      }
+    }
+    if {$best eq ""} {
+      flow_fail "the taps on [$net getName] have more bank gates than its loads can buffer"
+    }
+    lassign $best distance other gate
+    set remaining [dict get $bank_gates $index]
+    set at [lsearch -exact $remaining $gate]
+    dict set bank_gates $index [lreplace $remaining $at $at]
+    dict lappend bank_gates $other $gate
+  }
+}
+
 # Bank buffers, each at the middle of its run of gates. Their nets
 # take the default rule and layers, as the trees do: on the trunk's
 # rule and layers sign-off put their gates 0.36 ns later than the flow
@@ -206,6 +258,129 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_checked_sdc [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------
+
+# The gated banks' trees are deeper than the taps', which puts each
+# clock's mean arrival 0.6 ns (clk) to 1.9 ns (ring_clk) after the
+# registers at the ports, and sign-off wants those within 0.5 ns and
+# 1.2 ns of it. Each port register that is more than port_lead ahead of
+# its clock's mean takes delay cells on its own leaf until it is not.
+set port_lead        0.25
+set port_delay_cell  sg13g2_dlygate4sd1_1
+set port_delay_limit 8
+set port_final_cell  sg13g2_buf_4
+
+# A register is at a port when its D comes from a timed input, or its Q
+# goes to a timed output, through logic alone. Test, reset and
+# power-good pins carry no port budget.
+set untimed_ports {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk)}
+
+proc is_logic {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match sg13g2_* $name] && ![regexp {dfrbp|dllrq|slgcp} $name]}
+}
+
+proc reaches_port {net direction} {
+  global untimed_ports
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq $direction && ![regexp $untimed_ports [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_logic $inst]} {
+        continue
+      }
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [$input getNet]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isInputSignal]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
+set registers {clk {} ring_clk {}}
+set port_registers {clk {} ring_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [expr {[regexp {^u_ring} [$inst getName]] ? "ring_clk" : "clk"}]
+  dict lappend registers $clock $inst
+  if {[reaches_port [[$inst findITerm D] getNet] INPUT] || [reaches_port [[$inst findITerm Q] getNet] OUTPUT]} {
+    dict lappend port_registers $clock $inst
+  }
+}
+
+set port_delays 0
+for {set step 0} {$step <= $port_delay_limit} {incr step} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {clock members} $registers {
+    set mean [expr {[tcl::mathop::+ {*}[lmap inst $members {clock_arrival $inst}]] / [llength $members]}]
+    foreach inst [dict get $port_registers $clock] {
+      if {[clock_arrival $inst] < $mean - $port_lead} {
+        dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    puts [format "FLOW-TREE: step %d, %s mean arrival %.3f ns, %d of %d port registers early" \
+      $step $clock $mean [llength [concat {*}[dict values [dict filter $early script {net insts} {expr {[lsearch [dict get $port_registers $clock] [lindex $insts 0]] >= 0}}]]]] \
+      [llength [dict get $port_registers $clock]]]
+  }
+  if {[dict size $early] == 0 || $step == $port_delay_limit} {
+    break
+  }
+  dict for {net members} $early {
+    insert_buffer -buffer_cell $port_delay_cell -load_pins [lmap inst $members {get_pins "[$inst getName]/CLK"}] \
+      -buffer_name port_delay_$port_delays -net_name port_delay_net_$port_delays
+    incr port_delays
+  }
+}
+# A delay cell's own output is slow, so the registers behind it take a
+# buffer after the last one, which keeps their clock slew in the limit.
+set port_finals 0
+dict for {clock members} $port_registers {
+  set delayed {}
+  foreach inst $members {
+    set net [[$inst findITerm CLK] getNet]
+    if {[string match port_delay_net_* [$net getName]]} {
+      dict lappend delayed [$net getName] $inst
+    }
+  }
+  dict for {net insts} $delayed {
+    insert_buffer -buffer_cell $port_final_cell -load_pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}] \
+      -buffer_name port_final_$port_finals -net_name port_final_net_$port_finals
+    incr port_finals
+  }
+}
+puts "FLOW-TREE: $port_delays port delay cell(s), $port_finals final buffer(s)"
+detailed_placement
 
 # ------------------------------------------------------------
 # Repair

@@ -349,7 +349,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 pin_group_region bottom 0.065 0.120 $top_chain_ports
 for {set index 0} {$index < 4} {incr index} {
   set ports {}
-  for {set bit [expr {8 + 8 * $index}]} {$bit < [expr {16 + 8 * $index}]} {incr bit} {
+  for {set bit [expr {8 + 9 * $index}]} {$bit < [expr {17 + 9 * $index}]} {incr bit} {
     lappend ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
   }
   set from [expr {($part_x0 + $index * $part_step + 0.80 * $part_width) / $die_width}]

@@ -10,12 +10,14 @@ set reports          [flow_setting FLOW_OUT]
 # Partition slices
 # ------------------------------------------------------------
 
-# The segment stage, lockup latches, input forcing, isolation registers
-# and merge stage of partition k serve that partition alone. They stay
-# in a band at the top of the spine under it, beside its clamps and
-# clock gate, so that the gated trees below their clock gates stay
+# The isolation registers and lockup latches of partition k serve that
+# partition alone. They stay in a band at the top of the spine under
+# it, beside its clamps and clock gate, so that their gated trees stay
 # short. A region holds its own cells only, so each band is as tall as
-# its cells need at slice_fill and the rest of the spine stays open.
+# its cells need at slice_fill, and the rest of the spine stays open to
+# the other top logic: with the segment and merge stages in the bands
+# too, the configuration registers spread over 5 mm and their gated
+# trees came 1.4 ns later than the port registers.
 set slice_fill 0.50
 set block      [ord::get_db_block]
 set units      [$block getDbUnitsPerMicron]
@@ -27,7 +29,7 @@ foreach index {0 1 2 3} {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || ![regexp "^u_(segment|lockup|force|clamp|merge)$index\[./\]" [$inst getName]]} {
+    if {[$inst isFixed] || ![regexp "^u_(lockup|clamp)$index\[./\]" [$inst getName]]} {
       continue
     }
     lappend members $inst
