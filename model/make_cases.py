@@ -1154,6 +1154,52 @@ def top_reset_stopped():
     case.finish()
 
 
+def top_long_stall():
+    case = TopCase("long_stall", "host stall over more ends of CPI than half the merge stage's end count")
+    case.set_scene(MEDIUM)
+    config = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+    case.cpi(0x100, 1)
+
+    # one-cell CPIs with no detections, so only markers wait behind the port
+    quiet = short(0, 0, learn_scans=0, map_on=63, map_off=63, cfar_floor=0xFFFF)
+    case.ring_write(quiet)
+    case.ring_load()
+    case.drain()
+    case.ready_mode(READY_LOW)
+    start = len(case.records)
+    count = 148
+    held = 0
+    for index in range(count):
+        case.cpi(0x110 + 0x10 * index, 10 + index, tail=W)
+        held = max(held, case.stopped[0].outstanding[0])
+
+    # Stage 0 counts its ends of CPI in eight bits and saturates at 255. A
+    # few counts of margin on both sides cover words the model may place one
+    # stage off.
+    if not 132 <= held <= 250:
+        raise ValueError("long_stall: stage 0 holds %d ends of CPI, not between 132 and 250" % held)
+    headers = []
+    index = start
+    while index < len(case.records):
+        headers.append(case.records[index])
+        index += 1 + (case.records[index] & 0xFFFF)
+    if len(headers) != count or any(h & 0xFFFF for h in headers):
+        raise ValueError("long_stall: detections behind the stopped port")
+    flags = [(h >> 16 & 1, h >> 48 & 1) for h in headers]
+    if flags[0] != (0, 0) or (1, 0) not in flags or flags[-1] != (1, 1):
+        raise ValueError("long_stall: the stall does not reach every partition's lost markers")
+    case.ready_mode(READY_ALWAYS)
+    case.ring_write(config)
+    case.ring_load()
+    case.cpi(0xA00, 200)
+    case.cpi(0xA08, 201)
+    case.ring_read(ready=0xF, dropped=True)
+    case.finish()
+
+
 def top_quiet_bad():
     case = TopCase("quiet", "")
     case.set_scene(MEDIUM)
@@ -1521,7 +1567,7 @@ def part_markers_lost():
 TOP = [top_workload, top_backpressure, top_reset_core, top_reset_ring, top_reset_both,
        top_ring_reset_sweep, top_extents, top_map_learning, top_config_mid_cpi, top_pulse_abort,
        top_power_cycle, top_stall_order, top_markers_lost, top_power_glitch, top_header_order, top_reset_stopped,
-       top_window_bound, top_quiet_bad]
+       top_window_bound, top_long_stall, top_quiet_bad]
 PART = [part_workload, part_stop, part_sweep_ends, part_participation, part_clock_gate, part_hysteresis,
         part_markers_lost]
 

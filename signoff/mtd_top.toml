@@ -56,7 +56,7 @@ reason = "scan flops and chains are added by the layout flow"
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's

@@ -23,7 +23,7 @@ mkdir -p "$work"
 # runs; the sign-off bench takes the first twelve top runs, an extra bench the rest
 top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
           config_mid_cpi pulse_abort power_cycle stall_order markers_lost power_glitch header_order
-          reset_stopped window_bound"
+          reset_stopped window_bound long_stall"
 part_runs="workload stop sweep_ends participation clock_gate hysteresis markers_lost"
 
 # bad inputs, run only when named, which must fail
