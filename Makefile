@@ -134,9 +134,11 @@ timing-part: layout-part
 timing-top: layout-top
 	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
-# The README's picture of the routed top, about 760 pixels wide.
+# The README's picture of the routed top, about 760 pixels wide, and
+# the partition's for the physical design document, about 540 wide.
 picture: layout-top
 	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,doc/images/mtd_top.png,9.0)
+	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,doc/images/mtd_part.png,3.0)
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power

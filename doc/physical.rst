@@ -106,6 +106,13 @@ snapped to rows. A column gap of 41.12 um between the map macros of
 rows 2 and 3 joins the north band to the datapath block. The core is
 1610.40 x 2207.52 um and the die 1623.52 x 2222.64 um (aspect 1.37).
 
+The routed partition of the release run is shown below, drawn by
+``make picture`` from its final DEF: the five SRAMs in their two
+columns, the logic bands between them and the supply stripes.
+
+.. image:: images/mtd_part.png
+   :width: 420
+
 2.2 Column gap
 --------------
 

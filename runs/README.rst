@@ -31,6 +31,9 @@ that the stage does not produce.
    part_w12_layout                GDS            +0.92        0            +0.052   24         0      560,945
    top_eco                        GDS            +3.74        0            +0.018   18         0      502,264
    top_signoff                    GDS            +4.26        0            -0.004   24         0      509,605
+   part_route_overflow            GDS            +0.87 est.   0 est.       +0.092   2          0      559,742
+   idle_gating                    GDS            +0.43 est.   0 est.       +0.100   12         0      538,438
+   top_port_skew                  GDS            +2.21        0            +0.049   19         0      533,826
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -62,4 +65,7 @@ DRC is the router's marker count on the final layout.
    ``part_w12_layout.rst``         Partition at W = 12: macro stacking, overflow, wiring rings
    ``top_eco.rst``                 Top limits, shift hold on routes, test_mode feed, bank gates
    ``top_signoff.rst``             Whole sign-off runs of the top, gate-level start-up fix
+   ``part_route_overflow.rst``     Rows cut at the partition's column-gap mouth, limit back to 10
+   ``idle_gating.rst``             Activity gates of the top's banks for the blanked sector
+   ``top_port_skew.rst``           Port registers balanced against the gated trees
    =============================== ==============================================================
