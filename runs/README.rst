@@ -34,6 +34,8 @@ that the stage does not produce.
    part_route_overflow            GDS            +0.87 est.   0 est.       +0.092   2          0      559,742
    idle_gating                    GDS            +0.43 est.   0 est.       +0.100   12         0      538,438
    top_port_skew                  GDS            +2.21        0            +0.049   19         0      533,826
+   release_1_0 part               GDS            +0.79        0            +0.067   2          0      559,742
+   release_1_0 top                GDS            +2.21        0            +0.049   19         0      534,736
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -68,4 +70,5 @@ DRC is the router's marker count on the final layout.
    ``part_route_overflow.rst``     Rows cut at the partition's column-gap mouth, limit back to 10
    ``idle_gating.rst``             Activity gates of the top's banks for the blanked sector
    ``top_port_skew.rst``           Port registers balanced against the gated trees
+   ``release_1_0.rst``             Clean build and whole sign-off of release 1.0
    =============================== ==============================================================
