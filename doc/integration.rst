@@ -17,7 +17,7 @@ supplies share VSS.
 
 Pin and tap positions in this document are read from the final DEF of
 the top (``build/mtd_top/final/mtd_top.def``) of the layout run at
-commit e9ceb4b, from which ``make views`` writes the LEF abstract.
+commit 9ea808a (release 1.0), from which ``make views`` writes the LEF abstract.
 Coordinates are in um from the south-west corner of the die. Budgets
 are those of the top's constraints, which the sign-off configuration
 holds to its locked port limits.
@@ -55,16 +55,16 @@ edge, between y = 81.06 and 212.10 um.
    ================= ===== ===== ============ ============== ================== =======
    Port              Dir   Width Clock        Budget         Position (um)      Layer
    ================= ===== ===== ============ ============== ================== =======
-   ``clk``           in    1     own          11.347 ns      83.58              Metal3
-   ``rst_n``         in    1     none         asynchronous   93.66              Metal3
-   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      115.08             Metal3
-   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      125.16             Metal3
-   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      137.76             Metal3
-   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      139.02 to 164.22   Metal3
-   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      81.06 to 212.10    Metal3
+   ``clk``           in    1     own          11.347 ns      97.44              Metal3
+   ``rst_n``         in    1     none         asynchronous   113.82             Metal3
+   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      111.30             Metal3
+   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      135.24             Metal3
+   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      136.50             Metal3
+   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      120.12 to 156.66   Metal3
+   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      86.10 to 210.84    Metal3
    ``smp_hi_i``      in    16    ``clk``      in 5.1 ns      82.32 to 209.58    Metal3
-   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      86.10 to 204.54    Metal3
-   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      89.88 to 210.84    Metal3
+   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      93.66 to 208.32    Metal3
+   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      84.84 to 212.10    Metal3
    ================= ===== ===== ============ ============== ================== =======
 
 2.3 East edge
@@ -78,8 +78,8 @@ um.
    ================= ===== ===== ============ ============== ================== =======
    Port              Dir   Width Clock        Budget         Position (um)      Layer
    ================= ===== ===== ============ ============== ================== =======
-   ``rpt_data``      out   48    ``clk``      out 4.5 ns     73.50 to 149.10    Metal3
-   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     106.26             Metal3
+   ``rpt_data``      out   48    ``clk``      out 4.5 ns     70.98 to 131.46    Metal3
+   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     132.72             Metal3
    ``rpt_ready``     in    1     ``clk``      in 5.1 ns      110.04             Metal3
    ================= ===== ===== ============ ============== ================== =======
 
@@ -89,10 +89,8 @@ um.
 The ring, test and power-good pins stand in a group near the west
 corner, and the top's own scan ports follow. Partition k uses scan bits
 8+9k to 16+9k (the interface specification, section 7), and most of
-them lie under partition k. The pin groups of the floorplan hold eight
-bits for each partition, so the ninth chain of partition 0 and the
-last two and three chains of partitions 1 and 2 stand under the next
-partition to the east (section 11). Stretches of 30 um centred on each
+them lie under partition k, nine bits in each partition's pin group.
+Stretches of 30 um centred on each
 supply tap are kept free of pins. In ``shift`` every port is timed to
 ``scan_clk`` with budgets of 20 ns in and out, so the table gives the
 functional budget.
@@ -114,18 +112,14 @@ functional budget.
    ``pwr_mtd_ok``      in  1     none         asynchronous   395.04                                 Metal4
    ``scan_in[7:0]``    in  8     ``scan_clk`` held           429.60 to 762.24                       Metal4
    ``scan_out[7:0]``   out 8     ``scan_clk`` 0 outside test 780.96 to 791.04                       Metal4
-   ``scan_in[16:8]``   in  9     ``scan_clk`` held           1542.72 to 1601.76, bit 16 at 2962.56  Metal4
-   ``scan_out[16:8]``  out 9     ``scan_clk`` 0 outside test 1392.96 to 1404.48, bit 16 at 2964.00  Metal4
-   ``scan_in[25:17]``  in  9     ``scan_clk`` held           3041.76 to 3059.04, bits 25:24 at      Metal4
-                                                             4607.04 to 4608.48
-   ``scan_out[25:17]`` out 9     ``scan_clk`` 0 outside test 3030.24 to 3038.88, bits 25:24 at      Metal4
-                                                             4609.92 to 4611.36
-   ``scan_in[34:26]``  in  9     ``scan_clk`` held           4679.04 to 4700.64, bits 34:32 at      Metal4
-                                                             6250.08 to 6252.96
-   ``scan_out[34:26]`` out 9     ``scan_clk`` 0 outside test 4676.16 to 4687.68, bits 34:32 at      Metal4
-                                                             6254.40 to 6257.28
-   ``scan_in[43:35]``  in  9     ``scan_clk`` held           6319.20 to 6330.72, bit 43 at 6078.72  Metal4
-   ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6313.44 to 6336.48                     Metal4
+   ``scan_in[16:8]``   in  9     ``scan_clk`` held           1454.88 to 1571.52                     Metal4
+   ``scan_out[16:8]``  out 9     ``scan_clk`` 0 outside test 1392.96 to 1405.92                     Metal4
+   ``scan_in[25:17]``  in  9     ``scan_clk`` held           3041.76 to 3190.08                     Metal4
+   ``scan_out[25:17]`` out 9     ``scan_clk`` 0 outside test 3028.80 to 3050.40                     Metal4
+   ``scan_in[34:26]``  in  9     ``scan_clk`` held           4681.92 to 4830.24                     Metal4
+   ``scan_out[34:26]`` out 9     ``scan_clk`` 0 outside test 4676.16 to 4693.44                     Metal4
+   ``scan_in[43:35]``  in  9     ``scan_clk`` held           6320.64 to 6339.36                     Metal4
+   ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6314.88 to 6329.28                     Metal4
    =================== === ===== ============ ============== ====================================== =======
 
 A port marked held must not change outside ``shift``. Inside the block
@@ -652,14 +646,8 @@ enables are tested. Outside ``test_mode`` every ``scan_out`` bit is 0.
 11 Open points
 ==============
 
-* The floorplan's pin groups for the partitions' scan ports hold eight
-  bits each, against nine chains for each partition. Bits 16, 25:24
-  and 34:32 stand under the next partition to the east, up to 1.6 mm
-  from the partition's own scan pins, and bits 43:40 are in no group.
-* The positions of section 2 come from the layout run at commit
-  e9ceb4b. The pin placer is free within each group, so the release
-  run can move them, and ``make check-views`` checks the edge of each
-  pin, not its position.
+* ``make check-views`` checks the edge of each pin against the plan,
+  not its position, and the pin placer is free within each group.
 * Capture (``test_mode`` 1, ``scan_en`` 0) is no mode of the
   constraints. Its paths are timed only where they are also
   functional paths, and hold between the core and ring trees in

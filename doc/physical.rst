@@ -261,7 +261,7 @@ pins on the east edge, both within the spine's height. The ring, scan
 clock, scan enable, test mode and power-good pins are on the south
 edge near the west corner, with the top's own scan ports beside them.
 Each partition's scan ports are grouped under that partition's own,
-in groups of eight bits (section 11). The stretches of the south edge
+nine bits a partition. The stretches of the south edge
 under the supply taps are kept free of pins. The positions are given
 in the integration notes, section 2.
 
@@ -313,31 +313,29 @@ of 3.14 ns against 2.507 ns at the far end.
 3.4 Partition slices
 --------------------
 
-The segment stage, lockup latches, input forcing, isolation registers
-and merge stage of partition k (the cells of ``u_segmentk``,
-``u_lockupk``, ``u_forcek``, ``u_clampk`` and ``u_mergek`` that the
-floorplan has not fixed) serve that partition alone. Before global
-placement each group is put in an inclusive region of the spine under
-its partition, beside its clamps and clock gate, so that the gated
-trees below their bank gates stay short. A region holds its own cells
-only, so a region over the whole spine under a partition left no rows
-for the rest of the top. Each band therefore spans the partition's
-width and takes the rows that its cells need at 50% fill, at the top
-of the spine. The bands of the run at commit e9ceb4b are listed below.
+The isolation registers and lockup latches of partition k (the cells
+of ``u_clampk`` and ``u_lockupk`` that the floorplan has not fixed)
+serve that partition alone. Before global placement each group is put
+in an inclusive region of the spine under its partition, beside its
+clamps and clock gate, so that the gated trees below their bank gates
+stay short. A region holds its own cells only, so each band spans the
+partition's width and takes only the rows that its cells need at 50%
+fill, at the top of the spine. With the segment and merge stages in
+the bands too (bands of 18 to 22 rows), placement spread the
+configuration registers over 5 mm of the spine and their gated trees
+came 1.3 to 1.9 ns after the port registers (run record
+``top_port_skew``). The bands of the release run are listed below.
 
-.. table:: Partition slice bands
+.. table:: Partition slice bands, release run
 
-   ========== ========== ============= ====== ===================
-   Band       Cells      Area (um2)    Rows   y (um)
-   ========== ========== ============= ====== ===================
-   ``slice0`` 1,381      54,764        18     147.42 to 215.46
-   ``slice1`` 1,842      65,070        22     132.30 to 215.46
-   ``slice2`` 1,841      65,108        22     132.30 to 215.46
-   ``slice3`` 1,844      65,139        22     132.30 to 215.46
-   ========== ========== ============= ====== ===================
-
-The merge stage of partition 0 has no west link, so its band is
-smaller.
+   ========== ========== ============= ======
+   Band       Cells      Area (um2)    Rows
+   ========== ========== ============= ======
+   ``slice0`` 202        11,853        4
+   ``slice1`` 199        11,821        4
+   ``slice2`` 200        11,830        4
+   ``slice3`` 200        11,830        4
+   ========== ========== ============= ======
 
 4 Power grid
 ============
@@ -448,22 +446,21 @@ its own analysis takes as ideal.
    VSS        1123.52, 3280.64, 5540.48
    ========== ===============================
 
-The static drops of the last whole sign-off runs are listed below.
-They rest on the typical corner and the workload's peak window, with
-the SRAMs seen through their Liberty views only, so they are
-estimates. The top's run predates the idle clocking change and the
-partition's the gap-mouth cut.
+The static drops of the release run (commit 9ea808a) are listed
+below. They rest on the typical corner and the workload's peak
+window, with the SRAMs seen through their Liberty views only, so they
+are estimates.
 
-.. table:: Static drop of the last runs
+.. table:: Static drop of the release run
 
    ========== ========== ============ ======================================
    Level      Net        Drop         Run
    ========== ========== ============ ======================================
-   mtd_top    VDD_AO     0.256%       ``mtd_top-peak``, commit 6d9057f
-   mtd_top    VDD_MTD    0.183%       ``mtd_top-peak``, commit 6d9057f
-   mtd_top    VSS        0.265%       ``mtd_top-peak``, commit 6d9057f
-   mtd_part   VDD        0.020%       ``mtd_part``, commit ca01f4f
-   mtd_part   VSS        0.023%       ``mtd_part``, commit ca01f4f
+   mtd_top    VDD_AO     0.184%       ``mtd_top-peak``, commit 9ea808a
+   mtd_top    VDD_MTD    0.188%       ``mtd_top-peak``, commit 9ea808a
+   mtd_top    VSS        0.233%       ``mtd_top-peak``, commit 9ea808a
+   mtd_part   VDD        0.081%       ``mtd_part``, commit 9ea808a
+   mtd_part   VSS        0.027%       ``mtd_part``, commit 9ea808a
    ========== ========== ============ ======================================
 
 ``make ir-maps`` (``scripts/ir_maps.py``) draws a map of each net from
@@ -471,7 +468,7 @@ the voltage files of the sign-off runs into ``doc/images``
 (``ir_mtd_top_VSS.png`` and so on) and checks the sum of the two
 levels on each rail at 1.25 times the peak load against 2%. VDD_MTD
 continues inside the partition as its VDD. With the figures above the
-largest sum is (0.265 + 0.023) x 1.25 = 0.36% on VSS. ``make
+largest sum is (0.188 + 0.081) x 1.25 = 0.34% on VDD_MTD. ``make
 ir-maps-bad`` runs it on a run whose far corner sags by 30 mV and
 passes only if it fails there. The top's VSS map is shown below.
 
@@ -588,8 +585,20 @@ behind each gate. A bank's registers then see one tree after the
 trunk, as the other registers do. As sinks of the tap trees the gates
 had put the banks' registers up to 0.8 ns after the rest, and the
 port registers 0.62 ns before the mean arrival, against the limit of
-0.5 ns. The run at commit e9ceb4b built 18 trunk buffers and 9 bank
-buffers.
+0.5 ns. Two taps may share an input net, which drives trunk buffers
+too, so a tap takes only as many gates as the net's free loads can
+buffer, and the rest go to the next tap with room. The release run
+built 18 trunk buffers and 9 bank buffers.
+
+The gated trees are still deeper than the tap trees, which puts the
+mean arrival of each clock after the registers at the ports. After the
+tree, each register whose D comes from a timed input, or whose Q
+reaches a timed output, through logic alone, and that lies more than
+0.25 ns ahead of its clock's mean, takes delay cells on a leaf of its
+own, with a buffer after the last for slew. In the release run the 79
+sample input registers took one delay cell a leaf and the three early
+ring registers five, 26 delay cells and 18 buffers in all (run record
+``top_port_skew``).
 
 In a blanked sector every bank gate stays closed (the specification,
 section 3.9), so each tree below a gate stops with it. The trunk, the
@@ -877,9 +886,6 @@ with a bad case that must fail.
 * The top's tree does not balance against the partitions' insertion
   delay, so the partition registers clock about 1.6 ns after the top
   registers. Paths out of a partition lose that much setup.
-* The top's pin groups for the partitions' scan ports hold eight bits
-  each against nine chains, so some scan ports stand under the next
-  partition to the east (integration notes, sections 2.4 and 11).
 * Since every clock gate's test enable is ``scan_en``, the partition
   reads ``test_mode`` nowhere, but the top still feeds the four
   partition ``test_mode`` pins through the 11 buffers of section 3.3.
@@ -888,6 +894,6 @@ with a bad case that must fail.
 * The platform's SRAM Liberty, which sign-off reads, gives the data
   outputs a load limit of 6.4e-14 pF, and the flow repairs against the
   kit's 0.064 pF.
-* The drop figures of section 4.4 predate the idle clocking change and
-  the gap-mouth cut. Sign-off was not run on the partition after the
-  cut, and the top was not rebuilt on the partition's new views.
+* The partition's VDD drop rose from 0.020% to 0.081% between the runs
+  before and after the gap-mouth cut, which removed the rails under the
+  two stripes beside the gap. The rise was not traced further.
