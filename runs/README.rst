@@ -70,5 +70,6 @@ DRC is the router's marker count on the final layout.
    ``part_route_overflow.rst``     Rows cut at the partition's column-gap mouth, limit back to 10
    ``idle_gating.rst``             Activity gates of the top's banks for the blanked sector
    ``top_port_skew.rst``           Port registers balanced against the gated trees
+   ``top_mutants.rst``             Rounds of sharper tests against the top's mutant bar
    ``release_1_0.rst``             Clean build and whole sign-off of release 1.0
    =============================== ==============================================================
