@@ -19,7 +19,7 @@ annotate
 report_parasitic_annotation > $out/annotation.rpt
 
 # constraints
-# The helper measures the tree only once clock_tree_built is set, as in sign-off.
+# The budget procedures measure the tree only once clock_tree_built is set, as in sign-off.
 set ::clock_tree_built 1
 foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
     set ::$name $value
@@ -27,7 +27,7 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
 }
 # At the top's sign-off the partitions are timing models, so the top's
 # port budgets are measured against its own registers. The flat run
-# keeps that reference: each time the sign-off helpers are read, their
+# keeps that reference: each time sign-off's budget procedures are read, their
 # list of registers leaves out the partitions'.
 proc keep_top_registers {} {
     catch {rename ::clock_arrival::latencies_all {}}
@@ -56,7 +56,7 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 write_sdc -no_timestamp -digits 6 effective.sdc
 
-# A net's reduced model is kept from the helper's arrival search, so the SPEF is read again.
+# A net's reduced model is kept from the arrival search of the budgets, so the SPEF is read again.
 annotate
 
 # slack
@@ -112,7 +112,7 @@ foreach part $parts {
 
 # clock insertion delay
 # Each register clock pin and each first cell behind a partition's clock pin gets the mean of its
-# early and late arrival, the measure that sign-off's helper takes of the tree.
+# early and late arrival, the measure that sign-off's budget procedures take of the tree.
 set latency [open latency.tsv w]
 set seconds_to_ns 1e9
 dict for {clock pins} [::clock_arrival::latencies $macros] {
