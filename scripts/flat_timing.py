@@ -15,7 +15,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-MODES         = ("func", "standby", "shift")
+MODES         = ("func", "standby", "shift", "capture")
 PARTS         = ("u_part0", "u_part1", "u_part2", "u_part3")
 SRAM          = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 CORNERS       = {

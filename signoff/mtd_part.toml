@@ -26,13 +26,13 @@ output_ns = [0.0, 6.808]
 
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name    = ["*"]
-modes   = ["func", "shift"]
+modes   = ["func", "shift", "capture"]
 driver  = "sg13g2_buf_2"
 load_ff = 20.0
 
@@ -43,6 +43,10 @@ sdc  = ["constraints/mtd_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mtd_part.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mtd_part.capture.sdc"]
 
 # scan
 # Chains are stitched by the layout flow after global placement, so the

@@ -43,6 +43,10 @@ sdc  = ["constraints/mtd_top.standby.sdc"]
 name = "shift"
 sdc  = ["constraints/mtd_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mtd_top.capture.sdc"]
+
 # scan
 # Chains are stitched by the layout flow after global placement; the
 # RTL ties the top's own scan outputs to 0.
