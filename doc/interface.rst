@@ -113,7 +113,8 @@ uses its own window alone.
 at a rising edge of ``clk`` at which ``rpt_valid`` and ``rpt_ready``
 are both 1. ``rpt_data`` does not change while ``rpt_valid`` is 1 and
 ``rpt_ready`` is 0. ``rpt_valid`` is 0 while the core domain is in
-reset and in the first cycle after it.
+reset and in the first cycle after it. While ``rpt_valid`` is 0 the
+value of ``rpt_data`` is undefined and must be ignored by the host.
 
 4.2 Report words
 ----------------
