@@ -13,6 +13,7 @@ TOP_NETLIST  ?= $(TOP_SYNTH)/mtd_top.v
 PART_LAYOUT_SDC ?= constraints/mtd_part.func.sdc
 TOP_LAYOUT_SDC  ?= constraints/mtd_top.func.sdc
 TOP_SHIFT_SDC   ?= constraints/mtd_top.shift.sdc
+TOP_CAPTURE_SDC ?= constraints/mtd_top.capture.sdc
 
 # Placement stages hash the scripts that they run; each later stage
 # hashes its own step and the common files (stage_files).
@@ -163,7 +164,7 @@ place-top:     $(TOP_LAYOUT)/3_place.done
 cts-top:       $(TOP_LAYOUT)/4_cts.odb
 grt-top:       $(TOP_LAYOUT)/5_1_grt.odb
 route-top:     $(TOP_LAYOUT)/5_2_route.odb
-eco-top:       $(TOP_LAYOUT)/5_4_shift.odb
+eco-top:       $(TOP_LAYOUT)/5_5_capture.odb
 final-top:     $(TOP_FINAL)/mtd_top.gds
 layout-top:    final-top
 
@@ -186,27 +187,34 @@ $(TOP_LAYOUT)/3_place.done: $(TOP_LAYOUT)/2_floorplan.odb
 TOP_LATE = FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_VIEWS=$(PART_VIEWS)
 
 $(TOP_LAYOUT)/%.sha256: FORCE
-	$(call stamp,$@,$(call stage_files,mtd_top,setup $(TOP_STEP_$*)),$* $(TOP_LATE) $(TOP_SHIFT_SDC) $(LAYOUT_THREADS))
+	$(call stamp,$@,$(call stage_files,mtd_top,setup $(TOP_STEP_$*)),$* $(TOP_LATE) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(LAYOUT_THREADS))
 
 TOP_STEP_4_cts     := clock
-TOP_STEP_4_1_shift := shift_hold
+TOP_STEP_4_1_shift   := ring_delay test_hold
+TOP_STEP_4_2_capture := test_hold
 TOP_STEP_5_1_grt   := global_route
 TOP_STEP_5_2_route := route
 TOP_STEP_5_3_eco   := eco
-TOP_STEP_5_4_shift := shift_eco
-TOP_STEP_6_final   := final
+TOP_STEP_5_4_shift   := test_eco
+TOP_STEP_5_5_capture := test_eco
+TOP_STEP_6_final     := final
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.done $(TOP_LAYOUT)/4_cts.sha256
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_cts,3_place,setup clock,4_cts,$(TOP_LATE))
 	$(call layout_picture,$(TOP_LEFS),$(TOP_LAYOUT)/4_cts.def,$(TOP_LAYOUT)/4_cts.png)
 
-# Hold in shift is repaired in a run of its own on the shift SDC.
+# Hold in each test mode is repaired in a run of its own on that mode's
+# SDC, shift first with the ring tree's delay, then capture.
 $(TOP_LAYOUT)/4_1_shift.odb: $(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_1_shift.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_1_shift,4_cts,setup shift_hold,4_1_shift,\
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_1_shift,4_cts,setup $(TOP_STEP_4_1_shift),4_1_shift,\
 	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1)
 
-$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_1_shift.odb $(TOP_LAYOUT)/5_1_grt.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_grt,4_1_shift,setup global_route,5_1_grt,\
+$(TOP_LAYOUT)/4_2_capture.odb: $(TOP_LAYOUT)/4_1_shift.odb $(TOP_LAYOUT)/4_2_capture.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_2_capture,4_1_shift,setup $(TOP_STEP_4_2_capture),4_2_capture,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_CAPTURE_SDC) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_2_capture.odb $(TOP_LAYOUT)/5_1_grt.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_grt,4_2_capture,setup global_route,5_1_grt,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
 
 $(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(TOP_LAYOUT)/5_2_route.sha256
@@ -217,14 +225,18 @@ $(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_3_eco.sha
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_3_eco,5_2_route,setup eco,5_3_eco,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
 
-# Hold and limits in shift are repaired once more on the routed
-# database, in a run of its own on the shift SDC.
+# Hold and limits in each test mode are repaired once more on the
+# routed database, in runs of their own on the test modes' SDCs.
 $(TOP_LAYOUT)/5_4_shift.odb: $(TOP_LAYOUT)/5_3_eco.odb $(TOP_LAYOUT)/5_4_shift.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_4_shift,5_3_eco,setup shift_eco,5_4_shift,\
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_4_shift,5_3_eco,setup $(TOP_STEP_5_4_shift),5_4_shift,\
 	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1)
 
-$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_4_shift.odb $(TOP_LAYOUT)/6_final.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),none,5_4_shift,setup final,6_final,\
+$(TOP_LAYOUT)/5_5_capture.odb: $(TOP_LAYOUT)/5_4_shift.odb $(TOP_LAYOUT)/5_5_capture.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_5_capture,5_4_shift,setup $(TOP_STEP_5_5_capture),5_5_capture,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_CAPTURE_SDC) FLOW_CLOCKS_BUILT=1)
+
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_5_capture.odb $(TOP_LAYOUT)/6_final.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),none,5_5_capture,setup final,6_final,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1 FLOW_FINAL=$(TOP_FINAL))
 	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,$(TOP_LAYOUT)/6_final.png)
 

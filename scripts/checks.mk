@@ -152,3 +152,23 @@ check-bench-bad:
 	$(call expect_fault,bench_lost_top,bash tb/run_bench.sh verilator top markers_lost_bad)
 	$(call expect_fault,bench_quiet,bash tb/run_bench.sh verilator top quiet_bad)
 	$(call expect_fault,bench_lost_part,bash tb/run_bench.sh verilator part markers_lost_bad)
+
+# ------------------------------------------------------------
+# Cell reports
+# ------------------------------------------------------------
+
+# Cell classes, growth and utilization of both levels, and the top's
+# delay and hold cells by the stage that added them and the pins that
+# they serve. Both scripts stop on an input that they cannot read.
+.PHONY: cell-report cell-report-bad
+
+cell-report:
+	python3 scripts/cell_classes.py --block mtd_part $(BUILD)
+	python3 scripts/cell_classes.py --block mtd_top $(BUILD)
+	python3 scripts/delay_cells.py --netlist $(BUILD)/mtd_top/final/mtd_top.v --layout $(BUILD)/mtd_top/layout \
+	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef --csv $(CHECKS)/delay_cells.csv
+
+cell-report-bad:
+	! python3 scripts/cell_classes.py --block mtd_part $(BUILD) --final-def tests/cases/cell_classes_bad.def
+	! python3 scripts/delay_cells.py --netlist tests/cases/delay_cells_bad.v --layout $(BUILD)/mtd_top/layout \
+	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef

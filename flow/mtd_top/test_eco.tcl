@@ -1,22 +1,23 @@
 # ============================================================
-# shift_eco.tcl : scan shift repair of the routed mtd_top
+# test_eco.tcl : test mode repair of the routed mtd_top
 # ============================================================
 
 set hold_margin  0.10
 set setup_margin 0.0
 set limit_margin 15
 set reports      [flow_setting FLOW_OUT]
+set stage        [flow_setting FLOW_STAGE]
 
 # ------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------
 
-# This run reads the shift SDC. The functional repairs before it never
-# time the scan hops between the two trees, and leave the nets that
+# This run reads a test mode's SDC. The functional repairs before it
+# never time the paths between the two trees, and leave the nets that
 # test_mode holds still in the functional mode (the scan outputs of the
-# partitions) to this run.
+# partitions) to these runs.
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-report_stage $reports 5_4_before
+report_stage $reports ${stage}_before
 
 # ------------------------------------------------------------
 # Limits with margin
@@ -26,7 +27,7 @@ repair_limits_routed $limit_margin
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # ------------------------------------------------------------
-# Hold in shift
+# Hold in test mode
 # ------------------------------------------------------------
 
 repair_routed_timing \
@@ -39,12 +40,12 @@ repair_routed_timing \
   -design_args  [list -cap_margin $limit_margin -slew_margin $limit_margin]
 
 finish_route
-reroute_wiring_faults $reports/5_4_wiring.rpt
+reroute_wiring_faults $reports/${stage}_wiring.rpt
 
 # ------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------
 
-report_route_checks $reports 5_4_shift
+report_route_checks $reports $stage
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-report_stage $reports 5_4_shift
+report_stage $reports $stage
