@@ -91,9 +91,9 @@ corner, and the top's own scan ports follow. Partition k uses scan bits
 8+9k to 16+9k (the interface specification, section 7), and most of
 them lie under partition k, nine bits in each partition's pin group.
 Stretches of 30 um centred on each
-supply tap are kept free of pins. In ``shift`` every port is timed to
-``scan_clk`` with budgets of 20 ns in and out, so the table gives the
-functional budget.
+supply tap are kept free of pins. In ``shift`` and ``capture`` every
+port is timed to ``scan_clk`` with budgets of 20 ns in and out, so the
+table gives the functional budget.
 
 .. table:: South edge pins
 
@@ -122,7 +122,7 @@ functional budget.
    ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6314.88 to 6329.28                     Metal4
    =================== === ===== ============ ============== ====================================== =======
 
-A port marked held must not change outside ``shift``. Inside the block
+A port marked held must not change outside scan test. Inside the block
 it is timed as an asynchronous input.
 
 2.5 North edge
@@ -231,7 +231,7 @@ The legal states of the supplies are listed below.
    ========= ======== ========= ===== ==========================================
    State     VDD_AO   VDD_MTD   VSS   Use
    ========= ======== ========= ===== ==========================================
-   run       1.2 V    1.2 V     0 V   ``func`` and ``shift``
+   run       1.2 V    1.2 V     0 V   ``func``, ``shift`` and ``capture``
    standby   1.2 V    off       0 V   ``standby``
    ========= ======== ========= ===== ==========================================
 
@@ -504,7 +504,13 @@ The SDC files are arranged by mode, as below. Each sources
    ``func``    ``constraints/mtd_top.func.sdc``       ``constraints/mtd_part.func.sdc``
    ``standby`` ``constraints/mtd_top.standby.sdc``    none, the domain is off
    ``shift``   ``constraints/mtd_top.shift.sdc``      ``constraints/mtd_part.shift.sdc``
+   ``capture`` ``constraints/mtd_top.capture.sdc``    ``constraints/mtd_part.capture.sdc``
    =========== ====================================== =========================================
+
+``shift`` and ``capture`` differ only in ``scan_en``. In ``capture``
+the core, gated bank and ring trees are one clock, so the SDC has no
+clock groups and no false paths between them, and every port is
+budgeted 20 ns against ``scan_clk``.
 
 9 Timing budgets
 ================
@@ -526,18 +532,20 @@ below, which the chip must provide.
                         0.341 ns setup and 0.050 ns hold uncertainty of the constraints
    ``ring_clk``         40 ns (25 MHz), uncertainty 1.2 ns setup and 0.05 ns hold,
                         asynchronous to ``clk``
-   ``scan_clk``         50 ns (20 MHz) in ``shift`` only, uncertainty 1.5 ns and 0.05 ns
+   ``scan_clk``         50 ns (20 MHz) in ``shift`` and ``capture`` only, uncertainty 1.5 ns
+                        and 0.05 ns
    Sample inputs        ``smp_*`` and ``rpt_ready`` settle at most 5.1 ns after the ``clk`` edge
                         and change no earlier than the edge
    Report outputs       The receiver of ``rpt_valid`` and ``rpt_data`` takes at most 4.5 ns
                         before the next ``clk`` edge
    Ring                 ``ring_in``, ``ring_en`` and ``ring_load`` settle at most 20 ns after
                         the ``ring_clk`` edge, and the receiver of ``ring_out`` takes at most 20 ns
-   Shift                Every port 20 ns in and 20 ns out against ``scan_clk``
+   Scan test            Every port 20 ns in and 20 ns out against ``scan_clk``, in ``shift``
+                        and ``capture``
    Resets               ``rst_n`` and ``ring_rst_n`` as in section 7
    ``pwr_mtd_ok``       As in section 6.3
    ``test_mode``        Static, 0 in ``func`` and ``standby``
-   Scan inputs          ``scan_en`` and ``scan_in`` held still outside ``shift``
+   Scan inputs          ``scan_en`` and ``scan_in`` held still outside scan test
    Supplies             All 16 taps connected, VDD_AO and VDD_MTD at 1.2 V
    ==================== ===========================================================================
 
@@ -558,7 +566,7 @@ period. The shares are listed below.
    ``smp_*``, ``rpt_ready`` (in)      ``clk``      5.1 ns       45%
    ``rpt_valid``, ``rpt_data`` (out)  ``clk``      4.5 ns       40%
    ``ring_*`` (in and out)            ``ring_clk`` 20 ns        50%
-   Every port (``shift``)             ``scan_clk`` 20 ns        40%
+   Every port (scan test)             ``scan_clk`` 20 ns        40%
    Partition ports, in and out        ``clk``      6.808 ns     60%, partition 40%
    ================================== ============ ============ ==================
 
@@ -648,7 +656,3 @@ enables are tested. Outside ``test_mode`` every ``scan_out`` bit is 0.
 
 * ``make check-views`` checks the edge of each pin against the plan,
   not its position, and the pin placer is free within each group.
-* Capture (``test_mode`` 1, ``scan_en`` 0) is no mode of the
-  constraints. Its paths are timed only where they are also
-  functional paths, and hold between the core and ring trees in
-  capture is not timed.

@@ -59,7 +59,7 @@ them is listed in section 3.7.
 2.2 Modes
 ---------
 
-The design is timed and tested in three modes.
+The design is timed and tested in four modes.
 
 .. table:: Modes
 
@@ -69,9 +69,11 @@ The design is timed and tested in three modes.
    ``func``    top, partition ``test_mode`` 0, VDD_MTD on
    ``standby`` top            ``test_mode`` 0, VDD_MTD off, ``pwr_mtd_ok`` 0
    ``shift``   top, partition ``test_mode`` 1, ``scan_en`` 1, every flip-flop on ``scan_clk``
+   ``capture`` top, partition ``test_mode`` 1, ``scan_en`` 0, every flip-flop on ``scan_clk``
    =========== ============== =======================================================
 
-In ``shift`` VDD_MTD is on. ``test_mode`` bypasses the reset
+In ``shift`` and ``capture`` VDD_MTD is on, and the core and ring trees
+carry the one clock ``scan_clk``. ``test_mode`` bypasses the reset
 synchronizers, releases the partition reset, opens the clamps and
 stops the forcing of partition inputs, so that no scanned register of
 ``mtd_power_ctrl`` can disturb a partition chain.
