@@ -51,11 +51,11 @@ platform's layer values and extracted with its pattern rules.
    ``place-top``       Partition slice bands, placement, stitching, port buffers,
                        repair, floorplan check
    ``cts-top``         Clock trunk and trees, SDC read again, setup and hold repair
-   ``grt-top``         Ring tree delay and hold repair in shift, global route,
-                       antenna repair
+   ``grt-top``         Ring tree delay, hold repair in shift and in capture, global
+                       route, antenna repair
    ``route-top``       Detailed route
    ``eco-top``         Repair on extracted wires of the routed database, first in
-                       the functional mode, then in shift
+                       the functional mode, then in shift and in capture
    ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
    ``layout-top``      ``final-top``
    ``views``           Hand-off views of both levels, the top's LEF abstract and
