@@ -180,7 +180,7 @@ listed below.
    ==== ======== ========================================================= ============================================================= ==============================
    ID   Severity Failing case                                              Fix                                                           Covered by
    ==== ======== ========================================================= ============================================================= ==============================
-   C1   medium   The partition's port description still said that every   Interface section 6.3 gives ``lost`` at bit 46                Partition ``markers_lost``
+   C1   medium   The partition's port description still said that every    Interface section 6.3 gives ``lost`` at bit 46                Partition ``markers_lost``
                  bit of a marker but kind and azimuth is 0
    C2   low      A domain cut while a partition's isolation gate is        The partition status fields read 0 while ``isolated`` is 1    ``power_cycle``, ``power_glitch``
                  closed leaves the old ready, learning and dropped values
@@ -194,6 +194,57 @@ listed below.
                                                                            that opens in a blanked CPI
    C5   low      A fall of ``pwr_mtd_ok`` narrower than the catcher's      The interface asks for falls of at least 2 ns                 Interface section 9
                  minimum reset pulse can pass the clamps uncaught
-   C6   low      The specification cited a design review section that     The citation names sections 2.6 and 2.7                       \-
+   C6   low      The specification cited a design review section that      The citation names sections 2.6 and 2.7                       \-
                  did not exist
+   ==== ======== ========================================================= ============================================================= ==============================
+
+2.8 Review of the test-mode clock change
+----------------------------------------
+
+The ring tree's delay in test mode was changed to balance the holding
+registers against the core's shadow registers at the fast corner, and
+hold repair was added in the capture mode. The change was reviewed
+against the constraints and sign-off limits by working the path
+classes that touch the ring tree in both test modes at both corners
+on a trial layout: holding to shadow, status to ring status, ring
+status to ring configuration, the ring ports, scan hops between the
+trees, lockup latches, both synchronizers, resets held by case
+analysis, port skew, pulse width and clock slew. Ring status to ring
+configuration, ``ring_out``, the lockup latches, the request
+synchronizer, the held resets, the spread within a bank (0.04 ns),
+pulse width and clock slew (49.8 ps against 150 ps) were found sound.
+The findings are listed below.
+
+.. table:: Review of the test-mode clock change
+
+   ==== ======== ========================================================= ============================================================= ==============================
+   ID   Severity Failing case                                              Fix                                                           Covered by
+   ==== ======== ========================================================= ============================================================= ==============================
+   T1   high     Eleven delay cells leave the ring's status registers      The delay loop stops before the estimated skew of the status  Sign-off clocks, port skew in
+                 0.119 ns under the 1.5 ns port skew limit at the slow     registers would pass 1.30 ns                                  shift and capture
+                 corner, and a 29 ps drift of the estimate adds a twelfth,
+                 which gave 1.509 ns in a trial
+   T2   medium   The loop compares early arrivals, while hold compares     None: a hold-slack target needs three more cells, which T1's  Sign-off hold;
+                 the launch's early with the capture's late arrival, and   cap forbids, so the shift stage's cells stay on these paths   ``make cell-report``
+                 the derates take 0.154 ns of the lead. The shift stage
+                 still put about 420 delay cells on shadow D pins that
+                 the final layout does not need (+0.172 ns without them)
+   T3   medium   The placement estimate puts the core trunk 0.23 ns late   The routed test-mode repairs (``5_4_shift``, ``5_5_capture``) Sign-off hold in shift and
+                 and the ring 0.07 ns late against the final layout. Were  work on extracted wires with a 0.10 ns margin; the bias is    capture
+                 the bias reversed, every holding bit would miss hold by   recorded in run record ``top_capture``
+                 about 0.15 ns until the routed repair
+   T4   medium   With the ring later, paths into the ring bind at the      Section 6.4 of the physical design now names paths into the   Sign-off hold, slow corner
+                 slow corner (``ring_en`` to ring status -1.18 ns before   ring as the ones that need cells
+                 repair), and the physical design still called hops into
+                 the ring safe
+   T5   medium   Sign-off hold is +0.026 ns on ``scan_in[7]`` to a         None beyond the routed repair: the same trunk bias moves the  Sign-off hold
+                 holding register's scan input, where the flow read at     reference of the port budgets; the path passes
+                 least 0.100 ns
+   T6   medium   The shift stage counts port budgets from the mean before  Tried: reading the SDC again after the delay moved the pads   Run record ``top_capture``
+                 the ring delay, and the capture stage padded 45 of 48     into the shift stage, added 433 instances and cost 0.3 ns of
+                 ``rpt_data`` bits, so the functional output setup on      functional setup, so it was not kept
+                 ``rpt_data`` fell from 5.02 to 4.53 ns
+   T7   low      Shift and capture gave the same worst slacks in all 24    Kept: the capture stage found 51 endpoints that shift had not Sign-off hold in capture
+                 sign-off figures, so the capture repair stages seemed to  repaired, output ports whose clock-to-output arc is faster
+                 add nothing                                               with the scan enable low
    ==== ======== ========================================================= ============================================================= ==============================

@@ -1,5 +1,5 @@
 ================================================================
-part_w12_layout: partition at W = 12, macro stacking and overflow
+part_w12_layout: partition at W = 12, macro stacks and overflow
 ================================================================
 
 1 Runs
