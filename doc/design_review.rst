@@ -242,7 +242,7 @@ The findings are listed below.
                  least 0.100 ns
    T6   medium   The shift stage counts port budgets from the mean before  Tried: reading the SDC again after the delay moved the pads   Run record ``top_capture``
                  the ring delay, and the capture stage padded 45 of 48     into the shift stage, added 433 instances and cost 0.3 ns of
-                 ``rpt_data`` bits, so the functional output setup on      functional setup, so it was not kept
+                 ``rpt_data`` bits, so the functional output setup on      functional setup, so it was not kept and the pads stay
                  ``rpt_data`` fell from 5.02 to 4.53 ns
    T7   low      Shift and capture gave the same worst slacks in all 24    Kept: the capture stage found 51 endpoints that shift had not Sign-off hold in capture
                  sign-off figures, so the capture repair stages seemed to  repaired, output ports whose clock-to-output arc is faster
