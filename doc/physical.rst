@@ -649,34 +649,74 @@ The tree builder's report and the flow's skew report of each stage
 folder. The clock latency, skew and insertion delay of the release
 run are in the README, section Targets and results.
 
-6.4 Hold in shift
------------------
+6.4 Hold in test modes
+----------------------
 
-In shift both trees carry ``scan_clk``, and the ring tree, far shorter
-than the core tree, clocks earlier. Three measures keep the shift mode
-from paying for it in hold cells.
+In ``shift`` and ``capture`` both trees carry ``scan_clk``, and the ring
+tree, far shorter than the core tree, would clock earlier. Three
+measures keep the test modes from paying for it in hold cells.
 
-* The scan chains only hop from a core register to a ring register
-  (section 5.1), which is safe for hold and costs setup only at the
-  50 ns scan period.
-* The shift stage (``4_1_shift``, on the shift SDC) puts delay cells
+* The shift stage (``4_1_shift``) puts delay cells
   (``sg13g2_dlygate4sd1_1``, at most 16) after ``u_ring_clk_mux``
-  until the ring registers' mean clock arrival reaches that of the
-  core registers at the slow corner. The functional mode does not see
-  this delay, because ``clk`` and ``ring_clk`` keep no hold relation
-  there, and the ring port budgets follow the tree.
+  until the mean early clock arrival of the 428 holding registers
+  reaches that of the 428 shadow registers in ``u_config``, which they
+  load with no logic between. The early arrival is that of the fast
+  corner, where this hold binds. Delay cells slow down more than the
+  core's buffers towards the slow corner (2.6 times against 2.2), so
+  a balance at the slow corner, as before release 1.1, left the ring
+  74 ps early at the fast corner and cost 845 delay cells on these 428
+  paths. The loop also stops before the ring's status registers,
+  which are port registers, pass an estimated skew of 1.30 ns against
+  the mean arrival at the slow corner, since sign-off allows 1.5 ns
+  and read 1.38 ns where the estimate read 1.27 ns.
+* The scan chains only hop from a core register to a ring register
+  (section 5.1). With the ring balanced late these hops, like every
+  path into the ring (``ring_en`` into the status registers, the status
+  snapshot), are where hold binds in test mode, at the slow corner
+  too, and the test-mode repairs pad them.
 * The lockup latches give every partition chain head half a scan
   period of hold (section 5.2).
 
-The stage then repairs the nets that ``test_mode`` holds still in
-the functional mode, such as the partitions' scan outputs through
-their AND gates, against their limits, and repairs hold on the shift
-SDC. It holds its cells with dont_touch, since the repairs that
-follow up to the routed database run in the functional mode alone
-and would size them down. After the functional ECO of the routed
-database a second ECO on the shift SDC (``shift_eco.tcl``, stage
-``5_4_shift``) repairs hold with a margin of 0.10 ns and the limits
-once more on extracted wires (section 8.2).
+The functional mode does not see the ring delay, because ``clk`` and
+``ring_clk`` keep no hold relation there, and the ring port budgets
+count from the ring registers' own mean arrival.
+
+The repairs run in the modes listed below. The scan flip-flop's D hold
+check in the kit's Liberty does not depend on the scan enable, so the
+shift stages time and repair the capture paths between registers as
+well. The capture stages run after them for what only capture times:
+clock-gate enables that follow their own logic, and the faster
+clock-to-output arc with the scan enable low, which the output ports
+need. The test-mode stages hold their cells with dont_touch, since the
+functional repairs that follow would size them down.
+
+.. table:: Timing repair by stage and mode
+
+   ================= ============ ============ ====== ================================================
+   Stage             Mode         Parasitics   Margin Repairs
+   ================= ============ ============ ====== ================================================
+   ``4_cts``         ``func``     placement    0.10   setup and hold, limits with 15% margin; scan
+                                                      inputs are timed on ``clk``, as ``scan_en`` is
+                                                      free in this SDC
+   ``4_1_shift``     ``shift``    placement    0.10   ring delay, then limits and hold
+   ``4_2_capture``   ``capture``  placement    0.10   limits and hold
+   ``5_1_grt``       ``func``     global route 0.10   limits, setup and hold
+   ``5_3_eco``       ``func``     extracted    0.05   limits, setup and hold, in rounds
+   ``5_4_shift``     ``shift``    extracted    0.10   limits and hold, in rounds
+   ``5_5_capture``   ``capture``  extracted    0.10   limits and hold, in rounds
+   ================= ============ ============ ====== ================================================
+
+The partition has no test-mode stage. Its one clock pin carries
+``clk`` or ``scan_clk`` through the same tree, so the functional
+repairs, with ``scan_en`` free, cover its shift and capture paths.
+
+The placement estimate reads the core trunk about 0.23 ns later than
+the final extraction at the fast corner, and the ring tree about
+0.07 ns later, because the trunk runs on the upper metals at double
+width. The shift stage therefore sees holding and shadow balanced and
+still pads the holding-to-shadow paths, which on the final layout have
+0.17 ns of hold slack without their cells (run record
+``top_capture``).
 
 7 Placement
 ===========
@@ -756,9 +796,9 @@ rules, so a net at 91% of its limit in the flow failed there (the Q
 of ``u_config.active[73]``, 305 fF against 300 fF). Each ECO
 therefore starts with repair_design at the 15% margin on the
 extracted wires, legalizes the new and resized cells with the others
-locked, and routes the changed nets. The shift ECO repeats both steps
-on the shift SDC, because the functional one never times the scan
-hops between the two trees.
+locked, and routes the changed nets. The shift and capture ECOs
+repeat both steps on their own SDCs, because the functional one never
+times the paths between the two trees.
 
 8.3 Fill
 --------
