@@ -178,6 +178,20 @@ built is 52.8%.
    Row area as built              988,066 um2
    ============================== ================
 
+The 6% allowance of step 1 is small against what repair and the clock
+tree added in release 1.1 (``make cell-report`` on the release build).
+From synthesis to the final layout the partition's cell area grew
+37.6%, from 406,759 to 559,742 um2. The scan twins, which step 1
+counts exactly, make 22.3 points of it. The other 15.3 points are
+buffers and inverters (6.3), the clock tree (4.8), delay cells (2.9)
+and tie cells (1.3), where 6 were allowed. Utilization is therefore
+53.5% at placement, against 52% and the 52.8% expected as built, and
+56.7% on the final layout. The top grew 56.0%, from 338,028 to
+527,139 um2: scan 24.4 points, buffers and inverters 11.4, delay cells
+11.2 and the clock tree 8.8. Its outline is set by the partitions and
+the spine, not by this derivation, so its rows hold 48.0% at
+placement and 55.7% at the end.
+
 2.4 Macros
 ----------
 

@@ -36,6 +36,9 @@ that the stage does not produce.
    top_port_skew                  GDS            +2.21        0            +0.049   19         0      533,826
    release_1_0 part               GDS            +0.79        0            +0.067   2          0      559,742
    release_1_0 top                GDS            +2.21        0            +0.049   19         0      534,736
+   top_capture, 12 ring cells     GDS            +2.17        0            +0.027   \-         \-     \-
+   release_1_1 part               GDS            +0.79        0            +0.067   2          0      559,742
+   release_1_1 top                GDS            +2.13        0            +0.026   27         0      527,139
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -70,6 +73,8 @@ DRC is the router's marker count on the final layout.
    ``part_route_overflow.rst``     Rows cut at the partition's column-gap mouth, limit back to 10
    ``idle_gating.rst``             Activity gates of the top's banks for the blanked sector
    ``top_port_skew.rst``           Port registers balanced against the gated trees
-   ``top_mutants.rst``             Rounds of sharper tests against the top's mutant bar
+   ``top_mutants.rst``             Tests against the top's mutant bar, its moving verdict
    ``release_1_0.rst``             Clean build and whole sign-off of release 1.0
+   ``top_capture.rst``             Capture timed at both levels, test-mode hold cells of the top
+   ``release_1_1.rst``             Clean build and whole sign-off of release 1.1
    =============================== ==============================================================
