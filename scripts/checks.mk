@@ -157,18 +157,35 @@ check-bench-bad:
 # Cell reports
 # ------------------------------------------------------------
 
-# Cell classes, growth and utilization of both levels, and the top's
-# delay and hold cells by the stage that added them and the pins that
-# they serve. Both scripts stop on an input that they cannot read.
+# Cell classes, growth and utilization of both levels, the top's delay
+# and hold cells by the stage that added them and the pins that they
+# serve, and each instance added or removed after synthesis by stage
+# and reason. The scripts stop on an input that they cannot read, and
+# cell_origin.py also on an instance that it cannot account for.
 .PHONY: cell-report cell-report-bad
+
+ORIGIN_SRAM_LEF  ?= $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+ORIGIN_SRAM_LIBS ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib $(SRAM_LIB_SLOW)
+ORIGIN_VIEWS      = --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 cell-report:
 	python3 scripts/cell_classes.py --block mtd_part $(BUILD)
 	python3 scripts/cell_classes.py --block mtd_top $(BUILD)
 	python3 scripts/delay_cells.py --netlist $(BUILD)/mtd_top/final/mtd_top.v --layout $(BUILD)/mtd_top/layout \
 	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef --csv $(CHECKS)/delay_cells.csv
+	python3 scripts/cell_origin.py --block mtd_part --build $(BUILD) $(ORIGIN_VIEWS) --macro-lef $(ORIGIN_SRAM_LEF) \
+	    $(addprefix --sram-liberty ,$(ORIGIN_SRAM_LIBS)) --signoff $(BUILD)/signoff/mtd_part/report.json \
+	    --csv-dir $(CHECKS)/cell_origin
+	python3 scripts/cell_origin.py --block mtd_top --build $(BUILD) $(ORIGIN_VIEWS) \
+	    --macro-lef $(BUILD)/mtd_part/views/mtd_part.lef --signoff $(BUILD)/signoff/mtd_top-peak/report.json \
+	    --csv-dir $(CHECKS)/cell_origin
 
 cell-report-bad:
 	! python3 scripts/cell_classes.py --block mtd_part $(BUILD) --final-def tests/cases/cell_classes_bad.def
 	! python3 scripts/delay_cells.py --netlist tests/cases/delay_cells_bad.v --layout $(BUILD)/mtd_top/layout \
 	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef
+	$(call expect_fault,cell_origin,python3 scripts/cell_origin.py --block mtd_part --module cell_origin_bad \
+	    --synth tests/cases/cell_origin_bad/synth.v --layout tests/cases/cell_origin_bad --stages 3_place$(comma)4_cts \
+	    --final-netlist tests/cases/cell_origin_bad/4_cts.v $(ORIGIN_VIEWS) --macro-lef $(ORIGIN_SRAM_LEF))
+

@@ -24,9 +24,9 @@ PARTITION = "mtd_part"
 STAGES = [
     ("3_place",   None,    None),
     ("4_cts",     "func",  None),
-    ("4_1_shift", "shift", "4_1_shift_before"),
-    ("4_2_capture", "capture", "4_2_capture_before"),
     ("5_1_grt",   "func",  None),
+    ("5_1_shift", "shift", "5_1_shift_before"),
+    ("5_1_capture", "capture", "5_1_capture_before"),
     ("5_2_route", None,    None),
     ("5_3_eco",   "func",  "5_3_before"),
     ("5_4_shift", "shift", "5_4_shift_before"),
@@ -36,8 +36,15 @@ STAGES = [
 MODES = {stage: mode for stage, mode, _ in STAGES}
 
 
+# Stages of the flow before release 1.2, which --stages can name.
+OLDER_STAGES = [
+    ("4_1_shift", "shift", "4_1_shift_before"),
+    ("4_2_capture", "capture", "4_2_capture_before"),
+]
+
+
 def select_stages(text):
-    known = {stage: (mode, before) for stage, mode, before in STAGES}
+    known = {stage: (mode, before) for stage, mode, before in STAGES + OLDER_STAGES}
     chosen = []
     for item in text.split(","):
         stage, _, before = item.strip().partition("=")
