@@ -189,3 +189,20 @@ cell-report-bad:
 	    --synth tests/cases/cell_origin_bad/synth.v --layout tests/cases/cell_origin_bad --stages 3_place$(comma)4_cts \
 	    --final-netlist tests/cases/cell_origin_bad/4_cts.v $(ORIGIN_VIEWS) --macro-lef $(ORIGIN_SRAM_LEF))
 
+# ------------------------------------------------------------
+# Hold estimates
+# ------------------------------------------------------------
+
+# Hold slack of every endpoint of the final layouts at the fast corner,
+# on each stage's parasitics, and the margin that each hold repair
+# needs. The bad case is a run whose extraction list lost its worst
+# endpoint.
+.PHONY: hold-estimate hold-estimate-bad
+
+hold-estimate:
+	python3 scripts/hold_estimate.py --build $(BUILD) --tool "$(LAYPNR)" --threads $(THREADS) \
+	    --work $(CHECKS)/hold_estimate
+
+hold-estimate-bad:
+	$(call expect_fault,hold_estimate,python3 scripts/hold_estimate.py --reports tests/cases/hold_estimate_bad \
+	    --runs part:func --work $(CHECKS)/hold_estimate_bad)
