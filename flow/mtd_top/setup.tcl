@@ -64,6 +64,15 @@ if {[flow_setting FLOW_FROM none] eq "none"} {
 # ------------------------------------------------------------
 
 source $platform_dir/setRC.tcl
+
+# The platform's RC script gives the via cuts a tenth of the resistance
+# that the technology LEF states and sign-off extracts with. The top's
+# clock trunk, with a via stack at every buffer, then read 0.17 ns early
+# against sign-off at the fast corner, so the cuts keep the LEF's values.
+foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
 # The functional SDC holds both clocks, their uncertainty, the 5%
