@@ -190,9 +190,9 @@ $(TOP_LAYOUT)/%.sha256: FORCE
 	$(call stamp,$@,$(call stage_files,mtd_top,setup $(TOP_STEP_$*)),$* $(TOP_LATE) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(LAYOUT_THREADS))
 
 TOP_STEP_4_cts     := clock
-TOP_STEP_4_1_shift   := ring_delay test_hold
-TOP_STEP_4_2_capture := test_hold
 TOP_STEP_5_1_grt   := global_route
+TOP_STEP_5_1_shift   := ring_delay test_hold
+TOP_STEP_5_1_capture := test_hold
 TOP_STEP_5_2_route := route
 TOP_STEP_5_3_eco   := eco
 TOP_STEP_5_4_shift   := test_eco
@@ -203,22 +203,22 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.done $(TOP_LAYOUT)/4_cts.sha256
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_cts,3_place,setup clock,4_cts,$(TOP_LATE))
 	$(call layout_picture,$(TOP_LEFS),$(TOP_LAYOUT)/4_cts.def,$(TOP_LAYOUT)/4_cts.png)
 
-# Hold in each test mode is repaired in a run of its own on that mode's
-# SDC, shift first with the ring tree's delay, then capture.
-$(TOP_LAYOUT)/4_1_shift.odb: $(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_1_shift.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_1_shift,4_cts,setup $(TOP_STEP_4_1_shift),4_1_shift,\
-	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1)
-
-$(TOP_LAYOUT)/4_2_capture.odb: $(TOP_LAYOUT)/4_1_shift.odb $(TOP_LAYOUT)/4_2_capture.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),4_2_capture,4_1_shift,setup $(TOP_STEP_4_2_capture),4_2_capture,\
-	    $(TOP_LATE) FLOW_SDC=$(TOP_CAPTURE_SDC) FLOW_CLOCKS_BUILT=1)
-
-$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_2_capture.odb $(TOP_LAYOUT)/5_1_grt.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_grt,4_2_capture,setup global_route,5_1_grt,\
+$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/5_1_grt.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_grt,4_cts,setup global_route,5_1_grt,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
 
-$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(TOP_LAYOUT)/5_2_route.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_2_route,5_1_grt,setup route,5_2_route,\
+# Each test mode gets a run of its own on global routes, on that mode's
+# SDC: shift first with the ring tree's delay, then capture.
+$(TOP_LAYOUT)/5_1_shift.odb: $(TOP_LAYOUT)/5_1_grt.odb $(TOP_LAYOUT)/5_1_shift.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_shift,5_1_grt,setup $(TOP_STEP_5_1_shift),5_1_shift,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CLOCKS_BUILT=1 FLOW_ESTIMATE=global_routing)
+
+$(TOP_LAYOUT)/5_1_capture.odb: $(TOP_LAYOUT)/5_1_shift.odb $(TOP_LAYOUT)/5_1_capture.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_1_capture,5_1_shift,setup $(TOP_STEP_5_1_capture),5_1_capture,\
+	    $(TOP_LATE) FLOW_SDC=$(TOP_CAPTURE_SDC) FLOW_CLOCKS_BUILT=1 FLOW_ESTIMATE=global_routing)
+
+$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_capture.odb $(TOP_LAYOUT)/5_2_route.sha256
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),5_2_route,5_1_capture,setup route,5_2_route,\
 	    $(TOP_LATE) FLOW_CLOCKS_BUILT=1)
 
 $(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_3_eco.sha256

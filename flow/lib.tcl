@@ -786,6 +786,20 @@ proc report_stage {dir stage} {
   report_clock_skew > [file join $dir ${stage}_skew.rpt]
 }
 
+# Hold cells that a repair to margin would need at the given endpoints,
+# counted as one cell per step of each endpoint's deficit, at the worst
+# loaded corner.
+proc hold_cells {pins margin step} {
+  set total 0
+  foreach pin $pins {
+    set slack [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+    if {$slack < $margin} {
+      incr total [expr {int(ceil(($margin - $slack) / $step))}]
+    }
+  }
+  return $total
+}
+
 # Router markers, antenna violations and wiring faults of a routed
 # stage into STAGE_checks.rpt.
 proc report_route_checks {dir stage} {

@@ -8,39 +8,31 @@
 
 # In test mode scan_clk runs through both clock muxes, and the ring tree
 # is far shorter than the core tree. The 428 holding registers load the
-# core's shadow registers with no logic between, so in capture (and in
-# shift, where the flip-flops' D hold check still applies) every bit
-# would miss hold. Delay cells after the ring mux bring the holding
-# registers' mean early clock arrival to ring_lead after that of the
-# shadow registers. The early arrival is the fast corner's, where hold
-# binds, and the delay cells grow more than the core's buffers towards
-# the slow corner, so balance there would leave the ring early at fast.
-# Functional timing does not see it: ring_clk has no hold relation to
-# clk, and its port budgets follow the tree.
+# core's shadow registers with no logic between, and the core's status
+# registers load the ring's, so a ring that is early breaks hold on the
+# first crossing and a ring that is late on the second. The ring's
+# place in time also moves the mean arrival that the port budgets count
+# from. Delay cells after the ring mux move the ring tree. Each count of
+# cells is judged by the hold cells that the repair would need at every
+# data pin and output at both corners, each endpoint one cell per
+# repair_step of its deficit under the margin, and the count with the
+# fewest stays. The first crossing has 428 bits and the second 50, so
+# the ring ends up slightly late. Functional timing does not see it: ring_clk has no
+# hold relation to clk, and its port budgets follow the tree.
 #
-# The placement estimate puts the core trunk about 0.16 ns later, against
-# the ring, than the final extraction does, so balance on the estimate
-# leaves holding that much after shadow on the final layout. A lead of
-# 0.10 ns on top (one cell more) pushed the ring's status registers past
-# the port skew limit of 1.5 ns at the slow corner.
+# The balance is struck on global routes, whose estimate reads the core
+# trunk within 0.03 ns of sign-off. The placement estimate read it
+# 0.23 ns late against the ring, and a balance there left the ring late
+# on the final layout.
 set ring_delay_cell  sg13g2_dlygate4sd1_1
 set ring_delay_limit 16
-set ring_lead        0.0
+set repair_margin    0.10
+set repair_step      0.15
 
 # Each cell moves the ring's status registers, which are port registers,
-# about 0.2 ns later against the mean arrival at the slow corner, where
-# sign-off allows 1.5 ns in test mode. The estimate read 1.27 ns where
-# sign-off read 1.38 ns, so the cells stop before the estimate passes
-# port_skew_cap.
-set port_skew_cap    1.30
-
-proc mean_early_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_min_rise]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
+# about 0.17 ns later against the mean arrival at the slow corner, where
+# sign-off allows 1.5 ns in test mode.
+set port_skew_cap    1.40
 
 proc ring_port_skew {} {
   set late {}
@@ -57,43 +49,44 @@ proc ring_port_skew {} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set ring_mux [$block findInst u_ring_clk_mux.u_mux]
-set launch_pins  [get_pins u_ring.holding*/CLK]
-set capture_pins [get_pins u_config.shadow*/CLK]
-if {[llength $launch_pins] == 0 || [llength $launch_pins] != [llength $capture_pins]} {
-  flow_fail "expected as many holding as shadow registers, found [llength $launch_pins] and [llength $capture_pins]"
+set crossing_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] [all_outputs]]
+if {[llength [get_pins u_config.shadow*/D]] == 0 || [llength [get_pins u_ring.ring_status*/D]] == 0} {
+  flow_fail "no shadow or ring status registers found"
 }
 set ring_mux_out [[$ring_mux findITerm X] getNet]
 set mux_box [$ring_mux getBBox]
 set mux_location [list [expr {double([$mux_box xMax]) / $units}] [expr {double([$mux_box yMin]) / $units}]]
 set ring_delay_cells {}
+set step_cells {}
+global_route -start_incremental
 for {set step 0} {$step <= $ring_delay_limit} {incr step} {
-  estimate_parasitics -placement
-  set shadow_arrival [mean_early_arrival $capture_pins]
-  set holding_arrival [mean_early_arrival $launch_pins]
+  estimate_parasitics -global_routing
+  set cells [hold_cells $crossing_pins $repair_margin $repair_step]
   set port_skew [ring_port_skew]
-  puts [format "FLOW-TREE: %d ring delay cell(s), mean early arrival holding %.3f ns, shadow %.3f ns, port skew %.3f ns" \
-    $step $holding_arrival $shadow_arrival $port_skew]
-  if {$step == 0} {
-    set holding_start $holding_arrival
-    set skew_start    $port_skew
-    set step_delay    0.0
-    set step_skew     0.0
-  } else {
-    set step_delay [expr {($holding_arrival - $holding_start) / $step}]
-    set step_skew  [expr {($port_skew - $skew_start) / $step}]
-  }
-  if {$holding_arrival + $step_delay / 2.0 >= $shadow_arrival + $ring_lead || $step == $ring_delay_limit} {
+  puts [format "FLOW-TREE: %d ring delay cell(s), about %d hold cells on %d pins, port skew %.3f ns" \
+    $step $cells [llength $crossing_pins] $port_skew]
+  if {$port_skew > $port_skew_cap} {
     break
   }
-  if {$port_skew + $step_skew > $port_skew_cap} {
-    puts "FLOW-TREE: one more ring delay cell would pass the port skew cap"
-    break
+  lappend step_cells $cells
+  if {$step < $ring_delay_limit} {
+    lappend ring_delay_cells [insert_buffer -buffer_cell $ring_delay_cell -net [$ring_mux_out getName] \
+      -location $mux_location -buffer_name ring_delay_$step -net_name ring_delay_net_$step]
   }
-  lappend ring_delay_cells [insert_buffer -buffer_cell $ring_delay_cell -net [$ring_mux_out getName] \
-    -location $mux_location -buffer_name ring_delay_$step -net_name ring_delay_net_$step]
 }
+
+# Cells past the best count, or past the cap, go again.
+set best [lsearch -exact $step_cells [tcl::mathfunc::min {*}$step_cells]]
+while {[llength $ring_delay_cells] > $best} {
+  remove_buffers [lindex $ring_delay_cells end]
+  set ring_delay_cells [lrange $ring_delay_cells 0 end-1]
+}
+estimate_parasitics -global_routing
+puts [format "FLOW-TREE: %d ring delay cell(s) kept, about %d hold cells, port skew %.3f ns" \
+  [llength $ring_delay_cells] [hold_cells $crossing_pins $repair_margin $repair_step] [ring_port_skew]]
 if {[llength $ring_delay_cells] > 0} {
   set_dont_touch $ring_delay_cells
 }
 detailed_placement
+global_route -end_incremental
 

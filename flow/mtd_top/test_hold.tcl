@@ -16,15 +16,21 @@ set block        [ord::get_db_block]
 # times a path between the two trees, so each test mode gets a run of
 # its own on its SDC: shift for the chains, capture for the clock gates'
 # enables, which follow their own logic only there.
-estimate_parasitics -placement
+#
+# The runs follow global routing, because the placement estimate read
+# the core trunk 0.23 ns late against the ring and padded the
+# ring-to-core crossing with cells that the final layout did not need.
+estimate_parasitics -global_routing
 report_stage $reports ${stage}_before
+global_route -start_incremental
 
 # Nets that test_mode holds still in the functional mode, such as the
-# partitions' scan outputs, meet their limits only in this run.
+# partitions' scan outputs, meet their limits only in these runs.
 repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 set cells_before [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
+global_route -end_incremental
 
 # Later stages repair in the functional mode alone and would size these
 # cells down, so they are held.
@@ -43,5 +49,5 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage $reports $stage
