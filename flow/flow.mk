@@ -19,7 +19,8 @@ TOP_CAPTURE_SDC ?= constraints/mtd_top.capture.sdc
 # hashes its own step and the common files (stage_files).
 FLOW_COMMON     := flow/lib.tcl flow/run.tcl
 PLACE_STEPS     := setup floorplan scan pdn place
-PART_FLOW_FILES := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_part/$(step).tcl)
+PART_PROCS      := flow/mtd_part/ties.tcl
+PART_FLOW_FILES := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_part/$(step).tcl) $(PART_PROCS)
 TOP_FLOW_FILES  := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_top/$(step).tcl)
 
 # $(call stage_files,BLOCK,STEPS)

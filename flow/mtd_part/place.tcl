@@ -47,6 +47,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# ------------------------------------------------------------
+# Macro ties
+# ------------------------------------------------------------
+
+# repair_design gives every tied macro pin a tie cell of its own. The
+# pins of each macro are tied again from shared cells of at most 8 loads
+# (the library's fanout limit), in groups that break where the pin edge
+# has a gap wider than 12 um.
+source [file join $flow_block_dir ties.tcl]
+share_macro_ties 8 12.0
+
 # Setup repair runs only where repair_design left a miss, and keeps the
 # logic and pin order, so the netlist stays easy to prove equal.
 if {[worst_slack -max] < 0.0} {
