@@ -190,7 +190,7 @@ TOP_LATE = FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_VIEW
 $(TOP_LAYOUT)/%.sha256: FORCE
 	$(call stamp,$@,$(call stage_files,mtd_top,setup $(TOP_STEP_$*)),$* $(TOP_LATE) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(LAYOUT_THREADS))
 
-TOP_STEP_4_cts     := clock
+TOP_STEP_4_cts     := clock scan_order
 TOP_STEP_5_1_grt   := global_route
 TOP_STEP_5_1_shift   := ring_delay test_hold
 TOP_STEP_5_1_capture := test_hold

@@ -381,6 +381,7 @@ dict for {clock members} $port_registers {
 }
 puts "FLOW-TREE: $port_delays port delay cell(s), $port_finals final buffer(s)"
 detailed_placement
+source [file join $flow_block_dir scan_order.tcl]
 
 # ------------------------------------------------------------
 # Repair
