@@ -786,6 +786,51 @@ proc report_stage {dir stage} {
   report_clock_skew > [file join $dir ${stage}_skew.rpt]
 }
 
+# A register is at a port when its D comes from a timed input, or its Q
+# goes to a timed output, through logic alone; untimed_ports matches the
+# ports that carry no budget.
+proc is_logic {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match sg13g2_* $name] && ![regexp {dfrbp|dllrq|slgcp} $name]}
+}
+
+proc reaches_port {net direction untimed_ports} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq $direction && ![regexp $untimed_ports [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_logic $inst]} {
+        continue
+      }
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [$input getNet]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isInputSignal]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Hold cells that a repair to margin would need at the given endpoints,
 # counted as one cell per step of each endpoint's deficit, at the worst
 # loaded corner.

@@ -273,53 +273,8 @@ set port_delay_cell  sg13g2_dlygate4sd1_1
 set port_delay_limit 8
 set port_final_cell  sg13g2_buf_4
 
-# A register is at a port when its D comes from a timed input, or its Q
-# goes to a timed output, through logic alone. Test, reset and
-# power-good pins carry no port budget.
+# Test, reset and power-good pins carry no port budget.
 set untimed_ports {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk)}
-
-proc is_logic {inst} {
-  set name [[$inst getMaster] getName]
-  expr {[string match sg13g2_* $name] && ![regexp {dfrbp|dllrq|slgcp} $name]}
-}
-
-proc reaches_port {net direction} {
-  global untimed_ports
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq $direction && ![regexp $untimed_ports [$bterm getName]]} {
-        return 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![is_logic $inst]} {
-        continue
-      }
-      if {$direction eq "INPUT" && [$iterm isOutputSignal]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend nets [$input getNet]
-          }
-        }
-      } elseif {$direction eq "OUTPUT" && [$iterm isInputSignal]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
 
 proc clock_arrival {inst} {
   get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
@@ -333,7 +288,7 @@ foreach inst [$block getInsts] {
   }
   set clock [expr {[regexp {^u_ring} [$inst getName]] ? "ring_clk" : "clk"}]
   dict lappend registers $clock $inst
-  if {[reaches_port [[$inst findITerm D] getNet] INPUT] || [reaches_port [[$inst findITerm Q] getNet] OUTPUT]} {
+  if {[reaches_port [[$inst findITerm D] getNet] INPUT $untimed_ports] || [reaches_port [[$inst findITerm Q] getNet] OUTPUT $untimed_ports]} {
     dict lappend port_registers $clock $inst
   }
 }
@@ -381,6 +336,7 @@ dict for {clock members} $port_registers {
 }
 puts "FLOW-TREE: $port_delays port delay cell(s), $port_finals final buffer(s)"
 detailed_placement
+
 source [file join $flow_block_dir scan_order.tcl]
 
 # ------------------------------------------------------------

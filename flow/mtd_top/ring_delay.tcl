@@ -8,85 +8,203 @@
 
 # In test mode scan_clk runs through both clock muxes, and the ring tree
 # is far shorter than the core tree. The 428 holding registers load the
-# core's shadow registers with no logic between, and the core's status
-# registers load the ring's, so a ring that is early breaks hold on the
-# first crossing and a ring that is late on the second. The ring's
-# place in time also moves the mean arrival that the port budgets count
-# from. Delay cells after the ring mux move the ring tree. Each count of
-# cells is judged by the hold cells that the repair would need at every
-# data pin and output at both corners, each endpoint one cell per
-# repair_step of its deficit under the margin, and the count with the
-# fewest stays. The first crossing has 428 bits and the second 50, so
-# the ring ends up slightly late. Functional timing does not see it: ring_clk has no
-# hold relation to clk, and its port budgets follow the tree.
+# core's shadow registers with no logic between, so a ring that is early
+# breaks hold on every bit. Delay cells after the ring mux move the ring
+# tree later. The 50 status registers, which are most of the ring's
+# port registers, take their gate's clock from within the chain of
+# delay cells: behind all of it they broke the port skew limit of the
+# test modes before the crossing was balanced, and ahead of all of it
+# the functional one (1.46 ns early against 1.2 ns with 11 cells). They
+# tap the chain at the first cell that keeps them within
+# ring_skew_cap of the ring's mean arrival.
 #
-# The balance is struck on global routes, whose estimate reads the core
-# trunk within 0.03 ns of sign-off. The placement estimate read it
-# 0.23 ns late against the ring, and a balance there left the ring late
-# on the final layout.
+# Each count of cells is judged by the hold cells that the repair would
+# need at every data pin and output at both corners, each endpoint one
+# cell per repair_step of its deficit under count_margin, and the count
+# with the fewest stays. The global-route estimate reads the ring tree
+# about 0.09 ns later than the extraction does (mean over the crossing),
+# so count_margin is the repair's 0.10 ns and that much more.
+# Functional timing does not see the delay: ring_clk has no hold
+# relation to clk, and its port budgets follow the tree.
 set ring_delay_cell  sg13g2_dlygate4sd1_1
-set ring_delay_limit 16
-set repair_margin    0.10
+set ring_delay_limit 20
+set count_margin     0.19
 set repair_step      0.15
+set status_gate      u_ring.u_gate_ring_status.u_gate
+set status_buffer    sg13g2_buf_4
 
-# Each cell moves the ring's status registers, which are port registers,
-# about 0.17 ns later against the mean arrival at the slow corner, where
-# sign-off allows 1.5 ns in test mode.
+# Sign-off allows 1.5 ns of port skew in the test modes. A count is
+# taken only if the estimate keeps under port_skew_cap at the slow
+# corner, counted both ways from the mean for the port registers of the
+# test modes.
 set port_skew_cap    1.40
+set ring_skew_cap    1.10
+set untimed_ports    {^(test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)$}
+set func_untimed     {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)}
 
-proc ring_port_skew {} {
-  set late {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend late [get_property $pin arrival_max_rise]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$late] / max(1, [llength $late])}]
-  set latest [tcl::mathfunc::max {*}[lmap pin [get_pins u_ring.ring_status*/CLK] {get_property $pin arrival_max_rise}]]
-  return [expr {$latest - $mean}]
-}
+# ------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set ring_mux [$block findInst u_ring_clk_mux.u_mux]
-set crossing_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] [all_outputs]]
-if {[llength [get_pins u_config.shadow*/D]] == 0 || [llength [get_pins u_ring.ring_status*/D]] == 0} {
-  flow_fail "no shadow or ring status registers found"
+set port_clock_pins {}
+set all_clock_pins  {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  lappend all_clock_pins $pin
+  if {[reaches_port [[$inst findITerm D] getNet] INPUT $untimed_ports]
+      || [reaches_port [[$inst findITerm SCD] getNet] INPUT $untimed_ports]
+      || [reaches_port [[$inst findITerm Q] getNet] OUTPUT $untimed_ports]} {
+    lappend port_clock_pins $pin
+  }
 }
+puts "FLOW-TREE: [llength $port_clock_pins] port registers of [llength $all_clock_pins] in test mode"
+
+# Registers behind the ring mux, and those of them at functional ports,
+# from the clock network below the mux.
+set ring_clock_pins {}
+set ring_port_pins  {}
+set nets [list [[[$block findInst u_ring_clk_mux.u_mux] findITerm X] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $master]} {
+      set pin [get_pins "[$inst getName]/CLK"]
+      lappend ring_clock_pins $pin
+      if {[reaches_port [[$inst findITerm D] getNet] INPUT $func_untimed]
+          || [reaches_port [[$inst findITerm Q] getNet] OUTPUT $func_untimed]} {
+        lappend ring_port_pins $pin
+      }
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "FLOW-TREE: [llength $ring_port_pins] functional port registers of [llength $ring_clock_pins] behind the ring mux"
+
+proc ring_skew {} {
+  global ring_clock_pins ring_port_pins
+  set total 0.0
+  foreach pin $ring_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $ring_clock_pins]}]
+  set skew 0.0
+  foreach pin $ring_port_pins {
+    set skew [expr {max($skew, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $skew
+}
+
+proc test_port_skew {} {
+  global port_clock_pins all_clock_pins
+  set total 0.0
+  foreach pin $all_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $all_clock_pins]}]
+  set skew 0.0
+  foreach pin $port_clock_pins {
+    set skew [expr {max($skew, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $skew
+}
+
+# ------------------------------------------------------------
+# Status registers ahead of the delay
+# ------------------------------------------------------------
+
+set ring_mux     [$block findInst u_ring_clk_mux.u_mux]
 set ring_mux_out [[$ring_mux findITerm X] getNet]
+set tree_pins    {}
+foreach iterm [$ring_mux_out getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set gate [$block findInst $status_gate]
+if {$gate eq "NULL" || [llength $tree_pins] == 0} {
+  flow_fail "ring status gate or ring tree root not found"
+}
+
+global_route -start_incremental
+set gate_clock [$gate findITerm CLK]
+set old_net    [$gate_clock getNet]
+set buffer     [odb::dbInst_create $block [[ord::get_db] findMaster $status_buffer] ring_status_clock]
+set buffer_net [odb::dbNet_create $block ring_status_clock_net]
+$buffer_net setSigType CLOCK
+[$buffer findITerm A] connect $ring_mux_out
+[$buffer findITerm X] connect $buffer_net
+$gate_clock disconnect
+$gate_clock connect $buffer_net
+$buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+$buffer setPlacementStatus PLACED
+remove_dead_drivers $old_net
+
+# ------------------------------------------------------------
+# Delay cells
+# ------------------------------------------------------------
+
+set crossing_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] [all_outputs]]
 set mux_box [$ring_mux getBBox]
 set mux_location [list [expr {double([$mux_box xMax]) / $units}] [expr {double([$mux_box yMin]) / $units}]]
 set ring_delay_cells {}
-set step_cells {}
-global_route -start_incremental
+set best {}
 for {set step 0} {$step <= $ring_delay_limit} {incr step} {
   estimate_parasitics -global_routing
-  set cells [hold_cells $crossing_pins $repair_margin $repair_step]
-  set port_skew [ring_port_skew]
-  puts [format "FLOW-TREE: %d ring delay cell(s), about %d hold cells on %d pins, port skew %.3f ns" \
-    $step $cells [llength $crossing_pins] $port_skew]
-  if {$port_skew > $port_skew_cap} {
-    break
+  set cells [hold_cells $crossing_pins $count_margin $repair_step]
+  set port_skew [test_port_skew]
+  puts [format "FLOW-TREE: %d ring delay cell(s), about %d hold cells, port skew %.3f ns" $step $cells $port_skew]
+
+  # Counts under the cap go by hold cells; if none is under it, the
+  # count with the least skew stays.
+  set score [expr {$port_skew <= $port_skew_cap ? $cells : 1e6 + 1e3 * $port_skew}]
+  if {$best eq "" || $score < [lindex $best 1]} {
+    set best [list $step $score]
   }
-  lappend step_cells $cells
   if {$step < $ring_delay_limit} {
-    lappend ring_delay_cells [insert_buffer -buffer_cell $ring_delay_cell -net [$ring_mux_out getName] \
+    lappend ring_delay_cells [insert_buffer -buffer_cell $ring_delay_cell -load_pins $tree_pins \
       -location $mux_location -buffer_name ring_delay_$step -net_name ring_delay_net_$step]
   }
 }
-
-# Cells past the best count, or past the cap, go again.
-set best [lsearch -exact $step_cells [tcl::mathfunc::min {*}$step_cells]]
-while {[llength $ring_delay_cells] > $best} {
+while {[llength $ring_delay_cells] > [lindex $best 0]} {
   remove_buffers [lindex $ring_delay_cells end]
   set ring_delay_cells [lrange $ring_delay_cells 0 end-1]
 }
+
+# Tap of the status registers
+set status_input [$buffer findITerm A]
+for {set tap 0} {$tap <= [llength $ring_delay_cells]} {incr tap} {
+  set tap_net [expr {$tap == 0 ? $ring_mux_out :
+    [[[$block findInst [get_full_name [lindex $ring_delay_cells [expr {$tap - 1}]]]] findITerm X] getNet]}]
+  $status_input disconnect
+  $status_input connect $tap_net
+  estimate_parasitics -global_routing
+  set skew [ring_skew]
+  puts [format "FLOW-TREE: status registers behind %d ring delay cell(s), ring port skew %.3f ns" $tap $skew]
+  if {$skew <= $ring_skew_cap} {
+    break
+  }
+}
+set_dont_touch [list ring_status_clock]
 estimate_parasitics -global_routing
 puts [format "FLOW-TREE: %d ring delay cell(s) kept, about %d hold cells, port skew %.3f ns" \
-  [llength $ring_delay_cells] [hold_cells $crossing_pins $repair_margin $repair_step] [ring_port_skew]]
+  [llength $ring_delay_cells] [hold_cells $crossing_pins $count_margin $repair_step] [test_port_skew]]
 if {[llength $ring_delay_cells] > 0} {
   set_dont_touch $ring_delay_cells
 }
 detailed_placement
 global_route -end_incremental
-
