@@ -337,6 +337,58 @@ dict for {clock members} $port_registers {
 puts "FLOW-TREE: $port_delays port delay cell(s), $port_finals final buffer(s)"
 detailed_placement
 
+# ------------------------------------------------------------
+# Partition launch banks
+# ------------------------------------------------------------
+
+# Each partition clocks its input registers well after its clk pin, so
+# its view asks 0.5 to 0.6 ns of hold at the fast corner there, while
+# the segment banks that launch the settings and the event bus into it
+# clock at about the time of that pin. Delay cells at the root of each
+# such bank's gated tree, behind its gate, move the bank later. Each
+# cell stays only if it lowers the hold cells that the repair would
+# need at every data pin and partition input, which counts the bus
+# registers that the next segment and the input stage load too. The
+# gates' enables keep their timing.
+set launch_gates     [get_cells {u_segment*.u_gate_bus.u_gate u_segment*.u_gate_settings.u_gate}]
+set launch_cell      sg13g2_dlygate4sd1_1
+set launch_limit     6
+set launch_margin    $hold_margin
+set launch_step      0.15
+set launch_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] \
+  [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]]
+if {[llength $launch_gates] != 8} {
+  flow_fail "expected 8 segment launch gates, found [llength $launch_gates]"
+}
+set launch_delays 0
+foreach gate $launch_gates {
+  set gate_inst [$block findInst [get_full_name $gate]]
+  set gate_box  [$gate_inst getBBox]
+  set location  [list [expr {double([$gate_box xMax]) / $units}] [expr {double([$gate_box yMin]) / $units}]]
+  set net       [[$gate_inst findITerm GCLK] getNet]
+  set added     {}
+  estimate_parasitics -placement
+  set best [hold_cells $launch_pins $launch_margin $launch_step]
+  for {set step 0} {$step < $launch_limit} {incr step} {
+    set cell [insert_buffer -buffer_cell $launch_cell -net [$net getName] -location $location \
+      -buffer_name launch_delay_$launch_delays -net_name launch_delay_net_$launch_delays]
+    incr launch_delays
+    estimate_parasitics -placement
+    set cells [hold_cells $launch_pins $launch_margin $launch_step]
+    if {$cells >= $best} {
+      remove_buffers $cell
+      break
+    }
+    set best $cells
+    lappend added $cell
+  }
+  if {[llength $added] > 0} {
+    set_dont_touch $added
+  }
+  puts [format "FLOW-TREE: %s, %d launch delay cell(s), about %d hold cells" [get_full_name $gate] [llength $added] $best]
+}
+detailed_placement
+
 source [file join $flow_block_dir scan_order.tcl]
 
 # ------------------------------------------------------------

@@ -5,8 +5,9 @@
 set hold_margin    0.10
 # The overflow counts against the capacity left after the reserve
 # below; with no gcell edge short of real tracks the detailed router
-# has closed such a route at both levels.
-set overflow_limit 30
+# has closed such a route at both levels. Overflows of 21 to 36 tracks,
+# none over 2 on one edge, all routed with no marker.
+set overflow_limit 40
 set limit_margin   15
 set reports        [flow_setting FLOW_OUT]
 
