@@ -36,8 +36,9 @@ set status_buffer    sg13g2_buf_4
 # Sign-off allows 1.5 ns of port skew in the test modes. A count is
 # taken only if the estimate keeps under port_skew_cap at the slow
 # corner, counted both ways from the mean for the port registers of the
-# test modes.
-set port_skew_cap    1.40
+# test modes. The global-route estimate read it 0.27 ns above sign-off
+# in two trials (1.306 against 1.032 ns, 1.436 against 1.168 ns).
+set port_skew_cap    1.55
 set ring_skew_cap    1.10
 set untimed_ports    {^(test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)$}
 set func_untimed     {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)}
@@ -161,43 +162,56 @@ remove_dead_drivers $old_net
 set crossing_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] [all_outputs]]
 set mux_box [$ring_mux getBBox]
 set mux_location [list [expr {double([$mux_box xMax]) / $units}] [expr {double([$mux_box yMin]) / $units}]]
+set status_input [$buffer findITerm A]
 set ring_delay_cells {}
+set tap 0
 set best {}
+
+# Output net of the chain after its first count cells
+proc chain_net {count} {
+  global block ring_mux_out ring_delay_cells
+  if {$count == 0} {
+    return $ring_mux_out
+  }
+  return [[[$block findInst [get_full_name [lindex $ring_delay_cells [expr {$count - 1}]]]] findITerm X] getNet]
+}
+
+proc tap_status {count} {
+  global status_input
+  $status_input disconnect
+  $status_input connect [chain_net $count]
+}
+
+# At each count the status registers move down the chain until they are
+# within ring_skew_cap of the ring's mean, and the count is judged with
+# them there.
 for {set step 0} {$step <= $ring_delay_limit} {incr step} {
   estimate_parasitics -global_routing
+  while {[ring_skew] > $ring_skew_cap && $tap < $step} {
+    tap_status [incr tap]
+    estimate_parasitics -global_routing
+  }
   set cells [hold_cells $crossing_pins $count_margin $repair_step]
   set port_skew [test_port_skew]
-  puts [format "FLOW-TREE: %d ring delay cell(s), about %d hold cells, port skew %.3f ns" $step $cells $port_skew]
+  puts [format "FLOW-TREE: %d ring delay cell(s), status registers behind %d, about %d hold cells, port skew %.3f ns, ring port skew %.3f ns" \
+    $step $tap $cells $port_skew [ring_skew]]
 
-  # Counts under the cap go by hold cells; if none is under it, the
+  # Counts under the caps go by hold cells; if none is under them, the
   # count with the least skew stays.
   set score [expr {$port_skew <= $port_skew_cap ? $cells : 1e6 + 1e3 * $port_skew}]
   if {$best eq "" || $score < [lindex $best 1]} {
-    set best [list $step $score]
+    set best [list $step $score $tap]
   }
   if {$step < $ring_delay_limit} {
     lappend ring_delay_cells [insert_buffer -buffer_cell $ring_delay_cell -load_pins $tree_pins \
       -location $mux_location -buffer_name ring_delay_$step -net_name ring_delay_net_$step]
   }
 }
-while {[llength $ring_delay_cells] > [lindex $best 0]} {
+lassign $best count score tap
+tap_status $tap
+while {[llength $ring_delay_cells] > $count} {
   remove_buffers [lindex $ring_delay_cells end]
   set ring_delay_cells [lrange $ring_delay_cells 0 end-1]
-}
-
-# Tap of the status registers
-set status_input [$buffer findITerm A]
-for {set tap 0} {$tap <= [llength $ring_delay_cells]} {incr tap} {
-  set tap_net [expr {$tap == 0 ? $ring_mux_out :
-    [[[$block findInst [get_full_name [lindex $ring_delay_cells [expr {$tap - 1}]]]] findITerm X] getNet]}]
-  $status_input disconnect
-  $status_input connect $tap_net
-  estimate_parasitics -global_routing
-  set skew [ring_skew]
-  puts [format "FLOW-TREE: status registers behind %d ring delay cell(s), ring port skew %.3f ns" $tap $skew]
-  if {$skew <= $ring_skew_cap} {
-    break
-  }
 }
 set_dont_touch [list ring_status_clock]
 estimate_parasitics -global_routing
