@@ -5,7 +5,7 @@
 set cluster_size    8
 set buffer_distance 400.0
 set skew_limit      0.15
-set hold_margin     0.10
+set hold_margin     0.08
 set setup_margin    0.30
 set reports         [flow_setting FLOW_OUT]
 
@@ -154,8 +154,8 @@ set_propagated_clock [all_clocks]
 # Repair
 # ------------------------------------------------------------
 
-# Hold into the SRAMs gets a margin of 0.1 ns, which covers the gap
-# between estimated and extracted wires at the fast corner. Setup
+# The hold margin covers what the placement estimate promises beyond
+# extraction at the fast corner (physical design, section 6.5). Setup
 # repair keeps a margin as well, because the reset recovery paths,
 # which cross the die, lose about that much from global route to
 # sign-off extraction at the slow corner.

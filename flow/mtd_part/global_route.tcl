@@ -2,7 +2,9 @@
 # global_route.tcl : global routing and antennas of mtd_part
 # ============================================================
 
-set hold_margin    0.10
+# Hold margins of every stage are derived in the physical design,
+# section 6.5.
+set hold_margin    0.05
 set overflow_limit 10
 set reports        [flow_setting FLOW_OUT]
 

@@ -5,7 +5,7 @@
 set cluster_size    8
 set buffer_distance 400.0
 set skew_limit      0.15
-set hold_margin     0.10
+set hold_margin     0.05
 set limit_margin    15
 set reports         [flow_setting FLOW_OUT]
 
@@ -338,27 +338,31 @@ puts "FLOW-TREE: $port_delays port delay cell(s), $port_finals final buffer(s)"
 detailed_placement
 
 # ------------------------------------------------------------
-# Partition launch banks
+# Launch banks
 # ------------------------------------------------------------
 
 # Each partition clocks its input registers well after its clk pin, so
 # its view asks 0.5 to 0.6 ns of hold at the fast corner there, while
 # the segment banks that launch the settings and the event bus into it
-# clock at about the time of that pin. Delay cells at the root of each
-# such bank's gated tree, behind its gate, move the bank later. Each
-# cell stays only if it lowers the hold cells that the repair would
-# need at every data pin and partition input, which counts the bus
-# registers that the next segment and the input stage load too. The
+# clock at about the time of that pin. Two banks copy 428 bits each to
+# a bank on another gated tree with no logic between, the ring's
+# configuration into its holding registers and the core's shadow into
+# its active registers, and a capture tree that comes late pads every
+# bit. Delay cells at the root of each of these banks' gated trees,
+# behind its gate, move the bank later. Each cell stays only if it
+# lowers the hold cells that the repair would need at every data pin
+# and partition input, which counts the paths into the bank too. The
 # gates' enables keep their timing.
-set launch_gates     [get_cells {u_segment*.u_gate_bus.u_gate u_segment*.u_gate_settings.u_gate}]
+set launch_gates [get_cells {u_segment*.u_gate_bus.u_gate u_segment*.u_gate_settings.u_gate
+  u_ring.u_gate_ring.u_gate u_config.u_gate_shadow.u_gate}]
 set launch_cell      sg13g2_dlygate4sd1_1
 set launch_limit     6
 set launch_margin    $hold_margin
 set launch_step      0.15
 set launch_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] \
   [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]]
-if {[llength $launch_gates] != 8} {
-  flow_fail "expected 8 segment launch gates, found [llength $launch_gates]"
+if {[llength $launch_gates] != 10} {
+  flow_fail "expected 10 launch bank gates, found [llength $launch_gates]"
 }
 set launch_delays 0
 foreach gate $launch_gates {

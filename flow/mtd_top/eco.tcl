@@ -2,7 +2,8 @@
 # eco.tcl : engineering changes of mtd_top
 # ============================================================
 
-set hold_margin  0.05
+# Against sign-off's extraction (physical design, section 6.5)
+set hold_margin  0.07
 set setup_margin 0.0
 set limit_margin 15
 set reports      [flow_setting FLOW_OUT]

@@ -2,6 +2,8 @@
 # global_route.tcl : global routing and antennas of mtd_top
 # ============================================================
 
+# Hold margins of every stage are derived in the physical design,
+# section 6.5.
 set hold_margin    0.10
 # The overflow counts against the capacity left after the reserve
 # below; with no gcell edge short of real tracks the detailed router

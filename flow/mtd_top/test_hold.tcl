@@ -2,7 +2,8 @@
 # test_hold.tcl : hold repair of mtd_top in a test mode
 # ============================================================
 
-set hold_margin  0.10
+# Derived in the physical design, section 6.5
+set hold_margin  0.07
 set limit_margin 15
 set reports      [flow_setting FLOW_OUT]
 set stage        [flow_setting FLOW_STAGE]
