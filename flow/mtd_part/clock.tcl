@@ -29,15 +29,20 @@ set_propagated_clock [all_clocks]
 # The tree clocks each SRAM at its leaf level, later than the gated
 # registers that launch into it, so the SRAM's hold time at A_DIN and
 # A_BM had to be padded with delay cells on every bit. Each A_CLK is
-# instead driven by a buffer of its own from the net of its branch at
-# which it arrives about one hold time earlier at the fast corner. The
-# paths into the SRAMs have several ns of setup slack, and those out of
-# A_DOUT gain. Buffer and net are dont_touch, so that later repairs
-# keep the skew. The buffer delay covers the buffer and its wire to the
-# pin, which runs a few hundred um.
-set sram_clock_lead   0.35
+# instead driven from the net of its branch at which it arrives most of
+# a hold time earlier at the fast corner; the map SRAMs lie some 900 um
+# from the upper nets, and no tap gave them more than 0.29 ns. The paths into the SRAMs
+# have several ns of setup slack, and those out of A_DOUT gain. A
+# buffer beside the tap drives the wire to a second buffer beside the
+# pin, so the pin keeps the slew of a leaf; a single buffer left
+# 100 to 162 ps at A_CLK over 900 um. Where a lead falls more than
+# lead_tolerance short, the tap moves one net up. Buffers and nets are
+# dont_touch, so that later repairs keep the skew.
+set sram_clock_lead   0.30
+set lead_tolerance    0.02
 set lead_buffer       sg13g2_buf_8
-set lead_buffer_delay 0.12
+set pin_buffer        sg13g2_buf_4
+set lead_buffer_delay 0.15
 set lead_corner       fast
 set clock_fanout_max  8
 
@@ -67,19 +72,10 @@ proc net_loads {net} {
   return $loads
 }
 
-# Moves a macro's clock pin onto a buffer fed from the first net up its
-# branch at which, with the buffer and its wire, the pin leads by the
-# time asked for. Only nets behind buffers alone, with room for one more
-# load, are taken.
-proc lead_sram_clock {macro lead buffer buffer_delay corner fanout_max} {
-  set block [ord::get_db_block]
-  set name  [$macro getName]
-  set pin   [$macro findITerm A_CLK]
-  set leaf  [$pin getNet]
-  set before [clock_arrival $name/A_CLK $corner]
-  set target [expr {$before - $lead}]
-
-  set tap ""
+# Nets up a macro's clock branch, behind buffers alone and with room for
+# one more load, nearest the leaf first, each with its source arrival.
+proc branch_taps {leaf corner fanout_max} {
+  set taps {}
   set net $leaf
   while {1} {
     set driver [net_driver $net]
@@ -91,57 +87,121 @@ proc lead_sram_clock {macro lead buffer buffer_delay corner fanout_max} {
     if {$source eq "NULL"} {
       break
     }
-    if {[net_loads $net] >= $fanout_max} {
-      continue
-    }
-    set source_name "[[$source getInst] getName]/[[$source getMTerm] getName]"
-    if {[clock_arrival $source_name $corner] + $buffer_delay <= $target} {
-      set tap $net
-      break
+    if {[net_loads $net] < $fanout_max} {
+      lappend taps [list $net [clock_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]" $corner]]
     }
   }
-  if {$tap eq ""} {
-    flow_fail "$name/A_CLK: no net up the tree leads by $lead ns and takes another load"
-  }
+  return $taps
+}
 
-  # The buffer goes beside the load or driver of the tapped net that
-  # lies nearest the clock pin, so the tap adds little wire.
+# Places a buffer beside the load or driver of a net that lies nearest a
+# pin, so that the tap adds little wire.
+proc place_beside {inst net pin} {
   set pin_box [$pin getBBox]
   set nearest ""
-  foreach iterm [$tap getITerms] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] x y
     set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
       set nearest [list $distance $x $y]
     }
   }
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  $inst setPlacementStatus PLACED
+}
 
-  set master [[ord::get_db] findMaster $buffer]
-  set lead_inst [odb::dbInst_create $block $master ${name}_clock_lead]
+# Moves a macro's clock pin onto two buffers fed from the first net up
+# its branch at which, with the buffers and their wire, the pin leads by
+# the time asked for. Returns the macro, its taps, the chosen one and
+# the arrival before.
+proc lead_sram_clock {macro lead corner fanout_max} {
+  global lead_buffer pin_buffer lead_buffer_delay
+  set block [ord::get_db_block]
+  set name  [$macro getName]
+  set pin   [$macro findITerm A_CLK]
+  set leaf  [$pin getNet]
+  set before [clock_arrival $name/A_CLK $corner]
+  set taps  [branch_taps $leaf $corner $fanout_max]
+  set chosen -1
+  foreach tap $taps {
+    incr chosen
+    if {[lindex $tap 1] + $lead_buffer_delay <= $before - $lead} {
+      break
+    }
+  }
+  if {$chosen < 0 || [lindex $taps $chosen 1] + $lead_buffer_delay > $before - $lead} {
+    flow_fail "$name/A_CLK: no net up the tree leads by $lead ns and takes another load"
+  }
+
+  set db [ord::get_db]
+  set lead_inst [odb::dbInst_create $block [$db findMaster $lead_buffer] ${name}_clock_lead]
   set lead_net  [odb::dbNet_create $block ${name}_lead_clock]
+  set pin_inst  [odb::dbInst_create $block [$db findMaster $pin_buffer] ${name}_clock_pin]
+  set pin_net   [odb::dbNet_create $block ${name}_pin_clock]
   $lead_net setSigType CLOCK
-  [$lead_inst findITerm A] connect $tap
+  $pin_net setSigType CLOCK
+  [$lead_inst findITerm A] connect [lindex $taps $chosen 0]
   [$lead_inst findITerm X] connect $lead_net
+  [$pin_inst findITerm A] connect $lead_net
+  [$pin_inst findITerm X] connect $pin_net
   $pin disconnect
-  $pin connect $lead_net
-  $lead_inst setLocation [lindex $nearest 1] [lindex $nearest 2]
-  $lead_inst setPlacementStatus PLACED
+  $pin connect $pin_net
+  place_beside $lead_inst [lindex $taps $chosen 0] $pin
+  set pin_box [$pin getBBox]
+  $pin_inst setLocation [$pin_box xMin] [$pin_box yMin]
+  $pin_inst setPlacementStatus PLACED
   remove_dead_drivers $leaf
-  set_dont_touch [$lead_inst getName]
-  set_dont_touch [$lead_net getName]
-  return [list $name [$tap getName] $before]
+  return [list $macro $taps $chosen $before]
 }
 
 estimate_parasitics -placement
 set leads {}
 foreach macro [block_instances] {
-  lappend leads [lead_sram_clock $macro $sram_clock_lead $lead_buffer $lead_buffer_delay $lead_corner $clock_fanout_max]
+  lappend leads [lead_sram_clock $macro $sram_clock_lead $lead_corner $clock_fanout_max]
 }
-estimate_parasitics -placement
+detailed_placement
+
+# Leads that fall short move one net up.
+set short 1
+for {set round 0} {$short && $round < 4} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  set next {}
+  foreach lead $leads {
+    lassign $lead macro taps chosen before
+    set name [$macro getName]
+    set after [clock_arrival $name/A_CLK $lead_corner]
+    puts [format "FLOW-CLOCK: %s/A_CLK from %s, %.3f ns to %.3f ns at the %s corner" \
+      $name [[lindex $taps $chosen 0] getName] $before $after $lead_corner]
+    if {$before - $after < $sram_clock_lead - $lead_tolerance} {
+      if {$chosen + 1 >= [llength $taps]} {
+        flow_fail "$name/A_CLK leads by [format %.3f [expr {$before - $after}]] ns and no net lies further up"
+      }
+      incr chosen
+      set lead_inst [[ord::get_db_block] findInst ${name}_clock_lead]
+      set input [$lead_inst findITerm A]
+      $input disconnect
+      $input connect [lindex $taps $chosen 0]
+      place_beside $lead_inst [lindex $taps $chosen 0] [$macro findITerm A_CLK]
+      set short 1
+    }
+    lappend next [list $macro $taps $chosen $before]
+  }
+  set leads $next
+  if {$short} {
+    detailed_placement
+  }
+}
+if {$short} {
+  flow_fail "SRAM clock leads still short after $round rounds"
+}
 foreach lead $leads {
-  lassign $lead name tap before
-  puts [format "FLOW-CLOCK: %s/A_CLK from %s, %.3f ns to %.3f ns at the %s corner" \
-      $name $tap $before [clock_arrival $name/A_CLK $lead_corner] $lead_corner]
+  set name [[lindex $lead 0] getName]
+  set_dont_touch [list ${name}_clock_lead ${name}_clock_pin]
+  set_dont_touch [list ${name}_lead_clock ${name}_pin_clock]
 }
 
 # Port budgets count from the registers' mean clock arrival once the

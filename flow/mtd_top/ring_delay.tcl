@@ -23,12 +23,12 @@
 # cell per repair_step of its deficit under count_margin, and the count
 # with the fewest stays. The global-route estimate reads the ring tree
 # about 0.09 ns later than the extraction does (mean over the crossing),
-# so count_margin is the repair's 0.10 ns and that much more.
+# so count_margin is the repair's margin and that much more.
 # Functional timing does not see the delay: ring_clk has no hold
 # relation to clk, and its port budgets follow the tree.
 set ring_delay_cell  sg13g2_dlygate4sd1_1
 set ring_delay_limit 20
-set count_margin     0.19
+set count_margin     0.16
 set repair_step      0.15
 set status_gate      u_ring.u_gate_ring_status.u_gate
 set status_buffer    sg13g2_buf_4
