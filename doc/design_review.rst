@@ -248,3 +248,61 @@ The findings are listed below.
                  sign-off figures, so the capture repair stages seemed to  repaired, output ports whose clock-to-output arc is faster
                  add nothing                                               with the scan enable low
    ==== ======== ========================================================= ============================================================= ==============================
+
+2.9 Review of the area recovery change
+--------------------------------------
+
+The layout flow of release 1.2 changed the scan order at the top, the
+clocks of the banks that launch into the partitions or copy into
+another bank, the ring tree's delay and its status registers' tap, the
+SRAM clocks and ties of the partition, the test-mode hold stages and
+the hold margins. The change was read against the requirements and
+the sign-off limits on a trial layout of the whole flow (build int2,
+flow at commit ec4a764), with its stage reports and a sign-off run of
+slack, clocks and electrical at both levels, a scan shift flush of all
+44 chains and flat timing in 8 modes and corners. Found sound: the
+via resistances, which are the technology LEF's and sign-off's; the
+chains (8 of 711 flops, none inverted, none crossing into a partition,
+none ending on a first synchronizer stage); test-mode hold (+0.078 ns
+fast, +0.255 ns slow) and port skew (1.168 ns against 1.5 ns); the
+launch banks, with at least 4.11 ns of setup into the partitions and
+5.48 ns into the next segment, no hold cell into the settings banks
+and the gates' enables at +0.352 ns of hold or more; the status tap,
+with the ring's functional port skew at 0.971 ns against 1.2 ns and
+the holding-to-shadow crossing at +0.245 ns without a cell; the SRAM
+paths (setup into the SRAMs +6.60 ns or more, ``A_DOUT`` +1.321 ns);
+and the shared ties (at most 8 loads, every net within 60 um). No
+finding fails a sign-off limit on the trial. The findings are listed
+below.
+
+.. table:: Review of the area recovery change
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   R1   low      The scan order is set behind the clock tree, before the    None in release 1.2: the hop costs 4 delay cells; listed   Sign-off hold in shift and
+                 ring delay and the status tap. The status group leads the  in the physical design, section 11                         capture, release 1.2
+                 ring's part of chain 6 and clocks 0.474 ns (fast) before
+                 the ring configuration bank that follows, so that hop
+                 takes 4 delay cells, and ``scan_order.rpt`` gives the
+                 arrivals behind the tree, not those of the layout
+   R2   low      The ring delay count was judged with the status registers  Count and tap are chosen together and the cap is judged on Sign-off clocks, port skew in
+                 on the mux output. The tap then moved them, and the kept   the kept layout (commit 5c06de5). The cap moved to 1.55 ns shift and capture, release 1.2
+                 layout read 1.436 ns of estimated port skew, over the 1.40 on the estimate, which read 0.27 ns above sign-off in two
+                 ns cap, unchecked                                          trials
+   R3   low      The map SRAMs' lead buffers sat 865 to 924 um from their   A second buffer beside each pin; the lead is measured      Partition electrical and
+                 ``A_CLK`` pins: leads of 0.263 to 0.332 ns against 0.35 ns after the tree, the tap moves up while it is more than 20  slack, release 1.2; ``FLOW-
+                 asked, unchecked, and 152 to 162 ps of slew at the slow    ps short, and the run stops where no net helps; 0.30 ns    CLOCK`` lines of 4_cts
+                 corner, where the register clock pins have 55 to 60 ps     asked (commit 40df76f)
+   R4   low      The partition's setup repair keeps 0.30 ns for the reset   Basis stated in the physical design, section 6.2: the      Partition sign-off slack,
+                 recovery paths, but neither run shows that loss from       first trial without the margin signed off at +0.402 ns of  recovery, release 1.2
+                 global route to sign-off (+0.593 to +0.748 ns in the       recovery, where the repair changed nothing, and at +1.325
+                 trial)                                                     ns with it
+   R5   low      The top's global route overflowed by 36 tracks, and the    Kept at 40 and recorded in the physical design, section    5_1_grt overflow check and
+                 limit rose from 30 to 40. The new chain order doubles the  8.1, and in run record ``area_recovery``; the routed       router markers, release 1.2
+                 scan hop wire (114,770 to 225,570 um), and the incremental stages after them are checked for router markers
+                 routes of the test-mode stages meet no limit
+   R6   low      The physical design described the flow before the change   Sections 1, 2.6, 5.1, 6 and 8 rewritten, section 6.5 added Document review against the
+                 (serpentine order, ring delay on placement, 1.30 ns cap,                                                              flow
+                 top overflow limit 30) and none of the new steps
+   ==== ======== ========================================================== ========================================================== ==============================

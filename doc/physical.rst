@@ -28,7 +28,8 @@ platform's technology LEF names its generated vias ``viagen56`` and
 by sign-off. The SRAM's Liberty is the kit's, because the platform's
 copy differs in one line only, a load limit of 6.4e-14 pF on the data
 outputs, which no wire meets. Parasitics are estimated with the
-platform's layer values and extracted with its pattern rules.
+platform's layer values and extracted with its pattern rules, except
+that the via cuts take the technology LEF's resistance (section 6.4).
 
 .. table:: Layout targets
 
@@ -38,8 +39,10 @@ platform's layer values and extracted with its pattern rules.
    ``floorplan-part``  Outline, macros, rows and the gap-mouth cut, pins, clock-gate
                        test enables, scan flop swap, power grid
    ``gpl-part``        Global placement and scan stitching of the partition
-   ``place-part``      Port buffers, repair, detailed placement, picture, floorplan check
-   ``cts-part``        Clock tree, SDC read again, setup and hold repair
+   ``place-part``      Port buffers, repair, shared SRAM ties, detailed placement,
+                       picture, floorplan check
+   ``cts-part``        Clock tree, SRAM clock leads, SDC read again, setup and hold
+                       repair
    ``grt-part``        Global route, repair on routes, antenna repair
    ``route-part``      Detailed route
    ``eco-part``        Repair on extracted wires of the routed database
@@ -50,10 +53,11 @@ platform's layer values and extracted with its pattern rules.
                        clock-gate test enables, scan swap, power grid
    ``place-top``       Partition slice bands, placement, stitching, port buffers,
                        repair, floorplan check
-   ``cts-top``         Clock trunk and trees, SDC read again, setup and hold repair
-   ``grt-top``         Ring tree delay, hold repair in shift and in capture, global
-                       route, antenna repair
-   ``route-top``       Detailed route
+   ``cts-top``         Clock trunk and trees, SDC read again, port and launch bank
+                       delays, scan order, setup and hold repair
+   ``grt-top``         Global route, repair on routes, antenna repair
+   ``route-top``       Ring tree delay and hold repair in shift and in capture on
+                       global routes, detailed route
    ``eco-top``         Repair on extracted wires of the routed database, first in
                        the functional mode, then in shift and in capture
    ``final-top``       Fill, final database, DEF, netlist, SPEF, picture, GDS
@@ -192,6 +196,9 @@ and tie cells (1.3), where 6 were allowed. Utilization is therefore
 the spine, not by this derivation, so its rows hold 48.0% at
 placement and 55.7% at the end.
 
+The growth of release 1.2 by class is given in the run record
+``area_recovery``, in its section on release 1.2.
+
 2.4 Macros
 ----------
 
@@ -231,6 +238,31 @@ west corner.
    ``rpt_*``, ``sts_*``                 0.53 to 0.80
    ``scan_*``                           0.84 to 0.96
    ==================================== ================
+
+2.6 SRAM tie cells
+------------------
+
+The partition ties 725 SRAM input pins to a constant, and
+repair_design gives each of them a tie cell of its own. In the
+placement step, after repair_design, the tied pins of each macro are
+therefore tied again from shared cells, grouped as follows.
+
+* Pins are grouped by value and by place along the pin edge.
+* A group takes at most 8 pins, the library's fanout limit.
+* A group is split where two neighbouring pins lie more than 12 um
+  apart.
+
+One ``sg13g2_tiehi`` or ``sg13g2_tielo`` is placed at the middle of
+each group, and the cell and its net are held with dont_touch, because
+repair_design would split the net into one cell per pin again. The
+step stops if a pin does not keep its constant or a tie cell drives
+more than 8 pins.
+
+In the trial layout of build int (commit 6d6da75) the step made 95
+shared cells, so the partition holds 97 tie cells with the 2 of
+synthesis, against 727 in release 1.1. In the trial at commit 1182ce1
+on the release 1.1 netlist the farthest pin lay 63 um from its cell,
+and no limit was broken.
 
 3 Top floorplan
 ===============
@@ -512,7 +544,8 @@ follow the flop counts. The scan steps run in the order below.
 3. After global placement, the flops are ordered along a serpentine
    over bands 8 rows high and cut into chains of equal length. Each
    chain starts at ``scan_in[i]`` and reads ``Q`` of each flop into
-   ``SCD`` of the next.
+   ``SCD`` of the next. The top's chains are rebuilt after the clock
+   tree (step 8).
 4. The RTL's constant on ``scan_out[i]`` is removed. In the partition
    the last flop drives the port through a buffer beside the pin. In
    the top it drives the port through an AND with ``test_mode``, so
@@ -522,10 +555,25 @@ follow the flop counts. The scan steps run in the order below.
    (``sync_stage1``, ``reset_stage1``), so such a flop moves to the
    head of its chain.
 6. At the top, flops clocked through ``u_clk_mux`` come ahead of those
-   clocked through ``u_ring_clk_mux``, each group along its own
-   serpentine (section 6.4).
+   clocked through ``u_ring_clk_mux`` (section 6.4), and step 8 keeps
+   this order.
 7. repair_design builds the ``scan_en`` buffer tree against the
    library's fanout limit of 8.
+8. At the top, once the clock trees stand, ``scan_order.tcl`` rebuilds
+   each chain. Core flops still come before ring flops. Within the core
+   and within the ring, the flops are grouped by the clock element
+   above them (a bank gate, a trunk tap or a clock mux, with the leaves
+   behind port delay cells apart), and the groups run from the latest
+   clock arrival at the fast corner to the earliest. Within a group,
+   whole leaves follow the serpentine. Every hop then captures no later
+   than it launches, so no lockup latch is added. The chains keep their
+   ports and 711 flops each.
+
+Step 8 was added because the chains of step 3 cross the 64 gated bank
+trees blind to them. In release 1.1 the functional hold repair put 954
+delay cells and 594 hold buffers on 1,450 of the top's scan inputs,
+the hops between banks. A trial of the reorder on the release 1.1
+netlist (commit bfb9455) took them to 12 and 1.
 
 The top's chains hold top flops alone. The partitions' chains use
 ``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
@@ -614,10 +662,48 @@ sample input registers took one delay cell a leaf and the three early
 ring registers five, 26 delay cells and 18 buffers in all (run record
 ``top_port_skew``).
 
+Each partition clocks its input registers well after its ``clk`` pin,
+and its timing view asks 0.5 to 0.6 ns of hold on its inputs at the
+fast corner. The eight segment banks that launch the settings
+(``cfg_``) and the event bus (``seg_``) into the partitions clock at
+about the time of that pin. Two more banks, the ring's configuration
+bank and the core's shadow bank, copy 428 bits each into a bank on
+another gated tree with no logic between. After the port delays,
+delay cells (``sg13g2_dlygate4sd1_1``, at most 6) are added one at a
+time behind the clock gate of each of these ten launch banks, at the
+root of its gated tree. A cell stays only if it lowers the estimated
+hold cells at every data pin and partition input, which counts the
+paths into the bank as well, and the cells that stay are held with
+dont_touch. The gates' enables keep their timing, since the cells
+follow the gate. In the trial at commit ec4a764 (build int2), with the
+eight segment banks alone, the delay cells on the partition pins went
+from 403 to 121.
+
 In a blanked sector every bank gate stays closed (the specification,
 section 3.9), so each tree below a gate stops with it. The trunk, the
 bank buffers, the tap trees with the registers that clock every cycle
 and the ring tree keep running.
+
+In the partition the tree builder puts each SRAM's ``A_CLK`` at the
+leaf level, later than the gated registers that write the SRAM, while
+the SRAM's Liberty asks about 0.35 ns of hold on ``A_DIN`` and
+``A_BM`` at the fast corner. Release 1.1 padded 607 of those bits with
+delay cells. After the tree, each ``A_CLK`` is therefore taken from
+the first net up its branch at which it arrives 0.30 ns earlier at the
+fast corner, through an ``sg13g2_buf_8`` beside the tapped net and an
+``sg13g2_buf_4`` beside the pin, so the pin keeps the slew of a leaf.
+The lead is measured once the buffers stand, and a lead more than
+20 ps short moves the tap one net up; the run stops where no net
+helps. The map SRAMs lie some 900 um from the upper nets of the tree,
+and no tap gave them more than 0.29 ns, which sets the 0.30 ns asked.
+Buffers and nets are held with dont_touch. The paths into the SRAM
+keep over 6.6 ns of setup slack, and those out of ``A_DOUT`` gain
+about 1 ns. In the trial at commit b386b65 on the release 1.1 netlist,
+with one buffer and a lead of 0.35 ns asked, the delay cells into the
+SRAMs went from 607 to 1, but that buffer drove 900 um of wire and
+left 100 to 162 ps of slew at ``A_CLK``. With the second buffer (build
+int, commit 40df76f) the leads came to 0.28 to 0.32 ns and the
+partition kept 37 delay cells in all.
 
 6.2 Settings
 ------------
@@ -628,32 +714,40 @@ more than 8 sinks.
 
 .. table:: Tree settings
 
-   ============================ ============ =========================================
-   Setting                      Value        Reason
-   ============================ ============ =========================================
-   Sinks per leaf cluster       8            Fanout limit of the cell library
-   Distance between buffers     400 um       160 um gave a trunk of 21 levels
-   Skew limit                   0.15 ns      Bound on the skew spent on timing
-   Hold margin after the tree   0.10 ns      Hold into the SRAMs and extraction
-   Top trunk cell               buf_16       Strongest buffer of the library
-   Top trunk buffer distance    2,000 um     Same delay as 1,000 um, fewer buffers
-   Top trunk wires              Metal5, up   Twice the width and spacing
-   Top partition insertion      Not balanced Balancing put the top registers at 3.4 ns
-   Top bank gates per buffer    8            Fanout limit, gates fed beside the taps
-   ============================ ============ =========================================
+   ============================ ================ =============================================
+   Setting                      Value            Reason
+   ============================ ================ =============================================
+   Sinks per leaf cluster       8                Fanout limit of the cell library
+   Distance between buffers     400 um           160 um gave a trunk of 21 levels
+   Skew limit                   0.15 ns          Bound on the skew spent on timing
+   Hold margin after the tree   0.08 ns, 0.05 ns Partition, top, estimate error (section 6.5)
+   Partition SRAM clock lead    0.30 ns          SRAM hold on ``A_DIN`` and ``A_BM``, fast
+   Top trunk cell               buf_16           Strongest buffer of the library
+   Top trunk buffer distance    2,000 um         Same delay as 1,000 um, fewer buffers
+   Top trunk wires              Metal5, up       Twice the width and spacing
+   Top partition insertion      Not balanced     Balancing put the top registers at 3.4 ns
+   Top launch bank delay        0 to 6 cells     Fewest hold cells into partitions and copies
+   Top bank gates per buffer    8                Fanout limit, gates fed beside the taps
+   ============================ ================ =============================================
 
-The top's tree ignores the partitions' insertion delay, so the top
-registers clock about as early as the partition clock pins, and the
-partition registers some 1.6 ns later. Paths from the top into a
-partition gain setup and need hold cells, and those out of it lose
-setup.
+The top's trees are not balanced against the partitions' insertion
+delay, so most top registers clock about as early as the partition
+clock pins, and the partition registers some 1.6 ns later. Paths out
+of a partition lose that much setup. Only the ten launch banks are
+moved later, by as many delay cells as lower the hold cells (section
+6.1), not by the partitions' insertion delay. The paths from the other
+top registers into a partition gain setup and need hold cells.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built``
 set, so the port budgets count from the registers' mean clock arrival,
 and setup and hold are repaired at the slow and fast corners together.
-From the tree on, the top's repairs keep 15% of each capacitance and
-slew limit in hand, because sign-off extracts the slow corner 12%
-above the nominal rules.
+The partition's setup repair after the tree keeps 0.30 ns in hand.
+Without it, the first trial of the SRAM clock lead left the reset
+recovery path from ``rst_n`` into the clutter map at +0.402 ns at
+sign-off, where the repair had changed nothing, and with it the same
+layout signed off at +1.325 ns. From the tree on,
+the top's repairs keep 15% of each capacitance and slew limit in hand,
+because sign-off extracts the slow corner 12% above the nominal rules.
 
 6.3 Results
 -----------
@@ -670,67 +764,138 @@ In ``shift`` and ``capture`` both trees carry ``scan_clk``, and the ring
 tree, far shorter than the core tree, would clock earlier. Three
 measures keep the test modes from paying for it in hold cells.
 
-* The shift stage (``4_1_shift``) puts delay cells
-  (``sg13g2_dlygate4sd1_1``, at most 16) after ``u_ring_clk_mux``
-  until the mean early clock arrival of the 428 holding registers
-  reaches that of the 428 shadow registers in ``u_config``, which they
-  load with no logic between. The early arrival is that of the fast
-  corner, where this hold binds. Delay cells slow down more than the
-  core's buffers towards the slow corner (2.6 times against 2.2), so
-  a balance at the slow corner, as before release 1.1, left the ring
-  74 ps early at the fast corner and cost 845 delay cells on these 428
-  paths. The loop also stops before the ring's status registers,
-  which are port registers, pass an estimated skew of 1.30 ns against
-  the mean arrival at the slow corner, since sign-off allows 1.5 ns
-  and read 1.38 ns where the estimate read 1.27 ns.
-* The scan chains only hop from a core register to a ring register
-  (section 5.1). With the ring balanced late these hops, like every
-  path into the ring (``ring_en`` into the status registers, the status
-  snapshot), are where hold binds in test mode, at the slow corner
-  too, and the test-mode repairs pad them.
-* The lockup latches give every partition chain head half a scan
-  period of hold (section 5.2).
+* The shift stage (``5_1_shift``), which follows global routing, puts
+  delay cells (``sg13g2_dlygate4sd1_1``, at most 20) after
+  ``u_ring_clk_mux``. The 428 holding registers of the ring load the
+  428 shadow registers in ``u_config`` with no logic between, so an
+  early ring breaks hold on every bit. For each count of cells the
+  step estimates the hold cells that the repair would need at every data
+  pin and output at both corners, one cell per 0.15 ns of deficit
+  under 0.16 ns, and the count with the fewest stays. The 0.16 ns is
+  the shift repair's margin of 0.07 ns plus the 0.09 ns by which the
+  global-route estimate reads the ring late against extraction. A count is taken
+  only if the estimate keeps the test-mode port skew under 1.55 ns.
+  Sign-off allows 1.5 ns, and the estimate read 0.27 ns above sign-off
+  in two trials at commit 5c06de5 (1.306 against 1.032 ns, 1.436
+  against 1.168 ns).
+* The ring's 50 status registers, which are most of the ring's port
+  registers, take their gate's clock from within the delay chain, at
+  the first tap that keeps them within 1.1 ns of the ring's functional
+  mean arrival. Behind the whole chain they broke the port skew limit
+  of the test modes, and ahead of all of it the functional one
+  (1.46 ns against 1.2 ns with 11 cells). Each count above is judged
+  with the status registers at their own tap.
+* The scan chains only hop from a core register to a ring register,
+  never back (section 5.1). With the ring delayed these hops, like
+  every path into the ring (``ring_en`` into the status registers, the
+  status snapshot), are where hold binds in test mode, and the
+  test-mode repairs pad them. The lockup latches give every partition
+  chain head half a scan period of hold (section 5.2).
 
 The functional mode does not see the ring delay, because ``clk`` and
 ``ring_clk`` keep no hold relation there, and the ring port budgets
 count from the ring registers' own mean arrival.
 
-The repairs run in the modes listed below. The scan flip-flop's D hold
-check in the kit's Liberty does not depend on the scan enable, so the
-shift stages time and repair the capture paths between registers as
-well. The capture stages run after them for what only capture times:
-clock-gate enables that follow their own logic, and the faster
-clock-to-output arc with the scan enable low, which the output ports
-need. The test-mode stages hold their cells with dont_touch, since the
-functional repairs that follow would size them down.
+The repairs run in the stages listed below, with the hold margins of
+section 6.5. The scan flip-flop's D hold check in the kit's Liberty
+does not depend on the scan enable, so the shift stages time and
+repair the capture paths between registers as well. The capture
+stages run after them for what only capture times: clock-gate enables
+that follow their own logic, and the faster clock-to-output arc with
+the scan enable low, which the output ports need. The test-mode stages
+hold their cells with dont_touch, since the functional repairs that
+follow would size them down.
 
 .. table:: Timing repair by stage and mode
 
-   ================= ============ ============ ====== ================================================
-   Stage             Mode         Parasitics   Margin Repairs
-   ================= ============ ============ ====== ================================================
-   ``4_cts``         ``func``     placement    0.10   setup and hold, limits with 15% margin; scan
-                                                      inputs are timed on ``clk``, as ``scan_en`` is
-                                                      free in this SDC
-   ``4_1_shift``     ``shift``    placement    0.10   ring delay, then limits and hold
-   ``4_2_capture``   ``capture``  placement    0.10   limits and hold
-   ``5_1_grt``       ``func``     global route 0.10   limits, setup and hold
-   ``5_3_eco``       ``func``     extracted    0.05   limits, setup and hold, in rounds
-   ``5_4_shift``     ``shift``    extracted    0.10   limits and hold, in rounds
-   ``5_5_capture``   ``capture``  extracted    0.10   limits and hold, in rounds
-   ================= ============ ============ ====== ================================================
+   ========= ================= ============ ============ ====== ============================================
+   Level     Stage             Mode         Parasitics   Margin Repairs
+   ========= ================= ============ ============ ====== ============================================
+   mtd_top   ``4_cts``         ``func``     placement    0.05   setup and hold, limits with 15% margin; scan
+                                                                inputs are timed on ``clk``, as ``scan_en``
+                                                                is free in this SDC
+   mtd_top   ``5_1_grt``       ``func``     global route 0.10   limits, setup and hold
+   mtd_top   ``5_1_shift``     ``shift``    global route 0.07   ring delay, then limits and hold
+   mtd_top   ``5_1_capture``   ``capture``  global route 0.07   limits and hold
+   mtd_top   ``5_3_eco``       ``func``     extracted    0.07   limits, setup and hold, in rounds
+   mtd_top   ``5_4_shift``     ``shift``    extracted    0.07   limits and hold, in rounds
+   mtd_top   ``5_5_capture``   ``capture``  extracted    0.07   limits and hold, in rounds
+   mtd_part  ``4_cts``         ``func``     placement    0.08   limits, setup with 0.30 ns in hand, and hold
+   mtd_part  ``5_1_grt``       ``func``     global route 0.05   limits, setup and hold
+   mtd_part  ``5_3_eco``       ``func``     extracted    0.04   setup and hold, in rounds
+   ========= ================= ============ ============ ====== ============================================
 
 The partition has no test-mode stage. Its one clock pin carries
 ``clk`` or ``scan_clk`` through the same tree, so the functional
 repairs, with ``scan_en`` free, cover its shift and capture paths.
 
-The placement estimate reads the core trunk about 0.23 ns later than
-the final extraction at the fast corner, and the ring tree about
-0.07 ns later, because the trunk runs on the upper metals at double
-width. The shift stage therefore sees holding and shadow balanced and
-still pads the holding-to-shadow paths, which on the final layout have
-0.17 ns of hold slack without their cells (run record
-``top_capture``).
+The platform's RC script gives the via cuts a tenth of the resistance
+that the technology LEF states and that sign-off extracts with. The
+top's trunk climbs a via stack at each buffer, so the flow's
+extraction read the core tree 0.15 to 0.19 ns early against sign-off
+at the fast corner (run record ``hold_estimate``). The setup step of
+each level therefore sets the LEF's values (Via1 to Via4 20 ohm,
+TopVia1 4 ohm, TopVia2 2.2 ohm). On the release 1.1 layout the flow's
+extraction then reads a shadow register's clock at 1.454 ns, against
+sign-off's 1.453 ns, and the global-route estimate at 1.426 ns. The
+placement estimate prices no vias and still reads the core trunk late
+against the ring. In release 1.1 the test-mode repairs ran on it and
+padded the crossing with 420 delay cells, which is why they now run
+on global routes.
+
+6.5 Hold margins: derivation
+----------------------------
+
+Each hold repair pads the endpoints below its margin on the parasitics
+of its own stage, so the margin must cover the slack that those
+parasitics promise and the final layout does not give. ``make hold-estimate``
+(``scripts/hold_estimate.py``) times every hold endpoint of the final
+layouts at the fast corner on the placement estimate, the global-route
+estimate, the flow's extraction and sign-off's SPEF. The error of a
+stage's parasitics is the slack on them less the slack on the
+reference, which is the flow's extraction for the stages before
+routing and sign-off's SPEF for the routed repairs. It is taken over
+the endpoints within 0.30 ns of zero on the stage's own parasitics.
+
+A stage before routing keeps a margin that covers the chosen
+percentile of its error, rounded up to 10 ps. A routed repair keeps
+the error of the largest endpoint class against sign-off, rounded up
+likewise. The errors in the table below were measured on the trial
+layout of build int, made by the flow of commit 6d6da75 without the
+two copy banks of the launch-bank step (section 6.1).
+
+.. table:: Hold margin by stage, errors from the trial layout (build int)
+
+   ========= ================= ============ =============== ============= ========== ===========
+   Level     Stage             Parasitics   Reference       Percentile    Error (ns) Margin (ns)
+   ========= ================= ============ =============== ============= ========== ===========
+   mtd_part  ``4_cts``         placement    flow extraction 99.9th        0.071      0.08
+   mtd_part  ``5_1_grt``       global route flow extraction 99.9th        0.046      0.05
+   mtd_part  ``5_3_eco``       extracted    sign-off SPEF   largest class 0.033      0.04
+   mtd_top   ``4_cts``         placement    flow extraction 99th          0.043      0.05
+   mtd_top   ``5_1_grt``       global route flow extraction 99th          0.099      0.10
+   mtd_top   ``5_1_shift``     global route flow extraction 99th          0.070      0.07
+   mtd_top   ``5_1_capture``   global route flow extraction 99th          as shift   0.07
+   mtd_top   ``5_3_eco``       extracted    sign-off SPEF   largest class 0.064      0.07
+   mtd_top   ``5_4_shift``     extracted    sign-off SPEF   largest class as 5_3_eco 0.07
+   mtd_top   ``5_5_capture``   extracted    sign-off SPEF   largest class as 5_3_eco 0.07
+   ========= ================= ============ =============== ============= ========== ===========
+
+The largest class is the SRAMs' ``A_DIN`` in the partition and the
+partitions' ``seg_`` pins at the top, where the pooled 99.9th
+percentile is 0.060 ns.
+
+The percentiles were chosen on the cell counts of trial layouts. The
+partition takes the 99.9th. With the 99th (0.040 and 0.033 ns, margins
+of 0.04 ns at both stages) the global-route stage padded more, and the
+partition ended at 20,391 instances against 20,039. The top takes the
+99th. With the 99.9th (0.099, 0.125 and 0.113 ns, margins of 0.10,
+0.13 and 0.12 ns) the top ended with 1,133 delay cells against 763.
+The endpoints beyond the 99th percentile, about one in a hundred, are
+repaired on the routed database against sign-off's extraction. The
+routed margins were 0.05 ns in both levels' functional repair and
+0.10 ns in the top's test modes, and are now 0.04 ns in the partition
+and 0.07 ns at the top.
 
 7 Placement
 ===========
@@ -777,7 +942,7 @@ overflowed by 418 tracks where it meets the column gap, and the top by
 34 tracks on the gcells of the partitions' pin edge. Detailed routing
 starts only where no gcell edge is short of real tracks and the
 overflow against the reserved capacity is at most 10 tracks in the
-partition and 30 at the top.
+partition and 40 at the top.
 
 The partition's overflow sat on the via stacks at the gap mouth
 (section 2.2). On the netlist of commit e9ceb4b the cut took it from
@@ -785,7 +950,9 @@ The partition's overflow sat on the via stacks at the gap mouth
 record ``part_route_overflow``), and the limit, raised to 30 while it
 stood, is back at 10. The two tracks left at seed 1 are vertical, at
 x = 641 to 648 um, outside the gap mouth. The top left 12 tracks in
-the run at commit e9ceb4b, on edges with real tracks free.
+the run at commit e9ceb4b, on edges with real tracks free. In the
+trials at commit ec4a764 it left 21 to 36, none over 2 on an edge, and
+all routed with no marker, so its limit is 40.
 
 After the global route, setup and hold are repaired on the routes'
 estimates and the routes are updated. Antennas are repaired with
@@ -802,7 +969,8 @@ nothing and fails no check of the flow. The routed database is then
 extracted, and its remaining setup, hold and limit misses are
 repaired in a scripted change (``eco.tcl``). Each round repairs on
 extracted wires, routes the changed nets and extracts again, and a
-round that loses is undone. The hold margin there is 0.05 ns.
+round that loses is undone. The hold margin there is 0.04 ns in the
+partition and 0.07 ns at the top (section 6.5).
 
 The routed repair calls repair_design only where a limit is already
 broken, and sign-off extracts the slow corner 12% above the nominal
@@ -902,6 +1070,12 @@ The flow stops with a non-zero exit on any of the following.
   clamp of its own unit (section 3.3), or a top register whose clock
   leads to neither clock mux (section 5).
 * A partition slice band without cells (section 3.4).
+* A tied SRAM pin that loses its constant when the ties are shared, or
+  a tie cell with more than 8 loads (section 2.6).
+* An SRAM clock pin with no net up its branch that takes another load,
+  or whose lead stays more than 20 ps short of 0.30 ns (section 6.1).
+* A top scan flop left off the rebuilt chains, or a scan path that
+  does not reach exactly one scan input (section 5.1).
 * A global route with a gcell edge short of real tracks, or with more
   overflow than the level's limit (section 8.1).
 * A final layout with a router marker, an antenna violation or a
@@ -929,17 +1103,27 @@ with a bad case that must fail.
 * The flow's own routed slacks use the nominal extraction rules at
   both corners, where sign-off scales them by 1.12 at the slow corner
   and 0.88 at the fast one.
-* Both levels leave a few tracks of global-route overflow against the
-  reserved capacity (2 and 12 in the runs of section 8.1), on edges
-  with real tracks free.
+* Both levels leave some tracks of global-route overflow against the
+  reserved capacity (2 in the partition and 21 to 36 at the top in the
+  runs of section 8.1), on edges with real tracks free.
 * At placement seed 1 the gap-mouth cut lowered the partition's setup
   slack at the flow's report from +1.120 to +0.872 ns (run record
   ``part_route_overflow``). The worst path is the recovery check from
   ``rst_n`` to ``u_clutter_map.capture2[1]``, some 740 um from the
   gap. The routed partition after the cut holds 10 rings of wire.
-* The top's tree does not balance against the partitions' insertion
-  delay, so the partition registers clock about 1.6 ns after the top
-  registers. Paths out of a partition lose that much setup.
+* The top's trees do not balance against the partitions' insertion
+  delay, so the partition registers clock about 1.6 ns after most top
+  registers. Only the launch banks are moved later (section 6.1).
+  Paths out of a partition lose that much setup.
+* The hold margins of section 6.5 rest on one trial layout, timed on
+  its final database rather than on each stage's own, and the
+  percentile of each level was chosen on the cell counts of trials.
+* The scan order is set behind the clock tree, before the ring delay
+  and the status registers' tap exist. The status group, which leads
+  the ring's part of each chain, then clocks about 0.45 ns (fast) and
+  1.0 ns (slow) before the rest of the ring, and the hop from it into
+  the ring's configuration bank takes about 4 delay cells. The chain
+  report ``scan_order.rpt`` gives the arrivals behind the clock tree.
 * Since every clock gate's test enable is ``scan_en``, the partition
   reads ``test_mode`` nowhere, but the top still feeds the four
   partition ``test_mode`` pins through the 11 buffers of section 3.3.
