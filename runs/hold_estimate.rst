@@ -484,3 +484,40 @@ from ``build/checks/hold_estimate/hold_estimate.txt``.
 * The shift and capture reference pins of sign-off differ from the
   flow's, which picks them before any parasitics are loaded. The
   effect on the port classes was not measured.
+
+6 Follow-up on the flow of release 1.2
+======================================
+
+The trunk difference of section 2 was traced to the via cuts: the
+platform's RC script gives them a tenth of the resistance that the
+technology LEF states and that sign-off extracts with. The flow now
+keeps the LEF's values (physical design, section 6.4). On the release
+1.1 database the flow's extraction then reads a shadow register's
+clock at 1.454 ns in shift at the fast corner, sign-off's SPEF
+1.453 ns and the global-route estimate 1.426 ns.
+
+``make hold-estimate`` was run again on a trial layout of the new flow
+(build int, flow of commit 5c06de5 with the margins of release 1.1),
+against that layout's own sign-off run of slack, clocks and
+electrical, and knows the test-mode stages on global routes. The
+errors over near-critical endpoints are listed below, in ns.
+
+.. table:: Errors of the new flow's parasitics, near-critical endpoints (ns)
+
+   ========= ======= ============== ================ ====== ====== ======
+   Level     Mode    Parasitics     Reference        P99    P99.9  Count
+   ========= ======= ============== ================ ====== ====== ======
+   partition func    placement      flow extraction  0.040  0.071  11,565
+   partition func    global route   flow extraction  0.033  0.046  11,603
+   partition func    flow extract.  sign-off SPEF    0.017  0.030  11,479
+   top       func    placement      flow extraction  0.043  0.099  8,135
+   top       func    global route   flow extraction  0.099  0.125  8,567
+   top       shift   global route   flow extraction  0.070  0.113  8,933
+   top       func    flow extract.  sign-off SPEF    0.048  0.060  8,059
+   top       shift   flow extract.  sign-off SPEF    0.048  0.060  8,448
+   ========= ======= ============== ================ ====== ====== ======
+
+The crossing class now needs no margin on global routes (-0.002 ns)
+and 0.038 ns on the flow's extraction against sign-off, where it
+needed 0.23 ns before the via fix. The margins taken from these
+figures, and the rule, are given in the physical design, section 6.5.
