@@ -216,9 +216,9 @@ set_propagated_clock [all_clocks]
 
 # The hold margin covers what the placement estimate promises beyond
 # extraction at the fast corner (physical design, section 6.5). Setup
-# repair keeps a margin as well, because the reset recovery paths,
-# which cross the die, lose about that much from global route to
-# sign-off extraction at the slow corner.
+# repair keeps a margin as well: without it, the repair changed nothing
+# and the reset recovery path across the die signed off at +0.402 ns,
+# with it at +1.325 ns.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
