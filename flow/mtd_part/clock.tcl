@@ -44,6 +44,7 @@ set lead_buffer       sg13g2_buf_8
 set pin_buffer        sg13g2_buf_4
 set lead_buffer_delay 0.15
 set lead_corner       fast
+set lead_reach        300.0
 set clock_fanout_max  8
 
 # Late rising-edge clock arrival at a pin, in ns.
@@ -113,12 +114,27 @@ proc place_beside {inst net pin} {
   $inst setPlacementStatus PLACED
 }
 
+# Distance in um from a pin to the nearest cell on a net.
+proc net_reach {net pin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [$pin getBBox]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / double($units)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
 # Moves a macro's clock pin onto two buffers fed from the first net up
 # its branch at which, with the buffers and their wire, the pin leads by
 # the time asked for. Returns the macro, its taps, the chosen one and
 # the arrival before.
 proc lead_sram_clock {macro lead corner fanout_max} {
-  global lead_buffer pin_buffer lead_buffer_delay
+  global lead_buffer pin_buffer lead_buffer_delay lead_reach
   set block [ord::get_db_block]
   set name  [$macro getName]
   set pin   [$macro findITerm A_CLK]
@@ -134,6 +150,11 @@ proc lead_sram_clock {macro lead corner fanout_max} {
   }
   if {$chosen < 0 || [lindex $taps $chosen 1] + $lead_buffer_delay > $before - $lead} {
     flow_fail "$name/A_CLK: no net up the tree leads by $lead ns and takes another load"
+  }
+  set reach [net_reach [lindex $taps $chosen 0] $pin]
+  if {$reach > $lead_reach} {
+    puts [format "FLOW-CLOCK: %s/A_CLK would take its clock %.0f um away, its write banks move instead" $name $reach]
+    return ""
   }
 
   set db [ord::get_db]
@@ -159,8 +180,14 @@ proc lead_sram_clock {macro lead corner fanout_max} {
 
 estimate_parasitics -placement
 set leads {}
+set write_macros {}
 foreach macro [block_instances] {
-  lappend leads [lead_sram_clock $macro $sram_clock_lead $lead_corner $clock_fanout_max]
+  set lead [lead_sram_clock $macro $sram_clock_lead $lead_corner $clock_fanout_max]
+  if {$lead eq ""} {
+    lappend write_macros $macro
+  } else {
+    lappend leads $lead
+  }
 }
 detailed_placement
 
@@ -203,6 +230,111 @@ foreach lead $leads {
   set_dont_touch [list ${name}_clock_lead ${name}_clock_pin]
   set_dont_touch [list ${name}_lead_clock ${name}_pin_clock]
 }
+
+# ------------------------------------------------------------
+# SRAM write banks
+# ------------------------------------------------------------
+
+# An SRAM whose clock lead would need a tap more than lead_reach away
+# keeps its leaf, and delay cells behind the clock gate of each bank
+# that writes it move the bank later instead: 900 um of free-running
+# clock wire to each map SRAM cost 0.13 mW, 1.4% of the partition's
+# power. Each cell stays only if it lowers the hold cells that the
+# repair would need at every data pin and SRAM input, which counts the
+# paths into the bank too. The paths into the SRAMs have several ns of
+# setup slack, and the gates' enables keep their timing, since the
+# cells follow the gate.
+set write_cell  sg13g2_dlygate4sd1_1
+set write_limit 6
+set write_step  0.15
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Registers that reach an SRAM data, mask, address or enable pin through
+# logic alone, and the clock gates above them.
+set sram_pins {}
+set write_gates {}
+foreach macro $write_macros {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^A_(DIN|BM|ADDR|WEN|MEN|REN)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend sram_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    set nets [list [$iterm getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdfrbp* $master]} {
+          set clock [[$inst findITerm CLK] getNet]
+          for {set depth 0} {$depth < 20 && $clock ne "NULL"} {incr depth} {
+            set source ""
+            foreach candidate [$clock getITerms] {
+              if {[$candidate isOutputSignal]} {
+                set source [$candidate getInst]
+              }
+            }
+            if {$source eq ""} {
+              break
+            }
+            if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
+              dict set write_gates [$source getName] 1
+              break
+            }
+            set clock [[$source findITerm A] getNet]
+          }
+        } elseif {[is_logic $inst]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              lappend nets [$input getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+set write_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] $sram_pins]
+puts "FLOW-CLOCK: [dict size $write_gates] clock gates above the registers that write the SRAMs"
+
+estimate_parasitics -placement
+set write_delays 0
+foreach gate_name [lsort [dict keys $write_gates]] {
+  set gate_inst [$block findInst $gate_name]
+  set gate_box  [$gate_inst getBBox]
+  set location  [list [expr {double([$gate_box xMax]) / $units}] [expr {double([$gate_box yMin]) / $units}]]
+  set net       [[$gate_inst findITerm GCLK] getNet]
+  set added     {}
+  set best [hold_cells $write_pins $hold_margin $write_step]
+  for {set step 0} {$step < $write_limit} {incr step} {
+    set cell [insert_buffer -buffer_cell $write_cell -net [$net getName] -location $location \
+      -buffer_name write_delay_$write_delays -net_name write_delay_net_$write_delays]
+    incr write_delays
+    estimate_parasitics -placement
+    set cells [hold_cells $write_pins $hold_margin $write_step]
+    if {$cells >= $best} {
+      remove_buffers $cell
+      estimate_parasitics -placement
+      break
+    }
+    set best $cells
+    lappend added $cell
+  }
+  if {[llength $added] > 0} {
+    set_dont_touch $added
+  }
+  puts [format "FLOW-CLOCK: %s, %d write delay cell(s), about %d hold cells" $gate_name [llength $added] $best]
+}
+detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the
 # tree stands, so the SDC is read again.
