@@ -30,14 +30,13 @@ set_propagated_clock [all_clocks]
 # registers that launch into it, so the SRAM's hold time at A_DIN and
 # A_BM had to be padded with delay cells on every bit. Each A_CLK is
 # instead driven from the net of its branch at which it arrives most of
-# a hold time earlier at the fast corner; the map SRAMs lie some 900 um
-# from the upper nets, and no tap gave them more than 0.29 ns. The paths into the SRAMs
-# have several ns of setup slack, and those out of A_DOUT gain. A
-# buffer beside the tap drives the wire to a second buffer beside the
-# pin, so the pin keeps the slew of a leaf; a single buffer left
-# 100 to 162 ps at A_CLK over 900 um. Where a lead falls more than
-# lead_tolerance short, the tap moves one net up. Buffers and nets are
-# dont_touch, so that later repairs keep the skew.
+# a hold time earlier at the fast corner, unless that net lies more
+# than lead_reach away (see the write banks below). The paths into the
+# SRAMs have several ns of setup slack, and those out of A_DOUT gain.
+# A buffer beside the tap drives the wire to a second buffer beside the
+# pin, so the pin keeps the slew of a leaf. Where a lead falls more
+# than lead_tolerance short, the tap moves one net up. Buffers and nets
+# are dont_touch, so that later repairs keep the skew.
 set sram_clock_lead   0.30
 set lead_tolerance    0.02
 set lead_buffer       sg13g2_buf_8
@@ -247,6 +246,11 @@ foreach lead $leads {
 set write_cell  sg13g2_dlygate4sd1_1
 set write_limit 6
 set write_step  0.15
+
+# Sign-off holds every register of the partition within 0.5 ns of the
+# mean clock arrival at the slow corner, so a bank stops before its
+# latest register passes write_skew_cap.
+set write_skew_cap 0.40
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -306,7 +310,44 @@ foreach macro $write_macros {
 set write_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] $sram_pins]
 puts "FLOW-CLOCK: [dict size $write_gates] clock gates above the registers that write the SRAMs"
 
+# Clock pins below a gate, through the buffers of its tree
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
 estimate_parasitics -placement
+set all_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lappend all_clock_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[lmap pin $all_clock_pins {get_property $pin arrival_max_rise}]] \
+  / [llength $all_clock_pins]}]
 set write_delays 0
 foreach gate_name [lsort [dict keys $write_gates]] {
   set gate_inst [$block findInst $gate_name]
@@ -321,7 +362,8 @@ foreach gate_name [lsort [dict keys $write_gates]] {
     incr write_delays
     estimate_parasitics -placement
     set cells [hold_cells $write_pins $hold_margin $write_step]
-    if {$cells >= $best} {
+    set skew [expr {[latest_arrival [gated_clock_pins $gate_inst]] - $mean_arrival}]
+    if {$cells >= $best || $skew > $write_skew_cap} {
       remove_buffers $cell
       estimate_parasitics -placement
       break
