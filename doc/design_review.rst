@@ -306,3 +306,13 @@ below.
                  (serpentine order, ring delay on placement, 1.30 ns cap,                                                              flow
                  top overflow limit 30) and none of the new steps
    ==== ======== ========================================================== ========================================================== ==============================
+
+After this review the first release run (commit 40df76f) missed the
+full-load power target, through the long clock wires of R3's fix to
+the map SRAMs. Their lead was replaced by delay behind the clock gates
+of the banks that write them, and that change was read against the
+same limits on its trial before the release layout. Its only finding,
+the partition's port skew (write registers 0.95 ns after the mean
+arrival against 0.5 ns), was fixed by a cap of 0.40 ns on the
+estimate (commit c0b1e3a), and the trial's sign-off slack and clocks
+passed at both levels.

@@ -685,25 +685,38 @@ bank buffers, the tap trees with the registers that clock every cycle
 and the ring tree keep running.
 
 In the partition the tree builder puts each SRAM's ``A_CLK`` at the
-leaf level, later than the gated registers that write the SRAM, while
-the SRAM's Liberty asks about 0.35 ns of hold on ``A_DIN`` and
-``A_BM`` at the fast corner. Release 1.1 padded 607 of those bits with
-delay cells. After the tree, each ``A_CLK`` is therefore taken from
-the first net up its branch at which it arrives 0.30 ns earlier at the
-fast corner, through an ``sg13g2_buf_8`` beside the tapped net and an
-``sg13g2_buf_4`` beside the pin, so the pin keeps the slew of a leaf.
-The lead is measured once the buffers stand, and a lead more than
-20 ps short moves the tap one net up; the run stops where no net
-helps. The map SRAMs lie some 900 um from the upper nets of the tree,
-and no tap gave them more than 0.29 ns, which sets the 0.30 ns asked.
-Buffers and nets are held with dont_touch. The paths into the SRAM
-keep over 6.6 ns of setup slack, and those out of ``A_DOUT`` gain
-about 1 ns. In the trial at commit b386b65 on the release 1.1 netlist,
-with one buffer and a lead of 0.35 ns asked, the delay cells into the
-SRAMs went from 607 to 1, but that buffer drove 900 um of wire and
-left 100 to 162 ps of slew at ``A_CLK``. With the second buffer (build
-int, commit 40df76f) the leads came to 0.28 to 0.32 ns and the
-partition kept 37 delay cells in all.
+leaf level, at about the time of the gated registers that write the
+SRAM, while the SRAM's Liberty asks about 0.35 ns of hold on
+``A_DIN`` and ``A_BM`` at the fast corner. Release 1.1 padded 607 of
+those bits with delay cells. Two measures now replace them.
+
+* An SRAM whose clock can lead from a net within 300 um takes
+  ``A_CLK`` from the first net up its branch at which it arrives
+  0.30 ns earlier at the fast corner, through an ``sg13g2_buf_8``
+  beside the tapped net and an ``sg13g2_buf_4`` beside the pin, so the
+  pin keeps the slew of a leaf. The lead is measured once the buffers
+  stand, a lead more than 20 ps short moves the tap one net up, and
+  the run stops where no net helps. In release 1.2 this is the store
+  SRAM (0.722 to 0.394 ns).
+* The four map SRAMs would take their clock 860 to 930 um away. They
+  keep their leaf, and delay cells (``sg13g2_dlygate4sd1_1``, at most
+  6) go behind the clock gates of the banks that write them, each kept
+  only if it lowers the estimated hold cells at every data pin and
+  SRAM input, as at the top, and the bank's latest register stays
+  within 0.40 ns of the mean clock arrival at the slow corner. Sign-off
+  holds every partition register within 0.5 ns of it, and without the
+  cap a trial put the write registers 0.95 ns late. The 18 write gates
+  of the clutter map took 19 cells in the trial of build int, and hold
+  repair pads the rest.
+
+The paths into the SRAMs keep several ns of setup slack. The first
+form alone, on all five SRAMs, took the delay cells into the SRAMs to
+1 and the partition to 37 delay cells, but in the first release run
+(commit 40df76f) the 900 um of free-running clock wire to each map
+SRAM and its buffers cost 0.13 mW of the partition's 9.19 mW, and the
+chip's full-load power rose 2.8% over release 1.1, against the 2%
+allowed. A single lead buffer had also left 100 to 162 ps of slew at
+those pins (design review 2.9, R3).
 
 6.2 Settings
 ------------
@@ -721,7 +734,8 @@ more than 8 sinks.
    Distance between buffers     400 um           160 um gave a trunk of 21 levels
    Skew limit                   0.15 ns          Bound on the skew spent on timing
    Hold margin after the tree   0.08 ns, 0.05 ns Partition, top, estimate error (section 6.5)
-   Partition SRAM clock lead    0.30 ns          SRAM hold on ``A_DIN`` and ``A_BM``, fast
+   Partition SRAM clock lead    0.30 ns          SRAM hold, fast corner, taps within 300 um
+   Partition write bank delay   0 to 6 cells     SRAMs whose taps lie further away
    Top trunk cell               buf_16           Strongest buffer of the library
    Top trunk buffer distance    2,000 um         Same delay as 1,000 um, fewer buffers
    Top trunk wires              Metal5, up       Twice the width and spacing

@@ -222,3 +222,117 @@ cause at the fast corner.
 The rest are test-mode paths into the ring (71 cells, section 6.4 of
 the physical design), inputs of ``u_beam_select`` and ``u_merge3``
 through deep logic, and the status synchronizers into ``u_config``.
+
+2 Changes
+=========
+
+Each change below removes cells at the cause that section 1 traced.
+The trial figures come from layouts of the flow at each step on the
+release 1.1 netlists; section 3 gives those of the release.
+
+2.1 Via resistance in layout timing
+-----------------------------------
+
+The platform's RC script sets every via cut to a tenth of the
+resistance that the technology LEF states and that sign-off extracts
+with. The top's clock trunk climbs a via stack at every buffer, so the
+flow's extraction read the core tree 0.15 to 0.19 ns early against
+sign-off at the fast corner (run record ``hold_estimate``). Both
+levels' setup now give the cuts the LEF's values. On the release 1.1
+layout the flow's extraction then reads a shadow register's clock at
+1.454 ns, sign-off's SPEF at 1.453 ns and the global-route estimate at
+1.426 ns. The routed repairs and the hold margins of section 2.6 rest
+on this agreement.
+
+2.2 Partition ties and SRAM clocks
+----------------------------------
+
+After the first repair of the placement, the tied SRAM pins of each
+macro are tied again from shared cells of at most 8 loads beside the
+pin edge. The partition went from 727 to 97 tie cells, with the
+farthest pin 63 um from its cell.
+
+Each SRAM's hold time of about 0.35 ns on ``A_DIN`` and ``A_BM`` at
+the fast corner is now met at the clock. An SRAM whose clock can lead
+from a net within 300 um takes ``A_CLK`` from the first net up its
+branch at which it arrives 0.30 ns earlier, through a buffer beside
+the tap and one beside the pin; the store SRAM does. The four map
+SRAMs would take theirs 860 to 930 um away, so the clock gates of the
+banks that write them take delay cells instead, each kept only if it
+lowers the estimated hold cells.
+
+The lead alone, on all five SRAMs, took the 607 delay cells on those
+pins to 1 in a first trial, and the partition to 20,152 instances with
+37 delay cells in the first release run (commit 40df76f). That run
+missed one target: the free-running clock wire to each map SRAM and
+its buffers cost 0.13 mW of the partition's 9.19 mW (sign-off's
+instance power), and the chip's full-load power rose 2.8% over release
+1.1. With the write banks the partition held 20,260 instances and 158
+delay cells in a trial, but the write registers came 0.95 ns after
+the mean clock arrival at the slow corner, against sign-off's 0.5 ns.
+Capped at 0.40 ns, the 18 write gates take 19 cells, and the trial
+held 20,256 instances, 187 delay cells and 9.083 mW (sign-off's
+power, against 8.971 mW in release 1.1).
+
+2.3 Scan order at the top
+-------------------------
+
+The chains are rebuilt after the clock tree, core before ring, from
+the latest clock group to the earliest, with whole leaves along the
+serpentine within a group. Every hop then captures no later than it
+launches, and no lockup latch is needed. In a trial on the release 1.1
+flow the scan-in delay cells fell from 954 to 12 and the hold buffers
+on them from 594 to 1, and the top from 20,698 to 19,584 instances.
+
+2.4 Launch banks
+----------------
+
+The segment banks that launch the settings and the event bus into the
+partitions, and the two banks that copy 428 bits into a bank on
+another gated tree (the ring's configuration into its holding
+registers, the core's shadow into its active registers), take delay
+cells behind their clock gates, each kept only if it lowers the
+estimated hold cells over every data pin and partition input. A
+partition's view asks 0.5 to 0.6 ns of hold at its inputs at the fast
+corner. In the trial of this step the delay cells on partition pins
+fell from 403 to 121 and the top's delay cells from 1,012 to 697.
+
+2.5 Test-mode hold on global routes
+-----------------------------------
+
+The shift and capture repairs moved from behind the clock tree to
+behind global routing, where the estimate reads the core trunk within
+0.03 ns of sign-off, and the ring delay is set there by the hold cells
+that each count of cells saves. Balancing the 428-bit crossing needs
+more delay than the ring's status registers, which are port
+registers, allow in the test modes, so their gate now taps the delay
+chain where it keeps them within 1.1 ns of the ring's functional mean.
+In the trial the shift and capture stages added 109 cells, against
+886 at placement in release 1.1, and sign-off read 1.168 ns of port
+skew in shift against 1.5 ns.
+
+2.6 Hold margins
+----------------
+
+The margins of every repair stage now follow the measured error of its
+parasitics (section 6.5 of the physical design): in the partition
+0.08, 0.05 and 0.04 ns after the tree, after global routing and on the
+routed database, and at the top 0.05, 0.10, 0.07 in the test modes on
+global routes and 0.07 ns on the routed database. A first choice at
+the 99.9th percentile everywhere left the top with 1,133 delay cells,
+one at the 99th everywhere the partition with 20,391 instances; each
+level keeps the percentile that gave it fewer cells.
+
+2.7 Buffers
+-----------
+
+The partition's 4,998 buffers and inverters against 1,432 at synthesis
+were read by origin (section 1.1). The placement's repair passes take
+most of them: 1,416 at global placement for fanout, slew and
+capacitance, and the ``scan_en`` and reset trees (2,545 instances),
+which the library's fanout limit of 8 forces on nets of 6,256 loads.
+A trial with the placement's repair passes turned off
+(``-keep_resize_below_overflow 0``) left those nets to the later
+repair, which added 3,007 buffers on 506 nets and overflowed global
+routing by 902 tracks, so no stated cause shows these buffers to be
+unneeded and they stay.

@@ -50,6 +50,7 @@ NAME_RULES = [
     (r"^ring_status_clock$", "clock tree", "ring status tap"),
     (r"^launch_delay_\d+$", "clock tree", "launch bank delay"),
     (r".*_clock_(lead|pin)$", "clock tree", "SRAM clock lead"),
+    (r"^write_delay_\d+$", "clock tree", "SRAM write bank delay"),
     (r"^hold\d+$", "hold", None),
     (r"^input\d+$", "port buffer", "input"),
     (r"^output\d+$", "port buffer", "output"),
