@@ -24,7 +24,7 @@ STAGES = {
     "mtd_top": ["2_floorplan", "3_1_global", "3_place", "4_cts", "5_1_grt", "5_1_shift", "5_1_capture",
                 "5_2_route", "5_3_eco", "5_4_shift", "5_5_capture", "6_final"],
 }
-MODES = {"4_cts": "func", "5_1_grt": "func", "5_3_eco": "func", "4_1_shift": "shift", "5_1_shift": "shift",
+MODES = {"3_place": "func", "4_cts": "func", "5_1_grt": "func", "5_3_eco": "func", "4_1_shift": "shift", "5_1_shift": "shift",
          "5_4_shift": "shift", "4_2_capture": "capture", "5_1_capture": "capture", "5_5_capture": "capture"}
 BEFORE = {"4_1_shift": "4_1_shift_before", "4_2_capture": "4_2_capture_before", "5_1_shift": "5_1_shift_before",
           "5_1_capture": "5_1_capture_before", "5_3_eco": "5_3_before", "5_4_shift": "5_4_shift_before",
@@ -320,6 +320,10 @@ def stage_corner(layout, stage):
     """Corner that bound a stage's hold repair, and what says so."""
     # A stage with a report from before its repair names the corners
     # that failed there, the others the corner left nearest the margin.
+    if stage == "3_place":
+        # The placement's setup repair adds a few hold cells at the slow
+        # corner alone, the only one loaded there.
+        return "slow", "placement, slow corner alone"
     after = delay_cells.read_stage_report(os.path.join(layout, f"{stage}.rpt"))
     before_name = BEFORE.get(stage)
     if before_name:
