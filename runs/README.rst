@@ -39,6 +39,8 @@ that the stage does not produce.
    top_capture, 12 ring cells     GDS            +2.17        0            +0.027   \-         \-     \-
    release_1_1 part               GDS            +0.79        0            +0.067   2          0      559,742
    release_1_1 top                GDS            +2.13        0            +0.026   27         0      527,139
+   release_1_2 part               GDS            +0.65        0            +0.045   0          0      549,066
+   release_1_2 top                GDS            +2.25        0            +0.061   21         0      501,030
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -77,4 +79,7 @@ DRC is the router's marker count on the final layout.
    ``release_1_0.rst``             Clean build and whole sign-off of release 1.0
    ``top_capture.rst``             Capture timed at both levels, test-mode hold cells of the top
    ``release_1_1.rst``             Clean build and whole sign-off of release 1.1
+   ``hold_estimate.rst``           Hold estimates against extraction, via resistance, margins
+   ``area_recovery.rst``           Instances by stage and reason, their causes and release 1.2
+   ``release_1_2.rst``             Clean build and whole sign-off of release 1.2
    =============================== ==============================================================

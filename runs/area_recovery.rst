@@ -336,3 +336,121 @@ A trial with the placement's repair passes turned off
 repair, which added 3,007 buffers on 506 nets and overflowed global
 routing by 902 tracks, so no stated cause shows these buffers to be
 unneeded and they stay.
+
+3 Release 1.2
+=============
+
+``make cell-report`` ran on the build of the release 1.2 run (commit
+c0b1e3a, run record ``release_1_2``), with the accounting script of
+commit 974672d, which names the new clock cells and the placement's
+three hold buffers. Every instance is attributed at both levels, and
+the counts and cell area agree with sign-off's.
+
+.. code-block:: text
+
+   PASS cell_origin mtd_part: synthesis 15,237 + 6,740 added - 1,726 removed = final 20,251, every instance attributed
+   PASS cell_origin mtd_top: synthesis 11,864 + 8,450 added - 1,587 removed = final 18,727, every instance attributed
+   chip: synthesized 4 x 15,237 + 11,864 = 72,812, placed 4 x 20,251 + 18,727 = 99,731
+
+The instances of both levels are listed below by class for release 1.1
+and release 1.2.
+
+.. table:: Instances by class, release 1.1 and 1.2
+
+   ======================= ========= ========= ========= =========
+   Class                   Partition Partition Top       Top
+                           1.1       1.2       1.1       1.2
+   ======================= ========= ========= ========= =========
+   Registers and latches   6,256     6,256     5,724     5,724
+   Logic                   6,813     6,813     4,520     4,520
+   Buffers and inverters   4,998     5,095     6,481     6,271
+   Clock gates and trees   1,820     1,821     1,516     1,454
+   Delay cells             724       168       2,448     749
+   Tie cells               727       97        9         9
+   Antenna cells           2         1         0         0
+   Total                   21,340    20,251    20,698    18,727
+   ======================= ========= ========= ========= =========
+
+The hold cells of the top are listed below by the endpoint groups of
+section 1.2.
+
+.. table:: mtd_top hold cells by endpoint group, release 1.1 and 1.2
+
+   ===================== ========== ========== ========== ==========
+   Group                 Delay, 1.1 Delay, 1.2 Buffer,    Buffer,
+                                               1.1        1.2
+   ===================== ========== ========== ========== ==========
+   Crossing D pins       420        0          5          25
+   Scan-in pins          954        18         594        9
+   Partition ``cfg_``    254        111        24         29
+   Partition ``seg_``    147        86         47         31
+   Partition, other pins 6          3          0          1
+   Output ports          121        124        20         80
+   Other                 546        407        236        473
+   Total                 2,448      749        926        648
+   ===================== ========== ========== ========== ==========
+
+The partition's hold cells fell from 724 delay cells and 250 buffers
+to 168 and 441. The SRAM data and mask pins take 87 delay cells and
+334 buffers against 607 and 214, the write banks of the map SRAMs
+having moved 0.4 ns at most (section 2.2); register D pins keep 75
+delay cells, 104 before. The top's group Other still holds the shadow
+to active copy of ``u_config`` and the event bus into segment 0, now
+padded mostly with buffers. The placement's repair passes, the
+``scan_en`` and reset trees and the clock trees stay about as in
+release 1.1.
+
+4 Targets
+=========
+
+The targets of this work are listed below with the figures of release
+1.1 and release 1.2, all from the two releases' sign-off runs, own
+checks and ``make cell-report``.
+
+.. table:: Targets of release 1.2
+
+   ================================ ============== ============== ============== ======
+   Target                           Limit          Release 1.1    Release 1.2    Met
+   ================================ ============== ============== ============== ======
+   Placed instances, 20 SRAMs       101,000        106,058        99,731         yes
+   Top delay cells                  1,000          2,448          749            yes
+   Partition tie cells              100 each       727            97             yes
+   Partition setup, slow            positive       +0.786 ns      +0.650 ns      yes
+   Partition hold, fast             positive       +0.067 ns      +0.045 ns      yes
+   Top setup, slow, worst mode      positive       +2.126 ns      +2.254 ns      yes
+   Top hold, fast, worst mode       positive       +0.026 ns      +0.061 ns      yes
+   Flat timing, setup and hold      positive       +0.884, +0.020 +0.873, +0.045 yes
+   Partition verdict                PASS           PASS           PASS           yes
+   Top verdict                      mutants only   OPEN, mutants  OPEN, mutants  yes
+   Own checks and views             pass           pass           pass           yes
+   Idle power                       15%            8.3%           8.3%           yes
+   Full-load power, chip            +2%            35.042 mW      35.466 mW      yes
+                                                                  (+1.2%)
+   Top sign-off power               +2%            39.929 mW      40.354 mW      yes
+                                                                  (+1.1%)
+   Static IR drop, top              +2%            0.233%         0.237% (+1.6%) yes
+   Static IR drop, partition        +2%            0.081%         0.027%         yes
+   ================================ ============== ============== ============== ======
+
+The full-load power is that of the idle check (typical corner, top and
+four partitions), the top's sign-off power that of its peak window;
+both are estimates on the SRAMs' Liberty views. The first release run
+(commit 40df76f) met every target but these two power figures
+(36.029 mW, +2.8%, and 40.917 mW, +2.5%) and the top's IR drop
+(0.239%, +2.7%), for the map SRAMs' clock wires of section 2.2.
+
+5 Not done
+==========
+
+* The scan order is set behind the clock tree, before the ring delay
+  and the status tap; the hop from the status group into the ring's
+  configuration bank takes 4 delay cells (design review 2.9, R1).
+* The hold margins rest on one trial layout and its final database;
+  the percentile of each level was chosen on the cell counts of two
+  trials.
+* The ``scan_en`` and reset trees (2,423 instances in a partition,
+  2,351 at the top) and the placement's repair passes stay: a trial
+  without those passes overflowed global routing by 902 tracks.
+* The top's group Other holds 880 hold cells, most of them on the
+  shadow to active copy and the event bus into segment 0, whose banks
+  the launch-bank step moved by one cell or none.
