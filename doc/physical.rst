@@ -196,8 +196,16 @@ and tie cells (1.3), where 6 were allowed. Utilization is therefore
 the spine, not by this derivation, so its rows hold 48.0% at
 placement and 55.7% at the end.
 
-The growth of release 1.2 by class is given in the run record
-``area_recovery``, in its section on release 1.2.
+In release 1.2 (``make cell-report`` on the release run at commit
+c0b1e3a) the partition's cell area grew 35.0%, from 406,759 to
+549,066 um2: scan 22.3 points, buffers and inverters 6.9, the clock
+tree 5.0, delay cells 0.6 and tie cells 0.2. Utilization is 53.3% at
+placement and 55.6% on the final layout. The top grew 48.2%, from
+338,028 to 501,030 um2: scan 24.5 points, buffers and inverters 11.4,
+the clock tree 8.7 and delay cells 3.5; its rows hold 48.1% at
+placement and 53.0% at the end. The instances by class, and the
+stage and reason of every one added after synthesis, are given in the
+run record ``area_recovery``.
 
 2.4 Macros
 ----------
