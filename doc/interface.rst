@@ -245,8 +245,46 @@ overwritten at the next completed load.
 The Reset column gives the shadow and active settings after a core
 reset. The ring itself resets to all zeros. A range extent with
 ``range_first`` above ``range_last`` or ``range_last`` above 959 is
-taken as empty, and its CPIs send only their pulse headers. Sticky
-bits clear at a core reset only.
+taken as empty, and its CPIs send only their pulse headers. In
+release 1.2 the sticky bits clear at a core reset only. From release
+1.3 a completed load clears them too (section 5.3).
+
+5.3 Sticky errors
+-----------------
+
+From release 1.3, a load that completes with ``load_status`` 1 clears
+``rate_error``, ``beam_error`` and ``pulse_abort`` in the same core
+cycle in which the core takes the status snapshot (the snapshot cycle,
+the first core cycle in which the core sees the request). The load
+reports each bit as it stood in that cycle. An error event in the
+snapshot cycle or later sets its bit again, and the next completed load
+reports it. Every error event is reported by exactly one completed
+load, or is cleared by a core reset. Release 1.2 clears the bits at a
+core reset only.
+
+The table below gives the effect of each case on the three bits.
+
+.. table:: Sticky errors at a load
+
+   ================================================ ====================================================================
+   Case                                             Effect
+   ================================================ ====================================================================
+   Error event before the snapshot cycle            Reported by this load, then cleared
+   Error event in the snapshot cycle or later       Reported by the next completed load
+   Refused load (``load_status`` 2 or 3)            None; the request never reaches the core
+   ``ring_rst_n`` before the core sees the request  None
+   ``ring_rst_n`` after the snapshot, before the    The load does not complete; the bits of the snapshot are set again
+   load completes                                   one core cycle after ``ack`` falls, and the next completed load
+                                                    reports them
+   ``ring_rst_n`` after the load completes          The report is cleared with the ring and not given again
+   ``rst_n``, alone or with ``ring_rst_n``          The bits are cleared
+   ================================================ ====================================================================
+
+Note that a host which resets the ring after a completed load and
+before reading it loses that load's report, as it loses every other
+field of the ring. The cycle order, and the record through which the
+core learns that the ring took its snapshot, are in the specification,
+section 3.7.1.
 
 6 Partition ports
 =================

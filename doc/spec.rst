@@ -292,7 +292,8 @@ holding register and the status snapshot are held steady by the
 handshake, so they cross as qualified data.
 
 ``ring_rst_n`` clears ``req`` but neither the holding register nor the
-``ack`` synchronizer, which are reset by the core reset only. A core
+``ack`` synchronizer, which are reset by the core reset only, nor from
+release 1.3 the snapshot record of section 3.7.1. A core
 reset, seen in the ring domain through ``mtd_reset_sync``, clears
 ``req`` and refuses new requests while it lasts.
 
@@ -304,6 +305,66 @@ request. The status fields come from the third isolation register of
 each partition, ``isolated`` is the isolation register or the
 synchronized power-good at 0, and ``power_good`` is the synchronized
 power-good.
+
+3.7.1 Sticky error clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 clears ``rate_error``, ``beam_error`` and ``pulse_abort``
+at a core reset only, which also restarts every partition's clear
+sweep and map learning. From release 1.3, made as an engineering change
+on release 1.2's routed top, a completed load that applies also clears
+them, and the host can clear a transient input error without losing the
+clutter map. The order of one load is given below in the cycles of each
+domain, counted as in section 3.7.
+
+.. table:: Load order with the sticky-error clear
+
+   ======== ================================= ==================================================================
+   Domain   Cycle                             Action at the end of the cycle
+   ======== ================================= ==================================================================
+   ring     accept                            ``holding`` takes the ring, ``req`` rises
+   core     snapshot S (``req`` seen, ack 0)  shadow and snapshot taken, ``ack`` and ``report_wait`` rise,
+                                              each sticky bit takes only the error events of cycle S
+   ring     completion (``ack`` seen, no      status into the ring, ``load_status`` 1, ``req`` falls,
+            ``ring_en``)                      ``snapshot_taken`` rises
+   core     A (``req`` seen at 0)             ``ack`` falls
+   core     A+1                               ``report_wait`` falls; if the synchronized ``snapshot_taken`` is 0,
+                                              each bit that the snapshot holds is set again
+   ring     first with ``ack`` seen at 0      ``snapshot_taken`` falls; a new request may be accepted
+   ======== ================================= ==================================================================
+
+The snapshot holds every error event up to cycle S-1, and an event in
+cycle S or later is reported by the next completed load, so each event
+is reported by exactly one completed load or cleared by a core reset.
+``snapshot_taken`` rises with the fall of ``req`` and falls only after
+the ring has seen ``ack`` fall, and both cross through two-stage
+synchronizers, so the core reads the record settled in cycle A+1.
+
+A refused load never reaches the core and clears nothing. A ring reset
+before the core has seen ``req`` leaves the bits alone. A ring reset
+after the snapshot and before completion drops ``req``, the record stays
+at 0, and the bits that the snapshot held are set again in cycle A+1.
+A ring reset after completion clears the ring's copy of the report but
+not the record, so the bits are not reported a second time. A core
+reset clears the bits, the snapshot, the record and the handshake.
+
+The change adds four registers. They come after scan insertion and
+are on no chain. In ``shift`` they are clocked through the clock muxes
+like every register and hold their functional next state, so they
+neither break nor extend a chain, and their faults are observed only
+through the functional runs.
+
+.. table:: Registers of the sticky-error clear
+
+   ==================================== ========== ====================== ==============================================
+   Register                             Clock      Reset                  Reason
+   ==================================== ========== ====================== ==============================================
+   ``u_ring.snapshot_taken``            ring_clk   core reset, ring side  Record that the ring took the snapshot; a ring
+                                                                          reset must not clear it
+   ``u_config.u_taken_sync`` (2 stages) clk        core reset             Synchronizer of the record into the core
+   ``u_config.report_wait``             clk        core reset             Snapshot whose report is still open, from
+                                                                          cycle S to cycle A+1
+   ==================================== ========== ====================== ==============================================
 
 3.8 Power control
 -----------------
