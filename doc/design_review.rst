@@ -316,3 +316,68 @@ the partition's port skew (write registers 0.95 ns after the mean
 arrival against 0.5 ns), was fixed by a cap of 0.40 ns on the
 estimate (commit c0b1e3a), and the trial's sign-off slack and clocks
 passed at both levels.
+
+2.10 Read after release 1.2
+---------------------------
+
+These findings come from reading release 1.2 (commit c0b1e3a) and its
+records. Release 1.3 is an engineering change on that release's routed
+top, so the two findings that change the base layout stay open.
+
+.. table:: Findings on release 1.2
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   X1   low      The top's pending row quotes release 1.1's mutant figure   The row gives the latest release run's figure and names    Pending list of the release
+                 (24 of 30) where release 1.2's run gave 25 of 30           it                                                         1.3 run
+   X2   low      Chains ordered by clock group doubled the scan hop wire    Open: it changes the base layout. Listed in the README's   Global route overflow and scan
+                 (114,770 to 225,570 um), and the top's global route leaves known weaknesses                                           wire in the run table
+                 21 to 36 tracks of overflow against a limit raised to 40
+   X3   medium   The flow's routed slacks use the nominal extraction at     The ECO stage is timed before and after as sign-off        Slack table of run record
+                 both corners, where sign-off scales capacitance by 1.12    extracts it (``rc_timing.tcl``), each in a run of its own  ``eco_sticky_clear``
+                 slow and 0.88 fast, so a change judged by the flow alone
+                 is judged optimistically
+   X4   low      Neither level holds spare cells, so a change must place    Open: it changes the base layout. Listed in the README's   Frozen check of the ECO top
+                 new cells into the routed layout                           known weaknesses
+   X5   low      The README's picture shows little but the TopMetal2        The picture is drawn from the GDS with the cells, macros   The picture of the release
+                 straps                                                     and pins in front and no supply wiring                     run
+                                                                            (``picture_cells.py``)
+   ==== ======== ========================================================== ========================================================== ==============================
+
+2.11 Review of the sticky-error change
+--------------------------------------
+
+The change of release 1.3 (specification, section 3.7.1) was read
+against the requirements before its layout run, with its RTL patch,
+the ECO stage, the sign-off configuration and the specification text.
+Resets and loads were worked cycle by cycle in a throwaway bench of the
+patched units: ring and core resets at their minimum lengths swept in
+steps of 0.5 ns over a load's handshake, errors in the 20 core cycles
+around the snapshot, refused loads, shifts during the handshake, and
+random soaks at ring clock periods of 5.3 to 40 ns with each crossing
+resolved a cycle late at random. Every case kept each error in exactly
+one completed load's report, apart from the findings below, and copies
+without the clear or without the restore failed those runs.
+
+.. table:: Findings on the sticky-error change
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   E1   medium   A request refused as busy in the ring cycle of the         Outcome priority is frozen with the other fields.          Interface 5.3; the bench's
+                 previous load's completion leaves ``load_status`` at 3,    Interface 5.3 and specification 3.7.1 state that the       refused-load run
+                 while the snapshot, errors included, is in the ring and    report stands under the 3, and that a host waiting the 12
+                 the core has cleared the bits; a host that reads no status cycles of a load never meets the case
+                 after a 3 loses them
+   E2   medium   The first trial of the stage rerouted 62 nets against the  The router stops after its first repair pass (50 nets in   Frozen check and goals of the
+                 goal of 55: 26 nets that the change did not touch, four    the next trial, no clock net); the stage lists every net   release run
+                 clock trunk nets among them                                whose wire moved, with its type
+   E3   low      The core reads the record in cycle A+1, which needs the    The stage measures the skew at the slow corner and fails   ``FLOW-ECO`` line of the ECO
+                 record to reach its synchronizer less than about one core  above half a core period (0.469 ns in the trial)           stage
+                 period after the request's fall; the crossing's limit
+                 allows a full period, so an early restore could report an
+                 error twice
+   E4   low      The configuration held a placeholder for the bench's new   Filled in with the runs of the bench patch                 CI's sign-off run of the
+                 runs and could not be read                                                                                            configuration
+   ==== ======== ========================================================== ========================================================== ==============================

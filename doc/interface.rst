@@ -280,6 +280,13 @@ The table below gives the effect of each case on the three bits.
    ``rst_n``, alone or with ``ring_rst_n``          The bits are cleared
    ================================================ ====================================================================
 
+A request refused as busy in the ring cycle in which the previous load
+completes leaves ``load_status`` at 3, while the status bits, the
+sticky bits among them, are refreshed by that completion and the core
+has cleared them. The report is then in bits 474:472 under an outcome
+of 3. A host that makes a new request only after the 12 ``ring_clk``
+cycles of a load (section 5.1) never meets this case.
+
 Note that a host which resets the ring after a completed load and
 before reading it loses that load's report, as it loses every other
 field of the ring. The cycle order, and the record through which the

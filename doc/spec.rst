@@ -338,9 +338,16 @@ cycle S or later is reported by the next completed load, so each event
 is reported by exactly one completed load or cleared by a core reset.
 ``snapshot_taken`` rises with the fall of ``req`` and falls only after
 the ring has seen ``ack`` fall, and both cross through two-stage
-synchronizers, so the core reads the record settled in cycle A+1.
+synchronizers, so the core reads the record settled in cycle A+1. This
+holds while the record reaches its synchronizer less than half a core
+period after the request's fall reaches its own; the crossing's limit
+of one core period does not bound that skew, so the ECO stage measures
+it and fails above half a period.
 
-A refused load never reaches the core and clears nothing. A ring reset
+A refused load never reaches the core and clears nothing. Where a
+busy refusal meets a completion, ``load_status`` shows the refusal
+(section 3.7) and the sticky bits of the completed load stand in the
+ring under it. A ring reset
 before the core has seen ``req`` leaves the bits alone. A ring reset
 after the snapshot and before completion drops ``req``, the record stays
 at 0, and the bits that the snapshot held are set again in cycle A+1.
