@@ -38,6 +38,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
@@ -142,7 +143,8 @@ picture: layout-top
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power
-# over the blanked sector for the idle check, and the own checks.
+# over the blanked sector for the idle check, and the own checks; last
+# the changed top of the sticky-error ECO with its own checks.
 # SIGNOFF_FLAGS=--record renews both levels' rows in runs/signoff.csv
 # after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -153,5 +155,6 @@ signoff: layout
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 	$(MAKE) own-checks check-idle-power views check-views ir-maps
+	$(MAKE) eco-signoff
 
 FORCE:
