@@ -742,15 +742,6 @@ diff -ru a/tb/run_bench.sh b/tb/run_bench.sh
  period=11.347
  threads=4
  mkdir -p "$work"
-@@ -23,7 +25,7 @@
- # runs; the sign-off bench takes the first twelve top runs, an extra bench the rest
- top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
-           config_mid_cpi pulse_abort power_cycle stall_order markers_lost power_glitch header_order
--          reset_stopped window_bound long_stall"
-+          reset_stopped window_bound long_stall sticky_edges sticky_ring_resets sticky_core_resets"
- part_runs="workload stop sweep_ends participation clock_gate hysteresis markers_lost"
- 
- # bad inputs, run only when named, which must fail
 @@ -33,7 +35,7 @@
  # sources
  : "${PDK_ROOT:?PDK_ROOT must name the PDK folder}"

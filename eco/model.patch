@@ -158,7 +158,55 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
  def first_record_with(records, bit):
      """Index of the first CPI record header with the given bit set."""
      index = 0
-@@ -915,8 +972,9 @@
+@@ -683,7 +740,8 @@
+ 
+ 
+ def top_reset_core():
+-    case = TopCase("reset_core", "core reset alone in mid-traffic, access after it, load refused in reset")
++    case = TopCase("reset_core", "core reset alone in mid-traffic, access after it, load refused in reset, "
++                   "then sticky errors around the snapshot cycle")
+     case.set_scene(MEDIUM)
+     config = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+     case.ring_write(config)
+@@ -717,11 +775,13 @@
+     case.cpi(0x318, 4)
+     case.cpi(0x320, 5)
+     case.ring_read(ready=0xF, learning=0, pulse_abort=1, rate_error=0, beam_error=0, dropped=True)
++    sticky_edges(case)
+     case.finish()
+ 
+ 
+ def top_reset_ring():
+-    case = TopCase("reset_ring", "ring reset alone during shifting and traffic, access after it")
++    case = TopCase("reset_ring", "ring reset alone during shifting and traffic, access after it, "
++                   "then a ring reset in each core cycle of the load handshake")
+     case.set_scene(MEDIUM)
+     first = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+     second = short(0, 24, learn_scans=0, cfar_scale=20, cfar_floor=16)
+@@ -743,11 +803,13 @@
+     case.ring_read(refresh=False, status=3)
+     case.cpi(0x420, 5)
+     case.ring_read(ready=0xF)
++    sticky_ring_resets(case)
+     case.finish()
+ 
+ 
+ def top_reset_both():
+-    case = TopCase("reset_both", "both resets together in mid-traffic")
++    case = TopCase("reset_both", "both resets together in mid-traffic, "
++                   "then a core reset and both resets in each core cycle of the load handshake")
+     case.set_scene(MEDIUM)
+     config = short(0, 24, learn_scans=0, cfar_scale=24, cfar_floor=16)
+     case.ring_write(config)
+@@ -769,6 +831,7 @@
+     case.wait_ready()
+     case.cpi(0x520, 5)
+     case.ring_read(ready=0xF, pulse_abort=1)
++    sticky_core_resets(case)
+     case.finish()
+ 
+ 
+@@ -915,8 +978,9 @@
      case.cpi(0x320, 6, hooks=[(7, 25, HOOK_ABORT, 1)])
      case.cpi(0x328, 7)
      case.ring_read(pulse_abort=1, rate_error=0, beam_error=0)
@@ -169,7 +217,7 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
      case.finish()
  
  
-@@ -1238,6 +1296,71 @@
+@@ -1238,6 +1302,75 @@
  
  
  # ------------------------------------------------------------
@@ -177,7 +225,8 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +# ------------------------------------------------------------
 +# The bench places the snapshot cycle and the completion with its own
 +# model of the load handshake. The start bits of each trial are errors
-+# made before its load.
++# made before its load. Each segment ends one of the reset cases, whose
++# runs the sign-off bench and its netlist runs include.
 +
 +QUIET = settings(range_first=1, range_last=0, blank_mask=0xFFFFFFFF, learn_scans=0)
 +
@@ -186,20 +235,26 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +HANDSHAKE_CYCLES = 28
 +
 +
-+def sticky_case(name, note):
-+    case = TopCase(name, note)
-+    case.set_scene(MEDIUM)
++# Both resets start the trials clean. The drain ahead of them lets the
++# case's last reports out, and the reset then clears the errors that the
++# bench's handshake model never saw.
++def sticky_start(case):
++    case.drain()
++    case.core_reset(both=True)
++
++    # The ring shifts only once its reset synchronizer lets go, two ring
++    # cycles after the pin rises, so the write waits longer than that.
++    case.wait(20)
 +    case.ring_write(QUIET)
 +    case.ring_load()
-+    return case
 +
 +
 +def start_bits(generator):
 +    return generator.randrange(1, 8)
 +
 +
-+def top_sticky_edges():
-+    case = sticky_case("sticky_edges", "errors around the snapshot cycle, refused loads, loads right after resets")
++def sticky_edges(case):
++    sticky_start(case)
 +    generator = random.Random(0x5717)
 +
 +    # The start bits leave out the error under test and the one before,
@@ -215,39 +270,26 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +    for kind in (TRIAL_CORE_REFUSED, TRIAL_CORE_FIRST, TRIAL_RING_FIRST, TRIAL_BOTH_FIRST):
 +        case.sticky_trial(kind, start_bits(generator))
 +    case.sticky_trial(TRIAL_FLUSH)
-+    case.finish()
 +
 +
-+def top_sticky_ring_resets():
-+    case = sticky_case("sticky_ring_resets", "ring reset in each core cycle of the load handshake")
++def sticky_ring_resets(case):
++    sticky_start(case)
 +    generator = random.Random(0x2B1E)
 +    for step in range(HANDSHAKE_CYCLES):
 +        case.sticky_trial(TRIAL_RING_RESET, start_bits(generator), step)
 +    case.sticky_trial(TRIAL_FLUSH)
-+    case.finish()
 +
 +
-+def top_sticky_core_resets():
-+    case = sticky_case("sticky_core_resets", "core reset, and both resets, in each core cycle of the load handshake")
++def sticky_core_resets(case):
++    sticky_start(case)
 +    generator = random.Random(0x3C0E)
 +    for step in range(HANDSHAKE_CYCLES):
 +        case.sticky_trial(TRIAL_CORE_RESET, start_bits(generator), step)
 +        case.sticky_trial(TRIAL_BOTH_RESET, start_bits(generator), step)
 +    case.sticky_trial(TRIAL_FLUSH)
-+    case.finish()
 +
 +
 +# ------------------------------------------------------------
  # Partition case
  # ------------------------------------------------------------
- 
-@@ -1567,7 +1690,8 @@
- TOP = [top_workload, top_backpressure, top_reset_core, top_reset_ring, top_reset_both,
-        top_ring_reset_sweep, top_extents, top_map_learning, top_config_mid_cpi, top_pulse_abort,
-        top_power_cycle, top_stall_order, top_markers_lost, top_power_glitch, top_header_order, top_reset_stopped,
--       top_window_bound, top_long_stall, top_quiet_bad]
-+       top_window_bound, top_long_stall, top_quiet_bad, top_sticky_edges, top_sticky_ring_resets,
-+       top_sticky_core_resets]
- PART = [part_workload, part_stop, part_sweep_ends, part_participation, part_clock_gate, part_hysteresis,
-         part_markers_lost]
  

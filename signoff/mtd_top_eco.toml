@@ -62,11 +62,12 @@ stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
 # further runs of the patched top bench, beyond the twelve of its
-# design description, the last ones for the sticky-error clear
+# design description; the sticky-error trials run inside reset_core,
+# reset_ring and reset_both, so the bench and gate-level checks run them
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["build/eco/src/tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall", "+test=sticky_edges", "+test=sticky_ring_resets", "+test=sticky_core_resets"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -168,3 +169,27 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 55
+
+# faults of the new logic
+# The draw of mutants seldom lands in the change's few lines, so each
+# part of the new logic gets a fault of its own, planted in the patched
+# copy, which the bench must catch.
+[[fault]]
+patch = "tests/cases/faults/sticky_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_no_restore.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_early_restore.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_snapshot_event_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_record_ring_reset.patch"
+fails = "bench"
