@@ -41,6 +41,10 @@ that the stage does not produce.
    release_1_1 top                GDS            +2.13        0            +0.026   27         0      527,139
    release_1_2 part               GDS            +0.65        0            +0.045   0          0      549,066
    release_1_2 top                GDS            +2.25        0            +0.061   21         0      501,030
+   eco_sticky_clear, trial 5      ECO, GDS       +2.24        0            +0.062   \-         0      501,380
+   release_1_3 part               GDS            +0.65        0            +0.045   0          0      549,066
+   release_1_3 top, base          GDS            +2.25        0            +0.061   21         0      501,030
+   release_1_3 top, ECO           ECO, GDS       +2.24        0            +0.062   \-         0      501,380
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -50,7 +54,9 @@ are the flow's own, at the slow corner for setup and the fast corner
 for hold; the others are sign-off's timing groups on the final layout,
 worst over all modes (the top's hold is that of the shift mode).
 Overflow is in tracks over the global router's reserved capacity, and
-DRC is the router's marker count on the final layout.
+DRC is the router's marker count on the final layout. The ECO rows
+run no global route of the whole top, only an incremental one of the
+changed nets.
 
 2 Records
 =========
@@ -82,4 +88,6 @@ DRC is the router's marker count on the final layout.
    ``hold_estimate.rst``           Hold estimates against extraction, via resistance, margins
    ``area_recovery.rst``           Instances by stage and reason, their causes and release 1.2
    ``release_1_2.rst``             Clean build and whole sign-off of release 1.2
+   ``eco_sticky_clear.rst``        Sticky-error ECO on the release 1.2 top: plan, goals, trials
+   ``release_1_3.rst``             Clean build and whole sign-off of release 1.3 with the ECO top
    =============================== ==============================================================

@@ -64,3 +64,111 @@ next-state nets, two clock leaves and two reset nets, 36 in all.
    ``nets_rerouted``   55    The 36 planned nets, 6 for the repair cells' nets, and 13 (a third
                              of the planned nets) for neighbours that the router moves
    =================== ===== ==================================================================
+
+3 Trials
+========
+
+The stage was tried on a copy of release 1.2's build (its release run
+at commit c0b1e3a), with sign-off runs of the checks that each step
+could break. The findings and fixes, in order, are below.
+
+.. table:: Trials of the stage
+
+   ===== =============================================================== ================================================
+   Trial Finding                                                         Fix
+   ===== =============================================================== ================================================
+   1     Clear and restore drawn from their gates over 1.6 mm: slew      A ``sg13g2_buf_4`` drives each
+         5.76 ns at the restore pins against 2.51 ns
+   2     Sign-off could not read the netlist: cell
+         ``eco_sticky_beam_error_held`` had the name of a net            The per-bit cells end in ``_mask`` and
+                                                                         ``_restore``
+   3     Hold -0.081 ns at the fast corner in shift and capture,         A ``sg13g2_dlygate4sd3_1`` before the first
+         ``u_ring.snapshot_taken`` to ``u_taken_sync.sync_stage1``       stage
+   4     ``nets_rerouted`` 62 against the goal of 55, 26 of them nets    The start timing moved to a run of its own,
+         the change never touched: the start timing's extraction drops   since extraction drops the router's patches;
+         the router's patches, and the router's later passes moved       the router stops after its first repair pass
+         neighbours, four clock trunk nets among them
+   5     36 nets changed and 14 more moved, none a clock net; frozen,    None needed
+         equiv, rtl, crossings, structure, slack, clocks and electrical
+         pass
+   ===== =============================================================== ================================================
+
+Three lines of the stage's log on trial 5 read:
+
+.. code-block:: text
+
+   FLOW-ECO: 17 cells added, 36 nets changed, 14 more moved by the router
+   FLOW-ECO: record arrives 0.469 ns after the request at their synchronizers
+   FLOW-CHECK: router_markers       0
+
+A whole sign-off of the trial passed every check but three. Mutants
+gave 25 of 30, the draw of release 1.2, none of whose mutants lies in
+the change. LVS stopped on the partition and DRC read the partitions
+flat, 188 million polygons against 3.3 million, and was stopped after
+63 minutes: the trial's build had streamed the partition's GDS again,
+so its bytes no longer matched the partition's sign-off run. Neither
+applies to a clean build, where that GDS is streamed once. The five
+faults of the configuration, each planted in the patched copy, were
+caught by the bench (faults 5 of 5), and a copy of release 1.2's RTL
+failed the three runs that hold the sticky trials. On the trial the own
+checks passed: scan shift through 44 chains, four-state reset and
+standby on the netlist and on the patched RTL, clamps 276 of 276,
+TM2.bR at 18.18 um, flat timing in 8 modes and corners, and the views.
+The LEF written from the changed database equals release 1.2's byte
+for byte, and so does the clamp list, its header aside.
+
+4 Release run
+=============
+
+The release 1.3 run (runs/release_1_3.rst) rebuilt release 1.2's top
+from a clean checkout, identical in its sign-off figures to the
+release 1.2 run, and ran the stage on it. Its frozen check and goals
+read as below.
+
+.. table:: Frozen check and goals, release 1.3 run
+
+   =================== ======= ========= ==============================================
+   Figure              Result  Limit     Item
+   =================== ======= ========= ==============================================
+   ``cells_added``     17      20        the plan's 17 cells
+   ``cells_removed``   0       0
+   ``cells_moved``     0       0
+   ``cells_resized``   0       \-
+   ``nets_rerouted``   50      55        36 changed, 14 moved by the router
+   ports, pins, pin    0       0         changes, each kept item
+   order, outline,
+   placement
+   clock_tree          4       except    the four new register sinks
+   =================== ======= ========= ==============================================
+
+The slack of the stage against sign-off's, by mode and corner, is in
+the physical design, section 12.3. In brief, the stage's own timing
+read setup 0.055 ns below sign-off at the slow corner and hold within 2
+ps at the fast one, before and after the change:
+
+.. table:: Stage against sign-off, functional mode (ns)
+
+   ====================== ========== ========== ========== ==========
+   Figure                 Stage,     Sign-off,  Stage,     Sign-off,
+                          before     before     after      after
+   ====================== ========== ========== ========== ==========
+   Setup, slow            +3.288     +3.342     +3.293     +3.348
+   Hold, slow             +0.285     +0.266     +0.268     +0.265
+   Setup, fast            +4.990     +4.996     +4.990     +4.995
+   Hold, fast             +0.060     +0.061     +0.062     +0.062
+   ====================== ========== ========== ========== ==========
+
+The changed top's sign-off is OPEN on its mutant bar alone: 24 of 30,
+against 25 for the base top in the same run. Both draws are the same;
+mutant 4, a clock gate's test enable stuck at 1, survived in the ECO
+top's run and was set aside in the base's, the moving verdict that run
+record ``top_mutants`` describes. Faults 5 of 5, goals 7 of 7 and every
+other check passed.
+
+5 Not checked
+=============
+
+The stage times the functional mode alone; the test modes rest on
+sign-off's run. No test-mode simulation reaches the four new
+registers, which are on no scan chain. The mutant draw holds none of
+the change's logic, which the five planted faults cover instead.
