@@ -512,6 +512,37 @@ the core, gated bank and ring trees are one clock, so the SDC has no
 clock groups and no false paths between them, and every port is
 budgeted 20 ns against ``scan_clk``.
 
+8.1 Release 1.3
+---------------
+
+Release 1.3 changes the top by an engineering change on release 1.2's
+routed database (specification, section 3.7.1), and ``make signoff``
+writes the changed top's views with the same recipes under
+``build/mtd_top_eco/views/``. Its sign-off keeps the ports, pin shapes,
+pin order, outline, every placed cell and the clock tree of release
+1.2, apart from four new register sinks (run record
+``eco_sticky_clear``). The views that chip integration receives anew
+and those that stay are listed below.
+
+.. table:: Views of release 1.3
+
+   ================== ==================================================================
+   View               Release 1.3 against release 1.2
+   ================== ==================================================================
+   GDS                New: 17 cells added in free sites and their routes
+   Netlist            New: the added cells and the nets that they join
+   SPEF               New, from the changed top's sign-off run
+   Liberty            New, written from the changed database; the views check reads
+                      the same worst port slacks within 1 ps and clock insertion up to
+                      2 ps later
+   LEF abstract       Unchanged: the file written from the changed database equals
+                      release 1.2's
+   UPF                Unchanged
+   Clamp list         Unchanged: 276 clamps, the same entries
+   SDC                Unchanged
+   Partition views    Unchanged: the partition is not rebuilt
+   ================== ==================================================================
+
 9 Timing budgets
 ================
 

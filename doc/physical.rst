@@ -1122,9 +1122,10 @@ with a bad case that must fail.
 11 Open points
 ==============
 
-* The flow's own routed slacks use the nominal extraction rules at
-  both corners, where sign-off scales them by 1.12 at the slow corner
-  and 0.88 at the fast one.
+* The base flow's own routed slacks use the nominal extraction rules
+  at both corners, where sign-off scales them by 1.12 at the slow
+  corner and 0.88 at the fast one. The ECO stage of section 12 is
+  timed as sign-off extracts it.
 * Both levels leave some tracks of global-route overflow against the
   reserved capacity (2 in the partition and 21 to 36 at the top in the
   runs of section 8.1), on edges with real tracks free.
@@ -1157,3 +1158,116 @@ with a bad case that must fail.
 * The partition's VDD drop rose from 0.020% to 0.081% between the runs
   before and after the gap-mouth cut, which removed the rails under the
   two stripes beside the gap. The rise was not traced further.
+
+12 Sticky-error ECO
+===================
+
+12.1 Stage
+----------
+
+Release 1.3 adds the sticky-error clear of the specification, section
+3.7.1, to the routed top of release 1.2 by an engineering change
+(``flow/mtd_top/sticky_eco.tcl``, ``make eco-layout``). The release
+1.2 scripts and RTL stay as they are, so make still builds the base,
+and the stage starts from a copy of its routed database. The stage
+removes the fill, opens an incremental global route, finds every start
+cell and net by query, adds the new cells at the centre of the cells
+that they join and legalizes them with every start cell locked. Each
+net whose pins changed loses its wire and is routed again, the router
+stopping after its first repair pass, and the rows are filled again.
+The stage stops on a router marker, an antenna violation, a wiring
+fault, a net over 8 loads, or a record that reaches its synchronizer
+more than half a core period after the request (specification,
+section 3.7.1). The whole stage takes about a minute.
+
+Each sticky register's own output enters its next-state logic through
+one cell that feeds nothing else (an inverter, an OR and an AND-OR-invert in
+the three cones). The stage finds that pin by tracing the register's
+fan-in, fails if the cell has another load, and moves the pin to the
+output held low by the clear. The restore joins at the D pin through
+an AND-OR, so no start cell is replaced and none is removed. The clear
+and the restore leave the configuration bank for the timing unit
+1.6 mm east through a drive buffer each, since from their logic gates
+they broke the slew limit there (5.76 ns against 2.51 ns) in the first
+trial. The record's path into its synchronizer has a delay cell,
+because in the test modes both domains run on ``scan_clk`` and that
+path missed hold by 0.081 ns at the fast corner without it.
+
+12.2 Cells and nets
+-------------------
+
+The stage adds the 17 cells below and removes none. The new registers
+take the clock leaf and reset net of the synchronizer next to them,
+each with fewer than 8 loads after the change.
+
+.. table:: Cells added by the ECO, as placed
+
+   ======================================= ======================== ========= =========
+   Cell                                    Master                   x (um)    y (um)
+   ======================================= ======================== ========= =========
+   ``u_ring.snapshot_taken``               ``sg13g2_dfrbpq_1``      413.28    139.86
+   ``eco_sticky_taken_hold``               ``sg13g2_a21oi_1``       408.48    139.86
+   ``eco_sticky_taken_d``                  ``sg13g2_nor2b_1``       410.88    139.86
+   ``eco_sticky_taken_delay``              ``sg13g2_dlygate4sd3_1`` 440.16    147.42
+   ``u_config.u_taken_sync.sync_stage1``   ``sg13g2_dfrbpq_1``      440.16    154.98
+   ``u_config.u_taken_sync.sync_stage2``   ``sg13g2_dfrbpq_1``      427.20    154.98
+   ``u_config.report_wait``                ``sg13g2_dfrbp_1``       440.64    151.20
+   ``eco_sticky_wait_d``                   ``sg13g2_a21o_1``        435.36    139.86
+   ``eco_sticky_lost``                     ``sg13g2_nor3_1``        445.44    139.86
+   ``eco_sticky_lost_drive``               ``sg13g2_buf_4``         438.72    139.86
+   ``eco_sticky_clear_drive``              ``sg13g2_buf_4``         436.32    147.42
+   ``eco_sticky_rate_error_mask``          ``sg13g2_nor2b_1``       2022.72   136.08
+   ``eco_sticky_rate_error_restore``       ``sg13g2_a21o_1``        2032.32   143.64
+   ``eco_sticky_beam_error_mask``          ``sg13g2_nor2b_1``       1933.92   151.20
+   ``eco_sticky_beam_error_restore``       ``sg13g2_a21o_1``        1940.16   139.86
+   ``eco_sticky_pulse_abort_mask``         ``sg13g2_nor2b_1``       2149.92   120.96
+   ``eco_sticky_pulse_abort_restore``      ``sg13g2_a21o_1``        2152.32   120.96
+   ======================================= ======================== ========= =========
+
+The pins of 36 nets change: 18 new nets and 18 start nets. The router
+moved 14 more nets that the change never touched, signal nets alone,
+so 50 nets differ from the start, which is the frozen check's
+``nets_rerouted``. With the router's default passes a trial moved 25
+untouched nets, four clock trunk nets among them.
+
+12.3 Timing
+-----------
+
+The stage times its start and its result as sign-off extracts them
+(``flow/mtd_top/rc_timing.tcl``): one extraction with the technology
+LEF's via resistance, its capacitance scaled by 1.12 at the slow
+corner and by 0.88 at the fast one, each read into its own corner, in
+a run of its own so that no extraction touches the database that the
+stage reads or writes. The stage times the functional mode alone.
+Sign-off times every mode. The figures of the release run are in run
+record ``eco_sticky_clear``, section 4.
+
+The table below gives the stage's own figures against sign-off's on
+release 1.2's top and on the changed top, both from the release 1.3
+run. The stage reads its start's setup 0.054 ns and its result's 0.055
+ns below sign-off at the slow corner, and hold within 2 ps at the fast
+one, so it judges the change a little pessimistically.
+
+.. table:: Worst slack before and after the ECO (ns)
+
+   =========== ======= ====================== ====================== ====================== ======================
+   Mode        Corner  Sign-off setup,        Sign-off hold,         Stage setup,           Stage hold,
+                       before, after          before, after          before, after          before, after
+   =========== ======= ====================== ====================== ====================== ======================
+   ``func``    slow    +3.342, +3.348         +0.266, +0.265         +3.288, +3.293         +0.285, +0.268
+   ``func``    typical +4.527, +4.526         +0.144, +0.143         \-                     \-
+   ``func``    fast    +4.996, +4.995         +0.061, +0.062         +4.990, +4.990         +0.060, +0.062
+   ``standby`` slow    +3.342, +3.348         +0.266, +0.265         \-                     \-
+   ``standby`` fast    +4.996, +4.995         +0.061, +0.062         \-                     \-
+   ``shift``   slow    +2.254, +2.244         +0.267, +0.265         \-                     \-
+   ``shift``   fast    +3.012, +3.013         +0.061, +0.062         \-                     \-
+   ``capture`` slow    +2.254, +2.244         +0.266, +0.265         \-                     \-
+   ``capture`` fast    +3.012, +3.013         +0.061, +0.062         \-                     \-
+   =========== ======= ====================== ====================== ====================== ======================
+
+The shift and capture setup loss of 0.010 ns at the slow corner, at
+``scan_in[8]`` into its lockup latch, lies on the clock side of the
+path: the first clock trunk nets read 0.5 to 1.2 fF more beside the
+new wires, and the input budgets count from the registers' mean clock
+arrival, which the four new sinks move. The port skew of the test
+modes rose from 0.986 to 1.016 ns (1.5 ns allowed).
