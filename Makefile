@@ -38,7 +38,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/eco.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
@@ -135,16 +134,18 @@ timing-part: layout-part
 timing-top: layout-top
 	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
-# The README's picture of the routed top, about 760 pixels wide, and
-# the partition's for the physical design document, about 540 wide.
-picture: layout-top
-	$(call layout_picture,$(TOP_LEFS),$(TOP_FINAL)/mtd_top.def,doc/images/mtd_top.png,9.0)
+# The README's picture of the routed top, about 760 pixels wide, drawn
+# from its GDS with the cells in front and no supply wiring, and the
+# partition's for the physical design document, about 540 wide.
+picture: layout-top flow/picture_cells.py
+	$(KLAYOUT) -zz -r flow/picture_cells.py -rd gds=$(TOP_FINAL)/mtd_top.gds -rd out=doc/images/mtd_top.png \
+	    -rd width=760 > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
 	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,doc/images/mtd_part.png,3.0)
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power
-# over the blanked sector for the idle check, and the own checks; last
-# the changed top of the sticky-error ECO with its own checks.
+# over the blanked sector for the idle check, the own checks and the
+# pictures.
 # SIGNOFF_FLAGS=--record renews both levels' rows in runs/signoff.csv
 # after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -155,6 +156,6 @@ signoff: layout
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 	$(MAKE) own-checks check-idle-power views check-views ir-maps
-	$(MAKE) eco-signoff
+	$(MAKE) picture
 
 FORCE:

@@ -28,6 +28,12 @@ set_output_delay {*}$ring_edge -min 0.0  [get_ports ring_out]
 # bounds the skew between bits well inside the two synchronizer cycles of the handshake.
 set_max_delay 11.347 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 11.347 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The record of a taken status snapshot rises in the ring cycle in which the request falls,
+# and the core reads both one cycle after its acknowledge falls. The record must therefore reach
+# its synchronizer less than half a core period after the request reaches its own, so its path
+# is held to 4.5 ns, which leaves the rest of the half period to the skew of the two trees.
+set_max_delay 4.5 -ignore_clock_latency -from [get_cells -hierarchical *snapshot_taken*] \
+    -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

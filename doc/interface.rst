@@ -245,22 +245,20 @@ overwritten at the next completed load.
 The Reset column gives the shadow and active settings after a core
 reset. The ring itself resets to all zeros. A range extent with
 ``range_first`` above ``range_last`` or ``range_last`` above 959 is
-taken as empty, and its CPIs send only their pulse headers. In
-release 1.2 the sticky bits clear at a core reset only. From release
-1.3 a completed load clears them too (section 5.3).
+taken as empty, and its CPIs send only their pulse headers. The sticky
+bits clear at a core reset and at a completed load (section 5.3).
 
 5.3 Sticky errors
 -----------------
 
-From release 1.3, a load that completes with ``load_status`` 1 clears
+A load that completes with ``load_status`` 1 clears
 ``rate_error``, ``beam_error`` and ``pulse_abort`` in the same core
 cycle in which the core takes the status snapshot (the snapshot cycle,
 the first core cycle in which the core sees the request). The load
 reports each bit as it stood in that cycle. An error event in the
 snapshot cycle or later sets its bit again, and the next completed load
 reports it. Every error event is reported by exactly one completed
-load, or is cleared by a core reset. Release 1.2 clears the bits at a
-core reset only.
+load, or is cleared by a core reset.
 
 The table below gives the effect of each case on the three bits.
 

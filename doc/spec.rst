@@ -292,8 +292,8 @@ holding register and the status snapshot are held steady by the
 handshake, so they cross as qualified data.
 
 ``ring_rst_n`` clears ``req`` but neither the holding register nor the
-``ack`` synchronizer, which are reset by the core reset only, nor from
-release 1.3 the snapshot record of section 3.7.1. A core
+``ack`` synchronizer, which are reset by the core reset only, nor the
+snapshot record of section 3.7.1. A core
 reset, seen in the ring domain through ``mtd_reset_sync``, clears
 ``req`` and refuses new requests while it lasts.
 
@@ -309,12 +309,10 @@ power-good.
 3.7.1 Sticky error clear
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 clears ``rate_error``, ``beam_error`` and ``pulse_abort``
-at a core reset only, which also restarts every partition's clear
-sweep and map learning. From release 1.3, made as an engineering change
-on release 1.2's routed top, a completed load that applies also clears
-them, and the host can clear a transient input error without losing the
-clutter map. The order of one load is given below in the cycles of each
+A completed load that applies clears ``rate_error``, ``beam_error``
+and ``pulse_abort``, as a core reset does, so the host can clear a
+transient input error without the core reset's restart of every
+partition's clear sweep and map learning. The order of one load is given below in the cycles of each
 domain, counted as in section 3.7.
 
 .. table:: Load order with the sticky-error clear
@@ -341,8 +339,9 @@ the ring has seen ``ack`` fall, and both cross through two-stage
 synchronizers, so the core reads the record settled in cycle A+1. This
 holds while the record reaches its synchronizer less than half a core
 period after the request's fall reaches its own; the crossing's limit
-of one core period does not bound that skew, so the ECO stage measures
-it and fails above half a period.
+of one core period does not bound that skew, so the constraints hold
+the record's path to 4.5 ns, which sign-off times in the functional
+modes.
 
 A refused load never reaches the core and clears nothing. Where a
 busy refusal meets a completion, ``load_status`` shows the refusal
@@ -355,11 +354,8 @@ A ring reset after completion clears the ring's copy of the report but
 not the record, so the bits are not reported a second time. A core
 reset clears the bits, the snapshot, the record and the handshake.
 
-The change adds four registers. They come after scan insertion and
-are on no chain. In ``shift`` they are clocked through the clock muxes
-like every register and hold their functional next state, so they
-neither break nor extend a chain, and their faults are observed only
-through the functional runs.
+The clear uses the four registers below. They are scan flops on the
+chains like every other register of the top.
 
 .. table:: Registers of the sticky-error clear
 

@@ -13,6 +13,11 @@ module mtd_config (
     input  wire [427:0] holding,
     input  wire [44:0]  status_live,
     output reg  [44:0]  status,
+    input  wire         snapshot_taken,
+
+    // sticky error control
+    output wire         error_clear,
+    output wire [2:0]   error_restore,
 
     // CPI boundary
     input  wire         cpi_load,
@@ -70,6 +75,15 @@ module mtd_config (
         .data_out (req_seen)
     );
 
+    wire taken_seen;
+
+    mtd_sync u_taken_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (snapshot_taken),
+        .data_out (taken_seen)
+    );
+
     // The holding register and the status snapshot stay still while the
     // request is high, so both cross as qualified data.
     wire copy = req_seen & ~ack;
@@ -116,6 +130,30 @@ module mtd_config (
             ack <= 1'b0;
         end
     end
+
+    // A snapshot waits for its report until the cycle after the
+    // acknowledge falls. The ring's record has crossed by then, because it
+    // rose with the request's fall and stays up until the ring sees the
+    // acknowledge fall.
+    reg report_wait;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_wait <= 1'b0;
+        end else if (copy) begin
+            report_wait <= 1'b1;
+        end else if (!ack) begin
+            report_wait <= 1'b0;
+        end
+    end
+
+    // sticky errors
+    // The snapshot clears them, and a snapshot that the ring never took
+    // sets them again from its own bits.
+    wire report_lost = report_wait & ~ack & ~taken_seen;
+
+    assign error_clear   = copy;
+    assign error_restore = status[44:42] & {3{report_lost}};
 
     // shadow settings
     always @(posedge shadow_clk or negedge rst_n) begin

@@ -18,7 +18,8 @@ module mtd_ring (
     output reg          req,
     input  wire         ack,
     output reg  [427:0] holding,
-    input  wire [49:0]  status
+    input  wire [49:0]  status,
+    output reg          snapshot_taken
 );
 
     localparam [1:0] OUTCOME_APPLIED = 2'd1;
@@ -127,6 +128,20 @@ module mtd_ring (
             req <= 1'b1;
         end else if (complete) begin
             req <= 1'b0;
+        end
+    end
+
+    // The record of a taken snapshot lasts until the acknowledge falls, so
+    // the core reads it after its own acknowledge has gone. Only the core
+    // reset clears it, because a ring reset after completion must not
+    // make the core report the same errors again.
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            snapshot_taken <= 1'b0;
+        end else if (complete) begin
+            snapshot_taken <= 1'b1;
+        end else if (!ack_seen) begin
+            snapshot_taken <= 1'b0;
         end
     end
 

@@ -43,6 +43,8 @@ module mtd_timing #(
     output reg         event_fresh,
 
     // sticky status
+    input  wire        error_clear,
+    input  wire [2:0]  error_restore,
     output reg         rate_error,
     output reg         beam_error,
     output reg         pulse_abort
@@ -305,15 +307,9 @@ module mtd_timing #(
             beam_error  <= 1'b0;
             pulse_abort <= 1'b0;
         end else begin
-            if (cell_seen & ~rate_ok) begin
-                rate_error <= 1'b1;
-            end
-            if (lo_valid ^ hi_valid) begin
-                beam_error <= 1'b1;
-            end
-            if (abort | pulse_refused) begin
-                pulse_abort <= 1'b1;
-            end
+            rate_error  <= (rate_error & ~error_clear) | (cell_seen & ~rate_ok) | error_restore[0];
+            beam_error  <= (beam_error & ~error_clear) | (lo_valid ^ hi_valid) | error_restore[1];
+            pulse_abort <= (pulse_abort & ~error_clear) | abort | pulse_refused | error_restore[2];
         end
     end
 

@@ -161,6 +161,8 @@ module mtd_top #(
     wire rate_error;
     wire beam_error;
     wire pulse_abort;
+    wire error_clear;
+    wire [2:0] error_restore;
 
     mtd_timing #(
         .WINDOW_SIDE (WINDOW_SIDE)
@@ -193,6 +195,8 @@ module mtd_top #(
         .event_pulse    (ev_pulse[0]),
         .event_azimuth  (ev_azimuth[0]),
         .event_fresh    (ev_fresh[0]),
+        .error_clear    (error_clear),
+        .error_restore  (error_restore),
         .rate_error     (rate_error),
         .beam_error     (beam_error),
         .pulse_abort    (pulse_abort)
@@ -226,6 +230,7 @@ module mtd_top #(
     wire [427:0] holding;
     wire [44:0]  status_live;
     wire [44:0]  status;
+    wire         snapshot_taken;
 
     mtd_ring u_ring (
         .clk         (ring_clock),
@@ -239,7 +244,8 @@ module mtd_top #(
         .req         (load_req),
         .ack         (load_ack),
         .holding     (holding),
-        .status      ({5'd0, status})
+        .status      ({5'd0, status}),
+        .snapshot_taken (snapshot_taken)
     );
 
     mtd_config u_config (
@@ -251,6 +257,9 @@ module mtd_top #(
         .holding        (holding),
         .status_live    (status_live),
         .status         (status),
+        .snapshot_taken (snapshot_taken),
+        .error_clear    (error_clear),
+        .error_restore  (error_restore),
         .cpi_load       (cpi_load),
         .extent_changed (extent_changed),
         .range_first    (set_range_first),

@@ -93,6 +93,11 @@ from   = ["u_ring.req", "u_config.ack"]
 reason = "request and acknowledge of the ring-to-core load handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.snapshot_taken"]
+reason = "the ring's record of a taken status snapshot, read by the core after its acknowledge falls"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring.holding"]
 to     = ["u_config.shadow"]
@@ -127,3 +132,26 @@ scheme = "other"
 from   = ["pwr_mtd_ok"]
 to     = ["u_clamp*.data_stage*", "u_clamp*.status_stage*", "u_clamp*.valid_stage*"]
 reason = "power-good closes the clamps without a clock; the three isolation registers behind them are emptied when the synchronized power-good falls, so a partly clamped word never leaves them"
+
+# faults of the sticky-error clear
+# The draw of mutants seldom lands in the clear's few lines, so each
+# part of it gets a fault of its own, which the bench must catch.
+[[fault]]
+patch = "tests/cases/faults/sticky_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_no_restore.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_early_restore.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_snapshot_event_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sticky_record_ring_reset.patch"
+fails = "bench"

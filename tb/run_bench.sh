@@ -11,11 +11,13 @@ which=${2:-all}
 shift $(( $# > 2 ? 2 : $# ))
 only="$*"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=${BENCH_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 cd "$root"
 
 work=${BENCH_WORK:-build/bench/$mode}
 rtl_dir=${BENCH_RTL:-rtl}
+tb_dir=${BENCH_TB:-tb}
+plusargs=${BENCH_PLUSARGS:-}
 period=11.347
 threads=4
 mkdir -p "$work"
@@ -33,7 +35,7 @@ part_bad_runs="markers_lost_bad"
 # sources
 : "${PDK_ROOT:?PDK_ROOT must name the PDK folder}"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/mtd_cells.v"
+models="$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $tb_dir/mtd_cells.v"
 rtl=$(ls "$rtl_dir"/*.v "$rtl_dir"/*.sv 2>/dev/null)
 if [ -z "$rtl" ]; then
     echo "no RTL in $rtl_dir/"
@@ -58,9 +60,9 @@ build() {
         verilator --binary --timing --assert --timescale 1ns/1ps -j $threads -DFUNCTIONAL \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
             --top-module "$bench" -Mdir "$work/$bench" \
-            $defines $models $rtl "tb/$bench.sv" > "$work/$bench.build.log" 2>&1
+            $defines $models $rtl "$tb_dir/$bench.sv" > "$work/$bench.build.log" 2>&1
     else
-        tools/simulate.sh build "$bench" "$work/cache" $threads $defines $models $rtl "tb/$bench.sv" \
+        tools/simulate.sh build "$bench" "$work/cache" $threads $defines $models $rtl "$tb_dir/$bench.sv" \
             > "$work/$bench.build.log" 2>&1
     fi
 }
@@ -77,10 +79,10 @@ run() {
     local verdict
     start=$(date +%s.%N)
     if [ "$mode" = verilator ]; then
-        "$work/$bench/V$bench" "+test=$name" "+period_ns=$period" > "$log" 2>&1
+        "$work/$bench/V$bench" "+test=$name" $plusargs "+period_ns=$period" > "$log" 2>&1
     else
-        tools/simulate.sh run "$bench" "$work/cache" $threads $defines $models $rtl "tb/$bench.sv" \
-            "+test=$name" "+period_ns=$period" > "$log" 2>&1
+        tools/simulate.sh run "$bench" "$work/cache" $threads $defines $models $rtl "$tb_dir/$bench.sv" \
+            "+test=$name" $plusargs "+period_ns=$period" > "$log" 2>&1
     fi
     local status=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')

@@ -1,195 +1,0 @@
-# ============================================================
-# mtd_top_eco.toml : sign-off of the sticky-error ECO top
-# ============================================================
-
-# The top of release 1.2 with the sticky-error clear (specification,
-# section 3.7.1), made by a scripted change on its routed database. The
-# design description, RTL and bench are the patched copies that make
-# writes under the build folder.
-include = "signoff/mtd_top.limits.toml"
-name    = "mtd_top_eco-$window"
-design  = "build/eco/src/design.json"
-
-# The power window is the last pulse of a CPI through dense clutter
-# (peak); the idle-power check runs the same workload over the blanked
-# sector with -D window=idle -D window_from=idle_from_ns
-# -D window_to=idle_to_ns.
-[vars]
-window      = "peak"
-window_from = "peak_from_ns"
-window_to   = "peak_to_ns"
-
-# The reference of equivalence is the patched RTL synthesized afresh.
-[files]
-synth = "build/eco/synth/mtd_top.v"
-def   = "build/mtd_top_eco/final/mtd_top.def"
-gds   = "build/mtd_top_eco/final/mtd_top.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-[[macro]]
-name   = "mtd_part"
-report = "build/signoff/mtd_part/report.json"
-lef  = "build/mtd_part/views/mtd_part.lef"
-gds  = "build/mtd_part/final/mtd_part.gds"
-lib  = { slow = "build/mtd_part/views/mtd_part_slow.lib", typical = "build/mtd_part/views/mtd_part_typ.lib", fast = "build/mtd_part/views/mtd_part_fast.lib" }
-
-# modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/mtd_top.func.sdc"]
-
-[[mode]]
-name = "standby"
-sdc  = ["constraints/mtd_top.standby.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mtd_top.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/mtd_top.capture.sdc"]
-
-# scan
-# Chains are stitched by the layout flow after global placement; the
-# RTL ties the top's own scan outputs to 0.
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the layout flow"
-
-# further runs of the patched top bench, beyond the twelve of its
-# design description; the sticky-error trials run inside reset_core,
-# reset_ring and reset_both, so the bench and gate-level checks run them
-[[extra_bench]]
-top      = "mtd_top_tb"
-files    = ["build/eco/src/tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
-
-# lockup latches
-# Each partition chain input passes a latch that opens while the top's
-# clock is low, so a chain head clocked later through the partition's
-# tree takes the bit of the last shift edge (interface, section 7).
-[[allow]]
-what   = "latch"
-names  = ["u_lockup*.u_latch*"]
-reason = "lockup latches between the scan inputs and the partition chain heads"
-
-# supply feed points
-# The top's supplies enter only at the 16 TopMetal2 taps on the north
-# and south edges; each point is a tap's centre on its strap.
-[power]
-workload = "test=workload"
-from_ns  = "$window_from"
-to_ns    = "$window_to"
-sources.VDD_AO  = [["TopMetal2", 1662.80, 10.67], ["TopMetal2", 4949.84, 10.67], ["TopMetal2", 1662.80, 2548.39], ["TopMetal2", 4949.84, 2548.39]]
-sources.VDD_MTD = [["TopMetal2", 1072.16, 10.67], ["TopMetal2", 3332.00, 10.67], ["TopMetal2", 5489.12, 10.67], ["TopMetal2", 1072.16, 2548.39], ["TopMetal2", 3332.00, 2548.39], ["TopMetal2", 5489.12, 2548.39]]
-sources.VSS     = [["TopMetal2", 1123.52, 10.67], ["TopMetal2", 3280.64, 10.67], ["TopMetal2", 5540.48, 10.67], ["TopMetal2", 1123.52, 2548.39], ["TopMetal2", 3280.64, 2548.39], ["TopMetal2", 5540.48, 2548.39]]
-
-# crossings
-# The ring-to-core load is a four-phase handshake: the request and the
-# acknowledge cross through two-stage synchronizers, and the holding
-# register and status snapshot cross as data that the handshake holds
-# still (the specification, section 3.7).
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.req", "u_config.ack"]
-reason = "request and acknowledge of the ring-to-core load handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.snapshot_taken"]
-reason = "the ring's record of a taken status snapshot, read by the core after its acknowledge falls"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.holding"]
-to     = ["u_config.shadow"]
-reason = "held still by the handshake; the shadow loads only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config.status"]
-to     = ["u_ring.ring_status"]
-reason = "status snapshot held still by the handshake; the ring captures it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.reset_stage1", "u_core_reset.reset_stage2", "u_ring_core_reset.reset_stage1", "u_ring_core_reset.reset_stage2"]
-reason = "core reset pin, released through a two-stage synchronizer in each clock"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset.reset_stage1", "u_ring_reset.reset_stage2"]
-reason = "ring reset pin, released through its two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["pwr_mtd_ok"]
-to     = ["u_power.u_power_drop.reset_stage1", "u_power.u_power_drop.reset_stage2"]
-reason = "board power-good clears the drop catcher without a clock and is released through its two stages, then synchronized again in clk"
-
-[[crossing]]
-scheme = "other"
-from   = ["pwr_mtd_ok"]
-to     = ["u_clamp*.data_stage*", "u_clamp*.status_stage*", "u_clamp*.valid_stage*"]
-reason = "power-good closes the clamps without a clock; the three isolation registers behind them are emptied when the synchronized power-good falls, so a partly clamped word never leaves them"
-
-# ------------------------------------------------------------
-# The change against its start
-# ------------------------------------------------------------
-
-# The start is release 1.2's routed top. Left out of keep: netlist and
-# logic, because the change adds function; base_layers, because the new
-# cells take sites that fill held and the refill follows them.
-[frozen]
-start  = "build/mtd_top/final/mtd_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring.snapshot_taken", "u_config.u_taken_sync.sync_stage1", "u_config.u_taken_sync.sync_stage2", "u_config.report_wait"]
-reason = "the four registers of the change are new sinks on existing clock leaves"
-
-# goals of the change, derived in the run record from its plan
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 20
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 55
-
-# faults of the new logic
-# The draw of mutants seldom lands in the change's few lines, so each
-# part of the new logic gets a fault of its own, planted in the patched
-# copy, which the bench must catch.
-[[fault]]
-patch = "tests/cases/faults/sticky_no_clear.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sticky_no_restore.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sticky_early_restore.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sticky_snapshot_event_lost.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sticky_record_ring_reset.patch"
-fails = "bench"
