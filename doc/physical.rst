@@ -37,7 +37,7 @@ that the via cuts take the technology LEF's resistance (section 6.4).
    Target              Stages
    =================== ===============================================================
    ``floorplan-part``  Outline, macros, rows and the gap-mouth cut, pins, clock-gate
-                       test enables, scan flop swap, power grid
+                       test enables, scan flop swap, power grid, spare groups
    ``gpl-part``        Global placement and scan stitching of the partition
    ``place-part``      Port buffers, repair, shared SRAM ties, detailed placement,
                        picture, floorplan check
@@ -50,7 +50,7 @@ that the via cuts take the technology LEF's resistance (section 6.4).
    ``abstract-part``   LEF abstract and slow, typical and fast timing views
    ``layout-part``     ``final-part`` and ``abstract-part``
    ``floorplan-top``   Die, partitions, interface cells, clock gates and muxes, pins,
-                       clock-gate test enables, scan swap, power grid
+                       clock-gate test enables, scan swap, power grid, spare groups
    ``place-top``       Partition slice bands, placement, stitching, port buffers,
                        repair, floorplan check
    ``cts-top``         Clock trunk and trees, SDC read again, port and launch bank
@@ -552,7 +552,7 @@ follow the flop counts. The scan steps run in the order below.
 3. After global placement, the flops are ordered along a serpentine
    over bands 8 rows high and cut into chains of equal length. Each
    chain starts at ``scan_in[i]`` and reads ``Q`` of each flop into
-   ``SCD`` of the next. The top's chains are rebuilt after the clock
+   ``SCD`` of the next. Spare flops (section 13) stay off the chains. The top's chains are rebuilt after the clock
    tree (step 8).
 4. The RTL's constant on ``scan_out[i]`` is removed. In the partition
    the last flop drives the port through a buffer beside the pin. In
@@ -1080,8 +1080,9 @@ The flow stops with a non-zero exit on any of the following.
 
 * An SDC object that matches nothing, found in the log of read_sdc.
 * An endpoint that check_setup finds unconstrained and that no timed
-  path reaches. Endpoints reached only through a set_max_delay count
-  as timed.
+  path reaches, or an unclocked register pin. Endpoints reached only
+  through a set_max_delay count as timed, and the pins of spare
+  registers, whose clocks are tied (section 13.3), pass.
 * A macro that is unplaced, not fixed, outside the core, off the site
   grid, turned against the plan or overlapping another.
 * A supply pin without a net, or a supply net that fails the grid
@@ -1100,6 +1101,8 @@ The flow stops with a non-zero exit on any of the following.
   does not reach exactly one scan input (section 5.1).
 * A global route with a gcell edge short of real tracks, or with more
   overflow than the level's limit (section 8.1).
+* A row point more than 400 um from every spare group, or spares over
+  2% of the other standard cells (section 13.2).
 * A final layout with a router marker, an antenna violation or a
   wiring fault, or a GDS cell without a layout.
 * A run of the top's timing views whose constraints still set a
@@ -1110,8 +1113,9 @@ and the flow's settings and holds them to the plan: utilization at
 52 +- 4%, no row or cell within 10 um of a macro, macro orientations,
 pin sides, supply taps, the partitions' order and channels, the scan
 chains traced from ``scan_in`` to ``scan_out`` (count, balance, every
-scan flop stitched, no inverted hop, no chain ending on a first
-synchronizer stage) and the routing layers against the locked limits.
+scan flop but the spares stitched, no inverted hop, no chain ending on
+a first synchronizer stage), the spare groups (section 13.4) and the
+routing layers against the locked limits.
 ``make check-floorplan-bad`` runs it on a partition layout that
 breaks the plan (``tests/cases/floorplan_bad``) and passes only if the
 check fails there. The hand-off views are checked by ``make
@@ -1271,3 +1275,163 @@ path: the first clock trunk nets read 0.5 to 1.2 fF more beside the
 new wires, and the input budgets count from the registers' mean clock
 arrival, which the four new sinks move. The port skew of the test
 modes rose from 0.986 to 1.016 ns (1.5 ns allowed).
+
+13 Spare cells
+==============
+
+13.1 Mix
+--------
+
+Both levels hold groups of spare cells, so that a later change to the
+logic can be made on the metal layers alone. Each group holds the mix
+below. The registers, the drive buffers and the gates follow what the
+sticky-error change of release 1.3 needed in one place (section 12.2):
+at the configuration bank it added three registers with reset, two
+drive buffers for nets of 1.6 mm and two complex gates. The rest is
+the usual stock of a logic change. The change's AND-OR, NOR3 and
+NOR-with-inverted-input gates are made from two cells of the mix each.
+
+.. table:: Spare cells of one group
+
+   ========== ===================== ===== ============ ===============================================
+   Kind       Master                Count Area (um2)   Use
+   ========== ===================== ===== ============ ===============================================
+   ``flop``   ``sg13g2_sdfrbp_1``   3     206.84       Register with reset, scan, Q and Q_N
+   ``buf``    ``sg13g2_buf_4``      2     29.03        Drive of a long net
+   ``mux2``   ``sg13g2_mux2_1``     1     18.14        2:1 select
+   ``aoi21``  ``sg13g2_a21oi_1``    2     18.14        AND-OR-invert
+   ``oai21``  ``sg13g2_o21ai_1``    2     18.14        OR-AND-invert
+   ``nand2``  ``sg13g2_nand2_1``    4     29.03        2-input NAND
+   ``nor2``   ``sg13g2_nor2_1``     4     29.03        2-input NOR
+   ``inv``    ``sg13g2_inv_1``      4     21.77        Inverter
+   ``tie_lo`` ``sg13g2_tielo``      8     58.06        Ties every input of the group low
+   Group                            30    428.20
+   ========== ===================== ===== ============ ===============================================
+
+Every input of a spare is tied low through a tie cell of its own
+group. A tie cell drives at most 8 inputs, the library's fanout
+limit, and no tie takes inputs of two registers, so a register uses
+a tie of its own. Each register is therefore held in reset, with its
+clock at 0, and every output is left open. The mix holds no delay
+cell, because a hold fix in a metal-only change can use a spare
+buffer or an inverter pair.
+
+13.2 Reach and groups
+---------------------
+
+The reach is the longest wire that a metal-only change may add from a
+spare to the cell that it serves. The weakest output of the mix is the
+rising output of ``sg13g2_nor2_1``. At the slow corner, with
+sign-off's extraction 12% above the platform's wire capacitance
+(0.173 fF/um) and four loads of 2.8 fF, it must keep its slew within
+half the library's limit of 2.507 ns, so that the change needs no
+buffer. The estimate from the Liberty table (input slew 0.33 ns) and
+the wire's own delay is listed below, and 400 um is the longest
+length in steps of 50 um that keeps the limit. A net longer than that
+takes a spare ``sg13g2_buf_4``, which drove 1.6 mm within the limit in
+release 1.3.
+
+.. table:: Slew of a spare NOR2 at the far end of its wire, slow corner (estimate)
+
+   ============ ============ ============ ============
+   Wire (um)    Load (fF)    Slew (ns)    Limit (ns)
+   ============ ============ ============ ============
+   350          79.2         1.02         1.25
+   400          88.9         1.15         1.25
+   450          98.6         1.27         1.25
+   ============ ============ ============ ============
+
+Every standard cell must lie within 400 um of the centre of a group,
+measured along x and y. The step ``spares.tcl`` places the groups in
+the floorplan stage, after the power grid and before global placement,
+in the order below.
+
+1. The rows are split into blocks of rows that share one span and
+   follow each other. At the partition these are the south band, the
+   datapath block, the column gap of row 2 and the two halves of the
+   north band (section 2.2); at the top the whole spine is one block.
+2. Each block that is wider than a group and mostly clear of the
+   keep-outs takes the fewest grid cells whose centres reach every
+   point of their cell (395 um, which leaves 5 um for the group's
+   snap to rows), largest block first. A grid cell that earlier
+   groups already reach is left out.
+3. Row points that are still out of reach, such as those in the
+   column gap, take the row point outside the keep-outs that reaches
+   most of them. Groups that the others make redundant are dropped.
+4. Each group is placed at the free place on the site grid nearest to
+   its point, in three rows of at most 45 um, fixed (FIRM) and held
+   with dont_touch, with its tie nets.
+5. The reach is checked on row points 5 um apart. A point still more
+   than 400 um from every group takes a group of its own, and the step
+   stops if any is left.
+
+The keep-outs are the column gap of row 2 and 40 um round its mouths
+at the partition, since every wire between the north band and the
+datapath block runs there, and at the top the six rows under the
+partitions, which hold the interface cells and the partition slice
+bands (section 3.4), and the clock trunk's row (section 6.1). The top's
+groups therefore stand in the three rows under the trunk row.
+
+The groups of the spare trial run (run record ``spare_cells``) are
+listed below. The area is counted against the standard cells other
+than the spares, fill and decap out.
+
+.. table:: Spare groups, trial run
+
+   ========== ======= ======= ============ ================== ===============
+   Level      Groups  Cells   Area (um2)   Share at placement Farthest cell
+   ========== ======= ======= ============ ================== ===============
+   mtd_part   10      300     4,282        0.81%              389.0 um
+   mtd_top    11      330     4,710        1.04%              374.6 um
+   ========== ======= ======= ============ ================== ===============
+
+The step stops if the spares take more than 2% of the other standard
+cells. The five instances of the chip hold 4 x 300 + 330 = 1,530
+spare cells, counted apart from the placed instances.
+
+13.3 Metal-only change
+----------------------
+
+A change that uses spares keeps every layer below Metal1 (Activ,
+GatPoly, Cont and the wells) and the supply shapes. It may change
+Metal1 to Metal5 and their vias in the partition, and Metal1 to
+TopMetal1 with their vias at the top, where TopMetal2 holds the supply
+grid. A spare is taken into use as follows.
+
+* Each input that the change uses is cut from its tie net and joined
+  to the new driver. The tie cell stays and keeps the inputs that
+  remain tied.
+* The output is joined to the loads that the change names.
+* A spare register takes its clock from the nearest leaf net of its
+  clock that has fewer than 8 loads, as the four registers of release
+  1.3 took theirs, and its reset from the reset net of a register
+  beside it. Its scan input and enable stay tied low unless the change
+  also puts it on a chain, since the stitch step leaves every spare
+  off the chains.
+* The changed nets lose their wires and are routed again, with the
+  other cells locked, as in section 12.1.
+
+The spare registers' clock pins are tied, so the timer counts them as
+unclocked and their data pins as untimed. The flow's constraint check
+(section 10) lets these pins pass by their name alone and counts them
+in its log.
+
+13.4 Flow and checks
+--------------------
+
+Names of spares begin with ``spare_`` (``spare_g07_nand2_0``,
+``spare_g07_tie_lo_0``), group by group. The scan stitch leaves such
+flops out, and so must every later step that collects scan flops (the
+top's chain reorder and ring delay). The clock steps leave them out of
+the mean clock arrival, and ``make cell-report``
+counts every ``spare_*`` instance, its tie cells too, as a class of
+its own. The groups are fixed and held, so placement, repair,
+resizing, buffering, the tree builder and fill leave them as they
+are. ``scripts/check_floorplan.py`` holds the placed layout to the
+plan of the level's ``spares.tcl``: the group count that the step
+reported, the mix of each group, every input on a tie of its own
+group with at most 8 loads, every output open, every spare fixed, no
+spare flop on a chain, the farthest standard cell within the reach,
+and the area within 2%. ``make check-floorplan-bad`` runs the spare
+checks alone on a layout that breaks each of them
+(``tests/cases/spares_bad``) and passes only if they fail there.

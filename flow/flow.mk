@@ -18,7 +18,7 @@ TOP_CAPTURE_SDC ?= constraints/mtd_top.capture.sdc
 # Placement stages hash the scripts that they run; each later stage
 # hashes its own step and the common files (stage_files).
 FLOW_COMMON     := flow/lib.tcl flow/run.tcl
-PLACE_STEPS     := setup floorplan scan pdn place
+PLACE_STEPS     := setup floorplan scan pdn spares place
 PART_PROCS      := flow/mtd_part/ties.tcl
 PART_FLOW_FILES := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_part/$(step).tcl) $(PART_PROCS)
 TOP_FLOW_FILES  := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_top/$(step).tcl)
@@ -92,7 +92,7 @@ $(PART_LAYOUT)/inputs.sha256: $(PART_SYNTH)/done FORCE
 	$(call stamp,$@,$(PART_NETLIST) $(SDC_FILES) $(PART_FLOW_FILES) flow/picture.tcl,mtd_part $(PART_NETLIST) $(PART_LAYOUT_SDC) $(LAYOUT_THREADS))
 
 $(PART_LAYOUT)/2_floorplan.odb: $(PART_LAYOUT)/inputs.sha256
-	$(call layout_stage,mtd_part,$(PART_LAYOUT),2_floorplan,none,setup floorplan scan pdn,2_floorplan,\
+	$(call layout_stage,mtd_part,$(PART_LAYOUT),2_floorplan,none,setup floorplan scan pdn spares,2_floorplan,\
 	    FLOW_NETLIST=$(PART_NETLIST) FLOW_SDC=$(PART_LAYOUT_SDC))
 
 # The path that CI takes ends here when only global placement is asked.
@@ -175,7 +175,7 @@ $(TOP_LAYOUT)/inputs.sha256: $(TOP_SYNTH)/done $(PART_VIEWS)/done FORCE
 	$(call stamp,$@,$(TOP_NETLIST) $(PART_VIEW_FILES) $(SDC_FILES) $(TOP_FLOW_FILES),mtd_top $(TOP_NETLIST) $(TOP_LAYOUT_SDC) $(LAYOUT_THREADS))
 
 $(TOP_LAYOUT)/2_floorplan.odb: $(TOP_LAYOUT)/inputs.sha256
-	$(call layout_stage,mtd_top,$(TOP_LAYOUT),2_floorplan,none,setup floorplan scan pdn,2_floorplan,\
+	$(call layout_stage,mtd_top,$(TOP_LAYOUT),2_floorplan,none,setup floorplan scan pdn spares,2_floorplan,\
 	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_VIEWS=$(PART_VIEWS))
 
 $(TOP_LAYOUT)/3_place.done: $(TOP_LAYOUT)/2_floorplan.odb
@@ -251,6 +251,9 @@ $(TOP_FINAL)/mtd_top.gds: $(TOP_LAYOUT)/6_final.odb $(PART_FINAL)/mtd_part.gds f
 check-floorplan: $(PART_CI_DONE)
 	python3 scripts/check_floorplan.py --block mtd_part --layout $(PART_LAYOUT)
 
-# The bad case must fail: its exit status is inverted here.
+# The bad cases must fail: the first one's exit status is inverted
+# here, and the spare case must be caught by the spare checks alone.
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --block mtd_part --layout tests/cases/floorplan_bad
+	$(call expect_fault,floorplan_spares,python3 scripts/check_floorplan.py --block mtd_part \
+	    --layout tests/cases/spares_bad --checks spares)

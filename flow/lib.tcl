@@ -74,14 +74,32 @@ proc check_constraints {} {
   close $stream
   set failures 0
   set delay_only 0
+  set spare_pins 0
+  set unclocked 0
+  set listed 0
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^Warning: There (is|are) ([0-9]+) (.*)$} $line -> verb count what]} {
       set section $what
-      if {![string match "unconstrained endpoint*" $what]} {
+      if {[string match "unclocked register*" $what]} {
+        incr unclocked $count
+      } elseif {![string match "unconstrained endpoint*" $what]} {
         puts "FLOW-SETUP: $line"
         incr failures $count
       }
+      continue
+    }
+    # Spare registers have their clock pins tied until a change uses them,
+    # so neither they nor their data pins are timed.
+    if {[regexp {^(unclocked register|unconstrained endpoint)} $section] && [regexp {^  (spare_\S+)$} $line -> name]} {
+      incr listed [string match "unclocked register*" $section]
+      incr spare_pins
+      continue
+    }
+    if {[string match "unclocked register*" $section] && [regexp {^  (\S+)$} $line -> name]} {
+      incr listed
+      puts "FLOW-SETUP: unclocked register pin $name"
+      incr failures
       continue
     }
     if {[string match "unconstrained endpoint*" $section] && [regexp {^  (\S+)$} $line -> name]} {
@@ -98,10 +116,14 @@ proc check_constraints {} {
       }
     }
   }
+  if {$listed != $unclocked} {
+    puts "FLOW-SETUP: $unclocked unclocked register pin(s) counted, $listed listed"
+    incr failures [expr {max(1, $unclocked - $listed)}]
+  }
   if {$failures > 0} {
     flow_fail "check_setup reports $failures constraint gap(s), see $report"
   }
-  puts "FLOW-SETUP: constraints complete, $delay_only endpoint(s) timed by path delays alone"
+  puts "FLOW-SETUP: constraints complete, $delay_only endpoint(s) timed by path delays alone, $spare_pins spare pin(s) untimed"
 }
 
 # ------------------------------------------------------------
@@ -723,6 +745,545 @@ proc remove_dead_drivers {net} {
   odb::dbNet_destroy $net
   foreach input [lsort -unique $inputs] {
     remove_dead_drivers $input
+  }
+}
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Points on the placement rows in database units: rows at least step
+# apart across, and along each chosen row every step and at both ends.
+proc row_samples {step} {
+  set block [ord::get_db_block]
+  set step_dbu [expr {round($step * [$block getDbUnitsPerMicron])}]
+  set by_y [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend by_y [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+  }
+  set ys [lsort -integer [dict keys $by_y]]
+  set chosen {}
+  set last ""
+  foreach y $ys {
+    if {$last eq "" || $y - $last >= $step_dbu || $y == [lindex $ys end]} {
+      lappend chosen $y
+      set last $y
+    }
+  }
+  set points {}
+  foreach y $chosen {
+    foreach span [dict get $by_y $y] {
+      lassign $span x0 x1
+      for {set x $x0} {$x < $x1} {incr x $step_dbu} {
+        lappend points [list $x $y]
+      }
+      lappend points [list $x1 $y]
+    }
+  }
+  return $points
+}
+
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rectangles of rows that share one span and follow each other, in
+# database units.
+proc row_blocks {} {
+  set by_span [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend by_span [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set blocks {}
+  dict for {span rows} $by_span {
+    lassign $span x0 x1
+    set rows [lsort -integer -index 0 $rows]
+    lassign [lindex $rows 0] y0 y1
+    foreach row [lrange $rows 1 end] {
+      lassign $row row_y0 row_y1
+      if {$row_y0 == $y1} {
+        set y1 $row_y1
+      } else {
+        lappend blocks [list $x0 $y0 $x1 $y1]
+        lassign $row y0 y1
+      }
+    }
+    lappend blocks [list $x0 $y0 $x1 $y1]
+  }
+  return $blocks
+}
+
+# The fewest grid cells of a block whose centres bring every point of
+# their cell within reach (Manhattan); returns {centre cell} pairs.
+proc block_grid {box reach} {
+  lassign $box x0 y0 x1 y1
+  set width  [expr {double($x1 - $x0)}]
+  set height [expr {double($y1 - $y0)}]
+  set best {}
+  for {set rows 1} {$rows <= 64} {incr rows} {
+    set room [expr {$reach - $height / (2.0 * $rows)}]
+    if {$room <= 0} {
+      continue
+    }
+    set columns [expr {max(1, int(ceil($width / (2.0 * $room) - 1e-9)))}]
+    if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $columns $rows]
+    }
+  }
+  lassign $best columns rows
+  set cells {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set cx0 [expr {round($x0 + $column * $width / $columns)}]
+      set cx1 [expr {round($x0 + ($column + 1) * $width / $columns)}]
+      set cy0 [expr {round($y0 + $row * $height / $rows)}]
+      set cy1 [expr {round($y0 + ($row + 1) * $height / $rows)}]
+      lappend cells [list [list [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]] [list $cx0 $cy0 $cx1 $cy1]]
+    }
+  }
+  return $cells
+}
+
+proc box_overlap_area {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width  [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+
+# Points that bring every sample within reach (dbu). Each block of rows
+# wide enough for a group and mostly clear of keep-outs takes the grid
+# of block_grid, largest block first, leaving out grid cells that
+# earlier points already cover. Samples still open, such as those of
+# narrow or blocked rows, take the candidate that covers most of them,
+# until none is left; points that the others make redundant are dropped.
+proc spare_cover {samples candidates blocks keepouts reach min_width} {
+  set open [dict create]
+  set index 0
+  foreach sample $samples {
+    dict set open $index $sample
+    incr index
+  }
+  set chosen {}
+  set blocks [lsort -real -decreasing -index 4 [lmap box $blocks {
+    list {*}$box [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]}]]
+  foreach box $blocks {
+    set box [lrange $box 0 3]
+    set kept_out 0.0
+    foreach keepout $keepouts {
+      set kept_out [expr {$kept_out + [box_overlap_area $box $keepout]}]
+    }
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 < $min_width || $kept_out > 0.5 * [box_overlap_area $box $box]} {
+      continue
+    }
+    foreach cell [block_grid $box $reach] {
+      lassign $cell point area
+      lassign $area cx0 cy0 cx1 cy1
+      set needed 0
+      dict for {key sample} $open {
+        lassign $sample sx sy
+        if {$sx >= $cx0 && $sx <= $cx1 && $sy >= $cy0 && $sy <= $cy1} {
+          set needed 1
+          break
+        }
+      }
+      if {!$needed} {
+        continue
+      }
+      lappend chosen $point
+      lassign $point px py
+      dict for {key sample} $open {
+        lassign $sample sx sy
+        if {abs($sx - $px) + abs($sy - $py) <= $reach} {
+          dict unset open $key
+        }
+      }
+    }
+  }
+
+  # Samples left open
+  while {[dict size $open] > 0} {
+    set best ""
+    set best_count 0
+    foreach candidate $candidates {
+      lassign $candidate cx cy
+      set count 0
+      dict for {key sample} $open {
+        lassign $sample sx sy
+        incr count [expr {abs($sx - $cx) + abs($sy - $cy) <= $reach}]
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    if {$best eq ""} {
+      flow_fail "[dict size $open] row point(s) lie out of reach of every place a spare group may take"
+    }
+    lappend chosen $best
+    lassign $best px py
+    dict for {key sample} $open {
+      lassign $sample sx sy
+      if {abs($sx - $px) + abs($sy - $py) <= $reach} {
+        dict unset open $key
+      }
+    }
+  }
+
+  # Redundant points
+  set counts [dict create]
+  set reaches {}
+  foreach point $chosen {
+    lassign $point px py
+    set covered {}
+    set index 0
+    foreach sample $samples {
+      lassign $sample sx sy
+      if {abs($sx - $px) + abs($sy - $py) <= $reach} {
+        lappend covered $index
+        dict incr counts $index
+      }
+      incr index
+    }
+    lappend reaches $covered
+  }
+  set kept {}
+  foreach point $chosen covered $reaches {
+    set needed 0
+    foreach index $covered {
+      if {[dict get $counts $index] == 1} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $point
+    } else {
+      foreach index $covered {
+        dict incr counts $index -1
+      }
+    }
+  }
+  return $kept
+}
+
+# Greatest distance (dbu) from a sample to its nearest group centre,
+# and the sample where it is.
+proc spare_reach {samples centres} {
+  set worst -1
+  set where {}
+  foreach sample $samples {
+    lassign $sample sx sy
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set where $sample
+    }
+  }
+  return [list $worst $where]
+}
+
+# Cells of one group as {kind master} in placing order. A tie cell
+# stands before the cell that takes its first load, and each takes at
+# most fanout inputs.
+proc spare_members {mix fanout tie_master} {
+  set db [ord::get_db]
+  set members {}
+  set loads $fanout
+  foreach {kind master_name count} $mix {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      flow_fail "spare master $master_name not found"
+    }
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        incr inputs
+      }
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      if {$loads + $inputs > $fanout} {
+        lappend members [list tie_lo $tie_master]
+        set loads 0
+      }
+      lappend members [list $kind $master_name]
+      incr loads $inputs
+    }
+  }
+  return $members
+}
+
+# Offsets of each member from the group's origin, filled into lines of
+# at most line_width (dbu), one row each: {kind master dx line}.
+proc spare_layout {members line_width} {
+  set db [ord::get_db]
+  set layout {}
+  set x 0
+  set line 0
+  foreach member $members {
+    lassign $member kind master_name
+    set width [[$db findMaster $master_name] getWidth]
+    if {$x > 0 && $x + $width > $line_width} {
+      incr line
+      set x 0
+    }
+    lappend layout [list $kind $master_name $x $line]
+    incr x $width
+  }
+  return $layout
+}
+
+# Boxes of the placed cells that a group must keep clear of.
+proc placed_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED COVER}} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc boxes_overlap {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Origin {x y} of the legal place for a group of width and lines rows
+# nearest to a point: every line on a row that spans it, on the site
+# grid, clear of placed cells and keep-outs.
+proc spare_site {point width lines keepouts} {
+  set block [ord::get_db_block]
+  lassign $point px py
+  set spans [dict create]
+  set row_height 0
+  set site_width 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [$box dy]
+    set site_width [[$row getSite] getWidth]
+  }
+  set height [expr {$lines * $row_height}]
+  set blocked [concat [placed_boxes] $keepouts]
+  set best ""
+  foreach y [dict keys $spans] {
+    if {abs($y + $height / 2 - $py) > 40 * $row_height} {
+      continue
+    }
+    set common [dict get $spans $y]
+    for {set line 1} {$line < $lines && [llength $common] > 0} {incr line} {
+      set above [expr {$y + $line * $row_height}]
+      set next {}
+      if {[dict exists $spans $above]} {
+        foreach span $common {
+          foreach other [dict get $spans $above] {
+            set x0 [expr {max([lindex $span 0], [lindex $other 0])}]
+            set x1 [expr {min([lindex $span 1], [lindex $other 1])}]
+            if {$x1 - $x0 >= $width} {
+              lappend next [list $x0 $x1]
+            }
+          }
+        }
+      }
+      set common $next
+    }
+    foreach span $common {
+      lassign $span x0 x1
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set want [expr {$px - $width / 2}]
+      foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8} {
+        set x [expr {$want + $shift * $width}]
+        set x [expr {max($x0, min($x1 - $width, $x))}]
+        set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+        set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        if {[boxes_overlap $box $blocked]} {
+          continue
+        }
+        set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x $y]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no free place for a spare group near ([expr {$px / 1000.0}], [expr {$py / 1000.0}]) um"
+  }
+  return [lrange $best 1 2]
+}
+
+proc row_orient_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  flow_fail "no row at y = $y"
+}
+
+# Makes group index at the legal place nearest to point. Every input
+# is tied low, every output is left open, and cells and tie nets are
+# fixed and held with dont_touch. Returns the group's centre.
+proc spare_group {index point mix fanout line_width keepouts} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set members [spare_members $mix $fanout sg13g2_tielo]
+  set layout  [spare_layout $members $line_width]
+  set width 0
+  set lines 0
+  foreach item $layout {
+    lassign $item kind master_name dx line
+    set width [expr {max($width, $dx + [[$db findMaster $master_name] getWidth])}]
+    set lines [expr {max($lines, $line + 1)}]
+  }
+  lassign [spare_site $point $width $lines $keepouts] origin_x origin_y
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+
+  set prefix [format "spare_g%02d" $index]
+  set counts [dict create]
+  set tie_net ""
+  set held {}
+  foreach item $layout {
+    lassign $item kind master_name dx line
+    set number [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    dict set counts $kind [expr {$number + 1}]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_${kind}_$number]
+    set y [expr {$origin_y + $line * $row_height}]
+    $inst setOrient [row_orient_at $y]
+    $inst setLocation [expr {$origin_x + $dx}] $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    if {$kind eq "tie_lo"} {
+      set tie_net [odb::dbNet_create $block ${prefix}_tied_lo_$number]
+      [$inst findITerm L_LO] connect $tie_net
+      lappend held $tie_net
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  return [list [expr {$origin_x + $width / 2}] [expr {$origin_y + $lines * $row_height / 2}]]
+}
+
+# Spare groups that bring every point of the rows within reach (um) of
+# a group centre, placed from a greedy cover of row samples. A group
+# goes nowhere inside the keep-outs (dbu boxes) or a placement
+# blockage. Returns the centres.
+proc place_spare_groups {mix reach fanout line_width keepouts} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # The plan is made on coarse samples, then held to the full reach on
+  # fine ones, where any point still too far gets a group of its own.
+  set step        20.0
+  set plan_margin 5.0
+  set samples    [row_samples $step]
+  set candidates {}
+  foreach sample $samples {
+    if {![inside_any {*}$sample $keepouts]} {
+      lappend candidates $sample
+    }
+  }
+  set points [spare_cover $samples $candidates [row_blocks] $keepouts \
+    [expr {round(($reach - $plan_margin) * $units)}] $line_width]
+
+  set centres {}
+  set index 0
+  foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+    lappend centres [spare_group $index $point $mix $fanout $line_width $keepouts]
+    incr index
+  }
+  set fine [row_samples 5.0]
+  set limit [expr {round($reach * $units)}]
+  for {set extra 0} {$extra < 4} {incr extra} {
+    lassign [spare_reach $fine $centres] worst where
+    if {$worst <= $limit} {
+      break
+    }
+    lappend centres [spare_group $index $where $mix $fanout $line_width $keepouts]
+    incr index
+  }
+  lassign [spare_reach $fine $centres] worst where
+  if {$worst > $limit} {
+    flow_fail [format "a row point lies %.1f um from its nearest spare group, more than %.0f um" \
+      [expr {double($worst) / $units}] $reach]
+  }
+  return $centres
+}
+
+# Groups, cells, area and reach of the spares into spares.rpt, with
+# each group's centre; stops when their area passes share of the other
+# standard cells.
+proc report_spares {dir centres reach share} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set spare_area [std_cell_area spare_*]
+  set other_area [expr {[std_cell_area] - $spare_area}]
+  set cells 0
+  foreach inst [$block getInsts] {
+    incr cells [string match spare_* [$inst getName]]
+  }
+  lassign [spare_reach [row_samples 5.0] $centres] worst where
+  set stream [open [file join $dir spares.rpt] w]
+  foreach {label value} [list \
+      groups             [llength $centres] \
+      cells              $cells \
+      spare_area_um2     $spare_area \
+      other_area_um2     $other_area \
+      spare_share        [expr {$spare_area / $other_area}] \
+      reach_um           $reach \
+      farthest_row_um    [expr {double($worst) / $units}]] {
+    puts $stream [format "%-20s %.4f" $label $value]
+    puts [format "FLOW-SPARES: %-20s %.4f" $label $value]
+  }
+  set index 0
+  foreach centre $centres {
+    lassign $centre x y
+    puts $stream [format "spare_g%02d %10.2f %10.2f" $index [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr index
+  }
+  close $stream
+  if {$spare_area > $share * $other_area} {
+    flow_fail [format "spare cells take %.0f um2, more than %.1f%% of the other cells' %.0f um2" \
+      $spare_area [expr {100.0 * $share}] $other_area]
   }
 }
 

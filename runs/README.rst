@@ -45,6 +45,7 @@ that the stage does not produce.
    release_1_3 part               GDS            +0.65        0            +0.045   0          0      549,066
    release_1_3 top, base          GDS            +2.25        0            +0.061   21         0      501,030
    release_1_3 top, ECO           ECO, GDS       +2.24        0            +0.062   \-         0      501,380
+   spare_cells part               GDS            +0.80        0            +0.049   0          0      559,354
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -90,4 +91,5 @@ changed nets.
    ``release_1_2.rst``             Clean build and whole sign-off of release 1.2
    ``eco_sticky_clear.rst``        Sticky-error ECO on the release 1.2 top: plan, goals, trials
    ``release_1_3.rst``             Clean build and whole sign-off of release 1.3 with the ECO top
+   ``spare_cells.rst``             Spare groups at both levels: mix, reach, placement, checks
    =============================== ==============================================================

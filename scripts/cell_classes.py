@@ -17,6 +17,7 @@ UTILIZATION_TARGET = 0.52
 ASPECT_LIMIT = 2.0
 PARTITIONS = 4
 ESTIMATE = {"mtd_part": 17000, "mtd_top": 11000}
+PLACED_LIMIT = 100000
 SIGNOFF_RUN = {"mtd_part": "mtd_part", "mtd_top": "mtd_top-peak"}
 
 # Classes by master name, first match wins. Macros are the masters
@@ -37,9 +38,14 @@ CLASS_RULES = [
     ("buffer/inverter", r"^sg13g2_(buf|inv)_"),
 ]
 CLOCK_TREE = "clock tree"
+SPARE = "spare"
 CLASSES = ["register", "latch", "clock gate", CLOCK_TREE, "delay", "buffer/inverter", "tie",
-           "logic", "antenna", "tap", "fill/decap", "macro"]
+           "logic", SPARE, "antenna", "tap", "fill/decap", "macro"]
 PHYSICAL = ("antenna", "tap", "fill/decap")
+
+# Spare cells and their tie cells go by instance name (spare_*) into a
+# class of their own, whatever their master.
+SPARE_NAME = re.compile(r"^spare_")
 
 # Clock pins: CLK of flops and gates, the enable of latches, and any
 # pin of a macro named *CLK or clk.
@@ -479,7 +485,8 @@ def verilog_name(name):
 
 def classify(stage, module, masters):
     for instance in module.instances:
-        stage.classes.setdefault(verilog_name(instance.name), class_of(masters[instance.master]))
+        name = verilog_name(instance.name)
+        stage.classes.setdefault(name, SPARE if SPARE_NAME.match(name) else class_of(masters[instance.master]))
     local = {instance.name: stage.classes[verilog_name(instance.name)] for instance in module.instances}
     for name in clock_tree(module, masters, local):
         stage.classes[verilog_name(name)] = CLOCK_TREE
@@ -515,7 +522,7 @@ def layout_stage(label, def_path, netlist_path, block, masters):
     for name, master in stage.instances.items():
         if name not in listed and class_of(masters[master]) not in PHYSICAL:
             raise ReadError(f"{def_path}: {name} ({master}) is not in {netlist_path}")
-        stage.classes[name] = class_of(masters[master])
+        stage.classes[name] = SPARE if SPARE_NAME.match(name) else class_of(masters[master])
     classify(stage, module, masters)
     return stage
 
@@ -623,7 +630,7 @@ def growth_table(first, last, masters):
         print(f"  {name}: {kept:+,.0f} um2 on kept instances (new master), {added:+,.0f} added, {-removed:+,.0f} removed")
 
 
-def estimate_table(block, synthesis, final, signoff, partition_signoff):
+def estimate_table(block, synthesis, final, signoff, partition_signoff, partition_spares):
     counted = [name for name in CLASSES if name not in ("macro", "fill/decap")]
     synthesized = sum(synthesis.count(name) for name in counted)
     placed = sum(final.count(name) for name in counted)
@@ -638,15 +645,24 @@ def estimate_table(block, synthesis, final, signoff, partition_signoff):
         before, after = synthesis.count(name), final.count(name)
         print(f"{name:18}{before:>10,}{after:>10,}{after - before:>+10,}")
     print(f"{'total':18}{synthesized:>10,}{placed:>10,}{placed - synthesized:>+10,}")
-    print(f"estimate {estimate:,}: synthesis {synthesized - estimate:+,}, placed {placed - estimate:+,}")
+    spares = final.count(SPARE)
+    print(f"estimate {estimate:,}: synthesis {synthesized - estimate:+,}, placed {placed - estimate:+,}, "
+          f"placed without the {spares:,} spare cells {placed - spares - estimate:+,}")
     if partition_signoff:
         part = partition_signoff["figures"]
+        part_spares = partition_spares
         chip_synth = PARTITIONS * part["synth_cells"] + synthesized
         chip_placed = PARTITIONS * part["placed_cells"] + placed
+        chip_spares = PARTITIONS * part_spares + spares
         chip_estimate = PARTITIONS * ESTIMATE["mtd_part"] + estimate
         print(f"chip: synthesized {PARTITIONS} x {part['synth_cells']:,} + {synthesized:,} = {chip_synth:,}, "
               f"placed {PARTITIONS} x {part['placed_cells']:,} + {placed:,} = {chip_placed:,}")
         print(f"chip against {chip_estimate:,}: synthesis {chip_synth - chip_estimate:+,}, placed {chip_placed - chip_estimate:+,}")
+        print(f"chip without spare cells: placed {PARTITIONS} x {part['placed_cells'] - part_spares:,} + "
+              f"{placed - spares:,} = {chip_placed - chip_spares:,} (spares {PARTITIONS} x {part_spares:,} + {spares:,} "
+              f"= {chip_spares:,}), limit {PLACED_LIMIT:,}")
+        if chip_placed - chip_spares > PLACED_LIMIT:
+            raise ReadError(f"{chip_placed - chip_spares:,} placed instances without spares, over {PLACED_LIMIT:,}")
 
 
 # ------------------------------------------------------------
@@ -708,8 +724,11 @@ def main():
         final = layout_stage("final", paths["final_def"], paths["final_netlist"], block, masters)
         signoff = read_json(paths["signoff"])
         partition_signoff = None
+        partition_spares = 0
         if block == "mtd_top":
             partition_signoff = read_json(os.path.join(build, "signoff", SIGNOFF_RUN["mtd_part"], "report.json"))
+            partition_def = read_def(os.path.join(build, "mtd_part", "final", "mtd_part.def"))
+            partition_spares = sum(1 for name in partition_def.components if SPARE_NAME.match(name))
 
         print(f"{block}: cell classes from {build}")
         for key, path in paths.items():
@@ -729,7 +748,7 @@ def main():
         growth_table(synthesis, final, masters)
 
         rule(f"Instances against the estimate of {ESTIMATE[block]:,}")
-        estimate_table(block, synthesis, final, signoff, partition_signoff)
+        estimate_table(block, synthesis, final, signoff, partition_signoff, partition_spares)
         return 0
     except (ReadError, OSError) as error:
         print(f"FAIL cell_classes {block}: cannot run: {error}")

@@ -66,7 +66,8 @@ NAME_RULES = [
 ]
 REPAIR_REASONS = ("fanout/slew/cap", "setup")
 REASONS = ["fanout/slew/cap", "setup", "scan_en tree", "reset tree", "hold", "clock tree", "tie",
-           "port buffer", "interface", "antenna"]
+           "port buffer", "interface", "antenna", "spare"]
+SPARE = re.compile(r"^spare_g\d+_(tie_lo|[a-z0-9]+)_\d+$")
 
 # Resizing keeps a cell's function; a change across these families
 # under one name is a new instance.
@@ -279,7 +280,9 @@ def attribute(lives, netlists, scan_enable):
     for life in lives:
         if life.reason == "synthesis":
             continue
-        if TIE.match(life.first_master):
+        if SPARE.match(life.name):
+            life.reason, life.detail = "spare", "tie cell" if TIE.match(life.first_master) else "spare cell"
+        elif TIE.match(life.first_master):
             life.reason, life.detail = "tie", "tie cell"
         elif ANTENNA.search(life.first_master):
             life.reason, life.detail = "antenna", "diode"

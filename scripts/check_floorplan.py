@@ -33,6 +33,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SYNC_FIRST_STAGE = re.compile(r"(sync|reset)_stage1(_reg)?(\$\S*)?$")
 SCAN_GATE = re.compile(r"^sg13g2_and2_\d+$")
 SCAN_BUFFER = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
+SPARE_PREFIX = "spare_"
 
 
 # ------------------------------------------------------------
@@ -476,7 +477,8 @@ def trace_chains(layout, chain_count):
 
 def check_scan(report, layout, chain_count):
     chains, problems = trace_chains(layout, chain_count)
-    flops = {name for name, component in layout.components.items() if SCAN_FLOP.match(component["master"])}
+    flops = {name for name, component in layout.components.items()
+             if SCAN_FLOP.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     on_chains = [flop for chain in chains for flop in chain]
     missing = flops - set(on_chains)
     lengths = [len(chain) for chain in chains]
@@ -491,6 +493,146 @@ def check_scan(report, layout, chain_count):
     bad_ends = [chain[-1] for chain in chains if chain and SYNC_FIRST_STAGE.search(chain[-1])]
     report.result("scan chain ends", not bad_ends,
                   f"{len(bad_ends)} chain(s) end on a synchronizer's first stage" + (f": {bad_ends[0]}" if bad_ends else ""))
+
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9_]+?)_(\d+)$")
+SPARE_TIE = "tie_lo"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
+
+
+def spare_plan(root, block):
+    """Reach, area share, tie fanout and mix of the flow's spare step."""
+    text = read_text(os.path.join(root, "flow", block, "spares.tcl"))
+    plan = {}
+    for key in ("spare_reach", "spare_area_share", "spare_fanout"):
+        match = re.search(rf"^set {key}\s+([\d.]+)\s*$", text, re.M)
+        if not match:
+            raise ValueError(f"flow/{block}/spares.tcl sets no {key}")
+        plan[key] = float(match.group(1))
+    match = re.search(r"^set spare_mix \{\n(.*?)^\}", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"flow/{block}/spares.tcl sets no spare_mix")
+    plan["mix"] = {}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) != 3 or not words[2].isdigit():
+            raise ValueError(f"flow/{block}/spares.tcl: cannot read mix line '{line.strip()}'")
+        plan["mix"][words[0]] = (words[1], int(words[2]))
+    return plan
+
+
+def planned_groups(layout_dir):
+    """Group count that the flow's spare step reported, or None."""
+    path = os.path.join(layout_dir, "spares.rpt")
+    if not os.path.isfile(path):
+        return None
+    match = re.search(r"^groups\s+([\d.]+)\s*$", read_text(path), re.M)
+    return int(float(match.group(1))) if match else None
+
+
+def check_spares(report, layout, sizes, plan, planned):
+    groups = {}
+    misnamed = []
+    for name, component in layout.components.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        groups.setdefault(int(match.group(1)), []).append((match.group(2), name, component))
+    report.result("spare groups", planned is not None and len(groups) == planned and planned > 0 and not misnamed,
+                  f"{len(groups)} groups, " + (f"{planned} planned" if planned is not None else "no count in spares.rpt")
+                  + (f", {len(misnamed)} spare name(s) out of the scheme, first {misnamed[0]}" if misnamed else ""))
+
+    # mix
+    wrong = []
+    for index, members in sorted(groups.items()):
+        counts = {}
+        for kind, name, component in members:
+            if kind == SPARE_TIE:
+                continue
+            master, _ = plan["mix"].get(kind, (None, 0))
+            if component["master"] != master:
+                wrong.append(f"{name} is {component['master']}")
+            counts[kind] = counts.get(kind, 0) + 1
+        for kind, (master, count) in plan["mix"].items():
+            if counts.get(kind, 0) != count:
+                wrong.append(f"group {index} has {counts.get(kind, 0)} {kind}, planned {count}")
+        for kind in counts:
+            if kind not in plan["mix"]:
+                wrong.append(f"group {index} has unplanned {kind}")
+    mix = ", ".join(f"{count} {kind}" for kind, (_, count) in plan["mix"].items())
+    report.result("spare mix", not wrong and bool(groups),
+                  f"{mix} a group" + (f"; {len(wrong)} fault(s), first {wrong[0]}" if wrong else ""))
+
+    # inputs on the group's own ties, outputs open, every cell fixed
+    pins = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            pins.setdefault(component, {})[pin] = net
+    faults = []
+    loads = {}
+    for index, members in groups.items():
+        ties = {pins.get(name, {}).get("L_LO"): name for kind, name, _ in members if kind == SPARE_TIE}
+        for kind, name, component in members:
+            if component["status"] != "FIXED":
+                faults.append(f"{name} is {component['status']}")
+            if kind == SPARE_TIE:
+                continue
+            for pin, net in pins.get(name, {}).items():
+                if pin in OUTPUT_PINS:
+                    faults.append(f"{name}/{pin} drives {net}")
+                elif net not in ties:
+                    faults.append(f"{name}/{pin} is on {net}, not a tie of its group")
+                else:
+                    loads[net] = loads.get(net, 0) + 1
+    over = [net for net, count in loads.items() if count > plan["spare_fanout"]]
+    faults += [f"{net} has {loads[net]} loads" for net in over]
+    report.result("spare ties", not faults and bool(groups),
+                  f"{sum(loads.values())} inputs tied low, outputs open, all fixed"
+                  if not faults else f"{len(faults)} fault(s), first {faults[0]}")
+
+    # reach of the nearest group from every other standard cell
+    centres = {}
+    spare_area = 0.0
+    for index, members in groups.items():
+        boxes = [component_box(component, sizes) for _, _, component in members]
+        x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        centres[index] = ((x0 + x1) / 2.0, (y0 + y1) / 2.0)
+        spare_area += sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+    other_area = 0.0
+    worst, worst_cell = 0.0, None
+    for name, component in layout.components.items():
+        info = sizes.get(component["master"])
+        if name.startswith(SPARE_PREFIX) or info is None or info["class"] in ("BLOCK", "SITE") \
+                or PHYSICAL_ONLY.search(component["master"]) or component["location"] is None:
+            continue
+        box = component_box(component, sizes)
+        other_area += (box[2] - box[0]) * (box[3] - box[1])
+        x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=float("inf"))
+        if nearest > worst:
+            worst, worst_cell = nearest, name
+    report.result("spare reach", bool(centres) and worst <= plan["spare_reach"],
+                  f"farthest cell {worst:.1f} um from a group ({worst_cell}), reach {plan['spare_reach']:g} um")
+    share = spare_area / other_area if other_area > 0 else float("inf")
+    report.result("spare area", share <= plan["spare_area_share"],
+                  f"{spare_area:,.0f} um2, {100 * share:.2f}% of the other cells' {other_area:,.0f} um2 "
+                  f"(limit {100 * plan['spare_area_share']:g}%)")
+    return groups
+
+
+def check_spare_scan(report, layout, chain_count):
+    chains, _ = trace_chains(layout, chain_count)
+    stitched = [flop for chain in chains for flop in chain if flop.startswith(SPARE_PREFIX)]
+    report.result("spares off the chains", not stitched,
+                  f"{len(stitched)} spare flop(s) on scan chains" + (f", first {stitched[0]}" if stitched else ""))
 
 
 # ------------------------------------------------------------
@@ -536,6 +678,8 @@ def main():
     parser.add_argument("--def-name", default="3_place.def")
     parser.add_argument("--views", default=None, help="folder holding the partition's LEF abstract (top only)")
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--checks", choices=["all", "spares"], default="all",
+                        help="every check, or the spare groups alone")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -549,11 +693,18 @@ def main():
     try:
         sizes = read_lef_sizes(lefs)
         layout = read_def(os.path.join(arguments.layout, arguments.def_name))
+        plan = spare_plan(arguments.root, arguments.block)
+        planned = planned_groups(arguments.layout)
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  input                        {error}")
         return 1
 
     print(f"check_floorplan {arguments.block} {os.path.join(arguments.layout, arguments.def_name)}")
+    check_spares(report, layout, sizes, plan, planned)
+    check_spare_scan(report, layout, SCAN_CHAINS[arguments.block])
+    if arguments.checks == "spares":
+        print(f"{report.passes + report.failures} checks, {report.failures} failing")
+        return 1 if report.failures else 0
     if arguments.block == "mtd_part":
         check_utilization(report, layout, sizes)
         check_keepouts(report, layout, sizes, MACRO_HALO_UM)

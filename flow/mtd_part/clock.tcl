@@ -342,7 +342,7 @@ proc latest_arrival {pins} {
 estimate_parasitics -placement
 set all_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend all_clock_pins [get_pins "[$inst getName]/CLK"]
   }
 }

@@ -283,7 +283,7 @@ proc clock_arrival {inst} {
 set registers {clk {} ring_clk {}}
 set port_registers {clk {} ring_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [expr {[regexp {^u_ring} [$inst getName]] ? "ring_clk" : "clk"}]

@@ -42,7 +42,7 @@ if {$scan_step eq "swap"} {
 set scan_flops {}
 set scan_masters [dict values $scan_pairs]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
