@@ -568,20 +568,36 @@ follow the flop counts. The scan steps run in the order below.
 7. repair_design builds the ``scan_en`` buffer tree against the
    library's fanout limit of 8.
 8. At the top, once the clock trees stand, ``scan_order.tcl`` rebuilds
-   each chain. Core flops still come before ring flops. Within the core
-   and within the ring, the flops are grouped by the clock element
-   above them (a bank gate, a trunk tap or a clock mux, with the leaves
-   behind port delay cells apart), and the groups run from the latest
-   clock arrival at the fast corner to the earliest. Within a group,
-   whole leaves follow the serpentine. Every hop then captures no later
-   than it launches, so no lockup latch is added. The chains keep their
-   ports and 711 flops each.
+   each chain. Core flops still come before ring flops. The flops are
+   grouped by the clock element above them (a bank gate, a trunk tap
+   or a clock mux, with the leaves behind port delay cells apart).
+   Within the core and within the ring, the groups follow one another
+   along the spine by their mean x, and each group runs along its own
+   placement: a serpentine over bands of the group's height, with the
+   band count, direction and first band that give the shortest path
+   from the previous flop, shortened by 2-opt moves. Lockup latches go
+   on the hops that may capture later than they launch (section 5.2).
+   The chains keep their ports and 711 flops each.
 
 Step 8 was added because the chains of step 3 cross the 64 gated bank
 trees blind to them. In release 1.1 the functional hold repair put 954
 delay cells and 594 hold buffers on 1,450 of the top's scan inputs,
-the hops between banks. A trial of the reorder on the release 1.1
-netlist (commit bfb9455) took them to 12 and 1.
+the hops between banks. Releases 1.2 and 1.3 ran the groups from the
+latest clock arrival to the earliest, with no latch, which sent each
+chain back and forth along the spine: 224,576 um of hop wire on the
+release 1.3 top, and 23 delay cells on 7 hops, the ring status hop of
+design review 2.9 (R1) among them. The order along the spine gives
+169,520 um, no delay cell on any hop and 60 lockup latches in the run
+``scan_order`` (figures of ``make check-scan-hops-top``).
+
+The hop wire of a grouped order cannot fall much lower on this
+placement, because groups overlap along the spine and each is passed
+on its own. The four banks of 428 flops (ring, holding, shadow and
+active registers) share the same 2.3 mm of the spine, and the eight
+entry banks of each merge FIFO share 0.6 to 1.2 mm. On the release 1.3
+placement the shortest paths found within the groups add up to about
+148,000 um before any hop between groups, against 114,770 um for the
+serpentine of step 3 (design review 2.9).
 
 The top's chains hold top flops alone. The partitions' chains use
 ``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
@@ -600,27 +616,74 @@ commit e9ceb4b are listed below. They lie within 2.3% of each other.
 5.2 Lockup latches
 ------------------
 
+Every lockup latch is an ``sg13g2_dllrq_1``, open while its clock is
+low. It takes its bit at the falling edge and holds it through the
+rising edge, so the next flop keeps about half a scan period (25 ns)
+of hold, and the chain gains no shift cycle. Any latch clock that
+arrives no later than the launch flop's clock keeps the latch's own
+hold, since the latch closes before the new bit reaches it.
+
 Each of the 36 partition chain inputs passes a lockup latch in the top
-(``u_lockupk.u_latch[8:0]``, ``sg13g2_dllrq_1``) in the partition's
-slice band. The latch is clocked by the top's core clock, which is
-``scan_clk`` in shift, through a bank gate of its own that opens in
-``test_mode``, and it is open while that clock is low.
+(``u_lockupk.u_latch[8:0]``) in the partition's slice band. The latch
+is clocked by the top's core clock, which is ``scan_clk`` in shift,
+through a bank gate of its own that opens in ``test_mode``.
 
-The whole sign-off run ``mtd_top-peak`` at commit 6d9057f, before the
-latches, missed hold in shift by 3.7 ps at the fast corner on one
-endpoint, from the port ``scan_in[42]`` to ``u_part3/scan_in[7]``. A
-partition's chain head is clocked through the top's tree and then the
-partition's own, some 1.6 ns after the top registers, while its data
-came from the port through the input buffer under the partition pin.
-The floorplan holds that net fixed, so the routed shift repair could
-not pad it, and hold rested on wire and buffer delay alone.
+The whole sign-off run ``mtd_top-peak`` at commit 6d9057f, before
+these latches, missed hold in shift by 3.7 ps at the fast corner on
+one endpoint, from the port ``scan_in[42]`` to ``u_part3/scan_in[7]``.
+A partition's chain head is clocked through the top's tree and then
+the partition's own, some 1.6 ns after the top registers, while its
+data came from the port through the input buffer under the partition
+pin. The floorplan holds that net fixed, so the routed shift repair
+could not pad it, and hold rested on wire and buffer delay alone.
+With the latch the chain head keeps about 25 ns less its extra
+insertion delay for hold, whatever the net under the pin. The latch
+closes at the rising edge and is timed against the port as any top
+register is.
 
-With the latch the new bit leaves at the falling edge of the top's
-clock, half a scan period (25 ns) after the rising edge, so the chain
-head keeps about 25 ns less its extra insertion delay for hold,
-whatever the net under the pin. The latch closes at the rising edge
-and is timed against the port as any top register is. The latch adds
-no shift cycle.
+The top's own chains take latches (``scan_lockup_N``, with RESET_B on
+a tie cell ``scan_lockup_tie_N``) by the rules below, judged on the
+placement estimate at the fast corner when step 8 runs.
+
+.. table:: Lockup latches of the top's chains
+
+   ================ ========================================= ==========================================
+   Hop              Latch when                                Latch clock
+   ================ ========================================= ==========================================
+   Within a group   capture more than 0.03 ns after launch    leaf of the launch group
+   Between groups   capture less than 0.05 ns before launch,  leaf of the launch group
+                    or core to ring
+   Port to head     head on the ring, or later than the core  core leaf 0.10 ns or more before the mean
+                    mean less 0.10 ns
+   Tail to port     core tail within 400 um of its port,      leaf of the tail's group
+                    earlier than the core mean plus 0.10 ns
+   ================ ========================================= ==========================================
+
+A latch clocks from the nearest leaf with a free load (the fanout
+limit of 8) that arrives at most 0.02 ns after its launch flop. A full
+launch group lends a leaf of another core group, or of another ring
+group but the status registers', which the shift stage taps ahead of
+the ring delay (section 6.4). Failing that, the latch takes the first
+net up the launch flop's branch with a free load and the same
+polarity. The latch stands at its launch flop. A head latch stands at
+its chain's first flop, or at its leaf's driver where the leaf lies
+more than 100 um away, so that it does not slow the leaf's own flops.
+The equal-arrival hop keeps about 0.14 ns of hold at the fast corner,
+against the 0.10 ns margin of the repair after global routing, which
+sets the 0.03 ns within a group. A synchronizer's first stage feeds
+its second stage and a scan input alone (the crossing check of
+sign-off), so where a latch would follow one, the stage moves to the
+front of its group's run.
+
+The shift SDC times the scan ports from the mean clock arrival with
+no delay at the fast corner, so a late chain head would need hold
+cells on its input. A tail latch sends its bit to the port half a
+period late, but far from the port it left the path 0.7 ns short of
+setup in capture, and there the wire holds the tail, so only tails
+within 400 um of their port take one. The run ``scan_order`` placed
+7 head latches, 52 between groups, 1 within a group and no tail latch.
+The ring's status registers end the ring's part of its chain, so the
+hop of finding R1 no longer exists.
 
 6 Clock trees
 =============
@@ -808,11 +871,12 @@ measures keep the test modes from paying for it in hold cells.
   (1.46 ns against 1.2 ns with 11 cells). Each count above is judged
   with the status registers at their own tap.
 * The scan chains only hop from a core register to a ring register,
-  never back (section 5.1). With the ring delayed these hops, like
-  every path into the ring (``ring_en`` into the status registers, the
-  status snapshot), are where hold binds in test mode, and the
-  test-mode repairs pad them. The lockup latches give every partition
-  chain head half a scan period of hold (section 5.2).
+  never back (section 5.1), and each such hop passes a lockup latch on
+  a core leaf, as does every chain head on the ring. Paths into the
+  ring (``ring_en`` into the status registers, the status snapshot)
+  are where hold binds in test mode, and the test-mode repairs pad
+  them. The lockup latches give every partition chain head and every
+  latched hop of the top half a scan period of hold (section 5.2).
 
 The functional mode does not see the ring delay, because ``clk`` and
 ``ring_clk`` keep no hold relation there, and the ring port budgets

@@ -46,6 +46,7 @@ that the stage does not produce.
    release_1_3 top, base          GDS            +2.25        0            +0.061   21         0      501,030
    release_1_3 top, ECO           ECO, GDS       +2.24        0            +0.062   \-         0      501,380
    spare_cells part               GDS            +0.80        0            +0.049   0          0      559,354
+   scan_order top                 GDS            0.00         0            +0.070   9          0      502,885
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -92,4 +93,5 @@ changed nets.
    ``eco_sticky_clear.rst``        Sticky-error ECO on the release 1.2 top: plan, goals, trials
    ``release_1_3.rst``             Clean build and whole sign-off of release 1.3 with the ECO top
    ``spare_cells.rst``             Spare groups at both levels: mix, reach, placement, checks
+   ``scan_order.rst``              Top scan order along the placement, lockup latches, hop wire
    =============================== ==============================================================

@@ -9,6 +9,8 @@ SCAN_PART_NETLIST ?= $(BUILD)/mtd_part/final/mtd_part.v
 SCAN_PART_REPORT  ?= $(BUILD)/mtd_part/layout/scan_chains.rpt
 SCAN_TOP_NETLIST  ?= $(BUILD)/mtd_top/final/mtd_top.v
 SCAN_TOP_REPORT   ?= $(BUILD)/mtd_top/layout/scan_chains.rpt
+HOPS_PART_DEF     ?= $(BUILD)/mtd_part/final/mtd_part.def
+HOPS_TOP_DEF      ?= $(BUILD)/mtd_top/final/mtd_top.def
 XSTATE_NETLIST    ?= $(BUILD)/mtd_top/final/mtd_top.v
 CLAMP_NETLIST     ?= $(BUILD)/mtd_top/final/mtd_top.v
 CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
@@ -25,16 +27,18 @@ FLAT_PART_SPEF    ?= $(BUILD)/signoff/mtd_part/parasitics
 
 .PHONY: own-checks own-checks-bad \
         check-scan-part check-scan-top check-scan-bad \
+        check-scan-hops-part check-scan-hops-top check-scan-hops-bad \
         check-xstate-reset check-xstate-standby check-xstate-netlist \
         check-xstate-reset-bad check-xstate-standby-bad \
         check-clamps check-clamps-bad check-tm2 check-tm2-bad \
         check-idle-power check-idle-power-bad flat-timing flat-timing-bad check-bench-bad
 
 # check-idle-power stays out until the sign-off power runs exist.
-own-checks: check-scan-part check-scan-top check-xstate-reset check-xstate-standby \
+own-checks: check-scan-part check-scan-top check-scan-hops-part check-scan-hops-top \
+            check-xstate-reset check-xstate-standby \
             check-xstate-netlist check-clamps check-tm2 flat-timing
 
-own-checks-bad: check-scan-bad check-xstate-reset-bad check-xstate-standby-bad \
+own-checks-bad: check-scan-bad check-scan-hops-bad check-xstate-reset-bad check-xstate-standby-bad \
                 check-clamps-bad check-tm2-bad check-idle-power-bad flat-timing-bad \
                 check-bench-bad
 
@@ -63,6 +67,27 @@ check-scan-bad:
 	    --edits tests/cases/scan_shift/broken_link.edit --output $(CHECKS)/scan_bad/mtd_part.v
 	$(call expect_fault,scan_shift,python3 scripts/check_scan_shift.py --level part --netlist $(CHECKS)/scan_bad/mtd_part.v \
 	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_bad --threads $(THREADS))
+
+# ------------------------------------------------------------
+# Scan hops
+# ------------------------------------------------------------
+
+# Hop wire, lockup latches and the cells on every hop of the final
+# layouts; no delay cell on a hop, chains within 5%, and at the top at
+# most 130,000 um of hop wire.
+HOPS_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+check-scan-hops-part:
+	python3 scripts/scan_hops.py --def $(HOPS_PART_DEF) --lef $(HOPS_CELL_LEF) \
+	    --lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef --report $(CHECKS)/scan_hops/mtd_part.tsv
+
+check-scan-hops-top:
+	python3 scripts/scan_hops.py --def $(HOPS_TOP_DEF) --lef $(HOPS_CELL_LEF) \
+	    --lef $(PART_VIEWS)/mtd_part.lef --max-hop-wire 130000 --report $(CHECKS)/scan_hops/mtd_top.tsv
+
+check-scan-hops-bad:
+	$(call expect_fault,scan_hops,python3 scripts/scan_hops.py --def tests/cases/scan_hops/delay_on_hop.def \
+	    --lef $(HOPS_CELL_LEF) --max-hop-wire 100)
 
 # ------------------------------------------------------------
 # Four-state reset and standby

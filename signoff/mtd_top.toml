@@ -65,11 +65,13 @@ plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
 # clock is low, so a chain head clocked later through the partition's
-# tree takes the bit of the last shift edge (interface, section 7).
+# tree takes the bit of the last shift edge (interface, section 7). The
+# layout adds the same latch on the top's own chain hops where the
+# capture register clocks later than the launch (physical design 5.2).
 [[allow]]
 what   = "latch"
-names  = ["u_lockup*.u_latch*"]
-reason = "lockup latches between the scan inputs and the partition chain heads"
+names  = ["u_lockup*.u_latch*", "scan_lockup_*"]
+reason = "lockup latches between the scan inputs and the partition chain heads, and on the top's chain hops where the capture clocks later than the launch"
 
 # supply feed points
 # The top's supplies enter only at the 16 TopMetal2 taps on the north

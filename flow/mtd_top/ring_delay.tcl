@@ -52,7 +52,7 @@ set units [$block getDbUnitsPerMicron]
 set port_clock_pins {}
 set all_clock_pins  {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set pin [get_pins "[$inst getName]/CLK"]

@@ -1,5 +1,5 @@
 # ============================================================
-# scan_order.tcl : scan chain order by clock tree of mtd_top
+# scan_order.tcl : scan order and lockup latches of mtd_top
 # ============================================================
 
 # Chain count and synchronizer pattern of the stitch step, which this
@@ -8,14 +8,40 @@ set order_chain_count [flow_setting FLOW_SCAN_CHAINS 8]
 set order_avoid_last  {(sync|reset)_stage1(_reg)?(\$\S*)?$}
 set order_flops       {^sg13g2_sdfrbp}
 set order_buffers     {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate\w+)$}
+set order_spares      {^spare_}
+set order_report      [file join [flow_setting FLOW_OUT] scan_order.rpt]
+
+# Lockup latches
+set lockup_master     sg13g2_dllrq_1
+set lockup_tie        sg13g2_tiehi
+set lockup_fanout     8
 
 # On the release 1.1 layout before hold repair, a scan hop between
 # registers of equal clock arrival kept about 0.14 ns of hold slack at
-# the fast corner, so it takes some 0.02 ns of later capture before the
-# functional repair (margin 0.10 ns) pads it. The figure only sorts the
-# hops in the report.
-set order_absorb 0.02
-set order_report [file join [flow_setting FLOW_OUT] scan_order.rpt]
+# the fast corner, and the repair after global routing pads below
+# 0.10 ns. A hop within a group therefore takes a latch only when it
+# captures more than hop_tolerance after it launches, and a hop
+# between groups unless it captures group_lead or more before, since
+# one gated tree can still move against another in later repairs. A
+# latch clocks from a leaf of its launch flop's group that arrives at
+# most latch_late after the launch flop.
+set hop_tolerance     0.03
+set group_lead        0.05
+set latch_late        0.02
+
+# The shift SDC times the scan ports from the mean clock arrival, with
+# no delay at the fast corner. A chain head that clocks within head_lead
+# of the mean, or on the ring, whose tree the shift stage delays, takes
+# a latch ahead of it on a core leaf at least head_lead before the
+# mean. A core chain tail within port_reach of its port that clocks
+# less than tail_lag after the mean takes a latch behind it, so that
+# the port sees its bit half a period later. Further away the wire
+# holds the tail, and a tail latch there left its path to the port
+# 0.7 ns short of setup in capture.
+set head_lead         0.10
+set head_reach        100.0
+set tail_lag          0.10
+set port_reach        400.0
 
 # ------------------------------------------------------------
 # Procedures
@@ -125,23 +151,84 @@ proc order_chain_end {port} {
   flow_fail "no scan output gate found behind $port"
 }
 
-# Rank first, then the later mean arrival first.
-proc order_group_compare {a b} {
-  lassign $a rank_a arrival_a key_a
-  lassign $b rank_b arrival_b key_b
-  if {$rank_a != $rank_b} {
-    return [expr {$rank_a < $rank_b ? -1 : 1}]
-  }
-  if {$arrival_a != $arrival_b} {
-    return [expr {$arrival_a > $arrival_b ? -1 : 1}]
-  }
-  return [string compare $key_a $key_b]
-}
-
 proc order_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Flops of one group along a serpentine over bands of the group's own
+# height, with the band count, direction and first band that give the
+# shortest path from the previous flop, then shortened by 2-opt moves
+# that keep its first flop.
+proc order_group_path {members previous} {
+  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+  set low  [tcl::mathfunc::min {*}$ys]
+  set high [expr {[tcl::mathfunc::max {*}$ys] + 1}]
+  set best {}
+  for {set bands 1} {$bands <= 10} {incr bands} {
+    set height [expr {double($high - $low) / $bands}]
+    foreach east {1 0} {
+      foreach north {0 1} {
+        set keyed {}
+        foreach inst $members {
+          lassign [$inst getLocation] x y
+          set band [expr {min($bands - 1, int(($y - $low) / $height))}]
+          set row [expr {$north ? $bands - 1 - $band : $band}]
+          set key [expr {($row % 2 == 0) == $east ? $x : -$x}]
+          lappend keyed [list $row $key $inst]
+        }
+        set path [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+        set length [expr {$previous eq "" ? 0 : [order_distance $previous [lindex $path 0]]}]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+          incr length [order_distance $a $b]
+        }
+        if {$best eq "" || $length < [lindex $best 0]} {
+          set best [list $length $path]
+        }
+      }
+    }
+  }
+  set path [lindex $best 1]
+
+  # 2-opt on the coordinates, first flop fixed, last one free
+  set count [llength $path]
+  set xs [lmap inst $path {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $path {lindex [$inst getLocation] 1}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      set ax [lindex $xs [expr {$i - 1}]]
+      set ay [lindex $ys [expr {$i - 1}]]
+      set bx [lindex $xs $i]
+      set by [lindex $ys $i]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        if {$j + 1 < $count} {
+          set dx [lindex $xs [expr {$j + 1}]]
+          set dy [lindex $ys [expr {$j + 1}]]
+          set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy) - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+        } else {
+          set gain [expr {$ab - abs($ax - $cx) - abs($ay - $cy)}]
+        }
+        if {$gain > 0} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+          set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+          set bx [lindex $xs $i]
+          set by [lindex $ys $i]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $path
 }
 
 # ------------------------------------------------------------
@@ -172,11 +259,11 @@ for {set chain 0} {$chain < $order_chain_count} {incr chain} {
   lappend chain_lengths $length
 }
 
-# Every chain holds top flops alone, and every scan flop of the top is
-# on a chain.
+# Every chain holds top flops alone, and every scan flop of the top but
+# the spares is on a chain.
 set flop_count 0
 foreach inst [$order_block getInsts] {
-  if {[regexp $order_flops [[$inst getMaster] getName]]} {
+  if {[regexp $order_flops [[$inst getMaster] getName]] && ![regexp $order_spares [$inst getName]]} {
     incr flop_count
   }
 }
@@ -202,15 +289,46 @@ foreach inst $order_flops_all {
   dict set arrival_of $inst [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
   dict lappend group_members [list $rank $group] $inst
 }
-
-# mean arrival of each group
-set group_keys {}
-dict for {key members} $group_members {
-  set total 0.0
-  foreach inst $members {
-    set total [expr {$total + [dict get $arrival_of $inst]}]
+# The ring runs on ring_clk here and later than the core in shift, so
+# the core's mean stands for the shift mean, which is no earlier.
+set core_arrivals {}
+dict for {inst arrival} $arrival_of {
+  if {[dict get $rank_of $inst] == 0} {
+    lappend core_arrivals $arrival
   }
-  lappend group_keys [list [lindex $key 0] [expr {$total / [llength $members]}] $key]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+
+# Leaf nets by group, with their loads, mean arrival and driver place
+set leaf_loads  {}
+set leaf_group  {}
+set leaf_rank   {}
+set leaf_sum    {}
+set leaf_count  {}
+set leaf_place  {}
+foreach inst $order_flops_all {
+  set leaf [dict get $leaf_of $inst]
+  dict incr leaf_count $leaf
+  set sum [expr {[dict exists $leaf_sum $leaf] ? [dict get $leaf_sum $leaf] : 0.0}]
+  dict set leaf_sum $leaf [expr {$sum + [dict get $arrival_of $inst]}]
+  if {![dict exists $leaf_loads $leaf]} {
+    set net [$order_block findNet $leaf]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    dict set leaf_loads $leaf $loads
+    dict set leaf_group $leaf [dict get $group_of $inst]
+    dict set leaf_rank  $leaf [dict get $rank_of $inst]
+    set driver [order_driver $net]
+    dict set leaf_place $leaf [expr {$driver eq "" ? [$inst getLocation] : [$driver getLocation]}]
+  }
+}
+set leaf_arrival {}
+dict for {leaf total} $leaf_sum {
+  dict set leaf_arrival $leaf [expr {$total / [dict get $leaf_count $leaf]}]
 }
 
 # ------------------------------------------------------------
@@ -218,62 +336,27 @@ dict for {key members} $group_members {
 # ------------------------------------------------------------
 
 # Core flops come ahead of ring flops, as in the stitch step. Within a
-# rank the groups go from the latest early arrival at the fast corner
-# to the earliest, so no hop between groups captures later than it
-# launches, and none needs a lockup latch or hold cells. Both test
-# modes run the same trees, so the order holds there too. The one hop
-# from core to ring is timed in shift alone, where the ring delay puts
-# the ring after the core, and the shift repair pads it.
-#
-# The leaves of a group run west to east or back, whichever starts
-# nearer the previous flop, and each leaf is taken whole, nearest flop
-# first.
+# rank the groups follow one another along the spine by their mean x,
+# and each group runs along its own placement from the end nearest
+# the previous flop.
+set group_keys {}
+dict for {key members} $group_members {
+  set total 0.0
+  foreach inst $members {
+    set total [expr {$total + [lindex [$inst getLocation] 0]}]
+  }
+  lappend group_keys [list [lindex $key 0] [expr {$total / [llength $members]}] $key]
+}
 set order {}
-foreach item [lsort -command order_group_compare $group_keys] {
-  # leaves by their mean x
-  set leaves {}
-  foreach inst [dict get $group_members [lindex $item 2]] {
-    dict lappend leaves [dict get $leaf_of $inst] $inst
-  }
-  set centres {}
-  dict for {leaf members} $leaves {
-    set total 0.0
-    foreach inst $members {
-      set total [expr {$total + [lindex [$inst getLocation] 0]}]
-    }
-    lappend centres [list [expr {$total / [llength $members]}] $leaf]
-  }
-  set centres [lsort -real -index 0 $centres]
+foreach item [lsort -integer -index 0 [lsort -real -index 1 $group_keys]] {
   set previous [lindex $order end]
-  if {$previous ne ""} {
-    set x [lindex [$previous getLocation] 0]
-    if {abs($x - [lindex $centres end 0]) < abs($x - [lindex $centres 0 0])} {
-      set centres [lreverse $centres]
-    }
-  }
-  # flops of each leaf, nearest first
-  foreach centre $centres {
-    set rest [dict get $leaves [lindex $centre 1]]
-    while {[llength $rest] > 0} {
-      set best 0
-      if {$previous ne ""} {
-        for {set index 1} {$index < [llength $rest]} {incr index} {
-          if {[order_distance $previous [lindex $rest $index]] < [order_distance $previous [lindex $rest $best]]} {
-            set best $index
-          }
-        }
-      }
-      set previous [lindex $rest $best]
-      set rest [lreplace $rest $best $best]
-      lappend order $previous
-    }
-  }
+  lappend order {*}[order_group_path [dict get $group_members [lindex $item 2]] $previous]
 }
 
 # Chains keep their lengths, so the stitch step's chain report stays
 # true. A chain that would end on a synchronizer's first stage swaps
-# that flop with the nearest earlier flop of its leaf, or else moves it
-# to the head as the stitch step does.
+# that flop with the nearest earlier flop of its group, or else moves
+# it to the head as the stitch step does.
 set chains {}
 set start 0
 foreach length $chain_lengths {
@@ -284,7 +367,7 @@ foreach length $chain_lengths {
     set swap ""
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
       set inst [lindex $members $index]
-      if {[dict get $leaf_of $inst] ne [dict get $leaf_of $last]} {
+      if {[dict get $group_of $inst] ne [dict get $group_of $last]} {
         break
       }
       if {![regexp $order_avoid_last [$inst getName]]} {
@@ -304,6 +387,169 @@ foreach length $chain_lengths {
 }
 
 # ------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------
+
+# Leaf with a free load, no later than the limit, nearest to the flop,
+# among the leaves whose group matches the pattern; "" if none.
+proc lockup_leaf {pattern limit near} {
+  global leaf_loads leaf_group leaf_arrival leaf_place lockup_fanout
+  lassign [$near getLocation] x y
+  set best ""
+  dict for {leaf group} $leaf_group {
+    if {![regexp $pattern $group] || [dict get $leaf_loads $leaf] >= $lockup_fanout
+        || [dict get $leaf_arrival $leaf] > $limit} {
+      continue
+    }
+    lassign [dict get $leaf_place $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# A full launch group lends a leaf of another group of its rank that
+# moves with it: any core group, or any ring group but the status
+# registers', which the shift stage taps ahead of the ring delay.
+# Failing that, the latch takes the first net up the launch flop's
+# branch with a free load and the leaf's polarity, which arrives
+# earlier than the leaf; the climb passes buffers and inverters alone
+# and stops at a clock gate.
+proc lockup_clock {launch} {
+  global group_of rank_of arrival_of latch_late leaf_loads lockup_fanout
+  set group [dict get $group_of $launch]
+  set limit [expr {[dict get $arrival_of $launch] + $latch_late}]
+  set leaf [lockup_leaf "^[regsub -all {\W} $group {\\&}]\$" $limit $launch]
+  if {$leaf eq "" && [dict get $rank_of $launch] == 0} {
+    set leaf [lockup_leaf {^(?!u_ring)} $limit $launch]
+  } elseif {$leaf eq "" && ![string match u_ring.u_gate_ring_status* $group]} {
+    set leaf [lockup_leaf {^u_ring(?!\.u_gate_ring_status)} $limit $launch]
+  }
+  set net [[$launch findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$leaf eq "" && $depth < 8} {incr depth} {
+    set driver [order_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set net [[$driver findITerm A] getNet]
+    if {$inverted} {
+      continue
+    }
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {![dict exists $leaf_loads [$net getName]]} {
+      dict set leaf_loads [$net getName] $loads
+    }
+    if {[dict get $leaf_loads [$net getName]] < $lockup_fanout} {
+      set leaf [$net getName]
+    }
+  }
+  return $leaf
+}
+
+# A latch for each hop of a chain that needs one, as a list of
+# positions in the chain (0 ahead of the first flop, n behind the last)
+# with the leaf that clocks it.
+proc port_distance {port inst} {
+  global order_block order_units
+  set box [[$order_block findBTerm $port] getBBox]
+  lassign [$inst getLocation] x y
+  expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $order_units}
+}
+
+set latch_plans {}
+set latch_misses 0
+set planned {}
+set chain 0
+foreach members $chains {
+  set plan {}
+  set head [lindex $members 0]
+  if {[dict get $rank_of $head] != 0 || [dict get $arrival_of $head] > $mean_arrival - $head_lead} {
+    set leaf [lockup_leaf {^(?!u_ring)} [expr {$mean_arrival - $head_lead}] $head]
+    if {$leaf eq ""} {
+      puts "FLOW-SCAN: no early leaf with a free load for the head [$head getName]"
+      incr latch_misses
+    } else {
+      # A latch far from its leaf would slow the leaf's own flops, so it
+      # stands at the leaf's driver and its data wire runs instead.
+      set place [$head getLocation]
+      lassign [dict get $leaf_place $leaf] lx ly
+      if {abs($lx - [lindex $place 0]) + abs($ly - [lindex $place 1]) > $head_reach * $order_units} {
+        set place [list $lx $ly]
+      }
+      lappend plan [list 0 $leaf head $place]
+      dict incr leaf_loads $leaf
+    }
+  }
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set launch  [lindex $members [expr {$index - 1}]]
+    set capture [lindex $members $index]
+    set skew [expr {[dict get $arrival_of $capture] - [dict get $arrival_of $launch]}]
+    set same [expr {[dict get $group_of $launch] eq [dict get $group_of $capture]}]
+    if {$same ? $skew <= $hop_tolerance : ($skew <= -$group_lead && [dict get $rank_of $launch] == [dict get $rank_of $capture])} {
+      continue
+    }
+
+    # A synchronizer's first stage may feed its second stage and a scan
+    # input alone, so it moves to the front of its group's run, and the
+    # hops from there are judged again.
+    if {[regexp $order_avoid_last [$launch getName]]} {
+      set first [expr {$index - 1}]
+      while {$first > 0 && [dict get $group_of [lindex $members [expr {$first - 1}]]] eq [dict get $group_of $launch]} {
+        incr first -1
+      }
+      if {$first == $index - 1} {
+        puts "FLOW-SCAN: no lockup latch may follow the synchronizer stage [$launch getName]"
+        incr latch_misses
+        continue
+      }
+      set members [linsert [lreplace $members [expr {$index - 1}] [expr {$index - 1}]] $first $launch]
+      set kept {}
+      foreach item $plan {
+        if {[lindex $item 0] > $first} {
+          dict incr leaf_loads [lindex $item 1] -1
+        } else {
+          lappend kept $item
+        }
+      }
+      set plan $kept
+      set index $first
+      continue
+    }
+    set leaf [lockup_clock $launch]
+    if {$leaf eq ""} {
+      puts "FLOW-SCAN: no leaf with a free load for the hop [$launch getName] to [$capture getName]"
+      incr latch_misses
+      continue
+    }
+    lappend plan [list $index $leaf [expr {$same ? "leaf" : "group"}] [$launch getLocation]]
+    dict incr leaf_loads $leaf
+  }
+  set tail [lindex $members end]
+  if {[dict get $rank_of $tail] == 0 && [dict get $arrival_of $tail] < $mean_arrival + $tail_lag
+      && [port_distance "scan_out\[$chain\]" $tail] < $port_reach} {
+    set leaf [lockup_clock $tail]
+    if {$leaf eq ""} {
+      puts "FLOW-SCAN: no leaf with a free load for the tail [$tail getName]"
+      incr latch_misses
+    } else {
+      lappend plan [list [llength $members] $leaf tail [$tail getLocation]]
+      dict incr leaf_loads $leaf
+    }
+  }
+  lappend latch_plans $plan
+  lappend planned $members
+  incr chain
+}
+set chains $planned
+if {$latch_misses > 0} {
+  flow_fail "$latch_misses hop(s) need a lockup latch and find no leaf for it"
+}
+
+# ------------------------------------------------------------
 # Rewiring
 # ------------------------------------------------------------
 
@@ -317,15 +563,49 @@ foreach members $chains end $chain_ends {
     $iterm disconnect
   }
 }
-# new hops
-foreach members $chains head $chain_heads end $chain_ends {
+
+# Each latch stands at the flop ahead of it, a head latch at its chain's
+# first flop, open while its leaf's clock is low, with RESET_B tied high.
+set lockup_count 0
+set db [ord::get_db]
+proc lockup_latch {input_net leaf place} {
+  global order_block db lockup_master lockup_tie lockup_count
+  set latch [odb::dbInst_create $order_block [$db findMaster $lockup_master] scan_lockup_$lockup_count]
+  set tie   [odb::dbInst_create $order_block [$db findMaster $lockup_tie] scan_lockup_tie_$lockup_count]
+  set output [odb::dbNet_create $order_block scan_lockup_net_$lockup_count]
+  set high   [odb::dbNet_create $order_block scan_lockup_high_$lockup_count]
+  [$latch findITerm D] connect $input_net
+  [$latch findITerm GATE_N] connect [$order_block findNet $leaf]
+  [$latch findITerm RESET_B] connect $high
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm Q] connect $output
+  lassign $place x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr lockup_count
+  return $output
+}
+
+foreach members $chains head $chain_heads end $chain_ends plan $latch_plans {
   set net $head
-  foreach inst $members {
+  set latches [dict create {*}[concat {*}[lmap item $plan {list [lindex $item 0] [lrange $item 1 end]}]]]
+  for {set index 0} {$index <= [llength $members]} {incr index} {
+    if {[dict exists $latches $index]} {
+      lassign [dict get $latches $index] leaf kind place
+      set net [lockup_latch $net $leaf $place]
+    }
+    if {$index == [llength $members]} {
+      break
+    }
+    set inst [lindex $members $index]
     [$inst findITerm SCD] connect $net
     set net [[$inst findITerm Q] getNet]
   }
   $end connect $net
 }
+
 # dead scan buffers
 foreach name [lsort -unique $old_nets] {
   set net [$order_block findNet $name]
@@ -338,64 +618,64 @@ foreach name [lsort -unique $old_nets] {
 # Report
 # ------------------------------------------------------------
 
+# Latches are named in chain order, as planned.
+estimate_parasitics -placement
+set latch_index 0
+
 # chains
 set report [open $order_report w]
-puts $report [format "%-5s %6s %6s %6s %10s %10s %10s %10s %8s %10s" \
-  chain length leaves groups group_hops late_early early_late worst_ns lockups hop_wire_um]
-set group_lines {}
+puts $report [format "Mean clock arrival of the core scan flops %.3f ns (fast corner, placement estimate)" $mean_arrival]
+puts $report ""
+puts $report [format "%-5s %6s %6s %6s %10s %8s %8s %8s %8s %10s" \
+  chain length leaves groups group_hops latches head tail worst_ns hop_wire_um]
+set latch_lines {}
 set total_group_hops 0
-set total_late_early 0
-set total_early_late 0
 set total_wire       0.0
-for {set chain 0} {$chain < $order_chain_count} {incr chain} {
-  set members [lindex $chains $chain]
+set kinds {head 0 group 0 leaf 0 tail 0}
+foreach members $chains plan $latch_plans chain [lsearch -all [lrepeat $order_chain_count x] x] {
   set group_hops 0
-  set late_early 0
-  set early_late 0
   set worst -1.0
   set wire 0.0
+  set latched [lmap item $plan {lindex $item 0}]
+  set index 0
   foreach launch [lrange $members 0 end-1] capture [lrange $members 1 end] {
+    incr index
     set skew [expr {[dict get $arrival_of $capture] - [dict get $arrival_of $launch]}]
     set wire [expr {$wire + double([order_distance $launch $capture]) / $order_units}]
-    if {[dict get $group_of $launch] eq [dict get $group_of $capture]} {
-      set kind ""
-    } elseif {[dict get $rank_of $launch] == [dict get $rank_of $capture]} {
-      set kind group
+    if {[dict get $group_of $launch] ne [dict get $group_of $capture]} {
       incr group_hops
-    } else {
-      set kind rank
     }
-    if {$kind ne "rank"} {
+    if {[lsearch -exact $latched $index] < 0} {
       set worst [expr {max($worst, $skew)}]
-      if {$skew > $order_absorb} {
-        incr early_late
-      } elseif {$kind eq "group"} {
-        incr late_early
-      }
     }
-    if {$kind ne ""} {
-      lappend group_lines [format "%-5d %-44s %-44s %7.3f %7.3f %7.3f  %s" $chain \
-        [dict get $group_of $launch] [dict get $group_of $capture] \
-        [dict get $arrival_of $launch] [dict get $arrival_of $capture] $skew \
-        [expr {$kind eq "rank" ? "core to ring" : ""}]]
-    }
+  }
+  foreach item $plan {
+    lassign $item index leaf kind
+    dict incr kinds $kind
+    set launch  [expr {$index == 0 ? "scan_in\[$chain\]" : [[lindex $members [expr {$index - 1}]] getName]}]
+    set capture [expr {$index == [llength $members] ? "scan_out\[$chain\]" : [[lindex $members $index] getName]}]
+    set latch scan_lockup_$latch_index
+    incr latch_index
+    lappend latch_lines [format "%-5d %-6s %-16s %-44s %-44s %7.3f %7.3f  %s" $chain $kind $latch $launch $capture \
+      [expr {$index == 0 ? $mean_arrival : [dict get $arrival_of [lindex $members [expr {$index - 1}]]]}] \
+      [get_property [get_pins $latch/GATE_N] arrival_min_rise] $leaf]
   }
   set leaves [llength [lsort -unique [lmap inst $members {dict get $leaf_of $inst}]]]
   set groups [llength [lsort -unique [lmap inst $members {dict get $group_of $inst}]]]
-  puts $report [format "%-5d %6d %6d %6d %10d %10d %10d %10.3f %8d %10.0f" \
-    $chain [llength $members] $leaves $groups $group_hops $late_early $early_late $worst 0 $wire]
+  puts $report [format "%-5d %6d %6d %6d %10d %8d %8s %8s %8.3f %10.0f" \
+    $chain [llength $members] $leaves $groups $group_hops [llength $plan] \
+    [expr {[lindex $plan 0 2] eq "head" ? "latch" : "flop"}] [expr {[lindex $plan end 2] eq "tail" ? "latch" : "flop"}] \
+    $worst $wire]
   incr total_group_hops $group_hops
-  incr total_late_early $late_early
-  incr total_early_late $early_late
   set total_wire [expr {$total_wire + $wire}]
 }
-# hops between groups
+# latches
 puts $report ""
-puts $report "Hops between clock groups (fast corner early arrival, ns)"
-puts $report [format "%-5s %-44s %-44s %7s %7s %7s" chain launch capture launch capture skew]
-foreach line $group_lines {
+puts $report "Lockup latches (clock arrival of the launch flop, or the mean for a head, and of the latch, fast corner, ns)"
+puts $report [format "%-5s %-6s %-16s %-44s %-44s %7s %7s  %s" chain kind latch launch capture launch latch leaf]
+foreach line $latch_lines {
   puts $report $line
 }
 close $report
-puts [format "FLOW-SCAN: chains ordered by clock group, %d group hops, %d late to early, %d hops over %.2f ns of skew, 0 lockups, %.0f um of hops" \
-  $total_group_hops $total_late_early $total_early_late $order_absorb $total_wire]
+puts [format "FLOW-SCAN: chains ordered along the placement by clock group, %d group hops, %d lockup latches (%d head, %d group, %d leaf, %d tail), %.0f um of hops" \
+  $total_group_hops $lockup_count [dict get $kinds head] [dict get $kinds group] [dict get $kinds leaf] [dict get $kinds tail] $total_wire]
