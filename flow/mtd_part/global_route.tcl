@@ -5,7 +5,6 @@
 # Hold margins of every stage are derived in the physical design,
 # section 6.5.
 set hold_margin    0.05
-set overflow_limit 10
 set reports        [flow_setting FLOW_OUT]
 
 # ------------------------------------------------------------
@@ -61,8 +60,7 @@ puts $stream [format "%-22s %d" overflow $overflow]
 puts $stream [format "%-22s %d" edges_short $edges_short]
 close $stream
 
-# Detailed routing starts only where every gcell edge has real tracks
-# left, and the overflow against the adjusted capacity is small.
-if {$edges_short > 0 || $overflow > $overflow_limit} {
-  flow_fail "global route overflows by $overflow track(s) (limit $overflow_limit), $edges_short edge(s) short of tracks"
+# Detailed routing starts only from a global route without overflow.
+if {$edges_short > 0 || $overflow > 0} {
+  flow_fail "global route overflows by $overflow track(s), $edges_short edge(s) short of tracks"
 }
