@@ -11,8 +11,8 @@ set units [$block getDbUnitsPerMicron]
 
 set channel_width      20.0
 set side_margin        20.0
-set spine_min          220.0
-set north_margin       110.0
+set spine_min          257.7
+set north_margin       72.0
 set core_margin_x      4.80
 set core_margin_y      11.34
 set block_halo         4.0

@@ -53,6 +53,30 @@ foreach index {0 1 2 3} {
 }
 
 # ------------------------------------------------------------
+# Strap columns
+# ------------------------------------------------------------
+
+# Every VSS strap on TopMetal2 drops a via stack to each rail of the
+# spine, which leaves its gcell column few tracks. Cells are kept 2.5 um
+# to each side of the strap, softly, so their wires cross the column
+# rather than end in it.
+set strap_margin 2.5
+set strap_blockages 0
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDY] < [$box getDX]
+        || [$box yMin] > $spine_low || [$box yMax] < $spine_high} {
+      continue
+    }
+    set x0 [expr {[$box xMin] / double($units) - $strap_margin}]
+    set x1 [expr {[$box xMax] / double($units) + $strap_margin}]
+    create_blockage -region [list $x0 [expr {$spine_low / double($units)}] $x1 [expr {$spine_high / double($units)}]] -soft
+    incr strap_blockages
+  }
+}
+puts "FLOW-PLACE: $strap_blockages soft blockages beside the VSS straps"
+
+# ------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------
 
