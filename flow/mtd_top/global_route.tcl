@@ -5,11 +5,6 @@
 # Hold margins of every stage are derived in the physical design,
 # section 6.5.
 set hold_margin    0.10
-# The overflow counts against the capacity left after the reserve
-# below; with no gcell edge short of real tracks the detailed router
-# has closed such a route at both levels. Overflows of 21 to 36 tracks,
-# none over 2 on one edge, all routed with no marker.
-set overflow_limit 40
 set limit_margin   15
 set reports        [flow_setting FLOW_OUT]
 
@@ -75,8 +70,7 @@ puts $stream [format "%-22s %d" overflow $overflow]
 puts $stream [format "%-22s %d" edges_short $edges_short]
 close $stream
 
-# Detailed routing starts only where every gcell edge has real tracks
-# left, and the overflow against the adjusted capacity is small.
-if {$edges_short > 0 || $overflow > $overflow_limit} {
-  flow_fail "global route overflows by $overflow track(s) (limit $overflow_limit), $edges_short edge(s) short of tracks"
+# Detailed routing starts only from a global route without overflow.
+if {$edges_short > 0 || $overflow > 0} {
+  flow_fail "global route overflows by $overflow track(s), $edges_short edge(s) short of tracks"
 }
