@@ -36,14 +36,17 @@ set_propagated_clock [all_clocks]
 # A buffer beside the tap drives the wire to a second buffer beside the
 # pin, so the pin keeps the slew of a leaf. Where a lead falls more
 # than lead_tolerance short, the tap moves one net up. Buffers and nets
-# are dont_touch, so that later repairs keep the skew.
+# are dont_touch, so that later repairs keep the skew. The reach takes
+# the store SRAM's tap, which the spare groups moved to 508 um in
+# trials, and leaves the map SRAMs at 840 to 930 um to their write
+# banks.
 set sram_clock_lead   0.30
 set lead_tolerance    0.02
 set lead_buffer       sg13g2_buf_8
 set pin_buffer        sg13g2_buf_4
 set lead_buffer_delay 0.15
 set lead_corner       fast
-set lead_reach        300.0
+set lead_reach        550.0
 set clock_fanout_max  8
 
 # Late rising-edge clock arrival at a pin, in ns.
