@@ -245,15 +245,16 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW-TREE: [llength $gated_nets] gated bank clocks"
 
-# The trunk keeps its own rule. The tree builder's default doubles the
-# spacing of every tree net, which took about two tracks a net in the
-# spine's crowded rows and most of the global route's overflow there.
+# The trunk keeps its own rule, and the tree builder's rule of double
+# spacing stays on the roots alone. On every tree net it took about two
+# tracks a net in the spine's crowded rows, most of the global route's
+# overflow there.
 clock_tree_synthesis \
   -clk_nets                 [lmap net [concat $tap_nets [list $ring_net] $gated_nets] {$net getName}] \
   -sink_clustering_size     $cluster_size \
   -distance_between_buffers $buffer_distance \
   -max_skew                 $skew_limit \
-  -apply_ndr                none \
+  -apply_ndr                root_only \
   -no_insertion_delay
 set_propagated_clock [all_clocks]
 
