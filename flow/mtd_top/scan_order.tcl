@@ -33,13 +33,17 @@ set latch_late        0.02
 # no delay at the fast corner. A chain head that clocks within head_lead
 # of the mean, or on the ring, whose tree the shift stage delays, takes
 # a latch ahead of it on a core leaf at least head_lead before the
-# mean. A core chain tail within port_reach of its port that clocks
+# mean, but no more than head_window further, since in the functional
+# mode the latch counts among the port registers (0.52 ns early at the
+# slow corner against 0.5 ns allowed, from a leaf 0.43 ns early at the
+# fast corner). A core chain tail within port_reach of its port that clocks
 # less than tail_lag after the mean takes a latch behind it, so that
 # the port sees its bit half a period later. Further away the wire
 # holds the tail, and a tail latch there left its path to the port
 # 0.7 ns short of setup in capture.
 set head_lead         0.10
 set head_reach        100.0
+set head_window       0.15
 set tail_lag          0.10
 set port_reach        400.0
 
@@ -338,14 +342,21 @@ dict for {leaf total} $leaf_sum {
 # Core flops come ahead of ring flops, as in the stitch step. Within a
 # rank the groups follow one another along the spine by their mean x,
 # and each group runs along its own placement from the end nearest
-# the previous flop.
+# the previous flop. The ring status registers end the ring's part:
+# the shift stage taps them inside the ring delay, ahead of the other
+# ring registers, so a hop out of them would capture late (design
+# review, R1), while a hop into them captures early.
 set group_keys {}
 dict for {key members} $group_members {
   set total 0.0
   foreach inst $members {
     set total [expr {$total + [lindex [$inst getLocation] 0]}]
   }
-  lappend group_keys [list [lindex $key 0] [expr {$total / [llength $members]}] $key]
+  set mean [expr {$total / [llength $members]}]
+  if {[string match u_ring.u_gate_ring_status* [lindex $key 1]]} {
+    set mean 1e9
+  }
+  lappend group_keys [list [lindex $key 0] $mean $key]
 }
 set order {}
 foreach item [lsort -integer -index 0 [lsort -real -index 1 $group_keys]] {
@@ -390,19 +401,29 @@ foreach length $chain_lengths {
 # Lockup latches
 # ------------------------------------------------------------
 
-# Leaf with a free load, no later than the limit, nearest to the flop,
-# among the leaves whose group matches the pattern; "" if none.
-proc lockup_leaf {pattern limit near} {
-  global leaf_loads leaf_group leaf_arrival leaf_place lockup_fanout
+# Leaf with a free load, no later than the limit, nearest to the flop
+# and within reach of it (latch_reach unless given), among the leaves
+# whose group matches the pattern; "" if none. A leaf further away
+# clocked its latch late by its own wire (0.22 ns over 1,224 um) and
+# broke the clock slew limit. A head latch stands at its leaf instead.
+set latch_reach 150.0
+proc lockup_leaf {pattern limit near {reach ""} {earliest -1e9}} {
+  global leaf_loads leaf_group leaf_arrival leaf_place lockup_fanout latch_reach order_units
+  if {$reach eq ""} {
+    set reach $latch_reach
+  }
   lassign [$near getLocation] x y
   set best ""
   dict for {leaf group} $leaf_group {
     if {![regexp $pattern $group] || [dict get $leaf_loads $leaf] >= $lockup_fanout
-        || [dict get $leaf_arrival $leaf] > $limit} {
+        || [dict get $leaf_arrival $leaf] > $limit || [dict get $leaf_arrival $leaf] < $earliest} {
       continue
     }
     lassign [dict get $leaf_place $leaf] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance > $reach * $order_units} {
+      continue
+    }
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $leaf]
     }
@@ -468,7 +489,8 @@ foreach members $chains {
   set plan {}
   set head [lindex $members 0]
   if {[dict get $rank_of $head] != 0 || [dict get $arrival_of $head] > $mean_arrival - $head_lead} {
-    set leaf [lockup_leaf {^(?!u_ring)} [expr {$mean_arrival - $head_lead}] $head]
+    set leaf [lockup_leaf {^(?!u_ring)} [expr {$mean_arrival - $head_lead}] $head 1e6 \
+      [expr {$mean_arrival - $head_lead - $head_window}]]
     if {$leaf eq ""} {
       puts "FLOW-SCAN: no early leaf with a free load for the head [$head getName]"
       incr latch_misses
@@ -566,24 +588,42 @@ foreach members $chains end $chain_ends {
 
 # Each latch stands at the flop ahead of it, a head latch at its chain's
 # first flop, open while its leaf's clock is low, with RESET_B tied high.
+# A tie serves up to lockup_fanout latches within tie_reach of it.
+set tie_reach    100.0
 set lockup_count 0
+set lockup_ties  {}
 set db [ord::get_db]
+proc lockup_high {x y} {
+  global order_block order_units db lockup_tie lockup_ties lockup_fanout tie_reach
+  set limit [expr {$tie_reach * $order_units}]
+  for {set index 0} {$index < [llength $lockup_ties]} {incr index} {
+    lassign [lindex $lockup_ties $index] net tx ty loads
+    if {$loads < $lockup_fanout && abs($tx - $x) + abs($ty - $y) <= $limit} {
+      lset lockup_ties $index 3 [expr {$loads + 1}]
+      return $net
+    }
+  }
+  set count [llength $lockup_ties]
+  set tie  [odb::dbInst_create $order_block [$db findMaster $lockup_tie] scan_lockup_tie_$count]
+  set high [odb::dbNet_create $order_block scan_lockup_high_$count]
+  [$tie findITerm L_HI] connect $high
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  lappend lockup_ties [list $high $x $y 1]
+  return $high
+}
+
 proc lockup_latch {input_net leaf place} {
-  global order_block db lockup_master lockup_tie lockup_count
+  global order_block db lockup_master lockup_count
+  lassign $place x y
   set latch [odb::dbInst_create $order_block [$db findMaster $lockup_master] scan_lockup_$lockup_count]
-  set tie   [odb::dbInst_create $order_block [$db findMaster $lockup_tie] scan_lockup_tie_$lockup_count]
   set output [odb::dbNet_create $order_block scan_lockup_net_$lockup_count]
-  set high   [odb::dbNet_create $order_block scan_lockup_high_$lockup_count]
   [$latch findITerm D] connect $input_net
   [$latch findITerm GATE_N] connect [$order_block findNet $leaf]
-  [$latch findITerm RESET_B] connect $high
-  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect [lockup_high $x $y]
   [$latch findITerm Q] connect $output
-  lassign $place x y
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
   incr lockup_count
   return $output
 }
