@@ -11,7 +11,8 @@ set spare_line       45.0
 set reports          [flow_setting FLOW_OUT]
 
 set spare_mix {
-  flop   sg13g2_sdfrbp_1 3
+  flop   sg13g2_sdfrbp_1 4
+  delay  sg13g2_dlygate4sd3_1 1
   buf    sg13g2_buf_4    2
   mux2   sg13g2_mux2_1   1
   aoi21  sg13g2_a21oi_1  2

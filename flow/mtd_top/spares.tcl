@@ -11,7 +11,8 @@ set spare_line       45.0
 set reports          [flow_setting FLOW_OUT]
 
 set spare_mix {
-  flop   sg13g2_sdfrbp_1 3
+  flop   sg13g2_sdfrbp_1 4
+  delay  sg13g2_dlygate4sd3_1 1
   buf    sg13g2_buf_4    2
   mux2   sg13g2_mux2_1   1
   aoi21  sg13g2_a21oi_1  2
@@ -27,7 +28,8 @@ set spare_mix {
 
 # The partition slice bands (placement step) and the interface cells
 # take the top rows of the spine, and the clock trunk is laid along its
-# middle row (clock step), so groups keep off both.
+# middle row (clock step), so groups keep off both, and off the VSS
+# strap columns below.
 set spine_band_rows 6
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -39,6 +41,18 @@ set trunk_y   [lindex $row_ys [expr {[llength $row_ys] / 2}]]
 set keepouts [list \
   [list [$core xMin] [expr {$spine_top - $spine_band_rows * $row_step}] [$core xMax] $spine_top] \
   [list [$core xMin] $trunk_y [$core xMax] [expr {$trunk_y + $row_step}]]]
+
+# The VSS straps' columns, which placement keeps clear of cells too
+# (place.tcl), since their via stacks leave those gcells few tracks.
+set strap_margin [expr {round(2.5 * $units)}]
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDY] < [$box getDX]} {
+      continue
+    }
+    lappend keepouts [list [expr {[$box xMin] - $strap_margin}] [$core yMin] [expr {[$box xMax] + $strap_margin}] [$core yMax]]
+  }
+}
 
 # ------------------------------------------------------------
 # Groups
