@@ -145,7 +145,8 @@ picture: layout-top flow/picture_cells.py
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power
 # over the blanked sector for the idle check, the own checks and the
-# pictures.
+# pictures. The own checks keep going past a miss, so that every one
+# reports, and the run still ends in failure.
 # SIGNOFF_FLAGS=--record renews both levels' rows in runs/signoff.csv
 # after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -155,7 +156,6 @@ signoff: layout
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
-	$(MAKE) own-checks check-idle-power views check-views ir-maps
-	$(MAKE) picture
+	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture
 
 FORCE:
