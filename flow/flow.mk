@@ -257,3 +257,35 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --block mtd_part --layout tests/cases/floorplan_bad
 	$(call expect_fault,floorplan_spares,python3 scripts/check_floorplan.py --block mtd_part \
 	    --layout tests/cases/spares_bad --checks spares)
+
+# ------------------------------------------------------------
+# Congestion maps
+# ------------------------------------------------------------
+
+# The top's spine after stage 4_cts, routed again as in stage 5_1, for
+# the before and after figures of the global-route record. The earlier
+# build and its constraints are given as CONGESTION_BEFORE (a build
+# folder) and CONGESTION_BEFORE_SDC.
+CONGESTION_OUT     ?= $(BUILD)/congestion
+CONGESTION_THREADS ?= 4
+
+# $(call congestion_map,NAME,BUILD_DIR,SDC,TITLE,PNG)
+congestion_map = mkdir -p $(CONGESTION_OUT)/$(1) \
+    && ln -sf $(abspath $(2))/mtd_top/layout/4_cts.odb $(CONGESTION_OUT)/$(1)/4_cts.odb \
+    && env FLOW_SETUP=flow/mtd_top/setup.tcl FLOW_OUT=$(CONGESTION_OUT)/$(1) FLOW_FROM=4_cts \
+    FLOW_VIEWS=$(2)/mtd_part/views FLOW_SDC=$(3) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_CLOCKS_BUILT=1 \
+    FLOW_THREADS=$(CONGESTION_THREADS) \
+    $(let THREADS,$(CONGESTION_THREADS),$(call layout_run,flow/congestion_map.tcl)) \
+    > $(CONGESTION_OUT)/$(1)/route.log 2>&1 \
+    && python3 flow/congestion_map.py --def $(2)/mtd_top/layout/4_cts.def \
+    --segments $(CONGESTION_OUT)/$(1)/segments.txt --report $(CONGESTION_OUT)/$(1)/congestion.rpt \
+    --log $(CONGESTION_OUT)/$(1)/route.log --title "$(4)" --out $(5)
+
+.PHONY: congestion-maps
+congestion-maps:
+	@test -n "$(CONGESTION_BEFORE)" -a -n "$(CONGESTION_BEFORE_SDC)" \
+	    || { echo "give CONGESTION_BEFORE and CONGESTION_BEFORE_SDC"; exit 1; }
+	$(call congestion_map,before,$(CONGESTION_BEFORE),$(CONGESTION_BEFORE_SDC),\
+	    Release 1.3 top spine - global route of stage 5_1 by the layout flow's router,doc/images/top_congestion_1_3.png)
+	$(call congestion_map,after,$(BUILD),$(TOP_LAYOUT_SDC),\
+	    Release 2.0 top spine - global route of stage 5_1 by the layout flow's router,doc/images/top_congestion_2_0.png)
