@@ -1450,10 +1450,13 @@ proc global_route_logged {log args} {
     flow_fail "no congestion table in $log"
   }
   set overflow [lindex $totals end]
+  # The router reports no overflow line for an iteration that leaves
+  # none, so a count printed before the last iteration is stale.
   set short 0
-  set counts [regexp -all -line -inline {GRT-9038\] Overflow: .* ([0-9]+) edges short of tracks} $text]
-  if {[llength $counts] > 0} {
-    set short [lindex $counts end]
+  set last_pass [string last {GRT-0102] Start extra iteration} $text]
+  set last_count [string last {GRT-9038] Overflow:} $text]
+  if {$last_count > $last_pass} {
+    regexp {GRT-9038\] Overflow: [^\n]* ([0-9]+) edges short of tracks} [string range $text $last_count end] -> short
   }
   puts [format "FLOW-CHECK: %-20s %d" overflow $overflow]
   puts [format "FLOW-CHECK: %-20s %d" edges_short $short]

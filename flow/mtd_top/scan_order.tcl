@@ -34,16 +34,17 @@ set latch_late        0.02
 # of the mean, or on the ring, whose tree the shift stage delays, takes
 # a latch ahead of it on a core leaf at least head_lead before the
 # mean, but no more than head_window further, since in the functional
-# mode the latch counts among the port registers (0.52 ns early at the
-# slow corner against 0.5 ns allowed, from a leaf 0.43 ns early at the
-# fast corner). A core chain tail within port_reach of its port that clocks
+# mode the latch counts among the port registers and the slow corner
+# stretches its lead about 2.3 times (a leaf 0.24 ns early at the fast
+# corner put a latch 0.54 ns early, against 0.5 ns allowed). A core
+# chain tail within port_reach of its port that clocks
 # less than tail_lag after the mean takes a latch behind it, so that
 # the port sees its bit half a period later. Further away the wire
 # holds the tail, and a tail latch there left its path to the port
 # 0.7 ns short of setup in capture.
 set head_lead         0.10
 set head_reach        100.0
-set head_window       0.15
+set head_window       0.05
 set tail_lag          0.10
 set port_reach        400.0
 
