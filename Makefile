@@ -128,6 +128,10 @@ layout: layout-part layout-top
 # Timing of each level's final layout, the part of sign-off that layout work is judged by.
 SIGNOFF_CORES := 8
 
+# The top's spine, x and y of its north-east corner in um, for the
+# spare picture.
+TOP_SPINE_CROP := 6594.24,300
+
 timing-part: layout-part
 	signoff run signoff/mtd_part.toml --only slack,electrical,clocks --out $(BUILD)/signoff/part_timing -j $(SIGNOFF_CORES)
 
@@ -135,12 +139,21 @@ timing-top: layout-top
 	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
 # The README's picture of the routed top, about 760 pixels wide, drawn
-# from its GDS with the cells in front and no supply wiring, and the
-# partition's for the physical design document, about 540 wide.
-picture: layout-top flow/picture_cells.py
+# from its GDS with the cells in front and no supply wiring, the
+# partition's for the physical design document, about 540 wide, and
+# both levels' placement with the spare groups marked, the top's spine
+# cut into four strips.
+picture: layout-top flow/picture_cells.py flow/picture_spares.py
 	$(KLAYOUT) -zz -r flow/picture_cells.py -rd gds=$(TOP_FINAL)/mtd_top.gds -rd out=doc/images/mtd_top.png \
 	    -rd width=760 > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
 	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,doc/images/mtd_part.png,3.0)
+	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(PART_FINAL)/mtd_part.def \
+	    -rd lefs="$(filter-out %tech.lef,$(PART_LEFS))" -rd out=doc/images/mtd_part_spares.png -rd width=540 \
+	    > $(PART_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(PART_LAYOUT)/picture_spares.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(TOP_FINAL)/mtd_top.def \
+	    -rd lefs="$(filter-out %tech.lef,$(TOP_LEFS))" -rd out=doc/images/mtd_top_spares.png -rd width=760 \
+	    -rd crop=0,0,$(TOP_SPINE_CROP) -rd strips=4 \
+	    > $(TOP_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture_spares.log; exit 1; }
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window, the top's power
