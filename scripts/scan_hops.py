@@ -408,7 +408,19 @@ def main():
                 for hop in hops:
                     listing.append((bit, hop))
 
-        delay_listing = [(bit, hop) for bit, hop in listing if hop.delays]
+        # A hop joins two scan elements. The path from a scan_in port into
+        # a chain's first element, and from its last one to scan_out, is
+        # timed to the port and may hold delay cells; it is listed apart.
+        def at_port(hop):
+            return SCAN_IN.match(plain(hop.start)) or SCAN_OUT.match(plain(hop.end))
+
+        port_listing = [(bit, hop) for bit, hop in listing if hop.delays and at_port(hop)]
+        delay_listing = [(bit, hop) for bit, hop in listing if hop.delays and not at_port(hop)]
+        if port_listing:
+            print("Port paths with delay cells (not hops)")
+            for bit, hop in port_listing:
+                print(f"  chain {bit:<3} {plain(hop.start)} -> {plain(hop.end)}: "
+                      f"{' '.join(plain(cell) for cell in hop.delays)}")
         if delay_listing:
             print("Hops with delay cells")
             for bit, hop in delay_listing:
@@ -416,6 +428,8 @@ def main():
                       f"{' '.join(plain(cell) for cell in hop.delays)}")
             faults.append(f"{sum(len(hop.delays) for _, hop in delay_listing)} delay cells "
                           f"on {len(delay_listing)} scan hops")
+        print(f"Delay cells: {sum(len(hop.delays) for _, hop in delay_listing)} on hops, "
+              f"{sum(len(hop.delays) for _, hop in port_listing)} on port paths")
 
         if args.max_hop_wire is not None and total_wire > args.max_hop_wire:
             faults.append(f"hop wire {total_wire:.0f} um over {args.max_hop_wire:.0f} um")
