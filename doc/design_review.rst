@@ -381,3 +381,139 @@ without the clear or without the restore failed those runs.
    E4   low      The configuration held a placeholder for the bench's new   Filled in with the runs of the bench patch                 CI's sign-off run of the
                  runs and could not be read                                                                                            configuration
    ==== ======== ========================================================== ========================================================== ==============================
+
+2.12 Review of the release 2.0 plan
+-----------------------------------
+
+The plan of release 2.0 (spare cells at both levels, the top's scan
+order along the placement with lockup latches, and the top's global
+route without overflow) was read against its requirements and the
+sign-off limits, with the physical design (sections 3, 5, 8, 12 and
+13), the flow scripts and checks, and the build at commit ``3d66084``
+(top final layout at 15:15, partition at 15:30) beside release 1.3's.
+Three cases were worked. Release 1.3's change was mapped onto spares
+alone at its own places: the configuration end on group g00 and the
+timing end on g03, with the clock leaves counted from the final DEFs.
+The timing end fits g03 with every AOI21, inverter and NOR2 used and
+one AND-OR made of three NAND2s, the 1.8 mm nets take the ``buf_4``
+spares (0.59 ns of slew at the slow corner against 2.507 ns), and g00
+has 73 free core and 6 free ring loads on ungated leaves within reach.
+On the final top, ``scan_lockup_5`` closes 0.197 ns after its launch
+flop in shift at the fast corner (launch 1.341 ns early, latch 1.538
+ns late, 0.117 ns back from reconvergence) and holds by +0.334 ns with
+its two hold cells, about +0.05 ns without them. Through the latch the
+capture flop keeps +25.1 ns of hold and about 25 ns of setup, and in
+capture the latch's D is timed the same way, since both clock muxes
+pass ``scan_clk``. A cut of the spine at x = 3,900 um was recomputed.
+The rows give about 468 horizontal tracks in release 1.3 and 593 now
+(Metal3, Metal5 and TopMetal1 after the reserve, less about 6.6
+tracks for each VSS via stack), against 552 and 462 nets whose pins
+span the cut, the rest of which route in the strip below the rows. The own checks
+``check_floorplan.py`` (spares) and ``scan_hops.py`` were run on the
+final DEFs, and timing sessions on copies of the final top's netlist
+and parasitics at the fast and typical corners, with the flow's nominal
+extraction. No layout flow, global route trial, sign-off run or
+equivalence check was run, and the spare-only change was worked by
+hand. The chains are balanced (711 to 712 and 695 to 696 flops), none
+crosses the domain, the spare share is 1.03% at the top and 0.81% in
+the partition, and every cell lies within 400 um of a group (393.5 and
+389.0 um). The findings are listed below.
+
+.. table:: Review of the release 2.0 plan
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   Y1   high     The four registers of the sticky-error clear were on no    They are scan flops of the base layout, on the top's       Scan shift check
+                 scan chain in release 1.3                                  chains like every other register
+   Y2   high     The mix holds 3 registers, but release 1.3's change added  Each group holds 4 registers (flow/LEVEL/spares.tcl)       Spare checks of
+                 4 within 33 um of each other at the configuration bank                                                                check_floorplan.py (mix),
+                 (physical design, section 12.2). Group g00 at (304.08,                                                                release 2.0 run
+                 156.87) lends 3. The fourth comes from g01 at x = 902.64,
+                 464 um from the place of ``sync_stage1``, past the 400 um
+                 reach, and it splits a synchronizer or the record from its
+                 partner by about 600 um
+   Y3   medium   The hold fix of a metal-only change is a spare buffer or   Each group holds one sg13g2_dlygate4sd3_1 (0.26 ns at the  Spare checks of
+                 an inverter pair. At the fast corner a ``sg13g2_buf_4``    fast corner)                                               check_floorplan.py (mix),
+                 gives 0.057 to 0.067 ns and a pair of ``sg13g2_inv_1``                                                                release 2.0 run
+                 0.058 ns, both short of release 1.3's 0.081 ns miss into
+                 ``sync_stage1``. After the change g00 has no buffer and 2
+                 inverters left, so the fix needs a ``mux2`` and an
+                 inverter pair (about 0.14 ns) or NAND2s with joined inputs
+   Y4   medium   The reach rests on ``sg13g2_nor2_1`` as the weakest        The reach stays 400 um, set by NOR2 and AOI21; a change    Spare reach of
+                 output, but the rising output of ``sg13g2_o21ai_1`` (A1)   that drives more than 350 um from an OAI21 takes a spare   ``check_floorplan.py`` at both
+                 reaches 1.344 ns at 400 um (88.7 fF, input slew 0.33 ns,   buf_4 (physical design 13.2)                               levels
+                 slow corner) against the 1.25 ns criterion, where NOR2
+                 gives 1.139 ns. Its longest wire within the criterion is
+                 365 um, so the steps of 50 um give 350 um. The distance is
+                 also taken from the group centre, while a member can stand
+                 26 um from it
+   Y5   high     A lockup latch takes the nearest leaf with a free load     A latch takes a leaf of its group only within 150 um of    ``make check-scan-hops-top``
+                 whatever the distance, and stands at its launch flop.      it; a head latch stands at its leaf                        and sign-off hold in shift,
+                 ``scan_lockup_5`` stands at (282.24, 94.50) on                                                                        release 2.0 run
+                 ``clknet_leaf_29_u_config__0025_``, whose driver is at
+                 (1422.72, 177.66): 1,224 um of clock wire, latch 1.489 ns
+                 against launch 1.267 ns on the estimate (0.02 ns allowed).
+                 The clock stage's hold repair put ``hold6426``
+                 (``sg13g2_dlygate4sd3_1``) and a buffer on the hop.
+                 ``scan_lockup_56`` (+0.221 ns, about 1,100 um) and
+                 ``scan_lockup_11`` (+0.092 ns, about 610 um) fail the same
+                 way. On the final top ``scan_hops.py`` finds 43 delay
+                 cells on 43 hops
+   Y6   high     Same cause as Y5. The 610 um leaf wire of                  As Y5                                                      Clock slew check of the sign-
+                 ``scan_lockup_11`` gives its ``GATE_N`` 0.153 ns of slew                                                              off scripts, release 2.0 run
+                 at the typical corner in the functional mode, over the 150
+                 ps clock slew limit, and the leaf's 7 clamp registers read
+                 0.142 ns (nominal extraction of the final top)
+   Y7   medium   The plan covers hops between flops, but the shift repair   Port hops are outside the rule, which counts hops between  ``make check-scan-hops-top``,
+                 pads the port hops: ``hold7563`` on ``scan_in[1]`` into    two scan elements; their cells are listed in the release   release 2.0 run
+                 the head latch ``scan_lockup_4``, two more head latches,   run record
+                 and one cell on each of the 36 partition chain inputs into
+                 ``u_lockupN.u_latch``. These 39 cells count against the
+                 rule of no delay cell on a scan hop
+   Y8   high     The budget of 100,000 placed instances other than spares   Open. Latch ties are shared (8 a tie), the store SRAM's    ``make cell-report``, release
+                 is broken: 19,708 in the top and 4 x 20,335 in the         clock lead is kept (reach 550 um) and the tree rule stays  2.0 run
+                 partition give 101,048, and with release 1.3's partition   on the roots; the release run's count is in the README
+                 (20,255) still 100,728. The top grew by 981 over release
+                 1.3: 663 buffers and inverters, mostly on the new hops,
+                 198 delay cells, 58 latches with 54 tie cells, and the
+                 clear's 8 cells
+   Y9   medium   Spare groups are placed in the floorplan stage, before the The top's spare step keeps off the VSS strap columns       Spare checks of
+                 soft blockages beside the VSS straps exist, so 7 of the    (strap width plus 2.5 um each side)                        ``check_floorplan.py``; global
+                 top's 11 groups overlap a strap column. Group g06 puts 15                                                             route of the spare-only trial
+                 of its 30 cells (3 registers, 2 buffers, 4 inverters) at x
+                 = 3873.6 to 3925.4 um, y = 151.2 to 162.5 um, round the
+                 strap at 3896.96 um, the gcell column and rows of release
+                 1.3's worst edge (3888.0 to 3895.2, 158.4 to 165.6). A
+                 change that uses them ends wires there with every cell
+                 locked
+   Y10  medium   Zero overflow has a margin of about one track on the hot   The gate reads the router's last pass; the release run's   Global route at seeds 1 to 3,
+                 edges. The trials with all three changes gave 0, 1 and 0   route is 0. Seeds 2 and 3 were not run on the release      release 2.0 run
+                 tracks at seeds 1 to 3, and the main run reached 0 only at netlist
+                 the fourth extra iteration (101, 20, 5, 3, 0), with the
+                 tightest area at 96% of what detailed routing can fill.
+                 The gate fails on any overflow, so another seed or a small
+                 netlist change can stop the build
+   Y11  low      The ring's status registers end the ring's part of its     The status group ends the ring's part of its chain by rule Sign-off hold in shift;
+                 chain only because their group has the largest mean x                                                                 ``scan_order.rpt``
+                 (2,412 um, against 1,389 to 1,467 um for the other ring
+                 groups). No rule keeps them last. A hop from the status
+                 group that skips its latch on the estimate (capture 0.05
+                 ns or more earlier) would capture after the ring delay, as
+                 R1 did
+   Y12  low      A spare register taken into use keeps its ``spare_`` name, Physical design 13.3: a change renames the spares it uses  Scan shift check of the spare-
+                 and the chain checks of the order step, ``scan_hops.py``   and stitches its registers                                 only trial
+                 and ``check_floorplan.py`` pass such flops by name. A
+                 change's registers therefore stay off the chains unseen,
+                 as Y1 was. Stitching one costs its SCE on a ``scan_en``
+                 net with a free load and its SCD cut into a hop of its own
+                 clock group (711 to 712 flops, within the 5% balance)
+   Y13  low      The documents lag the plan: section 3.1 of the physical    Sections brought to the release run; the congestion report Document review against the
+                 design gives a spine of 223.02 um with 38 rows where the   is written anew at each global route                       release 2.0 run
+                 floorplan now has 260.82 um and 48 rows, section 13.2
+                 gives the top's farthest cell at 374.6 um (393.5 um in the
+                 build), and section 5.1 claims 60 latches and no delay
+                 cell on a hop (58 and 43 on the final top). The build's
+                 congestion report is older than its global route log and
+                 lists the 12 edges and 16 tracks of an earlier run
+   ==== ======== ========================================================== ========================================================== ==============================
