@@ -7,17 +7,18 @@ gunwale-mtd integration
 
 ``mtd_top`` is delivered as one hard block of 6594.24 x 2559.06 um.
 Its four partitions (``u_part0`` to ``u_part3``, west to east, each
-1623.52 x 2222.64 um) stand in a row at y = 223.02 um, with their west
+1623.52 x 2222.64 um) stand in a row at y = 260.82 um, with their west
 edges at x = 20.16, 1663.68, 3307.20 and 4950.72 um, above an
-always-on spine along the south edge. Signal pins stand on the west,
+always-on spine, 260.82 um high, along the south edge. The north
+margin is 75.60 um. Signal pins stand on the west,
 east and south edges, and the supplies enter through 16 TopMetal2 taps
 on the north and south edges. The spine is supplied by VDD_AO and the
 partitions by VDD_MTD, which the board switches off in standby. Both
 supplies share VSS.
 
 Pin and tap positions in this document are read from the final DEF of
-the top (``build/mtd_top/final/mtd_top.def``) of the layout run at
-commit 9ea808a (release 1.0), from which ``make views`` writes the LEF abstract.
+the top (``build/mtd_top/final/mtd_top.def``) of the release 2.0 run, from
+which ``make views`` writes the LEF abstract.
 Coordinates are in um from the south-west corner of the die. Budgets
 are those of the top's constraints, which the sign-off configuration
 holds to its locked port limits.
@@ -48,29 +49,29 @@ insertion delay, which the timing views give (section 9.3).
 -------------
 
 The core clock, the core reset and the sample inputs stand on the west
-edge, between y = 81.06 and 212.10 um.
+edge, between y = 123.90 and 248.64 um, within the spine.
 
 .. table:: West edge pins
 
    ================= ===== ===== ============ ============== ================== =======
    Port              Dir   Width Clock        Budget         Position (um)      Layer
    ================= ===== ===== ============ ============== ================== =======
-   ``clk``           in    1     own          11.347 ns      97.44              Metal3
-   ``rst_n``         in    1     none         asynchronous   113.82             Metal3
-   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      111.30             Metal3
-   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      135.24             Metal3
-   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      136.50             Metal3
-   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      120.12 to 156.66   Metal3
-   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      86.10 to 210.84    Metal3
-   ``smp_hi_i``      in    16    ``clk``      in 5.1 ns      82.32 to 209.58    Metal3
-   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      93.66 to 208.32    Metal3
-   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      84.84 to 212.10    Metal3
+   ``clk``           in    1     own          11.347 ns      128.94             Metal3
+   ``rst_n``         in    1     none         asynchronous   149.10             Metal3
+   ``smp_pulse``     in    1     ``clk``      in 5.1 ns      144.06             Metal3
+   ``smp_lo_valid``  in    1     ``clk``      in 5.1 ns      166.74             Metal3
+   ``smp_hi_valid``  in    1     ``clk``      in 5.1 ns      169.26             Metal3
+   ``smp_azimuth``   in    12    ``clk``      in 5.1 ns      183.12 to 214.62   Metal3
+   ``smp_hi_q``      in    16    ``clk``      in 5.1 ns      123.90 to 247.38   Metal3
+   ``smp_hi_i``      in    16    ``clk``      in 5.1 ns      140.28 to 246.12   Metal3
+   ``smp_lo_q``      in    16    ``clk``      in 5.1 ns      125.16 to 239.82   Metal3
+   ``smp_lo_i``      in    16    ``clk``      in 5.1 ns      133.98 to 248.64   Metal3
    ================= ===== ===== ============ ============== ================== =======
 
 2.3 East edge
 -------------
 
-The report port stands on the east edge, between y = 73.50 and 149.10
+The report port stands on the east edge, between y = 88.62 and 173.04
 um.
 
 .. table:: East edge pins
@@ -78,9 +79,9 @@ um.
    ================= ===== ===== ============ ============== ================== =======
    Port              Dir   Width Clock        Budget         Position (um)      Layer
    ================= ===== ===== ============ ============== ================== =======
-   ``rpt_data``      out   48    ``clk``      out 4.5 ns     70.98 to 131.46    Metal3
-   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     132.72             Metal3
-   ``rpt_ready``     in    1     ``clk``      in 5.1 ns      110.04             Metal3
+   ``rpt_data``      out   48    ``clk``      out 4.5 ns     88.62 to 173.04    Metal3
+   ``rpt_valid``     out   1     ``clk``      out 4.5 ns     142.80             Metal3
+   ``rpt_ready``     in    1     ``clk``      in 5.1 ns      139.02             Metal3
    ================= ===== ===== ============ ============== ================== =======
 
 2.4 South edge
@@ -112,14 +113,14 @@ table gives the functional budget.
    ``pwr_mtd_ok``      in  1     none         asynchronous   395.04                                 Metal4
    ``scan_in[7:0]``    in  8     ``scan_clk`` held           429.60 to 762.24                       Metal4
    ``scan_out[7:0]``   out 8     ``scan_clk`` 0 outside test 780.96 to 791.04                       Metal4
-   ``scan_in[16:8]``   in  9     ``scan_clk`` held           1454.88 to 1571.52                     Metal4
+   ``scan_in[16:8]``   in  9     ``scan_clk`` held           1410.24 to 1564.32                     Metal4
    ``scan_out[16:8]``  out 9     ``scan_clk`` 0 outside test 1392.96 to 1405.92                     Metal4
-   ``scan_in[25:17]``  in  9     ``scan_clk`` held           3041.76 to 3190.08                     Metal4
-   ``scan_out[25:17]`` out 9     ``scan_clk`` 0 outside test 3028.80 to 3050.40                     Metal4
-   ``scan_in[34:26]``  in  9     ``scan_clk`` held           4681.92 to 4830.24                     Metal4
-   ``scan_out[34:26]`` out 9     ``scan_clk`` 0 outside test 4676.16 to 4693.44                     Metal4
-   ``scan_in[43:35]``  in  9     ``scan_clk`` held           6320.64 to 6339.36                     Metal4
-   ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6314.88 to 6329.28                     Metal4
+   ``scan_in[25:17]``  in  9     ``scan_clk`` held           3040.32 to 3149.76                     Metal4
+   ``scan_out[25:17]`` out 9     ``scan_clk`` 0 outside test 3020.16 to 3060.48                     Metal4
+   ``scan_in[34:26]``  in  9     ``scan_clk`` held           4684.80 to 4729.44                     Metal4
+   ``scan_out[34:26]`` out 9     ``scan_clk`` 0 outside test 4671.84 to 4692.00                     Metal4
+   ``scan_in[43:35]``  in  9     ``scan_clk`` held           6303.36 to 6339.36                     Metal4
+   ``scan_out[43:35]`` out 9     ``scan_clk`` 0 outside test 6313.44 to 6329.28                     Metal4
    =================== === ===== ============ ============== ====================================== =======
 
 A port marked held must not change outside scan test. Inside the block
@@ -276,15 +277,16 @@ list of the netlist is fixed by the RTL. The clamped ``scan_out`` bits
 then pass an AND with ``test_mode`` before they reach the block's
 scan outputs.
 
-The floorplan step fixes every clamp in the spine row right under its
-partition (y = 211.68 um), as close to its pin as the row allows, and
+The floorplan step fixes every clamp in the four spine rows right
+under its partition (y = 238.14 to 249.48 um), as close to its pin as
+the rows allow, and
 holds the clamp and the net from the pin with dont_touch, so that no
 repair cell stands on the undriven net in standby. The three
 isolation registers behind the clamps are placed in the partition's
 slice band of the spine (the physical design document, section 3.4).
-In the final layout of section 1 the clamps of each partition span
-523.2 um of that row under its output pins, from x = 879.36 um under
-partition 0 to 6333.12 um under partition 3.
+In the final layout of section 1 the clamps stand under the output
+pins of their partition, from x = 879.36 um under partition 0 to
+6333.12 um under partition 3.
 
 5.2 Clamp list
 --------------
@@ -512,36 +514,38 @@ the core, gated bank and ring trees are one clock, so the SDC has no
 clock groups and no false paths between them, and every port is
 budgeted 20 ns against ``scan_clk``.
 
-8.1 Release 1.3
+8.1 Release 2.0
 ---------------
 
-Release 1.3 changes the top by an engineering change on release 1.2's
-routed database (specification, section 3.7.1), and ``make signoff``
-writes the changed top's views with the same recipes under
-``build/mtd_top_eco/views/``. Its sign-off keeps the ports, pin shapes,
-pin order, outline, every placed cell and the clock tree of release
-1.2, apart from four new register sinks (run record
-``eco_sticky_clear``). The views that chip integration receives anew
-and those that stay are listed below.
+Release 2.0 is a new layout of both levels, so every view of both
+levels is new. What changes for chip integration against release 1.3
+is listed below.
 
-.. table:: Views of release 1.3
+.. table:: Views of release 2.0 against release 1.3
 
    ================== ==================================================================
-   View               Release 1.3 against release 1.2
+   View               Release 2.0 against release 1.3
    ================== ==================================================================
-   GDS                New: 17 cells added in free sites and their routes
-   Netlist            New: the added cells and the nets that they join
-   SPEF               New, from the changed top's sign-off run
-   Liberty            New, written from the changed database; the views check reads
-                      the same worst port slacks within 1 ps and clock insertion up to
-                      2 ps later
-   LEF abstract       Unchanged: the file written from the changed database equals
-                      release 1.2's
+   GDS, netlist, SPEF New layouts of both levels, with spare-cell groups (physical
+                      design, section 13) and, at the top, scan lockup latches on the
+                      top's own chains
+   LEF abstract, top  New: the partitions stand 37.8 um higher (y = 260.82 um) and
+                      the west and east signal pins spread over the taller spine
+                      (section 2); the outline, the pin sides and the supply taps are
+                      unchanged
+   LEF abstract,      New file from the new layout; its outline, pins and supply
+   partition          stripes are those of release 1.3
+   Liberty            New, written from the new databases
    UPF                Unchanged
-   Clamp list         Unchanged: 276 clamps, the same entries
-   SDC                Unchanged
-   Partition views    Unchanged: the partition is not rebuilt
+   Clamp list         Unchanged in content: 276 clamps
+   SDC                One exception added in the functional files: the sticky-error
+                      record's path into the core is held to 4.5 ns
+                      (``mtd_top.ports.sdc``)
    ================== ==================================================================
+
+Release 1.3 changed only the top, by an engineering change on release
+1.2's routed database, and its views stay buildable from its own
+commit (``dbcb0a0``).
 
 9 Timing budgets
 ================
@@ -641,7 +645,7 @@ many ``scan_clk`` cycles as the longest chain.
    ============== ============== ========== ============ ===================
    Chains         Scan bits      Count      Flip-flops   Chain length
    ============== ============== ========== ============ ===================
-   Top            7:0            8          5,688        711
+   Top            7:0            8          5,692        711 to 712
    ``u_part0``    16:8           9          6,256        695 to 696
    ``u_part1``    25:17          9          6,256        695 to 696
    ``u_part2``    34:26          9          6,256        695 to 696
@@ -651,7 +655,11 @@ many ``scan_clk`` cycles as the longest chain.
 Each partition chain input passes a lockup latch in the top
 (``u_lockupK.u_latch[8:0]``, 36 in all), which holds the bit of the
 last shift edge until the later-clocked chain head has taken it (the
-interface specification, section 7). The latch adds no shift cycle.
+interface specification, section 7). The top's own chains hold
+lockup latches too (``scan_lockup_N``), where a chain passes from an
+earlier clock tree to a later one, and these add no shift cycle
+either. The spare registers of the physical design, section 13, are
+on no chain.
 
 10.2 Protocol
 -------------

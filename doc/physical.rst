@@ -279,7 +279,7 @@ and no limit was broken.
 -----------
 
 The four partitions stand in a row above the spine, 20 um apart, with
-20 um side margins and a north margin of 113.40 um. Each partition's
+20 um side margins and a north margin of 75.60 um. Each partition's
 step (its width plus the channel) is a whole number of its supply
 stripe pitch, which keeps one strap pattern over all four (section
 4.2).
@@ -287,12 +287,26 @@ stripe pitch, which keeps one strap pattern over all four (section
 Top cells are placed in the spine alone. Its rows start above a
 58 um strip at the foot of the spine that holds the TopMetal1 supply
 bars, and end 4 um below the partitions. The spine height is the
-larger of 220 um and the rows that the top's expected area needs at
-55% plus the margin, the bar strip and the halo. The top's cells
-(338,028 um2 synthesized, 440,872 um2 expected in the run at commit
-e9ceb4b) need 122 um of rows, so the 220 um floor sets the spine at
-223.02 um after snapping to rows. It holds 38 rows, from y = 71.82 to
-215.46 um.
+larger of a floor of 257.7 um and the rows that the top's expected area
+needs at 55% plus the margin, the bar strip and the halo. The top's
+cells (338,208 um2 synthesized, 441,121 um2 expected) need 122 um of
+rows, which with the margin, the strip and the halo come to 195 um, so
+the floor sets the spine at 260.82 um after snapping to rows. It holds
+48 rows, from y = 71.82 to 253.26 um, and the expected utilization of
+the rows is 36.9%.
+
+The floor is set by the horizontal routing demand along the spine,
+not by cell area. Every signal between the ports, the spine logic and
+the partitions runs east-west through the spine, and the upper rows
+under the middle partitions carry most of it. At the earlier floor of
+220 um (spine 223.02 um, 38 rows) the global route overflowed there
+(section 8.1). The floor now gives ten rows more, which were taken
+from the north margin (110 um asked, 113.40 um after snapping), so the
+die is unchanged and the partitions stand 37.8 um higher. The north
+margin is asked as 72 um and snaps to 75.60 um.
+
+The table below gives the outline as the floorplan report of the
+release 2.0 run states it.
 
 .. table:: Top outline
 
@@ -301,10 +315,10 @@ e9ceb4b) need 122 um of rows, so the 220 um floor sets the spine at
    ====================== ======================
    Partition              1623.52 x 2222.64 um
    Channel                20.00 um
-   Spine                  223.02 um
-   North margin           113.40 um
+   Spine                  260.82 um
+   North margin           75.60 um
    Die                    6594.24 x 2559.06 um
-   Spine row area         945,818 um2
+   Spine row area         1,194,717 um2
    ====================== ======================
 
 3.2 Pins and clock gates
@@ -552,8 +566,8 @@ follow the flop counts. The scan steps run in the order below.
 3. After global placement, the flops are ordered along a serpentine
    over bands 8 rows high and cut into chains of equal length. Each
    chain starts at ``scan_in[i]`` and reads ``Q`` of each flop into
-   ``SCD`` of the next. Spare flops (section 13) stay off the chains. The top's chains are rebuilt after the clock
-   tree (step 8).
+   ``SCD`` of the next. Spare flops (section 13) stay off the chains.
+   The top's chains are rebuilt after the clock tree (step 8).
 4. The RTL's constant on ``scan_out[i]`` is removed. In the partition
    the last flop drives the port through a buffer beside the pin. In
    the top it drives the port through an AND with ``test_mode``, so
@@ -575,9 +589,12 @@ follow the flop counts. The scan steps run in the order below.
    along the spine by their mean x, and each group runs along its own
    placement: a serpentine over bands of the group's height, with the
    band count, direction and first band that give the shortest path
-   from the previous flop, shortened by 2-opt moves. Lockup latches go
+   from the previous flop, shortened by 2-opt moves. The ring status
+   registers' group ends the ring's part, because the shift stage taps
+   it ahead of the ring delay (section 6.4), so a hop out of it would
+   capture late, while a hop into it captures early. Lockup latches go
    on the hops that may capture later than they launch (section 5.2).
-   The chains keep their ports and 711 flops each.
+   The chains keep their ports and lengths.
 
 Step 8 was added because the chains of step 3 cross the 64 gated bank
 trees blind to them. In release 1.1 the functional hold repair put 954
@@ -587,31 +604,27 @@ latest clock arrival to the earliest, with no latch, which sent each
 chain back and forth along the spine: 224,576 um of hop wire on the
 release 1.3 top, and 23 delay cells on 7 hops, the ring status hop of
 design review 2.9 (R1) among them. The order along the spine gives
-169,520 um, no delay cell on any hop and 60 lockup latches in the run
-``scan_order`` (figures of ``make check-scan-hops-top``).
+173,735 um of hop wire, no delay cell on a hop and 61 lockup latches
+in the release 2.0 run (``make check-scan-hops-top``).
 
-The hop wire of a grouped order cannot fall much lower on this
-placement, because groups overlap along the spine and each is passed
-on its own. The four banks of 428 flops (ring, holding, shadow and
-active registers) share the same 2.3 mm of the spine, and the eight
-entry banks of each merge FIFO share 0.6 to 1.2 mm. On the release 1.3
-placement the shortest paths found within the groups add up to about
-148,000 um before any hop between groups, against 114,770 um for the
-serpentine of step 3 (design review 2.9).
+That is above the 130,000 um asked, and a grouped order cannot fall
+much lower on this placement, because groups overlap along the spine
+and each is passed on its own. The four banks of 428 flops (ring,
+holding, shadow and active registers) share the same 2.3 mm of the
+spine, and the eight entry banks of each merge FIFO share 0.6 to 1.2
+mm. On the release 1.3 placement the shortest paths found within the
+groups add up to about 148,000 um before any hop between groups,
+against 114,770 um for the serpentine of step 3 (design review 2.9).
+Groups one branch above the leaf gave about 131,000 um between flops
+with 101 latches in a trial, and leaf nets 121,000 to 128,000 um with
+233 to 452 latches, but there the latches' own clock wires, from
+leaves 600 to 900 um away, took the total to 205,000 um and left 23
+delay cells on hops (run record ``scan_order``).
 
 The top's chains hold top flops alone. The partitions' chains use
 ``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
-(the interface specification, section 7). The chains of the runs at
-commit e9ceb4b are listed below. They lie within 2.3% of each other.
-
-.. table:: Scan chains of the run
-
-   ========== ======== ================
-   Level      Flops    Chain length
-   ========== ======== ================
-   mtd_part   6,256    695 to 696
-   mtd_top    5,688    711
-   ========== ======== ================
+(the interface specification, section 7). Spare flops (section 13)
+stay off every chain.
 
 5.2 Lockup latches
 ------------------
@@ -642,48 +655,71 @@ closes at the rising edge and is timed against the port as any top
 register is.
 
 The top's own chains take latches (``scan_lockup_N``, with RESET_B on
-a tie cell ``scan_lockup_tie_N``) by the rules below, judged on the
-placement estimate at the fast corner when step 8 runs.
+a tie cell ``scan_lockup_tie_N`` that serves up to 8 latches within
+100 um) by the rules below, judged on the placement estimate at the
+fast corner when step 8 runs.
 
 .. table:: Lockup latches of the top's chains
 
    ================ ========================================= ==========================================
    Hop              Latch when                                Latch clock
    ================ ========================================= ==========================================
-   Within a group   capture more than 0.03 ns after launch    leaf of the launch group
-   Between groups   capture less than 0.05 ns before launch,  leaf of the launch group
+   Within a group   capture more than 0.03 ns after launch    leaf of the launch group within 150 um
+   Between groups   capture less than 0.05 ns before launch,  leaf of the launch group within 150 um
                     or core to ring
-   Port to head     head on the ring, or later than the core  core leaf 0.10 ns or more before the mean
+   Port to head     head on the ring, or later than the core  core leaf 0.10 to 0.15 ns before the mean
                     mean less 0.10 ns
-   Tail to port     core tail within 400 um of its port,      leaf of the tail's group
+   Tail to port     core tail within 400 um of its port,      leaf of the tail's group within 150 um
                     earlier than the core mean plus 0.10 ns
    ================ ========================================= ==========================================
 
 A latch clocks from the nearest leaf with a free load (the fanout
-limit of 8) that arrives at most 0.02 ns after its launch flop. A full
-launch group lends a leaf of another core group, or of another ring
-group but the status registers', which the shift stage taps ahead of
-the ring delay (section 6.4). Failing that, the latch takes the first
-net up the launch flop's branch with a free load and the same
-polarity. The latch stands at its launch flop. A head latch stands at
-its chain's first flop, or at its leaf's driver where the leaf lies
-more than 100 um away, so that it does not slow the leaf's own flops.
+limit of 8) within 150 um that arrives at most 0.02 ns after its
+launch flop. A full launch group lends a leaf of another core group,
+or of another ring group but the status registers', which the shift
+stage taps ahead of the ring delay (section 6.4). Failing that, the
+latch takes the first net up the launch flop's branch with a free
+load and the same polarity, which arrives earlier than the leaf. The
+latch stands at its launch flop. A leaf further away clocked its
+latch late by its own wire (0.22 ns over 1,224 um), drew a delay cell
+onto the hop and broke the clock slew limit at another latch (design
+review 2.12, Y5 and Y6). A head latch stands at its chain's first
+flop, or at its leaf's driver where the leaf lies more than 100 um
+away, so that it does not slow the leaf's own flops. Its leaf lies
+no more than 0.15 ns before the mean at the fast corner, because in
+the functional mode the latch is one of the port registers, and the
+slow corner stretched a lead of 0.24 ns to 0.54 ns of port skew,
+against 0.5 ns allowed.
+
 The equal-arrival hop keeps about 0.14 ns of hold at the fast corner,
 against the 0.10 ns margin of the repair after global routing, which
 sets the 0.03 ns within a group. A synchronizer's first stage feeds
 its second stage and a scan input alone (the crossing check of
 sign-off), so where a latch would follow one, the stage moves to the
-front of its group's run.
+front of its group's run. The shift SDC times the scan ports from the
+mean clock arrival with no delay at the fast corner, so a late chain
+head would need hold cells on its input. A tail latch sends its bit
+to the port half a period late, but far from the port it left the path
+0.7 ns short of setup in capture, and there the wire holds the tail,
+so only tails within 400 um of their port take one.
 
-The shift SDC times the scan ports from the mean clock arrival with
-no delay at the fast corner, so a late chain head would need hold
-cells on its input. A tail latch sends its bit to the port half a
-period late, but far from the port it left the path 0.7 ns short of
-setup in capture, and there the wire holds the tail, so only tails
-within 400 um of their port take one. The run ``scan_order`` placed
-7 head latches, 52 between groups, 1 within a group and no tail latch.
-The ring's status registers end the ring's part of its chain, so the
-hop of finding R1 no longer exists.
+The rule of no hold-repair delay cell counts the hops between two
+scan elements of a chain (flops and latches). The paths from a
+``scan_in`` port into a chain's first element, the partition
+chain-input latches ``u_lockupk.u_latch`` among them, are timed to the
+port and may take hold cells, and ``scripts/scan_hops.py`` lists them
+apart. In the release run no hop holds a delay cell. Eight port paths
+into ``u_lockup1`` hold one each at the top, and one port path at the
+partition. The release run's chains are listed below.
+
+.. table:: Scan chains, release 2.0 run
+
+   ========== ======== ================ ========= =====================
+   Level      Flops    Chain length     Latches   Hop wire (um)
+   ========== ======== ================ ========= =====================
+   mtd_part   6,256    695 to 696       0         99,135
+   mtd_top    5,692    711 to 712       61        173,735
+   ========== ======== ================ ========= =====================
 
 6 Clock trees
 =============
@@ -761,14 +797,18 @@ SRAM, while the SRAM's Liberty asks about 0.35 ns of hold on
 ``A_DIN`` and ``A_BM`` at the fast corner. Release 1.1 padded 607 of
 those bits with delay cells. Two measures now replace them.
 
-* An SRAM whose clock can lead from a net within 300 um takes
+* An SRAM whose clock can lead from a net within 550 um takes
   ``A_CLK`` from the first net up its branch at which it arrives
   0.30 ns earlier at the fast corner, through an ``sg13g2_buf_8``
   beside the tapped net and an ``sg13g2_buf_4`` beside the pin, so the
   pin keeps the slew of a leaf. The lead is measured once the buffers
   stand, a lead more than 20 ps short moves the tap one net up, and
-  the run stops where no net helps. In release 1.2 this is the store
-  SRAM (0.722 to 0.394 ns).
+  the run stops where no net helps. This is the store SRAM (0.722 to
+  0.394 ns in release 1.2). The reach was 300 um until release 2.0,
+  whose spare groups moved the store's tap to 307 to 508 um in trials;
+  its write banks then took about 280 more delay cells a partition.
+  By the map SRAMs' figure below (0.13 mW for four leads of 900 um), a
+  lead of 550 um costs about 0.02 mW a partition.
 * The four map SRAMs would take their clock 860 to 930 um away. They
   keep their leaf, and delay cells (``sg13g2_dlygate4sd1_1``, at most
   6) go behind the clock gates of the banks that write them, each kept
@@ -805,11 +845,13 @@ more than 8 sinks.
    Distance between buffers     400 um           160 um gave a trunk of 21 levels
    Skew limit                   0.15 ns          Bound on the skew spent on timing
    Hold margin after the tree   0.08 ns, 0.05 ns Partition, top, estimate error (section 6.5)
-   Partition SRAM clock lead    0.30 ns          SRAM hold, fast corner, taps within 300 um
+   Partition SRAM clock lead    0.30 ns          SRAM hold, fast corner, taps within 550 um
    Partition write bank delay   0 to 6 cells     SRAMs whose taps lie further away
    Top trunk cell               buf_16           Strongest buffer of the library
    Top trunk buffer distance    2,000 um         Same delay as 1,000 um, fewer buffers
    Top trunk wires              Metal5, up       Twice the width and spacing
+   Top tree spacing rule        Roots only       Double spacing on every net overflowed the
+                                                 spine's global route (section 8.1)
    Top partition insertion      Not balanced     Balancing put the top registers at 3.4 ns
    Top launch bank delay        0 to 6 cells     Fewest hold cells into partitions and copies
    Top bank gates per buffer    8                Fanout limit, gates fed beside the taps
@@ -1026,19 +1068,71 @@ slows it most. The shares are listed below.
 At 0.65 and 0.5 on Metal2 and Metal3 the partition's north band
 overflowed by 418 tracks where it meets the column gap, and the top by
 34 tracks on the gcells of the partitions' pin edge. Detailed routing
-starts only where no gcell edge is short of real tracks and the
-overflow against the reserved capacity is at most 10 tracks in the
-partition and 40 at the top.
+starts only from a global route with no overflow against the reserved
+capacity and no gcell edge short of real tracks, at both levels. The
+reserve is not lowered to meet this.
 
 The partition's overflow sat on the via stacks at the gap mouth
 (section 2.2). On the netlist of commit e9ceb4b the cut took it from
 15, 10 and 1 tracks to 2, 2 and 0 at placement seeds 1 to 3 (run
-record ``part_route_overflow``), and the limit, raised to 30 while it
-stood, is back at 10. The two tracks left at seed 1 are vertical, at
-x = 641 to 648 um, outside the gap mouth. The top left 12 tracks in
-the run at commit e9ceb4b, on edges with real tracks free. In the
-trials at commit ec4a764 it left 21 to 36, none over 2 on an edge, and
-all routed with no marker, so its limit is 40.
+record ``part_route_overflow``), and it has stayed at 0 since, also
+with the spare groups.
+
+The top's overflow (21 tracks on 19 gcell edges in release 1.3) sat
+in the spine's upper rows, y = 151 to 223 um, under ``u_part1`` and
+``u_part2``. Most of the edges were horizontal (Metal3 13 tracks,
+Metal5 3) and lay in the gcell columns of the 10 um VSS straps, where
+the via stack down to every rail takes tracks from each layer, and the
+vertical ones (Metal2 4, Metal4 1) where those stacks leave 2 to 5
+vertical tracks. The tree builder's default rule doubled the spacing
+of every clock tree net, and these nets were 18 to 21% of the nets on
+the hot edges. Three changes remove the cause:
+
+* The tree builder's rule stays on the root nets alone
+  (``-apply_ndr root_only``), and the trunk keeps its own rule on
+  Metal5 to TopMetal1 (section 6.2). With no rule on any tree net the
+  top's hold repair grew by about 900 cells in a trial, since the
+  trees' arrivals moved against the ring delay of section 6.4.
+* The top's spare groups keep off the strap columns (section 13.2).
+* The spine takes ten rows from the north margin (section 3.1).
+* Soft placement blockages keep cells 2.5 um to each side of every VSS
+  strap over the spine, so that wires cross the strap columns rather
+  than end in them.
+
+The table below gives the top's overflow in the trials on release
+1.3's netlist, from placement on, at seeds 1 to 3 (run record
+``global_route``).
+
+.. table:: Top global-route overflow in trials (tracks)
+
+   ==================================== ======== ======== ========
+   Change                               Seed 1   Seed 2   Seed 3
+   ==================================== ======== ======== ========
+   None (release 1.3 flow)              21       14       21
+   Default rule on tree nets            3        2        4
+   Ten more spine rows                  4        5        7
+   Ten more rows and strap blockages    1        2        3
+   All three                            0        1        0
+   ==================================== ======== ======== ========
+
+With the folded RTL, the spare groups and the new scan order the top
+leaves 0 tracks in the release 2.0 run (16 on the same netlist before
+these changes), and the partition 0. The margin is small: the tightest
+area reaches 92% of what detailed routing can fill, and the router
+needed four extra passes to clear the last edges. Figure 1 and Figure 2
+show the spine's horizontal demand and its overflow edges before and
+after, from the stage 4_cts databases routed again as in stage 5_1
+(run record ``global_route``).
+
+.. figure:: images/top_congestion_1_3.png
+   :width: 760px
+
+   Figure 1. Spine congestion of the release 1.3 top (21 tracks).
+
+.. figure:: images/top_congestion_2_0.png
+   :width: 760px
+
+   Figure 2. Spine congestion of the release 2.0 top (0 tracks).
 
 After the global route, setup and hold are repaired on the routes'
 estimates and the routes are updated. Antennas are repaired with
@@ -1192,11 +1286,10 @@ with a bad case that must fail.
 
 * The base flow's own routed slacks use the nominal extraction rules
   at both corners, where sign-off scales them by 1.12 at the slow
-  corner and 0.88 at the fast one. The ECO stage of section 12 is
-  timed as sign-off extracts it.
-* Both levels leave some tracks of global-route overflow against the
-  reserved capacity (2 in the partition and 21 to 36 at the top in the
-  runs of section 8.1), on edges with real tracks free.
+  corner and 0.88 at the fast one.
+* The top's global route is at 0 tracks at one placement seed. In the
+  trials on release 1.3's netlist the same changes left 1 track at one
+  seed of three (section 8.1), so a later netlist can stop at the gate.
 * At placement seed 1 the gap-mouth cut lowered the partition's setup
   slack at the flow's report from +1.120 to +0.872 ns (run record
   ``part_route_overflow``). The worst path is the recovery check from
@@ -1210,11 +1303,15 @@ with a bad case that must fail.
   its final database rather than on each stage's own, and the
   percentile of each level was chosen on the cell counts of trials.
 * The scan order is set behind the clock tree, before the ring delay
-  and the status registers' tap exist. The status group, which leads
-  the ring's part of each chain, then clocks about 0.45 ns (fast) and
-  1.0 ns (slow) before the rest of the ring, and the hop from it into
-  the ring's configuration bank takes about 4 delay cells. The chain
-  report ``scan_order.rpt`` gives the arrivals behind the clock tree.
+  and the status registers' tap exist. The status group therefore ends
+  the ring's part of its chain by rule (section 5.1), and
+  ``scan_order.rpt`` gives the arrivals behind the clock tree.
+* The top's scan hop wire is above the 130,000 um asked (section 5.1).
+* The ring delay of section 6.4 stops at 6 cells in the release 2.0
+  run, where tapping the status registers ahead of more cells breaks
+  the test modes' port skew cap on the estimate, so the shift repair
+  pads the holding-to-shadow crossing with hold cells, and the top's
+  placed instances exceed their share of the 100,000 asked.
 * Since every clock gate's test enable is ``scan_en``, the partition
   reads ``test_mode`` nowhere, but the top still feeds the four
   partition ``test_mode`` pins through the 11 buffers of section 3.3.
@@ -1227,46 +1324,38 @@ with a bad case that must fail.
   before and after the gap-mouth cut, which removed the rails under the
   two stripes beside the gap. The rise was not traced further.
 
-12 Sticky-error ECO
-===================
+12 Release 1.3 change
+=====================
 
-12.1 Stage
-----------
+12.1 Change
+-----------
 
-Release 1.3 adds the sticky-error clear of the specification, section
-3.7.1, to the routed top of release 1.2 by an engineering change
-(``flow/mtd_top/sticky_eco.tcl``, ``make eco-layout``). The release
-1.2 scripts and RTL stay as they are, so make still builds the base,
-and the stage starts from a copy of its routed database. The stage
-removes the fill, opens an incremental global route, finds every start
-cell and net by query, adds the new cells at the centre of the cells
-that they join and legalizes them with every start cell locked. Each
-net whose pins changed loses its wire and is routed again, the router
-stopping after its first repair pass, and the rows are filled again.
-The stage stops on a router marker, an antenna violation, a wiring
-fault, a net over 8 loads, or a record that reaches its synchronizer
-more than half a core period after the request (specification,
-section 3.7.1). The whole stage takes about a minute.
+Release 1.3 (commit ``dbcb0a0``) added the sticky-error clear of the
+specification, section 3.7.1, to release 1.2's routed top by a
+scripted engineering change, with every start cell left in place (run
+record ``eco_sticky_clear``). From release 2.0 the clear is part of
+the RTL and the layout is built from it, so the change has no stage of
+its own in the flow. What it needed sets the mix of the spare cells
+(section 13.1), and the review of the spare plan made it again from
+spares alone (design review, section 2.12).
 
-Each sticky register's own output enters its next-state logic through
-one cell that feeds nothing else (an inverter, an OR and an AND-OR-invert in
-the three cones). The stage finds that pin by tracing the register's
-fan-in, fails if the cell has another load, and moves the pin to the
-output held low by the clear. The restore joins at the D pin through
-an AND-OR, so no start cell is replaced and none is removed. The clear
-and the restore leave the configuration bank for the timing unit
-1.6 mm east through a drive buffer each, since from their logic gates
-they broke the slew limit there (5.76 ns against 2.51 ns) in the first
-trial. The record's path into its synchronizer has a delay cell,
-because in the test modes both domains run on ``scan_clk`` and that
-path missed hold by 0.081 ns at the fast corner without it.
+Each sticky register's own output entered its next-state logic
+through one cell that fed nothing else, so the change moved that pin
+to the output held low by the clear, and the restore joined at the D
+pin through an AND-OR. The clear and the restore left the
+configuration bank for the timing unit 1.6 mm east through a drive
+buffer each, since from their logic gates they broke the slew limit
+there (5.76 ns against 2.51 ns) in the first trial. The record's path
+into its synchronizer took a delay cell, because in the test modes
+both domains run on ``scan_clk`` and that path missed hold by
+0.081 ns at the fast corner without it.
 
 12.2 Cells and nets
 -------------------
 
-The stage adds the 17 cells below and removes none. The new registers
-take the clock leaf and reset net of the synchronizer next to them,
-each with fewer than 8 loads after the change.
+The change added the 17 cells below and removed none. The new
+registers took the clock leaf and reset net of the synchronizer next
+to them, each with fewer than 8 loads after the change.
 
 .. table:: Cells added by the ECO, as placed
 
@@ -1292,53 +1381,9 @@ each with fewer than 8 loads after the change.
    ``eco_sticky_pulse_abort_restore``      ``sg13g2_a21o_1``        2152.32   120.96
    ======================================= ======================== ========= =========
 
-The pins of 36 nets change: 18 new nets and 18 start nets. The router
-moved 14 more nets that the change never touched, signal nets alone,
-so 50 nets differ from the start, which is the frozen check's
-``nets_rerouted``. With the router's default passes a trial moved 25
-untouched nets, four clock trunk nets among them.
-
-12.3 Timing
------------
-
-The stage times its start and its result as sign-off extracts them
-(``flow/mtd_top/rc_timing.tcl``): one extraction with the technology
-LEF's via resistance, its capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast one, each read into its own corner, in
-a run of its own so that no extraction touches the database that the
-stage reads or writes. The stage times the functional mode alone.
-Sign-off times every mode. The figures of the release run are in run
-record ``eco_sticky_clear``, section 4.
-
-The table below gives the stage's own figures against sign-off's on
-release 1.2's top and on the changed top, both from the release 1.3
-run. The stage reads its start's setup 0.054 ns and its result's 0.055
-ns below sign-off at the slow corner, and hold within 2 ps at the fast
-one, so it judges the change a little pessimistically.
-
-.. table:: Worst slack before and after the ECO (ns)
-
-   =========== ======= ====================== ====================== ====================== ======================
-   Mode        Corner  Sign-off setup,        Sign-off hold,         Stage setup,           Stage hold,
-                       before, after          before, after          before, after          before, after
-   =========== ======= ====================== ====================== ====================== ======================
-   ``func``    slow    +3.342, +3.348         +0.266, +0.265         +3.288, +3.293         +0.285, +0.268
-   ``func``    typical +4.527, +4.526         +0.144, +0.143         \-                     \-
-   ``func``    fast    +4.996, +4.995         +0.061, +0.062         +4.990, +4.990         +0.060, +0.062
-   ``standby`` slow    +3.342, +3.348         +0.266, +0.265         \-                     \-
-   ``standby`` fast    +4.996, +4.995         +0.061, +0.062         \-                     \-
-   ``shift``   slow    +2.254, +2.244         +0.267, +0.265         \-                     \-
-   ``shift``   fast    +3.012, +3.013         +0.061, +0.062         \-                     \-
-   ``capture`` slow    +2.254, +2.244         +0.266, +0.265         \-                     \-
-   ``capture`` fast    +3.012, +3.013         +0.061, +0.062         \-                     \-
-   =========== ======= ====================== ====================== ====================== ======================
-
-The shift and capture setup loss of 0.010 ns at the slow corner, at
-``scan_in[8]`` into its lockup latch, lies on the clock side of the
-path: the first clock trunk nets read 0.5 to 1.2 fF more beside the
-new wires, and the input budgets count from the registers' mean clock
-arrival, which the four new sinks move. The port skew of the test
-modes rose from 0.986 to 1.016 ns (1.5 ns allowed).
+The pins of 36 nets changed: 18 new nets and 18 start nets. The
+router moved 14 more nets that the change never touched, so 50 nets
+differed from the start.
 
 13 Spare cells
 ==============
@@ -1348,62 +1393,66 @@ modes rose from 0.986 to 1.016 ns (1.5 ns allowed).
 
 Both levels hold groups of spare cells, so that a later change to the
 logic can be made on the metal layers alone. Each group holds the mix
-below. The registers, the drive buffers and the gates follow what the
-sticky-error change of release 1.3 needed in one place (section 12.2):
-at the configuration bank it added three registers with reset, two
-drive buffers for nets of 1.6 mm and two complex gates. The rest is
-the usual stock of a logic change. The change's AND-OR, NOR3 and
-NOR-with-inverted-input gates are made from two cells of the mix each.
+below. The registers, the delay cell, the drive buffers and the gates
+follow what the sticky-error change of release 1.3 needed in one
+place (section 12.2): at the configuration bank it added four
+registers with reset within 33 um of each other, a hold delay of
+0.081 ns on the record's path, two drive buffers for nets of 1.6 mm
+and two complex gates. The rest is the usual stock of a logic change.
+The change's AND-OR, NOR3 and NOR-with-inverted-input gates are made
+from two cells of the mix each.
 
 .. table:: Spare cells of one group
 
-   ========== ===================== ===== ============ ===============================================
-   Kind       Master                Count Area (um2)   Use
-   ========== ===================== ===== ============ ===============================================
-   ``flop``   ``sg13g2_sdfrbp_1``   3     206.84       Register with reset, scan, Q and Q_N
-   ``buf``    ``sg13g2_buf_4``      2     29.03        Drive of a long net
-   ``mux2``   ``sg13g2_mux2_1``     1     18.14        2:1 select
-   ``aoi21``  ``sg13g2_a21oi_1``    2     18.14        AND-OR-invert
-   ``oai21``  ``sg13g2_o21ai_1``    2     18.14        OR-AND-invert
-   ``nand2``  ``sg13g2_nand2_1``    4     29.03        2-input NAND
-   ``nor2``   ``sg13g2_nor2_1``     4     29.03        2-input NOR
-   ``inv``    ``sg13g2_inv_1``      4     21.77        Inverter
-   ``tie_lo`` ``sg13g2_tielo``      8     58.06        Ties every input of the group low
-   Group                            30    428.20
-   ========== ===================== ===== ============ ===============================================
+   ========== ======================== ===== ============ ===============================================
+   Kind       Master                   Count Area (um2)   Use
+   ========== ======================== ===== ============ ===============================================
+   ``flop``   ``sg13g2_sdfrbp_1``      4     275.79       Register with reset, scan, Q and Q_N
+   ``delay``  ``sg13g2_dlygate4sd3_1`` 1     16.33        Hold fix (0.26 ns at the fast corner)
+   ``buf``    ``sg13g2_buf_4``         2     29.03        Drive of a long net
+   ``mux2``   ``sg13g2_mux2_1``        1     18.14        2:1 select
+   ``aoi21``  ``sg13g2_a21oi_1``       2     18.14        AND-OR-invert
+   ``oai21``  ``sg13g2_o21ai_1``       2     18.14        OR-AND-invert
+   ``nand2``  ``sg13g2_nand2_1``       4     29.03        2-input NAND
+   ``nor2``   ``sg13g2_nor2_1``        4     29.03        2-input NOR
+   ``inv``    ``sg13g2_inv_1``         4     21.77        Inverter
+   ``tie_lo`` ``sg13g2_tielo``         9     65.32        Ties every input of the group low
+   Group                               33    520.73
+   ========== ======================== ===== ============ ===============================================
 
 Every input of a spare is tied low through a tie cell of its own
 group. A tie cell drives at most 8 inputs, the library's fanout
 limit, and no tie takes inputs of two registers, so a register uses
 a tie of its own. Each register is therefore held in reset, with its
-clock at 0, and every output is left open. The mix holds no delay
-cell, because a hold fix in a metal-only change can use a spare
-buffer or an inverter pair.
+clock at 0, and every output is left open. The buffer or an inverter
+pair gives only about 0.06 ns at the fast corner, too little for the
+hold miss of release 1.3's record, so the group holds a delay cell.
 
 13.2 Reach and groups
 ---------------------
 
 The reach is the longest wire that a metal-only change may add from a
-spare to the cell that it serves. The weakest output of the mix is the
-rising output of ``sg13g2_nor2_1``. At the slow corner, with
-sign-off's extraction 12% above the platform's wire capacitance
-(0.173 fF/um) and four loads of 2.8 fF, it must keep its slew within
-half the library's limit of 2.507 ns, so that the change needs no
-buffer. The estimate from the Liberty table (input slew 0.33 ns) and
-the wire's own delay is listed below, and 400 um is the longest
-length in steps of 50 um that keeps the limit. A net longer than that
-takes a spare ``sg13g2_buf_4``, which drove 1.6 mm within the limit in
-release 1.3.
+spare to the cell that it serves. At the slow corner, with sign-off's
+extraction 12% above the platform's wire capacitance (0.173 fF/um)
+and four loads of 2.8 fF, an output must keep its slew within half the
+library's limit of 2.507 ns, so that the change needs no buffer. The
+estimates from the Liberty tables (input slew 0.33 ns, the wire's own
+resistance left out) are listed below for the weakest outputs. The
+reach is 400 um, which NOR2 and AOI21 keep. The rising output of
+``sg13g2_o21ai_1`` keeps it to 365 um only, and the library has no
+stronger OAI21, so a change that drives a net longer than 350 um from
+an OAI21 puts a spare ``sg13g2_buf_4`` behind it. A ``buf_4`` drove
+1.6 mm within the limit in release 1.3.
 
-.. table:: Slew of a spare NOR2 at the far end of its wire, slow corner (estimate)
+.. table:: Slew at the far end of a spare's wire, slow corner (estimate)
 
-   ============ ============ ============ ============
-   Wire (um)    Load (fF)    Slew (ns)    Limit (ns)
-   ============ ============ ============ ============
-   350          79.2         1.02         1.25
-   400          88.9         1.15         1.25
-   450          98.6         1.27         1.25
-   ============ ============ ============ ============
+   ============ ============ ============ ============ ============
+   Wire (um)    Load (fF)    NOR2 (ns)    AOI21 (ns)   OAI21 (ns)
+   ============ ============ ============ ============ ============
+   300          69.3         0.90         0.91         1.06
+   350          79.0         1.02         1.03         1.20
+   400          88.7         1.14         1.16         1.34
+   ============ ============ ============ ============ ============
 
 Every standard cell must lie within 400 um of the centre of a group,
 measured along x and y. The step ``spares.tcl`` places the groups in
@@ -1431,27 +1480,44 @@ in the order below.
 
 The keep-outs are the column gap of row 2 and 40 um round its mouths
 at the partition, since every wire between the north band and the
-datapath block runs there, and at the top the six rows under the
+datapath block runs there. At the top they are the six rows under the
 partitions, which hold the interface cells and the partition slice
-bands (section 3.4), and the clock trunk's row (section 6.1). The top's
-groups therefore stand in the three rows under the trunk row.
+bands (section 3.4), the clock trunk's row (section 6.1), and the VSS
+strap columns, which placement keeps clear too (section 8.1). The
+top's groups therefore stand in the rows under the trunk row, between
+the strap columns, and the strap columns split the spine into more
+groups than its length alone needs.
 
-The groups of the spare trial run (run record ``spare_cells``) are
-listed below. The area is counted against the standard cells other
-than the spares, fill and decap out.
+The groups of the release run are listed below, with the floorplan
+check's figures on the placed layout. The area is counted against the
+placed standard cells other than the spares, fill and decap out, and
+the farthest cell is measured from its group's centre.
 
-.. table:: Spare groups, trial run
+.. table:: Spare groups, release 2.0 run
 
    ========== ======= ======= ============ ================== ===============
    Level      Groups  Cells   Area (um2)   Share at placement Farthest cell
    ========== ======= ======= ============ ================== ===============
-   mtd_part   10      300     4,282        0.81%              389.0 um
-   mtd_top    11      330     4,710        1.04%              374.6 um
+   mtd_part   10      330     5,207        0.99%              389.3 um
+   mtd_top    15      495     7,811        1.71%              395.2 um
    ========== ======= ======= ============ ================== ===============
 
 The step stops if the spares take more than 2% of the other standard
-cells. The five instances of the chip hold 4 x 300 + 330 = 1,530
-spare cells, counted apart from the placed instances.
+cells. The five instances of the chip hold 4 x 330 + 495 = 1,815
+spare cells, counted apart from the placed instances. Figures 3 and 4
+mark the groups (red) among the placed cells of the release run's
+final layouts (``make picture``, ``flow/picture_spares.py``).
+
+.. figure:: images/mtd_part_spares.png
+   :width: 540px
+
+   Figure 3. Spare groups of ``mtd_part``, release 2.0 run.
+
+.. figure:: images/mtd_top_spares.png
+   :width: 760px
+
+   Figure 4. Spare groups of the top's spine, release 2.0 run, in four
+   strips from west (top) to east (bottom).
 
 13.3 Metal-only change
 ----------------------
@@ -1469,11 +1535,15 @@ grid. A spare is taken into use as follows.
 * A spare register takes its clock from the nearest leaf net of its
   clock that has fewer than 8 loads, as the four registers of release
   1.3 took theirs, and its reset from the reset net of a register
-  beside it. Its scan input and enable stay tied low unless the change
-  also puts it on a chain, since the stitch step leaves every spare
-  off the chains.
+  beside it. The change puts it on a chain of its clock group: its
+  scan enable joins a ``scan_en`` net with a free load and its scan
+  input is cut into a hop of that group, which keeps the chains within
+  their balance.
+* Each spare taken into use is renamed without its ``spare_`` prefix,
+  since every chain check and the cell report pass ``spare_`` cells by
+  name.
 * The changed nets lose their wires and are routed again, with the
-  other cells locked, as in section 12.1.
+  other cells locked, as release 1.3's change did (section 12).
 
 The spare registers' clock pins are tied, so the timer counts them as
 unclocked and their data pins as untimed. The flow's constraint check
