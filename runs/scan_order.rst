@@ -119,3 +119,60 @@ chain passes its lockup latch alone in the top.
   101,258 um of hop wire and 695 to 696 flops a chain.
 * The whole sign-off, the flat timing and the cell report were not
   run on this layout.
+
+6 Release 2.0
+=============
+
+The first form above was merged with the folded RTL, the spare groups
+and the global-route changes, and trials on that build changed it
+further. A trial of groups one branch of the tree above the leaf, and
+of leaf nets, was run on the merged build (base commit ddfc9fa, own
+openroad sessions and ``make final-top`` on 8 threads). It brought
+the wire between flops to 121,000 to 131,000 um on the estimate, with
+101 to 452 latches, but many launch flops found their own leaf full,
+and their latches clocked from nets 600 to 900 um away, so the final
+layout read 204,917 um with the latches' detours, 23 delay cells on 9
+hops and 453 more instances. It was not kept.
+
+The design review of the plan (design review 2.12) found a latch
+clocked from a leaf 1,224 um away (Y5, Y6), a head latch 0.54 ns early
+at the slow corner in the functional mode, and the ring status group
+at the ring's tail by chance (Y11). The rules of the physical design,
+section 5.2, now hold the latch's leaf within 150 um, a head latch's
+leaf 0.10 to 0.15 ns before the mean, the status group last in the
+ring by rule, and one tie for up to 8 latches. A trial that led the
+ring with the status group brought the R1 hop back (2 delay cells from
+``u_ring.ring_status[15]`` into the ring's configuration bank), since
+the shift stage taps the status group ahead of the ring delay.
+
+The release 2.0 run (run record ``release_2_0``) gave the figures
+below, from ``scripts/scan_hops.py`` on its final DEFs and the order
+step's report.
+
+.. code-block:: text
+
+   FLOW-SCAN: chains ordered along the placement by clock group, 65 group hops,
+              61 lockup latches (8 head, 51 group, 2 leaf, 0 tail), 170114 um of hops
+   Delay cells: 0 on hops, 8 on port paths
+     hop wire 173735 um over 130000 um
+
+.. table:: Release 1.3 against release 2.0
+
+   =============================== ================== ==================
+   Figure                          Release 1.3        Release 2.0
+   =============================== ================== ==================
+   Hop wire, top chains            224,576 um         173,735 um
+   Hop wire, partition chains      101,258 um         99,135 um
+   Lockup latches in top chains    0                  61 on 33 ties
+   Delay cells on top scan hops    23 on 7 hops       0
+   Delay cells on top port paths   (in the 23)        8
+   Delay cells on partition hops   10                 0
+   Chain lengths, top              711                711 to 712
+   Chain lengths, partition        695 to 696         695 to 696
+   =============================== ================== ==================
+
+The partition's chains are unchanged in their order. Its 10 delay
+cells on hops in release 1.3 were hold padding into the clutter map's
+write banks, which the write-bank delay moves, and the release 2.0
+layout left none there. The top's hop wire stays above the 130,000 um
+asked, for the cause of section 5.

@@ -88,13 +88,54 @@ groups. The four partitions then hold 82,028 instances without
 spares, which leaves 17,972 for the top within the budget of 100,000,
 against the 18,744 of the release 1.3 top.
 
-5 Not checked
+5 Not checked in the trial
+==========================
+
+The top was not taken past its clock stage in the trial, and its ring
+delay step still counted the spare registers into the mean clock
+arrival. The partition's sign-off ran the timing groups alone. No
+metal-only change was tried on a spare.
+
+6 Release 2.0
 =============
 
-The top was not taken past its clock stage, so its routing, its
-sign-off and the chip's instance count are open. Its ring delay step
-counts every scan register into the mean clock arrival and does not
-yet leave the spare registers out. The partition's sign-off ran the
-timing groups alone, so its size figures, which ``make cell-report``
-reconciles, were not read, and no whole sign-off was run. No
-metal-only change was tried on a spare.
+The design review of the plan (design review 2.12) worked release
+1.3's change onto the spares and found the group one register short
+(Y2), no spare that gives the change's 0.081 ns hold delay (Y3), an
+OAI21 weaker than the NOR2 that set the reach (Y4), and top groups on
+the VSS strap columns that placement keeps clear (Y9). Each group now
+holds four registers and a ``sg13g2_dlygate4sd3_1`` (33 cells, 520.73
+um2), the reach stays 400 um with a buffer rule for long OAI21 nets,
+and the top's groups keep off the strap columns, which takes 15 groups
+in the spine. The ring delay step leaves the spare registers out.
+
+With the spares in place the store SRAM's clock tap that leads by 0.30
+ns lay 307 to 508 um away in trials, past the reach of 300 um, and its
+write banks then took about 280 more delay cells a partition. The
+reach is 550 um in release 2.0 (physical design, section 6.1), which
+costs about 0.02 mW a partition. Trial figures, partition final DEF
+without spares and SRAMs:
+
+.. table:: Partition instances by the store SRAM's clock
+
+   =============================== ================ ================ ================
+   Figure                          Release 1.3      Spares, 300 um   Release 2.0
+   =============================== ================ ================ ================
+   Store SRAM clock                lead             write-bank delay lead
+   Delay cells                     187              466              107
+   Buffers and inverters           6,163            6,137            6,259
+   Instances, spares out           20,251           20,507           20,268
+   =============================== ================ ================ ================
+
+The release run's floorplan checks read:
+
+.. code-block:: text
+
+   PASS  spare mix      4 flop, 1 delay, 2 buf, 1 mux2, 2 aoi21, 2 oai21, 4 nand2, 4 nor2, 4 inv a group
+   PASS  spare reach    farthest cell 389.3 um from a group (u_store.u_macro_tie_low_12), reach 400 um
+   PASS  spare area     5,207 um2, 0.99% of the other cells' 526,029 um2 (limit 2%)
+   PASS  spare reach    farthest cell 395.2 um from a group (part1_input_buffer_186), reach 400 um
+   PASS  spare area     7,811 um2, 1.71% of the other cells' 456,450 um2 (limit 2%)
+
+The whole sign-off of both levels, with the spares in place, is in run
+record ``release_2_0``. No metal-only change was tried on a spare.
