@@ -166,6 +166,8 @@ flat-timing-bad:
 	    --part-netlist $(FLAT_PART_NETLIST) --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
 	    --modes func --corners slow --sdc func=tests/cases/flat_timing/no_setup_margin.sdc --lib-dir $(PLATFORM_DIR)/lib \
 	    --work $(CHECKS)/flat_timing/bad --threads $(THREADS))
+	$(call expect_fault,flat_timing_annotation,python3 scripts/flat_timing.py \
+	    --annotation tests/cases/flat_timing/annotation_bad.rpt)
 
 # ------------------------------------------------------------
 # Bench checks on bad inputs

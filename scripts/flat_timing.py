@@ -148,17 +148,36 @@ def read_paths(path):
 
 
 def read_annotation(path):
+    """Drivers that no SPEF annotates. The spare cells' outputs have no net
+    by design (physical design, section 13), so they are counted apart; any
+    other driver fails."""
     counts = {}
+    section = None
+    spares = 0
+    others = []
     for line in read_lines(path):
         match = re.match(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
-        if not match:
-            raise CheckError(f"unannotated net in {path}: {line.strip()}")
-        counts[match.group(2)] = int(match.group(1))
+        if match:
+            section = match.group(2)
+            counts[section] = int(match.group(1))
+            continue
+        pin = line.strip()
+        if section is None or not pin or " " in pin:
+            raise CheckError(f"cannot read {path}: {line.strip()}")
+        instance = pin.rsplit("/", 1)[0].rsplit("/", 1)[-1]
+        if section == "unannotated" and instance.startswith("spare_"):
+            spares += 1
+        else:
+            others.append(pin)
     if set(counts) != {"unannotated", "partially unannotated"}:
         raise CheckError(f"cannot read {path}")
-    if any(counts.values()):
-        raise CheckError(f"{path}: {counts['unannotated']} unannotated and "
-                         f"{counts['partially unannotated']} partly annotated drivers")
+    if sum(counts.values()) != spares + len(others):
+        raise CheckError(f"cannot read {path}: {sum(counts.values())} drivers counted, "
+                         f"{spares + len(others)} listed")
+    if others:
+        raise CheckError(f"{path}: {len(others)} unannotated or partly annotated drivers besides "
+                         f"the spare outputs, first {others[0]}")
+    return spares
 
 
 def group_of(pin, parts):
@@ -243,8 +262,8 @@ def read_job(work, parts, count):
         match = re.match(r"^Warning (\d+):", line)
         if match:
             warnings[match.group(1)] = warnings.get(match.group(1), 0) + 1
-    read_annotation(os.path.join(work, "annotation.rpt"))
-    result = {"warnings": warnings}
+    spare_outputs = read_annotation(os.path.join(work, "annotation.rpt"))
+    result = {"warnings": warnings, "spare_outputs": spare_outputs}
     for side, check in SIDES.items():
         result[check] = {
             "wns_ns": read_value(os.path.join(work, f"worst_{side}.rpt"), "worst slack", side),
@@ -306,6 +325,14 @@ def summary(results, inputs):
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--annotation":
+        # the annotation reader alone, for its bad case
+        try:
+            print(f"PASS flat_timing annotation: {read_annotation(sys.argv[2])} open spare outputs")
+            return 0
+        except CheckError as error:
+            print(f"FAIL flat_timing annotation: {error}")
+            return 1
     parser = argparse.ArgumentParser(description="Flat timing of the top with its partitions")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--part-netlist", required=True)
@@ -411,7 +438,9 @@ def main():
         return 2
     if failing:
         return 1
-    print(f"PASS {label}: {len(results)} modes and corners, no negative slack")
+    spares = max(result.get("spare_outputs", 0) for result in results.values())
+    print(f"PASS {label}: {len(results)} modes and corners, no negative slack, "
+          f"{spares} open spare outputs unannotated")
     return 0
 
 

@@ -16,7 +16,7 @@ proc annotate {} {
     foreach part $::parts { read_spef -path $part $::part_spef }
 }
 annotate
-report_parasitic_annotation > $out/annotation.rpt
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # constraints
 # The budget procedures measure the tree only once clock_tree_built is set, as in sign-off.
