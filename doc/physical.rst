@@ -1229,7 +1229,8 @@ their antenna values.
 The sign-off timing groups run on the final layouts, and their
 figures for the release run are in the README, section Targets and
 results. ``make flat-timing`` times the top and the four partitions
-as one netlist.
+as one netlist. It fails on any driver that the extractions leave
+unannotated but the spare cells' outputs, which have no net.
 
 10 Checks
 =========
@@ -1257,8 +1258,8 @@ The flow stops with a non-zero exit on any of the following.
   or whose lead stays more than 20 ps short of 0.30 ns (section 6.1).
 * A top scan flop left off the rebuilt chains, or a scan path that
   does not reach exactly one scan input (section 5.1).
-* A global route with a gcell edge short of real tracks, or with more
-  overflow than the level's limit (section 8.1).
+* A global route with a gcell edge short of real tracks, or with any
+  overflow, as the router's last pass reports it (section 8.1).
 * A row point more than 400 um from every spare group, or spares over
   2% of the other standard cells (section 13.2).
 * A final layout with a router marker, an antenna violation or a
