@@ -47,6 +47,9 @@ that the stage does not produce.
    release_1_3 top, ECO           ECO, GDS       +2.24        0            +0.062   \-         0      501,380
    spare_cells part               GDS            +0.80        0            +0.049   0          0      559,354
    scan_order top                 GDS            0.00         0            +0.070   9          0      502,885
+   global_route top               global route   +3.82 est.   0 est.       +0.100   0          \-     502,130
+   release_2_0 part               GDS            +1.10        0            +0.050   0          0      555,963
+   release_2_0 top                GDS            0.00         0            +0.020   0          0      514,413
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -94,4 +97,6 @@ changed nets.
    ``release_1_3.rst``             Clean build and whole sign-off of release 1.3 with the ECO top
    ``spare_cells.rst``             Spare groups at both levels: mix, reach, placement, checks
    ``scan_order.rst``              Top scan order along the placement, lockup latches, hop wire
+   ``global_route.rst``            Top's global-route overflow in the spine: cause, fix, maps
+   ``release_2_0.rst``             Clean build and whole sign-off of release 2.0, new base layout
    =============================== ==============================================================
