@@ -15,7 +15,7 @@ and figures. The releases are listed below.
    ========= =========== ==================================================================
    Release   Commit      Change
    ========= =========== ==================================================================
-   2.0       see README  New base layout: sticky-error clear in the RTL, spare cells, scan
+   2.0       ``298adec`` New base layout: sticky-error clear in the RTL, spare cells, scan
                          order along the placement, global route without overflow
    1.3       ``dbcb0a0`` Sticky-error clear as an engineering change on release 1.2's
                          routed top

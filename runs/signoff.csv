@@ -1,17 +1,17 @@
 name,figure,value
 mtd_part,bench_cell_cycles,68
-mtd_part,cell_area_um2,549066
+mtd_part,cell_area_um2,555963
 mtd_part,core_area_um2,2.52623e+06
 mtd_part,die_area_um2,3.6085e+06
 mtd_part,excepted_endpoints,0
 mtd_part,exceptions,7
-mtd_part,hold_slack_ns,0.045426
+mtd_part,hold_slack_ns,0.049896
 mtd_part,period_ns,11.347
-mtd_part,power_mw,9.08313
-mtd_part,setup_slack_ns,0.6497
+mtd_part,power_mw,9.04904
+mtd_part,setup_slack_ns,1.09513
 mtd_part,synth_cells,15237
 mtd_part,timed_endpoints,55300
-mtd_part,wire_length_um,1.23961e+06
+mtd_part,wire_length_um,1.26437e+06
 mtd_top-peak,bench_cell_cycles,68
 mtd_top-peak,bench_idle_from_ns,1.21722e+07
 mtd_top-peak,bench_idle_to_ns,1.27974e+07
@@ -19,20 +19,20 @@ mtd_top-peak,bench_peak_from_ns,1.13789e+07
 mtd_top-peak,bench_peak_to_ns,1.21305e+07
 mtd_top-peak,bench_report_latency_cycles,918
 mtd_top-peak,bench_window_side,12
-mtd_top-peak,cell_area_um2,501030
-mtd_top-peak,core_area_um2,945818
+mtd_top-peak,cell_area_um2,514413
+mtd_top-peak,core_area_um2,1.19472e+06
 mtd_top-peak,die_area_um2,1.68751e+07
-mtd_top-peak,excepted_endpoints,25574
-mtd_top-peak,exceptions,17
-mtd_top-peak,hold_slack_ns,0.06112
-mtd_top-peak,max_delays_ns,11.347
+mtd_top-peak,excepted_endpoints,25600
+mtd_top-peak,exceptions,18
+mtd_top-peak,hold_slack_ns,0.020444
+mtd_top-peak,max_delays_ns,15.847
 mtd_top-peak,period_ns,11.347
-mtd_top-peak,power_mw,40.3535
+mtd_top-peak,power_mw,40.2641
 mtd_top-peak,report_latency_margin,-102
-mtd_top-peak,setup_slack_ns,2.2538
-mtd_top-peak,synth_cells,11864
-mtd_top-peak,timed_endpoints,70601
-mtd_top-peak,wire_length_um,2.40767e+06
+mtd_top-peak,setup_slack_ns,0
+mtd_top-peak,synth_cells,11861
+mtd_top-peak,timed_endpoints,70893
+mtd_top-peak,wire_length_um,2.44088e+06
 mtd_top_eco-peak,bench_cell_cycles,68
 mtd_top_eco-peak,bench_idle_from_ns,1.21722e+07
 mtd_top_eco-peak,bench_idle_to_ns,1.27974e+07
