@@ -10,6 +10,9 @@ EQCHECK ?= eqcheck
 # Scripts outside this folder find the tools by these names.
 export GATESYN LAYPNR POPPY EQCHECK
 
+# The layout tool by the name that make files outside this folder use.
+LAYOUT_TOOL := $(LAYPNR)
+
 SYNTH_VERSION := $(shell $(GATESYN) --version)
 
 KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
