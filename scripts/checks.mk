@@ -227,7 +227,7 @@ cell-report-bad:
 .PHONY: hold-estimate hold-estimate-bad
 
 hold-estimate:
-	python3 scripts/hold_estimate.py --build $(BUILD) --tool "$(LAYPNR)" --threads $(THREADS) \
+	python3 scripts/hold_estimate.py --build $(BUILD) --tool "$(LAYOUT_TOOL)" --threads $(THREADS) \
 	    --work $(CHECKS)/hold_estimate
 
 hold-estimate-bad:
