@@ -210,7 +210,7 @@ set bit0_cell [eco_logic_driver [eco_pin_net $outcome0_reg D]]
 eco_expect $bit0_cell sg13g2_o21ai_1 "outcome bit 0"
 set bit0_value_cell [eco_driver [eco_pin_net $bit0_cell A1]]
 eco_expect $bit0_value_cell sg13g2_o21ai_1 "outcome bit 0 under a refusal"
-if {[eco_pin_net $bit0_value_cell A1] ne $core_reset_net && [eco_pin_net $bit0_value_cell A2] ne $not_request_net} {
+if {[eco_pin_net $bit0_value_cell A1] ne $core_reset_net || [eco_pin_net $bit0_value_cell A2] ne $not_request_net} {
   flow_fail "ECO: [$bit0_value_cell getName] is not (core_rst_n | ~load_request)"
 }
 set refuse_loads [eco_loads $refuse_net]
@@ -273,7 +273,7 @@ proc eco_spare_free {inst} {
 }
 
 # The nearest group to the ring's control that holds the whole mix.
-set needs [dict create flop 2 nor2 4 nand2 4 inv 4 oai21 2 mux2 1]
+set needs [dict create flop 2 nor2 4 nand2 4 inv 3 oai21 2 aoi21 2 mux2 1]
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(g[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> group kind] && [eco_spare_free $inst]} {
@@ -389,7 +389,8 @@ set idle_flag_net     [eco_net u_ring.ack_or_same_n]
 set in_flight_net     [eco_net u_ring.request_in_flight]
 set not_busy_net      [eco_net u_ring.refuse_busy_n]
 set held_net          [eco_net u_ring.request_or_deferred]
-set not_held_net      [eco_net u_ring.request_or_deferred_n]
+set not_held_net      [eco_net u_ring.refuse_reset_n]
+set request_net       [eco_net u_ring.load_request]
 set refuse_new_net    [eco_net u_ring.refuse]
 set kept_net          [eco_net u_ring.same_config_kept_n]
 set ring_en_local_net [eco_net u_ring.ring_en_local]
@@ -412,20 +413,27 @@ eco_use nand2 u_ring.req_issue_nand [list A $not_req_net B $not_issue_net Y $req
 eco_connect $req_hold_cell A $req_or_issue_net
 
 # refusal = load_request & req & ~ack_seen & ~same_config
-#         | (load_request | deferred) & ~core_rst_n
+#         | (load_request | deferred & ~ring_en) & ~core_rst_n
 eco_use nor2 u_ring.ack_same_nor [list A $ack_seen_net B $same_config_net Y $idle_flag_net]
 eco_use nor2 u_ring.in_flight_nor [list A $not_req_net B $not_request_net Y $in_flight_net]
 eco_use nand2 u_ring.refuse_busy_nand [list A $idle_flag_net B $in_flight_net Y $not_busy_net]
 eco_use nand2 u_ring.held_nand [list A $not_request_net B $deferred_low_net Y $held_net]
-eco_use inv u_ring.held_inv [list A $held_net Y $not_held_net]
+
+# A shift outranks a refusal, so the deferred request counts towards the
+# refusal only without ring_en: ~(load_request | deferred & ~ring_en).
+# The first a21oi, its other inputs on the tie, inverts ~load_request.
+eco_use aoi21 u_ring.request_aoi [list B1 $not_request_net Y $request_net]
+eco_use aoi21 u_ring.held_aoi [list A1 $deferred_net A2 $not_ring_en_net B1 $request_net Y $not_held_net]
 eco_use oai21 u_ring.refuse_oai [list A1 $not_held_net A2 $core_reset_low B1 $not_busy_net Y $refuse_new_net]
 foreach iterm $refuse_loads {
   eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $refuse_new_net
 }
 
-# A refusal in core reset writes 2 and a busy one 3, so bit 0 under a
-# refusal follows core_rst_n alone; ring_en keeps the shift term.
-eco_connect $bit0_value_cell A2 $ring_en_local_net
+# Bit 0 is 1 under a busy refusal or a completion and 0 under a
+# refusal in core reset: (core_rst_n | ~(load_request | deferred &
+# ~ring_en)) replaces (core_rst_n | ~load_request), and a shift still
+# passes, since the term is 1 under ring_en.
+eco_connect $bit0_value_cell A2 $not_held_net
 
 # deferred = ack_seen & (load_request | deferred); the mux's A0 stays on its tie
 eco_use mux2 u_ring.deferred_mux [list S $ack_seen_net A1 $held_net X $deferred_d_net]
@@ -582,6 +590,32 @@ foreach net [$block getNets] {
 }
 source [flow_require_file [flow_setting FLOW_LAYOUT_HOOKS]]
 keep_net_layers Metal1 $eco_top_layer $low_nets
+
+# The nets with upper-metal wire near the change give way last.
+set region_x1 1e12
+set region_y1 1e12
+set region_x2 -1e12
+set region_y2 -1e12
+foreach join $eco_joins {
+  lassign [eco_centre [lindex $join 1]] x y
+  set region_x1 [expr {min($region_x1, $x)}]
+  set region_y1 [expr {min($region_y1, $y)}]
+  set region_x2 [expr {max($region_x2, $x)}]
+  set region_y2 [expr {max($region_y2, $y)}]
+}
+set margin [expr {40 * [$block getDbUnitsPerMicron]}]
+set high_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $low_nets [$net getName]] >= 0 || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box xMax] >= $region_x1 - $margin && [$box xMin] <= $region_x2 + $margin
+      && [$box yMax] >= $region_y1 - $margin && [$box yMin] <= $region_y2 + $margin} {
+    lappend high_nets [$net getName]
+  }
+}
+puts "FLOW-ECO: [llength $high_nets] nets with upper-metal wire near the change give way last"
 global_route -start_incremental
 foreach net $eco_touched {
   set wire [$net getWire]
@@ -590,7 +624,7 @@ foreach net $eco_touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/7_ring_route_drc.rpt -verbose 1 -droute_end_iter 8
+detailed_route -output_drc $reports/7_ring_route_drc.rpt -verbose 1 -droute_end_iter 8 -first_nets $high_nets
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
