@@ -156,20 +156,33 @@ picture: layout-top flow/picture_cells.py flow/picture_spares.py
 	    -rd crop=0,0,$(TOP_SPINE_CROP) -rd strips=4 \
 	    > $(TOP_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture_spares.log; exit 1; }
 
-# The whole sign-off: the partition first, since the top's levels check
-# reads its verdict, then the top over the peak window, the top's power
-# over the blanked sector for the idle check, the own checks and the
-# pictures. The own checks keep going past a miss, so that every one
-# reports, and the run still ends in failure.
-# SIGNOFF_FLAGS=--record renews both levels' rows in runs/signoff.csv
-# after a change that moves the main figures.
+# The whole sign-off: the partition first, since the tops' levels
+# checks read its verdict, then release 2.0's top and the changed top of
+# release 2.1 side by side, each over the peak window and, for the idle
+# check, over the blanked sector, then the own checks, views, maps and
+# pictures of both. The own checks keep going past a miss, so that
+# every one reports, and the run still ends in failure.
+# SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a
+# change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+.PHONY: signoff-tops signoff-top-base signoff-top-eco
+
+signoff: layout eco-sources eco-synth eco-layout
 	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 signoff-tops
+	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture eco-views eco-own-checks
+
+signoff-tops: signoff-top-base signoff-top-eco
+
+signoff-top-base:
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
-	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture
+
+signoff-top-eco:
+	signoff run signoff/mtd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mtd_top_eco.toml -j $(SIGNOFF_CORES) --only power \
+	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 
 FORCE:

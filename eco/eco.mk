@@ -9,6 +9,9 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_DESIGN  := $(ECO_SRC)/design.json
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.sh model/*.py tests/cases/top_*.hex)) design.json
 
+# top cases that the patched model writes again
+ECO_TOP_CASES := top_reset_ring top_ring_deferred
+
 .PHONY: eco-sources eco-bench
 
 eco-sources: $(ECO_SRC)/done
@@ -107,3 +110,76 @@ $(ECO_FINAL)/mtd_top.gds: $(ECO_LAYOUT)/7_ring.odb $(PART_FINAL)/mtd_part.gds fl
 
 eco-plan: $(ECO_LAYOUT)/plan.done
 eco-layout: $(ECO_FINAL)/mtd_top.gds
+
+# ------------------------------------------------------------
+# Hand-off views of the changed top
+# ------------------------------------------------------------
+
+ECO_VIEWS     := $(BUILD)/mtd_top_eco/views
+ECO_SIGNOFF   := $(BUILD)/signoff/mtd_top_eco-peak
+ECO_CHECKS    := $(BUILD)/checks/eco
+ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mtd_top_$(corner).lib)
+ECO_HANDOFF   := $(ECO_VIEWS)/abstract.done $(ECO_VIEWS)/mtd_top.gds $(ECO_VIEWS)/mtd_top.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mtd_top_$(corner).spef) \
+                 $(addprefix $(ECO_VIEWS)/constraints/,$(notdir $(TOP_VIEW_SDC)))
+
+.PHONY: eco-views eco-lef-compare eco-own-checks
+
+eco-views: $(ECO_HANDOFF) eco-lef-compare
+	python3 scripts/check_clamps.py --netlist $(ECO_VIEWS)/mtd_top.v --part-ports $(PART_VIEWS)/mtd_part.v \
+	    --upf upf/mtd_top.upf --list $(ECO_VIEWS)/mtd_top.clamps.tsv
+
+$(ECO_VIEWS)/mtd_top.gds: $(ECO_FINAL)/mtd_top.gds
+	$(call view_copy,$<,$@)
+
+$(ECO_VIEWS)/mtd_top.v: $(ECO_LAYOUT)/7_ring.odb
+	$(call view_copy,$(ECO_FINAL)/mtd_top.v,$@)
+
+$(ECO_VIEWS)/mtd_top_%.spef: $(ECO_SIGNOFF)/report.json $(ECO_LAYOUT)/7_ring.odb
+	$(call signoff_spef,$(ECO_SIGNOFF),$(ECO_FINAL)/mtd_top.def,$*,$@)
+
+$(ECO_VIEWS)/constraints/%.sdc: constraints/%.sdc
+	$(call sdc_copy,$<,$@)
+
+# Each corner's timing view in a run of its own, as for the base top.
+$(ECO_VIEWS)/abstract.done: $(ECO_LAYOUT)/7_ring.odb flow/mtd_top/abstract.tcl $(TOP_NO_DRIVERS)/done \
+                            $(PART_VIEWS)/done
+	for corner in $(VIEW_CORNERS); do \
+	    $(call layout_stage,mtd_top,$(ECO_LAYOUT),none,7_ring,setup abstract,abstract_$$corner,\
+	        FLOW_SDC=$(TOP_NO_DRIVERS)/mtd_top.func.sdc FLOW_CORNER=$$corner FLOW_CLOCKS_BUILT=1 \
+	        FLOW_VIEWS=$(PART_VIEWS) FLOW_ABSTRACT_DIR=$(ECO_VIEWS)); \
+	done
+	touch $@
+
+# The change keeps the outline, pins and upper metals, so its LEF must
+# equal release 2.0's; the Liberty views are compared by their arcs in
+# the run record.
+eco-lef-compare: $(ECO_VIEWS)/abstract.done $(TOP_VIEWS)/abstract.done
+	diff $(TOP_VIEWS)/mtd_top.lef $(ECO_VIEWS)/mtd_top.lef > $(ECO_VIEWS)/lef.diff \
+	    && echo "PASS eco_lef: the changed top's LEF equals release 2.0's" \
+	    || { echo "FAIL eco_lef: the LEFs differ, see $(ECO_VIEWS)/lef.diff"; exit 1; }
+
+# ------------------------------------------------------------
+# Sign-off of the changed top and its own checks
+# ------------------------------------------------------------
+
+# The base's own checks run again on the changed top's netlist, layout
+# and sign-off runs; the RTL's four-state runs read the patched copy.
+ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) \
+    SCAN_TOP_NETLIST=$(ECO_FINAL)/mtd_top.v SCAN_TOP_REPORT=$(ECO_LAYOUT)/scan_chains.rpt \
+    HOPS_TOP_DEF=$(ECO_FINAL)/mtd_top.def XSTATE_NETLIST=$(ECO_FINAL)/mtd_top.v \
+    CLAMP_NETLIST=$(ECO_FINAL)/mtd_top.v TM2_DEF=$(ECO_FINAL)/mtd_top.def \
+    POWER_TOP_FULL=$(ECO_SIGNOFF)/power/instances.tsv \
+    POWER_TOP_IDLE=$(BUILD)/signoff/mtd_top_eco-idle/power/instances.tsv \
+    FLAT_TOP_NETLIST=$(ECO_FINAL)/mtd_top.v FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics
+
+eco-own-checks: $(ECO_SRC)/done
+	$(MAKE) check-scan-top check-scan-hops-top check-xstate-netlist check-clamps check-tm2 flat-timing \
+	    check-idle-power $(ECO_CHECK_VARS)
+	python3 scripts/check_xstate.py --test reset --design $(ECO_DESIGN) --work $(ECO_CHECKS)/xstate_rtl --threads $(THREADS)
+	python3 scripts/check_xstate.py --test standby --design $(ECO_DESIGN) --work $(ECO_CHECKS)/xstate_rtl --threads $(THREADS)
+	python3 scripts/check_views.py --lef $(ECO_VIEWS)/mtd_top.lef $(addprefix --liberty ,$(ECO_VIEW_LIBS)) \
+	    --plan doc/interface.rst --taps doc/integration.rst --signoff signoff/mtd_top_eco.toml \
+	    --report $(ECO_CHECKS)/check_views.txt
+	$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --run mtd_top=$(ECO_SIGNOFF) --run mtd_part=$(PART_SIGNOFF) \
+	    --rail VDD_MTD=VDD --out $(ECO_CHECKS)/ir_maps
