@@ -190,21 +190,38 @@ same order.
 
 A rising edge of ``ring_clk`` with ``ring_load`` at 1 and ``ring_en`` at
 0 is a load request. The request is refused when the core domain is in
-reset, or while the previous load has not finished its handshake. An
-accepted request copies the configuration bits (427:0) into a holding
-register that neither ``ring_rst_n`` nor a later ring write changes
-until the handshake is over, and the core copies the holding register
-into the shadow registers. On completion the status bits (479:428) are
-refreshed from the core. A load takes at most 12 ``ring_clk`` cycles
-when both clocks run.
+reset. An accepted request copies the configuration bits (427:0) into a
+holding register that neither ``ring_rst_n`` nor a later ring write
+changes until the handshake is over, and the core copies the holding
+register into the shadow registers. On completion the status bits
+(479:428) are refreshed from the core. A load takes at most 12
+``ring_clk`` cycles when both clocks run.
+
+A request while the previous load has not finished its handshake is
+handled differently by the two releases.
+
+* Release 2.0 refuses it as busy. A 2.0 host therefore waits the 12
+  cycles of a load after each request before it makes the next
+  (section 5.3).
+* Release 2.1 defers a request that arrives from the previous load's
+  completion until the ring has seen ``ack`` fall. The holding
+  register takes the ring at once, and the load starts when the
+  handshake is over and then takes its own 12 cycles at most. The
+  core copies the holding register only in its snapshot cycle, before
+  it raises ``ack``, so the load that is finishing is not disturbed. A
+  request while a load is in flight is refused as busy only if the
+  ring has been shifted since the holding register took it, and
+  changes nothing otherwise. The 12-cycle wait is not needed.
 
 The outcome of the last request is kept in ``load_status``. A
 ``ring_rst_n`` clears the ring, the outcome and any request that has
-not yet reached the core. A request that the core has already seen is
-completed from the holding register, so the core keeps either the
-complete old settings or the complete new ones. A core reset cancels a
-pending request and returns the shadow and active settings to their
-reset values.
+not yet reached the core, in release 2.1 a deferred request too. A
+request that the core has already seen is completed from the holding
+register, so the core keeps either the complete old settings or the
+complete new ones. A core reset cancels a pending request and returns
+the shadow and active settings to their reset values. In release 2.1 a
+deferred request that a core reset cancels gives outcome 2 (section
+5.3).
 
 5.2 Register map
 ----------------
@@ -248,48 +265,143 @@ reset. The ring itself resets to all zeros. A range extent with
 taken as empty, and its CPIs send only their pulse headers. The sticky
 bits clear at a core reset and at a completed load (section 5.3).
 
-5.3 Sticky errors
------------------
+5.3 Sticky errors and load outcomes
+-----------------------------------
 
-A load that completes with ``load_status`` 1 clears
-``rate_error``, ``beam_error`` and ``pulse_abort`` in the same core
-cycle in which the core takes the status snapshot (the snapshot cycle,
-the first core cycle in which the core sees the request). The load
-reports each bit as it stood in that cycle. An error event in the
-snapshot cycle or later sets its bit again, and the next completed load
-reports it. Every error event is reported by exactly one completed
-load, or is cleared by a core reset.
+A load that completes with ``load_status`` 1 clears ``rate_error``,
+``beam_error`` and ``pulse_abort`` in the same core cycle in which the
+core takes the status snapshot (the snapshot cycle, the first core
+cycle in which the core sees the request). The load reports each bit
+as it stood in that cycle. An error event in the snapshot cycle or
+later sets its bit again, and the next completed load reports it.
+Every error event is reported by exactly one completed load, or is
+cleared by a core reset.
 
-The table below gives the effect of each case on the three bits.
+The table below gives the effect of each case on the three bits, in
+both releases.
 
 .. table:: Sticky errors at a load
 
-   ================================================ ====================================================================
-   Case                                             Effect
-   ================================================ ====================================================================
-   Error event before the snapshot cycle            Reported by this load, then cleared
-   Error event in the snapshot cycle or later       Reported by the next completed load
-   Refused load (``load_status`` 2 or 3)            None; the request never reaches the core
-   ``ring_rst_n`` before the core sees the request  None
-   ``ring_rst_n`` after the snapshot, before the    The load does not complete; the bits of the snapshot are set again
-   load completes                                   one core cycle after ``ack`` falls, and the next completed load
-                                                    reports them
-   ``ring_rst_n`` after the load completes          The report is cleared with the ring and not given again
-   ``rst_n``, alone or with ``ring_rst_n``          The bits are cleared
-   ================================================ ====================================================================
+   ====================================================== ====================================================================
+   Case                                                   Effect
+   ====================================================== ====================================================================
+   Error event before the snapshot cycle                  Reported by this load, then cleared
+   Error event in the snapshot cycle or later             Reported by the next completed load
+   Refused load (``load_status`` 2 or 3)                  None, since the request never reaches the core
+   ``ring_rst_n`` before the core sees the request        None
+   ``ring_rst_n`` after the snapshot, before completion   The load does not complete. The bits of the snapshot are set again
+                                                          one core cycle after ``ack`` falls, and the next completed load
+                                                          reports them.
+   ``ring_rst_n`` after the load completes                The report is cleared with the ring and not given again
+   ``rst_n``, alone or with ``ring_rst_n``                The bits are cleared
+   ====================================================== ====================================================================
 
-A request refused as busy in the ring cycle in which the previous load
-completes leaves ``load_status`` at 3, while the status bits, the
-sticky bits among them, are refreshed by that completion and the core
-has cleared them. The report is then in bits 474:472 under an outcome
-of 3. A host that makes a new request only after the 12 ``ring_clk``
-cycles of a load (section 5.1) never meets this case.
+The ring sees ``ack`` through a two-stage synchronizer (``ack_seen``).
+C is the completion edge of a load, the first edge without ``ring_en``
+at which ``req`` and ``ack_seen`` are both 1, and F is the first later
+edge with ``ack_seen`` at 0. The window is C and the edges between C
+and F. A load is in flight from the edge at which ``req`` rises until
+``ack_seen`` rises. The table below gives the outcome of a request or
+reset from C to F, and of a request in flight, in both releases. A
+dash means that ``load_status`` is not written and keeps its value.
 
-Note that a host which resets the ring after a completed load and
-before reading it loses that load's report, as it loses every other
-field of the ring. The cycle order, and the record through which the
-core learns that the ring took its snapshot, are in the specification,
-section 3.7.1.
+.. table:: Requests and resets from a load's completion to the fall of ``ack_seen``
+
+   ==== ==================================== ======= ====================================== ======= ==========================================
+   Case Request or reset                     2.0     Effect in release 2.0                  2.1     Effect in release 2.1
+   ==== ==================================== ======= ====================================== ======= ==========================================
+   1    Request at C                         3       Not applied. The status bits hold the  1       Deferred. The holding register takes the
+                                                     completed load's report, which the             ring at C, the status bits hold the
+                                                     core has cleared.                              completed load's report, and the request's
+                                                                                                    load starts at F.
+   2    Request after C, before F            3       As case 1, the 3 replaces the 1        \-      As case 1, the 1 written at C stands
+   3    Second request after C, before F     3       Not applied                            \-      The holding register takes the ring again,
+                                                                                                    and the later configuration is loaded. A
+                                                                                                    request at F while one is deferred is
+                                                                                                    taken in the same way.
+   4    Request at F, none deferred          \-      Accepted. The 1 and the report of C    \-      As release 2.0
+                                                     stand until the next completion
+                                                     replaces them.
+   5    Request in flight, ring not shifted  3       Not a load of its own. The load in     \-      No new load. The load in flight applies
+        since its holding register took it           flight applies the same                        this configuration, and its completion
+                                                     configuration, and its completion              writes 1.
+                                                     writes 1 over the 3.
+   6    Request in flight, ring shifted      3       Not applied. The completion of the     3       As release 2.0
+        since                                        load in flight writes 1 over the 3.
+   7    ``ring_rst_n`` in the window after   0       The request was refused. The ring is   0       The ring and the deferred request are
+        a request                                    cleared with the report, and no load           cleared with the report, and no load
+                                                     starts.                                        starts.
+   8    ``rst_n`` in the window after a      3       The 3 written at the request stands    2       The 2 is written at the first ring edge of
+        request                                      over the report.                               the reset, over the report, and the request
+                                                                                                    never reaches the core. A shift at that
+                                                                                                    edge takes priority, and the request is
+                                                                                                    then dropped without an outcome.
+   9    ``ring_rst_n`` in the window, no     0       The report is cleared with the ring    0       As release 2.0
+        request                                      and not given again.
+   10   ``rst_n`` in the window, no request  \-      The 1 and the report stand             \-      As release 2.0
+   ==== ==================================== ======= ====================================== ======= ==========================================
+
+A core reset clears the sticky bits, the settings and the handshake in
+cases 8 and 10, and cancels a load in flight without an outcome, in
+both releases. Release 2.0 breaks the first rule below in cases 1 to
+3, where the completed load's report, with the sticky bits that the
+core has cleared, stands in the ring under an outcome of 3. A 2.0 host
+that makes a new request only after the 12 ``ring_clk`` cycles of a
+load (section 5.1) never meets these cases.
+
+Release 2.1 keeps the three rules below whenever a request falls
+during a load's handshake. They assume a host that reads and writes
+the ring in whole turns of 480 shifts at consecutive edges and makes
+its requests between turns, so that a turn ends with the ring holding
+exactly what the host shifted in.
+
+1. An outcome of 3 means that the request was not applied. The status
+   bits under it hold a report that the host has read before under
+   outcome 1, or what the host shifted in.
+2. An outcome of 1 read after a request means that the request's
+   configuration was applied or is taken as the next load. The status
+   bits under it hold a report that the host has not read before.
+3. Every error event is reported under outcome 1 by exactly one
+   completed load, or is cleared by a core reset.
+
+Rule 1 holds because release 2.1 writes 3 only while a load is in
+flight and the ring has been shifted since its holding register took
+it (case 6). No completion falls at that edge, and the shift was a
+whole turn, so the status bits are those that the host shifted in.
+
+Rule 2 holds because 1 is written only at a completion, and a
+completion needs an edge without ``ring_en``, so it never falls inside
+a turn. A turn therefore shows either what the host shifted in with
+the turn before, or the report of a completion that came after that
+turn. A request that meets the completion of the load before it
+(cases 1 to 3) becomes the next load, and a request in case 5 asks
+for the load that is already on its way. With both clocks running, a
+load is in flight for far less than a turn, so such a host meets case
+6 only when the core clock stops for a turn or more. A host that then
+reads only after the completion finds outcome 1 over its refused
+request, as in release 2.0.
+
+Rule 3 holds because the core side is as in release 2.0. Each snapshot
+clears the bits that it reports and each completion places one
+snapshot in the ring. A deferred load starts only after the ring has
+seen ``ack`` fall, so its snapshot also holds any bits that the core
+set again for a snapshot that the ring did not take.
+
+A report in the ring can still be replaced before the host reads it.
+A ``ring_rst_n`` clears it with the rest of the ring (cases 7 and 9),
+so a host which resets the ring after a completed load and before
+reading it loses that load's report, as it loses every other field of
+the ring. Outcome 2 of a core reset can stand over an unread report
+(case 8), whose bits the core reset clears anyway. A host that makes a
+new request without reading the ring leaves the older report under
+outcome 1, and the next completion replaces it with its own (cases 1
+to 4). A turn that starts before the completion reads back the outcome
+that the host shifted in, so a host that needs every report reads
+until it sees outcome 1 before it requests again.
+
+The cycle order, the record through which the core learns that the
+ring took its snapshot, and the ring side of a deferred request are in
+the specification, sections 3.7.1 and 3.7.2.
 
 6 Partition ports
 =================

@@ -1540,11 +1540,12 @@ grid. A spare is taken into use as follows.
   scan enable joins a ``scan_en`` net with a free load and its scan
   input is cut into a hop of that group, which keeps the chains within
   their balance.
-* Each spare taken into use is renamed without its ``spare_`` prefix,
-  since every chain check and the cell report pass ``spare_`` cells by
-  name.
-* The changed nets lose their wires and are routed again, with the
-  other cells locked, as release 1.3's change did (section 12).
+* Each spare taken into use keeps its name, since sign-off's frozen
+  check counts a renamed cell as one removed and one added. The change
+  lists the net or register that each used spare makes (section 14.1).
+  The cell report still counts a used spare as a spare.
+* The changed nets lose their wires and are routed again on the lower
+  metals, with every other net held (section 14.6).
 
 The spare registers' clock pins are tied, so the timer counts them as
 unclocked and their data pins as untimed. The flow's constraint check
@@ -1570,3 +1571,218 @@ spare flop on a chain, the farthest standard cell within the reach,
 and the area within 2%. ``make check-floorplan-bad`` runs the spare
 checks alone on a layout that breaks each of them
 (``tests/cases/spares_bad``) and passes only if they fail there.
+
+14 Release 2.1 change
+=====================
+
+Release 2.1 makes the deferred load request of the specification
+(section 3.7.2) on the release 2.0 top in metal alone. No cell is
+added, removed, moved or resized. The new logic of ``u_ring`` is
+mapped onto spares of one group, their inputs leave the ties for the
+nets of the change, and only the nets whose pins changed are routed
+again, on Metal1 to Metal3. The step is ``flow/mtd_top/ring_eco.tcl``,
+which ``make eco-layout`` runs on a copy of release 2.0's routed
+database (``build/mtd_top/final/mtd_top.odb``) after rebuilding it.
+
+14.1 Logic on the spares
+------------------------
+
+The patched RTL adds two registers and the terms below to ``u_ring``.
+Each is written with the cells of the mix of section 13.1, from nets
+that the start already holds: the enable of the holding clock gate
+(``capture`` before the change, the accept term), ``~load_request``
+from that gate's driver, ``ack_seen`` behind its hold delay, ``req``,
+``~ring_en`` from the ring's own inverter, and a copy of the core reset
+below Metal4.
+
+.. table:: New terms of u_ring
+
+   ================================= ==============================================================
+   Net or register                   Function
+   ================================= ==============================================================
+   ``capture_blocked``               ``~((~req | ack_seen) & core_rst_n)``, the accept gate's idle input
+   ``req_or_issue``                  ``req | deferred & ~ack_seen``, in place of ``req`` at req's hold term
+   ``refuse``                        ``load_request & req & ~ack_seen & ~same_config``
+                                     ``| (load_request | deferred & ~ring_en) & ~core_rst_n``
+   ``refuse_reset_n``                ``~(load_request | deferred & ~ring_en)``, outcome bit 0's value
+   ``deferred_next``                 ``ack_seen & (load_request | deferred)``
+   ``same_config_next``              ``(capture | same_config) & ~ring_en``
+   ``u_ring.deferred``               Register, ring clock, ring reset
+   ``u_ring.same_config``            Register, ring clock, ring reset
+   ================================= ==============================================================
+
+The group nearest to ``u_ring.req`` that holds the whole need is found
+by query. It is ``g02``, 72 um north of ``u_ring.req`` at the spine's
+south rows, and the change uses 18 of its 33 cells. A used spare keeps
+its name, because sign-off's frozen check knows a cell by its name and
+counts a renamed cell as one removed and one added, so
+``7_ring_spares.rpt`` pairs each spare with the net or register of the
+patched netlist that it makes. Equivalence matches the two registers
+to ``u_ring.deferred`` and ``u_ring.same_config`` of the resynthesized
+RTL by their function. The table gives the mapping of the trial on
+release 2.0's build (section 14.6).
+
+.. table:: Spares taken into use
+
+   ====================== ========================= ================== =================
+   Spare                  Makes                     Master             Place (um)
+   ====================== ========================= ================== =================
+   ``spare_g02_flop_0``   ``u_ring.deferred``       ``sdfrbp_1``       1490.40, 149.31
+   ``spare_g02_flop_1``   ``u_ring.same_config``    ``sdfrbp_1``       1510.56, 149.31
+   ``spare_g02_inv_0``    ``ring_en_local``         ``inv_1``          1483.92, 160.65
+   ``spare_g02_inv_1``    ``req_n``                 ``inv_1``          1485.36, 160.65
+   ``spare_g02_inv_2``    ``ack_seen_n``            ``inv_1``          1486.80, 160.65
+   ``spare_g02_oai21_0``  ``capture_blocked``       ``o21ai_1``        1501.68, 156.87
+   ``spare_g02_oai21_1``  ``refuse``                ``o21ai_1``        1506.00, 156.87
+   ``spare_g02_aoi21_0``  ``load_request``          ``a21oi_1``        1494.96, 156.87
+   ``spare_g02_aoi21_1``  ``refuse_reset_n``        ``a21oi_1``        1499.28, 156.87
+   ``spare_g02_nand2_0``  ``issue_n``               ``nand2_1``        1508.16, 156.87
+   ``spare_g02_nand2_1``  ``req_or_issue``          ``nand2_1``        1510.08, 156.87
+   ``spare_g02_nand2_2``  ``refuse_busy_n``         ``nand2_1``        1513.92, 156.87
+   ``spare_g02_nand2_3``  ``request_or_deferred``   ``nand2_1``        1515.84, 156.87
+   ``spare_g02_nor2_0``   ``ack_or_same_n``         ``nor2_1``         1517.76, 156.87
+   ``spare_g02_nor2_1``   ``request_in_flight``     ``nor2_1``         1519.68, 156.87
+   ``spare_g02_nor2_2``   ``same_config_kept_n``    ``nor2_1``         1480.32, 160.65
+   ``spare_g02_nor2_3``   ``same_config_next``      ``nor2_1``         1482.24, 160.65
+   ``spare_g02_mux2_0``   ``deferred_next``         ``mux2_1``         1491.36, 156.87
+   ====================== ========================= ================== =================
+
+The mux takes ``deferred_next`` with its ``A0`` left on the tie, and
+the first a21oi inverts ``~load_request`` with ``A1`` and ``A2`` left
+on the tie. ``ring_en`` itself arrives on a wire over Metal5, so a
+spare inverter makes it again from the ring's own complement, and the
+core reset is taken from the copy nearest to the group whose wire stays
+below Metal4. One inverter, both buffers, the delay cell, the last two
+registers and the ties stay spare.
+
+14.2 Nets cut and joined
+------------------------
+
+Five pins of the start change their net: the accept gate's idle input
+(``capture_blocked``), req's hold term (``req_or_issue``), the two
+loads of the old refusal net (``refuse``), and outcome bit 0's value
+term (``refuse_reset_n``). The old refusal cell and the old idle cell
+keep driving, with no load. Each new join is measured from the nearest
+pin that was on its net before, since the new wire leaves the net
+there. The farthest is 92.9 um, from ``~load_request`` to the
+``request_in_flight`` NOR, well inside the reach of 400 um, so no
+OAI21 drives more than 350 um and no spare buffer is used. No net
+exceeds 8 loads: ``ack_seen`` behind its delay cell reaches 8 and
+``~ring_en`` 7. The step fails on a join beyond the reach or a net
+over the limit, and lists every join in ``7_ring_nets.rpt``.
+
+14.3 Clock, reset and scan
+--------------------------
+
+``req`` and the outcome bits are clocked from the ring's port leaves,
+about 0.5 ns after the ring clock's own leaf. A first plan put the two
+registers on the outcome's port leaf, and the estimate then missed
+hold by 0.059 ns at the fast corner from the ring reset synchronizer
+into ``same_config``. The registers therefore join the ring clock's own
+leaf, ``clknet_leaf_0__2301_``, which clocks the ring reset
+synchronizer and the holding gate and then holds 7 sinks, and paths
+from them into the later port leaves gain the skew. Their reset is the
+ring reset net of outcome bit 1, and their scan enable the nearest
+copy of ``scan_en`` with room for two loads.
+
+Both registers join top chain 7 in the hop that enters the ring reset
+synchronizer's first stage from ``u_ring.snapshot_taken``: the hop
+becomes ``snapshot_taken``, ``deferred``, ``same_config``, the
+synchronizer. The launch of that hop is on a port leaf and its capture
+on the ring's own leaf, so its hold only gains, and the two new hops
+share one leaf. Chain 7 grows from 712 to 714 registers and the chains
+of the chip span 695 to 714, within 3% where 5% is allowed. The step
+writes the changed top's ``scan_chains.rpt``, which the scan shift
+check reads.
+
+14.4 Timing plan
+----------------
+
+Before anything is routed, the plan run (``make eco-plan``) times the
+edit in every mode at both corners, one corner a run as sign-off loads
+it, on the start's own extraction scaled as sign-off scales it. The
+new nets get the capacitance of their pin box at 0.2 fF/um. The table
+gives the worst slack of the whole top and the worst through the new
+nets (``deferred``, ``same_config``, ``refuse``, ``req_or_issue``,
+``capture_blocked``, ``deferred_next``, ``same_config_next``) in the
+trial on release 2.0's build. Setup of 0.000 ns in the test modes is
+the head lockup latch's borrow of release 2.0 (section 5.1).
+
+.. table:: Plan estimate of slack (ns)
+
+   ======== ====== ============= ============= ============ ============
+   Mode     Corner Setup, top    Setup, change Hold, top    Hold, change
+   ======== ====== ============= ============= ============ ============
+   func     slow   +3.233        +13.418       +0.285       +0.455
+   func     fast   +4.194        +16.660       +0.032       +0.166
+   standby  slow   +3.233        +13.418       +0.285       +0.455
+   standby  fast   +4.194        +16.660       +0.032       +0.166
+   shift    slow   0.000         +23.930       +0.285       +0.455
+   shift    fast   +1.927        +26.569       +0.032       +0.166
+   capture  slow   0.000         +23.930       +0.285       +0.455
+   capture  fast   +1.927        +26.569       +0.032       +0.166
+   ======== ====== ============= ============= ============ ============
+
+The worst hold through the change is +0.166 ns at the fast corner,
+against the top's +0.032 ns on the same extraction, so no path of the
+change needs the group's delay cell, and it stays spare. The step
+fails on a negative slack of the routed result (section 14.6).
+
+14.5 Masks
+----------
+
+The change draws on Metal1, Via1, Metal2, Via2 and Metal3 alone. Every
+layer of the cells (the wells, Activ, GatPoly, Cont and the cells' own
+Metal1) stays, with fill, as does every shape on Via3, Metal4, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Via3 and Metal4 are
+held as well as the required upper masks: the new nets are short and
+lie in one group's rows, and no net that the change touches had wire
+above Metal3 in the start. A release 2.1 part therefore needs five new
+masks. The frozen check of sign-off holds the eight upper layers, and
+the step fails on any shape changed above Metal3.
+
+14.6 Route
+----------
+
+The route of a metal-only change must not move the wires of other
+nets, which an incremental route does where a new pin is hard to
+reach. The step therefore routes in this order.
+
+1. The shapes of every net are recorded.
+2. Every net that the change does not touch is held with dont_touch,
+   and every net whose wire stays below Metal4 is kept on Metal1 to
+   Metal3 (``keep_net_layers``, a hook of ``tools/``). Nets with wire
+   above Metal3 whose pins lie within 40 um of the change give way
+   last.
+3. The touched nets lose their wires, global routing updates them, and
+   the detailed router routes them, at most 8 iterations.
+4. The step compares every net's shapes with the record, lists the
+   changed and moved nets with their layers in ``7_ring_route.rpt``,
+   and fails on a changed shape above Metal3, a router marker, an
+   antenna violation or a wiring fault.
+5. The dont_touch flags are given back, the database, DEF and netlist
+   are written, and the GDS is streamed again. Fill is not touched.
+
+The bound on ``nets_rerouted`` is derived from the plan and the
+trials before the release run: the 38 nets whose pins change (20 of
+the start and 18 new) and up to 8 held nets that the router may still
+move on Metal1 to Metal3 to reach a pin of the group, the most that a
+trial with held nets moved. The goal is therefore 46.
+
+Three trials on release 2.0's build set the order above. Without held
+nets the router moved 4 to 44 other nets, some on Metal4 and Metal5,
+and a whole-net reroute of ``ring_en`` and the core reset's copy took
+Metal5 shapes with it. With the layer range set in the detailed router
+itself, every wire above Metal3 was dropped and 9,494 nets were routed
+again. The step as it stands changes 38 nets and moves 5 (shadow bit
+109, ring status bit 46 and three buffer nets), all on Metal1 to
+Metal3, with 0 markers, antennas or wiring faults, and sign-off's
+frozen check passes with 43 nets rerouted.
+
+14.7 Results
+------------
+
+The release 2.1 run (``runs/release_2_1.rst``) gives the figures of
+the change against its plan. Its timing table is the step's own,
+``final_slack.rpt``, on its own extraction scaled as sign-off scales
+it, and sign-off's figures of the changed top stand beside it.

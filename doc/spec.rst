@@ -284,27 +284,31 @@ A load request in the ring domain copies the configuration bits into
 the holding register and raises ``req``. The core side synchronizes
 ``req`` in two stages, copies the holding register into the shadow
 registers with the status snapshot into its status register, and
-raises ``ack``. The ring side synchronizes ``ack``, captures the
-status snapshot into the ring and the outcome into ``load_status``,
-and drops ``req``; the core then drops ``ack``. A new request is
-refused until both ``req`` and the synchronized ``ack`` are 0. The
+raises ``ack``. The ring side synchronizes ``ack`` in two stages
+(``ack_seen``), captures the status snapshot into the ring and the
+outcome into ``load_status``, and drops ``req``. The core then drops
+``ack``. In release 2.0 a new request is refused until both ``req``
+and ``ack_seen`` are 0. Release 2.1 takes a request while ``ack_seen``
+is 1 and starts its load when ``ack_seen`` falls (section 3.7.2). The
 holding register and the status snapshot are held steady by the
-handshake, so they cross as qualified data.
+handshake, so they cross as qualified data. The core copies the
+holding register only in its snapshot cycle, before it raises ``ack``.
 
 ``ring_rst_n`` clears ``req`` but neither the holding register nor the
 ``ack`` synchronizer, which are reset by the core reset only, nor the
-snapshot record of section 3.7.1. A core
-reset, seen in the ring domain through ``mtd_reset_sync``, clears
-``req`` and refuses new requests while it lasts.
+snapshot record of section 3.7.1. In release 2.1 it also clears the
+two registers of section 3.7.2. A core reset, seen in the ring domain
+through ``mtd_reset_sync``, clears ``req`` and refuses new requests
+while it lasts.
 
 The ring side completes a load only in a cycle without ``ring_en``, so
-a shift never meets the status capture. When a refused request meets
-the completion of the previous one, the status bits are refreshed and
-``load_status`` shows the refusal, which is the outcome of the last
-request. The status fields come from the third isolation register of
-each partition, ``isolated`` is the isolation register or the
-synchronized power-good at 0, and ``power_good`` is the synchronized
-power-good.
+a shift never meets the status capture. In release 2.0, when a refused
+request meets the completion of the previous one, the status bits are
+refreshed and ``load_status`` shows the refusal, which is the outcome
+of the last request. Release 2.1 defers such a request instead. The
+status fields come from the third isolation register of each
+partition, ``isolated`` is the isolation register or the synchronized
+power-good at 0, and ``power_good`` is the synchronized power-good.
 
 3.7.1 Sticky error clear
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,8 +316,8 @@ power-good.
 A completed load that applies clears ``rate_error``, ``beam_error``
 and ``pulse_abort``, as a core reset does, so the host can clear a
 transient input error without the core reset's restart of every
-partition's clear sweep and map learning. The order of one load is given below in the cycles of each
-domain, counted as in section 3.7.
+partition's clear sweep and map learning. The order of one load is
+given below in the cycles of each domain, counted as in section 3.7.
 
 .. table:: Load order with the sticky-error clear
 
@@ -326,9 +330,10 @@ domain, counted as in section 3.7.
    ring     completion (``ack`` seen, no      status into the ring, ``load_status`` 1, ``req`` falls,
             ``ring_en``)                      ``snapshot_taken`` rises
    core     A (``req`` seen at 0)             ``ack`` falls
-   core     A+1                               ``report_wait`` falls; if the synchronized ``snapshot_taken`` is 0,
-                                              each bit that the snapshot holds is set again
-   ring     first with ``ack`` seen at 0      ``snapshot_taken`` falls; a new request may be accepted
+   core     A+1                               ``report_wait`` falls, and if the synchronized ``snapshot_taken``
+                                              is 0, each bit that the snapshot holds is set again
+   ring     first with ``ack`` seen at 0      ``snapshot_taken`` falls, a new request may be accepted, and in
+                                              release 2.1 a deferred request is issued
    ======== ================================= ==================================================================
 
 The snapshot holds every error event up to cycle S-1, and an event in
@@ -338,21 +343,23 @@ is reported by exactly one completed load or cleared by a core reset.
 the ring has seen ``ack`` fall, and both cross through two-stage
 synchronizers, so the core reads the record settled in cycle A+1. This
 holds while the record reaches its synchronizer less than half a core
-period after the request's fall reaches its own; the crossing's limit
+period after the request's fall reaches its own. The crossing's limit
 of one core period does not bound that skew, so the constraints hold
 the record's path to 4.5 ns, which sign-off times in the functional
 modes.
 
-A refused load never reaches the core and clears nothing. Where a
-busy refusal meets a completion, ``load_status`` shows the refusal
-(section 3.7) and the sticky bits of the completed load stand in the
-ring under it. A ring reset
+A refused load never reaches the core and clears nothing. In release
+2.0, where a busy refusal meets a completion, ``load_status`` shows
+the refusal (section 3.7) and the sticky bits of the completed load
+stand in the ring under it. In release 2.1 that request is deferred
+and the completion's outcome 1 stands over the report. A ring reset
 before the core has seen ``req`` leaves the bits alone. A ring reset
-after the snapshot and before completion drops ``req``, the record stays
-at 0, and the bits that the snapshot held are set again in cycle A+1.
-A ring reset after completion clears the ring's copy of the report but
-not the record, so the bits are not reported a second time. A core
-reset clears the bits, the snapshot, the record and the handshake.
+after the snapshot and before completion drops ``req``, the record
+stays at 0, and the bits that the snapshot held are set again in cycle
+A+1. A ring reset after completion clears the ring's copy of the
+report but not the record, so the bits are not reported a second
+time. A core reset clears the bits, the snapshot, the record and the
+handshake.
 
 The clear uses the four registers below. They are scan flops on the
 chains like every other register of the top.
@@ -362,12 +369,107 @@ chains like every other register of the top.
    ==================================== ========== ====================== ==============================================
    Register                             Clock      Reset                  Reason
    ==================================== ========== ====================== ==============================================
-   ``u_ring.snapshot_taken``            ring_clk   core reset, ring side  Record that the ring took the snapshot; a ring
-                                                                          reset must not clear it
+   ``u_ring.snapshot_taken``            ring_clk   core reset, ring side  Record that the ring took the snapshot, which
+                                                                          a ring reset must not clear
    ``u_config.u_taken_sync`` (2 stages) clk        core reset             Synchronizer of the record into the core
    ``u_config.report_wait``             clk        core reset             Snapshot whose report is still open, from
                                                                           cycle S to cycle A+1
    ==================================== ========== ====================== ==============================================
+
+3.7.2 Deferred load request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 takes a request that arrives while the ring still sees the
+previous load's ``ack``, instead of refusing it as busy. Such a
+request is deferred. The holding register takes the ring at once,
+because the core copied it in cycle S, before ``ack`` rose, and copies
+it again only in the snapshot cycle of the next load. ``req`` rises at
+the first edge with ``ack_seen`` at 0, the edge at which
+``snapshot_taken`` falls and at which release 2.0 could first accept a
+new request. The deferred load then runs and completes as any other,
+with outcome 1 and its own report.
+
+The table below gives the action of the ring side at a rising edge of
+``ring_clk`` in each state of the handshake. A request is an edge with
+``ring_load`` at 1 and ``ring_en`` at 0, and the holding register takes
+no request while either reset is asserted.
+
+.. table:: Ring side of a load request
+
+   ===================================================== =========================== ==================================================
+   State at the edge                                     Release 2.0                 Release 2.1
+   ===================================================== =========================== ==================================================
+   Request, ``req`` 0, ``ack_seen`` 0                    Accepted, ``holding`` takes As release 2.0
+                                                         the ring, ``req`` rises
+   Request, ``ack_seen`` 1                               Refused, ``load_status`` 3  Deferred, ``holding`` takes the ring, ``deferred``
+                                                                                     rises or stays, ``load_status`` not written
+   ``deferred`` 1, ``ack_seen`` 0                        \-                          Issued, ``req`` rises, ``deferred`` falls
+   Request, ``req`` 1, ``ack_seen`` 0, ``same_config`` 1 Refused, ``load_status`` 3  No action
+   Request, ``req`` 1, ``ack_seen`` 0, ``same_config`` 0 Refused, ``load_status`` 3  Refused, ``load_status`` 3
+   Request in core reset                                 Refused, ``load_status`` 2  Refused, ``load_status`` 2
+   ``deferred`` 1 in core reset                          \-                          Refused, ``load_status`` 2, ``deferred`` falls
+   Ring reset                                            ``req`` and the ring        ``req``, the ring, ``deferred`` and
+                                                         cleared                     ``same_config`` cleared
+   ===================================================== =========================== ==================================================
+
+With ``ring_en`` at 0, ``ack_seen`` at 1 marks the completion edge,
+an edge after it before the ring has seen ``ack`` fall, or an edge
+after a ring reset that cut a load whose ``ack`` is still high
+(below). In the completion edge the completion writes outcome 1 while
+the holding register takes the deferred request's ring, and the
+deferred request writes no outcome of its own. A second request while
+one is deferred takes the ring again, and the later configuration
+replaces the earlier one. A request at the edge of the issue is also
+taken, so its configuration is the one loaded. ``deferred`` is set at
+an edge with ``ack_seen`` at 1 and either a request or ``deferred``
+already set, and cleared at every other edge.
+
+``same_config`` is set at every edge at which the holding register
+takes the ring and cleared at every shift. While it is 1 the ring
+holds exactly the configuration in flight, so a request asks for the
+load already on its way and is neither refused nor loaded a second
+time.
+
+Writes to ``load_status`` take the priority below, in both releases:
+a shift, a busy refusal (3), a reset refusal (2), and a completion (1).
+In release 2.1 a busy refusal needs ``ack_seen`` at 0 and a completion
+needs it at 1, so the two never meet.
+
+A core reset clears ``ack_seen`` at once. At its first ring edge a
+deferred request therefore gives outcome 2, and ``deferred`` falls. A
+shift at that edge takes priority, and the request is then dropped
+without an outcome, as a core reset drops a load in flight. A ring
+reset clears ``deferred`` with the ring. The holding register may keep
+the deferred configuration, but no ``req`` rises for it and the next
+accepted request overwrites it. After a ring reset that cut a load
+after its snapshot, ``ack_seen`` can still be 1 when the ring reset is
+released, and a request is then deferred in the same way. Its load is
+issued when ``ack_seen`` falls, so its snapshot follows cycle A+1 of
+the cut load and reports the bits set again there.
+
+The outcomes that the host sees in each case, and the rules that they
+keep, are given in the interface document, section 5.3. The change
+adds the two registers below.
+
+.. table:: Registers of the deferred request
+
+   ========================= ========== ================ ======================================================
+   Register                  Clock      Reset            Reason
+   ========================= ========== ================ ======================================================
+   ``u_ring.deferred``       ring_clk   ring reset only  Request taken while ``ack_seen`` is 1 and not yet
+                                                         issued. The core reset does not clear it, so that it
+                                                         gives outcome 2 at the reset's first ring edge.
+   ``u_ring.same_config``    ring_clk   ring reset only  Ring not shifted since the holding register took it.
+                                                         It is read only while ``req`` is 1, and after a core
+                                                         reset ``req`` rises only with a new capture, which
+                                                         reloads the holding register from the ring.
+   ========================= ========== ================ ======================================================
+
+Both registers are spare scan flops of the top, each joined to the
+nearest chain of the top, so they shift and are tested like every
+other register of the top. Release 2.1 is made as a metal-only change
+on the release 2.0 top, which the physical design, section 14,
+describes.
 
 3.8 Power control
 -----------------
@@ -431,7 +533,7 @@ below.
    ============================================== ==== ======== ========================================================
    ``u_ring.u_gate_ring``                         428  ring_clk ``ring_en``: ring bits 427:0 shift
    ``u_ring.u_gate_ring_status``                  50   ring_clk ``ring_en`` or load completion: ring bits 479:430
-   ``u_ring.u_gate_holding``                      428  ring_clk Accepted load request
+   ``u_ring.u_gate_holding``                      428  ring_clk Load request accepted, or deferred in release 2.1
    ``u_config.u_gate_shadow``                     428  clk      Copy of the holding register
    ``u_config.u_gate_status``                     45   clk      Copy of the holding register: status snapshot
    ``u_config.u_gate_active``                     429  clk      Pulse 0 of a CPI: active settings and extent change flag

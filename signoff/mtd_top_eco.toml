@@ -157,7 +157,7 @@ layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2",
 except = ["spare_g02_flop_0", "spare_g02_flop_1"]
 reason = "the two spare registers of the change join the ring clock's leaf of the ring reset synchronizer"
 
-# goals of the change, derived in physical design section 14.4
+# goals of the change, derived in physical design section 14.6
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -176,4 +176,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 45
+max    = 46
