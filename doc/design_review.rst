@@ -517,3 +517,78 @@ the partition, and every cell lies within 400 um of a group (393.5 and
                  congestion report is older than its global route log and
                  lists the 12 edges and 16 tracks of an earlier run
    ==== ======== ========================================================== ========================================================== ==============================
+
+2.13 Review of the release 2.1 change
+-------------------------------------
+
+The release 2.1 change was read against the requirements with its RTL
+patch, the specification (sections 3.7 to 3.7.2), the interface
+(sections 5.1 to 5.3), the physical design (sections 13 and 14),
+``ring_eco.tcl`` and the reports of its trial at commit ``139c9ee``.
+Its cases were worked cycle by cycle, in a throwaway bench of the
+patched ring and core sides, by a SAT proof of the spare cells against
+the patched RTL and by ``scan_hops.py`` on the routed DEF. No layout
+flow, sign-off run, equivalence run or run of the patched testbench
+was made. The findings are listed below.
+
+.. table:: Review of the release 2.1 change
+
+   ==== ========================================================== ======== ========================================================== ==============================
+   ID   Failing case                                               Severity Fix or reason                                              Cover
+   ==== ========================================================== ======== ========================================================== ==============================
+   F1   ``scan_hops.py``, which the changed top's own checks run   medium   The chain and spare checks read the change's list of used  ``check-scan-hops-top`` on the
+        as ``check-scan-hops-top``, fails on the trial's routed             spares (``7_ring_spares.rpt``), hold each listed flop to   release 2.1 DEF, and a bad
+        DEF with 2 spare flops on chains (``spare_g02_flop_0`` and          exactly one chain and every other spare off the chains.    case with a listed spare left
+        ``spare_g02_flop_1`` on chain 7). The used spares keep              The pending entry gives the changed top's hop wire         off its chain
+        their names for the frozen check, and the check knows a
+        spare by its name alone (Y12). The base top fails on hop
+        wire only, which the pending list carries (173,735 um,
+        173,836 um after the change)
+   F2   Physical design 14.3 says that paths from the two          low      Section 14.3 states the loss and names ``hold6603`` as     Hold through the change at the
+        registers into the later port leaves gain the skew. For             the cell that the margin rests on. The step's failure on   fast corner in the four modes,
+        hold they lose it. ``deferred`` launches at 0.84 ns on              a negative routed slack stays the guard                    release run
+        ``clknet_leaf_0__2301_`` and ``req`` captures at 1.33 ns
+        on its port leaf, so the worst hold through the change
+        (+0.16 ns at the fast corner in every mode) rests on
+        release 2.0's ``hold6603`` (0.24 ns) at req's D and
+        would miss by about 0.08 ns without it
+   F3   Interface 5.1 says that the holding register is not        low      Interface 5.1 says that the holding register stays still   The bench's check that the
+        changed until the handshake is over, and the core's                 from the rise of ``req`` until ``ack`` rises, and that     holding register is still from
+        comment says that it stays still while the request is               the copy (``req`` seen with ``ack`` at 0) qualifies the    the rise of ``req`` to the
+        high. A request at C rewrites it on the edge at which               crossing. The core's comment stays with the frozen RTL     core's copy
+        ``req`` falls, about two core cycles before the core sees
+        the fall, and while ``ack`` is high. This is safe only
+        because the core copies with ``ack`` at 0
+   F4   Physical design 14.6 derives the rerouted-net bound from   low      The count is corrected. The total of 38 and the goal of    Documents against the release
+        20 start nets and 18 new ones. The trial's route report             46 stand                                                   run's route report
+        lists 19 of each, with ``deferred_n`` and
+        ``ring_en_local`` among the new nets beside the 18 spares
+   ==== ========================================================== ======== ========================================================== ==============================
+
+No fault was found in the other areas. A request in each ring cycle
+from C to F and at F, with a ring or core reset in each of those
+cycles, requests in flight with and without a shift, a shift at the
+first edge of a core reset and a core reset during an issued load
+kept the three rules of interface section 5.3, apart from the losses
+to resets that it states. In random soaks of 200,000 ring cycles at a
+random clock phase, with both resets and core clock stops of up to
+30 us, the holding register stayed still from the rise of ``req`` to
+the core's copy and every snapshot was either taken by one completion
+or set again in cycle A+1, while copies of the patch that captured in
+flight or let the ring reset clear the record failed. The next states
+of ``req``, the outcome, ``deferred``, ``same_config`` and the record,
+the ring's three gate enables and the new registers' resets and scan
+enables equal the patched RTL for every value of their leaf registers
+and ports, reachable or not, in the plan and routed netlists. Fanout
+(8 on ``ack_seen`` behind ``hold6602``), the reach (92.9 um), the
+route's layers (Metal1 to Metal3 with Via1 and Via2) and the chain
+order (``snapshot_taken``, ``deferred``, ``same_config``, then the ring
+reset synchronizer) match the plan.
+
+All four were mended before the layout run of the release. F1:
+``scan_hops.py`` takes the change's list of used spares
+(``--used-spares``), holds each listed flop to a chain and every other
+spare flop off the chains, and ``make check-scan-hops-bad`` shows a
+listed spare off its chain caught (``tests/cases/scan_hops``). On the
+trial's DEF the check then fails on the hop wire alone. F2, F3 and F4:
+physical design 14.3 and 14.6 and interface 5.1 were corrected.

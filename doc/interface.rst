@@ -192,8 +192,12 @@ A rising edge of ``ring_clk`` with ``ring_load`` at 1 and ``ring_en`` at
 0 is a load request. The request is refused when the core domain is in
 reset. An accepted request copies the configuration bits (427:0) into a
 holding register that neither ``ring_rst_n`` nor a later ring write
-changes until the handshake is over, and the core copies the holding
-register into the shadow registers. On completion the status bits
+changes from the rise of ``req`` until the core raises ``ack``. The
+core copies the holding register into the shadow registers in the
+cycle in which it sees ``req`` with ``ack`` at 0, and that copy
+qualifies the crossing. In release 2.0 the register also stays until
+the handshake is over. In release 2.1 a deferred request (below) may
+take it while ``ack`` is still high, after the core's copy. On completion the status bits
 (479:428) are refreshed from the core. A load takes at most 12
 ``ring_clk`` cycles when both clocks run.
 

@@ -1680,8 +1680,12 @@ registers on the outcome's port leaf, and the estimate then missed
 hold by 0.059 ns at the fast corner from the ring reset synchronizer
 into ``same_config``. The registers therefore join the ring clock's own
 leaf, ``clknet_leaf_0__2301_``, which clocks the ring reset
-synchronizer and the holding gate and then holds 7 sinks, and paths
-from them into the later port leaves gain the skew. Their reset is the
+synchronizer and the holding gate and then holds 7 sinks. Paths from
+them into the later port leaves lose that skew for hold instead:
+``deferred`` launches at 0.84 ns and ``req`` captures at 1.33 ns at the
+fast corner. The margin of that path rests on release 2.0's delay cell
+``hold6603`` (0.24 ns) at req's D, and the paths into the outcome bits
+pass release 2.0's three delay cells at their D pins. Their reset is the
 ring reset net of outcome bit 1, and their scan enable the nearest
 copy of ``scan_en`` with room for two loads.
 
@@ -1764,8 +1768,9 @@ reach. The step therefore routes in this order.
    are written, and the GDS is streamed again. Fill is not touched.
 
 The bound on ``nets_rerouted`` is derived from the plan and the
-trials before the release run: the 38 nets whose pins change (20 of
-the start and 18 new) and up to 8 held nets that the router may still
+trials before the release run: the 38 nets whose pins change (19 of
+the start and 19 new, the outputs of the 18 spares and ``deferred_n``)
+and up to 8 held nets that the router may still
 move on Metal1 to Metal3 to reach a pin of the group, the most that a
 trial with held nets moved. The goal is therefore 46.
 

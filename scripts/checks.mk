@@ -11,6 +11,7 @@ SCAN_TOP_NETLIST  ?= $(BUILD)/mtd_top/final/mtd_top.v
 SCAN_TOP_REPORT   ?= $(BUILD)/mtd_top/layout/scan_chains.rpt
 HOPS_PART_DEF     ?= $(BUILD)/mtd_part/final/mtd_part.def
 HOPS_TOP_DEF      ?= $(BUILD)/mtd_top/final/mtd_top.def
+HOPS_TOP_USED_SPARES ?=
 XSTATE_NETLIST    ?= $(BUILD)/mtd_top/final/mtd_top.v
 CLAMP_NETLIST     ?= $(BUILD)/mtd_top/final/mtd_top.v
 CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
@@ -81,13 +82,22 @@ check-scan-hops-part:
 	python3 scripts/scan_hops.py --def $(HOPS_PART_DEF) --lef $(HOPS_CELL_LEF) \
 	    --lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef --report $(CHECKS)/scan_hops/mtd_part.tsv
 
+# A changed top names the spares that it took into use, whose flops
+# must be on the chains.
 check-scan-hops-top:
 	python3 scripts/scan_hops.py --def $(HOPS_TOP_DEF) --lef $(HOPS_CELL_LEF) \
-	    --lef $(PART_VIEWS)/mtd_part.lef --max-hop-wire 130000 --report $(CHECKS)/scan_hops/mtd_top.tsv
+	    --lef $(PART_VIEWS)/mtd_part.lef --max-hop-wire 130000 --report $(CHECKS)/scan_hops/mtd_top.tsv \
+	    $(if $(HOPS_TOP_USED_SPARES),--used-spares $(HOPS_TOP_USED_SPARES))
 
+# The used-spare layout passes with its spare listed, and fails with the
+# list naming the other spare, which is on no chain.
 check-scan-hops-bad:
 	$(call expect_fault,scan_hops,python3 scripts/scan_hops.py --def tests/cases/scan_hops/delay_on_hop.def \
 	    --lef $(HOPS_CELL_LEF) --max-hop-wire 100)
+	python3 scripts/scan_hops.py --def tests/cases/scan_hops/used_spare.def --lef $(HOPS_CELL_LEF) \
+	    --used-spares tests/cases/scan_hops/used_spares_good.rpt
+	$(call expect_fault,scan_hops_used_spare,python3 scripts/scan_hops.py --def tests/cases/scan_hops/used_spare.def \
+	    --lef $(HOPS_CELL_LEF) --used-spares tests/cases/scan_hops/used_spares_bad.rpt)
 
 # ------------------------------------------------------------
 # Four-state reset and standby

@@ -313,6 +313,35 @@ def hop_wire(layout, elements):
 # Main
 # ------------------------------------------------------------
 
+def read_used_spares(path):
+    """Names of the spares that a change lists as taken into use."""
+    names = set()
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if not SPARE.match(words[0]):
+                    raise CheckError(f"{path}:{number}: not a spare: {words[0]}")
+                names.add(words[0])
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if not names:
+        raise CheckError(f"{path} lists no spare")
+    return names
+
+
+def escaped(layout, name):
+    """The layout's own name of a listed instance."""
+    if name in layout.components:
+        return name
+    for candidate in layout.components:
+        if plain(candidate) == name:
+            return candidate
+    raise CheckError(f"listed spare {name} is not in the layout")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chain hops of a final layout")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level")
@@ -320,6 +349,7 @@ def main():
     parser.add_argument("--max-hop-wire", type=float, help="limit on the hop wire of the level's own chains, um")
     parser.add_argument("--balance", type=float, default=0.05, help="largest (max - min) / min of chain lengths")
     parser.add_argument("--report", help="file for the per-hop listing")
+    parser.add_argument("--used-spares", help="a change's list of the spares it took into use, name first")
     args = parser.parse_args()
 
     label = f"scan_hops {args.def_file}"
@@ -361,9 +391,17 @@ def main():
         missing = scan_flops - set(on_chains)
         if missing:
             faults.append(f"{len(missing)} scan flops on no chain (first {plain(sorted(missing)[0])})")
-        spares = [inst for inst in on_chains if SPARE.match(plain(inst))]
+        # A spare flop that a metal-only change took into use is on a
+        # chain; every other spare flop stays off the chains.
+        used = read_used_spares(args.used_spares) if args.used_spares else set()
+        spares = [inst for inst in on_chains if SPARE.match(plain(inst)) and plain(inst) not in used]
         if spares:
-            faults.append(f"{len(spares)} spare flops on chains")
+            faults.append(f"{len(spares)} spare flops on chains (first {plain(spares[0])})")
+        chained = {plain(inst) for inst in on_chains}
+        unchained = sorted(name for name in used
+                           if FLOP.match(layout.master(escaped(layout, name))) and name not in chained)
+        if unchained:
+            faults.append(f"{len(unchained)} spare flops taken into use on no chain (first {unchained[0]})")
 
         # per chain
         listing = []
