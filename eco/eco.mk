@@ -81,12 +81,13 @@ head -q -n 2 $(foreach mode,$(ECO_MODES),$(foreach corner,slow fast,$(ECO_LAYOUT
 if [ $$failed -ne 0 ]; then grep -h FLOW-FAIL $(ECO_LAYOUT)/$(2)_*.log; exit 1; fi
 endef
 
-$(ECO_LAYOUT)/inputs.sha256: $(TOP_LAYOUT)/6_final.odb FORCE
+# The stamp stands beside the stage's folder, which the plan empties.
+$(ECO_LAYOUT).sha256: $(TOP_LAYOUT)/6_final.odb FORCE
 	$(call stamp,$@,$(TOP_FINAL)/mtd_top.odb $(TOP_LAYOUT)/scan_chains.rpt $(LAYOUT_HOOKS) $(call stage_files,mtd_top,setup ring_eco ring_extract ring_timing) $(foreach mode,$(ECO_MODES),constraints/mtd_top.$(mode).sdc),7_ring $(ECO_RUN) $(LAYOUT_THREADS))
 
 # The plan: the edit alone, timed on the start's extraction with the new
 # wires estimated, before anything is routed.
-$(ECO_LAYOUT)/plan.done: $(ECO_LAYOUT)/inputs.sha256
+$(ECO_LAYOUT)/plan.done: $(ECO_LAYOUT).sha256
 	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
 	cp $(TOP_FINAL)/mtd_top.odb $(ECO_LAYOUT)/6_start.odb
 	$(call layout_stage,mtd_top,$(ECO_LAYOUT),none,6_start,setup ring_extract,start_extract,\
@@ -167,7 +168,8 @@ eco-lef-compare: $(ECO_VIEWS)/abstract.done $(TOP_VIEWS)/abstract.done
 # and sign-off runs; the RTL's four-state runs read the patched copy.
 ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) \
     SCAN_TOP_NETLIST=$(ECO_FINAL)/mtd_top.v SCAN_TOP_REPORT=$(ECO_LAYOUT)/scan_chains.rpt \
-    HOPS_TOP_DEF=$(ECO_FINAL)/mtd_top.def XSTATE_NETLIST=$(ECO_FINAL)/mtd_top.v \
+    HOPS_TOP_DEF=$(ECO_FINAL)/mtd_top.def HOPS_TOP_USED_SPARES=$(ECO_LAYOUT)/7_ring_spares.rpt \
+    XSTATE_NETLIST=$(ECO_FINAL)/mtd_top.v \
     CLAMP_NETLIST=$(ECO_FINAL)/mtd_top.v TM2_DEF=$(ECO_FINAL)/mtd_top.def \
     POWER_TOP_FULL=$(ECO_SIGNOFF)/power/instances.tsv \
     POWER_TOP_IDLE=$(BUILD)/signoff/mtd_top_eco-idle/power/instances.tsv \
