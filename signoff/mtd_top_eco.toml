@@ -66,7 +66,8 @@ reason = "scan flops and chains are added by the layout flow"
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["build/eco/src/tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall",
+            "+test=ring_window", "+test=ring_deferred"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -177,3 +178,27 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 46
+
+# faults of the new logic
+# The draw of mutants seldom lands in the change's few lines, so each
+# part of the new logic gets a fault of its own, planted in the patched
+# copy, which the bench must catch (ring_window catches every one).
+[[fault]]
+patch = "tests/cases/faults/ring_busy_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_deferred_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_issue_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_same_config_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_holding_not_deferred.patch"
+fails = "bench"
