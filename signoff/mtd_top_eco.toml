@@ -66,8 +66,7 @@ reason = "scan flops and chains are added by the layout flow"
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["build/eco/src/tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall",
-            "+test=ring_window", "+test=ring_deferred"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -182,7 +181,9 @@ max    = 46
 # faults of the new logic
 # The draw of mutants seldom lands in the change's few lines, so each
 # part of the new logic gets a fault of its own, planted in the patched
-# copy, which the bench must catch (ring_window catches every one).
+# copy, which the bench must catch. The copy's design description adds
+# the runs ring_window and ring_deferred to the twelve (eco/eco.mk), and
+# ring_window catches every one.
 [[fault]]
 patch = "tests/cases/faults/ring_busy_priority.patch"
 fails = "bench"
