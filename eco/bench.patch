@@ -99,7 +99,15 @@
      logic [2:0] model_snapshot;
      logic [2:0] model_owed;
  
-@@ -1571,17 +1596,19 @@
+@@ -1563,6 +1588,7 @@
+     int          model_completions = 0;
+     int          reset_phases [4];
+     int          sticky_trials = 0;
++    longint      watchdog_extra_us = 0;
+     int          sticky_reads = 0;
+     int          sticky_events [3];
+     logic [427:0] quiet_image;
+@@ -1571,17 +1597,19 @@
      longint      clk_rise_index = 0;
  
      wire model_request    = ring_load && !ring_en;
@@ -124,7 +132,7 @@
      endfunction
  
      always @(posedge clk) begin
-@@ -1624,7 +1651,7 @@
+@@ -1624,7 +1652,7 @@
      always @(posedge ring_clk or negedge model_req_rst_n) begin
          if (!model_req_rst_n) begin
              model_req <= 1'b0;
@@ -133,7 +141,7 @@
              model_req <= 1'b1;
          end else if (model_complete) begin
              model_req <= 1'b0;
-@@ -1638,6 +1665,7 @@
+@@ -1638,6 +1666,7 @@
              model_ack_ring2     <= 1'b0;
              model_taken         <= 1'b0;
              model_holding_quiet <= 1'b0;
@@ -141,7 +149,7 @@
          end else begin
              model_ack_ring1 <= model_ack;
              model_ack_ring2 <= model_ack_ring1;
-@@ -1647,12 +1675,24 @@
+@@ -1647,12 +1676,24 @@
              end else if (!model_ack_ring2) begin
                  model_taken <= 1'b0;
              end
@@ -167,7 +175,7 @@
      // Outcome and reported errors in the ring. A shift is taken as a whole
      // echo, which leaves both as they were; the trials read nothing between
      // a rewrite of the ring and the next completed load.
-@@ -1685,6 +1725,7 @@
+@@ -1685,6 +1726,7 @@
              model_taken_core1  <= 1'b0;
              model_taken_core2  <= 1'b0;
              model_shadow_quiet <= 1'b0;
@@ -175,7 +183,7 @@
              model_snapshot     <= 3'd0;
              model_owed         <= 3'd0;
          end else begin
-@@ -1706,6 +1747,7 @@
+@@ -1706,6 +1748,7 @@
                  model_wait         <= 1'b1;
                  model_snapshot     <= model_owed;
                  model_shadow_quiet <= model_holding_quiet;
@@ -183,7 +191,7 @@
                  model_copy_edge    <= cycle + 1;
                  model_owed         <= made;
              end else begin
-@@ -1789,6 +1831,7 @@
+@@ -1789,6 +1832,7 @@
                  smp_pulse    = 1'b1;
                  smp_azimuth  = 12'h800;
                  model_last_pulse = at - 6;
@@ -191,7 +199,7 @@
                  @(negedge clk);
                  idle_inputs();
                  wait_cycle(at - 2);
-@@ -1820,8 +1863,9 @@
+@@ -1820,8 +1864,9 @@
      endtask
  
      function automatic bit handshake_idle();
@@ -203,7 +211,7 @@
      endfunction
  
      task automatic wait_handshake();
-@@ -1908,6 +1952,7 @@
+@@ -1908,6 +1953,7 @@
          reset_since_hold = 1'b1;
          model_last_take     = -1000;
          model_last_pulse    = -1000;
@@ -211,7 +219,7 @@
      endtask
  
      // resets at their minimum lengths: rst_n 200 ns, ring_rst_n 120 ns
-@@ -1918,6 +1963,7 @@
+@@ -1918,6 +1964,7 @@
          if (ring) begin
              ring_rst_n  = 1'b0;
              ring_expect = '0;
@@ -219,7 +227,7 @@
          end
          #120.0;
          if (ring) begin
-@@ -2142,6 +2188,621 @@
+@@ -2142,10 +2189,631 @@
      endtask
  
      // ------------------------------------------------------------
@@ -841,7 +849,17 @@
      // Program
      // ------------------------------------------------------------
      task automatic watchdog(input longint limit_us);
-@@ -2213,7 +2874,7 @@
++        longint extra;
+         #(limit_us * 1000.0);
++        while (watchdog_extra_us > 0) begin
++            extra = watchdog_extra_us;
++            watchdog_extra_us = 0;
++            #(extra * 1000.0);
++        end
+         fail($sformatf("watchdog: run longer than %0d us", limit_us));
+         $display("BENCH FAIL: watchdog in %s", test_name);
+         $finish;
+@@ -2213,7 +2881,7 @@
                      wait (ring_background_done);
                  end
                  OP_RING_LOAD: begin
@@ -850,7 +868,7 @@
                  end
                  OP_RING_READ: begin
                      ring_read(word);
-@@ -2328,13 +2989,17 @@
+@@ -2328,13 +2996,17 @@
              $finish;
          end
  
@@ -872,7 +890,7 @@
          if (program_words[0][63:56] != OP_LIMIT) begin
              $display("BENCH FAIL: no program for %s", test_name);
              $finish;
-@@ -2356,7 +3021,14 @@
+@@ -2356,7 +3028,30 @@
          ring_rst_n = 1'b1;
          repeat (4) @(posedge ring_clk);
  
@@ -884,6 +902,22 @@
 +            ring_window();
 +        end else begin
 +            run_program();
++        end
++
++        // The window trials also follow the ring reset case, since
++        // sign-off's bench runs only the twelve runs of the design
++        // description.
++        // They start from a cleared ring, so a ring reset of the minimum
++        // length comes first.
++        if (test_name == "reset_ring") begin
++            @(negedge ring_clk);
++            ring_rst_n  = 1'b0;
++            ring_expect = '0;
++            #120.0;
++            ring_rst_n = 1'b1;
++            repeat (4) @(posedge ring_clk);
++            watchdog_extra_us = 200000;
++            ring_window();
 +        end
  
          if (expected_words[record_index][63:56] != 8'hEE) begin

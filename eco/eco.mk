@@ -12,16 +12,13 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.sh model/*.py tests
 # top cases that the patched model writes again
 ECO_TOP_CASES := top_reset_ring top_ring_deferred
 
-# The change's own runs join the copy's design description, so that the
-# sign-off bench, gate-level and mutant checks run them with the rest.
-ECO_BENCH_RUNS := ring_window ring_deferred
 
 .PHONY: eco-sources eco-bench
 
 eco-sources: $(ECO_SRC)/done
 
 $(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,eco sources $(ECO_TOP_CASES) $(ECO_BENCH_RUNS))
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,eco sources $(ECO_TOP_CASES))
 
 # The patched model writes its cases into the copy's own tests/cases,
 # which the patched bench reads.
@@ -32,7 +29,7 @@ $(ECO_SRC)/done: $(ECO_SRC)/inputs.sha256
 	cp tests/cases/top_*.hex $(ECO_SRC)/tests/cases/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	$(if $(ECO_TOP_CASES),python3 $(ECO_SRC)/model/make_cases.py $(ECO_TOP_CASES))
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $(addprefix --run ,$(ECO_BENCH_RUNS)) --out $(ECO_DESIGN)
+	python3 scripts/eco_design.py design.json $(ECO_SRC) --out $(ECO_DESIGN)
 	touch $@
 
 # The patched top bench, for work on the change. It runs from the

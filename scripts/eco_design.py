@@ -27,8 +27,6 @@ def main():
     parser.add_argument("design", help="the project's design.json")
     parser.add_argument("root", help="the copy's folder, relative to the project's root")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--run", action="append", default=[],
-                        help="a bench run that the copy's description adds to the project's")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -39,11 +37,6 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path, args.root) for path in bench.get(key) or []]
-    for run in args.run:
-        plusarg = "+test=" + run
-        if plusarg in bench["plusargs"]:
-            sys.exit("eco_design: run %s is already in the description" % run)
-        bench["plusargs"].append(plusarg)
 
     missing = [path for path in design["files"] + bench["files"] if not os.path.exists(path)]
     if missing:

@@ -66,7 +66,8 @@ reason = "scan flops and chains are added by the layout flow"
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["build/eco/src/tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall",
+            "+test=ring_deferred"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -181,9 +182,9 @@ max    = 46
 # faults of the new logic
 # The draw of mutants seldom lands in the change's few lines, so each
 # part of the new logic gets a fault of its own, planted in the patched
-# copy, which the bench must catch. The copy's design description adds
-# the runs ring_window and ring_deferred to the twelve (eco/eco.mk), and
-# ring_window catches every one.
+# copy, which the bench must catch. The design description holds at
+# most twelve runs, so the patched bench runs the window trials of
+# ring_window inside reset_ring, and they catch every one.
 [[fault]]
 patch = "tests/cases/faults/ring_busy_priority.patch"
 fails = "bench"
