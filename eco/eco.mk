@@ -176,13 +176,25 @@ ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) \
     POWER_TOP_IDLE=$(BUILD)/signoff/mtd_top_eco-idle/power/instances.tsv \
     FLAT_TOP_NETLIST=$(ECO_FINAL)/mtd_top.v FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics
 
-eco-own-checks: $(ECO_SRC)/done
+# Each part is a target of its own, so that make -k runs every one past
+# a miss of another.
+.PHONY: eco-own-checks-netlist eco-xstate-rtl eco-check-views eco-ir-maps
+
+eco-own-checks: eco-own-checks-netlist eco-xstate-rtl eco-check-views eco-ir-maps
+
+eco-own-checks-netlist: $(ECO_SRC)/done
 	$(MAKE) check-scan-top check-scan-hops-top check-xstate-netlist check-clamps check-tm2 flat-timing \
 	    check-idle-power $(ECO_CHECK_VARS)
+
+eco-xstate-rtl: $(ECO_SRC)/done
 	python3 scripts/check_xstate.py --test reset --design $(ECO_DESIGN) --work $(ECO_CHECKS)/xstate_rtl --threads $(THREADS)
 	python3 scripts/check_xstate.py --test standby --design $(ECO_DESIGN) --work $(ECO_CHECKS)/xstate_rtl --threads $(THREADS)
+
+eco-check-views:
 	python3 scripts/check_views.py --lef $(ECO_VIEWS)/mtd_top.lef $(addprefix --liberty ,$(ECO_VIEW_LIBS)) \
 	    --plan doc/interface.rst --taps doc/integration.rst --signoff signoff/mtd_top_eco.toml \
 	    --report $(ECO_CHECKS)/check_views.txt
+
+eco-ir-maps:
 	$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --run mtd_top=$(ECO_SIGNOFF) --run mtd_part=$(PART_SIGNOFF) \
 	    --rail VDD_MTD=VDD --out $(ECO_CHECKS)/ir_maps

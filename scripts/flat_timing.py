@@ -147,10 +147,36 @@ def read_paths(path):
     return sorted(paths, key=lambda entry: entry["slack_ns"])
 
 
-def read_annotation(path):
+def open_outputs(netlist, pins):
+    """Those of the given driver pins of the top whose net the netlist
+    names nowhere but in its declaration and at that pin. A metal-only
+    change leaves the cells whose loads it took (physical design, section
+    14) driving such a net, with no wire and so no SPEF entry."""
+    with open(netlist) as handle:
+        text = handle.read()
+    found = set()
+    for pin in pins:
+        instance, port = pin.rsplit("/", 1)
+        block = re.search(r"^\s*\w+\s+\\?" + re.escape(instance) + r"\s*\((.*?)\);", text, re.M | re.S)
+        if not block:
+            continue
+        net = re.search(r"\." + re.escape(port) + r"\(\s*(\\\S+|[^()\s]+)\s*\)", block.group(1))
+        if not net:
+            continue
+        name = net.group(1)
+        pattern = re.escape(name) + (r"(?=\s)" if name.startswith("\\") else r"\b")
+        uses = re.findall(r"(?<![\w\\])" + pattern, text)
+        declared = re.search(r"^\s*wire\s+" + pattern + r"\s*;", text, re.M)
+        if len(uses) == (2 if declared else 1):
+            found.add(pin)
+    return found
+
+
+def read_annotation(path, netlist=None):
     """Drivers that no SPEF annotates. The spare cells' outputs have no net
-    by design (physical design, section 13), so they are counted apart; any
-    other driver fails."""
+    by design (physical design, section 13), and an output that a
+    metal-only change left with no load has no wire, so both are counted
+    apart; any other driver fails."""
     counts = {}
     section = None
     spares = 0
@@ -174,6 +200,10 @@ def read_annotation(path):
     if sum(counts.values()) != spares + len(others):
         raise CheckError(f"cannot read {path}: {sum(counts.values())} drivers counted, "
                          f"{spares + len(others)} listed")
+    if netlist:
+        opened = open_outputs(netlist, others)
+        spares += len(opened)
+        others = [pin for pin in others if pin not in opened]
     if others:
         raise CheckError(f"{path}: {len(others)} unannotated or partly annotated drivers besides "
                          f"the spare outputs, first {others[0]}")
@@ -252,7 +282,7 @@ def read_boundary(work, parts):
     return found
 
 
-def read_job(work, parts, count):
+def read_job(work, parts, count, netlist=None):
     log = read_lines(os.path.join(work, "sta.log"), warnings=True)
     errors = [line for line in log if line.startswith("Error")]
     if errors or not log or log[-1] != "FLAT TIMING DONE":
@@ -262,7 +292,7 @@ def read_job(work, parts, count):
         match = re.match(r"^Warning (\d+):", line)
         if match:
             warnings[match.group(1)] = warnings.get(match.group(1), 0) + 1
-    spare_outputs = read_annotation(os.path.join(work, "annotation.rpt"))
+    spare_outputs = read_annotation(os.path.join(work, "annotation.rpt"), netlist)
     result = {"warnings": warnings, "spare_outputs": spare_outputs}
     for side, check in SIDES.items():
         result[check] = {
@@ -399,7 +429,7 @@ def main():
         try:
             if status != 0:
                 raise CheckError(f"sta exit {status}, see {work}/sta.log")
-            results[key] = read_job(work, PARTS, args.paths)
+            results[key] = read_job(work, PARTS, args.paths, args.top_netlist)
         except CheckError as error:
             results[key] = {"error": str(error)}
             broken.append(f"{key}: {error}")
