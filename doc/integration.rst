@@ -547,6 +547,39 @@ Release 1.3 changed only the top, by an engineering change on release
 1.2's routed database, and its views stay buildable from its own
 commit (``dbcb0a0``).
 
+8.2 Release 2.1
+---------------
+
+Release 2.1 changes the top alone, in metal, on release 2.0's routed
+database (physical design, section 14). ``make signoff`` writes the
+changed top's views under ``build/mtd_top_eco/views/`` in the same way
+as the top's, and the partition's views are release 2.0's. What
+changes for chip integration against release 2.0 is listed below.
+
+.. table:: Views of release 2.1 against release 2.0
+
+   ================== ==================================================================
+   View               Release 2.1 against release 2.0
+   ================== ==================================================================
+   GDS                New on Metal1, Via1, Metal2, Via2 and Metal3 over the ring's
+                      control; every other layer, cells and fill unchanged
+   Netlist            18 spare cells of group ``g02`` joined into ``u_ring``, and
+                      chain 7 two registers longer (714)
+   SPEF               New, from sign-off's extraction of the changed top
+   LEF abstract       Equal byte for byte to release 2.0's (``make eco-lef-compare``)
+   Liberty            New. The ``ring_load`` and ``ring_en`` setup and hold arcs move
+                      by up to 0.89 ns at the slow corner, since those inputs now
+                      reach the two new registers; other arcs move by about 0.01 ns
+   UPF                Unchanged
+   Clamp list         Unchanged in content: 276 clamps, checked on the changed netlist
+   SDC                Unchanged
+   ================== ==================================================================
+
+A part of release 2.1 needs five new masks (Metal1, Via1, Metal2,
+Via2, Metal3). The ring's host sees the deferred load request of the
+interface, section 5.3, and needs no wait after a request. A scan
+shift of the block takes two cycles more (section 10.1).
+
 9 Timing budgets
 ================
 
@@ -659,7 +692,12 @@ interface specification, section 7). The top's own chains hold
 lockup latches too (``scan_lockup_N``), where a chain passes from an
 earlier clock tree to a later one, and these add no shift cycle
 either. The spare registers of the physical design, section 13, are
-on no chain.
+on no chain, except the two that release 2.1 takes into use.
+
+In release 2.1 top chain 7 holds those two registers as well, in the
+hop into the ring reset synchronizer, and is 714 flip-flops long
+(5,694 top flip-flops), so a shift of the whole block takes 714
+``scan_clk`` cycles where release 2.0's takes 712.
 
 10.2 Protocol
 -------------

@@ -1787,7 +1787,28 @@ frozen check passes with 43 nets rerouted.
 14.7 Results
 ------------
 
-The release 2.1 run (``runs/release_2_1.rst``) gives the figures of
-the change against its plan. Its timing table is the step's own,
-``final_slack.rpt``, on its own extraction scaled as sign-off scales
-it, and sign-off's figures of the changed top stand beside it.
+The release 2.1 run (``runs/release_2_1.rst``, commit a5b9105) rebuilt
+release 2.0's databases byte for byte and made the change as in the
+trial: 18 spares of ``g02``, 38 changed and 5 moved nets, all on
+Metal1 to Metal3, 0 router markers, antennas and wiring faults.
+Sign-off's frozen check passes its 16 items, the goals read 0 cells
+added, removed, moved and resized and 43 nets rerouted against 46, and
+equivalence with the patched RTL passes. The table sets the step's
+routed timing, on its own extraction scaled as sign-off scales it,
+against the plan and sign-off.
+
+.. table:: Routed slack of the change (ns)
+
+   ================= ============ ============ ============
+   Figure            Plan         Step         Sign-off
+   ================= ============ ============ ============
+   func setup, slow  +3.233       +3.233       +3.267
+   func hold, fast   +0.032       +0.032       +0.020
+   shift setup, slow 0.000        0.000        0.000
+   Hold through the  +0.166       +0.161       \-
+   change, fast
+   ================= ============ ============ ============
+
+The step's extraction reads hold 0.012 ns above sign-off's at the
+fast corner, the same offset as on release 2.0's start, so its margin
+is judged against the start read the same way.

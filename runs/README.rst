@@ -50,6 +50,9 @@ that the stage does not produce.
    global_route top               global route   +3.82 est.   0 est.       +0.100   0          \-     502,130
    release_2_0 part               GDS            +1.10        0            +0.050   0          0      555,963
    release_2_0 top                GDS            0.00         0            +0.020   0          0      514,413
+   release_2_1 part               GDS            +1.10        0            +0.050   0          0      555,963
+   release_2_1 top, base          GDS            0.00         0            +0.020   0          0      514,413
+   release_2_1 top, change        ECO, GDS       0.00         0            +0.020   \-         0      514,413
    ============================== ============== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
@@ -99,4 +102,6 @@ changed nets.
    ``scan_order.rst``              Top scan order along the placement, lockup latches, hop wire
    ``global_route.rst``            Top's global-route overflow in the spine: cause, fix, maps
    ``release_2_0.rst``             Clean build and whole sign-off of release 2.0, new base layout
+   ``eco_ring_defer.rst``          Trials of release 2.1's metal-only change: route order, mapping
+   ``release_2_1.rst``             Clean build and whole sign-off of release 2.1 with the changed top
    =============================== ==============================================================

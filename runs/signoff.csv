@@ -40,17 +40,17 @@ mtd_top_eco-peak,bench_peak_from_ns,1.13789e+07
 mtd_top_eco-peak,bench_peak_to_ns,1.21305e+07
 mtd_top_eco-peak,bench_report_latency_cycles,918
 mtd_top_eco-peak,bench_window_side,12
-mtd_top_eco-peak,cell_area_um2,501380
-mtd_top_eco-peak,core_area_um2,945818
+mtd_top_eco-peak,cell_area_um2,514413
+mtd_top_eco-peak,core_area_um2,1.19472e+06
 mtd_top_eco-peak,die_area_um2,1.68751e+07
-mtd_top_eco-peak,excepted_endpoints,25578
-mtd_top_eco-peak,exceptions,17
-mtd_top_eco-peak,hold_slack_ns,0.062355
-mtd_top_eco-peak,max_delays_ns,11.347
+mtd_top_eco-peak,excepted_endpoints,25608
+mtd_top_eco-peak,exceptions,18
+mtd_top_eco-peak,hold_slack_ns,0.020447
+mtd_top_eco-peak,max_delays_ns,15.847
 mtd_top_eco-peak,period_ns,11.347
-mtd_top_eco-peak,power_mw,40.3713
+mtd_top_eco-peak,power_mw,40.2669
 mtd_top_eco-peak,report_latency_margin,-102
-mtd_top_eco-peak,setup_slack_ns,2.24379
-mtd_top_eco-peak,synth_cells,11861
-mtd_top_eco-peak,timed_endpoints,70625
-mtd_top_eco-peak,wire_length_um,2.41213e+06
+mtd_top_eco-peak,setup_slack_ns,0
+mtd_top_eco-peak,synth_cells,11888
+mtd_top_eco-peak,timed_endpoints,70917
+mtd_top_eco-peak,wire_length_um,2.44212e+06
