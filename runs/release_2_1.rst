@@ -124,7 +124,10 @@ In that run the changed top's flat timing stopped: it refused one
 unannotated driver, ``u_ring._0154_/Y``, the old refusal cell whose two
 loads the change took, so its net has no other pin and no wire. The
 check now counts such an output apart (commit 350d577), and was run
-again on this run's build with the mended script: @@FLAT@@. The same
+again on this run's build with the mended script: 8 modes and corners, no negative slack, setup 0.000 ns (shift and
+capture, slow, the head latch) and hold +0.040 ns (fast), as in
+release 2.0, with 1,527 open spare outputs and one open output counted
+apart (work folder ``build/checks/eco/flat_timing_2``). The same
 mend splits the changed top's own checks into targets of their own,
 since the run's recipe stopped after the failing line; the RTL
 four-state runs on the patched copy, the view check and the IR maps
