@@ -38,7 +38,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/eco.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
@@ -156,33 +155,27 @@ picture: layout-top flow/picture_cells.py flow/picture_spares.py
 	    -rd crop=0,0,$(TOP_SPINE_CROP) -rd strips=4 \
 	    > $(TOP_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture_spares.log; exit 1; }
 
-# The whole sign-off: the partition first, since the tops' levels
-# checks read its verdict, then release 2.0's top and the changed top of
-# release 2.1 side by side, each over the peak window and, for the idle
+# The whole sign-off: the partition first, since the top's levels check
+# reads its verdict, then the top over the peak window and, for the idle
 # check, over the blanked sector, then the own checks, views, maps and
-# pictures of both. The own checks keep going past a miss, so that
-# every one reports, and the run still ends in failure.
+# pictures. The own checks keep going past a miss, so that every one
+# reports, and the run still ends in failure.
 # SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a
 # change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-tops signoff-top-base signoff-top-eco
+.PHONY: signoff-tops signoff-top-base
 
-signoff: layout eco-sources eco-synth eco-layout
+signoff: layout
 	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) -j 2 signoff-tops
-	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture eco-views eco-own-checks
+	$(MAKE) signoff-tops
+	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture
 
-signoff-tops: signoff-top-base signoff-top-eco
+signoff-tops: signoff-top-base
 
 signoff-top-base:
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
-	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
-
-signoff-top-eco:
-	signoff run signoff/mtd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/mtd_top_eco.toml -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 
 FORCE:

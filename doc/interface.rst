@@ -354,10 +354,12 @@ that makes a new request only after the 12 ``ring_clk`` cycles of a
 load (section 5.1) never meets these cases.
 
 Release 2.1 keeps the three rules below whenever a request falls
-during a load's handshake. They assume a host that reads and writes
-the ring in whole turns of 480 shifts at consecutive edges and makes
-its requests between turns, so that a turn ends with the ring holding
-exactly what the host shifted in.
+during a load's handshake. The RTL carries them from release 3.0, and
+before it release 2.1 made them in metal on the release 2.0 layout.
+They assume a host that reads and writes the ring in whole turns of
+480 shifts at consecutive edges and makes its requests between turns,
+so that a turn ends with the ring holding exactly what the host
+shifted in.
 
 1. An outcome of 3 means that the request was not applied. The status
    bits under it hold a report that the host has read before under

@@ -381,13 +381,15 @@ chains like every other register of the top.
 
 Release 2.1 takes a request that arrives while the ring still sees the
 previous load's ``ack``, instead of refusing it as busy. Such a
-request is deferred. The holding register takes the ring at once,
-because the core copied it in cycle S, before ``ack`` rose, and copies
-it again only in the snapshot cycle of the next load. ``req`` rises at
-the first edge with ``ack_seen`` at 0, the edge at which
-``snapshot_taken`` falls and at which release 2.0 could first accept a
-new request. The deferred load then runs and completes as any other,
-with outcome 1 and its own report.
+request is deferred. The RTL carries this behaviour from release 3.0,
+and before it release 2.1 made it in metal on the release 2.0 layout.
+The holding register takes the ring at once, because the core copied
+it in cycle S, before ``ack`` rose, and copies it again only in the
+snapshot cycle of the next load. ``req`` rises at the first edge with
+``ack_seen`` at 0, the edge at which ``snapshot_taken`` falls and at
+which release 2.0 could first accept a new request. The deferred load
+then runs and completes as any other, with outcome 1 and its own
+report.
 
 The table below gives the action of the ring side at a rising edge of
 ``ring_clk`` in each state of the handshake. A request is an edge with
@@ -465,11 +467,10 @@ adds the two registers below.
                                                          reloads the holding register from the ring.
    ========================= ========== ================ ======================================================
 
-Both registers are spare scan flops of the top, each joined to the
-nearest chain of the top, so they shift and are tested like every
-other register of the top. Release 2.1 is made as a metal-only change
-on the release 2.0 top, which the physical design, section 14,
-describes.
+Both registers are scan flops on the top's chains, so they shift and
+are tested like every other register of the top. In release 2.1 they
+were two spare flops of the release 2.0 top, each joined to the
+nearest chain.
 
 3.8 Power control
 -----------------
@@ -533,7 +534,7 @@ below.
    ============================================== ==== ======== ========================================================
    ``u_ring.u_gate_ring``                         428  ring_clk ``ring_en``: ring bits 427:0 shift
    ``u_ring.u_gate_ring_status``                  50   ring_clk ``ring_en`` or load completion: ring bits 479:430
-   ``u_ring.u_gate_holding``                      428  ring_clk Load request accepted, or deferred in release 2.1
+   ``u_ring.u_gate_holding``                      428  ring_clk Load request accepted or deferred
    ``u_config.u_gate_shadow``                     428  clk      Copy of the holding register
    ``u_config.u_gate_status``                     45   clk      Copy of the holding register: status snapshot
    ``u_config.u_gate_active``                     429  clk      Pulse 0 of a CPI: active settings and extent change flag

@@ -60,7 +60,8 @@ reason = "scan flops and chains are added by the layout flow"
 [[extra_bench]]
 top      = "mtd_top_tb"
 files    = ["tb/mtd_top_tb.sv"]
-plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall"]
+plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall",
+            "+test=ring_deferred"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -156,4 +157,29 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/sticky_record_ring_reset.patch"
+fails = "bench"
+
+# faults of the deferred load request
+# The draw of mutants seldom lands in the deferred request's few lines
+# either. The design description holds at most twelve runs, so the
+# window trials and the directed trials of a request while ack_seen is
+# still 1 run inside reset_ring, and they must catch each of these.
+[[fault]]
+patch = "tests/cases/faults/ring_busy_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_deferred_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_issue_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_same_config_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_holding_not_deferred.patch"
 fails = "bench"

@@ -25,7 +25,7 @@ mkdir -p "$work"
 # runs; the sign-off bench takes the first twelve top runs, an extra bench the rest
 top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
           config_mid_cpi pulse_abort power_cycle stall_order markers_lost power_glitch header_order
-          reset_stopped window_bound long_stall"
+          reset_stopped window_bound long_stall ring_window ring_deferred"
 part_runs="workload stop sweep_ends participation clock_gate hysteresis markers_lost"
 
 # bad inputs, run only when named, which must fail
