@@ -661,8 +661,8 @@ def estimate_table(block, synthesis, final, signoff, partition_signoff, partitio
         print(f"chip without spare cells: placed {PARTITIONS} x {part['placed_cells'] - part_spares:,} + "
               f"{placed - spares:,} = {chip_placed - chip_spares:,} (spares {PARTITIONS} x {part_spares:,} + {spares:,} "
               f"= {chip_spares:,}), limit {PLACED_LIMIT:,}")
-        if chip_placed - chip_spares > PLACED_LIMIT:
-            raise ReadError(f"{chip_placed - chip_spares:,} placed instances without spares, over {PLACED_LIMIT:,}")
+        return placed, spares, chip_placed - chip_spares
+    return placed, spares, None
 
 
 # ------------------------------------------------------------
@@ -748,7 +748,17 @@ def main():
         growth_table(synthesis, final, masters)
 
         rule(f"Instances against the estimate of {ESTIMATE[block]:,}")
-        estimate_table(block, synthesis, final, signoff, partition_signoff, partition_spares)
+        placed, spares, chip = estimate_table(block, synthesis, final, signoff, partition_signoff, partition_spares)
+        print()
+        if chip is None:
+            print(f"PASS cell_classes {block}: final {placed:,} instances, {placed - spares:,} without spares, "
+                  f"sign-off counts match")
+            return 0
+        if chip > PLACED_LIMIT:
+            print(f"FAIL cell_classes {block}: chip placed without spares {chip:,}, "
+                  f"{chip - PLACED_LIMIT:,} over the limit of {PLACED_LIMIT:,}")
+            return 1
+        print(f"PASS cell_classes {block}: chip placed without spares {chip:,}, limit {PLACED_LIMIT:,}")
         return 0
     except (ReadError, OSError) as error:
         print(f"FAIL cell_classes {block}: cannot run: {error}")

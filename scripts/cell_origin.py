@@ -57,6 +57,7 @@ NAME_RULES = [
     (r"^port_buffer_\d+$", "port buffer", "open port"),
     (r"^scan_out_(buffer|gate)_\d+$", "port buffer", "scan output"),
     (r"^part\d+_input_buffer_\d+$", "interface", "partition input"),
+    (r"^scan_lockup_\d+$", "scan", "lockup latch"),
     (r"^test_mode_feed_\d+$", "interface", "test_mode feed"),
     (r"^fanout\d+$", "fanout/slew/cap", "fanout"),
     (r"^load_slew\d+$", "fanout/slew/cap", "slew"),
@@ -65,7 +66,7 @@ NAME_RULES = [
     (r"^(rebuffer|split|clone|gate_clone)\d+$", "setup", None),
 ]
 REPAIR_REASONS = ("fanout/slew/cap", "setup")
-REASONS = ["fanout/slew/cap", "setup", "scan_en tree", "reset tree", "hold", "clock tree", "tie",
+REASONS = ["fanout/slew/cap", "setup", "scan_en tree", "reset tree", "hold", "clock tree", "scan", "tie",
            "port buffer", "interface", "antenna", "spare"]
 SPARE = re.compile(r"^spare_g\d+_(tie_lo|[a-z0-9]+)_\d+$")
 
@@ -342,10 +343,10 @@ def stage_corner(layout, stage):
 
 
 def hold_cells(lives, final):
-    """Hold cells of the final netlist: hold buffers and delay cells outside the clock tree."""
+    """Hold cells of the final netlist: hold buffers and delay cells outside the clock tree and spares."""
     cells = []
     for life in lives:
-        if life.removed or life.reason == "clock tree":
+        if life.removed or life.reason in ("clock tree", "spare"):
             continue
         delay = DELAY.match(life.last_master)
         if not delay and life.reason != "hold":
@@ -359,6 +360,38 @@ def hold_cells(lives, final):
                       "mode": MODES[stage], "origin": origin,
                       "instance": final.by_name[life.name]})
     return cells
+
+
+def hold_summary(block, final_path, lives, cells):
+    """Hold-repair cells of the final layout, and how they follow from the cells added for hold."""
+    kept_delay = [life for life in lives if not life.removed and DELAY.match(life.last_master)]
+    added = [life for life in lives if life.reason == "hold"]
+    delay = sum(1 for cell in cells if cell["kind"] == "delay")
+    return {
+        "block": block,
+        "netlist": final_path,
+        "delay": delay,
+        "buffer": len(cells) - delay,
+        "total": len(cells),
+        "added_delay": sum(1 for life in added if DELAY.match(life.first_master)),
+        "added_buffer": sum(1 for life in added if not DELAY.match(life.first_master)),
+        "added_removed_later": sum(1 for life in added if life.removed),
+        "hold_buffers_made_delay": sum(1 for cell in cells if cell["origin"] == "resized hold buffer"),
+        "other_cells_made_delay": sum(1 for cell in cells if cell["origin"].startswith("resized ")
+                                      and cell["origin"] != "resized hold buffer"),
+        "spare_delay_left_out": sum(1 for life in kept_delay if life.reason == "spare"),
+        "clock_tree_delay_left_out": sum(1 for life in kept_delay if life.reason == "clock tree"),
+    }
+
+
+def print_hold_summary(summary):
+    print(f"\nhold-repair cells of {summary['block']}: {summary['delay']:,} delay + {summary['buffer']:,} buffer = {summary['total']:,} "
+          f"in the final layout ({summary['spare_delay_left_out']:,} spare and "
+          f"{summary['clock_tree_delay_left_out']:,} clock-tree delay cells left out)")
+    added = summary["added_delay"] + summary["added_buffer"]
+    print(f"  added for hold {summary['added_delay']:,} delay + {summary['added_buffer']:,} buffer = {added:,}, "
+          f"{summary['added_removed_later']:,} removed later, {summary['hold_buffers_made_delay']:,} hold buffers "
+          f"and {summary['other_cells_made_delay']:,} other cells made delay cells by a hold repair")
 
 
 def trace_hold(cells, final, block):
@@ -715,6 +748,9 @@ def main():
     final_path = args.final_netlist or os.path.join(args.build, block, "final", f"{block}.v")
     stages = args.stages.split(",") if args.stages else STAGES[block]
     tables = Tables(block, args.csv_dir)
+    summary_path = os.path.join(args.csv_dir, f"{block}_hold_repair.json") if args.csv_dir else None
+    if summary_path and os.path.exists(summary_path):
+        os.remove(summary_path)
     try:
         # views
         directions, kinds = delay_cells.read_liberty(args.liberty)
@@ -771,6 +807,8 @@ def main():
         # hold
         corners = {stage: stage_corner(layout, stage) for stage in stages if stage in MODES}
         cells = hold_cells(lives, last)
+        summary = hold_summary(block, final_path, lives, cells)
+        print_hold_summary(summary)
         trace_hold(cells, last, block)
         hold_stage_table(tables, layout, lives, cells, corners)
         resize_table(tables, cells)
@@ -796,9 +834,14 @@ def main():
             tables.write(f"sram_hold_{corner.group(1)}", f"{srams[0]} hold_rising at the {corner.group(1)} "
                          f"corner (ns), {path}", ["pins", "least", "greatest", "middle of table"], rows)
 
+        # The summary file is written last, so that only a run that
+        # passed leaves one.
         if args.csv_dir:
             instance_csv(args.csv_dir, block, lives, cells, corners)
-            print(f"\nTables written to {args.csv_dir}/{block}_*.csv")
+            with open(summary_path, "w") as stream:
+                json.dump(summary, stream, indent=2)
+                stream.write("\n")
+            print(f"\nTables written to {args.csv_dir}/{block}_*.csv, hold-repair counts to {summary_path}")
         added = sum(1 for life in lives if life.reason != "synthesis")
         removed = sum(1 for life in lives if life.removed)
         print(f"PASS cell_origin {block}: synthesis {len(netlists[0].cells):,} + {added:,} added "

@@ -205,18 +205,38 @@ ORIGIN_SRAM_LEF  ?= $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 ORIGIN_SRAM_LIBS ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib $(SRAM_LIB_SLOW)
 ORIGIN_VIEWS      = --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_REPORT_LOGS  = $(CHECKS)/cell_report
+CELL_REPORT_STEPS = classes_part classes_top delay_cells origin_part origin_top
 
+# $(call cell_step,NAME,COMMAND) runs one step into its own log and
+# notes a failure, so that the steps after it still run.
+cell_step = echo "== $(1)"; $(2) 2>&1 | tee $(CELL_REPORT_LOGS)/$(1).log || failed+=($(1));
+
+# Every step runs even when one before it fails, and the target fails at
+# the end when any of them did. The closing summary repeats the result
+# lines of each log, which hold the chip's placed count without spares
+# and the hold-repair counts.
 cell-report:
-	python3 scripts/cell_classes.py --block mtd_part $(BUILD)
-	python3 scripts/cell_classes.py --block mtd_top $(BUILD)
-	python3 scripts/delay_cells.py --netlist $(BUILD)/mtd_top/final/mtd_top.v --layout $(BUILD)/mtd_top/layout \
-	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef --csv $(CHECKS)/delay_cells.csv
-	python3 scripts/cell_origin.py --block mtd_part --build $(BUILD) $(ORIGIN_VIEWS) --macro-lef $(ORIGIN_SRAM_LEF) \
-	    $(addprefix --sram-liberty ,$(ORIGIN_SRAM_LIBS)) --signoff $(BUILD)/signoff/mtd_part/report.json \
-	    --csv-dir $(CHECKS)/cell_origin
-	python3 scripts/cell_origin.py --block mtd_top --build $(BUILD) $(ORIGIN_VIEWS) \
+	@mkdir -p $(CELL_REPORT_LOGS)
+	@set -o pipefail; failed=(); \
+	$(call cell_step,classes_part,python3 scripts/cell_classes.py --block mtd_part $(BUILD)) \
+	$(call cell_step,classes_top,python3 scripts/cell_classes.py --block mtd_top $(BUILD)) \
+	$(call cell_step,delay_cells,python3 scripts/delay_cells.py --netlist $(BUILD)/mtd_top/final/mtd_top.v \
+	    --layout $(BUILD)/mtd_top/layout --part-lef $(BUILD)/mtd_part/views/mtd_part.lef \
+	    --csv $(CHECKS)/delay_cells.csv) \
+	$(call cell_step,origin_part,python3 scripts/cell_origin.py --block mtd_part --build $(BUILD) $(ORIGIN_VIEWS) \
+	    --macro-lef $(ORIGIN_SRAM_LEF) $(addprefix --sram-liberty ,$(ORIGIN_SRAM_LIBS)) \
+	    --signoff $(BUILD)/signoff/mtd_part/report.json --csv-dir $(CHECKS)/cell_origin) \
+	$(call cell_step,origin_top,python3 scripts/cell_origin.py --block mtd_top --build $(BUILD) $(ORIGIN_VIEWS) \
 	    --macro-lef $(BUILD)/mtd_part/views/mtd_part.lef --signoff $(BUILD)/signoff/mtd_top-peak/report.json \
-	    --csv-dir $(CHECKS)/cell_origin
+	    --csv-dir $(CHECKS)/cell_origin) \
+	echo; echo "== summary"; \
+	for step in $(CELL_REPORT_STEPS); do \
+	    grep -E '^(PASS|FAIL) |^hold-repair cells |^  added for hold ' $(CELL_REPORT_LOGS)/$$step.log \
+	        || echo "FAIL $$step: no result line in $(CELL_REPORT_LOGS)/$$step.log"; \
+	done; \
+	if (( $${#failed[@]} )); then echo "FAIL cell-report: $${failed[*]}"; exit 1; fi; \
+	echo "PASS cell-report: every step passed"
 
 cell-report-bad:
 	! python3 scripts/cell_classes.py --block mtd_part $(BUILD) --final-def tests/cases/cell_classes_bad.def

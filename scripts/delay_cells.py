@@ -59,6 +59,7 @@ TEST_MODES = ("func", "shift", "capture")
 
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate\w*$")
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_g\d+_")
 CROSSING = ("u_ring", "u_config")
 TRACE_DEPTH = 6
 SPLIT = ["crossing D", "scan-in", "partition cfg_", "partition seg_", "partition other",
@@ -450,10 +451,16 @@ def main():
                               f"first {plain(instance)}/{pin}")
         tracer = Tracer(connectivity, directions, kinds, args.levels)
 
+        # Spare cells sit unconnected until a metal change takes them into
+        # use, so they are counted apart and never traced.
         cells = []
+        spares = []
         for instance in top.instances:
             name = plain(instance.name)
-            if DELAY_MASTER.match(instance.master):
+            if SPARE_NAME.match(name):
+                if DELAY_MASTER.match(instance.master):
+                    spares.append(instance)
+            elif DELAY_MASTER.match(instance.master):
                 cells.append(("delay", instance))
             elif HOLD_NAME.match(name) and kinds.get(instance.master) == "repeater":
                 cells.append(("hold buffer", instance))
@@ -488,7 +495,7 @@ def main():
         # stage netlists and logs
         stage_rows = []
         for stage, mode, _ in STAGES:
-            present = masters[stage]
+            present = {name: master for name, master in masters[stage].items() if not SPARE_NAME.match(name)}
             delay_present = sum(1 for master in present.values() if DELAY_MASTER.match(master))
             hold_present = sum(1 for name in present if HOLD_NAME.match(name))
             log = os.path.join(args.layout, f"{stage}.log")
@@ -500,8 +507,11 @@ def main():
                                final_hold))
         other_delay = sorted({row["cell"] for row in rows if row["kind"] == "delay"}
                              - {f"sg13g2_dlygate4sd{size}_1" for size in (1, 2, 3)})
+        connected = sum(1 for instance in spares if tracer.inputs[instance.name] and tracer.outputs[instance.name])
         print(f"Delay and hold cells of {args.top}: {args.netlist}")
-        print_table("Cells by stage (held in the stage netlist; first seen there and kept to the final netlist)",
+        print(f"spare delay cells left out: {len(spares):,}, {connected:,} of them connected on both pins")
+        print_table("Cells by stage, spares out (held in the stage netlist; first seen there and kept to the "
+                    "final netlist)",
                     ("stage", "mode", "dlygate in netlist", "hold* in netlist", "hold cells logged",
                      "kept sd1/sd2/sd3", "hold buffers kept"), stage_rows)
         if other_delay:
@@ -626,9 +636,12 @@ def main():
                                      ";".join(f"{endpoint[0]}:{endpoint[1]}" for endpoint in row["endpoints"]),
                                      "+".join(sorted(row["launch"])) or "none"))
             print(f"\n{len(rows)} rows in {args.csv}")
+        delay = sum(1 for row in rows if row["kind"] == "delay")
+        print(f"\nPASS delay_cells {args.top}: {delay:,} delay cells and {len(rows) - delay:,} hold buffers traced, "
+              f"{len(spares):,} spare delay cells left out")
         return 0
     except (ReportError, OSError) as error:
-        print(f"delay_cells.py: {error}", file=sys.stderr)
+        print(f"FAIL delay_cells {args.top}: cannot run: {error}", file=sys.stderr)
         return 1
 
 
