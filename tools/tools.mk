@@ -10,10 +10,8 @@ EQCHECK ?= eqcheck
 # Scripts outside this folder find the tools by these names.
 export GATESYN LAYPNR POPPY EQCHECK
 
-# The layout tool by the name that make files outside this folder use,
-# and the procedures that wrap its own commands for the flow's scripts.
+# The layout tool by the name that make files outside this folder use
 LAYOUT_TOOL  := $(LAYPNR)
-LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 SYNTH_VERSION := $(shell $(GATESYN) --version)
 
