@@ -360,26 +360,52 @@ detailed_placement
 # gates' enables keep their timing.
 set launch_gates [get_cells {u_segment*.u_gate_bus.u_gate u_segment*.u_gate_settings.u_gate
   u_ring.u_gate_ring.u_gate u_config.u_gate_shadow.u_gate}]
-set launch_cell      sg13g2_dlygate4sd1_1
-set launch_limit     6
-set launch_margin    $hold_margin
-set launch_step      0.15
-set launch_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] \
-  [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]]
 if {[llength $launch_gates] != 10} {
   flow_fail "expected 10 launch bank gates, found [llength $launch_gates]"
 }
-set launch_delays 0
+set launch_nets {}
 foreach gate $launch_gates {
   set gate_inst [$block findInst [get_full_name $gate]]
-  set gate_box  [$gate_inst getBBox]
-  set location  [list [expr {double([$gate_box xMax]) / $units}] [expr {double([$gate_box yMin]) / $units}]]
-  set net       [[$gate_inst findITerm GCLK] getNet]
+  lappend launch_nets [list [get_full_name $gate] $gate_inst [list -net [[[$gate_inst findITerm GCLK] getNet] getName]]]
+}
+
+# The timing unit's event registers run on the free clock, about 0.25 ns
+# ahead of the segment bus bank that they load bit for bit, so their
+# leaves are tried the same way. The cells go ahead of each leaf's
+# buffer, which keeps the leaf's slew: on the leaf net itself a delay
+# cell drove the registers and their lockup latches at 196 ps at the
+# typical corner, against the limit of 150 ps.
+set event_leaves {}
+foreach cell [get_cells -hierarchical u_timing.event_* -filter "ref_name =~ sg13g2_sdfrbp*"] {
+  set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+  if {[lsearch -exact $event_leaves $net] < 0} {
+    lappend event_leaves $net
+  }
+}
+foreach net $event_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  set input  [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  lappend launch_nets [list [$net getName] $driver [list -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"]]]
+}
+
+# The cells are judged at the margin of the repair after global routing,
+# which adds the cells that a lower margin here leaves unseen.
+set launch_cell      sg13g2_dlygate4sd1_1
+set launch_limit     10
+set launch_margin    0.10
+set launch_step      0.15
+set launch_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] \
+  [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]]
+set launch_delays 0
+foreach launch $launch_nets {
+  lassign $launch name driver target
+  set box       [$driver getBBox]
+  set location  [list [expr {double([$box xMax]) / $units}] [expr {double([$box yMin]) / $units}]]
   set added     {}
   estimate_parasitics -placement
   set best [hold_cells $launch_pins $launch_margin $launch_step]
   for {set step 0} {$step < $launch_limit} {incr step} {
-    set cell [insert_buffer -buffer_cell $launch_cell -net [$net getName] -location $location \
+    set cell [insert_buffer -buffer_cell $launch_cell {*}$target -location $location \
       -buffer_name launch_delay_$launch_delays -net_name launch_delay_net_$launch_delays]
     incr launch_delays
     estimate_parasitics -placement
@@ -394,7 +420,17 @@ foreach gate $launch_gates {
   if {[llength $added] > 0} {
     set_dont_touch $added
   }
-  puts [format "FLOW-TREE: %s, %d launch delay cell(s), about %d hold cells" [get_full_name $gate] [llength $added] $best]
+  puts [format "FLOW-TREE: %s, %d launch delay cell(s), about %d hold cells" $name [llength $added] $best]
+}
+
+# The nets between the cells inherit the tree root's rule of double
+# spacing, and those short links took two vertical Metal2 tracks each in
+# the spine's fullest gcells, where the global route overflowed by one
+# track, so they take the default rule.
+foreach net [$block getNets] {
+  if {[string match launch_delay_net_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
 }
 detailed_placement
 

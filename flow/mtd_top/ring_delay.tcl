@@ -16,7 +16,12 @@
 # test modes before the crossing was balanced, and ahead of all of it
 # the functional one (1.46 ns early against 1.2 ns with 11 cells). They
 # tap the chain at the first cell that keeps them within
-# ring_skew_cap of the ring's mean arrival.
+# ring_skew_cap of the ring's mean arrival, through a buffer beside the
+# mux. Each chain cell then drives only the next one and that buffer,
+# and the buffer drives the wire to the status gate. With the buffer at
+# the gate, the tapped cell drove that wire itself, the status registers
+# moved about 1 ns at the slow corner with the first tap, and the
+# port skew cap held the chain at 6 cells.
 #
 # Each count of cells is judged by the hold cells that the repair would
 # need at every data pin and output at both corners, each endpoint one
@@ -151,7 +156,7 @@ $buffer_net setSigType CLOCK
 [$buffer findITerm X] connect $buffer_net
 $gate_clock disconnect
 $gate_clock connect $buffer_net
-$buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+$buffer setLocation [[$ring_mux getBBox] xMax] [[$ring_mux getBBox] yMin]
 $buffer setPlacementStatus PLACED
 remove_dead_drivers $old_net
 
@@ -214,6 +219,13 @@ while {[llength $ring_delay_cells] > $count} {
   set ring_delay_cells [lrange $ring_delay_cells 0 end-1]
 }
 set_dont_touch [list ring_status_clock]
+
+# The chain's links take the default rule, as the launch delay's do.
+foreach net [$block getNets] {
+  if {[string match ring_delay_net_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 estimate_parasitics -global_routing
 puts [format "FLOW-TREE: %d ring delay cell(s) kept, about %d hold cells, port skew %.3f ns" \
   [llength $ring_delay_cells] [hold_cells $crossing_pins $count_margin $repair_step] [test_port_skew]]
