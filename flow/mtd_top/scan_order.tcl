@@ -16,18 +16,24 @@ set lockup_master     sg13g2_dllrq_1
 set lockup_tie        sg13g2_tiehi
 set lockup_fanout     8
 
-# On the release 1.1 layout before hold repair, a scan hop between
-# registers of equal clock arrival kept about 0.14 ns of hold slack at
-# the fast corner, and the repair after global routing pads below
-# 0.10 ns. A hop within a group therefore takes a latch only when it
-# captures more than hop_tolerance after it launches, and a hop
-# between groups unless it captures group_lead or more before, since
-# one gated tree can still move against another in later repairs. A
-# latch clocks from a leaf of its launch flop's group that arrives at
-# most latch_late after the launch flop.
+# In shift at the fast corner, on the release 2.1 layout after global
+# routing, a scan hop between registers of equal clock arrival kept
+# 0.15 ns of hold slack at least (0.19 ns median), against the 0.07 ns
+# margin of the shift repair. A hop within a clock group therefore
+# takes a latch only when it captures more than hop_tolerance after it
+# launches, and a hop between groups of one rank more than
+# group_tolerance, since the placement estimate read the gated trees up
+# to 0.1 ns apart from the global-route estimate. A latch clocks from a
+# leaf of its launch flop's group that arrives at most latch_late after
+# the launch flop. A hop into a group behind port delay cells from
+# another group takes a latch unless it captures no later than it
+# launches, because the estimate of those cells moved a hop from the
+# status registers (0.02 ns by the estimate) past the shift repair's
+# margin in two trials.
 set hop_tolerance     0.03
-set group_lead        0.05
+set group_tolerance   0.02
 set latch_late        0.02
+set lend_lead         0.10
 
 # The shift SDC times the scan ports from the mean clock arrival, with
 # no delay at the fast corner. A chain head that clocks within head_lead
@@ -340,30 +346,318 @@ dict for {leaf total} $leaf_sum {
 # Order
 # ------------------------------------------------------------
 
-# Core flops come ahead of ring flops, as in the stitch step. Within a
-# rank the groups follow one another along the spine by their mean x,
-# and each group runs along its own placement from the end nearest
-# the previous flop. The ring status registers end the ring's part:
-# the shift stage taps them inside the ring delay, ahead of the other
-# ring registers, so a hop out of them would capture late (design
-# review, R1), while a hop into them captures early.
-set group_keys {}
-dict for {key members} $group_members {
-  set total 0.0
-  foreach inst $members {
-    set total [expr {$total + [lindex [$inst getLocation] 0]}]
+# Core flops come ahead of ring flops, as in the stitch step, and each
+# rank walks the spine once, the ring back the way the core came.
+# The spine is cut into windows of equal width. Within a window the
+# flops are taken from the latest clock arrival to the earliest, in
+# slices of slice_width, and each slice runs along its own placement
+# from the flop nearest the previous one, whatever its clock group. A
+# hop within a slice captures at most slice_width after it launches, a
+# hop into the next slice captures earlier, and the hop into the next
+# window rises and takes a latch. The ring status registers end the
+# ring's part: the shift stage taps them inside the ring delay, ahead
+# of the other ring registers, so a hop out of them would capture late
+# (design review, R1), while a hop into them captures early.
+#
+# Each window width of window_widths is tried with the core walked
+# either way, and the shortest order stays, because the slices of a
+# window depend on where its edges fall.
+set slice_width   $group_tolerance
+set window_widths {300.0 350.0 400.0 450.0 500.0 550.0 600.0 650.0 700.0 750.0 800.0 850.0 900.0 1000.0}
+
+proc order_windows {members width previous west} {
+  global arrival_of order_units slice_width
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set low  [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set count [expr {max(1, int(round(double($high - $low) / ($width * $order_units))))}]
+  set step [expr {double($high - $low + 1) / $count}]
+  set windows [lrepeat $count {}]
+  foreach inst $members x $xs {
+    set index [expr {min($count - 1, int(($x - $low) / $step))}]
+    lset windows $index [concat [lindex $windows $index] [list $inst]]
   }
-  set mean [expr {$total / [llength $members]}]
-  if {[string match u_ring.u_gate_ring_status* [lindex $key 1]]} {
-    set mean 1e9
+  if {!$west} {
+    set windows [lreverse $windows]
   }
-  lappend group_keys [list [lindex $key 0] $mean $key]
+
+  set order {}
+  foreach window $windows {
+    set keyed [lmap inst $window {list [dict get $arrival_of $inst] $inst}]
+    set keyed [lsort -real -decreasing -index 0 $keyed]
+    while {[llength $keyed] > 0} {
+      set top [lindex $keyed 0 0]
+      set slice {}
+      while {[llength $keyed] > 0 && [lindex $keyed 0 0] >= $top - $slice_width} {
+        lappend slice [lindex $keyed 0 1]
+        set keyed [lrange $keyed 1 end]
+      }
+      lappend order {*}[order_group_path $slice $previous]
+      set previous [lindex $order end]
+    }
+  }
+  return $order
 }
-set order {}
-foreach item [lsort -integer -index 0 [lsort -real -index 1 $group_keys]] {
-  set previous [lindex $order end]
-  lappend order {*}[order_group_path [dict get $group_members [lindex $item 2]] $previous]
+
+proc order_length {order} {
+  set length 0
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    incr length [order_distance $a $b]
+  }
+  return $length
 }
+
+# A flop whose Q drives the D of a later-clocked flop shares that net
+# with the hop into its SCD, so the functional hold repair pads the hop
+# as well (shadow into active registers, holding into ring registers).
+# Such a pair is walked the other way round.
+proc order_feeds {launch capture} {
+  global arrival_of
+  if {[dict get $arrival_of $capture] <= [dict get $arrival_of $launch]} {
+    return 0
+  }
+  set net [[$launch findITerm Q] getNet]
+  expr {$net ne "NULL" && [[$capture findITerm D] getNet] eq $net}
+}
+
+proc order_turn_feeds {order} {
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set launch  [lindex $order [expr {$index - 1}]]
+    set capture [lindex $order $index]
+    if {[order_feeds $launch $capture]} {
+      set order [lreplace $order [expr {$index - 1}] $index $capture $launch]
+      incr index
+    }
+  }
+  return $order
+}
+
+# Runs of up to move_run flops then move between two neighbours within
+# move_reach wherever that shortens the order and every hop it makes
+# is free of a latch, in its own rank and status domain. A flop can
+# thus leave its slice for a neighbouring one.
+set move_reach     60.0
+set move_neighbours 12
+set move_passes     6
+set move_run        3
+
+proc order_domain {inst} {
+  global rank_of group_of
+  expr {[string match u_ring.u_gate_ring_status* [dict get $group_of $inst]] ? 2 : [dict get $rank_of $inst]}
+}
+
+proc order_hop_limit {launch capture} {
+  global group_of hop_tolerance group_tolerance
+  set group [dict get $group_of $capture]
+  if {[dict get $group_of $launch] eq $group} {
+    return $hop_tolerance
+  }
+  expr {[string match */0 $group] ? $group_tolerance : 0.0}
+}
+
+proc order_hop_free {launch capture} {
+  global arrival_of
+  expr {[order_domain $launch] == [order_domain $capture]
+        && [dict get $arrival_of $capture] - [dict get $arrival_of $launch] <= [order_hop_limit $launch $capture]
+        && ![order_feeds $launch $capture]}
+}
+
+proc order_moves {order} {
+  global order_units move_reach move_neighbours move_passes move_run
+  set cell [expr {$move_reach * $order_units}]
+  set grid {}
+  foreach inst $order {
+    lassign [$inst getLocation] x y
+    dict set place $inst [list $x $y]
+    dict lappend grid [list [expr {$x / int($cell)}] [expr {$y / int($cell)}]] $inst
+  }
+  set neighbours {}
+  foreach inst $order {
+    lassign [dict get $place $inst] x y
+    set cx [expr {$x / int($cell)}]
+    set cy [expr {$y / int($cell)}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+        if {![dict exists $grid $key]} {
+          continue
+        }
+        foreach other [dict get $grid $key] {
+          if {$other ne $inst} {
+            lassign [dict get $place $other] ox oy
+            lappend near [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+          }
+        }
+      }
+    }
+    dict set neighbours $inst [lmap item [lrange [lsort -integer -index 0 $near] 0 [expr {$move_neighbours - 1}]] {lindex $item 1}]
+  }
+
+  set next {}
+  set prev {}
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    dict set next $a $b
+    dict set prev $b $a
+  }
+  dict set prev [lindex $order 0] ""
+  dict set next [lindex $order end] ""
+  set head [lindex $order 0]
+
+  set moves 0
+  for {set pass 0} {$pass < $move_passes} {incr pass} {
+    set moved 0
+    foreach first $order {
+      for {set size 1} {$size <= $move_run} {incr size} {
+        set run [list $first]
+        for {set last $first} {[llength $run] < $size} {lappend run $last} {
+          set last [dict get $next $last]
+          if {$last eq ""} {
+            break
+          }
+        }
+        set last [lindex $run end]
+        if {[llength $run] < $size || $last eq ""} {
+          break
+        }
+        set a [dict get $prev $first]
+        set b [dict get $next $last]
+        if {$a eq "" || $b eq "" || ![order_hop_free $a $b]} {
+          continue
+        }
+        set saved [expr {[order_distance $a $first] + [order_distance $last $b] - [order_distance $a $b]}]
+        set best ""
+        foreach other [concat [dict get $neighbours $first] [dict get $neighbours $last]] {
+          foreach {u v} [list $other [dict get $next $other] [dict get $prev $other] $other] {
+            if {$u eq "" || $v eq "" || $u in $run || $v in $run} {
+              continue
+            }
+            set added [expr {[order_distance $u $first] + [order_distance $last $v] - [order_distance $u $v]}]
+            if {$added < $saved && ($best eq "" || $added < [lindex $best 0])
+                && [order_hop_free $u $first] && [order_hop_free $last $v]} {
+              set best [list $added $u $v]
+            }
+          }
+        }
+        if {$best eq ""} {
+          continue
+        }
+        lassign $best added u v
+        dict set next $a $b
+        dict set prev $b $a
+        dict set next $u $first
+        dict set prev $first $u
+        dict set next $last $v
+        dict set prev $v $last
+        if {$first eq $head} {
+          set head $b
+        }
+        incr moved
+        break
+      }
+    }
+    incr moves $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+
+  set result {}
+  for {set inst $head} {$inst ne ""} {set inst [dict get $next $inst]} {
+    lappend result $inst
+  }
+  return [list $moves $result]
+}
+
+set core_flops   {}
+set ring_flops   {}
+set status_flops {}
+foreach inst $order_flops_all {
+  if {[dict get $rank_of $inst] == 0} {
+    lappend core_flops $inst
+  } elseif {[string match u_ring.u_gate_ring_status* [dict get $group_of $inst]]} {
+    lappend status_flops $inst
+  } else {
+    lappend ring_flops $inst
+  }
+}
+
+set best {}
+foreach width $window_widths {
+  foreach west {1 0} {
+    set order [order_windows $core_flops $width "" $west]
+    if {[llength $ring_flops] > 0} {
+      lappend order {*}[order_windows $ring_flops $width [lindex $order end] [expr {!$west}]]
+    }
+    if {[llength $status_flops] > 0} {
+      lappend order {*}[order_group_path $status_flops [lindex $order end]]
+    }
+    lassign [order_moves [order_turn_feeds $order]] moves order
+    set length [order_length $order]
+    set direction [expr {$west ? "east" : "west"}]
+    puts [format "FLOW-SCAN: windows of %.0f um, core to the %s, %d flop(s) moved, %.0f um of hops" \
+      $width $direction $moves [expr {double($length) / $order_units}]]
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $width $direction $order]
+    }
+  }
+}
+lassign $best order_wire window_width core_direction order
+puts [format "FLOW-SCAN: windows of %.0f um kept, core to the %s" $window_width $core_direction]
+# A synchronizer's first stage may feed its second stage and a scan
+# input alone, so a first stage whose hop would take a latch moves to
+# the shortest place within stage_reach positions where the hop out of
+# it is free, and where the hop into it is free too if there is one.
+set stage_reach 200
+for {set index 0} {$index < [llength $order] - 1} {incr index} {
+  set stage [lindex $order $index]
+  if {![regexp $order_avoid_last [$stage getName]] || [order_hop_free $stage [lindex $order [expr {$index + 1}]]]} {
+    continue
+  }
+  set rest [lreplace $order $index $index]
+  set best ""
+  for {set place [expr {max(1, $index - $stage_reach)}]} {$place < min([llength $rest], $index + $stage_reach)} {incr place} {
+    set a [lindex $rest [expr {$place - 1}]]
+    set b [lindex $rest $place]
+    if {![order_hop_free $stage $b]} {
+      continue
+    }
+    set added [expr {[order_distance $a $stage] + [order_distance $stage $b] - [order_distance $a $b]}]
+    if {![order_hop_free $a $stage]} {
+      set added [expr {$added + 1e9}]
+    }
+    if {$best eq "" || $added < [lindex $best 0]} {
+      set best [list $added $place]
+    }
+  }
+  if {$best ne ""} {
+    set order [linsert $rest [lindex $best 1] $stage]
+  } else {
+    puts "FLOW-SCAN: no free hop out of the synchronizer stage [$stage getName] within $stage_reach places"
+  }
+}
+
+# The moves above can bring a flop back in front of the flop whose D it
+# drives, so such pairs turn once more, unless one of them is a
+# synchronizer's first stage, whose place was set just now.
+for {set index 1} {$index < [llength $order]} {incr index} {
+  set launch  [lindex $order [expr {$index - 1}]]
+  set capture [lindex $order $index]
+  if {[order_feeds $launch $capture] && ![regexp $order_avoid_last [$launch getName]]
+      && ![regexp $order_avoid_last [$capture getName]]} {
+    set order [lreplace $order [expr {$index - 1}] $index $capture $launch]
+    incr index
+  }
+}
+
+set feed_left 0
+foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+  incr feed_left [order_feeds $launch $capture]
+}
+if {$feed_left > 0} {
+  puts "FLOW-SCAN: $feed_left hop(s) left on a functional data net into a later clock"
+}
+
 
 # Chains keep their lengths, so the stitch step's chain report stays
 # true. A chain that would end on a synchronizer's first stage swaps
@@ -434,39 +728,70 @@ proc lockup_leaf {pattern limit near {reach ""} {earliest -1e9}} {
 
 # A full launch group lends a leaf of another group of its rank that
 # moves with it: any core group, or any ring group but the status
-# registers', which the shift stage taps ahead of the ring delay.
+# registers', which the shift stage taps ahead of the ring delay. A
+# lent leaf that arrives at least lend_lead before the launch flop comes
+# first, because another group's tree can move by that much against the
+# launch's from the placement estimate to the routes: a lent leaf 0.02
+# ns late by the estimate took two hold delay cells onto a hop.
 # Failing that, the latch takes the first net up the launch flop's
 # branch with a free load and the leaf's polarity, which arrives
-# earlier than the leaf; the climb passes buffers and inverters alone
-# and stops at a clock gate.
+# earlier than the leaf, once leaves within twice the reach are found
+# taken. The climb passes buffers, inverters and delay cells alone,
+# takes no net that a delay cell drives, and stops at a clock gate.
 proc lockup_clock {launch} {
-  global group_of rank_of arrival_of latch_late leaf_loads lockup_fanout
+  global group_of rank_of arrival_of latch_late lend_lead leaf_loads lockup_fanout latch_reach
   set group [dict get $group_of $launch]
   set limit [expr {[dict get $arrival_of $launch] + $latch_late}]
-  set leaf [lockup_leaf "^[regsub -all {\W} $group {\\&}]\$" $limit $launch]
-  if {$leaf eq "" && [dict get $rank_of $launch] == 0} {
-    set leaf [lockup_leaf {^(?!u_ring)} $limit $launch]
-  } elseif {$leaf eq "" && ![string match u_ring.u_gate_ring_status* $group]} {
-    set leaf [lockup_leaf {^u_ring(?!\.u_gate_ring_status)} $limit $launch]
+  set lent_limit [expr {[dict get $arrival_of $launch] - $lend_lead}]
+  set leaf ""
+  foreach reach [list $latch_reach [expr {2.0 * $latch_reach}]] {
+    if {$leaf eq ""} {
+      set leaf [lockup_leaf "^[regsub -all {\W} $group {\\&}]\$" $limit $launch $reach]
+    }
+    foreach lent [list $lent_limit $limit] {
+      if {$leaf eq "" && [dict get $rank_of $launch] == 0} {
+        set leaf [lockup_leaf {^(?!u_ring)} $lent $launch $reach]
+      } elseif {$leaf eq "" && ![string match u_ring.u_gate_ring_status* $group]} {
+        set leaf [lockup_leaf {^u_ring(?!\.u_gate_ring_status)} $lent $launch $reach]
+      }
+    }
   }
-  set net [[$launch findITerm CLK] getNet]
-  set inverted 0
-  for {set depth 0} {$leaf eq "" && $depth < 8} {incr depth} {
-    set driver [order_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      break
-    }
-    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
-    set net [[$driver findITerm A] getNet]
-    if {$inverted} {
-      continue
-    }
-    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-    if {![dict exists $leaf_loads [$net getName]]} {
-      dict set leaf_loads [$net getName] $loads
-    }
-    if {[dict get $leaf_loads [$net getName]] < $lockup_fanout} {
-      set leaf [$net getName]
+
+  # The climb takes first a net no slower than the launch flop's own
+  # clock: a net inside a tree with two large inverters put 214 ps on
+  # its latch, against 150 ps allowed.
+  foreach strict {1 0} {
+    set net [[$launch findITerm CLK] getNet]
+    set inverted 0
+    for {set depth 0} {$leaf eq "" && $depth < 8} {incr depth} {
+      set driver [order_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+      set net [[$driver findITerm A] getNet]
+      if {$inverted} {
+        continue
+      }
+
+      # A net driven by a delay cell, such as the input of an event
+      # leaf's buffer, has a delay cell's slow edge.
+      set source [order_driver $net]
+      if {$source ne "" && [string match sg13g2_dlygate* [[$source getMaster] getName]]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+      if {$strict && [get_property [get_pins "[$source getName]/[$output getName]"] slew_max]
+          > [get_property [get_pins "[$launch getName]/CLK"] slew_max]} {
+        continue
+      }
+      set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+      if {![dict exists $leaf_loads [$net getName]]} {
+        dict set leaf_loads [$net getName] $loads
+      }
+      if {[dict get $leaf_loads [$net getName]] < $lockup_fanout} {
+        set leaf [$net getName]
+      }
     }
   }
   return $leaf
@@ -512,7 +837,7 @@ foreach members $chains {
     set capture [lindex $members $index]
     set skew [expr {[dict get $arrival_of $capture] - [dict get $arrival_of $launch]}]
     set same [expr {[dict get $group_of $launch] eq [dict get $group_of $capture]}]
-    if {$same ? $skew <= $hop_tolerance : ($skew <= -$group_lead && [dict get $rank_of $launch] == [dict get $rank_of $capture])} {
+    if {$skew <= [order_hop_limit $launch $capture] && [dict get $rank_of $launch] == [dict get $rank_of $capture]} {
       continue
     }
 
@@ -718,5 +1043,5 @@ foreach line $latch_lines {
   puts $report $line
 }
 close $report
-puts [format "FLOW-SCAN: chains ordered along the placement by clock group, %d group hops, %d lockup latches (%d head, %d group, %d leaf, %d tail), %.0f um of hops" \
+puts [format "FLOW-SCAN: chains ordered by windows and arrival slices, %d group hops, %d lockup latches (%d head, %d group, %d leaf, %d tail), %.0f um of hops" \
   $total_group_hops $lockup_count [dict get $kinds head] [dict get $kinds group] [dict get $kinds leaf] [dict get $kinds tail] $total_wire]
