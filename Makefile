@@ -157,8 +157,9 @@ picture: layout-top flow/picture_cells.py flow/picture_spares.py
 
 # The whole sign-off: the partition first, since the top's levels check
 # reads its verdict, then the top over the peak window and, for the idle
-# check, over the blanked sector, then the own checks, views, maps and
-# pictures. The own checks keep going past a miss, so that every one
+# check, over the blanked sector, then the own checks, views, maps,
+# pictures, the cell report and the global route at the other placement
+# seeds. The own checks keep going past a miss, so that every one
 # reports, and the run still ends in failure.
 # SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a
 # change that moves the main figures.
@@ -169,7 +170,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-tops
-	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture
+	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture cell-report grt-seeds
 
 signoff-tops: signoff-top-base
 

@@ -171,8 +171,11 @@ layout-top:    final-top
 
 PART_VIEW_FILES := $(PART_VIEWS)/mtd_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/mtd_part_$(corner).lib)
 
+# The top's placement seed; the release is built at seed 1.
+TOP_PLACE_SEED ?= 1
+
 $(TOP_LAYOUT)/inputs.sha256: $(TOP_SYNTH)/done $(PART_VIEWS)/done FORCE
-	$(call stamp,$@,$(TOP_NETLIST) $(PART_VIEW_FILES) $(SDC_FILES) $(TOP_FLOW_FILES),mtd_top $(TOP_NETLIST) $(TOP_LAYOUT_SDC) $(LAYOUT_THREADS))
+	$(call stamp,$@,$(TOP_NETLIST) $(PART_VIEW_FILES) $(SDC_FILES) $(TOP_FLOW_FILES),mtd_top $(TOP_NETLIST) $(TOP_LAYOUT_SDC) $(LAYOUT_THREADS) seed $(TOP_PLACE_SEED))
 
 $(TOP_LAYOUT)/2_floorplan.odb: $(TOP_LAYOUT)/inputs.sha256
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),2_floorplan,none,setup floorplan scan pdn spares,2_floorplan,\
@@ -180,7 +183,7 @@ $(TOP_LAYOUT)/2_floorplan.odb: $(TOP_LAYOUT)/inputs.sha256
 
 $(TOP_LAYOUT)/3_place.done: $(TOP_LAYOUT)/2_floorplan.odb
 	$(call layout_stage,mtd_top,$(TOP_LAYOUT),3_place,2_floorplan,setup place,3_place,\
-	    FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_VIEWS=$(PART_VIEWS))
+	    FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_VIEWS=$(PART_VIEWS) FLOW_PLACE_SEED=$(TOP_PLACE_SEED))
 	$(call layout_picture,$(TOP_LEFS),$(TOP_LAYOUT)/3_place.def,$(TOP_LAYOUT)/3_place.png)
 	python3 scripts/check_floorplan.py --block mtd_top --layout $(TOP_LAYOUT) --views $(PART_VIEWS)
 	touch $@
@@ -243,6 +246,26 @@ $(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_5_capture.odb $(TOP_LAYOUT)/6_final.s
 
 $(TOP_FINAL)/mtd_top.gds: $(TOP_LAYOUT)/6_final.odb $(PART_FINAL)/mtd_part.gds flow/gds.py
 	$(call stream_gds,$(TOP_FINAL)/mtd_top.def,$(TOP_LEFS),$(TOP_GDS_CELLS),mtd_top,$@)
+
+# ------------------------------------------------------------
+# Global route at more placement seeds
+# ------------------------------------------------------------
+
+# The release is built at seed 1. Each other seed is placed and routed
+# globally in a folder of its own, where the stage fails on any
+# overflow, and every seed's overflow and fullest area is listed.
+TOP_SEEDS := 2 3
+
+.PHONY: grt-seeds
+grt-seeds: $(TOP_LAYOUT)/5_1_grt.odb
+	failed=0; for seed in $(TOP_SEEDS); do \
+	    $(MAKE) --no-print-directory grt-top TOP_PLACE_SEED=$$seed TOP_LAYOUT=$(BUILD)/mtd_top_seed$$seed/layout \
+	        || failed=1; \
+	done; \
+	for layout in $(TOP_LAYOUT) $(foreach seed,$(TOP_SEEDS),$(BUILD)/mtd_top_seed$(seed)/layout); do \
+	    echo "$$layout: $$(grep -h 'FLOW-CHECK: \(overflow\|tightest_area\)' $$layout/5_1_grt.log | cut -c13- | tr -s ' ' | paste -sd ',')"; \
+	done | tee $(BUILD)/grt_seeds.txt; \
+	exit $$failed
 
 # ------------------------------------------------------------
 # Floorplan checks

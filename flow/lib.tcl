@@ -1460,6 +1460,12 @@ proc global_route_logged {log args} {
   }
   puts [format "FLOW-CHECK: %-20s %d" overflow $overflow]
   puts [format "FLOW-CHECK: %-20s %d" edges_short $short]
+
+  # The fullest gcell area, the margin left to detailed routing
+  if {![regexp {Tightest area (\([^)]*\) \([^)]*\)) um: ([0-9]+)%} $text -> area percent]} {
+    flow_fail "no tightest area in $log"
+  }
+  puts [format "FLOW-CHECK: %-20s %d%% at %s um" tightest_area $percent $area]
   return [list $overflow $short]
 }
 

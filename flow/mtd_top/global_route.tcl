@@ -17,8 +17,11 @@ set reports        [flow_setting FLOW_OUT]
 # mostly over the blocks, and at 0.65 and 0.5 on Metal2 and Metal3
 # they overflowed by 34 tracks; at 0.35 and 0.25 one track was left
 # before the shift hold cells and 11 after, all on edges that still
-# have real tracks.
-set_global_routing_layer_adjustment Metal2           0.35
+# have real tracks. Release 3.0's top overflowed by one vertical Metal2
+# track at one or two of placement seeds 1 to 3, on gcells beside the
+# VSS strap via stacks, and 0.25 on Metal2 cleared all three (physical
+# design, section 15.4).
+set_global_routing_layer_adjustment Metal2           0.25
 set_global_routing_layer_adjustment Metal3           0.25
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 

@@ -81,7 +81,9 @@ puts "FLOW-PLACE: $strap_blockages soft blockages beside the VSS straps"
 # ------------------------------------------------------------
 
 set density [expr {min(0.90, [std_cell_area] / [row_area] + $density_headroom)}]
-global_placement -timing_driven -density $density -random_seed 1
+# The seed is a setting, so that the global route's margin can be shown
+# at more than one placement (physical design, section 8.1).
+global_placement -timing_driven -density $density -random_seed [flow_setting FLOW_PLACE_SEED 1]
 
 # ------------------------------------------------------------
 # Scan stitching
