@@ -263,7 +263,11 @@ grt-seeds: $(TOP_LAYOUT)/5_1_grt.odb
 	        || failed=1; \
 	done; \
 	for layout in $(TOP_LAYOUT) $(foreach seed,$(TOP_SEEDS),$(BUILD)/mtd_top_seed$(seed)/layout); do \
-	    echo "$$layout: $$(grep -h 'FLOW-CHECK: \(overflow\|tightest_area\)' $$layout/5_1_grt.log | cut -c13- | tr -s ' ' | paste -sd ',')"; \
+	    if [[ -f $$layout/5_1_grt.log ]]; then \
+	        echo "$$layout: $$(grep -h 'FLOW-CHECK: \(overflow\|tightest_area\)' $$layout/5_1_grt.log | cut -c13- | tr -s ' ' | paste -sd ',')"; \
+	    else \
+	        echo "$$layout: stopped before the global route: $$(grep -h 'FLOW-FAIL' $$layout/*.log | head -n 1)"; \
+	    fi; \
 	done | tee $(BUILD)/grt_seeds.txt; \
 	exit $$failed
 
