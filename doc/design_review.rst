@@ -592,3 +592,125 @@ spare flop off the chains, and ``make check-scan-hops-bad`` shows a
 listed spare off its chain caught (``tests/cases/scan_hops``). On the
 trial's DEF the check then fails on the hop wire alone. F2, F3 and F4:
 physical design 14.3 and 14.6 and interface 5.1 were corrected.
+
+2.14 Review of the release 3.0 plan and fold
+--------------------------------------------
+
+The fold of release 2.1's change into the RTL, model, testbench, test
+cases and sign-off configuration was read against the change's patches
+at commit ``a5b9105``, and the release 3.0 plan against the
+requirements and the locked limits, with physical design sections 5.1,
+5.2, 6.1, 6.2, 6.4, 8.1 and 15, the flow changes, the run record
+``scan_order_3_0`` and the trial outputs of the clock-structure and
+seed trials (sign-off's ``slack`` and ``clocks`` report of trial t8,
+the global-route logs and the seed list of trial t12). The patch of
+release 2.1 was applied to the ring of ``HEAD`` and compared with the
+folded file, and the model and bench patches likewise. The top
+testbench's run ``reset_ring`` was run once in the default simulator
+with the planted fault ``ring_issue_early`` in a copy of the tree. The
+same run on the unchanged tree was not made. No layout flow, sign-off
+run, equivalence run or fault check of sign-off was run. The findings
+are listed below.
+
+.. table:: Review of the release 3.0 plan and fold
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   AB1  high     The top's global route still has no margin at three seeds. The reserve stays at 0.35, as section 8.1 required, and    ``make grt-seeds`` in the
+                 With the Metal2 reserve at 0.30 the seed list of trial t12 the overflow is removed at its cause under the middle of   release 3.0 run, with the
+                 reads overflow 0, 0 and 1 at seeds 1, 2 and 3 (fullest     the spine, or else Y10 stays open and the three seeds'     fullest area of each seed
+                 area 92, 96 and 94%), and later trials with other reserves figures go into the pending list before the run. Section
+                 and launch-cell places overflowed by 1 or 2 tracks at the  15.4 and the comment in ``global_route.tcl`` give the
+                 first seed. Section 15.4 says that 0.30 cleared seeds 1    measured seeds
+                 and 2, and the comment in ``global_route.tcl`` says seeds
+                 1 to 3. ``grt-seeds`` exits 1 on any overflow, so it fails
+                 in the release run as planned. Lowering the reserve also
+                 drops the rule of section 8.1 that the reserve is not
+                 lowered to meet the overflow, with no reason given for
+                 detailed routing at 96%
+   AB2  medium   ``make check-scan-hops-top`` fails on the planned order.   A hop between groups takes a latch when its rise on the    ``make check-scan-hops-top``
+                 Section 15.3 keeps a rise of 0.02 ns between groups, and   estimate plus the 0.10 ns spread exceeds what the          on the release 3.0 final DEF
+                 trial t11 leaves a delay cell on the hop into              equal-arrival slack leaves over the shift repair's margin
+                 ``u_config.status[42]`` (2 in trial 6 of the run record).  (about 0.08 ns), or the miss is listed in the pending list
+                 The check fails on any delay cell on a hop. The same       with its figure before the run
+                 section assumes, for lent leaves, that another group's
+                 tree moves up to 0.10 ns against the launch's from the
+                 estimate to the routes. Equal-arrival hops keep 0.152 ns
+                 at least against the repair's 0.07 ns, so a rise of 0.02
+                 ns on the estimate can become a hold cell
+   AB3  medium   Section 15 takes its figures from the run record           The record is written with t8's and t11's reports, or the  Documents against ``runs/``
+                 ``top_hold_cause``, which is not in the tree, and the t11  figures cite the records that hold them                    before the release 3.0 run
+                 row of section 15.3 is not in ``scan_order_3_0`` either,
+                 which ends at trial 7 and says it ran on the release 2.1
+                 build where section 15.3 says release 2.0's netlist. The
+                 t8 figures of section 15.2 match sign-off's report of that
+                 trial (port skew 0.381, 1.057 and 1.079 ns, func setup
+                 +3.478 ns, hold +0.044 ns, shift setup +0.005 ns)
+   AB4  low      The launch-bank step of ``clock.tcl`` counts hold cells in Section 6.1 states that the step judges the functional     Hold-repair cells by class and
+                 the functional SDC alone, where the holding to shadow      mode alone, and the release run gives the test-mode cells  mode in the release 3.0 run
+                 crossing is not timed. The cell that it puts on the shadow by class beside t8's 45
+                 bank makes that crossing's hold worse in shift and
+                 capture, where ring and core share ``scan_clk``. The ring
+                 delay step runs later and judges the crossing, and t8 kept
+                 the holding bank 0.168 ns after the shadow, so the plan
+                 holds on this trial only
+   AB5  low      At placement seed 3 an earlier trial stopped the clock     ``grt-seeds`` lists a seed that stops before the global    ``make grt-seeds`` in the
+                 stage with ``FLOW-FAIL: 1 hop(s) need a lockup latch and   route as a failed seed with its stage, and the release     release 3.0 run
+                 find no leaf for it`` (the hop from                        record gives the order's result at each seed
+                 ``u_power.hold_count[1][3]`` into ``u_config.status[39]``
+                 had no free leaf). The later t12 seeds passed that stage,
+                 but the order stops hard on such a hop, so a seed can fail
+                 before any overflow is read
+   AB6  low      The fold leaves names of the removed change. The pending   The pending row is rewritten for the top and the tools     A search of the tree for
+                 row ``mtd_top_eco:mutants`` names                          README drops the target                                    ``eco-layout`` and
+                 ``signoff/mtd_top_eco.toml``, which is removed, and the                                                               ``mtd_top_eco``
+                 tools README names ``make eco-layout``, which no longer
+                 exists
+   ==== ======== ========================================================== ========================================================== ==============================
+
+No fault was found in the other areas. ``rtl/mtd_ring.v`` is exactly
+release 2.1's patched file, no other file in ``rtl/`` differs from
+``HEAD``, and ``model/make_cases.py`` is exactly the patched model.
+The bench is the patched bench with the directed trials added and the
+case folder moved to ``tests/cases``. The directed trial issues its
+request at the completion edge C and at the edge after it, fails
+unless the model's synchronizer holds ``ack_seen`` at 1 at the request
+and the edge after it, and runs inside ``reset_ring``, which
+sign-off's bench runs, so the five fault tables apply to it. With
+``issue`` equal to ``deferred`` the request raises ``req`` at the edge
+after the deferral, while ``ack_seen`` is 1, and the next edge
+completes a load that the core never copied, so each of the two trials
+sees the fault at a fixed edge. In the run with the planted fault both
+directed trials failed (``directed trial 145, request at C+0: FAILED``
+and the same at C+1), beside two window trials, with 15 errors in 18.1
+s. The deferral, issue, busy and reset refusals, the outcome priority
+and the rules of specification section 3.7.2 and interface section 5.3
+agree with the RTL. In the plan, the status buffer beside the ring
+mux, the event leaves' cells ahead of their leaf buffers (clock slew
+138.5 ps at the typical corner in t8, against 150 ps), the tail rule
+for synchronizer first stages and the lent-leaf lead of 0.10 ns were
+read without a failing case. The port skew of t8 at the slow corner
+stays within the locked limits with 0.12, 0.14 and 0.42 ns to spare.
+
+Before the release run the findings were met as follows, on the folded
+netlist at placement seeds 1 to 3 (trial ``r30f``, run record
+``top_hold_cause``). AB1: the global route's last overflows sat on
+vertical Metal2 edges that the launch-delay links crossed twice, since
+each link inherited the tree root's double-spacing rule. The links now
+take the default rule, and the Metal2 reserve is 0.25. All three seeds
+route with 0 overflow (fullest areas 86, 94 and 91%), and seed 1 routed
+in detail with no marker. Section 8.1 states the lowered reserve and
+its reason, and the margin stays listed as one gcell of a few tracks.
+AB2: the order was run with a lent leaf taken only 0.10 ns early, then
+the launch's own leaf within twice the reach, then a climb that avoids
+delay-cell nets and, first, nets slower than the leaf. The hop check
+still finds 4 delay cells on hops at seed 1, so the miss stands for
+the release run with its figure. AB3: the run record
+``top_hold_cause`` holds the trials of sections 15.2 and 15.4, and
+section 15.3 names the build of each row. AB4: the hold-repair cells
+by class and mode of the release run are given in its record. AB5: no
+seed stopped before its global route in ``r30f``, and ``grt-seeds``
+names the stage that stops a seed. AB6: the pending row was removed
+with the fold (commit ``ea83765``), and the tools README no longer
+names the target (commit ``bf46995``).

@@ -582,44 +582,31 @@ follow the flop counts. The scan steps run in the order below.
 7. repair_design builds the ``scan_en`` buffer tree against the
    library's fanout limit of 8.
 8. At the top, once the clock trees stand, ``scan_order.tcl`` rebuilds
-   each chain. Core flops still come before ring flops. The flops are
-   grouped by the clock element above them (a bank gate, a trunk tap
-   or a clock mux, with the leaves behind port delay cells apart).
-   Within the core and within the ring, the groups follow one another
-   along the spine by their mean x, and each group runs along its own
-   placement: a serpentine over bands of the group's height, with the
-   band count, direction and first band that give the shortest path
-   from the previous flop, shortened by 2-opt moves. The ring status
-   registers' group ends the ring's part, because the shift stage taps
-   it ahead of the ring delay (section 6.4), so a hop out of it would
-   capture late, while a hop into it captures early. Lockup latches go
-   on the hops that may capture later than they launch (section 5.2).
-   The chains keep their ports and lengths.
+   each chain. Core flops still come before ring flops, and the ring
+   status registers end the ring's part, because the shift stage taps
+   them ahead of the ring delay (section 6.4). Each chain walks the
+   spine once, the ring back the way the core came. The spine is cut
+   into windows of equal width, and within a window the flops are
+   taken from the latest clock arrival to the earliest in slices of
+   0.02 ns, each slice walked along its own placement whatever its
+   clock group. Runs of one to three flops then move to a shorter place
+   within 60 um where no hop of theirs needs a latch. Window widths of
+   300 to 1,000 um and both directions are tried, and the shortest
+   order stays. Lockup latches go on the hops that may capture later
+   than they launch (section 5.2). The chains keep their ports and
+   lengths.
 
 Step 8 was added because the chains of step 3 cross the 64 gated bank
 trees blind to them. In release 1.1 the functional hold repair put 954
 delay cells and 594 hold buffers on 1,450 of the top's scan inputs,
 the hops between banks. Releases 1.2 and 1.3 ran the groups from the
 latest clock arrival to the earliest, with no latch, which sent each
-chain back and forth along the spine: 224,576 um of hop wire on the
-release 1.3 top, and 23 delay cells on 7 hops, the ring status hop of
-design review 2.9 (R1) among them. The order along the spine gives
-173,735 um of hop wire, no delay cell on a hop and 61 lockup latches
-in the release 2.0 run (``make check-scan-hops-top``).
-
-That is above the 130,000 um asked, and a grouped order cannot fall
-much lower on this placement, because groups overlap along the spine
-and each is passed on its own. The four banks of 428 flops (ring,
-holding, shadow and active registers) share the same 2.3 mm of the
-spine, and the eight entry banks of each merge FIFO share 0.6 to 1.2
-mm. On the release 1.3 placement the shortest paths found within the
-groups add up to about 148,000 um before any hop between groups,
-against 114,770 um for the serpentine of step 3 (design review 2.9).
-Groups one branch above the leaf gave about 131,000 um between flops
-with 101 latches in a trial, and leaf nets 121,000 to 128,000 um with
-233 to 452 latches, but there the latches' own clock wires, from
-leaves 600 to 900 um away, took the total to 205,000 um and left 23
-delay cells on hops (run record ``scan_order``).
+chain back and forth along the spine (224,576 um of hop wire). Release
+2.0 walked each clock group whole along the spine (173,735 um, 61
+latches), and since the groups overlap along the spine, the sum of
+their own walks stayed near 142,000 um however they were cut. The
+slices of release 3.0 join flops of different groups wherever their
+clocks allow it (section 15.3, run record ``scan_order_3_0``).
 
 The top's chains hold top flops alone. The partitions' chains use
 ``scan_in`` and ``scan_out`` bits 8 to 43, nine for each partition
@@ -665,8 +652,9 @@ fast corner when step 8 runs.
    Hop              Latch when                                Latch clock
    ================ ========================================= ==========================================
    Within a group   capture more than 0.03 ns after launch    leaf of the launch group within 150 um
-   Between groups   capture less than 0.05 ns before launch,  leaf of the launch group within 150 um
-                    or core to ring
+   Between groups   capture more than 0.02 ns after launch,   leaf of the launch group within 150 um
+                    into a port delay group any rise, or
+                    core to ring
    Port to head     head on the ring, or later than the core  core leaf 0.10 to 0.15 ns before the mean
                     mean less 0.10 ns
    Tail to port     core tail within 400 um of its port,      leaf of the tail's group within 150 um
@@ -677,7 +665,10 @@ A latch clocks from the nearest leaf with a free load (the fanout
 limit of 8) within 150 um that arrives at most 0.02 ns after its
 launch flop. A full launch group lends a leaf of another core group,
 or of another ring group but the status registers', which the shift
-stage taps ahead of the ring delay (section 6.4). Failing that, the
+stage taps ahead of the ring delay (section 6.4), if that leaf
+arrives at least 0.10 ns before the launch flop, since another group's
+tree moves by up to that much against the launch's from the placement
+estimate to the routes. Failing that, the
 latch takes the first net up the launch flop's branch with a free
 load and the same polarity, which arrives earlier than the leaf. The
 latch stands at its launch flop. A leaf further away clocked its
@@ -776,12 +767,13 @@ fast corner. The eight segment banks that launch the settings
 about the time of that pin. Two more banks, the ring's configuration
 bank and the core's shadow bank, copy 428 bits each into a bank on
 another gated tree with no logic between. After the port delays,
-delay cells (``sg13g2_dlygate4sd1_1``, at most 6) are added one at a
+delay cells (``sg13g2_dlygate4sd1_1``, at most 10) are added one at a
 time behind the clock gate of each of these ten launch banks, at the
-root of its gated tree. A cell stays only if it lowers the estimated
-hold cells at every data pin and partition input, which counts the
-paths into the bank as well, and the cells that stay are held with
-dont_touch. The gates' enables keep their timing, since the cells
+root of its gated tree, and ahead of the leaf buffers of the timing
+unit's event registers. A cell stays only if it lowers the estimated
+hold cells at every data pin and partition input at the margin of the
+repair after global routing, which counts the paths into the bank as
+well, and the cells that stay are held with dont_touch. The gates' enables keep their timing, since the cells
 follow the gate. In the trial at commit ec4a764 (build int2), with the
 eight segment banks alone, the delay cells on the partition pins went
 from 403 to 121.
@@ -853,16 +845,18 @@ more than 8 sinks.
    Top tree spacing rule        Roots only       Double spacing on every net overflowed the
                                                  spine's global route (section 8.1)
    Top partition insertion      Not balanced     Balancing put the top registers at 3.4 ns
-   Top launch bank delay        0 to 6 cells     Fewest hold cells into partitions and copies
+   Top launch bank delay        0 to 10 cells    Fewest hold cells at 0.10 ns, into partitions
+                                                 and copies (section 15.2)
    Top bank gates per buffer    8                Fanout limit, gates fed beside the taps
    ============================ ================ =============================================
 
 The top's trees are not balanced against the partitions' insertion
 delay, so most top registers clock about as early as the partition
 clock pins, and the partition registers some 1.6 ns later. Paths out
-of a partition lose that much setup. Only the ten launch banks are
-moved later, by as many delay cells as lower the hold cells (section
-6.1), not by the partitions' insertion delay. The paths from the other
+of a partition lose that much setup. Only the ten launch banks and the
+timing unit's event leaves are moved later, by as many delay cells as
+lower the hold cells (section 6.1), not by the partitions' insertion
+delay. The paths from the other
 top registers into a partition gain setup and need hold cells.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built``
@@ -908,7 +902,7 @@ measures keep the test modes from paying for it in hold cells.
 * The ring's 50 status registers, which are most of the ring's port
   registers, take their gate's clock from within the delay chain, at
   the first tap that keeps them within 1.1 ns of the ring's functional
-  mean arrival. Behind the whole chain they broke the port skew limit
+  mean arrival, through a buffer beside the ring mux (section 15.2). Behind the whole chain they broke the port skew limit
   of the test modes, and ahead of all of it the functional one
   (1.46 ns against 1.2 ns with 11 cells). Each count above is judged
   with the status registers at their own tap.
@@ -1062,7 +1056,7 @@ slows it most. The shares are listed below.
    Level           Metal2     Metal3     Metal4 and above
    =============== ========== ========== =====================
    mtd_part        0.40       0.25       0.15
-   mtd_top         0.35       0.25       0.15
+   mtd_top         0.30       0.25       0.15
    =============== ========== ========== =====================
 
 At 0.65 and 0.5 on Metal2 and Metal3 the partition's north band
@@ -1070,7 +1064,8 @@ overflowed by 418 tracks where it meets the column gap, and the top by
 34 tracks on the gcells of the partitions' pin edge. Detailed routing
 starts only from a global route with no overflow against the reserved
 capacity and no gcell edge short of real tracks, at both levels. The
-reserve is not lowered to meet this.
+top's Metal2 reserve was 0.35 until release 3.0, whose placement at
+seed 2 overflowed by 2 vertical Metal2 tracks (section 15.4).
 
 The partition's overflow sat on the via stacks at the gap mouth
 (section 2.2). On the netlist of commit e9ceb4b the cut took it from
@@ -1812,3 +1807,168 @@ against the plan and sign-off.
 The step's extraction reads hold 0.012 ns above sign-off's at the
 fast corner, the same offset as on release 2.0's start, so its margin
 is judged against the start read the same way.
+
+15 Release 3.0 top
+==================
+
+Release 3.0 lays the top out again with release 2.1's change in its
+RTL (specification, section 3.7.2). The partition is release 2.0's
+and rebuilds unchanged. The new layout removes most of the top's hold
+repair at its clock cause, splits the scan order's clock groups along
+the spine, and shows the global route's margin at three placement
+seeds. The figures of the trials below come from the run record
+``top_hold_cause``, on release 2.0's netlist, with sign-off's
+extraction where the table says so.
+
+15.1 Hold-repair cells of release 2.0
+-------------------------------------
+
+``make cell-report`` counts 2,061 hold-repair cells at the release 2.0
+top (676 delay cells and 1,385 hold buffers, spares and the clock
+tree's own delay cells left out), against 161 in each partition. The
+table gives them by endpoint class and mode, with the clock arrivals
+behind each class at the fast corner on sign-off's extraction of the
+release 2.0 layout.
+
+.. table:: Top hold-repair cells of release 2.0 by class
+
+   ============================== ===== ===== ======= ===== ===========================================
+   Endpoint class                 func  shift capture Total Clock cause (fast corner)
+   ============================== ===== ===== ======= ===== ===========================================
+   Holding to shadow crossing     0     669   164     833   Ring holding bank 1.331 ns, shadow bank
+                                                            1.332 ns in shift: equal arrival against
+                                                            the repair's 0.16 ns estimate margin
+   Partition inputs               402   6     2       410   Partition ``clk`` pins 0.94 to 1.07 ns,
+                                                            segment banks 1.17 to 1.40 ns, against
+                                                            0.5 to 0.6 ns of hold in the views
+   Shadow to active registers     269   6     1       276   Shadow 1.192 ns, active 1.221 ns
+   Timing events to segment bus   165   4     1       170   Event registers on the free tree at
+                                                            0.979 ns, bus bank 1.17 to 1.33 ns
+   Output ports                   29    0     125     154   Capture's faster clock-to-output arc
+   Sample inputs to ``u_input``   74    6     0       80    Input budget of 0 ns from the mean
+   Ring ports and status          4     7     0       11    Ring tree against its ports
+   Scan ports                     1     9     0       10    Port paths into the head latches
+   Others                         112   5     0       117   Spread over 27 register pairs
+   Total                          1,056 712   293     2,061
+   ============================== ===== ===== ======= ===== ===========================================
+
+The crossing is the largest class. In the test modes both trees carry
+``scan_clk``, and the ring tree is shorter than the core's, so delay
+cells after the ring mux move it later (section 6.4). The ring
+status registers tap that chain through a buffer, and in release 2.0
+the buffer stood at the status gate, so the chain cell at the tap
+drove the wire to it. With the first tap the status registers moved
+about 1 ns at the slow corner, the test-mode port skew estimate went
+from 0.847 ns to 1.921 ns against its cap of 1.55 ns, and the chain
+stopped at 6 cells. The ring then clocked with the shadow bank, and
+every bit fell short of the repair's margin.
+
+15.2 Clock-structure changes
+----------------------------
+
+Each change below acts on the clock arrival behind its class. None
+changes the trunk, the tree builder's settings or a partition.
+
+* The status tap's buffer stands beside the ring mux. Each chain cell
+  then drives the next cell and that buffer, and the buffer drives the
+  wire to the status gate. The chain reaches 11 cells, and in shift
+  the holding bank clocks 0.168 ns after the shadow bank (1.616
+  against 1.448 ns).
+* The launch-bank delay of section 6.1 is judged at the hold margin
+  of the repair after global routing (0.10 ns), not at the tree's own
+  (0.05 ns), because that repair padded the cells that the lower
+  margin left unseen. Up to 10 cells a bank are tried. The settings
+  banks take 3 to 8 cells and the shadow bank one, which puts the
+  shadow 0.056 ns after the active registers.
+* The timing unit's event registers take the same delay ahead of the
+  buffers of their 14 leaves, 1 to 4 cells each, which moves their
+  mean arrival from 0.979 to 1.178 ns, against 1.242 ns at the bus
+  bank. On the leaf nets themselves the delay cells drove their
+  registers and lockup latches at 196 ps of slew at the typical
+  corner, against the limit of 150 ps.
+
+The table sets trial ``t8`` against release 2.0. The slack and port
+skew are sign-off's ``slack`` and ``clocks`` checks on each layout.
+
+.. table:: Hold-repair cells, instances and cost at the slow corner
+
+   ====================================== ============ ============
+   Figure                                 Release 2.0  Trial t8
+   ====================================== ============ ============
+   Hold-repair cells                      2,061        695
+   Of which shift and capture             1,011        45
+   Clock-tree delay cells                 35           72
+   Top instances other than spares        19,631       18,393
+   func setup, slow (ns)                  +3.267       +3.478
+   Hold, fast, every mode (ns)            +0.020       +0.044
+   shift setup, slow (ns)                 0.000        +0.005
+   Port skew ``clk``, slow (ns)           0.325        0.381
+   Port skew ``ring_clk``, slow (ns)      0.994        1.057
+   Port skew ``scan_clk``, slow (ns)      0.632        1.079
+   ====================================== ============ ============
+
+The delay costs no setup that binds: the functional paths keep more
+than 3 ns, and the shift paths are the scan inputs' paths into the
+head latches. The port skew rises in ``ring_clk`` and ``scan_clk``,
+because the longer ring chain moves the ring's mean arrival away from
+its status registers. Both stay within the limits of 1.2 and 1.5 ns.
+The partition inputs remain the largest class (322 cells in t8). The
+bus banks take only 0 to 2 cells, since a later bus bank needs hold
+cells on the paths from the timing unit, so the rest is padded.
+
+15.3 Scan order
+---------------
+
+Release 2.0 walked each clock group whole (section 5.1). Cutting the
+groups into segments along the spine did not help, because each
+segment still swept its window on its own (160,040 um with 146
+latches for windows of 400 um). The order of release 3.0 takes the
+flops of a window by arrival slices instead, across groups, so that
+only a hop into the next window or a slice that rises needs a latch.
+The latch rules of section 5.2 are derived from the shift-mode hold
+slack after global routing on the release 2.1 layout: hops whose
+clocks arrive within 0.01 ns of each other kept 0.152 ns at least
+against the shift repair's 0.07 ns. Two further rules keep hold cells
+off the hops. A pair whose launch drives the capture's D through the
+same net is walked the other way round, since the functional repair
+pads that net and the hop with it, and a lent leaf arrives at least
+0.10 ns before its launch flop. The table gives the order's trials on
+release 2.0's netlist (run record ``scan_order_3_0``, and ``t11`` with
+the clock changes of section 15.2).
+
+.. table:: Top scan order, final layouts
+
+   ==================================== =========== ========= ===============
+   Order                                Hop wire    Latches   Delay cells on
+                                        (um)                  hops
+   ==================================== =========== ========= ===============
+   Groups whole (release 2.0)           173,735     61        0
+   Slices, release 2.0 clocks           126,269     34        2
+   Slices, clocks of section 15.2,      128,468     39        1
+   lent leaves 0.10 ns early (t11)
+   ==================================== =========== ========= ===============
+
+The delay cell left in t11 pads a hop from ``u_timing.cpi_previous_ok``
+into ``u_config.status[42]``, whose clock the estimate put within
+0.02 ns of the launch and the routes later. With no rise allowed
+between groups, the order needed 181,382 um, so the 0.02 ns stays.
+
+15.4 Global-route margin
+------------------------
+
+The spine's fullest gcells lie at x = 1,940 to 2,540 um, y = 180 to
+260 um, under the middle of the spine, where the segment and timing
+banks, the partition input buffers and the trunk's middle meet. Their
+vertical Metal2 capacity is 3 to 6 tracks a gcell, beside the VSS
+strap via stacks. On release 2.0's netlist with the changes of
+sections 15.2 and 15.3 the global route overflowed by 1 or 2 vertical
+Metal2 tracks there at one seed in three with the reserve of 0.35, and
+0.30 cleared seeds 1 and 2, with the fullest area at 91 to 96% of what
+detailed routing can fill. Detailed routing of seed 1 then ended with
+no marker. The margin remains one track. Placing the launch cells at
+their trees' roots, or side by side along a row, moved the overflow
+from one seed to another rather than removing it, and ten more spine
+rows taken from the north margin left no room for the north TopMetal1
+supply bar. ``make grt-seeds`` places and routes the top at seeds 2
+and 3 beside the release's seed 1 and lists each seed's overflow and
+fullest area.
