@@ -1056,7 +1056,7 @@ slows it most. The shares are listed below.
    Level           Metal2     Metal3     Metal4 and above
    =============== ========== ========== =====================
    mtd_part        0.40       0.25       0.15
-   mtd_top         0.30       0.25       0.15
+   mtd_top         0.25       0.25       0.15
    =============== ========== ========== =====================
 
 At 0.65 and 0.5 on Metal2 and Metal3 the partition's north band
@@ -1064,8 +1064,9 @@ overflowed by 418 tracks where it meets the column gap, and the top by
 34 tracks on the gcells of the partitions' pin edge. Detailed routing
 starts only from a global route with no overflow against the reserved
 capacity and no gcell edge short of real tracks, at both levels. The
-top's Metal2 reserve was 0.35 until release 3.0, whose placement at
-seed 2 overflowed by 2 vertical Metal2 tracks (section 15.4).
+top's Metal2 reserve was 0.35 until release 3.0, whose placements
+overflowed by one or two vertical Metal2 tracks at one seed in three,
+and detailed routing was judged again at 0.25 (section 15.4).
 
 The partition's overflow sat on the via stacks at the gap mouth
 (section 2.2). On the netlist of commit e9ceb4b the cut took it from
@@ -1933,8 +1934,9 @@ off the hops. A pair whose launch drives the capture's D through the
 same net is walked the other way round, since the functional repair
 pads that net and the hop with it, and a lent leaf arrives at least
 0.10 ns before its launch flop. The table gives the order's trials on
-release 2.0's netlist (run record ``scan_order_3_0``, and ``t11`` with
-the clock changes of section 15.2).
+release 2.0's netlist (run records ``scan_order_3_0``, on the release
+2.1 build, and ``top_hold_cause`` with the clock changes of section
+15.2).
 
 .. table:: Top scan order, final layouts
 
@@ -1945,10 +1947,10 @@ the clock changes of section 15.2).
    Groups whole (release 2.0)           173,735     61        0
    Slices, release 2.0 clocks           126,269     34        2
    Slices, clocks of section 15.2,      128,468     39        1
-   lent leaves 0.10 ns early (t11)
+   lent leaves 0.10 ns early (t10)
    ==================================== =========== ========= ===============
 
-The delay cell left in t11 pads a hop from ``u_timing.cpi_previous_ok``
+The delay cell left in t10 pads a hop from ``u_timing.cpi_previous_ok``
 into ``u_config.status[42]``, whose clock the estimate put within
 0.02 ns of the launch and the routes later. With no rise allowed
 between groups, the order needed 181,382 um, so the 0.02 ns stays.
@@ -1956,19 +1958,22 @@ between groups, the order needed 181,382 um, so the 0.02 ns stays.
 15.4 Global-route margin
 ------------------------
 
-The spine's fullest gcells lie at x = 1,940 to 2,540 um, y = 180 to
-260 um, under the middle of the spine, where the segment and timing
-banks, the partition input buffers and the trunk's middle meet. Their
+The spine's fullest gcells lie under its middle and east (x = 1,940 to
+4,900 um, y = 180 to 260 um), where the segment and timing banks, the
+partition input buffers, the merge FIFOs and the trunk meet. Their
 vertical Metal2 capacity is 3 to 6 tracks a gcell, beside the VSS
-strap via stacks. On release 2.0's netlist with the changes of
-sections 15.2 and 15.3 the global route overflowed by 1 or 2 vertical
-Metal2 tracks there at one seed in three with the reserve of 0.35, and
-0.30 cleared seeds 1 and 2, with the fullest area at 91 to 96% of what
-detailed routing can fill. Detailed routing of seed 1 then ended with
-no marker. The margin remains one track. Placing the launch cells at
-their trees' roots, or side by side along a row, moved the overflow
-from one seed to another rather than removing it, and ten more spine
-rows taken from the north margin left no room for the north TopMetal1
-supply bar. ``make grt-seeds`` places and routes the top at seeds 2
-and 3 beside the release's seed 1 and lists each seed's overflow and
-fullest area.
+strap via stacks, and the last overflows of the trials, one or two
+tracks at one seed in three, all sat on such edges. Two causes were
+found. The launch-delay links inherited the tree root's rule of double
+spacing when the delay cells split the root net, so each took two
+Metal2 tracks, and they now take the default rule. The reserve of 0.35
+on Metal2 left no room for the rest, and 0.25 cleared all three seeds
+on the folded netlist (run record ``top_hold_cause``), with detailed
+routing at seed 1 ending with no marker. Placing the launch cells at
+their trees' roots, or side by side along a row, only moved the
+overflow from one seed to another, ten more spine rows taken from the
+north margin left no room for the north TopMetal1 supply bar, and more
+extra router passes ended where they did. ``make grt-seeds`` places
+and routes the top at seeds 2 and 3 beside the release's seed 1 and
+lists each seed's overflow and fullest area, and the release record
+gives them.
