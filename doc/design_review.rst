@@ -714,3 +714,8 @@ seed stopped before its global route in ``r30f``, and ``grt-seeds``
 names the stage that stops a seed. AB6: the pending row was removed
 with the fold (commit ``ea83765``), and the tools README no longer
 names the target (commit ``bf46995``).
+
+The fold is release 3.0's only RTL change. Its reason is E1 of section
+2.11, which release 2.1 mended in metal on release 2.0's layout
+(section 2.13), and ``rtl/mtd_ring.v`` now carries that change
+unchanged.

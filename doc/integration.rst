@@ -551,10 +551,11 @@ commit (``dbcb0a0``).
 ---------------
 
 Release 2.1 changes the top alone, in metal, on release 2.0's routed
-database (physical design, section 14). ``make signoff`` writes the
-changed top's views under ``build/mtd_top_eco/views/`` in the same way
-as the top's, and the partition's views are release 2.0's. What
-changes for chip integration against release 2.0 is listed below.
+database (physical design, section 14). At its commit (``a5b9105``)
+``make signoff`` writes the changed top's views under
+``build/mtd_top_eco/views/`` in the same way as the top's, and the
+partition's views are release 2.0's. What changes for chip integration
+against release 2.0 is listed below.
 
 .. table:: Views of release 2.1 against release 2.0
 
@@ -566,7 +567,8 @@ changes for chip integration against release 2.0 is listed below.
    Netlist            18 spare cells of group ``g02`` joined into ``u_ring``, and
                       chain 7 two registers longer (714)
    SPEF               New, from sign-off's extraction of the changed top
-   LEF abstract       Equal byte for byte to release 2.0's (``make eco-lef-compare``)
+   LEF abstract       Equal byte for byte to release 2.0's (``make eco-lef-compare`` at
+                      that commit)
    Liberty            New. The ``ring_load`` and ``ring_en`` setup and hold arcs move
                       by up to 0.89 ns at the slow corner, since those inputs now
                       reach the two new registers; other arcs move by about 0.01 ns

@@ -27,7 +27,8 @@ document.
 
 The RTL is frozen at commit b54c54e. A later RTL change needs a reason
 from a report, a review or a failing test. The changes after the
-freeze and their reasons are listed in the design review, section 5.
+freeze and their reasons are listed in the design review, sections 2.5
+to 2.14.
 
 2 Clocks, resets and modes
 ==========================
