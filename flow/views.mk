@@ -162,3 +162,20 @@ ir-maps:
 ir-maps-bad:
 	$(call expect_fault,ir_maps,$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --run mtd_top=tests/cases/views/ir_bad \
 	    --out $(VIEW_CHECKS)/ir_bad)
+
+# ------------------------------------------------------------
+# Views against an earlier release
+# ------------------------------------------------------------
+
+# The top's LEF (size, pins, taps) and its Liberty arcs that moved by
+# more than 0.05 ns, against the views folder of an earlier release
+# given as VIEWS_BEFORE. The bad case is a LEF without its size.
+.PHONY: compare-views compare-views-bad
+compare-views:
+	@test -n "$(VIEWS_BEFORE)" || { echo "give VIEWS_BEFORE, an earlier release's views folder"; exit 1; }
+	python3 scripts/compare_views.py --lef $(VIEWS_BEFORE)/mtd_top.lef $(TOP_VIEWS)/mtd_top.lef \
+	    $(foreach corner,slow typ fast,--liberty $(VIEWS_BEFORE)/mtd_top_$(corner).lib $(TOP_VIEWS)/mtd_top_$(corner).lib) \
+	    | tee $(TOP_VIEWS)/compare_views.txt
+
+compare-views-bad:
+	! python3 scripts/compare_views.py --lef tests/cases/compare_views/no_size.lef $(TOP_VIEWS)/mtd_top.lef

@@ -41,7 +41,7 @@ own-checks: check-scan-part check-scan-top check-scan-hops-part check-scan-hops-
 
 own-checks-bad: check-scan-bad check-scan-hops-bad check-xstate-reset-bad check-xstate-standby-bad \
                 check-clamps-bad check-tm2-bad check-idle-power-bad flat-timing-bad \
-                check-bench-bad
+                check-bench-bad compare-views-bad
 
 # A bad input passes only when its check ran and found the fault (exit 1);
 # exit 0 is a missed fault and exit 2 a check that could not run.
