@@ -582,6 +582,65 @@ Via2, Metal3). The ring's host sees the deferred load request of the
 interface, section 5.3, and needs no wait after a request. A scan
 shift of the block takes two cycles more (section 10.1).
 
+8.3 Release 3.0
+---------------
+
+Release 3.0 lays the top out again over release 2.0's partition, whose
+views are unchanged, and its RTL carries release 2.1's change. What
+changes for chip integration against release 2.1 is listed below, from
+``make compare-views`` on the release run's build (run record
+``release_3_0``, section 5).
+
+.. table:: Views of release 3.0 against release 2.1
+
+   ================== ==================================================================
+   View               Release 3.0 against release 2.1
+   ================== ==================================================================
+   GDS, netlist, SPEF New top layout; the partition's are release 2.0's
+   LEF abstract, top  Same size (6594.24 x 2559.06 um), the same 229 signal pins on
+                      the same edges and layers, 192 of them moved along their edge by
+                      up to 115.9 um; the 3 supply taps unchanged
+   Liberty            New; 246 of 275 arcs at the slow corner move by more than
+                      0.05 ns (table below)
+   UPF                Unchanged
+   Clamp list         Unchanged in content: 276 clamps, checked on the final netlist
+   SDC                Unchanged
+   ================== ==================================================================
+
+The arcs that moved by more than 0.05 ns at the slow corner are
+grouped by port below. The ring clock's tree is longer (physical
+design, section 15.2), which moves the ring's arcs most, and the port
+registers of the core sit on new leaves. The whole list, at all three
+corners, is written to ``build/mtd_top/views/compare_views.txt``.
+
+.. table:: Liberty arcs moved by more than 0.05 ns, slow corner
+
+   =========================== ============ ================== ===== ================
+   Port                        Related pin  Arc                Arcs  Largest (ns)
+   =========================== ============ ================== ===== ================
+   ``ring_clk``                ``ring_clk`` minimum_period     1     4.282
+   ``ring_en``                 ``ring_clk`` setup, hold        2     4.010, 1.358
+   ``rst_n``                   ``clk``,     setup (recovery)   2     2.488, 1.481
+                               ``ring_clk``
+   ``scan_en``                 ``clk``,     setup              2     1.858, 0.585
+                               ``ring_clk``
+   ``ring_rst_n``              ``ring_clk`` setup (recovery)   1     1.690
+   ``scan_in[*]``              ``clk``,     setup              31    1.336
+                               ``ring_clk``
+   ``ring_clk``                \-           clock tree paths   2     0.703, 0.553
+   ``ring_load``               ``ring_clk`` setup, hold        2     0.537, 0.693
+   ``smp_*``                   ``clk``      setup, hold        148   0.573
+   ``pwr_mtd_ok``              ``clk``      setup (recovery)   1     0.509
+   ``rpt_data[*]``             ``clk``      clock to output    47    0.327, 7 with new
+                                                                     table sizes
+   ``rpt_valid``               ``clk``      clock to output    1     0.248
+   ``rpt_ready``               ``clk``      setup              1     0.081
+   ``ring_in``                 ``ring_clk`` setup, hold        2     0.091
+   ``ring_out``                ``ring_clk`` clock to output    1     new table size
+   ``clk``                     \-           clock tree path    1     0.072
+   ``ring_clk``                ``ring_clk`` min_pulse_width    1     0.089
+   =========================== ============ ================== ===== ================
+
 9 Timing budgets
 ================
 

@@ -1977,3 +1977,17 @@ extra router passes ended where they did. ``make grt-seeds`` places
 and routes the top at seeds 2 and 3 beside the release's seed 1 and
 lists each seed's overflow and fullest area, and the release record
 gives them.
+
+15.5 Results
+------------
+
+The release 3.0 run (run record ``release_3_0``, commit 9024bd8) built
+the top at seed 1. Its ring chain kept 11 cells, the crossing needs no
+hold cell, and the top holds 1,155 hold-repair cells against 2,061 in
+release 2.0, which misses half (1,030), because the folded netlist's
+placement left 337 cells on the partition inputs and brought 125 on
+the clamps' status paths into ``u_config.status``. Hold is +0.047 ns at
+the fast corner and setup +3.525 ns at the slow corner, with port skew
+0.322, 1.134 and 1.139 ns. The scan hop wire is 131,091 um with 35
+latches and one delay cell on each of four hops, and the global route
+leaves 0 tracks at seeds 1 to 3.

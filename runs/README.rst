@@ -104,4 +104,7 @@ changed nets.
    ``release_2_0.rst``             Clean build and whole sign-off of release 2.0, new base layout
    ``eco_ring_defer.rst``          Trials of release 2.1's metal-only change: route order, mapping
    ``release_2_1.rst``             Clean build and whole sign-off of release 2.1 with the changed top
+   ``scan_order_3_0.rst``          Top scan order by windows and arrival slices, latch rules, trials
+   ``top_hold_cause.rst``          Top hold repair at its clock cause, global route at three seeds
+   ``release_3_0.rst``             Clean build and whole sign-off of release 3.0, new top layout
    =============================== ==============================================================
