@@ -1579,6 +1579,8 @@ nets of the change, and only the nets whose pins changed are routed
 again, on Metal1 to Metal3. The step is ``flow/mtd_top/ring_eco.tcl``,
 which ``make eco-layout`` runs on a copy of release 2.0's routed
 database (``build/mtd_top/final/mtd_top.odb``) after rebuilding it.
+Both left the tree with release 3.0, whose RTL carries the change,
+and are rebuilt from commit ``a5b9105`` (release notes, section 3).
 
 14.1 Logic on the spares
 ------------------------

@@ -113,7 +113,7 @@ top here, 68.8 s there).
 wire against 130,000 um, with no delay cell on a hop (run record
 ``scan_order``). ``make cell-report``, which ``make signoff`` does not
 run, fails on the chip's count of 100,703 placed instances other than
-spares against 100,000 (README, Known weaknesses). Both stand in
+spares against 100,000 (release notes, section 2). Both stand in
 signoff/pending with the top's mutant bar (24 of 30, control 18 of
 20). The top's global route is 0 at placement seed 1 only; seeds 2
 and 3 were not run on this netlist. No metal-only change was made on
