@@ -8,6 +8,16 @@ set rtl_files [lrange $argv 4 end]
 
 set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
+set defines {}
+
+# grade
+# A grade other than the base names its SRAM and its design's defines.
+if {[info exists ::env(SYNTH_SRAM)] && $::env(SYNTH_SRAM) ne ""} {
+    set sram $::env(SYNTH_SRAM)
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    set defines $::env(SYNTH_DEFINES)
+}
 
 # libraries
 # The standard cells come first because the first library sets the units.
@@ -44,12 +54,16 @@ set_clock_gating -cells $clock_gate_cell -min_bits 8
 set_keep_hierarchy -all -across
 
 # sources
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
 if {$level eq "mtd_top"} {
     set_reset_inputs {rst_n ring_rst_n}
-    read_rtl -top mtd_top -blackbox mtd_part $rtl_files
+    read_rtl -top mtd_top -blackbox mtd_part {*}$define_options $rtl_files
 } else {
     set_reset_inputs rst_n
-    read_rtl -top $level $rtl_files
+    read_rtl -top $level {*}$define_options $rtl_files
 }
 read_sdc -read_dir /opt/signoff $sdc_file
 

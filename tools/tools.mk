@@ -16,13 +16,15 @@ LAYOUT_TOOL  := $(LAYPNR)
 SYNTH_VERSION := $(shell $(GATESYN) --version)
 
 KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MACRO    := RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM_MACRO    := $(if $(filter fast,$(GRADE)),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_2048x64_c2_bm_bist)
 LIB_SLOW      := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 
 # synthesis
-# $(call synth_run,LEVEL,OUT_DIR,SDC,RTL_FILES)
-synth_run = $(GATESYN) --run-record $(2)/run.json tools/synth.tcl \
+# A grade other than the base passes its SRAM and its design's defines.
+# $(call synth_run,LEVEL,OUT_DIR,SDC,RTL_FILES,DEFINES)
+synth_run = env $(if $(filter fast,$(GRADE)),SYNTH_SRAM=$(SRAM_MACRO)) SYNTH_DEFINES="$(5)" \
+    $(GATESYN) --run-record $(2)/run.json tools/synth.tcl \
     $(1) $(2) $(3) $(THREADS) $(4) > $(2)/synth.log 2>&1
 
 # $(call synth_summary,OUT_DIR) prints the result and self-check lines of the log.
@@ -33,9 +35,9 @@ synth_summary = grep -hE '^Note: \[(FLOW-040|PROOF-001)\]' $(1)/synth.log
 layout_run = $(LAYPNR) -threads $(THREADS) -exit $(1)
 
 # equivalence
-# $(call equiv_reference,TOP,OUT_FILE,RTL_FILES,REMOVED_OUTPUTS)
+# $(call equiv_reference,TOP,OUT_FILE,RTL_FILES,REMOVED_OUTPUTS[,DEFINES])
 equiv_reference = $(GATESYN) ref --top $(1) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-    --threads $(THREADS) $(foreach port,$(4),--remove-port $(port)) \
+    --threads $(THREADS) $(foreach port,$(4),--remove-port $(port)) $(foreach define,$(5),-D $(define)) \
     --findings $(2).found -o $(2) $(3)
 
 # $(call equiv_job,TOP,CLOCKS,REFERENCE,WALL_S) writes the job file to standard output.
