@@ -9,16 +9,44 @@ THREADS       := 4
 
 export TMPDIR := /tmp
 
+# grade
+# The base is release 3.0 at 88.128 MHz. GRADE=fast builds the 102 MHz
+# grade from the same sources, with its own design descriptions,
+# constraints, sign-off configurations and build folder.
+GRADE ?= base
+ifeq ($(GRADE),base)
+GRADE_SUFFIX :=
+TOP_DESIGN   := design.json
+CONSTRAINTS  := constraints
+BUILD        := build
+else ifeq ($(GRADE),fast)
+GRADE_SUFFIX := _fast
+TOP_DESIGN   := designs/mtd_top_fast.json
+CONSTRAINTS  := constraints/fast
+BUILD        := build/fast
+else
+$(error GRADE must be base or fast, not $(GRADE))
+endif
+PART_NAME    := mtd_part$(GRADE_SUFFIX)
+TOP_NAME     := mtd_top$(GRADE_SUFFIX)
+PART_DESIGN  := designs/$(PART_NAME).json
+PART_CONFIG  := signoff/$(PART_NAME).toml
+TOP_CONFIG   := signoff/$(TOP_NAME).toml
+SIGNOFF_RUNS := build/signoff
+IMAGES       := doc/images$(if $(GRADE_SUFFIX),/fast)
+
 # design sources
-# File lists come from the design descriptions, in their order.
-json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TOP_RTL    := $(if $(wildcard design.json),$(call json_files,design.json),$(sort $(wildcard rtl/*.v rtl/*.sv)))
-PART_RTL   := $(if $(wildcard designs/mtd_part.json),$(call json_files,designs/mtd_part.json),$(TOP_RTL))
-SDC_FILES  := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+# File lists and defines come from the design descriptions, in their order.
+json_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+json_defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(1))
+TOP_RTL     := $(call json_files,$(TOP_DESIGN))
+PART_RTL    := $(call json_files,$(PART_DESIGN))
+TOP_DEFINES := $(call json_defines,$(TOP_DESIGN))
+PART_DEFINES := $(call json_defines,$(PART_DESIGN))
+SDC_FILES   := $(sort $(wildcard $(CONSTRAINTS)/*.sdc constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 # build folders
 # The equivalence checker refuses paths through the build link, so it gets the real path.
-BUILD      := build
 BUILD_REAL  = $(realpath $(BUILD))
 PART_SYNTH := $(BUILD)/mtd_part/synth
 TOP_SYNTH  := $(BUILD)/mtd_top/synth
@@ -59,26 +87,26 @@ synth-top:  $(TOP_SYNTH)/done
 SYNTH_INPUTS := $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(PART_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$@,$(PART_RTL) $(SYNTH_INPUTS),mtd_part $(PART_RTL) $(SYNTH_VERSION) $(THREADS))
+	$(call stamp,$@,$(PART_RTL) $(SYNTH_INPUTS),mtd_part $(PART_RTL) $(PART_DEFINES) $(SYNTH_VERSION) $(THREADS))
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(SYNTH_INPUTS),mtd_top $(TOP_RTL) $(SYNTH_VERSION) $(THREADS))
+	$(call stamp,$@,$(TOP_RTL) $(SYNTH_INPUTS),mtd_top $(TOP_RTL) $(TOP_DEFINES) $(SYNTH_VERSION) $(THREADS))
 
-# $(call synthesize,LEVEL,RTL_FILES)
+# $(call synthesize,LEVEL,RTL_FILES,DEFINES)
 define synthesize
 rm -rf $(@D)/stages $(@D)/constraints $@
-$(call synth_run,$(1),$(@D),constraints/$(1).func.sdc,$(2)) || { tail -n 40 $(@D)/synth.log; exit 1; }
+$(call synth_run,$(1),$(@D),$(CONSTRAINTS)/$(1).func.sdc,$(2),$(3)) || { tail -n 40 $(@D)/synth.log; exit 1; }
 mkdir -p $(@D)/constraints
-cp constraints/*.sdc $(@D)/constraints/
+cp $(CONSTRAINTS)/*.sdc $(@D)/constraints/
 $(call synth_summary,$(@D))
 touch $@
 endef
 
 $(PART_SYNTH)/done: $(PART_SYNTH)/inputs.sha256
-	$(call synthesize,mtd_part,$(PART_RTL))
+	$(call synthesize,mtd_part,$(PART_RTL),$(PART_DEFINES))
 
 $(TOP_SYNTH)/done: $(TOP_SYNTH)/inputs.sha256
-	$(call synthesize,mtd_top,$(TOP_RTL))
+	$(call synthesize,mtd_top,$(TOP_RTL),$(TOP_DEFINES))
 
 # ------------------------------------------------------------
 # equivalence of the partition netlist with its RTL
@@ -90,12 +118,12 @@ equiv-part: $(PART_EQUIV)/done
 EQUIV_WALL_S := 3600
 
 $(PART_EQUIV)/inputs.sha256: $(PART_CI_DONE) FORCE
-	$(call stamp,$@,$(PART_RTL) $(PART_CI_NETLIST) tools/equiv.job.in tools/drop_outputs.py tools/tools.mk,$(PART_RTL) $(PART_CI_NETLIST) $(EQUIV_WALL_S) $(THREADS))
+	$(call stamp,$@,$(PART_RTL) $(PART_CI_NETLIST) tools/equiv.job.in tools/drop_outputs.py tools/tools.mk,$(PART_RTL) $(PART_DEFINES) $(PART_CI_NETLIST) $(EQUIV_WALL_S) $(THREADS))
 
 $(PART_EQUIV)/done: $(PART_EQUIV)/inputs.sha256
 	rm -rf $(@D)/ref $(@D)/net $(@D)/stages $@
 	mkdir -p $(@D)/ref $(@D)/net
-	$(call equiv_reference,mtd_part,$(@D)/ref/mtd_part.ref.v,$(PART_RTL),scan_out) > $(@D)/ref/ref.log 2>&1 \
+	$(call equiv_reference,mtd_part,$(@D)/ref/mtd_part.ref.v,$(PART_RTL),scan_out,$(PART_DEFINES)) > $(@D)/ref/ref.log 2>&1 \
 	    || { tail -n 20 $(@D)/ref/ref.log; exit 1; }
 	$(call drop_outputs,mtd_part,$(PART_CI_NETLIST),$(@D)/net/mtd_part.v,scan_out)
 	cp -r $(PART_SYNTH)/stages $(@D)/stages
@@ -111,17 +139,17 @@ $(PART_EQUIV)/done: $(PART_EQUIV)/inputs.sha256
 early: early-part early-top
 
 early-part: $(PART_CI_DONE)
-	signoff run signoff/mtd_part.toml --early $(PART_EARLY)
+	signoff run $(PART_CONFIG) --early $(PART_EARLY)
 
 early-top: $(TOP_SYNTH)/done
-	signoff run signoff/mtd_top.toml --early $(TOP_SYNTH)/mtd_top.v
+	signoff run $(TOP_CONFIG) --early $(TOP_SYNTH)/mtd_top.v
 
 # ------------------------------------------------------------
 # benches and sign-off
 # ------------------------------------------------------------
 
 test:
-	bash tb/run_bench.sh $(BENCH_SIMULATOR)
+	BENCH_GRADE=$(GRADE) bash tb/run_bench.sh $(BENCH_SIMULATOR)
 
 layout: layout-part layout-top
 
@@ -133,10 +161,10 @@ SIGNOFF_CORES := 8
 TOP_SPINE_CROP := 6594.24,300
 
 timing-part: layout-part
-	signoff run signoff/mtd_part.toml --only slack,electrical,clocks --out $(BUILD)/signoff/part_timing -j $(SIGNOFF_CORES)
+	signoff run $(PART_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/part_timing -j $(SIGNOFF_CORES)
 
 timing-top: layout-top
-	signoff run signoff/mtd_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
+	signoff run $(TOP_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j $(SIGNOFF_CORES)
 
 # The README's picture of the routed top, about 760 pixels wide, drawn
 # from its GDS with the cells in front and no supply wiring, the
@@ -144,14 +172,14 @@ timing-top: layout-top
 # both levels' placement with the spare groups marked, the top's spine
 # cut into four strips.
 picture: layout-top flow/picture_cells.py flow/picture_spares.py
-	$(KLAYOUT) -zz -r flow/picture_cells.py -rd gds=$(TOP_FINAL)/mtd_top.gds -rd out=doc/images/mtd_top.png \
+	$(KLAYOUT) -zz -r flow/picture_cells.py -rd gds=$(TOP_FINAL)/mtd_top.gds -rd out=$(IMAGES)/mtd_top.png \
 	    -rd width=760 > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
-	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,doc/images/mtd_part.png,3.0)
+	$(call layout_picture,$(PART_LEFS),$(PART_FINAL)/mtd_part.def,$(IMAGES)/mtd_part.png,3.0)
 	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(PART_FINAL)/mtd_part.def \
-	    -rd lefs="$(filter-out %tech.lef,$(PART_LEFS))" -rd out=doc/images/mtd_part_spares.png -rd width=540 \
+	    -rd lefs="$(filter-out %tech.lef,$(PART_LEFS))" -rd out=$(IMAGES)/mtd_part_spares.png -rd width=540 \
 	    > $(PART_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(PART_LAYOUT)/picture_spares.log; exit 1; }
 	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(TOP_FINAL)/mtd_top.def \
-	    -rd lefs="$(filter-out %tech.lef,$(TOP_LEFS))" -rd out=doc/images/mtd_top_spares.png -rd width=760 \
+	    -rd lefs="$(filter-out %tech.lef,$(TOP_LEFS))" -rd out=$(IMAGES)/mtd_top_spares.png -rd width=760 \
 	    -rd crop=0,0,$(TOP_SPINE_CROP) -rd strips=4 \
 	    > $(TOP_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/picture_spares.log; exit 1; }
 
@@ -168,15 +196,15 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-tops signoff-top-base
 
 signoff: layout
-	signoff run signoff/mtd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(PART_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-tops
 	$(MAKE) -k own-checks check-idle-power views check-views ir-maps picture cell-report grt-seeds
 
 signoff-tops: signoff-top-base
 
 signoff-top-base:
-	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/mtd_top.toml -j $(SIGNOFF_CORES) --only power \
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) --only power \
 	    -D window=idle -D window_from=idle_from_ns -D window_to=idle_to_ns
 
 FORCE:

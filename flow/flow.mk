@@ -10,21 +10,23 @@ TOP_FINAL   := $(BUILD)/mtd_top/final
 
 PART_NETLIST ?= $(PART_SYNTH)/mtd_part.v
 TOP_NETLIST  ?= $(TOP_SYNTH)/mtd_top.v
-PART_LAYOUT_SDC ?= constraints/mtd_part.func.sdc
-TOP_LAYOUT_SDC  ?= constraints/mtd_top.func.sdc
-TOP_SHIFT_SDC   ?= constraints/mtd_top.shift.sdc
-TOP_CAPTURE_SDC ?= constraints/mtd_top.capture.sdc
+PART_LAYOUT_SDC ?= $(CONSTRAINTS)/mtd_part.func.sdc
+TOP_LAYOUT_SDC  ?= $(CONSTRAINTS)/mtd_top.func.sdc
+TOP_SHIFT_SDC   ?= $(CONSTRAINTS)/mtd_top.shift.sdc
+TOP_CAPTURE_SDC ?= $(CONSTRAINTS)/mtd_top.capture.sdc
 
 # Placement stages hash the scripts that they run; each later stage
-# hashes its own step and the common files (stage_files).
+# hashes its own step and the common files (stage_files). A grade's own
+# folder, flow/BLOCK_GRADE, holds the steps that differ from the base's.
 FLOW_COMMON     := flow/lib.tcl flow/run.tcl
 PLACE_STEPS     := setup floorplan scan pdn spares place
-PART_PROCS      := flow/mtd_part/ties.tcl
-PART_FLOW_FILES := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_part/$(step).tcl) $(PART_PROCS)
-TOP_FLOW_FILES  := $(FLOW_COMMON) $(foreach step,$(PLACE_STEPS),flow/mtd_top/$(step).tcl)
-
+# $(call step_file,BLOCK,STEP)
+step_file = $(firstword $(wildcard flow/$(1)$(GRADE_SUFFIX)/$(2).tcl) flow/$(1)/$(2).tcl)
 # $(call stage_files,BLOCK,STEPS)
-stage_files = $(FLOW_COMMON) $(foreach step,$(2),flow/$(1)/$(step).tcl)
+stage_files = $(FLOW_COMMON) $(foreach step,$(2),$(call step_file,$(1),$(step)))
+PART_PROCS      := $(call step_file,mtd_part,ties)
+PART_FLOW_FILES := $(call stage_files,mtd_part,$(PLACE_STEPS)) $(PART_PROCS) $(wildcard flow/mtd_part$(GRADE_SUFFIX)/*.tcl)
+TOP_FLOW_FILES  := $(call stage_files,mtd_top,$(PLACE_STEPS)) $(wildcard flow/mtd_top$(GRADE_SUFFIX)/*.tcl)
 
 # The flow platform's views of the kit are those that sign-off reads.
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -55,7 +57,7 @@ PART_EARLY      := $(PART_LAYOUT)/3_place.def
 # Layout runs take their own thread count, which leaves the synthesis
 # stamps alone.
 # $(call layout_stage,BLOCK,OUT_DIR,STAGE,FROM,STEPS,LOG,SETTINGS)
-layout_stage = mkdir -p $(2) && env FLOW_BLOCK=$(1) FLOW_OUT=$(2) FLOW_STAGE=$(3) FLOW_FROM=$(4) \
+layout_stage = mkdir -p $(2) && env FLOW_BLOCK=$(1) FLOW_GRADE=$(GRADE_SUFFIX) FLOW_OUT=$(2) FLOW_STAGE=$(3) FLOW_FROM=$(4) \
     FLOW_STEPS="$(5)" FLOW_THREADS=$(LAYOUT_THREADS) $(7) \
     $(let THREADS,$(LAYOUT_THREADS),$(call layout_run,flow/run.tcl)) > $(2)/$(6).log 2>&1 \
     || { grep -E 'FLOW-|ERROR|Error' $(2)/$(6).log | tail -n 30; exit 1; }

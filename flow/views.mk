@@ -4,8 +4,8 @@
 
 TOP_VIEWS     := $(BUILD)/mtd_top/views
 VIEW_CORNERS  := slow typ fast
-PART_SIGNOFF  ?= $(BUILD)/signoff/mtd_part
-TOP_SIGNOFF   ?= $(BUILD)/signoff/mtd_top-peak
+PART_SIGNOFF  ?= $(SIGNOFF_RUNS)/$(PART_NAME)
+TOP_SIGNOFF   ?= $(SIGNOFF_RUNS)/$(TOP_NAME)-peak
 VIEW_CHECKS   := $(BUILD)/checks/views
 
 # sign-off's names of the corners
@@ -15,9 +15,9 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # Each level is handed over with its mode SDCs and the shared files
 # that they source.
-SHARED_SDC    := $(filter-out constraints/mtd_%,$(wildcard constraints/*.sdc))
-PART_VIEW_SDC := $(wildcard constraints/mtd_part.*.sdc) $(SHARED_SDC)
-TOP_VIEW_SDC  := $(wildcard constraints/mtd_top.*.sdc) $(SHARED_SDC)
+SHARED_SDC    := $(filter-out $(CONSTRAINTS)/mtd_%,$(wildcard $(CONSTRAINTS)/*.sdc))
+PART_VIEW_SDC := $(wildcard $(CONSTRAINTS)/mtd_part.*.sdc) $(SHARED_SDC)
+TOP_VIEW_SDC  := $(wildcard $(CONSTRAINTS)/mtd_top.*.sdc) $(SHARED_SDC)
 
 # The timing views are written from a copy of the top's constraints in
 # which drive.sdc sets nothing.
@@ -67,7 +67,7 @@ $(PART_VIEWS)/mtd_part.v: $(PART_LAYOUT)/6_final.odb
 $(PART_VIEWS)/mtd_part_%.spef: $(PART_SIGNOFF)/report.json $(PART_LAYOUT)/6_final.odb
 	$(call signoff_spef,$(PART_SIGNOFF),$(PART_FINAL)/mtd_part.def,$*,$@)
 
-$(PART_VIEWS)/constraints/%.sdc: constraints/%.sdc
+$(PART_VIEWS)/constraints/%.sdc: $(CONSTRAINTS)/%.sdc
 	$(call sdc_copy,$<,$@)
 
 # ------------------------------------------------------------
@@ -89,13 +89,13 @@ $(TOP_VIEWS)/mtd_top.v: $(TOP_LAYOUT)/6_final.odb
 $(TOP_VIEWS)/mtd_top_%.spef: $(TOP_SIGNOFF)/report.json $(TOP_LAYOUT)/6_final.odb
 	$(call signoff_spef,$(TOP_SIGNOFF),$(TOP_FINAL)/mtd_top.def,$*,$@)
 
-$(TOP_VIEWS)/constraints/%.sdc: constraints/%.sdc
+$(TOP_VIEWS)/constraints/%.sdc: $(CONSTRAINTS)/%.sdc
 	$(call sdc_copy,$<,$@)
 
-$(TOP_NO_DRIVERS)/done: $(wildcard constraints/*.sdc)
+$(TOP_NO_DRIVERS)/done: $(wildcard $(CONSTRAINTS)/*.sdc)
 	rm -rf $(@D)
-	for file in $(filter-out constraints/drive.sdc,$^); do \
-	    $(call sdc_copy,$$file,$(@D)/$${file#constraints/}); \
+	for file in $(filter-out $(CONSTRAINTS)/drive.sdc,$^); do \
+	    $(call sdc_copy,$$file,$(@D)/$${file#$(CONSTRAINTS)/}); \
 	done
 	echo "# Driving cells are left out of the timing views." > $(@D)/drive.sdc
 	touch $@
@@ -135,7 +135,7 @@ TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mtd_top_$(corner)
 
 check-views: $(TOP_VIEWS)/abstract.done
 	python3 scripts/check_views.py --lef $(TOP_VIEWS)/mtd_top.lef $(addprefix --liberty ,$(TOP_VIEW_LIBS)) \
-	    --plan doc/interface.rst --taps doc/integration.rst --signoff signoff/mtd_top.toml \
+	    --plan doc/interface.rst --taps doc/integration.rst --signoff $(TOP_CONFIG) \
 	    --report $(VIEW_CHECKS)/check_views.txt
 
 # Each bad view is the current one with a fault written in by sed.
@@ -145,10 +145,10 @@ check-views-bad: $(TOP_VIEWS)/abstract.done
 	sed -f tests/cases/views/slow_output.sed $(TOP_VIEWS)/mtd_top_slow.lib > $(VIEW_CHECKS)/slow_output.lib
 	$(call expect_fault,views_lef,python3 scripts/check_views.py --lef $(VIEW_CHECKS)/moved_pin.lef \
 	    $(addprefix --liberty ,$(TOP_VIEW_LIBS)) --plan doc/interface.rst --taps doc/integration.rst \
-	    --signoff signoff/mtd_top.toml --report $(VIEW_CHECKS)/moved_pin.txt)
+	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/moved_pin.txt)
 	$(call expect_fault,views_liberty,python3 scripts/check_views.py --lef $(TOP_VIEWS)/mtd_top.lef \
 	    --liberty $(VIEW_CHECKS)/slow_output.lib --plan doc/interface.rst --taps doc/integration.rst \
-	    --signoff signoff/mtd_top.toml --report $(VIEW_CHECKS)/slow_output.txt)
+	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/slow_output.txt)
 
 # ------------------------------------------------------------
 # IR drop maps
@@ -156,7 +156,7 @@ check-views-bad: $(TOP_VIEWS)/abstract.done
 
 ir-maps:
 	$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --run mtd_top=$(TOP_SIGNOFF) --run mtd_part=$(PART_SIGNOFF) \
-	    --rail VDD_MTD=VDD --out doc/images
+	    --rail VDD_MTD=VDD --out $(IMAGES)
 
 # A run whose far corner sags 30 mV, so the scaled sum breaks the limit.
 ir-maps-bad:

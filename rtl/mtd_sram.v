@@ -1,5 +1,5 @@
 // ============================================================
-// mtd_sram.v : wrapper for the 2048x64 single-port SRAM
+// mtd_sram.v : wrapper for the 2048-word single-port SRAM
 // ============================================================
 
 module mtd_sram (
@@ -12,6 +12,64 @@ module mtd_sram (
     output wire [63:0] read_data
 );
 
+`ifdef MTD_GRADE_FAST
+    // Bank split
+    // The fast grade holds the 2048 words in two 1024-word macros. The
+    // output select loads only on an enabled read, so that the read data
+    // holds across writes to either macro until the next read.
+    wire        bank = address[10];
+    wire [63:0] bank_data0;
+    wire [63:0] bank_data1;
+    reg         read_bank;
+
+    always @(posedge clk) begin
+        if (enable && !write) begin
+            read_bank <= bank;
+        end
+    end
+
+    assign read_data = read_bank ? bank_data1 : bank_data0;
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank0 (
+        .A_CLK       (clk),
+        .A_MEN       (enable & ~bank),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address[9:0]),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (bank_data0),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank1 (
+        .A_CLK       (clk),
+        .A_MEN       (enable & bank),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address[9:0]),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (bank_data1),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+`else
     // Read enable is held low on writes so that the read data stays put
     RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -32,5 +90,6 @@ module mtd_sram (
         .A_BIST_DIN  (64'd0),
         .A_BIST_BM   (64'd0)
     );
+`endif
 
 endmodule

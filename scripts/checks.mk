@@ -18,13 +18,13 @@ CLAMP_PART_PORTS  ?= $(BUILD)/mtd_part/synth/mtd_part.v
 TM2_DEF           ?= $(BUILD)/mtd_top/final/mtd_top.def
 TM2_LEFS          ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                      $(BUILD)/mtd_part/views/mtd_part.lef
-POWER_TOP_FULL    ?= $(BUILD)/signoff/mtd_top-peak/power/instances.tsv
-POWER_TOP_IDLE    ?= $(BUILD)/signoff/mtd_top-idle/power/instances.tsv
-POWER_PART        ?= $(BUILD)/signoff/mtd_part/power/instances.tsv
+POWER_TOP_FULL    ?= $(SIGNOFF_RUNS)/$(TOP_NAME)-peak/power/instances.tsv
+POWER_TOP_IDLE    ?= $(SIGNOFF_RUNS)/$(TOP_NAME)-idle/power/instances.tsv
+POWER_PART        ?= $(SIGNOFF_RUNS)/$(PART_NAME)/power/instances.tsv
 FLAT_TOP_NETLIST  ?= $(BUILD)/mtd_top/final/mtd_top.v
 FLAT_PART_NETLIST ?= $(BUILD)/mtd_part/final/mtd_part.v
-FLAT_TOP_SPEF     ?= $(BUILD)/signoff/mtd_top-peak/parasitics
-FLAT_PART_SPEF    ?= $(BUILD)/signoff/mtd_part/parasitics
+FLAT_TOP_SPEF     ?= $(SIGNOFF_RUNS)/$(TOP_NAME)-peak/parasitics
+FLAT_PART_SPEF    ?= $(SIGNOFF_RUNS)/$(PART_NAME)/parasitics
 
 .PHONY: own-checks own-checks-bad \
         check-scan-part check-scan-top check-scan-bad \
@@ -226,9 +226,9 @@ cell-report:
 	    --csv $(CHECKS)/delay_cells.csv) \
 	$(call cell_step,origin_part,python3 scripts/cell_origin.py --block mtd_part --build $(BUILD) $(ORIGIN_VIEWS) \
 	    --macro-lef $(ORIGIN_SRAM_LEF) $(addprefix --sram-liberty ,$(ORIGIN_SRAM_LIBS)) \
-	    --signoff $(BUILD)/signoff/mtd_part/report.json --csv-dir $(CHECKS)/cell_origin) \
+	    --signoff $(SIGNOFF_RUNS)/$(PART_NAME)/report.json --csv-dir $(CHECKS)/cell_origin) \
 	$(call cell_step,origin_top,python3 scripts/cell_origin.py --block mtd_top --build $(BUILD) $(ORIGIN_VIEWS) \
-	    --macro-lef $(BUILD)/mtd_part/views/mtd_part.lef --signoff $(BUILD)/signoff/mtd_top-peak/report.json \
+	    --macro-lef $(BUILD)/mtd_part/views/mtd_part.lef --signoff $(SIGNOFF_RUNS)/$(TOP_NAME)-peak/report.json \
 	    --csv-dir $(CHECKS)/cell_origin) \
 	echo; echo "== summary"; \
 	for step in $(CELL_REPORT_STEPS); do \

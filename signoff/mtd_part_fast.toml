@@ -1,0 +1,66 @@
+# ============================================================
+# mtd_part_fast.toml : sign-off configuration of the fast partition
+# ============================================================
+
+include = "signoff/mtd_part_fast.limits.toml"
+design  = "designs/mtd_part_fast.json"
+
+[files]
+synth = "build/fast/mtd_part/synth/mtd_part.v"
+def   = "build/fast/mtd_part/final/mtd_part.def"
+gds   = "build/fast/mtd_part/final/mtd_part.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# modes
+# port budgets
+# Every partition port is registered on both sides. The top's side,
+# with the spine wires, takes 60% of the period and the partition keeps
+# 40% between its pin and its first or last register.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.882]
+output_ns = [0.0, 5.882]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift", "capture"]
+driver  = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fast/mtd_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fast/mtd_part.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fast/mtd_part.capture.sdc"]
+
+# scan
+# Chains are stitched by the layout flow after global placement, so the
+# RTL ties scan_out to 0 and the netlist drives it from the chains.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow"
+
+# unread port
+# Every clock gate's test enable is scan_en, so the partition reads
+# test_mode nowhere; the port stays, as the interface gives it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode has no load in the partition since the clock gates' test enable is scan_en"
