@@ -66,6 +66,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include scripts/budgets.mk
 
 # The layout flow may point these at its placed, scan-stitched partition.
 PART_CI_NETLIST ?= $(PART_SYNTH)/mtd_part.v
