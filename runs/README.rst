@@ -6,54 +6,109 @@ Runs
 ======
 
 Each run of the implementation flow that decided something is listed
-below, with the last stage it reached. Slack figures of synthesis are
-the synthesis tool's own estimate of the layout, at the slow corner
-with ideal clocks, and hold is not timed there. A dash marks a figure
-that the stage does not produce.
+below by release, with the last stage it reached. Slack figures of
+synthesis are the synthesis tool's own estimate of the layout, at the
+slow corner with ideal clocks, and hold is not timed there. A dash
+marks a figure that the stage does not produce or that the run's
+record does not give.
 
-.. table:: Runs
+The runs up to release 1.3 are listed below.
 
-   ============================== ============== ============ ============ ======== ========== ====== ================
-   Run                            Stage          WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
-   ============================== ============== ============ ============ ======== ========== ====== ================
-   synth_trial part               synthesis      +0.23 est.   0 est.       \-       \-         \-     421,364
-   synth_trial top                synthesis      +1.17 est.   0 est.       \-       \-         \-     401,852
-   platform_views                 placement      +0.57 est.   0 est.       -0.67    \-         \-     522,923
-   part_clock_tree                clock tree     +1.10 est.   0 est.       +0.10    \-         \-     543,946
-   part_global_route              global route   +1.17 est.   0 est.       +0.06    3          \-     549,134
-   part_timing_signoff            GDS            +0.50        0            +0.033   3          0      549,134
-   top_shift_hold                 GDS            +3.00        0            -1.26    11         0      591,754
-   clock_gating_and_window part   synthesis      +0.04 est.   0 est.       \-       \-         \-     407,070
-   clock_gating_and_window part   placement      +0.59 est.   0 est.       -0.72    \-         \-     527,847
-   top_clock_gating top           synthesis      +2.03 est.   0 est.       \-       \-         \-     334,070
-   top_clock_gating part          placement      -0.55 est.   -13.07 est.  -0.71    \-         \-     528,081
-   top_clock_trunk                GDS            +4.01        0            +0.056   10         0      546,660
-   part_w12_layout                GDS            +0.92        0            +0.052   24         0      560,945
-   top_eco                        GDS            +3.74        0            +0.018   18         0      502,264
-   top_signoff                    GDS            +4.26        0            -0.004   24         0      509,605
-   part_route_overflow            GDS            +0.87 est.   0 est.       +0.092   2          0      559,742
-   idle_gating                    GDS            +0.43 est.   0 est.       +0.100   12         0      538,438
-   top_port_skew                  GDS            +2.21        0            +0.049   19         0      533,826
-   release_1_0 part               GDS            +0.79        0            +0.067   2          0      559,742
-   release_1_0 top                GDS            +2.21        0            +0.049   19         0      534,736
-   top_capture, 12 ring cells     GDS            +2.17        0            +0.027   \-         \-     \-
-   release_1_1 part               GDS            +0.79        0            +0.067   2          0      559,742
-   release_1_1 top                GDS            +2.13        0            +0.026   27         0      527,139
-   release_1_2 part               GDS            +0.65        0            +0.045   0          0      549,066
-   release_1_2 top                GDS            +2.25        0            +0.061   21         0      501,030
-   eco_sticky_clear, trial 5      ECO, GDS       +2.24        0            +0.062   \-         0      501,380
-   release_1_3 part               GDS            +0.65        0            +0.045   0          0      549,066
-   release_1_3 top, base          GDS            +2.25        0            +0.061   21         0      501,030
-   release_1_3 top, ECO           ECO, GDS       +2.24        0            +0.062   \-         0      501,380
-   spare_cells part               GDS            +0.80        0            +0.049   0          0      559,354
-   scan_order top                 GDS            0.00         0            +0.070   9          0      502,885
-   global_route top               global route   +3.82 est.   0 est.       +0.100   0          \-     502,130
-   release_2_0 part               GDS            +1.10        0            +0.050   0          0      555,963
-   release_2_0 top                GDS            0.00         0            +0.020   0          0      514,413
-   release_2_1 part               GDS            +1.10        0            +0.050   0          0      555,963
-   release_2_1 top, base          GDS            0.00         0            +0.020   0          0      514,413
-   release_2_1 top, change        ECO, GDS       0.00         0            +0.020   \-         0      514,413
-   ============================== ============== ============ ============ ======== ========== ====== ================
+.. table:: Runs up to release 1.3
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   synth_trial part                          synthesis            +0.23 est.   0 est.       \-       \-         \-     421,364
+   synth_trial top                           synthesis            +1.17 est.   0 est.       \-       \-         \-     401,852
+   platform_views                            placement            +0.57 est.   0 est.       -0.67    \-         \-     522,923
+   part_clock_tree                           clock tree           +1.10 est.   0 est.       +0.10    \-         \-     543,946
+   part_global_route                         global route         +1.17 est.   0 est.       +0.06    3          \-     549,134
+   part_timing_signoff                       GDS                  +0.50        0            +0.033   3          0      549,134
+   top_shift_hold                            GDS                  +3.00        0            -1.26    11         0      591,754
+   clock_gating_and_window part              synthesis            +0.04 est.   0 est.       \-       \-         \-     407,070
+   clock_gating_and_window part              placement            +0.59 est.   0 est.       -0.72    \-         \-     527,847
+   top_clock_gating top                      synthesis            +2.03 est.   0 est.       \-       \-         \-     334,070
+   top_clock_gating part                     placement            -0.55 est.   -13.07 est.  -0.71    \-         \-     528,081
+   top_clock_trunk                           GDS                  +4.01        0            +0.056   10         0      546,660
+   part_w12_layout                           GDS                  +0.92        0            +0.052   24         0      560,945
+   top_eco                                   GDS                  +3.74        0            +0.018   18         0      502,264
+   top_signoff                               GDS                  +4.26        0            -0.004   24         0      509,605
+   part_route_overflow                       GDS                  +0.87 est.   0 est.       +0.092   2          0      559,742
+   idle_gating                               GDS                  +0.43 est.   0 est.       +0.100   12         0      538,438
+   top_port_skew                             GDS                  +2.21        0            +0.049   19         0      533,826
+   release_1_0 part                          GDS                  +0.79        0            +0.067   2          0      559,742
+   release_1_0 top                           GDS                  +2.21        0            +0.049   19         0      534,736
+   top_capture, 12 ring cells                GDS                  +2.17        0            +0.027   \-         \-     \-
+   release_1_1 part                          GDS                  +0.79        0            +0.067   2          0      559,742
+   release_1_1 top                           GDS                  +2.13        0            +0.026   27         0      527,139
+   release_1_2 part                          GDS                  +0.65        0            +0.045   0          0      549,066
+   release_1_2 top                           GDS                  +2.25        0            +0.061   21         0      501,030
+   eco_sticky_clear, trial 5                 ECO, GDS             +2.24        0            +0.062   \-         0      501,380
+   release_1_3 part                          GDS                  +0.65        0            +0.045   0          0      549,066
+   release_1_3 top, base                     GDS                  +2.25        0            +0.061   21         0      501,030
+   release_1_3 top, ECO                      ECO, GDS             +2.24        0            +0.062   \-         0      501,380
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+
+The runs of releases 2.0 and 2.1 are listed below.
+
+.. table:: Runs of releases 2.0 and 2.1
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   spare_cells part                          GDS                  +0.80        0            +0.049   0          0      559,354
+   scan_order top                            GDS                  0.00         0            +0.070   9          0      502,885
+   global_route top                          global route         +3.82 est.   0 est.       +0.100   0          \-     502,130
+   release_2_0 part                          GDS                  +1.10        0            +0.050   0          0      555,963
+   release_2_0 top                           GDS                  0.00         0            +0.020   0          0      514,413
+   release_2_1 part                          GDS                  +1.10        0            +0.050   0          0      555,963
+   release_2_1 top, base                     GDS                  0.00         0            +0.020   0          0      514,413
+   release_2_1 top, change                   ECO, GDS             0.00         0            +0.020   \-         0      514,413
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+
+The runs of release 3.0 are listed below, each record's trials in its
+own order.
+
+.. table:: Runs of release 3.0
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   scan_order_3_0 trial 1                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 2                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 3                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 4a                   clock tree (stopped) \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 4                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 5                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 6                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 7                    GDS                  \-           \-           \-       \-         \-     \-
+   scan_order_3_0 trial 7, ring              clock tree (stopped) \-           \-           \-       \-         \-     \-
+   top_hold_cause t1                         shift repair         \-           \-           \-       \-         \-     \-
+   top_hold_cause t2                         shift repair         \-           \-           \-       \-         \-     \-
+   top_hold_cause t3                         shift repair         \-           \-           \-       \-         \-     \-
+   top_hold_cause t4                         GDS                  \-           \-           \-       \-         \-     \-
+   top_hold_cause t5                         GDS                  \-           \-           \-       \-         \-     \-
+   top_hold_cause t6                         global route         \-           \-           \-       1          \-     \-
+   top_hold_cause t7                         GDS                  \-           0            \-       0, 2, \-   \-     \-
+   top_hold_cause t8                         GDS                  +0.005       0            +0.044   0, 0, 1    \-     \-
+   top_hold_cause t9                         GDS                  \-           \-           \-       0, 0, 1    \-     \-
+   top_hold_cause t10                        GDS                  \-           \-           \-       0, 0, 1    \-     \-
+   top_hold_cause t11                        GDS                  \-           \-           \-       0, 0, 1    \-     \-
+   top_hold_cause t12                        GDS                  \-           \-           \-       0, 0, 1    \-     \-
+   top_hold_cause t13                        global route         \-           \-           \-       1          \-     \-
+   top_hold_cause t14                        global route         \-           \-           \-       1, 1, 0    \-     \-
+   top_hold_cause t15                        power grid (stopped) \-           \-           \-       \-         \-     \-
+   top_hold_cause rel30t, Metal2 0.30        global route         \-           \-           \-       1          \-     \-
+   top_hold_cause rel30t, links, Metal2 0.30 global route         \-           \-           \-       1, 1, 0    \-     \-
+   top_hold_cause rel30t, links, Metal2 0.25 detailed route       \-           \-           \-       0, 0, 0    0      \-
+   top_hold_cause r30                        GDS                  \-           \-           \-       \-         \-     \-
+   top_hold_cause r30c                       GDS                  \-           \-           \-       \-         \-     \-
+   top_hold_cause r30d                       GDS                  \-           0            +0.022   \-         \-     \-
+   top_hold_cause r30f                       GDS                  \-           \-           \-       0, 0, 0    \-     \-
+   release_3_0 part                          GDS                  +1.10        0            +0.050   0          0      555,963
+   release_3_0 top                           GDS                  +0.124       0            +0.047   0, 0, 0    0      \-
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
 
 The partition's cell area leaves out its five SRAM macros (491,634
 um2 each) and the fill cells. The top's leaves out the four
@@ -65,6 +120,30 @@ Overflow is in tracks over the global router's reserved capacity, and
 DRC is the router's marker count on the final layout. The ECO rows
 run no global route of the whole top, only an incremental one of the
 changed nets.
+
+The records of release 3.0 count instances and give no cell area.
+Their trials were judged by hold-repair cells, scan hop wire and
+instances, which have no column here, so most of their rows give the
+stage alone. Where three overflow figures are given, they are those
+of placement seeds 1, 2 and 3, and a single figure is that of seed 1.
+Seed 3 of t7 and of r30c stopped on a hop with no leaf for its latch.
+The shift repair is the stage after global routing (``5_1_shift``).
+Trials t2 and t3 ran up to it only, and t1 is known only by that
+stage's estimate of hold cells. The second row of trial 7 applied its
+rule to the ring's flops as well, and the order step stopped there.
+The rel30t rows are global-route trials on that build, the last two
+with the launch-delay links taken off the tree root's spacing rule,
+and seed 1 of the last one was routed in detail.
+
+A TNS of 0 beside a dash rests on a passing slack check of sign-off,
+for which the record gives no figure. The WNS of t8 is its shift
+setup, the worse of the two modes that its record gives (functional
++3.478 ns), and its capture setup was not given. The DRC figures of
+the release 3.0 run are sign-off's DRC check, which passed at both
+levels, and not a count of the router. The release run's partition has
+the final DEF and netlist of release 2.1 byte for byte, and its row
+gives the slacks of that run's sign-off report (+1.095 ns setup at the
+slow corner, +0.050 ns hold at the fast corner).
 
 2 Records
 =========
