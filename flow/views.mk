@@ -133,10 +133,14 @@ check-upf-bad: $(TOP_VIEWS)/mtd_top.v $(PART_VIEWS)/mtd_part.v
 
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mtd_top_$(corner).lib)
 
+# The supply taps follow the outline, so a grade other than the base
+# reads a tap table of its own in the integration guide.
+VIEW_TAPS := $(call grade_options,--tap-table "Fast grade supply taps")
+
 check-views: $(TOP_VIEWS)/abstract.done
 	python3 scripts/check_views.py --lef $(TOP_VIEWS)/mtd_top.lef $(addprefix --liberty ,$(TOP_VIEW_LIBS)) \
 	    --plan doc/interface.rst --taps doc/integration.rst --signoff $(TOP_CONFIG) \
-	    --report $(VIEW_CHECKS)/check_views.txt
+	    --report $(VIEW_CHECKS)/check_views.txt $(VIEW_TAPS)
 
 # Each bad view is the current one with a fault written in by sed.
 check-views-bad: $(TOP_VIEWS)/abstract.done
@@ -145,10 +149,10 @@ check-views-bad: $(TOP_VIEWS)/abstract.done
 	sed -f tests/cases/views/slow_output.sed $(TOP_VIEWS)/mtd_top_slow.lib > $(VIEW_CHECKS)/slow_output.lib
 	$(call expect_fault,views_lef,python3 scripts/check_views.py --lef $(VIEW_CHECKS)/moved_pin.lef \
 	    $(addprefix --liberty ,$(TOP_VIEW_LIBS)) --plan doc/interface.rst --taps doc/integration.rst \
-	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/moved_pin.txt)
+	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/moved_pin.txt $(VIEW_TAPS))
 	$(call expect_fault,views_liberty,python3 scripts/check_views.py --lef $(TOP_VIEWS)/mtd_top.lef \
 	    --liberty $(VIEW_CHECKS)/slow_output.lib --plan doc/interface.rst --taps doc/integration.rst \
-	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/slow_output.txt)
+	    --signoff $(TOP_CONFIG) --report $(VIEW_CHECKS)/slow_output.txt $(VIEW_TAPS))
 
 # ------------------------------------------------------------
 # IR drop maps

@@ -689,6 +689,7 @@ def main():
     parser.add_argument("--final-def")
     parser.add_argument("--final-netlist")
     parser.add_argument("--signoff", help="sign-off report.json of the block")
+    parser.add_argument("--part-signoff", help="sign-off report.json of the partition, for the top")
     parser.add_argument("--platform-lef", help="folder of the kit's LEF files")
     args = parser.parse_args()
 
@@ -701,6 +702,7 @@ def main():
         "final_netlist": args.final_netlist or os.path.join(build, block, "final", f"{block}.v"),
         "signoff": args.signoff or os.path.join(build, "signoff", SIGNOFF_RUN[block], "report.json"),
     }
+    part_signoff = args.part_signoff or os.path.join(build, "signoff", SIGNOFF_RUN["mtd_part"], "report.json")
     try:
         platform_lef = args.platform_lef
         if not platform_lef:
@@ -726,7 +728,7 @@ def main():
         partition_signoff = None
         partition_spares = 0
         if block == "mtd_top":
-            partition_signoff = read_json(os.path.join(build, "signoff", SIGNOFF_RUN["mtd_part"], "report.json"))
+            partition_signoff = read_json(part_signoff)
             partition_def = read_def(os.path.join(build, "mtd_part", "final", "mtd_part.def"))
             partition_spares = sum(1 for name in partition_def.components if SPARE_NAME.match(name))
 

@@ -14,6 +14,7 @@ CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\d+)\s*$")
 CHAINS = {"top": 8, "part": 9}
 PARTITIONS = 4
 MARGIN = 8
+SRAM = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 
 class CheckError(Exception):
@@ -46,16 +47,16 @@ def read_chain_report(path, expected):
     return lengths
 
 
-def kit_models():
+def kit_models(sram):
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         raise CheckError("PDK_ROOT is not set")
     cells = os.path.join(kit, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
-    sram = os.path.join(kit, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    memories = os.path.join(kit, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     files = [os.path.join(cells, "sg13g2_udp.v"),
              os.path.join(cells, "sg13g2_stdcell.v"),
-             os.path.join(sram, "RM_IHPSG13_1P_2048x64_c2_bm_bist.v"),
-             os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+             os.path.join(memories, f"{sram}.v"),
+             os.path.join(memories, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     for path in files:
         if not os.path.isfile(path):
             raise CheckError(f"no kit model {path}")
@@ -122,6 +123,7 @@ def main():
     parser.add_argument("--report", required=True, help="the level's scan_chains.rpt")
     parser.add_argument("--part-netlist", help="partition netlist, at the top")
     parser.add_argument("--part-report", help="partition scan_chains.rpt, at the top")
+    parser.add_argument("--sram", default=SRAM, help="SRAM macro of the netlists")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -136,7 +138,7 @@ def main():
         chains = {}
         for chain, length in read_chain_report(args.report, CHAINS[args.level]).items():
             chains[chain] = (f"{args.level} chain {chain}", length)
-        files = kit_models() + [os.path.abspath(args.netlist)]
+        files = kit_models(args.sram) + [os.path.abspath(args.netlist)]
         width = CHAINS[args.level]
         bench = "scan_part_tb"
         if args.level == "top":

@@ -16,6 +16,7 @@ EDGE_TOLERANCE_UM = 1.0
 TAP_TOLERANCE_UM = 0.01
 SYNCHRONOUS_CLOCKS = ("clk", "ring_clk")
 DIRECTIONS = {"in": "input", "out": "output"}
+TAP_TABLE = "Supply taps"
 
 
 class CheckError(Exception):
@@ -111,10 +112,10 @@ def read_port_clocks(path):
     return clocks
 
 
-def read_taps(path):
+def read_taps(path, caption=TAP_TABLE):
     """(net, edge, centre x, width) of each supply tap."""
     taps = []
-    for row in find_table(rst_tables(path), "Supply taps", path):
+    for row in find_table(rst_tables(path), caption, path):
         if len(row) < 6:
             raise CheckError(f"{path}: tap row '{' '.join(row)}' is short")
         taps.append((row[1], row[2], float(row[3]), float(row[5])))
@@ -496,6 +497,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--plan", required=True, help="interface specification, with the top port table")
     parser.add_argument("--taps", required=True, help="integration guide, with the edge pin and supply tap tables")
+    parser.add_argument("--tap-table", default=TAP_TABLE,
+                        help="caption of the supply tap table of the integration guide, which follows the outline")
     parser.add_argument("--signoff", required=True, help="sign-off configuration of the top")
     parser.add_argument("--slew", type=float, default=0.1, help="input and clock transition at the pins, ns")
     parser.add_argument("--report", required=True)
@@ -510,7 +513,7 @@ def main():
                 raise CheckError(f"no file {path}")
         plan = read_port_plan(args.plan)
         clocks = read_port_clocks(args.taps)
-        taps = read_taps(args.taps)
+        taps = read_taps(args.taps, args.tap_table)
         config = read_signoff(args.signoff)
         check_lef(args.lef, plan, taps, faults, notes)
         for path in args.liberty:

@@ -24,6 +24,8 @@ STATE_TYPES = ("reg", "logic", "integer", "bit")
 # what each standby cut must meet in flight
 CUTS = {1: "detections", 2: "detections", 3: "markers"}
 SHOWN = 12
+DESIGN = "design.json"
+PARTITION = "designs/mtd_part.json"
 
 
 class CheckError(Exception):
@@ -47,14 +49,21 @@ def kit_models():
 
 
 def top_rtl(design, partition, work, patches):
-    """The top's RTL files without the partition's, copied and patched in the work folder."""
+    """The top's RTL files without the partition's, copied and patched in the work folder,
+    behind a file of the design's defines."""
     with open(os.path.join(ROOT, design)) as stream:
-        files = json.load(stream)["files"]
+        description = json.load(stream)
+    files = description["files"]
     with open(os.path.join(ROOT, partition)) as stream:
         part_files = set(json.load(stream)["files"])
     files = [path for path in files if path not in part_files]
+    defines = []
+    if description.get("defines"):
+        defines = [os.path.join(work, "defines.v")]
+        with open(defines[0], "w") as stream:
+            stream.write("".join(f"`define {name}\n" for name in description["defines"]))
     if not patches:
-        return [os.path.join(ROOT, path) for path in files]
+        return defines + [os.path.join(ROOT, path) for path in files]
     source = os.path.join(work, "source")
     shutil.rmtree(source, ignore_errors=True)
     for path in files:
@@ -66,7 +75,7 @@ def top_rtl(design, partition, work, patches):
         if result.returncode != 0:
             raise CheckError(f"patch {patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
         print(f"  patched with {patch}: {result.stdout.strip()}")
-    return [os.path.join(source, path) for path in files]
+    return defines + [os.path.join(source, path) for path in files]
 
 
 def netlist_registers(path, liberty):
@@ -199,8 +208,8 @@ def scan_dump(path, mode, registers):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset or standby run of the top")
     parser.add_argument("--test", choices=["reset", "standby"], required=True)
-    parser.add_argument("--design", default="design.json")
-    parser.add_argument("--partition", default="designs/mtd_part.json")
+    parser.add_argument("--design", default=DESIGN, help="design description of the top, with its defines")
+    parser.add_argument("--partition", default=PARTITION, help="design description of the partition")
     parser.add_argument("--netlist", help="top netlist; RTL when left out")
     parser.add_argument("--patch", action="append", default=[], help="patch for a copy of the RTL")
     parser.add_argument("--work", required=True)
@@ -209,7 +218,8 @@ def main():
     args = parser.parse_args()
 
     mode = "netlist" if args.netlist else "rtl"
-    label = f"xstate {args.test} {args.netlist or 'RTL'}{' patched' if args.patch else ''}"
+    source = args.netlist or ("RTL" if args.design == DESIGN else f"RTL of {args.design}")
+    label = f"xstate {args.test} {source}{' patched' if args.patch else ''}"
     try:
         work = os.path.abspath(args.work)
         os.makedirs(work, exist_ok=True)

@@ -50,24 +50,32 @@ expect_fault = status=0; $(2) || status=$$?; \
     if [[ $$status -ne 1 ]]; then echo "FAIL $(1): bad input not caught (exit $$status)"; exit 1; fi; \
     echo "PASS $(1): bad input caught"
 
+# Options that only a grade other than the base passes, such as its
+# SRAM, constraints and sign-off runs, so that the base's commands keep
+# the scripts' defaults.
+# $(call grade_options,OPTIONS)
+grade_options = $(if $(GRADE_SUFFIX),$(1))
+
 # ------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------
 
+SCAN_GRADE := $(call grade_options,--sram $(SRAM_MACRO))
+
 check-scan-part:
 	python3 scripts/check_scan_shift.py --level part --netlist $(SCAN_PART_NETLIST) \
-	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_part --threads $(THREADS)
+	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_part --threads $(THREADS) $(SCAN_GRADE)
 
 check-scan-top:
 	python3 scripts/check_scan_shift.py --level top --netlist $(SCAN_TOP_NETLIST) \
 	    --report $(SCAN_TOP_REPORT) --part-netlist $(SCAN_PART_NETLIST) --part-report $(SCAN_PART_REPORT) \
-	    --work $(CHECKS)/scan_top --threads $(THREADS)
+	    --work $(CHECKS)/scan_top --threads $(THREADS) $(SCAN_GRADE)
 
 check-scan-bad:
 	python3 scripts/mutate_netlist.py --netlist $(SCAN_PART_NETLIST) \
 	    --edits tests/cases/scan_shift/broken_link.edit --output $(CHECKS)/scan_bad/mtd_part.v
 	$(call expect_fault,scan_shift,python3 scripts/check_scan_shift.py --level part --netlist $(CHECKS)/scan_bad/mtd_part.v \
-	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_bad --threads $(THREADS))
+	    --report $(SCAN_PART_REPORT) --work $(CHECKS)/scan_bad --threads $(THREADS) $(SCAN_GRADE))
 
 # ------------------------------------------------------------
 # Scan hops
@@ -103,11 +111,14 @@ check-scan-hops-bad:
 # Four-state reset and standby
 # ------------------------------------------------------------
 
+# The RTL runs take the grade's defines from its design description.
+XSTATE_GRADE := $(call grade_options,--design $(TOP_DESIGN) --partition $(PART_DESIGN))
+
 check-xstate-reset:
-	python3 scripts/check_xstate.py --test reset --work $(CHECKS)/xstate_rtl --threads $(THREADS)
+	python3 scripts/check_xstate.py --test reset --work $(CHECKS)/xstate_rtl --threads $(THREADS) $(XSTATE_GRADE)
 
 check-xstate-standby:
-	python3 scripts/check_xstate.py --test standby --work $(CHECKS)/xstate_rtl --threads $(THREADS)
+	python3 scripts/check_xstate.py --test standby --work $(CHECKS)/xstate_rtl --threads $(THREADS) $(XSTATE_GRADE)
 
 check-xstate-netlist:
 	python3 scripts/check_xstate.py --test reset --netlist $(XSTATE_NETLIST) \
@@ -117,11 +128,13 @@ check-xstate-netlist:
 
 check-xstate-reset-bad:
 	$(call expect_fault,xstate_reset,python3 scripts/check_xstate.py --test reset \
-	    --patch tests/cases/xstate_reset/unreset_count.patch --work $(CHECKS)/xstate_reset_bad --threads $(THREADS))
+	    --patch tests/cases/xstate_reset/unreset_count.patch --work $(CHECKS)/xstate_reset_bad --threads $(THREADS) \
+	    $(XSTATE_GRADE))
 
 check-xstate-standby-bad:
 	$(call expect_fault,xstate_standby,python3 scripts/check_xstate.py --test standby \
-	    --patch tests/cases/xstate_standby/no_async_clamp.patch --work $(CHECKS)/xstate_standby_bad --threads $(THREADS))
+	    --patch tests/cases/xstate_standby/no_async_clamp.patch --work $(CHECKS)/xstate_standby_bad --threads $(THREADS) \
+	    $(XSTATE_GRADE))
 
 # ------------------------------------------------------------
 # Clamps
@@ -166,16 +179,20 @@ check-idle-power-bad:
 # Flat timing
 # ------------------------------------------------------------
 
+FLAT_GRADE := $(call grade_options,--sdc-dir $(CONSTRAINTS) --sram $(SRAM_MACRO))
+
 flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
 	    --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) --lib-dir $(PLATFORM_DIR)/lib \
-	    --work $(CHECKS)/flat_timing --threads $(THREADS)
+	    --work $(CHECKS)/flat_timing --threads $(THREADS) $(FLAT_GRADE)
 
+# The bad case times the base's func mode with a setup uncertainty of
+# a whole base period, which fails at every grade.
 flat-timing-bad:
 	$(call expect_fault,flat_timing,python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
 	    --part-netlist $(FLAT_PART_NETLIST) --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
 	    --modes func --corners slow --sdc func=tests/cases/flat_timing/no_setup_margin.sdc --lib-dir $(PLATFORM_DIR)/lib \
-	    --work $(CHECKS)/flat_timing/bad --threads $(THREADS))
+	    --work $(CHECKS)/flat_timing/bad --threads $(THREADS) $(FLAT_GRADE))
 	$(call expect_fault,flat_timing_annotation,python3 scripts/flat_timing.py \
 	    --annotation tests/cases/flat_timing/annotation_bad.rpt)
 
@@ -208,6 +225,10 @@ ORIGIN_VIEWS      = --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.l
 CELL_REPORT_LOGS  = $(CHECKS)/cell_report
 CELL_REPORT_STEPS = classes_part classes_top delay_cells origin_part origin_top
 
+CLASSES_PART_GRADE = $(call grade_options,--signoff $(SIGNOFF_RUNS)/$(PART_NAME)/report.json)
+CLASSES_TOP_GRADE  = $(call grade_options,--signoff $(SIGNOFF_RUNS)/$(TOP_NAME)-peak/report.json \
+                     --part-signoff $(SIGNOFF_RUNS)/$(PART_NAME)/report.json)
+
 # $(call cell_step,NAME,COMMAND) runs one step into its own log and
 # notes a failure, so that the steps after it still run.
 cell_step = echo "== $(1)"; $(2) 2>&1 | tee $(CELL_REPORT_LOGS)/$(1).log || failed+=($(1));
@@ -219,8 +240,8 @@ cell_step = echo "== $(1)"; $(2) 2>&1 | tee $(CELL_REPORT_LOGS)/$(1).log || fail
 cell-report:
 	@mkdir -p $(CELL_REPORT_LOGS)
 	@set -o pipefail; failed=(); \
-	$(call cell_step,classes_part,python3 scripts/cell_classes.py --block mtd_part $(BUILD)) \
-	$(call cell_step,classes_top,python3 scripts/cell_classes.py --block mtd_top $(BUILD)) \
+	$(call cell_step,classes_part,python3 scripts/cell_classes.py --block mtd_part $(BUILD) $(CLASSES_PART_GRADE)) \
+	$(call cell_step,classes_top,python3 scripts/cell_classes.py --block mtd_top $(BUILD) $(CLASSES_TOP_GRADE)) \
 	$(call cell_step,delay_cells,python3 scripts/delay_cells.py --netlist $(BUILD)/mtd_top/final/mtd_top.v \
 	    --layout $(BUILD)/mtd_top/layout --part-lef $(BUILD)/mtd_part/views/mtd_part.lef \
 	    --csv $(CHECKS)/delay_cells.csv) \
@@ -239,7 +260,7 @@ cell-report:
 	echo "PASS cell-report: every step passed"
 
 cell-report-bad:
-	! python3 scripts/cell_classes.py --block mtd_part $(BUILD) --final-def tests/cases/cell_classes_bad.def
+	! python3 scripts/cell_classes.py --block mtd_part $(BUILD) $(CLASSES_PART_GRADE) --final-def tests/cases/cell_classes_bad.def
 	! python3 scripts/delay_cells.py --netlist tests/cases/delay_cells_bad.v --layout $(BUILD)/mtd_top/layout \
 	    --part-lef $(BUILD)/mtd_part/views/mtd_part.lef
 	$(call expect_fault,cell_origin,python3 scripts/cell_origin.py --block mtd_part --module cell_origin_bad \
@@ -256,9 +277,12 @@ cell-report-bad:
 # endpoint.
 .PHONY: hold-estimate hold-estimate-bad
 
+HOLD_GRADE := $(call grade_options,--sdc-dir $(CONSTRAINTS) --grade $(GRADE_SUFFIX) \
+              --signoff-part $(SIGNOFF_RUNS)/$(PART_NAME) --signoff-top $(SIGNOFF_RUNS)/$(TOP_NAME)-peak)
+
 hold-estimate:
 	python3 scripts/hold_estimate.py --build $(BUILD) --tool "$(LAYOUT_TOOL)" --threads $(THREADS) \
-	    --work $(CHECKS)/hold_estimate
+	    --work $(CHECKS)/hold_estimate $(HOLD_GRADE)
 
 hold-estimate-bad:
 	$(call expect_fault,hold_estimate,python3 scripts/hold_estimate.py --reports tests/cases/hold_estimate_bad \

@@ -70,7 +70,7 @@ def write_job(job, work):
         ("top_spef", "{" + job["top_spef"] + "}"),
         ("part_spef", "{" + job["part_spef"] + "}"),
         ("parts", tcl_list(job["parts"])),
-        ("macros", tcl_list([SRAM])),
+        ("macros", tcl_list([job["sram"]])),
         ("sdc", tcl_list(job["sdc"])),
         ("paths", job["paths"]),
         ("out", "{" + work + "}"),
@@ -369,7 +369,9 @@ def main():
     parser.add_argument("--top-spef", required=True, help="folder of the top's SPEF, one per corner")
     parser.add_argument("--part-spef", required=True, help="folder of the partition's SPEF, one per corner")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                        help="SDC of a mode; default constraints/mtd_top.MODE.sdc")
+                        help="SDC of a mode; default SDC_DIR/mtd_top.MODE.sdc")
+    parser.add_argument("--sdc-dir", default="constraints", help="folder of the grade's constraints")
+    parser.add_argument("--sram", default=SRAM, help="SRAM macro of the partition")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib"),
@@ -386,7 +388,7 @@ def main():
     try:
         if shutil.which("sta") is None:
             raise CheckError("no sta on PATH")
-        sdc = {mode: os.path.join("constraints", f"mtd_top.{mode}.sdc") for mode in args.modes}
+        sdc = {mode: os.path.join(args.sdc_dir, f"mtd_top.{mode}.sdc") for mode in args.modes}
         for item in args.sdc:
             mode, _, path = item.partition("=")
             if mode not in sdc or not path:
@@ -398,14 +400,14 @@ def main():
         for corner in args.corners:
             names = CORNERS[corner]
             libs = [need_file(os.path.join(args.lib_dir, f"sg13g2_stdcell_{names['cells']}.lib")),
-                    need_file(os.path.join(args.lib_dir, f"{SRAM}_{names['sram']}.lib"))]
+                    need_file(os.path.join(args.lib_dir, f"{args.sram}_{names['sram']}.lib"))]
             top_spef = need_file(os.path.join(args.top_spef, f"{names['name']}.spef"))
             part_spef = need_file(os.path.join(args.part_spef, f"{names['name']}.spef"))
             for mode in args.modes:
                 jobs[f"{mode}/{names['name']}"] = {
                     "root": root, "mode": mode, "corner": names["name"], "role": corner, "libs": libs,
                     "netlists": netlists, "top": "mtd_top", "top_spef": top_spef, "part_spef": part_spef,
-                    "parts": list(PARTS), "sdc": [sdc[mode]], "paths": args.paths}
+                    "parts": list(PARTS), "sdc": [sdc[mode]], "sram": args.sram, "paths": args.paths}
     except CheckError as error:
         print(f"FAIL {label}: cannot run: {error}")
         return 2
@@ -413,7 +415,7 @@ def main():
     # The build can be rewritten by a layout run while this one reads it.
     read = [path for job in jobs.values() for path in job["libs"] + job["netlists"] + job["sdc"]
             + [job["top_spef"], job["part_spef"]]]
-    read += glob.glob(os.path.join(root, "constraints", "*.sdc")) + [need_file("/opt/signoff/sdc.tcl")]
+    read += glob.glob(os.path.join(root, args.sdc_dir, "*.sdc")) + [need_file("/opt/signoff/sdc.tcl")]
     before = fingerprint(read)
 
     # runs

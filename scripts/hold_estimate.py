@@ -55,7 +55,7 @@ TIMEOUT_S = 1800
 SIGNOFF_CORNER = "fast_1p32V_m40C"
 STAGE_SETTINGS = {"FLOW_BLOCK", "FLOW_OUT", "FLOW_STAGE", "FLOW_FROM", "FLOW_STEPS", "FLOW_THREADS", "FLOW_SDC",
                   "FLOW_CORNER", "FLOW_CORNERS", "FLOW_CLOCKS_BUILT", "FLOW_NO_PORT_DRIVERS", "FLOW_VIEWS",
-                  "FLOW_NETLIST", "FLOW_FINAL", "FLOW_PLACE_UNTIL"}
+                  "FLOW_NETLIST", "FLOW_FINAL", "FLOW_PLACE_UNTIL", "FLOW_GRADE"}
 
 
 class CannotRun(Exception):
@@ -72,6 +72,14 @@ def block_name(level):
 
 def run_name(level, mode):
     return f"{level}_{mode}"
+
+
+def step_file(level, script, grade):
+    """A grade's own step where it has one, else the base's, as the flow picks them."""
+    own = os.path.join("flow", block_name(level) + grade, f"{script}.tcl")
+    if grade and os.path.isfile(os.path.join(ROOT, own)):
+        return own
+    return os.path.join("flow", block_name(level), f"{script}.tcl")
 
 
 def need_file(path):
@@ -110,7 +118,7 @@ def signoff_spef(signoff_dir, build, level):
     return need_file(os.path.join(signoff_dir, "parasitics", f"{SIGNOFF_CORNER}.spef"))
 
 
-def run_layout(tool, threads, level, mode, build, database, spef, work):
+def run_layout(tool, threads, level, mode, build, database, spef, work, sdc_dir, grade):
     os.makedirs(work, exist_ok=True)
     for name in os.listdir(work):
         if re.match(r"^(paths_|clock_|annotation_|summary)", name):
@@ -121,9 +129,11 @@ def run_layout(tool, threads, level, mode, build, database, spef, work):
     os.symlink(need_file(os.path.join(build, block_name(level), "layout", f"{database}.odb")), link)
     settings = {
         "FLOW_BLOCK": block_name(level), "FLOW_OUT": work, "FLOW_FROM": database, "FLOW_STAGE": "none",
-        "FLOW_THREADS": str(threads), "FLOW_SDC": need_file(os.path.join(ROOT, "constraints", f"{block_name(level)}.{mode}.sdc")),
+        "FLOW_THREADS": str(threads), "FLOW_SDC": need_file(os.path.join(ROOT, sdc_dir, f"{block_name(level)}.{mode}.sdc")),
         "FLOW_CORNER": "fast", "FLOW_CLOCKS_BUILT": "1", "HOLD_SIGNOFF_SPEF": spef,
     }
+    if grade:
+        settings["FLOW_GRADE"] = grade
     if level == "top":
         settings["FLOW_VIEWS"] = os.path.abspath(os.path.join(build, "mtd_part", "views"))
     # Settings of a layout stage left in the caller's environment would
@@ -458,8 +468,8 @@ def compare_clocks(level, run, estimate, reference):
 # Margins
 # ------------------------------------------------------------
 
-def flow_margin(level, script):
-    path = need_file(os.path.join(ROOT, "flow", block_name(level), f"{script}.tcl"))
+def flow_margin(level, script, grade):
+    path = need_file(os.path.join(ROOT, step_file(level, script, grade)))
     with open(path) as stream:
         found = re.findall(r"^set hold_margin\s+(-?\d+(?:\.\d+)?)\s*$", stream.read(), re.MULTILINE)
     if len(found) != 1:
@@ -475,12 +485,12 @@ def class_need(entry):
     return None, 0
 
 
-def derive_margins(results, skipped):
+def derive_margins(results, skipped, grade):
     rows = []
     for level, stage, script, mode, parasitics in STAGES:
         key = run_name(level, mode)
-        row = {"level": level, "stage": stage, "script": f"flow/{block_name(level)}/{script}.tcl", "mode": mode,
-               "parasitics": parasitics, "flow_margin": flow_margin(level, script)}
+        row = {"level": level, "stage": stage, "script": step_file(level, script, grade), "mode": mode,
+               "parasitics": parasitics, "flow_margin": flow_margin(level, script, grade)}
         reference = "signoff" if parasitics == "extraction" else "extraction"
         table = results.get(key, {}).get((parasitics, reference))
         if table is None:
@@ -674,6 +684,8 @@ def main():
     parser.add_argument("--signoff-part", default=None, help="sign-off run of the partition; default BUILD/signoff/mtd_part")
     parser.add_argument("--signoff-top", default=None, help="sign-off run of the top; default BUILD/signoff/mtd_top-peak")
     parser.add_argument("--no-signoff", action="store_true", help="time without the sign-off SPEF")
+    parser.add_argument("--sdc-dir", default="constraints", help="folder of the grade's constraints")
+    parser.add_argument("--grade", default="", help="suffix of the grade's flow folders, such as _fast")
     parser.add_argument("--reports", help="read the run folders under this folder instead of running the tool")
     args = parser.parse_args()
     label = "hold_estimate"
@@ -696,7 +708,8 @@ def main():
             for level, mode in chosen:
                 folder = os.path.join(args.work, run_name(level, mode))
                 times[run_name(level, mode)] = run_layout(args.tool, args.threads, level, mode, args.build,
-                                                          args.database, spefs[level], folder)
+                                                          args.database, spefs[level], folder, args.sdc_dir,
+                                                          args.grade)
                 folders[(level, mode)] = folder
     except CannotRun as error:
         print(f"FAIL {label}: cannot run: {error}")
@@ -748,7 +761,7 @@ def main():
         return 1
 
     try:
-        margins = derive_margins(results, skipped) if set(chosen) == set(RUNS) else []
+        margins = derive_margins(results, skipped, args.grade) if set(chosen) == set(RUNS) else []
     except CannotRun as error:
         print(f"FAIL {label}: cannot run: {error}")
         return 2

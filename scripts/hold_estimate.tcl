@@ -4,7 +4,16 @@
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source [file join $flow_dir lib.tcl]
-source [file join $flow_dir [flow_setting FLOW_BLOCK] setup.tcl]
+
+# A grade's folder holds the steps that differ from the base's.
+set flow_setup [file join $flow_dir [flow_setting FLOW_BLOCK] setup.tcl]
+if {[info exists ::env(FLOW_GRADE)]} {
+  set grade_setup [file join $flow_dir [flow_setting FLOW_BLOCK]$::env(FLOW_GRADE) setup.tcl]
+  if {[file exists $grade_setup]} {
+    set flow_setup $grade_setup
+  }
+}
+source $flow_setup
 
 set out          [flow_setting FLOW_OUT]
 set path_limit   [flow_setting HOLD_PATH_LIMIT 1000000]
