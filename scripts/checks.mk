@@ -206,6 +206,7 @@ check-bench-bad:
 	$(call expect_fault,bench_lost_top,bash tb/run_bench.sh verilator top markers_lost_bad)
 	$(call expect_fault,bench_quiet,bash tb/run_bench.sh verilator top quiet_bad)
 	$(call expect_fault,bench_lost_part,bash tb/run_bench.sh verilator part markers_lost_bad)
+	$(call expect_fault,bench_sram_select,bash tb/run_bench.sh verilator sram sram_select_bad)
 
 # ------------------------------------------------------------
 # Cell reports
