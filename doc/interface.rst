@@ -10,7 +10,8 @@ This document gives what is seen at the ports of ``mtd_top`` and
 design from. The algorithms behind the reports are in the
 specification. All times count rising edges of the
 named clock. Widths follow the parameters ``WINDOW_SIDE`` (W, 12 as
-built) and the scan chain counts of section 7.
+built) and the scan chain counts of section 7. The fast grade differs
+from the base only in its core clock (section 10).
 
 2 Top ports
 ===========
@@ -571,3 +572,34 @@ While the domain is off the top keeps working, and end-of-CPI reports
 carry partition mask 0. Reports in flight from a partition when the
 clamps close are dropped whole. In ``test_mode`` the clamps are open,
 the partition reset is released and partition inputs are not forced.
+
+10 Fast grade
+=============
+
+The fast grade (specification, section 8) has the ports, report words,
+ring and scan chains of this document, and every time that is counted
+in clock edges holds for it. Only the timing of the core clock
+changes, and with it the range-cell period that the source keeps, 68
+cycles or 666.6 ns.
+
+The port budgets in ns stay those of the base. The clocks and budgets
+of the fast grade are listed below.
+
+.. table:: Fast grade clocks and port budgets
+
+   ======================================== ============ ===============================
+   Port                                     Clock        Budget
+   ======================================== ============ ===============================
+   ``clk``                                  own          9.803 ns (102.0 MHz)
+   ``ring_clk``                             own          40 ns
+   ``scan_clk``                             own          50 ns
+   ``smp_*``, ``rpt_ready``                 ``clk``      in 5.1 ns
+   ``rpt_valid``, ``rpt_data``              ``clk``      out 4.5 ns
+   ``ring_in``, ``ring_en``, ``ring_load``  ``ring_clk`` in 20 ns
+   ``ring_out``                             ``ring_clk`` out 20 ns
+   ``scan_*``, ``test_mode``                ``scan_clk`` 20 ns in and out
+   Every port in ``shift`` and ``capture``  ``scan_clk`` 20 ns in and out
+   ======================================== ============ ===============================
+
+The minimum reset lengths of section 8 and the power-good rules of
+section 9 are given in ns and hold for the fast grade as written.

@@ -9,7 +9,8 @@ gunwale-mtd is the moving-target detector of one processing channel of
 an airport surveillance radar, built in IHP SG13G2. It covers 960
 range cells of 1/16 nmi (60 nmi) at a range-cell rate of 1.296 MHz.
 The core clock runs at 68 times that rate, 88.128 MHz (11.347 ns), so
-every range cell has a slot of 68 cycles.
+every range cell has a slot of 68 cycles. A fast grade of the same
+design runs at 102.0 MHz for a range-cell rate of 1.5 MHz (section 8).
 
 An always-on top (``mtd_top``, supply VDD_AO) takes two beams, picks
 one for each range cell from a sector table, and broadcasts the cells
@@ -852,3 +853,108 @@ The sustained workload prints the figure lines below.
    ``idle_from_ns``             Start of a blanked sector with the domain on
    ``idle_to_ns``               End of that sector
    ============================ =================================================================
+
+8 Fast grade
+============
+
+The fast grade is the same design for a source whose range-cell rate
+is 1.5 MHz. It keeps the function, the ports, the modes, W = 12 and the
+slot of 68 cycles for every range cell, so every rule, count and
+latency that this document gives in cycles holds for it unchanged. It
+is built from the same RTL with the define ``MTD_GRADE_FAST``, which
+changes only the SRAM wrapper ``mtd_sram``, and is signed off as
+``mtd_part_fast`` and ``mtd_top_fast``.
+
+8.1 Clock
+---------
+
+The core clock of the fast grade is 68 times the range-cell rate,
+102.0 MHz, timed at a period of 9.803 ns (rounded down). The other
+clocks are those of section 2.1. The clocks of both grades are listed
+below.
+
+.. table:: Clocks of the two grades
+
+   ============ ====================== ======================
+   Clock        Base                   Fast
+   ============ ====================== ======================
+   ``clk``      11.347 ns (88.128 MHz) 9.803 ns (102.0 MHz)
+   ``ring_clk`` 40 ns                  40 ns
+   ``scan_clk`` 50 ns                  50 ns
+   Range cell   68 cycles (1.296 MHz)  68 cycles (1.5 MHz)
+   ============ ====================== ======================
+
+8.2 Memories
+------------
+
+The 2048-word macro gives its read data 8.9 to 9.3 ns after the clock
+at the slow corner (the kit's Liberty at 1.08 V and 125 C), which does
+not fit the fast period. Each ``mtd_sram`` of the fast grade therefore
+holds its 2048 words in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros
+(784.48 x 336.46 um, pins on one long edge), whose read data follows
+the clock by 7.2 to 7.6 ns at the same corner, and by about 8.0 ns
+with the 5% on-chip variation of the setup check. A partition has 10
+macros and the chip 40. ``A_DLY`` is tied to 1 and the BIST port is
+tied off, as in section 6.
+
+Address bit 10 selects the macro. The word layouts and the clear sweep
+of section 6 are unchanged, and the words of each memory fall into the
+two macros as listed below.
+
+.. table:: Words of each macro
+
+   ========================== ======================================== ========================================
+   Memory                     ``u_bank0`` (address bit 10 at 0)        ``u_bank1`` (address bit 10 at 1)
+   ========================== ======================================== ========================================
+   ``u_store``                Pulse store of window cells 0 to 255     Pulse store of window cells 256 to 263,
+                                                                       and the delay line
+   ``u_map0`` to ``u_map3``   Azimuth cells with bit 5 at 0            Azimuth cells with bit 5 at 1
+   ========================== ======================================== ========================================
+
+8.3 Bank select
+---------------
+
+Both macros of a wrapper take address bits 9:0, the write data, the
+mask and the write and read enables of the port. Only the macro that
+address bit 10 selects is enabled, so the other macro neither reads
+nor writes in that cycle. The read data passes a multiplexer after the
+two macros, whose select register (``read_bank``) loads address bit 10
+only in a cycle with an enabled read.
+
+The read data therefore holds from one read to the next across writes
+to either macro and across cycles without an access, as the single
+macro of the base holds it. The store depends on this, because its
+delay-line writes fall between the lane's pulse-store reads (section
+4.3), and the delay line lies in ``u_bank1`` while most of the pulse
+store lies in ``u_bank0``. A select that loaded on every access would
+switch the read data to the other macro's output at such a write.
+
+``read_bank`` has no reset. The read data of a wrapper is undefined
+until its first read, as it is in the base.
+
+8.4 Timing
+----------
+
+The table below gives what the fast grade changes and what it keeps.
+
+.. table:: Fast grade against the base
+
+   ============================================ ====================================================
+   Item                                         Fast grade
+   ============================================ ====================================================
+   Function, ports, modes, W                    As the base
+   Cycles a range cell, latencies in cycles     As the base (sections 3.1 and 4.3)
+   Report latency at 68-cycle cells             W x 68 + 77 to W x 68 + 84 cycles, 8.75 to 8.82 us
+   Clear sweep                                  2,048 cycles, 20.1 us
+   Host stall that saturates ``outstanding``    More than 1.3 s (base 1.5 s, section 3.5)
+   Limit of crossings and asynchronous inputs   One core period, 9.803 ns
+   Read data path                               Macro output, bank multiplexer, then the capture
+                                                register of ``mtd_store`` or ``mtd_clutter_map``
+   Port budgets in ns                           As the base (interface, section 10)
+   ============================================ ====================================================
+
+The path of the snapshot record of section 3.7.1 is held to 3.7 ns in
+the fast grade, against 4.5 ns in the base. The record must still
+reach its synchronizer within half a core period (4.90 ns), and the
+shorter limit leaves the two trees the same 1.2 ns of skew as in the
+base.
