@@ -21,6 +21,18 @@ SCAN_BALANCE = 0.05
 CHANNEL_MAX_UM = 40.0
 
 PARTITION_ORIENT = {"store": "N", "map0": "FS", "map1": "FS", "map2": "N", "map3": "N"}
+FAST_PARTITION_ORIENT = {"store.bank0": "N", "store.bank1": "N",
+                         "map0.bank0": "FS", "map1.bank0": "FS", "map0.bank1": "N", "map1.bank1": "N",
+                         "map2.bank0": "FS", "map3.bank0": "FS", "map2.bank1": "N", "map3.bank1": "N"}
+
+# Each grade names its SRAM, the macro plan of its partition and the
+# suffix of its flow folders and limits files.
+GRADES = {
+    "base": {"sram": "RM_IHPSG13_1P_2048x64_c2_bm_bist", "suffix": "",
+             "orient": PARTITION_ORIENT, "role": re.compile(r"u_(store|map[0-3])([./]|$)")},
+    "fast": {"sram": "RM_IHPSG13_1P_1024x64_c2_bm_bist", "suffix": "_fast",
+             "orient": FAST_PARTITION_ORIENT, "role": re.compile(r"u_(store|map[0-3])[./]u_(bank[01])$")},
+}
 TOP_TAPS = {("VDD_AO", "north"): 2, ("VDD_AO", "south"): 2,
             ("VDD_MTD", "north"): 3, ("VDD_MTD", "south"): 3,
             ("VSS", "north"): 3, ("VSS", "south"): 3}
@@ -310,22 +322,23 @@ def check_keepouts(report, layout, sizes, halo):
                   f"{len(cell_hits)} cell(s) within {halo:g} um of a macro" + (f", first {cell_hits[0]}" if cell_hits else ""))
 
 
-def check_partition_macros(report, layout, sizes):
+def check_partition_macros(report, layout, sizes, grade):
     macros = macros_of(layout, sizes)
+    plan = GRADES[grade]["orient"]
     problems = []
     seen = set()
     for name, component in macros.items():
-        match = re.search(r"u_(store|map[0-3])([./]|$)", name)
+        match = GRADES[grade]["role"].search(name)
         if not match:
             problems.append(f"{name} has no role")
             continue
-        role = match.group(1)
+        role = ".".join(group for group in match.groups() if group and group not in "./")
         seen.add(role)
-        if component["orient"] != PARTITION_ORIENT[role]:
-            problems.append(f"{name} is {component['orient']}, planned {PARTITION_ORIENT[role]}")
+        if component["orient"] != plan[role]:
+            problems.append(f"{name} is {component['orient']}, planned {plan[role]}")
         if component["status"] != "FIXED":
             problems.append(f"{name} is {component['status']}")
-    missing = set(PARTITION_ORIENT) - seen
+    missing = set(plan) - seen
     if missing:
         problems.append("missing " + " ".join(sorted(missing)))
     report.result("macro orientation", not problems,
@@ -504,9 +517,15 @@ SPARE_TIE = "tie_lo"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
 
 
-def spare_plan(root, block):
+def flow_file(root, block, suffix, name):
+    """A grade's own step where it has one, else the base step."""
+    path = os.path.join(root, "flow", block + suffix, name)
+    return path if suffix and os.path.isfile(path) else os.path.join(root, "flow", block, name)
+
+
+def spare_plan(root, block, suffix=""):
     """Reach, area share, tie fanout and mix of the flow's spare step."""
-    text = read_text(os.path.join(root, "flow", block, "spares.tcl"))
+    text = read_text(flow_file(root, block, suffix, "spares.tcl"))
     plan = {}
     for key in ("spare_reach", "spare_area_share", "spare_fanout"):
         match = re.search(rf"^set {key}\s+([\d.]+)\s*$", text, re.M)
@@ -644,9 +663,9 @@ def read_text(path):
         return stream.read()
 
 
-def check_settings(report, root, block):
-    setup = read_text(os.path.join(root, "flow", block, "setup.tcl"))
-    limits = tomllib.loads(read_text(os.path.join(root, "signoff", f"{block}.limits.toml")))
+def check_settings(report, root, block, suffix=""):
+    setup = read_text(flow_file(root, block, suffix, "setup.tcl"))
+    limits = tomllib.loads(read_text(os.path.join(root, "signoff", f"{block}{suffix}.limits.toml")))
     match = re.search(r"^set signal_layers\s+(\S+)-(\S+)\s*$", setup, re.M)
     top_layer = limits["routing"]["top_layer"]
     report.result("routing layers", bool(match) and match.group(2) == top_layer,
@@ -656,13 +675,13 @@ def check_settings(report, root, block):
     report.result("scan chain setting", bool(match) and int(match.group(1)) == SCAN_CHAINS[block],
                   f"flow {match.group(1) if match else 'unset'}, planned {SCAN_CHAINS[block]}")
     if block == "mtd_part":
-        floorplan = read_text(os.path.join(root, "flow", block, "floorplan.tcl"))
+        floorplan = read_text(flow_file(root, block, suffix, "floorplan.tcl"))
         target = re.search(r"^set utilization_target\s+([\d.]+)", floorplan, re.M)
         halo = re.search(r"^set macro_halo\s+([\d.]+)", floorplan, re.M)
         report.result("floorplan settings",
                       bool(target and halo) and float(target.group(1)) == UTILIZATION_TARGET and float(halo.group(1)) == MACRO_HALO_UM,
                       f"utilization {target.group(1) if target else 'unset'}, halo {halo.group(1) if halo else 'unset'} um")
-        pdn = read_text(os.path.join(root, "flow", block, "pdn.tcl"))
+        pdn = read_text(flow_file(root, block, suffix, "pdn.tcl"))
         supply = limits["routing"]["top_supply_layer"]
         report.result("supply pin layer", f"-pins {supply}" in pdn, f"grid pins on {supply}")
 
@@ -680,11 +699,22 @@ def main():
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--checks", choices=["all", "spares"], default="all",
                         help="every check, or the spare groups alone")
+    parser.add_argument("--grade", choices=["auto"] + sorted(GRADES), default="auto",
+                        help="grade of the layout; auto takes the one whose SRAM the DEF holds, else base")
     arguments = parser.parse_args()
+
+    grade = arguments.grade
+    if grade == "auto":
+        grade = "base"
+        def_path = os.path.join(arguments.layout, arguments.def_name)
+        if arguments.block == "mtd_part" and os.path.isfile(def_path):
+            text = read_text(def_path)
+            grade = next((name for name, plan in GRADES.items() if name != "base" and f" {plan['sram']} " in text), "base")
+    suffix = GRADES[grade]["suffix"]
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-            os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef")]
+            os.path.join(kit, "sg13g2_sram", "lef", GRADES[grade]["sram"] + ".lef")]
     if arguments.block == "mtd_top":
         views = arguments.views or os.path.join(arguments.root, "build", "mtd_part", "views")
         lefs.append(os.path.join(views, "mtd_part.lef"))
@@ -693,13 +723,13 @@ def main():
     try:
         sizes = read_lef_sizes(lefs)
         layout = read_def(os.path.join(arguments.layout, arguments.def_name))
-        plan = spare_plan(arguments.root, arguments.block)
+        plan = spare_plan(arguments.root, arguments.block, suffix)
         planned = planned_groups(arguments.layout)
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  input                        {error}")
         return 1
 
-    print(f"check_floorplan {arguments.block} {os.path.join(arguments.layout, arguments.def_name)}")
+    print(f"check_floorplan {arguments.block}{suffix} {os.path.join(arguments.layout, arguments.def_name)}")
     check_spares(report, layout, sizes, plan, planned)
     check_spare_scan(report, layout, SCAN_CHAINS[arguments.block])
     if arguments.checks == "spares":
@@ -708,13 +738,13 @@ def main():
     if arguments.block == "mtd_part":
         check_utilization(report, layout, sizes)
         check_keepouts(report, layout, sizes, MACRO_HALO_UM)
-        check_partition_macros(report, layout, sizes)
+        check_partition_macros(report, layout, sizes, grade)
     else:
         check_top_blocks(report, layout, sizes)
         check_taps(report, layout)
     check_pin_sides(report, layout, arguments.block)
     check_scan(report, layout, SCAN_CHAINS[arguments.block])
-    check_settings(report, arguments.root, arguments.block)
+    check_settings(report, arguments.root, arguments.block, suffix)
 
     print(f"{report.passes + report.failures} checks, {report.failures} failing")
     return 1 if report.failures else 0
