@@ -200,8 +200,9 @@ flat-timing-bad:
 # Bench checks on bad inputs
 # ------------------------------------------------------------
 
-# Each bad case must fail its run: a wrong lost flag at both levels, and
-# a gated clock that moves in a blanked CPI.
+# Each bad case must fail its run: a wrong lost flag at both levels, a
+# gated clock that moves in a blanked CPI, and a fast SRAM wrapper whose
+# bank select follows every access.
 check-bench-bad:
 	$(call expect_fault,bench_lost_top,bash tb/run_bench.sh verilator top markers_lost_bad)
 	$(call expect_fault,bench_quiet,bash tb/run_bench.sh verilator top quiet_bad)
