@@ -15,7 +15,9 @@ set spine_min          257.7
 set north_margin       72.0
 set core_margin_x      4.80
 set core_margin_y      11.34
-set block_halo         4.0
+if {![info exists block_halo]} {
+  set block_halo       4.0
+}
 set site_width         0.48
 set row_height         3.78
 set utilization_target 0.55

@@ -608,6 +608,7 @@ puts [format "FLOW-SCAN: windows of %.0f um kept, core to the %s" $window_width 
 # input alone, so a first stage whose hop would take a latch moves to
 # the shortest place within stage_reach positions where the hop out of
 # it is free, and where the hop into it is free too if there is one.
+# Where no such place lies within reach, the whole order is searched.
 set stage_reach 200
 for {set index 0} {$index < [llength $order] - 1} {incr index} {
   set stage [lindex $order $index]
@@ -616,24 +617,29 @@ for {set index 0} {$index < [llength $order] - 1} {incr index} {
   }
   set rest [lreplace $order $index $index]
   set best ""
-  for {set place [expr {max(1, $index - $stage_reach)}]} {$place < min([llength $rest], $index + $stage_reach)} {incr place} {
-    set a [lindex $rest [expr {$place - 1}]]
-    set b [lindex $rest $place]
-    if {![order_hop_free $stage $b]} {
-      continue
+  foreach reach [list $stage_reach [llength $order]] {
+    for {set place [expr {max(1, $index - $reach)}]} {$place < min([llength $rest], $index + $reach)} {incr place} {
+      set a [lindex $rest [expr {$place - 1}]]
+      set b [lindex $rest $place]
+      if {![order_hop_free $stage $b]} {
+        continue
+      }
+      set added [expr {[order_distance $a $stage] + [order_distance $stage $b] - [order_distance $a $b]}]
+      if {![order_hop_free $a $stage]} {
+        set added [expr {$added + 1e9}]
+      }
+      if {$best eq "" || $added < [lindex $best 0]} {
+        set best [list $added $place]
+      }
     }
-    set added [expr {[order_distance $a $stage] + [order_distance $stage $b] - [order_distance $a $b]}]
-    if {![order_hop_free $a $stage]} {
-      set added [expr {$added + 1e9}]
-    }
-    if {$best eq "" || $added < [lindex $best 0]} {
-      set best [list $added $place]
+    if {$best ne ""} {
+      break
     }
   }
   if {$best ne ""} {
     set order [linsert $rest [lindex $best 1] $stage]
   } else {
-    puts "FLOW-SCAN: no free hop out of the synchronizer stage [$stage getName] within $stage_reach places"
+    puts "FLOW-SCAN: no free hop out of the synchronizer stage [$stage getName] in the whole order"
   }
 }
 
