@@ -188,6 +188,35 @@ to 2559.06 um.
    N8   VSS        north  5540.48       TopMetal2    20.0       10.0
    ==== ========== ====== ============= ============ ========== =============
 
+The fast grade's die is 6939.84 x 2725.38 um, so its taps stand at the
+places listed below, with the same layer, widths and straps. South
+taps span y = 0 to 21.34 um and north taps y = 2704.04 to 2725.38 um.
+The places come from the floorplan of the fast top (physical design,
+section 16).
+
+.. table:: Fast grade supply taps
+
+   ==== ========== ====== ============= ============ ========== =============
+   Tap  Net        Edge   Centre x (um) Layer        Width (um) Strap (um)
+   ==== ========== ====== ============= ============ ========== =============
+   S1   VSS        south  1113.44       TopMetal2    20.0       10.0
+   S2   VDD_MTD    south  1164.32       TopMetal2    20.0       10.0
+   S3   VDD_AO     south  1749.44       TopMetal2    20.0       5.0
+   S4   VSS        south  3453.92       TopMetal2    20.0       10.0
+   S5   VDD_MTD    south  3504.80       TopMetal2    20.0       10.0
+   S6   VDD_AO     south  5209.28       TopMetal2    20.0       5.0
+   S7   VDD_MTD    south  5743.52       TopMetal2    20.0       10.0
+   S8   VSS        south  5794.40       TopMetal2    20.0       10.0
+   N1   VSS        north  1113.44       TopMetal2    20.0       10.0
+   N2   VDD_MTD    north  1164.32       TopMetal2    20.0       10.0
+   N3   VDD_AO     north  1749.44       TopMetal2    20.0       5.0
+   N4   VSS        north  3453.92       TopMetal2    20.0       10.0
+   N5   VDD_MTD    north  3504.80       TopMetal2    20.0       10.0
+   N6   VDD_AO     north  5209.28       TopMetal2    20.0       5.0
+   N7   VDD_MTD    north  5743.52       TopMetal2    20.0       10.0
+   N8   VSS        north  5794.40       TopMetal2    20.0       10.0
+   ==== ========== ====== ============= ============ ========== =============
+
 3.3 Drop
 --------
 

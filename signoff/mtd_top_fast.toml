@@ -81,9 +81,9 @@ reason = "lockup latches between the scan inputs and the partition chain heads, 
 workload = "test=workload"
 from_ns  = "$window_from"
 to_ns    = "$window_to"
-sources.VDD_AO  = [["TopMetal2", 1662.80, 10.67], ["TopMetal2", 4949.84, 10.67], ["TopMetal2", 1662.80, 2548.39], ["TopMetal2", 4949.84, 2548.39]]
-sources.VDD_MTD = [["TopMetal2", 1072.16, 10.67], ["TopMetal2", 3332.00, 10.67], ["TopMetal2", 5489.12, 10.67], ["TopMetal2", 1072.16, 2548.39], ["TopMetal2", 3332.00, 2548.39], ["TopMetal2", 5489.12, 2548.39]]
-sources.VSS     = [["TopMetal2", 1123.52, 10.67], ["TopMetal2", 3280.64, 10.67], ["TopMetal2", 5540.48, 10.67], ["TopMetal2", 1123.52, 2548.39], ["TopMetal2", 3280.64, 2548.39], ["TopMetal2", 5540.48, 2548.39]]
+sources.VDD_AO  = [["TopMetal2", 1749.44, 10.67], ["TopMetal2", 5209.28, 10.67], ["TopMetal2", 1749.44, 2714.71], ["TopMetal2", 5209.28, 2714.71]]
+sources.VDD_MTD = [["TopMetal2", 1164.32, 10.67], ["TopMetal2", 3504.80, 10.67], ["TopMetal2", 5743.52, 10.67], ["TopMetal2", 1164.32, 2714.71], ["TopMetal2", 3504.80, 2714.71], ["TopMetal2", 5743.52, 2714.71]]
+sources.VSS     = [["TopMetal2", 1113.44, 10.67], ["TopMetal2", 3453.92, 10.67], ["TopMetal2", 5794.40, 10.67], ["TopMetal2", 1113.44, 2714.71], ["TopMetal2", 3453.92, 2714.71], ["TopMetal2", 5794.40, 2714.71]]
 
 # crossings
 # The ring-to-core load is a four-phase handshake: the request and the
