@@ -1993,3 +1993,566 @@ the fast corner and setup +3.525 ns at the slow corner, with port skew
 0.322, 1.134 and 1.139 ns. The scan hop wire is 131,091 um with 35
 latches and one delay cell on each of four hops, and the global route
 leaves 0 tracks at seeds 1 to 3.
+
+16 Fast grade
+=============
+
+The fast grade runs the same design at 102.0 MHz (9.803 ns) for a
+radar with a range-cell rate of 1.5 MHz, with each 2048-word memory
+split into two 1024-word macros (specification, section 8). Its
+budgets were set first, by timing release 3.0's layout at the new
+period, and its partition floorplan was drawn again for ten macros.
+The top keeps the base's plan over the larger partition. The grade is
+built beside the base with ``make GRADE=fast``, from its own design
+descriptions, constraints, sign-off configurations and layout steps
+(``flow/mtd_part_fast`` and ``flow/mtd_top_fast`` hold the steps that
+differ from the base's), and the base's synthesized netlists stay
+those of release 3.0.
+
+16.1 Path budgets at 9.803 ns
+-----------------------------
+
+The fast grade's budgets were found by timing release 3.0's routed
+layout against the fast grade's constraints (section 16.2). The layout
+is the release run of commit 9024bd8, with sign-off's extraction of
+both levels and the 2048-word SRAM that it holds. ``make budgets``
+(``scripts/budgets.mk``, ``scripts/budget_paths.tcl`` and
+``scripts/budget_classes.py``) times the partition alone at its own
+port budgets and the top with its four partitions as one netlist, in
+the functional and standby modes at the slow and fast corners and, for
+the partition, in shift and capture too. The run of 2026-12-27, 09:10
+UTC, wrote into build ``h1``, with the inputs given on the command line
+(run record ``fast_budgets``). Every endpoint whose setup slack is
+below 0.490 ns (5% of the period) is listed by the units that it
+starts and ends in.
+
+Four classes fall below the line, all inside the partition. Each is
+listed below with its endpoints in one partition and in the chip.
+
+.. table:: Path classes below 5% of the period, slow corner, functional mode
+
+   ================================== ======== ========== ======================================= =====================================
+   Class                              Worst    Endpoints  Cause                                   Fix
+                                      (ns)     (part,
+                                               chip)
+   ================================== ======== ========== ======================================= =====================================
+   Doppler MAC, ``mac_count`` and     -0.260   13, 52     9.3 ns in one cycle: the weight ROM,    RTL: the ROM code taken into a
+   ``add_first`` into ``add_real``,                       decoded from ``mac_count[0]`` behind    register from the next count, the
+   ``add_imag`` and the accumulator                       five fanout buffers (1.15 ns), a        two negations folded into the adder
+   ring (``u_doppler``)                                   conditional negation and a 31-bit add   as inverted operands and carry-in,
+                                                          in ripple form                          synthesis at 9.803 ns
+   CFAR reciprocal multiply and       +0.189   5, 20      22 by 8-bit product (``recip`` into     Synthesis at 9.803 ns; a clock tree
+   total sum (``u_cfar``)                                 ``product_low``) and the five-operand   that no longer clocks the launch
+                                                          total (``flag_center_out`` into         0.2 ns after the capture
+                                                          ``total_sum``) in one cycle
+   Store read, ``A_DOUT`` into        +0.424   31, 124    Clock to ``A_DOUT`` of the 2048-word    The 1024-word banks (estimate below),
+   ``u_store_port.read_data``                             macro, 9.52 ns with the derate          bank multiplexer beside the capture
+                                                                                                  registers
+   Map read, ``A_DOUT`` of            +0.471   4, 16      As the store read; ``u_map1`` and       As the store read
+   ``u_map0`` to ``u_map3`` into                          ``u_map3`` keep +0.495 and +0.499 ns
+   ``u_clutter_map`` capture
+   ================================== ======== ========== ======================================= =====================================
+
+The first class misses by 0.260 ns in the partition and in the chip
+alike (total negative slack -1.722 ns over the 16 failing endpoints of
+the chip). In both the doppler and the CFAR paths the tree clocks the
+launch register about 0.2 ns after the capture register, which
+synthesis and the tree of release 3.0 could afford at 11.347 ns.
+
+The partition's reset recovery from ``rst_n`` into the clutter map's
+capture registers keeps +0.530 ns at the partition's port budget, just
+above the line, and +2.978 ns in the chip, where the power control's
+release register drives it. It does not fail at 9.803 ns because the
+port budget moves with the period: the top's share falls from 6.808 to
+5.882 ns, so the path loses 0.565 ns rather than 1.498 ns. The layout
+tool's own timing read this path 0.223 ns worse than sign-off in
+release 3.0 (+0.872 against +1.095 ns), so the flow will see it at
+about +0.31 ns and repair it. ``scan_en`` into the report buffer (+0.523 ns) also
+stands within 0.04 ns of the line at the partition's budgets, and
+keeps +1.499 ns in the chip.
+
+In the chip every path that starts or ends in the top keeps at least
+1.49 ns, and every other path of the partitions outside the four
+classes keeps at least 1.25 ns. The top's classes nearest the line are listed
+below.
+
+.. table:: Top path classes nearest the line, slow corner, functional mode
+
+   ================================================== ======== ==========================================
+   Class                                              Worst    Limit
+                                                      (ns)
+   ================================================== ======== ==========================================
+   ``scan_en`` into the partitions' scan flip-flops   +1.499   Asynchronous input, one core period
+   ``rpt_ready`` into ``u_merge_output``              +2.307   Input budget 5.1 ns
+   ``smp_*`` into ``u_input``                         +2.688   Input budget 5.1 ns
+   ``u_ring.snapshot_taken`` into its synchronizer    +2.956   3.7 ns record cap
+   Partition reset release, ``u_power`` to the        +2.978   Core period
+   partitions' recovery pins
+   Report outputs, crossings, other asynchronous      > 3.5    Output budget 4.5 ns, one core period
+   inputs
+   ================================================== ======== ==========================================
+
+Hold does not move. The worst hold slack is +0.050 ns at the fast
+corner and +0.090 ns at the slow corner, at both levels, as at
+11.347 ns, into the store macro's write-mask pins. Shift and capture
+are timed at 50 ns in both grades and keep release 3.0's figures: the
+chip's worst setup is +0.124 ns (``scan_in[5]`` into
+``scan_lockup_27``) at the slow corner.
+
+The fast grade's SRAM reads from a 1024-word bank through the bank
+multiplexer of ``mtd_sram``. The read path below is estimated from the
+kit's 1024-word slow Liberty at the clock slew and load of release
+3.0's store read (0.050 ns, 20 fF), with the 5% late derate. The
+multiplexer is an ``sg13g2_mux2_1`` and the wire from the farther bank
+is an allowance. All figures of the fast column are estimates, and so
+is the base's slack with the macro clocked with its capture register,
+which takes the 0.675 ns of release 3.0's earlier macro clock off the
+timed slack.
+
+.. table:: Store read path, slow corner (fast column estimated)
+
+   ===================================================== ============== ===============
+   Item                                                  2048 words     1024 words
+   ===================================================== ============== ===============
+   Clock to ``A_DOUT``, Liberty                          9.065 ns       7.345 ns
+   Clock to ``A_DOUT``, derated                          9.518 ns       7.712 ns
+   Bank multiplexer, derated                             \-             0.24 ns
+   Wire from the farther bank                            0.001 ns       0.30 ns
+   Clock pin to capture input                            9.52 ns        8.25 ns
+   Slack, macro clocked 0.675 ns before the capture      +0.424 ns      +1.69 ns
+   Slack, macro clocked with the capture                 -0.25 ns       +1.02 ns
+   ===================================================== ============== ===============
+
+The setup and hold tables of the address, data, mask and enable pins
+are the same in both macros. In release 3.0 every setup path into an
+SRAM pin keeps more than 3.5 ns at 9.803 ns, so the gate in front of
+``A_MEN`` and the doubled loads on the address, data and mask nets
+fit, and they only add delay to the hold paths into the macros.
+
+The fixes are ranked below.
+
+1. Synthesis of the partition at 9.803 ns. The release netlist was
+   synthesized at 11.347 ns, and both the doppler and CFAR classes are
+   adders and a multiplier that synthesis builds faster when the period
+   asks for it.
+2. RTL in ``mtd_doppler`` under ``MTD_GRADE_FAST``, where synthesis
+   leaves the MAC short: the ROM code registered from the next value of
+   ``mac_count``, which keeps every cycle count, and the negations
+   taken into the adder's carry-in.
+3. The clock tree: no later launch clock on the doppler and CFAR
+   registers, worth 0.1 to 0.2 ns on each class.
+4. Floorplan of the banks: each pair with its output edges toward the
+   capture registers and the multiplexer beside them, so that the
+   wire allowance of the estimate holds.
+
+16.2 Constraints derived from the core period
+---------------------------------------------
+
+The fast grade's constraints are in ``constraints/fast/``, one file
+for each of the base's, with the same clocks, modes and exceptions.
+Every number that derives from the core period was derived again at
+9.803 ns and is listed below. The scan clock, the ring clock, the
+derates, the driving cell and the load are the base's, and the shift
+and capture files differ from the base's in their banner alone.
+
+.. table:: Constraints derived from the core period
+
+   ============================================ ========== ============================================== ==========
+   Constraint                                   Base       Derivation                                     Fast
+   ============================================ ========== ============================================== ==========
+   ``clk`` period                               11.347 ns  68 core cycles per range cell at 1.296 and     9.803 ns
+                                                           1.5 MHz, rounded down
+   ``clk`` setup uncertainty                    0.341 ns   3% of the period, rounded up                   0.295 ns
+   ``clk`` hold uncertainty                     0.050 ns   Fixed                                          0.050 ns
+   Partition port budgets, in and out (func)    6.808 ns   60% of the period to the top's side            5.882 ns
+   Core and ring crossings, both ways           11.347 ns  One core period                                9.803 ns
+   ``rst_n``, ``ring_rst_n``, ``pwr_mtd_ok``    11.347 ns  One core period                                9.803 ns
+   ``scan_en``, ``scan_in`` outside shift       11.347 ns  One core period                                9.803 ns
+   Status snapshot record into the core         4.5 ns     Half a period less 1.2 ns for the skew of      3.7 ns
+                                                           the two trees
+   ``smp_*``, ``rpt_ready`` input budget        5.1 ns     Fixed by the top's limits (45%, now 52%)       5.1 ns
+   ``rpt_valid``, ``rpt_data`` output budget    4.5 ns     Fixed by the top's limits (40%, now 46%)       4.5 ns
+   ============================================ ========== ============================================== ==========
+
+The record of a taken status snapshot must reach its synchronizer less
+than half a core period (4.90 ns) after the load request reaches its
+own. With the record's path held to 3.7 ns, 1.2 ns is left to the
+clock skew between the two ring leaves (``u_ring.req`` and
+``u_ring.snapshot_taken``) plus that between the two core leaves of
+the synchronizers (``u_config.u_req_sync`` and
+``u_config.u_taken_sync``), as the base left 1.17 ns. The skew was
+measured on release 3.0's routed top with sign-off's extraction, as
+the early and late arrival of each clock pin, given below.
+
+.. table:: Clock leaves of the snapshot handshake, release 3.0
+
+   ===================================== ============== ==============
+   Pair                                  Slow corner    Fast corner
+   ===================================== ============== ==============
+   Ring leaves, mean arrival apart       0.0002 ns      0.0002 ns
+   Core leaves, mean arrival apart       0.0011 ns      0.0011 ns
+   Ring leaves, late against early       0.390 ns       0.160 ns
+   Core leaves, late against early       0.221 ns       0.107 ns
+   Both pairs, late against early        0.611 ns       0.266 ns
+   Record path                           0.386 ns       0.159 ns
+   ===================================== ============== ==============
+
+The late-against-early figure takes one leaf at its late arrival and
+the other at its early one, with no credit for the tree they share,
+so it bounds the skew of any layout whose two pairs each stay on one
+leaf buffer. The 1.2 ns allowance is twice that bound at the slow
+corner. A fast-grade layout that puts either pair on two leaves must
+measure the pair again.
+
+The sample and report budgets are the top's limits of the fast grade,
+which keep the base's values, so the top keeps a smaller share of the
+period: 4.41 ns between an ``smp_*`` pin and its register against
+5.91 ns in the base. In release 3.0 the sample inputs keep +2.69 ns
+and ``rpt_ready`` +2.31 ns at 9.803 ns.
+
+16.3 Floorplan
+--------------
+
+In the fast grade each 2048-word SRAM of the partition is split into two
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros (784.48 x 336.46 um, every
+signal pin on the south edge at R0), so the partition holds ten macros.
+They stand in two columns flush with the west and east core edges, in
+five rows, with three bands of logic. Each map's two banks face each
+other across a map band that holds their read multiplexer, the capture
+registers and the unit that uses them, so no memory bus runs in the
+column gap. The store's two banks stand side by side over the south
+band, which holds its port, the Doppler lane and the CFAR. The stack
+from south to north is listed below.
+
+.. table:: Fast partition rows, south to north
+
+   ============== ======================================================= ===========
+   Row            Content                                                 Height (um)
+   ============== ======================================================= ===========
+   South band     Pins, input, control, report, store port, Doppler lane, 472.50
+                  CFAR
+   Row 1          ``u_store`` banks 0 and 1                               336.46
+   Stack gap      None                                                    3.74
+   Row 2          ``u_map0``, ``u_map1`` bank 0                           336.46
+   Low map band   Clutter-map unit, read logic of ``u_map0`` and          132.26
+                  ``u_map1``
+   Row 3          ``u_map0``, ``u_map1`` bank 1                           336.46
+   Stack gap      None                                                    3.74
+   Row 4          ``u_map2``, ``u_map3`` bank 0                           336.46
+   High map band  Read logic and capture registers of ``u_map2`` and      75.56
+                  ``u_map3``
+   Row 5          ``u_map2``, ``u_map3`` bank 1                           336.46
+   Top margin     None                                                    3.74
+   ============== ======================================================= ===========
+
+The core is 1694.88 x 2373.84 um and the die 1709.92 x 2388.96 um
+(aspect 1.40). The column gap between the macro columns is 125.60 um
+wide and holds no rows beside the macro rows, so that its tracks are
+left to the wires between bands.
+
+The placed partition of the run in section 16.10 is shown below (its
+``3_place.png``).
+
+.. image:: images/fast/mtd_part_place.png
+   :width: 420
+
+16.4 Macros
+-----------
+
+Macros are given their place by the name of the bank instance inside
+each memory wrapper (``u_map0.u_bank0`` and so on). The orientation sets
+the band that the pins face, as listed below.
+
+.. table:: Fast partition macros
+
+   ==================== ============= ============ =========== ==============
+   Instance             Column, row   Orientation  Pins face   Band
+   ==================== ============= ============ =========== ==============
+   ``u_store.u_bank0``  West, 1       R0           South       South band
+   ``u_store.u_bank1``  East, 1       R0           South       South band
+   ``u_map0.u_bank0``   West, 2       MX           North       Low map band
+   ``u_map1.u_bank0``   East, 2       MX           North       Low map band
+   ``u_map0.u_bank1``   West, 3       R0           South       Low map band
+   ``u_map1.u_bank1``   East, 3       R0           South       Low map band
+   ``u_map2.u_bank0``   West, 4       MX           North       High map band
+   ``u_map3.u_bank0``   East, 4       MX           North       High map band
+   ``u_map2.u_bank1``   West, 5       R0           South       High map band
+   ``u_map3.u_bank1``   East, 5       R0           South       High map band
+   ==================== ============= ============ =========== ==============
+
+Each map band is an inclusive placement region that holds the cells the
+band plan gives it: the named wrappers and units, and every cell that a
+macro's data outputs reach through logic alone up to the first register
+(the read multiplexer, which synthesis merges into the clutter-map
+unit, and the capture registers). Without the regions global placement
+spread 39,000 um2 of the CFAR over the map bands and the clutter-map
+unit over all three bands, and the clock tree then joined sinks of
+different bands in one leaf net across the gap. The placer keeps every
+other cell out of a region, so the regions are removed after global
+placement, where repair and the clock tree add their buffers. The scan
+swap makes new flops, which the scan step puts back into their regions.
+
+16.5 Column gap
+---------------
+
+Macros block Metal1 to Metal4 and Metal5 runs east-west over them, so
+every net between bands runs north-south in the column gap, on Metal2
+and Metal4. The floorplan step counts from the netlist, for each cut
+between neighbouring bands, the nets that have pins on both sides of
+it, with each cell in its planned band and the ports on the south edge.
+The gap is sized for the busiest cut, with 15% added for the clock,
+reset, scan and repair nets that join later:
+
+   gap = nets x 1.15 x 0.48 um / (0.60 + 0.85) + 2 x 2 um
+
+where 0.60 and 0.85 are the shares of the Metal2 and Metal4 tracks that
+the global route keeps after its reserve. The 319 nets of the cut
+between the map bands need 125.44 um, which snaps to 125.60 um. They
+are the write data, mask and address registers of the clutter-map unit
+(138 nets), the captured read data of ``u_map2`` and ``u_map3`` (128),
+buffer nets of the write bus (37) and enables, selects, ties, clock and
+scan enable.
+
+The layout tool's script ``flow/mtd_part_fast/gap_nets.tcl`` counts the
+same nets on a stage's database across the middle of each macro row,
+by the place of every pin, and the free tracks of the gap there: the
+Metal2 and Metal4 grid lines that no supply wire or via covers. The
+gap has no rows, hence no rails and no via stacks, and no supply shape
+closes a track in it. On the same count, a line through the south band
+at a rail finds 22 tracks a layer closed under the two stripes over the
+gap's span. The figures of the run in section 16.10 are given below.
+
+.. table:: Gap nets and tracks
+
+   ============ ============== ============ ============ =========== =========== ========
+   Macro rows   Nets, planned  Nets, placed Nets, global Tracks      Tracks      Capacity
+                                            route        Metal2      Metal4      after
+                                                                                 reserve
+   ============ ============== ============ ============ =========== =========== ========
+   1 and 2      105            99           102          261         261         378
+   3 and 4      319            328          328          261         261         378
+   5            0              0            0            261         261         378
+   ============ ============== ============ ============ =========== =========== ========
+
+The die margins beside the macro columns (4.80 um west, 10.24 um east)
+hold about ten tracks a layer. In a first trial the global route filled
+them with nets from the west ends of the map bands, and 282 of its 315
+tracks of overflow lay there, so Metal2 and Metal4 are closed in both margins from the
+store row up, and every north-south net takes the gap.
+
+16.6 Map bands
+--------------
+
+Each band rail under a TopMetal1 stripe carries a via stack that
+closes Metal2 to Metal5 tracks, and in the map bands the gap nets turn
+east and west at the mouth, into the pins at the inner ends of the
+macros. The map bands therefore have no rows across the gap, a quarter
+stripe pitch to either side of it and under every stripe that reaches
+into that span, from x = 763.84 to 946.32 um.
+
+The low map band's height is set by horizontal routing, not by area.
+It carries the clutter-map unit, the write bus to four macros and the
+turn of every gap net. The trials below were each taken from the
+floorplan to global route by hand with the flow of section 16.10, on
+the same netlist, in build folders ``h3/tN`` under
+``/var/cache/gunwale-mtd`` (27 December 2026, 09:15 to 09:26 UTC). The
+mouth cut is either none, the gap with the stripes that reach into it,
+or the full cut above. From t11 on the derivation counts the cut rows,
+as the flow now does, which gives a taller south band.
+
+.. table:: Low map band trials
+
+   ========= ============== ============ ====================== ==================
+   Trial     Band (um)      Mouth cut    Global-route overflow  Slow setup at
+                                                                global route (ns)
+   ========= ============== ============ ====================== ==================
+   t6        75.56          None         2,519                  +0.310
+   t10       94.46          Gap          342                    +0.460
+   t7        117.14         None         1                      +0.558
+   t9        117.14         Gap          0                      +0.549
+   t11       117.14         Gap          3                      +0.687
+   t12       117.14         Full         1                      +0.328
+   t_125     132.26         Full         0                      +0.486
+   t_135     139.82         Full         2                      +0.475
+   t8        147.38         None         5                      +0.917
+   ========= ============== ============ ====================== ==================
+
+From 117 um up the overflow stays within 5 tracks, always beside the
+mouth at the top of the band, and moves with the placement more than
+with the height. The floor of 125 um (132.26 um after snapping) is the
+setting that routed without overflow in the flow as it stands, not a
+measured optimum. The high map band keeps a floor of 70 um (75.56 um as
+built).
+
+16.7 Derivation
+---------------
+
+Utilization is standard-cell area, fill and decap excluded, over the
+area of the placement rows, and the target is 52% as in the base. The
+floorplan step derives the outline in the order below.
+
+1. Expected area A = synthesized area x 1.06 + scan growth, as in the
+   base (section 2.3).
+2. Rows needed R = A / 0.52.
+3. The core width is two macro widths plus the counted gap (section
+   16.5), snapped to the site grid. The die width is rounded so that
+   the die width plus the top's 20 um channel is a whole number of
+   stripe pitches, each a whole number of sites.
+4. The map bands take their floors (section 16.6). The low band is
+   also never lower than the clutter-map unit and the low maps' read
+   logic need at the target.
+5. The south band takes the rest from
+   R = W (S + L + H) - 10 (macro width + halo) halo - M (L + H),
+   where W is the core width, S, L and H the band heights, 10 the macro
+   edges that face a band and M the width of the mouth cut.
+
+The values of the run in section 16.10 are listed below.
+
+.. table:: Fast partition derivation
+
+   ============================== ====================
+   Quantity                       Value
+   ============================== ====================
+   Synthesized cell area          414,696 um2
+   Scan growth (6,261 flops)      90,880 um2
+   Expected area A                530,457 um2
+   Rows needed R                  1,020,110 um2
+   Gap nets, busiest cut          319
+   Column gap                     125.60 um
+   Core width W                   1694.88 um
+   Stripe pitch                   101.76 um (17 stripes)
+   Mouth cut M                    182.48 um
+   L, H (floors, snapped)         128.52, 71.82 um
+   S (snapped to rows)            472.50 um
+   Row area as built              1,027,769 um2
+   Expected utilization           51.6%
+   ============================== ====================
+
+The row positions are snapped to the row grid, which leaves 3.74 um
+stack gaps and raises L and H to 132.26 and 75.56 um as built.
+
+16.8 Power grid
+---------------
+
+The fast partition keeps the base grid (section 4.1) unchanged. The
+1024-word macro has its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+upright on Metal4 like the 2048-word one, and ``VDD!`` only in the
+38.8 um periphery band along the pin edge, so the Metal5 straps at a
+pitch of 16 um reach every net of all ten macros in either orientation.
+The grid check of the floorplan step passes on VDD and VSS.
+
+.. table:: Fast partition grid
+
+   ============ ============ ============ ============ ===================================
+   Layer        Direction    Width (um)   Pitch (um)   Purpose
+   ============ ============ ============ ============ ===================================
+   Metal1       East-west    0.44         3.78         Cell rails
+   Metal5       East-west    3.0          16.0         Straps across each SRAM
+   TopMetal1    North-south  10.0         101.76       Stripes over the whole partition
+   ============ ============ ============ ============ ===================================
+
+The stripe pitch is (1709.92 + 20) / 17 = 101.76 um, which is 212
+sites.
+
+16.9 Pins
+---------
+
+Every signal pin has a fixed place in the grade's pin plan, which the
+top's spine and every later layout and placement seed keep. The plan
+(``flow/mtd_part_fast/pins.tcl``) holds one ``place_pin`` line for each
+of the 187 ports, on Metal4 along the south edge, 0.2 x 0.72 um. It is
+generated by ``flow/mtd_part_fast/pin_plan.tcl`` from the groups below,
+which keep the base's order and stretches, with the ports of a group
+in name and bit order, spread evenly over the stretch on the Metal4
+tracks. The floorplan step reads the plan, stops if the plan was drawn
+for another die width, and writes it anew only when run with
+``FLOW_PIN_PLAN=write``.
+
+.. table:: Fast partition pin groups
+
+   ==================================== ============= ======= ======================
+   Ports                                Stretch       Pins    First to last pin (um)
+   ==================================== ============= ======= ======================
+   ``cfg_*``                            0.04 to 0.20  42      71.52 to 338.88
+   ``seg_*``                            0.22 to 0.46  62      379.68 to 783.36
+   ``clk``, ``rst_n``, ``test_mode``    0.47 to 0.51  3       815.04 to 860.64
+   ``rpt_*``, ``sts_*``                 0.53 to 0.80  61      910.08 to 1364.16
+   ``scan_*``                           0.84 to 0.96  19      1441.92 to 1636.32
+   ==================================== ============= ======= ======================
+
+16.10 Results to global route
+-----------------------------
+
+The figures below come from ``make GRADE=fast grt-part`` in
+``build/fast/mtd_part/layout`` (27 December 2026, started 09:32 UTC),
+on the fast netlist and the fast functional SDC (9.803 ns, 0.295 ns
+setup uncertainty). Setup is read at the slow corner, hold at the fast
+one. Placement times ideal clocks, the later stages propagated ones.
+
+.. table:: Fast partition to global route
+
+   =============== =========== ============ =========== ============== ==========
+   Stage           Utilization Setup (ns)   Setup TNS   Hold (ns)      Overflow
+   =============== =========== ============ =========== ============== ==========
+   Placement       54.9%       +0.330       0           n/a            n/a
+   Clock tree      57.1%       +0.564       0           +0.080         n/a
+   Global route    57.2%       +0.486       0           +0.051         0
+   =============== =========== ============ =========== ============== ==========
+
+The worst setup paths at global route are the recovery of ``rst_n`` at
+the clutter-map write registers (+0.51 ns) and the read of
+``u_map3.u_bank1`` into its capture register (+0.49 ns). The tightest
+global-route area lies beside the mouth at the top of the low map band,
+at 104% of what detailed routing can fill.
+
+The same floorplan was also placed at placement seeds 2 and 3 (the
+seed of the global placement changed by hand, build folders
+``h3/seed2`` and ``h3/seed3`` under ``/var/cache/gunwale-mtd``, 27
+December 2026, 09:31 UTC) and taken to global route. Both routed
+without overflow, with a slow setup slack of +0.817 and +0.640 ns and
+a fast hold slack of +0.065 ns.
+
+The SRAM clock lead of the base (section 6.1) is kept where a net up
+the clock branch lies within its reach. In this floorplan the tree's
+nets that lead enough are often farther than 550 um from the map
+macros, so those macros keep their leaf and their write banks move
+instead, and a lead that falls short with no net further up within
+reach is kept as it is and hold repair pads the rest (0.18 to 0.22 ns
+of lead on three map macros in this run).
+
+16.11 Top outline
+-----------------
+
+The top's floorplan step derives the die from the partition abstract,
+with the four partitions in a row above the spine and 20 um channels.
+With the fast partition the step's rules give the outline below. It is
+worked out from those rules and the partition size of section 16.10,
+not from a run of the top. The top's synthesized cell area (338,232
+um2) is within 0.1% of the base's, so the spine floor still sets the
+spine.
+
+.. table:: Fast top outline, from the floorplan rules
+
+   ====================== ======================= ======================
+   Quantity               Fast                    Base
+   ====================== ======================= ======================
+   Partition              1709.92 x 2388.96 um    1623.52 x 2222.64 um
+   Channel                20.00 um                20.00 um
+   Spine                  260.82 um               260.82 um
+   North margin           75.60 um                75.60 um
+   Die                    6939.84 x 2725.38 um    6594.24 x 2559.06 um
+   ====================== ======================= ======================
+
+The partition step is 1729.92 um, 17 stripe pitches of 101.76 um, so
+one strap pattern covers all four partitions.
+
+16.12 Open points
+-----------------
+
+* Detailed routing, extraction and sign-off of the fast partition have
+  not been run.
+* The low map band's floor holds the global route at zero overflow in
+  the run of section 16.10 and at two more placement seeds, but trials
+  at other heights left up to 5 tracks beside the mouth. A change of netlist or placement can bring
+  such a residue back, and the stage then stops.
+* The top outline is worked out from the floorplan rules, not built.
