@@ -719,3 +719,186 @@ The fold is release 3.0's only RTL change. Its reason is E1 of section
 2.11, which release 2.1 mended in metal on release 2.0's layout
 (section 2.13), and ``rtl/mtd_ring.v`` now carries that change
 unchanged.
+
+2.15 Review of the fast-grade plan and RTL change
+-------------------------------------------------
+
+The fast grade was read against the requirements, the architecture,
+section 12, and findings AD1 to AD5: the locked limits of
+``mtd_part_fast`` and ``mtd_top_fast``, their sign-off configurations
+and design descriptions, ``constraints/fast/`` against
+``constraints/``, the fast branch of ``rtl/mtd_sram.v``, the wrapper
+testbench with its bad case and ``tb/run_bench.sh``, specification
+section 8, interface section 10, the run record ``fast_budgets``,
+``flow/mtd_part_fast/``, ``scripts/check_floorplan.py``, the grade
+plumbing of the Makefile, ``flow/``, ``scripts/checks.mk`` and
+``tools/``, and the fast lines of ``.ci/run``, up to commit
+``2d6a3e6``, which merged physical design section 16 (path budgets,
+constraints and the partition floorplan). That section was read with
+the trial layouts in ``build/fast``: the partition through its final
+stage and the top through its global route, with the halo and seed
+trials. The runs below were made on 27 December 2026 between 09:38 and
+09:56 UTC in copies of the tree in build folder ``h6`` under
+``/var/cache/gunwale-mtd``, on 4 threads (8 for the layout stage), and
+nothing was run in the tree's own build folder.
+
+* ``make synth-part synth-top`` at commits ``1008edb`` and
+  ``3d3f63f``. Each level's netlist is byte-identical at both commits
+  (md5 ``afe6e991`` for the partition, ``b35a7df2`` for the top) and
+  equal to the one in ``build/``.
+* ``BENCH_GRADE=fast BENCH_RTL=COPY bash tb/run_bench.sh verilator
+  part``, and the same with ``top``, with ``select_every_access.v`` as
+  the copy's ``mtd_sram.v``: 7 of 7 partition runs and 20 of 20 top
+  runs pass (AE1). The partition's ``workload`` run with a counter in
+  the wrapper and a print of the lane's operands and magnitudes, once
+  with each wrapper, gave the figures of AE1.
+* ``scripts/check_xstate.py --test reset`` on the fast design
+  descriptions: pass, no bit unknown of 5,790 watched to 34.3 us.
+* ``make GRADE=fast equiv-part``: synthesis at 9.803 ns (16,151 cells,
+  met by 0.18 ns on its estimate), floorplan and placement (the
+  floorplan check passes, 54.9% utilization, 187 pins, 9 chains), and
+  the equivalence checker's verdict EQUIVALENT with the 10 macros
+  compared at their pins.
+* The pins of the trial top DEFs were compared by a short script, and
+  the clock nets of the snapshot registers were read from the trial
+  top's clock-tree netlist.
+
+No sign-off run, flat timing, scan shift, gate-level simulation,
+mutant check or layout stage past placement was run. The findings are
+listed below.
+
+.. table:: Review of the fast-grade plan and RTL change
+
+   ==== ======== ========================================================== ========================================================== ==============================
+   ID   Severity Failing case                                               Fix                                                        Covered by
+   ==== ======== ========================================================== ========================================================== ==============================
+   AE1  medium   The select rule of AD2 cannot be seen at the ports. With   Specification section 8.3 says that the schedule hides the The wrapper testbench and
+                 the bad wrapper, whose select loads on every access, the   rule at the ports and that the wrapper testbench is its    ``sram_select_bad``, and the
+                 partition and top testbenches pass all 7 and 20 runs on    only test. The wrapper testbench joins the fast grade's    review runs with the bad
+                 the fast RTL. Each delay-line burst reaches ``u_bank1`` 2, sign-off bench, or a surviving mutant of the select names  wrapper
+                 3 and 4 cycles after the slot's first pulse-store read in  it as its test. AD2's cover names the wrapper testbench
+                 ``u_bank0`` (462 bursts in ``workload``) and switches the  alone
+                 read data, but that read is pulse 0, and the operands it
+                 spoils (phases 11 and 12, pulse 0 times the diagonal
+                 weight) are used by no filter: 924 operand loads differ
+                 and all 4,224 magnitudes are equal. AD2's case (write at
+                 phase 7, operands 10 to 12) is one cycle early, and a
+                 burst one cycle earlier would spoil pulse 0's Q times w,
+                 which every filter uses. The sign-off benches of both fast
+                 levels, and their mutants, cannot see the rule
+   AE2  medium   The fast top has no committed pin plan. Its pins come from A pin plan of the fast top, written once from the group    The pin comparison of each
+                 the base floorplan step's group regions, whose bounds      rules and read by its floorplan step, which stops on       later layout and seed against
+                 follow the partition halo and the die. Commit 207b8b2,     another die. Later layouts and seeds of both levels are    the plan
+                 which stops the rows 12 um below the partitions instead of compared with their plans, and a pin that moves has its
+                 4 um, moves 156 of the 232 top pins, by up to 113.4 um     reason in a run record
+                 (``clk`` from 130.20 to 115.08 um), against the trial
+                 layouts at 4 um (``build/fast/trial_fill``, each seed
+                 alike). That is AC2's fault again, against the
+                 architecture, section 12.3. The partition keeps its plan
+                 (187 of 187 pins in place in the trial's final DEF), but
+                 no check compares a layout's pins with it
+   AE3  medium   The fast top's global route is clear at one seed only.     The overflow at seed 3 is removed at its cause, or the     ``make grt-seeds GRADE=fast``
+                 Commit 207b8b2 gives 0 tracks of overflow at seed 1, but   three seeds' figures go into the pending list before the
+                 the halo trial's run ``s3`` in ``build/fast/trial_halo``,  release run
+                 with the same floorplan and pins and before the commit's
+                 change of the scan order, stops its global route with 1
+                 track of overflow (runs ``s1`` and ``s2`` read 0). Unless
+                 the scan order mends it, ``make grt-seeds GRADE=fast``
+                 fails as AB1 did on the base. AD3's cover asks for three
+                 seeds
+   AE4  low      Fast targets reach base files and values. The fast place   Each of these takes the grade's file or value              ``make own-checks GRADE=fast``
+                 step stitches with the base ``scan.tcl`` through                                                                      and a search of
+                 ``$flow_block_dir`` (the same today, since the fast file                                                              ``flow/*_fast`` for
+                 adds only the swap's regions). ``check_floorplan.py``                                                                 ``$flow_block_dir``
+                 takes the grade from the DEF for the partition alone, so
+                 the fast top is checked against the base limits and setup.
+                 ``TOP_SPINE_CROP`` is the base die width (6594.24 um),
+                 which cuts the east 345.6 um off the fast top's picture.
+                 ``tb/own/xstate_tb.sv`` runs the fast RTL at 11.347 ns
+   AE5  low      Physical design section 16.3 says that both macro columns  The derivation names the rounding of rows, the column text Documents against ``runs/``
+                 are flush with the core edges, but the core is 0.32 um     gives the 0.32 um at the east core edge, and sections      and the placed DEF
+                 wider than two macros and the gap (1694.88 against 1694.56 16.11 and 16.12 name the runs that now exist
+                 um), so the east die margin is 10.56 um, not 10.24 um.
+                 Step 5 of section 16.7 gives 1,024,377 um2 of rows with
+                 the table's floors, where the placed DEF holds 1,027,769
+                 um2, because rows are cut in whole rows. Section 16.11
+                 says that the top outline comes from no run, and section
+                 16.12 that the partition was not routed, while
+                 ``build/fast`` holds a top of exactly that die and a
+                 partition through its final stage
+   AE6  low      The snapshot cap of 3.7 ns leaves 1.2 ns to the leaves'    The top's clock step or flat timing reports the leaf nets  That report on every fast top
+                 skew only while each pair stays on one leaf, and nothing   of the two pairs and fails when a pair is split            layout
+                 checks that on a fast layout. In the trial top both pairs
+                 do share a leaf net (``u_ring.req`` and
+                 ``u_ring.snapshot_taken``, and the first stages of
+                 ``u_config.u_req_sync`` and ``u_config.u_taken_sync``)
+   AE7  low      AD4 is tracked by nothing. The fast limits carry a comment A pending row for the outline goal of each fast level      The pending list and the
+                 only, the pending list has no row, and the trial outlines  until the goals join the locked limits                     locked limits at closure
+                 are 4,084,930 um2 for the partition and 18,913,701 um2 for
+                 the top, 13.2% and 12.1% above the base's, so the grade
+                 could reach closure at any size
+   AE8  low      CI runs the fast top testbench twice, in sign-off's bench  One of the two runs stays, and the release record gives    CI's time in the next release
+                 (371 s with its build) and again in ``make test            CI's time with the fast lines                              record
+                 GRADE=fast``, on RTL that differs from the base in
+                 ``mtd_sram`` alone, whose select the testbenches cannot
+                 see (AE1). AC4 asks a new level to add to CI only what the
+                 base does not cover
+   ==== ======== ========================================================== ========================================================== ==============================
+
+No fault was found in the other areas. The limits differ from the
+base's in the period, the setup uncertainty (3% of 9.803 ns is 0.294
+ns, so 0.295 ns), the crossing limit and the outline goal alone. The
+fast constraints differ from the base's in the period, uncertainty,
+partition port share (0.6 x 9.803 = 5.882 ns, leaving the partition
+3.921 ns), crossing and asynchronous limits and the snapshot cap (half
+of 9.803 ns is 4.90 ns, less 3.7 ns leaves 1.20 ns against the base's
+1.17 ns and a measured bound of 0.611 ns). The partition's sign-off
+port budgets equal its SDC's, and the top times the partition pins
+through its Liberty views, so the two shares cannot disagree. The
+reset recovery into the clutter map loses 0.565 ns rather than 1.5 ns
+(run record ``fast_budgets``), since its input delay is a share of the
+period. The sample and report paths keep 4.41 and 5.01 ns inside the
+top. The kit's slow Liberty gives 7.345 ns from clock to ``A_DOUT``
+for the 1024-word macro and 9.065 ns for the 2048-word one at 0.050 ns
+slew and 20 fF, 7.712 and 9.518 ns derated, as section 16.1 says,
+and every SRAM read of the trial partition keeps at least +0.73 ns at
+its final stage (the flow's extraction). The floorplan's heights add
+up to the 2373.84 um core, the aspect is 1.40, the gap of 125.60 um
+holds 261 tracks on Metal2 and on Metal4 at 0.48 um (378 after the
+reserve, against 328 nets at global route), and the gap formula gives
+125.44 um for 319 nets. ``read_bank`` has no reset, as in the
+specification. The read data of a wrapper is unknown until its first
+read in both grades, the four-state reset run of the fast RTL finds
+nothing unknown, the placement check finds all 6,261 flops stitched,
+the five ``read_bank`` among them, and the equivalence checker proves
+the placed fast partition. The fast grade's sign-off benches run at
+9.803 ns, as the command lines of a sign-off bench run of
+``mtd_top_fast`` show, because sign-off passes the design's period.
+The specification's figures at 9.803 ns (report latency 8.75 to 8.82
+us, clear sweep 20.1 us, saturating stall 1.306 s) hold, and every
+count in the RTL is specified in cycles, so none needs scaling.
+
+Findings AD1 to AD5 now stand as listed below.
+
+.. table:: Findings AD1 to AD5 on the fast grade
+
+   ==== ================================================================== ==================================================
+   ID   Now covered by                                                     Still missing
+   ==== ================================================================== ==================================================
+   AD1  Run record ``fast_budgets`` and physical design section 16.1       Sign-off timing of a fast layout
+        (release 3.0 at the fast constraints: only the doppler MAC misses,
+        by 0.260 ns), and the trial partition synthesized at 9.803 ns,
+        whose final stage reads +0.46 ns worst setup at the flow's
+        extraction (reset recovery), with no doppler path among its ten
+        worst
+   AD2  The select rule in ``mtd_sram``, specification section 8.3, the    A cover in sign-off (AE1)
+        wrapper testbench in ``make test`` and its bad case in
+        ``own-checks-bad``
+   AD3  Physical design section 16.5's gap count (319 nets planned, 328 at The top's global route at three seeds (AE3)
+        global route, 378 tracks after the reserve) and zero overflow at
+        placement seeds 1 to 3 of the trial partition
+   AD4  The limits' comment                                                The goals themselves, or a pending row (AE7)
+   AD5  The 3.7 ns cap in ``constraints/fast/mtd_top.ports.sdc``, its      Flat timing of the fast grade, and a check of the
+        derivation in physical design section 16.2, and one leaf for each  leaves on later layouts (AE6)
+        pair in the trial top
+   ==== ================================================================== ==================================================
