@@ -64,3 +64,12 @@ reason = "scan flops and chains are added by the layout flow"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "test_mode has no load in the partition since the clock gates' test enable is scan_en"
+
+# fault of the bank select
+# A select that follows every access changes no port that the benches
+# see under the store's schedule (design review, section 2.15, AE1), so
+# the wrapper test stands for the rule and must catch this.
+[[fault]]
+patch   = "tests/cases/faults/sram_select_every_access.patch"
+command = "bash tb/run_bench.sh fourstate sram directed"
+says    = "FAIL mtd_sram_tb"

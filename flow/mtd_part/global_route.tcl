@@ -32,9 +32,13 @@ lassign [global_route_logged $reports/5_1_global_route.log \
 # Repair on routes
 # ------------------------------------------------------------
 
+# A grade's own step may ask the repair for margins on the limits.
+if {![info exists design_margins]} {
+  set design_margins {}
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
