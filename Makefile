@@ -159,7 +159,7 @@ SIGNOFF_CORES := 8
 
 # The top's spine, x and y of its north-east corner in um, for the
 # spare picture.
-TOP_SPINE_CROP := 6594.24,300
+TOP_SPINE_CROP := $(if $(GRADE_SUFFIX),6939.84,6594.24),300
 
 timing-part: layout-part
 	signoff run $(PART_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/part_timing -j $(SIGNOFF_CORES)
