@@ -73,3 +73,11 @@ reason = "test_mode has no load in the partition since the clock gates' test ena
 patch   = "tests/cases/faults/sram_select_every_access.patch"
 command = "bash tb/run_bench.sh fourstate sram directed"
 says    = "FAIL mtd_sram_tb"
+
+# A read data bit stuck behind the bank multiplexer survived the top's
+# mutant draw of the fast grade (bit 23 of one map), so the wrapper test
+# must catch it.
+[[fault]]
+patch   = "tests/cases/faults/sram_read_bit_stuck.patch"
+command = "bash tb/run_bench.sh fourstate sram directed"
+says    = "FAIL mtd_sram_tb"
