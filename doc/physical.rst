@@ -2216,8 +2216,8 @@ and ``rpt_ready`` +2.31 ns at 9.803 ns.
 In the fast grade each 2048-word SRAM of the partition is split into two
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros (784.48 x 336.46 um, every
 signal pin on the south edge at R0), so the partition holds ten macros.
-They stand in two columns flush with the west and east core edges, in
-five rows, with three bands of logic. Each map's two banks face each
+They stand in two columns, the west one flush with the core edge and
+the east one 0.32 um inside it on the site grid, in five rows, with three bands of logic. Each map's two banks face each
 other across a map band that holds their read multiplexer, the capture
 registers and the unit that uses them, so no memory bus runs in the
 column gap. The store's two banks stand side by side over the south
@@ -2334,7 +2334,7 @@ gap's span. The figures of the run in section 16.10 are given below.
    5            0              0            0            261         261         378
    ============ ============== ============ ============ =========== =========== ========
 
-The die margins beside the macro columns (4.80 um west, 10.24 um east)
+The die margins beside the macro columns (4.80 um west, 10.56 um east)
 hold about ten tracks a layer. In a first trial the global route filled
 them with nets from the west ends of the map bands, and 282 of its 315
 tracks of overflow lay there, so Metal2 and Metal4 are closed in both margins from the
@@ -2523,36 +2523,140 @@ of lead on three map macros in this run).
 16.11 Top outline
 -----------------
 
-The top's floorplan step derives the die from the partition abstract,
-with the four partitions in a row above the spine and 20 um channels.
-With the fast partition the step's rules give the outline below. It is
-worked out from those rules and the partition size of section 16.10,
-not from a run of the top. The top's synthesized cell area (338,232
-um2) is within 0.1% of the base's, so the spine floor still sets the
-spine.
+The top keeps the base's floorplan rules over the fast partition's
+abstract: four partitions in a row above the south spine, 20 um
+channels, the spine floor of 257.7 um and a north margin of 72 um. The
+fast top's step sets one rule of its own. Its rows stop 12 um below
+the partitions, where the base's stop 4 um below. The fast partition's
+pins spread over its whole south edge (section 16.9), and with rows up
+to 4 um below them the global route overflowed by 4 Metal3 tracks at
+placement seed 1, in the gcells where the pin wires turn under the
+report and status pins of three partitions. With the rows 12 um lower
+the same seed routed without overflow, with its fullest area at 82%.
+A lower fill of the clamp bands under the partitions was tried first
+and made it worse (1 and 10 tracks at seeds 1 and 2), because the
+bands then reached further down into the spine. The outline of the
+first full pass is listed below.
 
-.. table:: Fast top outline, from the floorplan rules
+.. table:: Fast top outline, first full pass
 
    ====================== ======================= ======================
-   Quantity               Fast                    Base
+   Quantity               Fast                    Base (release 3.0)
    ====================== ======================= ======================
    Partition              1709.92 x 2388.96 um    1623.52 x 2222.64 um
    Channel                20.00 um                20.00 um
    Spine                  260.82 um               260.82 um
+   Rows below partitions  12.0 um                 4.0 um
    North margin           75.60 um                75.60 um
    Die                    6939.84 x 2725.38 um    6594.24 x 2559.06 um
+   Die area               18,913,702 um2          16,875,056 um2
    ====================== ======================= ======================
 
 The partition step is 1729.92 um, 17 stripe pitches of 101.76 um, so
-one strap pattern covers all four partitions.
+one strap pattern covers all four partitions. The 229 signal pins of
+the top are placed from a committed plan (``flow/mtd_top_fast/pins.tcl``,
+written by ``pin_plan.tcl`` from the first full pass's floorplan), and
+the stage fails where the netlist's ports, the die or the top of the
+spine's rows no longer match the plan. The supply taps follow the
+outline and are listed in the integration guide, section 3.2.
 
-16.12 Open points
+16.12 First full pass
+---------------------
+
+Both fast levels were laid out from synthesis to GDS and views and
+signed off whole in every mode, with every own check (run record
+``fast_first_pass``). The partition is signed off. The top gives
+SIGNOFF FAIL on two checks, the mutant bar and clock slew, with 29
+checks passed, and its own checks miss three targets. The figures are
+listed below against release 3.0.
+
+.. table:: First full pass against release 3.0
+
+   ==================================== ======================== ========================
+   Figure                               Release 3.0              Fast grade
+   ==================================== ======================== ========================
+   Partition sign-off                   PASS, 28 checks          PASS, 30 checks
+   Partition setup, slow / hold, fast   +1.095 / +0.050 ns       +0.282 / +0.035 ns
+   Top sign-off                         OPEN, mutants            FAIL, mutants and clocks
+   Top setup, functional, slow          +3.525 ns                +1.143 ns
+   Top hold, fast, every mode           +0.047 ns                +0.042 ns
+   Top port skew, clk / ring / scan     0.322 / 1.134 / 1.139 ns 0.490 / 1.084 / 0.867 ns
+   Top clock slew                       66.4 ps                  169.9 ps (150 ps)
+   Flat timing, setup / hold            +0.124 / +0.050 ns       0.000 / +0.035 ns
+   Power, peak window                   40.297 mW                45.851 mW
+   IR drop at 1.25 x peak, worst rail   0.29%                    0.36%
+   Global route, top, seeds 1 to 3      0, 0, 0                  0, 0, 0
+   Scan hop wire, top                   131,091 um               136,598 um
+   Delay cells on hops, part / top      0 / 4                    13 / 177
+   Placed instances without spares      99,807                   114,519
+   Mutants, top, all / control          24 / 18                  23 / 18
+   ==================================== ======================== ========================
+
+The flat timing's setup of 0.000 ns is that of the shift and capture
+modes, where a chain's head lockup latch borrows, as in releases 2.0
+and 2.1. In the functional mode the chip keeps +0.592 ns, on the read
+of ``u_map3.u_bank1`` into the clutter map's capture registers. The
+clock slew misses on one net: the scan order hung seven lockup latches
+of the top's chains on a ring-clock net one level below its root,
+about 1 mm from its inverter, and no repair after the tree buffers a
+clock net. The new mutant survivor is bit 23 of one map's read data
+behind the bank multiplexer, which the locked top bench does not see
+and the wrapper test catches. The partition places 3,454 more
+instances than the base's, 904 of them from synthesis (the bank
+multiplexers and selects) and the rest from repair, hold repair and
+the clock tree at the shorter period, so the chip is 14,519 instances
+over the requirements' 100,000.
+
+16.13 RTL freeze and outlines
+-----------------------------
+
+The fast grade's RTL is frozen at commit ``a15b663``, where the bank
+split went into ``rtl/mtd_sram.v``. The first full pass called for no
+RTL change: the Doppler MAC that missed by 0.260 ns on release 3.0's
+netlist (section 16.1) met timing once synthesized at 9.803 ns, the
+reset recovery keeps +0.282 ns at sign-off, and the misses above are
+matters of layout and test. Coverage at the freeze is 100% of lines
+and 99.7% of branches at the partition, and 100% of lines and 99.5% of
+branches at the top.
+
+The outlines at the freeze, from the measured cell area, are listed
+below. The partition's rows follow from the synthesized cell area of
+the fast netlist by section 16.7, at the 52% target. The top's follow
+from the partition's by section 16.11.
+
+.. table:: Outlines at the fast grade's RTL freeze
+
+   ============================== ========================= =========================
+   Quantity                       Partition                 Top
+   ============================== ========================= =========================
+   Synthesized cell area          414,696 um2               338,288 um2
+   Expected area, with scan       530,457 um2               441,234 um2
+   Row area as built              1,027,769 um2             1,205,030 um2
+   Utilization, expected          51.6%                     36.6%
+   Utilization, placed / final    54.9% / 57.0%             \- / 43.4%
+   Die                            1709.92 x 2388.96 um      6939.84 x 2725.38 um
+   Die area                       4,084,930 um2             18,913,702 um2
+   Aspect ratio                   1.40                      2.55
+   Goal proposed for the limits   4,097,000 um2 at most     18,970,000 um2 at most
+   ============================== ========================= =========================
+
+The goals proposed leave 0.3% over each outline, as the base's locked
+goals do. Until they join the locked limits, signoff/pending lists
+them.
+
+16.14 Open points
 -----------------
 
-* Detailed routing, extraction and sign-off of the fast partition have
-  not been run.
-* The low map band's floor holds the global route at zero overflow in
-  the run of section 16.10 and at two more placement seeds, but trials
-  at other heights left up to 5 tracks beside the mouth. A change of netlist or placement can bring
+* The top's clock slew on the lockup latches' ring-clock net, its
+  mutant bar, its scan hop wire and the delay cells on hops at both
+  levels are open, in signoff/pending with their figures.
+* The chip places 114,519 instances other than spares, against
+  100,000.
+* The low map band's floor holds the global route at zero overflow at
+  three placement seeds, but trials at other heights left up to 5
+  tracks beside the mouth. A change of netlist or placement can bring
   such a residue back, and the stage then stops.
-* The top outline is worked out from the floorplan rules, not built.
+* The 3.7 ns snapshot cap relies on each pair of the handshake's
+  registers sharing one clock leaf, which held in a trial layout of
+  the top and which no check enforces (design review, section 2.15,
+  AE6).

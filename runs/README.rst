@@ -145,6 +145,38 @@ the final DEF and netlist of release 2.1 byte for byte, and its row
 gives the slacks of that run's sign-off report (+1.095 ns setup at the
 slow corner, +0.050 ns hold at the fast corner).
 
+The runs of the fast grade are listed below. Its partition holds ten
+1024-word macros (784.48 x 336.46 um, 263,946 um2 each), which its
+cell area leaves out, and the top's rows are judged at placement seeds
+1, 2 and 3 where three overflow figures are given.
+
+.. table:: Runs of the fast grade
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   fast_budgets, release 3.0 chip            GDS, timed           -0.260       -1.722       +0.050   \-         \-     \-
+   fast floorplan part, trial t7             global route         +0.56 est.   0 est.       +0.07    1          \-     \-
+   fast floorplan part, seed 2               global route         +0.817 est.  0 est.       +0.065   0          \-     \-
+   fast floorplan part, seed 3               global route         +0.640 est.  0 est.       +0.065   0          \-     \-
+   fast top, rows 4 um below partitions      global route         \-           \-           \-       4, 0, 0    \-     \-
+   fast top, clamp bands at 0.40             global route         \-           \-           \-       1, 10, \-  \-     \-
+   fast top, rows 12 um below partitions     global route         \-           \-           \-       0, 0, 1    \-     \-
+   fast_first_pass part                      placement            +0.330 est.  0 est.       \-       \-         \-     563,923
+   fast_first_pass part                      clock tree           +0.564 est.  0 est.       +0.080   \-         \-     586,400
+   fast_first_pass part                      global route         +0.499 est.  0 est.       +0.065   0          \-     585,360
+   fast_first_pass part                      GDS                  +0.282       0            +0.035   0          0      585,403
+   fast_first_pass top                       GDS                  0.000        0            +0.042   0, 0, 0    0      522,968
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+
+The first row times release 3.0's routed chip at the fast grade's
+constraints (run record ``fast_budgets``). The floorplan rows come
+from the partition's floorplan trials (physical design, section
+16.10), and the top rows from the global-route trials of section
+16.11, whose seed 3 with the clamp bands at 0.40 stopped at the clock
+tree on a scan hop that found no leaf for its latch. The last rows are
+the first full pass (run record ``fast_first_pass``).
+
 2 Records
 =========
 
@@ -186,4 +218,6 @@ slow corner, +0.050 ns hold at the fast corner).
    ``scan_order_3_0.rst``          Top scan order by windows and arrival slices, latch rules, trials
    ``top_hold_cause.rst``          Top hold repair at its clock cause, global route at three seeds
    ``release_3_0.rst``             Clean build and whole sign-off of release 3.0, new top layout
+   ``fast_budgets.rst``            Release 3.0 timed at the fast grade's constraints, path classes
+   ``fast_first_pass.rst``         First full pass of the fast grade, sign-off of both levels, freeze
    =============================== ==============================================================
