@@ -12,6 +12,19 @@ mtd_part,setup_slack_ns,1.09513
 mtd_part,synth_cells,15237
 mtd_part,timed_endpoints,55300
 mtd_part,wire_length_um,1.26437e+06
+mtd_part_fast,bench_cell_cycles,68
+mtd_part_fast,cell_area_um2,585403
+mtd_part_fast,core_area_um2,3.42756e+06
+mtd_part_fast,die_area_um2,4.08493e+06
+mtd_part_fast,excepted_endpoints,0
+mtd_part_fast,exceptions,7
+mtd_part_fast,hold_slack_ns,0.034735
+mtd_part_fast,period_ns,9.803
+mtd_part_fast,power_mw,10.2226
+mtd_part_fast,setup_slack_ns,0.282079
+mtd_part_fast,synth_cells,16141
+mtd_part_fast,timed_endpoints,57435
+mtd_part_fast,wire_length_um,2.28918e+06
 mtd_top-peak,bench_cell_cycles,68
 mtd_top-peak,bench_idle_from_ns,1.21722e+07
 mtd_top-peak,bench_idle_to_ns,1.27974e+07
@@ -54,3 +67,24 @@ mtd_top_eco-peak,setup_slack_ns,0
 mtd_top_eco-peak,synth_cells,11888
 mtd_top_eco-peak,timed_endpoints,70917
 mtd_top_eco-peak,wire_length_um,2.44212e+06
+mtd_top_fast-peak,bench_cell_cycles,68
+mtd_top_fast-peak,bench_idle_from_ns,1.05241e+07
+mtd_top_fast-peak,bench_idle_to_ns,1.10643e+07
+mtd_top_fast-peak,bench_peak_from_ns,9.83873e+06
+mtd_top_fast-peak,bench_peak_to_ns,1.04881e+07
+mtd_top_fast-peak,bench_report_latency_cycles,918
+mtd_top_fast-peak,bench_window_side,12
+mtd_top_fast-peak,cell_area_um2,522968
+mtd_top_fast-peak,core_area_um2,1.20503e+06
+mtd_top_fast-peak,die_area_um2,1.89137e+07
+mtd_top_fast-peak,excepted_endpoints,25608
+mtd_top_fast-peak,exceptions,18
+mtd_top_fast-peak,hold_slack_ns,0.042321
+mtd_top_fast-peak,max_delays_ns,13.503
+mtd_top_fast-peak,period_ns,9.803
+mtd_top_fast-peak,power_mw,45.8505
+mtd_top_fast-peak,report_latency_margin,-102
+mtd_top_fast-peak,setup_slack_ns,0
+mtd_top_fast-peak,synth_cells,11867
+mtd_top_fast-peak,timed_endpoints,71041
+mtd_top_fast-peak,wire_length_um,2.55266e+06
