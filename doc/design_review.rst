@@ -902,3 +902,33 @@ Findings AD1 to AD5 now stand as listed below.
         derivation in physical design section 16.2, and one leaf for each  leaves on later layouts (AE6)
         pair in the trial top
    ==== ================================================================== ==================================================
+
+The findings were met as listed below before and during the first
+full pass (run record ``fast_first_pass``).
+
+.. table:: Responses to AE1 to AE8
+
+   ==== ========================================================================================
+   ID   Response
+   ==== ========================================================================================
+   AE1  The fault ``sram_select_every_access`` of ``mtd_part_fast`` plants the select that
+        follows every access, and the wrapper test must catch it in sign-off's fault check
+        (caught in the first pass). A second fault, ``sram_read_bit_stuck``, covers the
+        new mutant survivor behind the bank multiplexer. The locked benches stay blind to
+        both, as the pending row of the top's mutants says.
+   AE2  The fast top places its 229 signal pins from a committed plan
+        (``flow/mtd_top_fast/pins.tcl``), and its floorplan step fails on a missing or unknown
+        pin or on another die or spine top. The first pass placed 0 pins away from the plan.
+   AE3  With the plan, the rows 12 um below the partitions and the scan order's search of the
+        whole order, ``make grt-seeds GRADE=fast`` routed seeds 1, 2 and 3 without overflow
+        (fullest 82, 84 and 83%).
+   AE4  The picture crop follows the grade's die. The fast partition's placement step still
+        stitches with the base's scan step, which it does not override, and the four-state
+        bench still runs at 11.347 ns, which a zero-delay run does not feel.
+   AE5  Physical design sections 16.3, 16.5, 16.11 and 16.12 were corrected against the built
+        layouts.
+   AE6  Still open, listed in physical design section 16.14.
+   AE7  The pending row ``outline_fast`` holds the outlines derived at the freeze.
+   AE8  CI runs the fast top bench once, in sign-off's bench check, and no longer runs
+        ``make test`` a second time on the fast grade.
+   ==== ========================================================================================
