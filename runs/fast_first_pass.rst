@@ -130,7 +130,9 @@ The top's figures are listed below against release 3.0's top
    Die                                6594.24 x 2559.06 um     6939.84 x 2725.38 um
    ================================== ======================== ========================
 
-The shift and capture setup of 0.000 ns is the borrow of a chain's head
+The top synthesizes to 11,867 cells, 867 over the plan's estimate of
+11,000, as the base's 11,888 are, and the partition to 16,141 against
+17,000. The shift and capture setup of 0.000 ns is the borrow of a chain's head
 lockup latch, which releases 2.0 and 2.1 also showed. The draw of
 mutants is the base's shifted by one place, because the fast wrapper
 adds logic. The base's six survivors survive again, and one is new:
