@@ -913,9 +913,11 @@ full pass (run record ``fast_first_pass``).
    ==== ========================================================================================
    AE1  The fault ``sram_select_every_access`` of ``mtd_part_fast`` plants the select that
         follows every access, and the wrapper test must catch it in sign-off's fault check
-        (caught in the first pass). A second fault, ``sram_read_bit_stuck``, covers the
-        new mutant survivor behind the bank multiplexer. The locked benches stay blind to
-        both, as the pending row of the top's mutants says.
+        (caught in the first pass). Three more faults cover the wrapper's mutant survivors
+        of the pass: ``sram_read_bit_stuck`` (the top's, behind the bank multiplexer) and
+        ``sram_bank0_always`` and ``sram_bank1_always`` (the partition's, a bank enabled on
+        every access). The locked benches stay blind to them, as the pending row of the
+        top's mutants says.
    AE2  The fast top places its 229 signal pins from a committed plan
         (``flow/mtd_top_fast/pins.tcl``), and its floorplan step fails on a missing or unknown
         pin or on another die or spine top. The first pass placed 0 pins away from the plan.

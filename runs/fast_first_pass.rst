@@ -79,6 +79,16 @@ partition (``part_rel`` of the release 3.0 run).
    Cell area, routed                  555,963 um2           585,403 um2
    ================================== ===================== =====================
 
+The partition's mutant draw left six survivors, four in the Doppler
+and CFAR logic that the base shares (a ring register and a detect flag
+that are never reset, and two conditions of the Doppler slot) and two
+in the fast wrapper: either bank's enable with the bank bit stuck at 1,
+so that a write to one macro writes the other as well. The locked
+partition bench reads no word that such a write spoils, so the faults
+``sram_bank0_always`` and ``sram_bank1_always`` plant each in the
+wrapper, and the wrapper test catches both (``signoff run
+signoff/mtd_part_fast.toml --only faults`` at 13:30, 4 of 4 caught).
+
 The placed partition met the placement target before detailed routing
 started: at the slow corner, with scan flops, clock gates, the derates
 and the uncertainty in, the worst setup slack was +0.330 ns after
@@ -198,7 +208,23 @@ the locked limits: 1709.92 x 2388.96 um (4,084,930 um2, aspect 1.40)
 for the partition and 6939.84 x 2725.38 um (18,913,702 um2) for the
 top.
 
-7 Not run
+7 Continuous integration
+========================
+
+``.ci/run`` runs the fast grade's partition bench, coverage, mutants
+and faults, the fast top's bench, and ``make ci GRADE=fast`` (the fast
+partition through placement, its equivalence check and the early
+sign-off of both fast levels) after the base's steps. On a clean clone
+with an empty HOME it passed at commit ``8ef855b`` in 3,034 s and at
+commit ``d333861`` in 2,942 s, against 2,339 s for release 3.0. Both
+runs shared the machine with sign-off runs of this pass. In the second,
+the fast partition's mutants passed both bars in 137 s,
+its two faults of that commit were caught, the fast top's bench took
+373 s, and the
+equivalence checker proved the placed fast partition with its ten
+macros (exit 0).
+
+8 Not run
 =========
 
 * Only placement seed 1 was taken to the end. Seeds 2 and 3 of the

@@ -81,3 +81,16 @@ says    = "FAIL mtd_sram_tb"
 patch   = "tests/cases/faults/sram_read_bit_stuck.patch"
 command = "bash tb/run_bench.sh fourstate sram directed"
 says    = "FAIL mtd_sram_tb"
+
+# Macro enables with the bank bit stuck survived the fast partition's
+# mutant draw (8 and 105), because the locked partition bench reads no
+# word that the extra write spoils, so the wrapper test must catch each.
+[[fault]]
+patch   = "tests/cases/faults/sram_bank0_always.patch"
+command = "bash tb/run_bench.sh fourstate sram directed"
+says    = "FAIL mtd_sram_tb"
+
+[[fault]]
+patch   = "tests/cases/faults/sram_bank1_always.patch"
+command = "bash tb/run_bench.sh fourstate sram directed"
+says    = "FAIL mtd_sram_tb"
