@@ -67,9 +67,12 @@ high-beam sample of the same cell arrives in the same cycle with
 ``smp_hi_valid`` at 1. Cells numbered 960 and above are ignored.
 
 The source must keep two valid cycles at least 68 cycles apart, which
-is the range-cell period. A valid that comes sooner is dropped and
-sets the ``rate_error`` status bit. A valid on only one of the two
-beams is taken as a cell whose other beam is 0, and sets
+is the range-cell period. A valid less than 68 cycles after the last
+cell taken or void cell sent (specification, section 3.2) is dropped
+and sets ``rate_error``. A valid while no pulse is open, before the
+first pulse start after a reset or after a pulse has closed, is
+ignored but counts for the 68-cycle rule. A valid on only one of the
+two beams is taken as a cell whose other beam is 0, and sets
 ``beam_error``. A valid in the same cycle as ``smp_pulse`` belongs to
 the new pulse as its cell 0.
 
@@ -85,7 +88,9 @@ of 32 sectors.
 At pulse 0 the active settings are taken from the shadow registers
 (section 5), and the CPI is then blanked when its azimuth cell lies
 outside the azimuth extent or its sector is set in ``blank_mask``. A
-blanked CPI sends nothing to the partitions and gives no reports.
+blanked CPI sends nothing to the partitions and gives no reports. Its
+pulses open and close as those of an unblanked CPI, so a pulse start
+before that close aborts the pulse and sets ``pulse_abort``.
 
 A pulse is open from its ``smp_pulse`` until W void cells have been
 sent after the last range cell of the range extent. A ``smp_pulse``
@@ -146,9 +151,9 @@ detections for the CPI.
 
 .. table:: End-of-CPI report
 
-   ======= ============ ======================================================
+   ======= ============ =======================================================================
    Bits    Field        Meaning
-   ======= ============ ======================================================
+   ======= ============ =======================================================================
    47      kind         1
    46      lost         1 when a merged end marker came from beyond a partition's kept azimuths
    45:44   reserved     0
@@ -156,9 +161,9 @@ detections for the CPI.
    39:34   reserved     0
    33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part or
                         every merged marker was lost
-   21:16   sequence     Count of end-of-CPI reports since core reset, modulo 64
+   21:16   sequence     End-of-CPI reports sent before this one since core reset, modulo 64
    15:0    detections   Detection reports of this CPI sent before it, saturating
-   ======= ============ ======================================================
+   ======= ============ =======================================================================
 
 A partition keeps the azimuths of four end markers that wait behind a
 stopped report port (specification, section 4.4). A marker beyond them
@@ -198,9 +203,12 @@ core copies the holding register into the shadow registers in the
 cycle in which it sees ``req`` with ``ack`` at 0, and that copy
 qualifies the crossing. In release 2.0 the register also stays until
 the handshake is over. In release 2.1 a deferred request (below) may
-take it while ``ack`` is still high, after the core's copy. On completion the status bits
-(479:428) are refreshed from the core. A load takes at most 12
-``ring_clk`` cycles when both clocks run.
+take it while ``ack`` is still high, after the core's copy. On
+completion the status bits (479:428) are refreshed from the core. A
+load takes at most 12 ``ring_clk`` cycles when both clocks run.
+``ring_clk`` may stop between host accesses, and ``clk`` while no
+samples flow and ``pwr_mtd_ok`` is steady. A load in flight completes
+once both run.
 
 A request while the previous load has not finished its handshake is
 handled differently by the two releases.
@@ -238,9 +246,9 @@ overwritten at the next completed load.
 
 .. table:: Ring fields
 
-   ========= ================= ===== ======= ===============================================
+   ========= ================= ===== ======= ====================================================================
    Bits      Field             Kind  Reset   Meaning
-   ========= ================= ===== ======= ===============================================
+   ========= ================= ===== ======= ====================================================================
    9:0       range_first       cfg   0       First range cell of the extent
    19:10     range_last        cfg   959     Last range cell of the extent
    27:20     az_first          cfg   0       First azimuth cell of the extent
@@ -256,13 +264,14 @@ overwritten at the next completed load.
    433:430   part_ready        sts   0       Partition k has finished its clear sweep and takes part
    434       isolated          sts   0       Partition outputs are clamped
    435       power_good        sts   0       ``pwr_mtd_ok`` as synchronized
-   439:436   part_learning     sts   0       Partition k is learning its clutter map
+   439:436   part_learning     sts   0       Learning decision of partition k's last CPI, undefined from a
+                                             clear sweep until its first CPI
    471:440   dropped           sts   0       Partition k's lost detections at bits 440+8k+7:440+8k
-   472       rate_error        sts   0       Sticky: a valid less than 68 cycles after the last
+   472       rate_error        sts   0       Sticky: a valid less than 68 cycles after the last cell or void cell
    473       beam_error        sts   0       Sticky: a valid on one beam only
    474       pulse_abort       sts   0       Sticky: a pulse start while a pulse was open
    479:475   reserved          sts   0       0
-   ========= ================= ===== ======= ===============================================
+   ========= ================= ===== ======= ====================================================================
 
 The Reset column gives the shadow and active settings after a core
 reset. The ring itself resets to all zeros. A range extent with
@@ -545,11 +554,18 @@ the ports are those of the chains.
    ============== ======================= ============== =============================================
 
 Both resets assert asynchronously and release through a two-stage
-synchronizer of their own clock. The minimum length covers three
-cycles of ``ring_clk`` and every handshake stage in both clocks. While
-``rst_n`` is low, ``rpt_valid`` is 0 and the ring refuses loads. While
-``ring_rst_n`` is low, the ring neither shifts nor loads, and
-``ring_out`` is 0. In ``test_mode`` both synchronizers are bypassed.
+synchronizer of their own clock. The top's logic behind each reset
+acts from the third rising edge of the clock that it runs on after the
+reset rises, and the partitions follow the power sequence of section
+9. The ring takes a shift at the third
+ring edge after ``ring_rst_n`` rises and a request at the third ring
+edge after ``rst_n`` rises (earlier requests give outcome 2), and a
+pulse start at the third core edge after ``rst_n`` rises is processed.
+The minimum length covers three cycles of ``ring_clk`` and every
+handshake stage in both clocks. While ``rst_n`` is low, ``rpt_valid``
+is 0 and the ring refuses loads. While ``ring_rst_n`` is low, the ring
+neither shifts nor loads, and ``ring_out`` is 0. In ``test_mode`` both
+synchronizers are bypassed.
 
 9 Power domain control
 ======================

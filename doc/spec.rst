@@ -150,8 +150,8 @@ The 68-cycle rule of interface section 3.1 is measured from the last
 cell taken or void cell sent. A valid that comes less than 68 cycles
 after a void cell is therefore dropped and sets ``rate_error``, so
 that no partition ever sees two cells closer than 68 cycles. A source
-that keeps its cells 68 cycles apart and starts its next pulse after
-the void cells of the last one never meets this case.
+that keeps its cells exactly 68 cycles apart and starts its next pulse
+after the void cells of the last one never meets this case.
 
 At each pulse 0 the active settings are copied from the shadow
 registers, the CPI's sector and blanking are fixed, and the fresh flag
@@ -698,8 +698,9 @@ with the coefficients
 
   C[k][p] = round(w_p cos(2 pi k p / 8)) - j round(w_p sin(2 pi k p / 8))
 
-where rounding goes half away from zero and the window is the 8-point
-Hamming window scaled by 16384:
+where rounding goes half away from zero and the window w is exactly
+the list below, close to but not equal to the 8-point Hamming window
+scaled by 16384:
 
   w = 1311, 4147, 10521, 15630, 15630, 10521, 4147, 1311
 
@@ -733,8 +734,10 @@ The measured level is the quasi-logarithm of the filter-0 magnitude m:
 so q lies in 0 to 111. The partition learns for ``learn_scans`` scans
 after each clear. It counts a scan when a CPI that it takes part in
 has an azimuth cell below that of the last CPI that it took part in.
-Each decided cell (section 5.4) of a CPI is then updated, for the CPI's
-azimuth cell, by the first rule that applies:
+A CPI that counts a scan learns only while the scans counted, its own
+included, are fewer than ``learn_scans``. Each decided cell
+(section 5.4) of a CPI is then updated, for the CPI's azimuth cell, by
+the first rule that applies:
 
 1. L = 127: L becomes q and H becomes 0, with no report.
 2. Learning: L becomes floor((L + q + 1) / 2) and H becomes 0, with no report.
@@ -757,9 +760,10 @@ extent and within 0 to 959 hold data. Let n_c be their number and S_c[f]
 the sum of their filter-f magnitudes, for f = 1 to 7.
 
 The delay line keeps n_c and S_c of every decided cell for the next
-CPI. When the CPI is not fresh, n_p and S_p[f] are the values of the
-previous CPI for the same cell, else 0. The clear sweep writes 0 into
-the delay line. Then
+CPI. A cell that an aborted pulse 7 left undecided keeps the sums of
+the last CPI that decided it. When the CPI is not fresh, n_p and
+S_p[f] are the kept values for the same cell, else 0. The clear sweep
+writes 0 into the delay line. Then
 
   n = n_c + n_p, S[f] = S_c[f] + S_p[f]
 
