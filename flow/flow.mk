@@ -25,8 +25,9 @@ step_file = $(firstword $(wildcard flow/$(1)$(GRADE_SUFFIX)/$(2).tcl) flow/$(1)/
 # $(call stage_files,BLOCK,STEPS)
 stage_files = $(FLOW_COMMON) $(foreach step,$(2),$(call step_file,$(1),$(step)))
 PART_PROCS      := $(call step_file,mtd_part,ties)
-PART_FLOW_FILES := $(call stage_files,mtd_part,$(PLACE_STEPS)) $(PART_PROCS) $(wildcard flow/mtd_part$(GRADE_SUFFIX)/*.tcl)
-TOP_FLOW_FILES  := $(call stage_files,mtd_top,$(PLACE_STEPS)) $(wildcard flow/mtd_top$(GRADE_SUFFIX)/*.tcl)
+# A grade's steps may source the base's, so both folders count.
+PART_FLOW_FILES := $(sort $(call stage_files,mtd_part,$(PLACE_STEPS)) $(PART_PROCS) $(wildcard flow/mtd_part/*.tcl flow/mtd_part$(GRADE_SUFFIX)/*.tcl))
+TOP_FLOW_FILES  := $(sort $(call stage_files,mtd_top,$(PLACE_STEPS)) $(wildcard flow/mtd_top/*.tcl flow/mtd_top$(GRADE_SUFFIX)/*.tcl))
 
 # The flow platform's views of the kit are those that sign-off reads.
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -253,10 +254,10 @@ $(TOP_FINAL)/mtd_top.gds: $(TOP_LAYOUT)/6_final.odb $(PART_FINAL)/mtd_part.gds f
 # Global route at more placement seeds
 # ------------------------------------------------------------
 
-# The release is built at seed 1. Each other seed is placed and routed
-# globally in a folder of its own, where the stage fails on any
+# The release is built at TOP_PLACE_SEED. Each other seed is placed and
+# routed globally in a folder of its own, where the stage fails on any
 # overflow, and every seed's overflow and fullest area is listed.
-TOP_SEEDS := 2 3
+TOP_SEEDS ?= 2 3
 
 .PHONY: grt-seeds
 grt-seeds: $(TOP_LAYOUT)/5_1_grt.odb

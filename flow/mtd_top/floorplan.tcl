@@ -368,6 +368,12 @@ foreach tap $tap_plan {
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1 -corner_avoidance 10 {*}$excludes
 check_pins_placed
 
+# A grade with a committed pin plan moves its pins here, before the
+# cells that stand by their pins are placed.
+if {[info exists pin_plan_script]} {
+  source $pin_plan_script
+}
+
 # ------------------------------------------------------------
 # Clock muxes
 # ------------------------------------------------------------
