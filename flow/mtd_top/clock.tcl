@@ -397,6 +397,25 @@ set launch_step      0.15
 set launch_pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD] \
   [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]]
 set launch_delays 0
+
+# A cell ahead of an event leaf also delays the port registers on that
+# leaf, which the step above balanced without it. Three such cells put
+# two input registers of the fast grade 0.75 ns after clk's mean at
+# sign-off, against 0.5 ns allowed, so a cell that takes a port register
+# more than port_late after the mean comes out again.
+set port_late 0.40
+estimate_parasitics -placement
+set clk_registers [dict get $registers clk]
+set clk_mean [expr {[tcl::mathop::+ {*}[lmap inst $clk_registers {clock_arrival $inst}]] / [llength $clk_registers]}]
+proc port_lateness {} {
+  global port_registers clk_mean
+  set worst -1e9
+  foreach inst [dict get $port_registers clk] {
+    set worst [expr {max($worst, [clock_arrival $inst] - $clk_mean)}]
+  }
+  return $worst
+}
+
 foreach launch $launch_nets {
   lassign $launch name driver target
   set box       [$driver getBBox]
@@ -410,7 +429,7 @@ foreach launch $launch_nets {
     incr launch_delays
     estimate_parasitics -placement
     set cells [hold_cells $launch_pins $launch_margin $launch_step]
-    if {$cells >= $best} {
+    if {$cells >= $best || [port_lateness] > $port_late} {
       remove_buffers $cell
       break
     }
