@@ -9,7 +9,7 @@ import random
 import sys
 
 from mtd_model import (
-    WINDOW_SIDE, OWNED, PARTITIONS, REPORT_SLOTS, MARKERS_KEPT, DETECT_ROOM,
+    WINDOW_SIDE, OWNED, PARTITIONS, REPORT_SLOTS, MARKERS_KEPT, DETECT_ROOM, REPORTS_MAX,
     Partition, Scene, StoppedPort, settings, ring_image,
 )
 
@@ -39,6 +39,7 @@ OP_LIMIT      = 0x0D
 OP_QUIET      = 0x0E
 OP_STOPPED    = 0x0F
 OP_STICKY     = 0x16
+OP_PULSES     = 0x17
 
 # CPI hook actions
 HOOK_ABORT       = 1
@@ -87,6 +88,9 @@ RECORD_RESET_CUT = 3
 
 RECORD_MARK = 0xE1
 RECORD_END  = 0xEE
+
+# header bit of an end-of-CPI report expected with skipped at 1
+SKIPPED_BIT = 18
 
 # Partition bench opcodes
 OP_PCONFIG = 0x10
@@ -170,6 +174,9 @@ class TopCase:
         self.after_cpi = None
         self.stopped = [StoppedPort()] if self.ready_low and self.live else None
         self.unmodelled = False
+        self.skipping = False
+        self.skip_flag = False
+        self.stall_ends = 0
         for part in self.parts:
             part.clear()
 
@@ -324,7 +331,19 @@ class TopCase:
 
     def power(self, good):
         self.commands.append(field(OP_POWER, 56, 8) | field(int(good), 0, 1))
+        if self.live and not good:
+            self.check_fall(None, None, None)
         self.power_event(good)
+
+    # The model flags only the open CPI at a partition reset, so a fall
+    # must not meet a barrier that may still wait in a merge stage.
+    def check_fall(self, pulse, slot, last):
+        if self.after_cpi is not None and pulse in (None, 0):
+            raise ValueError("%s: a fall right after an end of CPI may meet its barrier" % self.name)
+        if pulse == 7 and slot > last + W:
+            raise ValueError("%s: a fall after the end of pulse 7 may come before or after the barrier" % self.name)
+        if self.stopped is not None and any(port.barriers_waiting() for port in self.stopped):
+            raise ValueError("%s: a fall with barriers waiting behind the stopped port" % self.name)
 
     def power_event(self, good):
         if self.stopped is not None and good != self.domain:
@@ -370,10 +389,31 @@ class TopCase:
         self.after_cpi = None
         if self.ready_low:
             raise ValueError("%s: a drain under a stopped port never ends" % self.name)
+        self.stall_ends = 0
+        self.skipping = False
+
+    def skip_decision(self):
+        """True when the timing unit skips the CPI that starts now."""
+        if not self.skipping and self.stall_ends < REPORTS_MAX:
+            return False
+        if not self.ready_low or not self.stopped:
+            raise ValueError("%s: the end-of-CPI reports owed at this CPI are not known" % self.name)
+        decisions = set(self.skipping or port.owed() >= REPORTS_MAX for port in self.stopped)
+        if len(decisions) != 1:
+            raise ValueError("%s: the skip depends on a marker in flight as the port stops" % self.name)
+        return decisions.pop()
+
+    # CPIs of bare pulse starts, eight a CPI, with no valid
+    def bare_cpis(self, azimuth, count, spacing=8):
+        self.commands.append(field(OP_PULSES, 56, 8) | field(spacing, 40, 8) | field(azimuth, 24, 12)
+                             | field(count, 0, 16))
+        self.estimate_ns += 8 * count * spacing * CLOCK_NS
+        for index in range(count):
+            self.cpi((azimuth + 8 * index) & 0xFFF, 0, cells=0, tail=0, bare=True)
 
     # one CPI of sample traffic
     def cpi(self, azimuth, tag, cells=None, pulses=8, tail=None, cell0=False, measure=False,
-            idle=False, hooks=(), lossy=False, cut=False):
+            idle=False, hooks=(), lossy=False, cut=False, bare=False):
         configs = self.shadow
         active = configs[0]
         if cells is None:
@@ -381,9 +421,22 @@ class TopCase:
         if tail is None:
             tail = W + 2
         for config in configs:
-            if config["range_last"] >= cells and not any(h[2] in (HOOK_ABORT, HOOK_CORE_RESET, HOOK_BOTH_RESET)
-                                                         for h in hooks):
+            if config["range_first"] > config["range_last"] and not bare:
+                raise ValueError("%s: cells in a CPI with an empty extent" % self.name)
+            if bare and config["range_first"] <= config["range_last"] <= 959:
+                raise ValueError("%s: bare pulse starts need an empty extent" % self.name)
+            if (config["range_last"] >= cells and not bare
+                    and not any(h[2] in (HOOK_ABORT, HOOK_CORE_RESET, HOOK_BOTH_RESET) for h in hooks)):
                 raise ValueError("%s: fewer cells than the extent" % self.name)
+        ready_throughout = self.ready_always and not any(h[2] == HOOK_READY for h in hooks)
+        skipped = self.skip_decision()
+        if bare:
+            if self.pulse_left_open:
+                self.sticky["pulse_abort"] = 1
+                self.pulse_left_open = False
+            self.run_and_record(configs, azimuth, tag, cells, pulses, tail, hooks, lossy, measure, cut, skipped,
+                                ready_throughout)
+            return
 
         # a blanked CPI with no hooks is a window for the quiet-clock check
         if not hooks and all(blanked_in(config, azimuth) for config in configs):
@@ -423,19 +476,25 @@ class TopCase:
                     self.sticky["beam_error"] = 1
                 elif hook[2] == HOOK_RING_LOAD:
                     self.take_snapshot()
+        self.run_and_record(configs, azimuth, tag, cells, pulses, tail, hooks, lossy, measure, cut, skipped,
+                            ready_throughout)
 
+    def run_and_record(self, configs, azimuth, tag, cells, pulses, tail, hooks, lossy, measure, cut, skipped,
+                       ready_throughout):
         outcomes = []
         start_state = (copy.deepcopy(self.parts), self.previous, self.domain, self.live, self.ready,
                        copy.deepcopy(self.stopped))
         for config in configs:
             self.parts, self.previous, self.domain, self.live, self.ready, self.stopped = copy.deepcopy(start_state)
-            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure))
+            outcomes.append(self.run_cpi(config, azimuth, tag, cells, pulses, hooks, lossy, measure, skipped))
         # later state follows the first alternative; the cases keep it independent of the choice
         self.parts, self.previous, self.domain, self.live, self.ready, self.stopped = outcomes[0][1]
         records = [outcome[0] for outcome in outcomes]
         if len(records) == 2 and (records[0] is None) != (records[1] is None):
             raise ValueError("%s: alternatives differ in blanking" % self.name)
         self.after_cpi = None
+        if ready_throughout:
+            self.stall_ends = 0
         if records[0] is None:
             return
 
@@ -445,7 +504,13 @@ class TopCase:
                        for header, words in records]
         if (records[0][0] >> 52) & 15 != RECORD_RESET_CUT:
             self.ends += 1
+            self.stall_ends += 1
             self.after_cpi = (tail, azimuth, bool(records[0][0] >> 47 & 1))
+
+            # the first end-of-CPI report after a skip carries the skipped flag
+            if self.skip_flag:
+                records = [(header | field(1, SKIPPED_BIT, 1), words) for header, words in records]
+                self.skip_flag = False
         for index, record in enumerate(records):
             header, words = record
             if index + 1 < len(records):
@@ -453,12 +518,16 @@ class TopCase:
             self.records.append(header)
             self.records += words
 
-    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure):
+    def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure, skipped):
         sector = (azimuth >> 7) & 31
         first, last = config["range_first"], config["range_last"]
-        blanked = blanked_in(config, azimuth)
-        if first > last or last > 959:
-            raise ValueError("%s: empty extent" % self.name)
+        empty = first > last or last > 959
+
+        # a skipped CPI runs as a blanked one
+        blanked = blanked_in(config, azimuth) or skipped
+        if skipped:
+            self.skipping = True
+            self.skip_flag = True
 
         by_pulse = {}
         for hook in hooks:
@@ -468,7 +537,8 @@ class TopCase:
         part_at_start = self.live and self.ready
         live_at_start = self.live
         power_changed = False
-        glitched = False
+        fell = False
+        returned = False
         reports = []
         low_only = set()
         ended = "complete"
@@ -495,7 +565,7 @@ class TopCase:
                 if beam == 1 and (pulse, cell) in low_only:
                     sample = (0, 0)
                 events.append((cell, False, sample))
-            if voids:
+            if voids and not empty:
                 for cell in range(last + 1, last + W + 1):
                     events.append((cell, True, (0, 0)))
 
@@ -517,15 +587,20 @@ class TopCase:
                                     reports.append(word)
             for hook in power_hooks:
                 power_changed = True
+
+                # a partition reset after the pulse-0 header loses the CPI's markers
+                if self.live and hook[2] in (HOOK_POWER_OFF, HOOK_GLITCH):
+                    self.check_fall(pulse, hook[1], last)
+                    fell = fell or live_at_start
                 if hook[2] == HOOK_GLITCH:
                     # a drop shorter than a clock period still runs the whole sequence
                     if hook[1] + 6 > cells:
                         raise ValueError("%s: a glitch must leave the partitions time to return" % self.name)
-                    glitched = True
                     self.power_event(False)
                     self.power_event(True)
                 else:
                     self.power_event(hook[2] == HOOK_POWER_ON)
+                returned = hook[2] != HOOK_POWER_OFF and (pulse < 7 or hook[1] + 6 <= cells)
             for hook in by_pulse.get(pulse, []):
                 if hook[2] == HOOK_RING_LOAD:
                     self.shadow = [self.ring_config]
@@ -550,12 +625,16 @@ class TopCase:
 
         # a live partition that did not take part still sends its marker, so its mask bit is left open
         zero_azimuth = False
-        lost = False
-        if glitched and live_at_start and len(power_hooks_of(hooks)) == 1:
+        lost = fell
+        if power_changed and live_at_start and returned:
             # every partition is live again before the end of pulse 7 and owes a marker with azimuth 0
             kind = RECORD_CUT
             mask_value, mask_care = 0xF, 0xF
             zero_azimuth = True
+        elif power_changed and live_at_start and not self.domain:
+            # no partition is live at the end of pulse 7
+            kind = RECORD_CUT
+            mask_value, mask_care = 0, 0xF
         elif power_changed and live_at_start:
             kind = RECORD_CUT
             mask_value, mask_care = 0, 0
@@ -575,7 +654,8 @@ class TopCase:
             outcomes = set(self.stopped_cpi(port, reports, azimuth if part_at_start else 0) for port in self.stopped)
             if len(outcomes) != 1:
                 raise ValueError("%s: CPI %03x depends on a marker in flight as the port stops" % (self.name, azimuth))
-            lost, kept_any, dropped = outcomes.pop()
+            stopped_lost, kept_any, dropped = outcomes.pop()
+            lost = lost or stopped_lost
             if dropped and kind == RECORD_EXACT:
                 raise ValueError("%s: CPI %03x loses detections behind the stopped port" % (self.name, azimuth))
             if part_at_start and not kept_any:
@@ -658,10 +738,6 @@ def first_record_with(records, bit):
     raise ValueError("no record with bit %d" % bit)
 
 
-def power_hooks_of(hooks):
-    return [h for h in hooks if h[2] in (HOOK_POWER_OFF, HOOK_POWER_ON, HOOK_GLITCH)]
-
-
 def pulses_closed_before_seven(by_pulse):
     for pulse, hooks in by_pulse.items():
         for hook in hooks:
@@ -679,6 +755,7 @@ MEDIUM = Scene(seed=0x1C07, clutter_amp=9000, clutter_density=160, noise_mask=0x
 HYSTERESIS = Scene(seed=0x3E11, clutter_amp=3000, clutter_density=120, noise_mask=0x0F, target_amp=3000,
                    target_density=12, still_amp=64, still_density=110)
 STILL  = Scene(seed=0x0B3D, clutter_amp=24000, clutter_density=256, noise_mask=0x0F, target_amp=0, target_density=0)
+STRONG = Scene(seed=0x35A7, clutter_amp=4000, clutter_density=64, noise_mask=0x0F, target_amp=12000, target_density=180)
 
 
 def short(first, last, **changes):
@@ -1292,6 +1369,104 @@ def top_long_stall():
     case.finish()
 
 
+def top_stall_skip():
+    case = TopCase("stall_skip", "host stall over 300 CPIs of bare pulse starts, CPIs skipped past 255 owed reports")
+    case.set_scene(STRONG)
+    empty = settings(range_first=1, range_last=0)
+    case.ring_write(empty)
+    case.ring_load()
+    case.wait_ready()
+
+    # the port takes two reports and the timing unit owes the rest
+    case.ready_mode(READY_LOW)
+    start = len(case.records)
+    count = 300
+    case.bare_cpis(0x100, count)
+    headers = []
+    index = start
+    while index < len(case.records):
+        headers.append(case.records[index])
+        index += 1 + (case.records[index] & 0xFFFF)
+    if len(headers) != REPORTS_MAX + 2 or not case.skipping:
+        raise ValueError("stall_skip: %d end-of-CPI reports of %d CPIs" % (len(headers), count))
+    if (headers[-1] >> 28) & 0xFFF != 0x100 + 8 * (len(headers) - 1):
+        raise ValueError("stall_skip: the reports are not those of the first CPIs")
+
+    case.wait(500)
+    case.ready_mode(READY_ALWAYS)
+    case.drain()
+    near = short(5, 25, cfar_floor=0, cfar_scale=4, map_on=0)
+    case.ring_write(near)
+    case.ring_load()
+    start = len(case.records)
+    for index in range(4):
+        case.cpi(1000 + index, 1 + index)
+    flags = []
+    index = start
+    while index < len(case.records):
+        if not case.records[index] & 0xFFFF:
+            raise ValueError("stall_skip: a CPI after the stall without detections")
+        flags.append(case.records[index] >> SKIPPED_BIT & 1)
+        index += 1 + (case.records[index] & 0xFFFF)
+    if flags != [1, 0, 0, 0]:
+        raise ValueError("stall_skip: skipped flags %s" % flags)
+    case.ring_read(ready=0xF, dropped=True)
+
+    # A second run, whose first report waits behind a stopped port with
+    # the report of an empty CPI right behind it. Only the first may
+    # carry the flag.
+    case.ring_write(empty)
+    case.ring_load()
+    case.ready_mode(READY_LOW)
+    case.bare_cpis(0x200, count)
+    case.wait(500)
+    case.ready_mode(READY_ALWAYS)
+    case.drain()
+    case.ring_write(near)
+    case.ring_load()
+    start = len(case.records)
+    case.cpi(1008, 5, hooks=[(7, 0, HOOK_READY, READY_LOW)], lossy=True)
+    case.ring_write(short(0, 0, learn_scans=0, map_on=63, map_off=63, cfar_floor=0xFFFF))
+    case.ring_load()
+    case.cpi(1016, 6)
+    case.cpi(1024, 7)
+    case.ready_mode(READY_ALWAYS)
+    case.drain()
+    flags = []
+    index = start
+    while index < len(case.records):
+        flags.append(case.records[index] >> SKIPPED_BIT & 1)
+        index += 1 + (case.records[index] & 0xFFFF)
+    if flags != [1, 0, 0]:
+        raise ValueError("stall_skip: skipped flags %s after the second run" % flags)
+    case.finish()
+
+
+def top_power_mid_cpi():
+    case = TopCase("power_mid_cpi", "partition resets after the pulse-0 header, in pulse 7, in pulse 3 "
+                   "and from pulse 5 past the end of the CPI")
+    case.set_scene(STRONG)
+    config = short(0, 14, cfar_floor=0, cfar_scale=2, map_on=0)
+    case.ring_write(config)
+    case.ring_load()
+    case.wait_ready()
+
+    # a glitch of 30% of a period once the first detections of pulse 7 have left
+    start = len(case.records)
+    case.cpi(4079, 1, hooks=[(7, 9, HOOK_GLITCH, 20 | 30 << 8)])
+    if not case.reports_of(start):
+        raise ValueError("power_mid_cpi: no detections ahead of the glitch")
+    case.wait_ready()
+    case.cpi(4079, 2, hooks=[(3, 2, HOOK_POWER_OFF, 0), (3, 4, HOOK_POWER_ON, 0)])
+    case.wait_ready()
+    case.cpi(4079, 3, hooks=[(5, 2, HOOK_POWER_OFF, 0)])
+    case.power(True)
+    case.wait_ready()
+    case.cpi(4079, 4)
+    case.ring_read(ready=0xF, isolated=0, power_good=1)
+    case.finish()
+
+
 def top_quiet_bad():
     case = TopCase("quiet", "")
     case.set_scene(MEDIUM)
@@ -1728,7 +1903,7 @@ def part_markers_lost():
 TOP = [top_workload, top_backpressure, top_reset_core, top_reset_ring, top_reset_both,
        top_ring_reset_sweep, top_extents, top_map_learning, top_config_mid_cpi, top_pulse_abort,
        top_power_cycle, top_stall_order, top_markers_lost, top_power_glitch, top_header_order, top_reset_stopped,
-       top_window_bound, top_long_stall, top_quiet_bad, top_ring_deferred]
+       top_window_bound, top_long_stall, top_quiet_bad, top_ring_deferred, top_stall_skip, top_power_mid_cpi]
 PART = [part_workload, part_stop, part_sweep_ends, part_participation, part_clock_gate, part_hysteresis,
         part_markers_lost]
 

@@ -14,6 +14,8 @@ DETECT_ROOM  = 3
 PORT_WORDS   = 3
 LINK_WORDS   = 3
 STOP_FILL    = 2
+REPORTS_MAX  = 255
+EXTRA_MAX    = 255
 MASK32       = 0xFFFFFFFF
 
 HAMMING = [1311, 4147, 10521, 15630, 15630, 10521, 4147, 1311]
@@ -380,6 +382,7 @@ class StoppedPort:
         self.extra = [0] * PARTITIONS
         self.outstanding = [0] * PARTITIONS
         self.prefer_local = [False] * PARTITIONS
+        self.ends = 0
 
     def room(self, k):
         return len(self.east[k]) < (PORT_WORDS if k == PARTITIONS - 1 else LINK_WORDS)
@@ -448,8 +451,17 @@ class StoppedPort:
         return entered
 
     def cpi_end(self):
+        self.ends += 1
         for k in range(PARTITIONS):
             self.outstanding[k] += 1
+
+    def owed(self):
+        """End-of-CPI reports not yet taken by the two port registers."""
+        taken = sum(1 for word in self.east[-1][:PORT_WORDS - 1] if word[0] == "marker")
+        return self.ends - taken
+
+    def barriers_waiting(self):
+        return max(self.outstanding)
 
     def marker(self, k, azimuth):
         """True when the marker keeps its azimuth."""
@@ -459,5 +471,7 @@ class StoppedPort:
         else:
             self.extra[k] += 1
             kept = False
+            if self.extra[k] > EXTRA_MAX:
+                raise ValueError("partition %d counts more than %d lost markers" % (k, EXTRA_MAX))
         self.settle()
         return kept

@@ -11,6 +11,7 @@ module mtd_merge #(
     input  wire        flush,
     input  wire        live,
     input  wire        cpi_end,
+    input  wire        cpi_lost,
 
     // partition reports after the isolation pipeline
     input  wire        local_valid,
@@ -30,9 +31,8 @@ module mtd_merge #(
     input  wire        east_ready
 );
 
-    localparam [7:0] OUTSTANDING_MAX = 8'd255;
-    localparam [3:0] OWN_BIT         = 4'b0001 << INDEX;
-    localparam [3:0] STOP_FILL       = 4'd2;
+    localparam [3:0] OWN_BIT   = 4'b0001 << INDEX;
+    localparam [3:0] STOP_FILL = 4'd2;
 
     // barrier state
     reg [7:0]  outstanding;
@@ -41,6 +41,9 @@ module mtd_merge #(
     reg [11:0] part_azimuth;
     reg        part_lost;
     reg        live_seen;
+
+    // barriers of markers that a partition reset destroyed
+    reg [7:0]  lost_count;
 
     // ------------------------------------------------------------
     // Stage clock
@@ -208,16 +211,18 @@ module mtd_merge #(
 
     wire [3:0]  barrier_mask    = west_mask | (part_mark ? OWN_BIT : 4'd0);
     wire [11:0] barrier_azimuth = west_azimuth | (part_mark ? part_azimuth : 12'd0);
-    wire        barrier_lost    = west_lost | (part_mark & part_lost);
+    wire        barrier_lost    = west_lost | (part_mark & part_lost) | (lost_count != 8'd0);
     wire [47:0] barrier_word    = {1'b1, barrier_lost, 2'd0, barrier_mask, 6'd0, barrier_azimuth, 22'd0};
 
     // ------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------
 
-    wire       count_end        = cpi_end & (outstanding != OUTSTANDING_MAX);
-    wire [7:0] outstanding_next = outstanding + {7'd0, count_end} - {7'd0, send_barrier};
+    // The timing unit skips CPIs while 255 end-of-CPI reports are owed, so
+    // outstanding never passes 255.
+    wire [7:0] outstanding_next = outstanding + {7'd0, cpi_end} - {7'd0, send_barrier};
     wire       becomes_live     = live & ~live_seen;
+    wire       falls            = ~live & live_seen;
 
     always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -234,6 +239,23 @@ module mtd_merge #(
             end else if (send_barrier & (skip != 8'd0)) begin
                 skip <= skip - 8'd1;
             end
+        end
+    end
+
+    // A partition reset loses the markers of every CPI whose barrier has
+    // not yet passed, and the segment stage marks the end of pulse 7 of
+    // an open CPI whose pulse-0 header the partition had. Those barriers
+    // carry the lost flag, counted from the front.
+    wire       lost_pass       = send_barrier & (lost_count != 8'd0);
+    wire [7:0] lost_count_next = lost_count - {7'd0, lost_pass} + {7'd0, cpi_lost};
+
+    always @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_count <= 8'd0;
+        end else if (falls) begin
+            lost_count <= outstanding_next;
+        end else begin
+            lost_count <= lost_count_next;
         end
     end
 

@@ -12,6 +12,10 @@ module mtd_merge_output (
     input  wire [47:0] in_data,
     output wire        in_ready,
 
+    // skipped CPIs
+    input  wire        skip_flag,
+    output reg         report_taken,
+
     // report port
     output wire        rpt_valid,
     output wire [47:0] rpt_data,
@@ -22,6 +26,7 @@ module mtd_merge_output (
 
     reg [5:0]  sequence_number;
     reg [15:0] detections;
+    reg        skip_used;
 
     // port clock
     // The port's registers change only while a word is offered, held in
@@ -39,8 +44,12 @@ module mtd_merge_output (
     wire accept    = in_valid & in_ready;
     wire is_marker = in_data[47];
 
+    // skip_flag falls three cycles after the take, and another report can
+    // follow in the next cycle, so the flag goes on the first take alone.
+    wire skip_mark = skip_flag & ~skip_used;
+
     // a marker becomes the end-of-CPI report
-    wire [47:0] cpi_report = {1'b1, in_data[46], 2'd0, in_data[43:40], 6'd0, in_data[33:22], sequence_number, detections};
+    wire [47:0] cpi_report = {1'b1, in_data[46], skip_mark, 1'b0, in_data[43:40], 6'd0, in_data[33:22], sequence_number, detections};
     wire [47:0] word       = is_marker ? cpi_report : in_data;
 
     always @(posedge port_clk or negedge rst_n) begin
@@ -54,6 +63,17 @@ module mtd_merge_output (
             end else if (detections != COUNT_MAX) begin
                 detections <= detections + 16'd1;
             end
+        end
+    end
+
+    // taken reports, back to the timing unit a cycle later
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_taken <= 1'b0;
+            skip_used    <= 1'b0;
+        end else begin
+            report_taken <= accept & is_marker;
+            skip_used    <= skip_flag & (skip_used | (accept & is_marker));
         end
     end
 

@@ -12,8 +12,8 @@ module mtd_scan_lockup #(
     output wire [WIDTH-1:0] scan_out
 );
 
-    // The latches see the clock only in test_mode, so they stand still in
-    // functional operation.
+    // Outside test_mode the gated clock stays low, so the latches are
+    // transparent and pass scan_in, which is then held still.
     wire latch_clk;
 
     mtd_clock_gate u_gate_lockup (

@@ -49,7 +49,8 @@ module mtd_segment #(
     output reg  [15:0] cfg_cfar_floor,
 
     // end of pulse 7 passing this stage
-    output wire        cpi_end
+    output wire        cpi_end,
+    output wire        cpi_lost
 );
 
     localparam [1:0]  KIND_CELL   = 2'd0;
@@ -141,5 +142,39 @@ module mtd_segment #(
     end
 
     assign cpi_end = out_valid & (out_kind == KIND_END) & (out_pulse == 3'd7);
+
+    // open CPI against partition resets
+    // A reset of a partition that had the open CPI's pulse-0 header
+    // destroys that CPI's marker, so its end of pulse 7 is marked lost.
+    // A later pulse-0 header means that the CPI was dropped.
+    reg  live_seen;
+    reg  took_part;
+    reg  lost_open;
+    wire cpi_begin = out_valid & (out_kind == KIND_START) & (out_pulse == 3'd0);
+    wire falls     = live_seen & ~live;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_seen <= 1'b0;
+            took_part <= 1'b0;
+            lost_open <= 1'b0;
+        end else begin
+            live_seen <= live;
+            if (falls) begin
+                took_part <= 1'b0;
+            end else if (cpi_begin) begin
+                took_part <= seg_valid;
+            end else if (cpi_end) begin
+                took_part <= 1'b0;
+            end
+            if (cpi_begin | cpi_end) begin
+                lost_open <= 1'b0;
+            end else if (falls & took_part) begin
+                lost_open <= 1'b1;
+            end
+        end
+    end
+
+    assign cpi_lost = cpi_end & lost_open;
 
 endmodule

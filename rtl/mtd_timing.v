@@ -23,6 +23,10 @@ module mtd_timing #(
     input  wire        extent_changed,
     output wire        cpi_load,
 
+    // end-of-CPI reports
+    input  wire        report_taken,
+    output reg         skip_flag,
+
     // beam select
     output wire        cell_load,
     output wire        cell_void,
@@ -58,6 +62,7 @@ module mtd_timing #(
     localparam [3:0] PULSE_SPACING = 4'd8;
     localparam [9:0] LAST_CELL    = 10'd959;
     localparam [3:0] VOID_COUNT   = WINDOW_SIDE;
+    localparam [8:0] REPORTS_MAX  = 9'd255;
 
     // pulse and CPI state
     reg        pulse_open;
@@ -67,6 +72,12 @@ module mtd_timing #(
     reg        cpi_previous_ok;
     reg        previous_ok;
     reg  [3:0] pulse_gap;
+    reg        cpi_skipped;
+
+    // end-of-CPI reports owed
+    reg  [7:0] reports_waiting;
+    reg        skipping;
+    reg        skip_owed;
 
     // cell counting and void cells
     reg  [9:0] cell_count;
@@ -96,7 +107,7 @@ module mtd_timing #(
     wire       az_above     = azimuth_cell >= az_first;
     wire       az_below     = azimuth_cell <= az_last;
     wire       az_inside    = az_wraps ? (az_above | az_below) : (az_above & az_below);
-    wire       blanked      = ~az_inside | blank_mask[cpi_azimuth[11:7]];
+    wire       blanked      = ~az_inside | blank_mask[cpi_azimuth[11:7]] | cpi_skipped;
     wire       cpi_fresh    = ~cpi_previous_ok | extent_changed;
     wire       extent_empty = (range_first > range_last) | (range_last > LAST_CELL);
 
@@ -139,6 +150,20 @@ module mtd_timing #(
     assign cpi_load = cpi_start;
 
     // ------------------------------------------------------------
+    // End-of-CPI reports owed
+    // ------------------------------------------------------------
+
+    // Each unblanked CPI that ends its pulse 7 owes one end-of-CPI report
+    // until the output register takes it. A CPI that would start with 255
+    // owed is skipped, and CPIs stay skipped until none is owed. The merge
+    // counters then never pass 255, and the first report that the output
+    // register takes after the run carries skip_flag.
+    wire       report_owed  = (close_end | abort_end) & (pulse_number == 3'd7);
+    wire [8:0] owed_after   = {1'b0, reports_waiting} + {8'd0, report_owed};
+    wire       skip_now     = skipping | (owed_after >= REPORTS_MAX);
+    wire [8:0] waiting_next = owed_after - {8'd0, report_taken};
+
+    // ------------------------------------------------------------
     // Event selection
     // ------------------------------------------------------------
 
@@ -162,6 +187,7 @@ module mtd_timing #(
             pulse_number    <= 3'd0;
             cpi_running     <= 1'b0;
             cpi_azimuth     <= 12'd0;
+            cpi_skipped     <= 1'b0;
             cpi_previous_ok <= 1'b0;
             previous_ok     <= 1'b0;
             pulse_gap       <= PULSE_SPACING;
@@ -181,6 +207,7 @@ module mtd_timing #(
 
             if (cpi_start) begin
                 cpi_azimuth     <= azimuth;
+                cpi_skipped     <= skip_now;
                 cpi_previous_ok <= ok_after;
                 previous_ok     <= 1'b0;
             end else begin
@@ -223,6 +250,28 @@ module mtd_timing #(
                 void_left  <= void_left - 4'd1;
                 void_range <= void_range + 10'd1;
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reports_waiting <= 8'd0;
+            skipping        <= 1'b0;
+            skip_owed       <= 1'b0;
+            skip_flag       <= 1'b0;
+        end else begin
+            reports_waiting <= waiting_next[7:0];
+            if (cpi_start & skip_now) begin
+                skipping <= 1'b1;
+            end else if (reports_waiting == 8'd0) begin
+                skipping <= 1'b0;
+            end
+            if (cpi_start & skip_now) begin
+                skip_owed <= 1'b1;
+            end else if (report_taken & ~skipping) begin
+                skip_owed <= 1'b0;
+            end
+            skip_flag <= skip_owed & ~skipping;
         end
     end
 

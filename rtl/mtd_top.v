@@ -164,6 +164,9 @@ module mtd_top #(
     wire error_clear;
     wire [2:0] error_restore;
 
+    wire       report_taken;
+    wire       skip_flag;
+
     mtd_timing #(
         .WINDOW_SIDE (WINDOW_SIDE)
     ) u_timing (
@@ -180,6 +183,8 @@ module mtd_top #(
         .blank_mask     (set_blank_mask),
         .extent_changed (extent_changed),
         .cpi_load       (cpi_load),
+        .report_taken   (report_taken),
+        .skip_flag      (skip_flag),
         .cell_load      (cell_load),
         .cell_void      (cell_void),
         .cell_range     (cell_range),
@@ -350,6 +355,7 @@ module mtd_top #(
     wire [7:0]  cfg0_cfar_scale;
     wire [15:0] cfg0_cfar_floor;
     wire        cpi_end0;
+    wire        cpi_lost0;
     wire        stop0;
 
     mtd_segment #(
@@ -389,7 +395,8 @@ module mtd_top #(
         .cfg_learn_scans (cfg0_learn_scans),
         .cfg_cfar_scale  (cfg0_cfar_scale),
         .cfg_cfar_floor  (cfg0_cfar_floor),
-        .cpi_end         (cpi_end0)
+        .cpi_end         (cpi_end0),
+        .cpi_lost        (cpi_lost0)
     );
 
     wire        part0_seg_valid;
@@ -543,6 +550,7 @@ module mtd_top #(
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end0),
+        .cpi_lost    (cpi_lost0),
         .local_valid (report0_valid),
         .local_data  (report0_data),
         .rpt_stop    (stop0),
@@ -564,6 +572,7 @@ module mtd_top #(
     wire [7:0]  cfg1_cfar_scale;
     wire [15:0] cfg1_cfar_floor;
     wire        cpi_end1;
+    wire        cpi_lost1;
     wire        stop1;
 
     mtd_segment #(
@@ -603,7 +612,8 @@ module mtd_top #(
         .cfg_learn_scans (cfg1_learn_scans),
         .cfg_cfar_scale  (cfg1_cfar_scale),
         .cfg_cfar_floor  (cfg1_cfar_floor),
-        .cpi_end         (cpi_end1)
+        .cpi_end         (cpi_end1),
+        .cpi_lost        (cpi_lost1)
     );
 
     wire        part1_seg_valid;
@@ -757,6 +767,7 @@ module mtd_top #(
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end1),
+        .cpi_lost    (cpi_lost1),
         .local_valid (report1_valid),
         .local_data  (report1_data),
         .rpt_stop    (stop1),
@@ -778,6 +789,7 @@ module mtd_top #(
     wire [7:0]  cfg2_cfar_scale;
     wire [15:0] cfg2_cfar_floor;
     wire        cpi_end2;
+    wire        cpi_lost2;
     wire        stop2;
 
     mtd_segment #(
@@ -817,7 +829,8 @@ module mtd_top #(
         .cfg_learn_scans (cfg2_learn_scans),
         .cfg_cfar_scale  (cfg2_cfar_scale),
         .cfg_cfar_floor  (cfg2_cfar_floor),
-        .cpi_end         (cpi_end2)
+        .cpi_end         (cpi_end2),
+        .cpi_lost        (cpi_lost2)
     );
 
     wire        part2_seg_valid;
@@ -971,6 +984,7 @@ module mtd_top #(
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end2),
+        .cpi_lost    (cpi_lost2),
         .local_valid (report2_valid),
         .local_data  (report2_data),
         .rpt_stop    (stop2),
@@ -992,6 +1006,7 @@ module mtd_top #(
     wire [7:0]  cfg3_cfar_scale;
     wire [15:0] cfg3_cfar_floor;
     wire        cpi_end3;
+    wire        cpi_lost3;
     wire        stop3;
 
     mtd_segment #(
@@ -1031,7 +1046,8 @@ module mtd_top #(
         .cfg_learn_scans (cfg3_learn_scans),
         .cfg_cfar_scale  (cfg3_cfar_scale),
         .cfg_cfar_floor  (cfg3_cfar_floor),
-        .cpi_end         (cpi_end3)
+        .cpi_end         (cpi_end3),
+        .cpi_lost        (cpi_lost3)
     );
 
     wire        part3_seg_valid;
@@ -1185,6 +1201,7 @@ module mtd_top #(
         .flush       (~power_good),
         .live        (part_live),
         .cpi_end     (cpi_end3),
+        .cpi_lost    (cpi_lost3),
         .local_valid (report3_valid),
         .local_data  (report3_data),
         .rpt_stop    (stop3),
@@ -1201,15 +1218,17 @@ module mtd_top #(
     // ------------------------------------------------------------
 
     mtd_merge_output u_merge_output (
-        .clk         (core_clk),
-        .rst_n       (core_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (link_valid[4]),
-        .in_data     (link_data[4]),
-        .in_ready    (link_ready[4]),
-        .rpt_valid   (rpt_valid),
-        .rpt_data    (rpt_data),
-        .rpt_ready   (rpt_ready)
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (link_valid[4]),
+        .in_data      (link_data[4]),
+        .in_ready     (link_ready[4]),
+        .skip_flag    (skip_flag),
+        .report_taken (report_taken),
+        .rpt_valid    (rpt_valid),
+        .rpt_data     (rpt_data),
+        .rpt_ready    (rpt_ready)
     );
 
 endmodule

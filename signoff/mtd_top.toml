@@ -61,7 +61,7 @@ reason = "scan flops and chains are added by the layout flow"
 top      = "mtd_top_tb"
 files    = ["tb/mtd_top_tb.sv"]
 plusargs = ["+test=markers_lost", "+test=power_glitch", "+test=header_order", "+test=reset_stopped", "+test=window_bound", "+test=long_stall",
-            "+test=ring_deferred"]
+            "+test=ring_deferred", "+test=stall_skip", "+test=power_mid_cpi"]
 
 # lockup latches
 # Each partition chain input passes a latch that opens while the top's
@@ -182,4 +182,28 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/ring_holding_not_deferred.patch"
+fails = "bench"
+
+# faults of the end-of-CPI report repairs
+# A stall over more than 255 CPIs runs only in the extra bench's
+# stall_skip, and power-downs inside a CPI in power_cycle, power_glitch
+# and power_mid_cpi. The bench must catch each of these.
+[[fault]]
+patch = "tests/cases/faults/report_skip_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/report_skip_flag_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/report_skip_flag_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/merge_reset_lost_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/segment_open_lost_removed.patch"
 fails = "bench"

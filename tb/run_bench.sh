@@ -45,7 +45,7 @@ mkdir -p "$work"
 # runs; the sign-off bench takes the first twelve top runs, an extra bench the rest
 top_runs="workload backpressure reset_core reset_ring reset_both ring_reset_sweep extents map_learning
           config_mid_cpi pulse_abort power_cycle stall_order markers_lost power_glitch header_order
-          reset_stopped window_bound long_stall ring_window ring_deferred"
+          reset_stopped window_bound long_stall ring_window ring_deferred stall_skip power_mid_cpi"
 part_runs="workload stop sweep_ends participation clock_gate hysteresis markers_lost"
 
 sram_runs="directed"
