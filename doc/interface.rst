@@ -90,7 +90,9 @@ At pulse 0 the active settings are taken from the shadow registers
 outside the azimuth extent or its sector is set in ``blank_mask``. A
 blanked CPI sends nothing to the partitions and gives no reports. Its
 pulses open and close as those of an unblanked CPI, so a pulse start
-before that close aborts the pulse and sets ``pulse_abort``.
+before that close aborts the pulse and sets ``pulse_abort``. A CPI
+that is skipped because end-of-CPI reports wait for the host (section
+4.3) is handled as a blanked CPI.
 
 A pulse is open from its ``smp_pulse`` until W void cells have been
 sent after the last range cell of the range extent. A ``smp_pulse``
@@ -142,9 +144,9 @@ cell and one Doppler filter.
    ======= ============ ======================================================
 
 An end-of-CPI report follows all detection reports of its CPI and
-precedes those of the next CPI. One is sent for every CPI that reached
-the end of its pulse 7, including CPIs in which no partition took
-part. A partition is live from the release of its reset. A live
+precedes those of the next CPI. One is sent for every CPI that was
+neither blanked nor skipped and reached the end of its pulse 7,
+including CPIs in which no partition took part. A partition is live from the release of its reset. A live
 partition that was still clearing its map, or that was released after
 the CPI's pulse 0, sets its bit in the partition mask but gives no
 detections for the CPI.
@@ -155,8 +157,10 @@ detections for the CPI.
    Bits    Field        Meaning
    ======= ============ =======================================================================
    47      kind         1
-   46      lost         1 when a merged end marker came from beyond a partition's kept azimuths
-   45:44   reserved     0
+   46      lost         1 when a merged end marker came from beyond a partition's kept azimuths,
+                        or a partition reset destroyed a marker of the CPI
+   45      skipped      1 on the first end-of-CPI report after skipped CPIs (section 4.3)
+   44      reserved     0
    43:40   partitions   Bit k set when partition k was live and its end marker was merged
    39:34   reserved     0
    33:22   azimuth      Azimuth of the CPI's pulse 0, 0 when no partition took part or
@@ -169,17 +173,35 @@ A partition keeps the azimuths of four end markers that wait behind a
 stopped report port (specification, section 4.4). A marker beyond them
 is sent with ``lost`` at 1 and azimuth 0, and the end-of-CPI report
 then carries ``lost`` at 1 and the OR of the kept azimuths of the other
-merged markers. An end-of-CPI report with ``lost`` at 0 always carries
-the CPI's true azimuth, or 0 when no partition took part.
+merged markers. A partition reset (section 9) sets ``lost`` in the
+end-of-CPI report of every CPI whose end of pulse 7 the partition had
+received and whose end marker had not yet passed its merge stage, and
+of the open CPI when the partition had received its pulse-0 header.
+The azimuth is then the OR of the markers merged from other partitions
+and from the partition's next life, which takes no part in the CPI and
+gives 0. An end-of-CPI report with ``lost`` at 0 always carries the
+CPI's true azimuth, or 0 when no partition took part.
 
 4.3 Order
 ---------
 
 Reports of one partition leave in increasing range order, and within a
 range cell in increasing filter order. Reports of different partitions
-within one CPI may interleave in any order. Reports are lost only when
-a partition's report buffer is full (spec section 5.6), and each loss
-is counted in that partition's ``dropped`` status.
+within one CPI may interleave in any order. Detection reports are lost
+only when a partition's report buffer is full (spec section 5.6), and
+each loss is counted in that partition's ``dropped`` status.
+
+Up to 257 end-of-CPI reports can wait for the host, 255 owed by the
+merge chain and two in the port registers (specification, section
+3.5). The 255 take a stall of 1.5 s at the full range extent, and of
+16,320 cycles with an empty extent and pulse starts 8 cycles apart. A
+CPI whose pulse 0 comes while 255 are owed is skipped (section 3.2),
+and so is every later CPI until the last owed report has left the
+merge chain for the port registers. A skipped CPI gives no report at
+all. The first end-of-CPI report after
+a run of skipped CPIs has ``skipped`` at 1. ``sequence`` counts only
+reports sent, and the azimuths of the reports around the run show
+which CPIs it held.
 
 5 Configuration ring
 ====================
@@ -494,7 +516,9 @@ azimuth at bits 33:22, ``lost`` at bit 46 and all other bits 0.
 ``lost`` is 1 for a marker beyond the four whose azimuths the
 partition keeps (specification, section 4.4), whose azimuth is then 0. It sends exactly one
 marker for each end of pulse 7 that it receives, after every report of
-that CPI, whether it took part in the CPI or not.
+that CPI, whether it took part in the CPI or not. It holds up to 259
+waiting markers, and the top never has more than 255 ends of pulse 7
+waiting for their barriers (specification, section 3.5).
 
 6.4 Status
 ----------
@@ -585,7 +609,8 @@ and delay lines (about 2,100 cycles) and take part from the first CPI
 whose pulse 0 arrives after that.
 
 While the domain is off the top keeps working, and end-of-CPI reports
-carry partition mask 0. Reports in flight from a partition when the
+carry partition mask 0. The end-of-CPI reports of CPIs whose markers
+the power-down destroyed carry ``lost`` at 1 (section 4.2). Reports in flight from a partition when the
 clamps close are dropped whole. In ``test_mode`` the clamps are open,
 the partition reset is released and partition inputs are not forced.
 

@@ -154,8 +154,8 @@ that keeps its cells exactly 68 cycles apart and starts its next pulse
 after the void cells of the last one never meets this case.
 
 At each pulse 0 the active settings are copied from the shadow
-registers, the CPI's sector and blanking are fixed, and the fresh flag
-is set as in interface section 3.3. Settings therefore change only at
+registers, the CPI's sector, blanking and skip (section 3.5) are
+fixed, and the fresh flag is set as in interface section 3.3. Settings therefore change only at
 a CPI boundary, and every pulse of a CPI uses the same extents, beams
 and thresholds. The cells trail the pulse strobe by one register, so a
 cell that arrives with its pulse-0 strobe already sees the new
@@ -217,6 +217,7 @@ keeps the counters below.
    ``skip``         Barriers at which partition k owes no marker
    ``west_mark``    The west stream has delivered its marker for the current barrier
    ``part_mark``    Partition k has delivered its marker for the current barrier
+   ``lost_count``   Barriers, from the oldest, that carry the lost flag
    ================ ====================================================================
 
 A partition counts as live from the cycle after its reset is released
@@ -238,12 +239,34 @@ partition's own marker was used, and whose azimuth is the OR of the
 two. It then decrements ``outstanding`` and ``skip`` (when above 0)
 and clears both flags.
 
+A partition reset destroys the markers that the partition still holds.
+When partition k stops being live, ``lost_count`` is loaded with
+``outstanding``, and each of those barriers sends its marker with the
+lost flag set. Segment stage k notes whether the partition had the
+pulse-0 header of the open CPI. If the partition is reset after that,
+the stage marks the CPI's end of pulse 7 as lost, and merge stage k
+counts its barrier into ``lost_count`` as well. A later pulse-0 header
+clears the note, because the open CPI was then dropped.
+
 The output register turns each marker into an end-of-CPI report with
 the sequence number and the count of detections that passed it since
 the last end-of-CPI report. Each end-of-CPI report therefore follows
 every report of its CPI and precedes every report of the next CPI.
-``outstanding`` saturates at 255, which takes a host stall of more
-than 1.5 s.
+
+The timing unit counts the end-of-CPI reports owed, one for each
+unblanked CPI from the end of its pulse 7 until the output register
+takes its marker from stage 3. The output register reports each take
+one cycle later. A CPI whose pulse 0 comes while 255 reports are owed
+is skipped and handled as a blanked CPI. Every later CPI is skipped
+too until no report is owed, so the skipped CPIs form one run and the
+first marker that the output register takes after the run belongs to
+a later CPI. That end-of-CPI report has its skipped flag set.
+``outstanding`` therefore never exceeds 255, and no partition holds
+more markers than it counts (section 4.4). Markers and barriers stay
+in step after a host stall of any length. 255 owed reports take a
+stall of 255 CPIs, which is 1.5 s with the full range extent and
+cells 68 cycles apart, and 16,320 cycles (185 us) with an empty extent
+and pulse starts 8 cycles apart.
 
 Every link between stages, and the link into the output register, is
 a valid/ready link whose ready comes from a register. The receiver
@@ -677,8 +700,10 @@ partition took part and 0 otherwise. A queued marker is released once
 no pulse-7 cell has left the event queue for 120 cycles, which covers
 the last decision of the CPI, and it then enters the report buffer as
 section 5.6 says. The azimuths of four waiting markers are kept.
-Markers beyond them are counted and are sent after the kept ones with
-azimuth 0 and the lost flag (bit 46 of the marker word) at 1. Merge
+Markers beyond them are counted, up to 255, and are sent after the
+kept ones with azimuth 0 and the lost flag (bit 46 of the marker word)
+at 1. The count never saturates, because the top lets no more than 255
+ends of pulse 7 wait for their barriers (section 3.5). Merge
 stage k ORs the lost flag of its partition's marker into the flag of
 the marker that it sends east, as it does with the azimuth, and the
 output register copies it into bit 46 of the end-of-CPI report.
@@ -950,7 +975,8 @@ The table below gives what the fast grade changes and what it keeps.
    Cycles a range cell, latencies in cycles     As the base (sections 3.1 and 4.3)
    Report latency at 68-cycle cells             W x 68 + 77 to W x 68 + 84 cycles, 8.75 to 8.82 us
    Clear sweep                                  2,048 cycles, 20.1 us
-   Host stall that saturates ``outstanding``    More than 1.3 s (base 1.5 s, section 3.5)
+   Host stall that fills the owed reports       255 CPIs, 1.3 s at the full range extent and 160 us
+                                                at the shortest CPIs (base 1.5 s and 185 us, section 3.5)
    Limit of crossings and asynchronous inputs   One core period, 9.803 ns
    Read data path                               Macro output, bank multiplexer, then the capture
                                                 register of ``mtd_store`` or ``mtd_clutter_map``
