@@ -44,7 +44,9 @@ set status_buffer    sg13g2_buf_4
 # test modes. The global-route estimate read it 0.27 ns above sign-off
 # in two trials (1.306 against 1.032 ns, 1.436 against 1.168 ns).
 set port_skew_cap    1.55
-set ring_skew_cap    1.10
+if {![info exists ring_skew_cap]} {
+  set ring_skew_cap 1.10
+}
 set untimed_ports    {^(test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)$}
 set func_untimed     {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)}
 
