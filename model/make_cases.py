@@ -173,6 +173,7 @@ class TopCase:
         self.trials = 0
         self.after_cpi = None
         self.stopped = [StoppedPort()] if self.ready_low and self.live else None
+        self.stalled = []
         self.unmodelled = False
         self.skipping = False
         self.skip_flag = False
@@ -333,17 +334,60 @@ class TopCase:
         self.commands.append(field(OP_POWER, 56, 8) | field(int(good), 0, 1))
         if self.live and not good:
             self.check_fall(None, None, None)
+            if self.stopped is not None and any(port.barriers_waiting() for port in self.stopped):
+                self.fall_behind_stop()
         self.power_event(good)
 
-    # The model flags only the open CPI at a partition reset, so a fall
-    # must not meet a barrier that may still wait in a merge stage.
+    # Within a CPI the model flags only the open CPI at a partition reset,
+    # so a fall there must not meet a barrier that may still wait in a
+    # merge stage. Between CPIs a stopped port is handled by fall_behind_stop.
     def check_fall(self, pulse, slot, last):
         if self.after_cpi is not None and pulse in (None, 0):
             raise ValueError("%s: a fall right after an end of CPI may meet its barrier" % self.name)
         if pulse == 7 and slot > last + W:
             raise ValueError("%s: a fall after the end of pulse 7 may come before or after the barrier" % self.name)
-        if self.stopped is not None and any(port.barriers_waiting() for port in self.stopped):
-            raise ValueError("%s: a fall with barriers waiting behind the stopped port" % self.name)
+        if (pulse is not None and self.stopped is not None
+                and any(port.barriers_waiting() for port in self.stopped)):
+            raise ValueError("%s: a fall in a CPI with barriers waiting behind the stopped port" % self.name)
+
+    def fall_behind_stop(self):
+        """Rewrite the end-of-CPI reports still owed when the partitions fall behind a stopped port.
+
+        Reports of barriers that have passed merge stage 3 keep what they
+        had. Every other one gets lost at 1, and its azimuth and mask come
+        from the markers that had already reached a stage's flag or a
+        link east of it, since the fall destroys the rest.
+        """
+        if len(self.stopped) != 1:
+            raise ValueError("%s: a fall behind the stopped port with a marker in flight as it stopped" % self.name)
+        port = self.stopped[0]
+        if port.ends != len(self.stalled):
+            raise ValueError("%s: %d ends behind the stopped port, %d records" % (self.name, port.ends,
+                                                                                  len(self.stalled)))
+        passed = port.ends - port.outstanding[-1]
+        if any(word[0] != "marker" for word in port.fall()):
+            raise ValueError("%s: the fall behind the stopped port destroys detections" % self.name)
+        markers = [word for word in port.drain() if word[0] == "marker"]
+        if len(markers) != port.ends:
+            raise ValueError("%s: %d markers out of the stopped port, %d ends" % (self.name, len(markers), port.ends))
+
+        for position, (indices, marker) in enumerate(zip(self.stalled, markers)):
+            if len(indices) != 1:
+                raise ValueError("%s: alternatives behind the stopped port at a fall" % self.name)
+            header = self.records[indices[0]]
+            _, azimuth, lost, mask = marker
+            if azimuth not in (0, header >> 28 & 0xFFF):
+                raise ValueError("%s: marker azimuth %03x in the record of %03x" % (self.name, azimuth,
+                                                                                      header >> 28 & 0xFFF))
+            if position < passed:
+                if lost != bool(header >> 16 & 1):
+                    raise ValueError("%s: a report past the merge chain changes at the fall" % self.name)
+                continue
+            header &= ~(field(1, 48, 1) | field(0xFF, 40, 8) | field(1, 16, 1))
+            header |= (field(int(azimuth == 0), 48, 1) | field(mask, 44, 4) | field(0xF, 40, 4)
+                       | field(int(lost), 16, 1))
+            self.records[indices[0]] = header
+        self.stalled = []
 
     def power_event(self, good):
         if self.stopped is not None and good != self.domain:
@@ -369,6 +413,7 @@ class TopCase:
             return
         self.ready_low = True
         self.stopped = [StoppedPort()] if self.live else None
+        self.stalled = []
         if self.stopped is None or self.after_cpi is None:
             return
 
@@ -511,12 +556,18 @@ class TopCase:
             if self.skip_flag:
                 records = [(header | field(1, SKIPPED_BIT, 1), words) for header, words in records]
                 self.skip_flag = False
+        indices = []
         for index, record in enumerate(records):
             header, words = record
             if index + 1 < len(records):
                 header |= field(1, 51, 1)
+            indices.append(len(self.records))
             self.records.append(header)
             self.records += words
+
+        # headers of the ends of CPI behind a stopped port, for a fall there
+        if self.stopped is not None and (records[0][0] >> 52) & 15 != RECORD_RESET_CUT:
+            self.stalled.append(indices)
 
     def run_cpi(self, config, azimuth, tag, cells, pulses, hooks, lossy, measure, skipped):
         sector = (azimuth >> 7) & 31
@@ -1141,6 +1192,11 @@ def top_power_cycle():
     case.cpi(0x660, 11)
     case.cpi(0x668, 12)
     case.ring_read(ready=0xF, isolated=0, power_good=1)
+
+    # The sign-off bench and its planted faults take the design's twelve
+    # runs alone, so the skipped CPIs of stall_skip run here as well.
+    case.drain()
+    stall_skip_trials(case)
     case.finish()
 
 
@@ -1369,8 +1425,8 @@ def top_long_stall():
     case.finish()
 
 
-def top_stall_skip():
-    case = TopCase("stall_skip", "host stall over 300 CPIs of bare pulse starts, CPIs skipped past 255 owed reports")
+def stall_skip_trials(case):
+    """Two host stalls over 300 CPIs of bare pulse starts, each past 255 owed reports."""
     case.set_scene(STRONG)
     empty = settings(range_first=1, range_last=0)
     case.ring_write(empty)
@@ -1439,12 +1495,17 @@ def top_stall_skip():
         index += 1 + (case.records[index] & 0xFFFF)
     if flags != [1, 0, 0]:
         raise ValueError("stall_skip: skipped flags %s after the second run" % flags)
+
+
+def top_stall_skip():
+    case = TopCase("stall_skip", "host stall over 300 CPIs of bare pulse starts, CPIs skipped past 255 owed reports")
+    stall_skip_trials(case)
     case.finish()
 
 
 def top_power_mid_cpi():
-    case = TopCase("power_mid_cpi", "partition resets after the pulse-0 header, in pulse 7, in pulse 3 "
-                   "and from pulse 5 past the end of the CPI")
+    case = TopCase("power_mid_cpi", "partition resets after the pulse-0 header, in pulse 7, in pulse 3, "
+                   "from pulse 5 past the end of the CPI and behind a stopped port")
     case.set_scene(STRONG)
     config = short(0, 14, cfar_floor=0, cfar_scale=2, map_on=0)
     case.ring_write(config)
@@ -1463,6 +1524,42 @@ def top_power_mid_cpi():
     case.power(True)
     case.wait_ready()
     case.cpi(4079, 4)
+    case.ring_read(ready=0xF, isolated=0, power_good=1)
+
+    # A fall while the end markers of 20 quiet CPIs wait behind the
+    # stopped port, in the port, the links, the stage flags and the
+    # partitions. Azimuth, mask and lost are checked on every report.
+    quiet = short(0, 0, learn_scans=0, map_on=63, map_off=63, cfar_floor=0xFFFF)
+    case.ring_write(quiet)
+    case.ring_load()
+    case.drain()
+    case.ready_mode(READY_LOW)
+    start = len(case.records)
+    for index in range(20):
+        case.cpi(0x200 + 8 * index, 10 + index)
+    case.wait_ready()
+    case.power(False)
+    case.wait(200)
+    case.ready_mode(READY_ALWAYS)
+    case.drain()
+    case.power(True)
+    case.wait_ready()
+
+    # reports past the chain, partly merged and wholly destroyed
+    headers = []
+    index = start
+    while index < len(case.records):
+        headers.append(case.records[index])
+        index += 1 + (case.records[index] & 0xFFFF)
+    if any(h & 0xFFFF for h in headers):
+        raise ValueError("power_mid_cpi: detections behind the stopped port")
+    kinds = set((h >> 16 & 1, h >> 44 & 15, h >> 48 & 1) for h in headers)
+    if not {(0, 0xF, 0), (1, 0xF, 0), (1, 0x1, 0), (1, 0, 1)} <= kinds:
+        raise ValueError("power_mid_cpi: the fall does not reach every place a marker waits")
+
+    case.ring_write(config)
+    case.ring_load()
+    case.cpi(4079, 5)
     case.ring_read(ready=0xF, isolated=0, power_good=1)
     case.finish()
 

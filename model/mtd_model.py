@@ -382,6 +382,8 @@ class StoppedPort:
         self.extra = [0] * PARTITIONS
         self.outstanding = [0] * PARTITIONS
         self.prefer_local = [False] * PARTITIONS
+        self.lost_count = [0] * PARTITIONS
+        self.live = True
         self.ends = 0
 
     def room(self, k):
@@ -399,21 +401,27 @@ class StoppedPort:
                 self.part_mark[k] = local.pop(0)
                 moved = True
             barrier = (self.outstanding[k] > 0 and (k == 0 or self.west_mark[k] is not None)
-                       and self.part_mark[k] is not None)
+                       and (self.part_mark[k] is not None or not self.live))
             west_detection = bool(west) and west[0][0] == "detection" and self.west_mark[k] is None
             local_detection = bool(local) and local[0][0] == "detection" and self.part_mark[k] is None
             if self.room(k):
                 if barrier:
-                    parts = [self.part_mark[k]] + ([self.west_mark[k]] if k > 0 else [])
                     azimuth = 0
-                    lost = False
-                    for part in parts:
-                        azimuth |= part[1]
-                        lost = lost or part[2]
-                    self.east[k].append(("marker", azimuth, lost))
+                    lost = self.lost_count[k] > 0
+                    mask = 0
+                    if self.west_mark[k] is not None:
+                        azimuth |= self.west_mark[k][1]
+                        lost = lost or self.west_mark[k][2]
+                        mask |= self.west_mark[k][3]
+                    if self.part_mark[k] is not None:
+                        azimuth |= self.part_mark[k][1]
+                        lost = lost or self.part_mark[k][2]
+                        mask |= 1 << k
+                    self.east[k].append(("marker", azimuth, lost, mask))
                     self.west_mark[k] = None
                     self.part_mark[k] = None
                     self.outstanding[k] -= 1
+                    self.lost_count[k] = max(self.lost_count[k] - 1, 0)
                     moved = True
                 elif west_detection and (not local_detection or not self.prefer_local[k]):
                     self.east[k].append(west.pop(0))
@@ -430,11 +438,11 @@ class StoppedPort:
                 moved = True
             if len(self.buffer[k]) < REPORT_SLOTS:
                 if self.kept[k]:
-                    self.buffer[k].append(("marker", self.kept[k].pop(0), False))
+                    self.buffer[k].append(("marker", self.kept[k].pop(0), False, 0))
                     moved = True
                 elif self.extra[k]:
                     self.extra[k] -= 1
-                    self.buffer[k].append(("marker", 0, True))
+                    self.buffer[k].append(("marker", 0, True, 0))
                     moved = True
         return moved
 
@@ -462,6 +470,40 @@ class StoppedPort:
 
     def barriers_waiting(self):
         return max(self.outstanding)
+
+    def fall(self):
+        """Partition reset: returns the words it destroys.
+
+        The partitions' buffers and the stages' local buffers are cleared,
+        and every barrier not yet past its stage carries the lost flag.
+        Marker flags already set and the links east of each stage keep
+        their words.
+        """
+        destroyed = []
+        for k in range(PARTITIONS):
+            destroyed += self.fifo[k] + self.buffer[k]
+            destroyed += [("marker", azimuth, False, 0) for azimuth in self.kept[k]]
+            destroyed += [("marker", 0, True, 0)] * self.extra[k]
+            self.fifo[k] = []
+            self.buffer[k] = []
+            self.kept[k] = []
+            self.extra[k] = 0
+        self.lost_count = list(self.outstanding)
+        self.live = False
+        self.settle()
+        return destroyed
+
+    def drain(self):
+        """Words in the order the port gives them once rpt_ready returns."""
+        words = []
+        while True:
+            self.settle()
+            if not self.east[-1]:
+                break
+            words.append(self.east[-1].pop(0))
+        if any(self.outstanding) or any(self.fifo) or any(self.buffer):
+            raise ValueError("words left in the merge chain after the drain")
+        return words
 
     def marker(self, k, azimuth):
         """True when the marker keeps its azimuth."""
