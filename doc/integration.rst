@@ -670,6 +670,40 @@ corners, is written to ``build/mtd_top/views/compare_views.txt``.
    ``ring_clk``                ``ring_clk`` min_pulse_width    1     0.089
    =========================== ============ ================== ===== ================
 
+8.4 Release 3.1
+---------------
+
+Release 3.1 lays the top out again over release 2.0's partition, whose
+views are unchanged, from the repaired RTL. Its ports and their
+budgets are those of release 3.0, and bit 45 of the end-of-CPI report
+is new (interface, section 4.2). What changes for chip integration
+against release 3.0 is listed below, from ``make compare-views`` on
+the build of run ``rel31`` against release 3.0's views, which were
+built again from commit ``9024bd8`` (run record
+``cpi_report_repair``).
+
+.. table:: Views of release 3.1 against release 3.0
+
+   ================== ===============================================================
+   View               Release 3.1 against release 3.0
+   ================== ===============================================================
+   GDS, netlist, SPEF New top layout; the partition's are release 2.0's
+   LEF abstract, top  Same size (6594.24 x 2559.06 um), the same 229 signal pins on
+                      the same edges and layers, 201 of them with other shapes along
+                      their edge; the 3 supply taps unchanged
+   Liberty            New; 242 of 275 arcs at the slow corner move by more than
+                      0.05 ns, most of all those of ring_en (setup, 3.676 ns), the
+                      ring clock's minimum period (2.974 ns), scan_in and rst_n
+                      (setup, up to 2.939 ns), and the sample inputs (up to 0.525 ns)
+   UPF                Unchanged
+   Clamp list         Unchanged in content: 276 clamps, checked on the final netlist
+   SDC                Unchanged
+   ================== ===============================================================
+
+Two clock-to-output arcs, ``rpt_data[29]`` and ``ring_out``, have new
+table sizes. The whole list, at all three corners, is written to
+``build/mtd_top/views/compare_views.txt``.
+
 9 Timing budgets
 ================
 

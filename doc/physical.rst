@@ -2660,3 +2660,87 @@ them.
   registers sharing one clock leaf, which held in a trial layout of
   the top and which no check enforces (design review, section 2.15,
   AE6).
+
+17 End-of-CPI report repair
+===========================
+
+The repair of the report merge (specification, sections 3.2, 3.5 and
+4.4) changes the top's RTL in both grades and leaves the partition's
+unchanged. Both tops are laid out again from their new netlists with
+the steps of sections 15 and 16 and the changes below, and both
+partitions rebuild as before (run record ``cpi_report_repair``).
+
+17.1 New nets
+-------------
+
+Two nets run the length of the spine, about 6.5 mm: ``report_taken``
+from the output register to the timing unit and ``skip_flag`` back.
+Each starts and ends at a register, so each has a whole core cycle.
+From segment stage k to merge stage k only ``cpi_end`` and
+``cpi_lost`` cross, because the flags of the open CPI are kept in the
+segment stage. Those nets pass the partition's ``clk`` pin between
+its ``seg_*`` and ``rpt_data`` pin groups, which is the fullest gcell
+of the fast top's global route, and four nets there overflowed it by
+3 to 4 Metal3 tracks.
+
+17.2 Fast top
+-------------
+
+Three steps of the fast top change.
+
+* The pin plan is applied right after place_pins, ahead of the clock
+  muxes and the test mode feed, which stand by their pins (section
+  16.9). A netlist whose place_pins puts ``clk`` elsewhere then leaves
+  no mux away from its pin.
+* A launch delay cell ahead of an event leaf (section 6.2) also
+  delays the port registers on that leaf, which the step before it
+  balanced. A cell that takes a port register more than 0.40 ns after
+  clk's mean comes out again, since three such cells had put an input
+  register 0.695 ns after the mean at sign-off, against 0.5 ns. The
+  rule leaves the base's layout unchanged.
+* The ring status registers move down the ring delay chain (section
+  6.4) until the global-route estimate of the ring's functional port
+  skew is within 0.90 ns, against 1.10 ns in the base. The fast
+  grade's estimate read 0.989 ns where sign-off read 1.256 ns against
+  1.2 ns, while the base's read 0.935 ns where sign-off read 0.874 ns.
+
+At placement seed 1 the global route overflows by 2 Metal3 tracks in
+the gcell at partition 1's ``clk`` pin (102% of what detailed routing
+can fill), and seeds 2 and 3 route without overflow (83% and 85%).
+The fast top is built at seed 3, which leaves 127,861 um of scan hop
+wire against 131,105 um at seed 2.
+
+17.3 Results
+------------
+
+The results of both tops are listed below against release 3.0 and the
+fast grade's first pass, from runs ``rel31``, ``rel31t``, ``fast2``
+and ``fast2t`` (run record ``cpi_report_repair``) and their own
+checks. The fast top's second pass is built at seed 3, the others at
+seed 1.
+
+.. table:: Tops before and after the repair
+
+   ====================================== ============= ============= ============= =============
+   Quantity                               Base 3.0      Base 3.1      Fast, first   Fast, second
+   ====================================== ============= ============= ============= =============
+   Synthesized cells, top                 11,888        12,208        11,867        12,191
+   Instances other than spares            99,807        100,332       114,519       not counted
+   Hold-repair cells, top                 1,155         1,208         1,941         not counted
+   Setup, func slow (ns)                  +3.525        +3.380        +1.143        +1.652
+   Hold, fast (ns)                        +0.047        +0.049        +0.042        +0.056
+   Port skew clk, ring_clk, scan_clk (ns) 0.322, 1.134, 0.331, 0.874, 0.490, 1.084, 0.363, 1.050,
+                                          1.139         1.075         0.867         1.303
+   Clock slew (ps)                        66.4          127.1         169.9         103.95
+   Scan hop wire (um)                     131,091       131,112       136,598       136,637
+   Delay cells on top hops                4             6             177           26
+   Global route, seeds 1, 2, 3            0, 0, 0       0, 0, 1       0, 0, 0       2, 0, 0
+   Power, peak window (mW)                40.297        40.679        45.85         46.08
+   ====================================== ============= ============= ============= =============
+
+The top's synthesis gives 320 more cells in the base (the owed count,
+the lost counters and the segment stages' flags), which with the repair
+cells takes the chip 332 instances over the requirements' 100,000. At
+seed 3 the base top's global route now leaves one track of overflow
+(95%) beside partition 1's pins, where seeds 1 and 2 route without
+overflow. Both are listed in signoff/pending.

@@ -15,6 +15,8 @@ and figures. The releases are listed below.
    ========= ======================== ==================================================================
    Release   Commit                   Change
    ========= ======================== ==================================================================
+   3.1       ``44cd7d2``              End-of-CPI reports: CPIs skipped past 255 owed reports, lost flag
+                                      after a partition reset; new top layout, partition of 2.0
    3.0       ``9024bd8``              New top layout with release 2.1's change in the RTL, hold repair
                                       removed at its clock cause, scan order split along the spine,
                                       global route at three placement seeds
@@ -29,13 +31,42 @@ and figures. The releases are listed below.
    1.0       ``9ea808a``              First release
    ========= ======================== ==================================================================
 
-The status, targets and results of release 3.0 are given in the
+The status, targets and results of release 3.1 are given in the
 README. Those of the earlier releases follow.
 
 2 Earlier releases
 ==================
 
-2.1 Release 2.1
+2.1 Release 3.0
+---------------
+
+Release 3.0 is commit ``9024bd8``. It lays the top out again over
+release 2.0's partition, which rebuilds unchanged. Release 2.1's
+metal-only change is folded into the RTL, where rtl/mtd_ring.v carries
+the deferred load request of the specification, section 3.7.2
+(section 4.4). The new top removes the holding-to-shadow crossing's
+hold repair at its clock cause, orders its scan chains by arrival
+slices along the spine and routes globally without overflow at three
+placement seeds (physical design, section 15).
+
+One ``make signoff SIGNOFF_FLAGS=--record``, from a clean checkout with
+an empty build folder, ran every check and own check of both levels in
+9,739 s (runs/release_3_0.rst). The partition was signed off (SIGNOFF
+PASS, 28 checks). The top gave SIGNOFF OPEN on the mutant bar alone,
+24 of 30 against 26, with 29 checks passed, ten planted faults caught
+and DRC and LVS clean, so the top was not signed off. The run ended
+with exit status 2 on the top's scan hop check: 131,091 um against
+130,000 um, with a delay cell on each of 4 hops. The top's hold-repair
+cells were 1,155 against 1,030, half of the 2,061 of the release 2.0
+run (``298adec``), and its placed instances other than spares 99,807
+against 100,000.
+
+A host stall over more than 255 CPIs put the merge stages out of step
+with the partitions' markers until a core reset, and a CPI cut by a
+power fall could give an end-of-CPI report with azimuth 0 and lost at
+0 (section 4.5). Both hold for every release up to 3.0.
+
+2.2 Release 2.1
 ---------------
 
 Release 2.1 is commit ``a5b9105``. It mends a refusal of the
@@ -110,7 +141,7 @@ reading of an open output, and the changed top's own checks run as
 separate targets) and change documents, run records and
 runs/signoff.csv.
 
-2.2 Release 2.0
+2.3 Release 2.0
 ---------------
 
 Release 2.0 is commit ``298adec``. It is a new base layout of both
@@ -249,7 +280,7 @@ so those figures are estimates. The idle check takes each partition at
 its leakage in a blanked sector, since its root clock gate stays
 closed there, and at its own workload's power at full load.
 
-2.3 Instances against the estimate
+2.4 Instances against the estimate
 ----------------------------------
 
 The requirements estimate about 79,000 placed instances with 20 SRAM
@@ -294,7 +325,7 @@ each partition stays above its estimate by 3,268 instances and the
 top by 8,631, mostly the buffer trees, the clock trees and, at the
 top, the test-mode hold repair.
 
-2.4 Weaknesses of releases 2.0 and 2.1
+2.5 Weaknesses of releases 2.0 and 2.1
 --------------------------------------
 
 The points below were known in releases 2.0 and 2.1 and not mended
@@ -364,7 +395,7 @@ there. Those that still hold are also listed in the README.
   request (interface 5.3; design review 2.11, E1). Release 2.1 defers
   such a request instead.
 
-2.5 Releases 1.3 and older
+2.6 Releases 1.3 and older
 --------------------------
 
 Releases 1.3 (commit ``dbcb0a0``), 1.2 (``c0b1e3a``), 1.1
@@ -438,6 +469,10 @@ Release 3.0 lays the top out again over release 2.0's partition
 (physical design, section 15), so the top's views are new and the
 partition's are those of release 2.0.
 
+Release 3.1 lays the top out again, from the repaired RTL, over the
+same partition (physical design, section 17), so the top's views are
+new once more (integration notes, section 8.4).
+
 4.3 Scan
 --------
 
@@ -445,6 +480,9 @@ The top's chains hold 5,692 flops from release 2.0 (5,688 before),
 since the four registers of the sticky-error clear are on them, and
 lockup latches that add no shift cycle. The chain lengths are 711 to
 712 (711 before).
+
+In release 3.1 the top's own chains hold 5,752 flops, 719 a chain,
+with the registers of the end-of-CPI report repair.
 
 4.4 Load request after a completion
 -----------------------------------
@@ -473,3 +511,28 @@ listed in the integration notes, section 8.2.
 
 Release 3.0 behaves as release 2.1. Its RTL carries the deferred
 request (rtl/mtd_ring.v), where release 2.1 made it in metal alone.
+
+4.5 End-of-CPI reports
+----------------------
+
+Release 3.1 keeps the merge stages in step with the partitions after a
+host stall of any length, and flags the end-of-CPI reports whose
+markers a partition reset destroyed (interface, sections 4.2 and
+4.3). A host sees the following differences.
+
+* A CPI whose pulse 0 comes while 255 end-of-CPI reports are owed is
+  skipped, with every later CPI until none is owed, and the first
+  end-of-CPI report after them has bit 45 (``skipped``) at 1. Up to
+  release 3.0 the merge stages stopped counting ends of pulse 7 at 255
+  while the partitions went on queueing markers, so after such a stall
+  end-of-CPI reports were lost, later markers paired with the wrong
+  barriers, and every later detection was dropped until a core reset.
+* A partition reset after the partition had a CPI's pulse-0 header, or
+  while the CPI's marker waited in its merge stage, sets ``lost`` in
+  that CPI's end-of-CPI report. Up to release 3.0 such a report could
+  carry ``lost`` at 0 with azimuth 0.
+* Bit 45 was reserved and 0 up to release 3.0. A host that ignores it
+  reads every other field as before.
+
+A host that reads reports at least as fast as CPIs end, and whose
+partitions stay powered, sees the same reports on both releases.

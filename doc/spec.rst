@@ -568,7 +568,7 @@ below.
    ``u_segmentk.u_gate_settings``                 40   clk      Pulse-0 header given to partition k
    ``u_clampk.u_gate_isolation``                  180  clk      Activity: partition k clocked, or the isolation
                                                                 register changed, at one of the last three edges
-   ``u_mergek.u_gate_stage``                      79   clk      Activity: merge stage k busy (below)
+   ``u_mergek.u_gate_stage``                      87   clk      Activity: merge stage k busy (below)
    ``u_mergek.u_fifo.gen_entry[n].u_gate_entry``  48   clk      Report written into skid buffer entry n (below the stage gate)
    ``u_mergek.gen_west.u_west.u_gate_skid``       48   clk      Word accepted into the west link's skid register (below
                                                                 the stage gate)
