@@ -177,6 +177,40 @@ from the partition's floorplan trials (physical design, section
 tree on a scan hop that found no leaf for its latch. The last rows are
 the first full pass (run record ``fast_first_pass``).
 
+The runs of the end-of-CPI report repair are listed below, for RTL
+versions v1 to v4 of run record ``cpi_report_repair`` (section 2). The
+trials ran in the work tree, and rel31 and fast2 are the whole runs of
+both grades from commit ``44cd7d2``. Slacks of the trials are those of
+sign-off's timing groups where the row reached them, and the flow's
+own estimate otherwise.
+
+.. table:: Runs of the end-of-CPI report repair
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   cpi_report_repair v1 top                  GDS                  +3.68 est.   0 est.       +0.072   0          \-     514,782
+   cpi_report_repair v1 fast top             global route         \-           \-           \-       4          \-     \-
+   cpi_report_repair v2 fast top, seed 1     clock tree (stopped) \-           \-           \-       \-         \-     \-
+   cpi_report_repair v2 fast top, seed 2     global route         \-           \-           \-       0          \-     \-
+   cpi_report_repair v2 fast top, seed 3     GDS                  +1.704       0            +0.073   0          \-     \-
+   cpi_report_repair v3 fast top, seed 3     global route         \-           \-           \-       3          \-     \-
+   cpi_report_repair v4 fast top, seed 1     global route         \-           \-           \-       2          \-     \-
+   cpi_report_repair v4 fast top, seed 2     global route         \-           \-           \-       0          \-     \-
+   cpi_report_repair v4 fast top, seed 3     GDS                  +1.652       0            +0.056   0          \-     \-
+   cpi_report_repair v4 top                  GDS                  +3.380       0            +0.049   0          \-     \-
+   cpi_report_repair rel31 part              GDS                  +1.095       0            +0.050   0          0      555,963
+   cpi_report_repair rel31 top               GDS                  0.000        0            +0.049   0, 0, 1    0      517,670
+   cpi_report_repair fast2 part              GDS                  +0.282       0            +0.035   0          0      585,403
+   cpi_report_repair fast2 top               GDS                  0.000        0            +0.056   2, 0, 0    0      \-
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+
+The fast rows of v2 and v4 at seed 3 ran twice: their GDS rows are the
+runs after the mends of physical design, section 17.2. The slacks of
+the GDS trials are the functional mode's at the slow corner and the
+worst hold of sign-off's timing groups, whose shift and capture setup
+is 0.000 ns (latch borrow).
+
 2 Records
 =========
 
@@ -220,4 +254,5 @@ the first full pass (run record ``fast_first_pass``).
    ``release_3_0.rst``             Clean build and whole sign-off of release 3.0, new top layout
    ``fast_budgets.rst``            Release 3.0 timed at the fast grade's constraints, path classes
    ``fast_first_pass.rst``         First full pass of the fast grade, sign-off of both levels, freeze
+   ``cpi_report_repair.rst``       End-of-CPI report repairs: layout trials, whole runs of both grades
    =============================== ==============================================================

@@ -32,20 +32,20 @@ mtd_top-peak,bench_peak_from_ns,1.13789e+07
 mtd_top-peak,bench_peak_to_ns,1.21305e+07
 mtd_top-peak,bench_report_latency_cycles,918
 mtd_top-peak,bench_window_side,12
-mtd_top-peak,cell_area_um2,507988
+mtd_top-peak,cell_area_um2,517670
 mtd_top-peak,core_area_um2,1.19472e+06
 mtd_top-peak,die_area_um2,1.68751e+07
-mtd_top-peak,excepted_endpoints,25608
+mtd_top-peak,excepted_endpoints,25840
 mtd_top-peak,exceptions,18
-mtd_top-peak,hold_slack_ns,0.046933
+mtd_top-peak,hold_slack_ns,0.048598
 mtd_top-peak,max_delays_ns,15.847
 mtd_top-peak,period_ns,11.347
-mtd_top-peak,power_mw,40.2975
+mtd_top-peak,power_mw,40.6787
 mtd_top-peak,report_latency_margin,-102
-mtd_top-peak,setup_slack_ns,0.124162
-mtd_top-peak,synth_cells,11888
-mtd_top-peak,timed_endpoints,70813
-mtd_top-peak,wire_length_um,2.42338e+06
+mtd_top-peak,setup_slack_ns,0
+mtd_top-peak,synth_cells,12208
+mtd_top-peak,timed_endpoints,71521
+mtd_top-peak,wire_length_um,2.46588e+06
 mtd_top_eco-peak,bench_cell_cycles,68
 mtd_top_eco-peak,bench_idle_from_ns,1.21722e+07
 mtd_top_eco-peak,bench_idle_to_ns,1.27974e+07
