@@ -2647,9 +2647,9 @@ them.
 16.14 Open points
 -----------------
 
-* The top's clock slew on the lockup latches' ring-clock net, its
-  mutant bar, its scan hop wire and the delay cells on hops at both
-  levels are open, in signoff/pending with their figures.
+* The top's mutant bar, its scan hop wire and the delay cells on hops
+  at both levels are open, in signoff/pending with their figures. The
+  clock slew of the first pass passes in the second (section 17.3).
 * The chip places 114,519 instances other than spares, against
   100,000.
 * The low map band's floor holds the global route at zero overflow at
