@@ -158,7 +158,7 @@ detections for the CPI.
    ======= ============ =======================================================================
    47      kind         1
    46      lost         1 when a merged end marker came from beyond a partition's kept azimuths,
-                        or a partition reset destroyed a marker of the CPI
+                        or a partition reset met the CPI's report in the merge chain (below)
    45      skipped      1 on the first end-of-CPI report after skipped CPIs (section 4.3)
    44      reserved     0
    43:40   partitions   Bit k set when partition k was live and its end marker was merged
@@ -174,9 +174,10 @@ stopped report port (specification, section 4.4). A marker beyond them
 is sent with ``lost`` at 1 and azimuth 0, and the end-of-CPI report
 then carries ``lost`` at 1 and the OR of the kept azimuths of the other
 merged markers. A partition reset (section 9) sets ``lost`` in the
-end-of-CPI report of every CPI whose end of pulse 7 the partition had
-received and whose end marker had not yet passed its merge stage, and
-of the open CPI when the partition had received its pulse-0 header.
+end-of-CPI report of every CPI whose end of pulse 7 had reached the
+partition's segment stage and whose report had not yet passed its merge
+stage, also one that ended while the partition was off, and of the open
+CPI when the partition had received its pulse-0 header.
 The azimuth is then the OR of the markers merged from other partitions
 and from the partition's next life, which takes no part in the CPI and
 gives 0. An end-of-CPI report with ``lost`` at 0 always carries the
@@ -609,9 +610,9 @@ and delay lines (about 2,100 cycles) and take part from the first CPI
 whose pulse 0 arrives after that.
 
 While the domain is off the top keeps working, and end-of-CPI reports
-carry partition mask 0. The end-of-CPI reports of CPIs whose markers
-the power-down destroyed carry ``lost`` at 1 (section 4.2). Reports in flight from a partition when the
-clamps close are dropped whole. In ``test_mode`` the clamps are open,
+carry partition mask 0. A power-down sets ``lost`` in the end-of-CPI
+reports that section 4.2 gives. Reports in flight from a partition
+when the clamps close are dropped whole. In ``test_mode`` the clamps are open,
 the partition reset is released and partition inputs are not forced.
 
 10 Fast grade

@@ -528,7 +528,7 @@ markers a partition reset destroyed (interface, sections 4.2 and
   end-of-CPI reports were lost, later markers paired with the wrong
   barriers, and every later detection was dropped until a core reset.
 * A partition reset after the partition had a CPI's pulse-0 header, or
-  while the CPI's marker waited in its merge stage, sets ``lost`` in
+  while the CPI's report waited in its merge stage, sets ``lost`` in
   that CPI's end-of-CPI report. Up to release 3.0 such a report could
   carry ``lost`` at 0 with azimuth 0.
 * Bit 45 was reserved and 0 up to release 3.0. A host that ignores it
