@@ -199,10 +199,11 @@ merge chain and two in the port registers (specification, section
 CPI whose pulse 0 comes while 255 are owed is skipped (section 3.2),
 and so is every later CPI until the last owed report has left the
 merge chain for the port registers. A skipped CPI gives no report at
-all. The first end-of-CPI report after
-a run of skipped CPIs has ``skipped`` at 1. ``sequence`` counts only
-reports sent, and the azimuths of the reports around the run show
-which CPIs it held.
+all. The run ends there, and the first end-of-CPI report that leaves
+the merge chain after that has ``skipped`` at 1, also when a later run
+has begun by then, so each run flags exactly one report. ``sequence``
+counts only reports sent, and the azimuths of the reports around the
+run show which CPIs it held.
 
 5 Configuration ring
 ====================

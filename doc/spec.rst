@@ -259,8 +259,11 @@ takes its marker from stage 3. The output register reports each take
 one cycle later. A CPI whose pulse 0 comes while 255 reports are owed
 is skipped and handled as a blanked CPI. Every later CPI is skipped
 too until no report is owed, so the skipped CPIs form one run and the
-first marker that the output register takes after the run belongs to
-a later CPI. That end-of-CPI report has its skipped flag set.
+first marker that the output register takes after the run ends belongs
+to a later CPI. That end-of-CPI report has its skipped flag set, also
+when a later run has begun before the take. The timing unit arms
+``skip_flag`` when a run ends and clears it on the next take, apart
+from ``skipping``, which marks the run in progress.
 ``outstanding`` therefore never exceeds 255, and no partition holds
 more markers than it counts (section 4.4). Markers and barriers stay
 in step after a host stall of any length. 255 owed reports take a

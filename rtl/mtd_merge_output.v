@@ -44,7 +44,7 @@ module mtd_merge_output (
     wire accept    = in_valid & in_ready;
     wire is_marker = in_data[47];
 
-    // skip_flag falls three cycles after the take, and another report can
+    // skip_flag falls two cycles after the take, and another report can
     // follow in the next cycle, so the flag goes on the first take alone.
     wire skip_mark = skip_flag & ~skip_used;
 

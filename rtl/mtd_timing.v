@@ -77,7 +77,6 @@ module mtd_timing #(
     // end-of-CPI reports owed
     reg  [7:0] reports_waiting;
     reg        skipping;
-    reg        skip_owed;
 
     // cell counting and void cells
     reg  [9:0] cell_count;
@@ -156,12 +155,17 @@ module mtd_timing #(
     // Each unblanked CPI that ends its pulse 7 owes one end-of-CPI report
     // until the output register takes it. A CPI that would start with 255
     // owed is skipped, and CPIs stay skipped until none is owed. The merge
-    // counters then never pass 255, and the first report that the output
-    // register takes after the run carries skip_flag.
+    // counters then never pass 255.
+    //
+    // skipping marks the run of skipped CPIs in progress. skip_flag is
+    // armed when a run ends and falls with the next report that the output
+    // register takes, so that report carries the flag whether or not a
+    // later run is in progress by then.
     wire       report_owed  = (close_end | abort_end) & (pulse_number == 3'd7);
     wire [8:0] owed_after   = {1'b0, reports_waiting} + {8'd0, report_owed};
     wire       skip_now     = skipping | (owed_after >= REPORTS_MAX);
     wire [8:0] waiting_next = owed_after - {8'd0, report_taken};
+    wire       run_end      = skipping & ~cpi_start & (reports_waiting == 8'd0);
 
     // ------------------------------------------------------------
     // Event selection
@@ -257,21 +261,19 @@ module mtd_timing #(
         if (!rst_n) begin
             reports_waiting <= 8'd0;
             skipping        <= 1'b0;
-            skip_owed       <= 1'b0;
             skip_flag       <= 1'b0;
         end else begin
             reports_waiting <= waiting_next[7:0];
             if (cpi_start & skip_now) begin
                 skipping <= 1'b1;
-            end else if (reports_waiting == 8'd0) begin
+            end else if (run_end) begin
                 skipping <= 1'b0;
             end
-            if (cpi_start & skip_now) begin
-                skip_owed <= 1'b1;
-            end else if (report_taken & ~skipping) begin
-                skip_owed <= 1'b0;
+            if (run_end) begin
+                skip_flag <= 1'b1;
+            end else if (report_taken) begin
+                skip_flag <= 1'b0;
             end
-            skip_flag <= skip_owed & ~skipping;
         end
     end
 
