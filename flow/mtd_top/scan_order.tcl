@@ -455,6 +455,13 @@ proc order_hop_limit {launch capture} {
   expr {[string match */0 $group] ? $group_tolerance : 0.0}
 }
 
+# A hop that the latch plan below passes without a latch.
+proc plan_hop_free {launch capture} {
+  global arrival_of rank_of
+  expr {[dict get $arrival_of $capture] - [dict get $arrival_of $launch] <= [order_hop_limit $launch $capture]
+        && [dict get $rank_of $launch] == [dict get $rank_of $capture] && ![order_feeds $launch $capture]}
+}
+
 proc order_hop_free {launch capture} {
   global arrival_of
   expr {[order_domain $launch] == [order_domain $capture]
@@ -856,8 +863,44 @@ foreach members $chains {
         incr first -1
       }
       if {$first == $index - 1} {
-        puts "FLOW-SCAN: no lockup latch may follow the synchronizer stage [$launch getName]"
-        incr latch_misses
+        # The stage already leads its group's run, so it moves to the
+        # place in its chain, not the last, where the hop out of it takes
+        # no latch, at the least added wire.
+        set rest [lreplace $members $first $first]
+        set best ""
+        for {set place 1} {$place < [llength $rest]} {incr place} {
+          set a [lindex $rest [expr {$place - 1}]]
+          set b [lindex $rest $place]
+          if {![plan_hop_free $launch $b]} {
+            continue
+          }
+          set added [expr {[order_distance $a $launch] + [order_distance $launch $b] - [order_distance $a $b]}]
+          if {[regexp $order_avoid_last [$a getName]] || ![plan_hop_free $a $launch]} {
+            set added [expr {$added + 1e9}]
+          }
+          if {$best eq "" || $added < [lindex $best 0]} {
+            set best [list $added $place]
+          }
+        }
+        if {$best eq ""} {
+          puts "FLOW-SCAN: no lockup latch may follow the synchronizer stage [$launch getName]"
+          incr latch_misses
+          continue
+        }
+        set place [lindex $best 1]
+        puts [format "FLOW-SCAN: synchronizer stage %s moved in chain %d from %d to %d" [$launch getName] $chain $first $place]
+        set members [linsert $rest $place $launch]
+        set restart [expr {max(1, min($place, $first))}]
+        set kept {}
+        foreach item $plan {
+          if {[lindex $item 0] >= $restart} {
+            dict incr leaf_loads [lindex $item 1] -1
+          } else {
+            lappend kept $item
+          }
+        }
+        set plan $kept
+        set index [expr {$restart - 1}]
         continue
       }
       set members [linsert [lreplace $members [expr {$index - 1}] [expr {$index - 1}]] $first $launch]
