@@ -83,7 +83,12 @@ puts "FLOW-PLACE: $strap_blockages soft blockages beside the VSS straps"
 set density [expr {min(0.90, [std_cell_area] / [row_area] + $density_headroom)}]
 # The seed is a setting, so that the global route's margin can be shown
 # at more than one placement (physical design, section 8.1).
-global_placement -timing_driven -density $density -random_seed [flow_setting FLOW_PLACE_SEED 1]
+# The buffers of the placer's own repair passes are not kept. They
+# served about five loads each on the scan_en and reset nets, and left
+# some 600 more instances at the global route than repair_design builds
+# on the placed cells.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density \
+  -random_seed [flow_setting FLOW_PLACE_SEED 1]
 
 # ------------------------------------------------------------
 # Scan stitching
@@ -112,11 +117,102 @@ hold_port_buffers
 detailed_placement
 
 # ------------------------------------------------------------
+# Wide nets
+# ------------------------------------------------------------
+
+# scan_en and the resets reach thousands of pins along the 6.6 mm spine.
+# repair_design buffered them as chains of repeaters with taps, four to
+# six loads a buffer and up to 17 deep, so they get trees of their own.
+# The loads are split by place into groups of eight, the library's
+# fanout limit, with a buffer at each group's centre, and the buffers
+# are grouped again until eight or fewer remain. Nets into clock pins
+# and partitions keep their own trees.
+set wide_loads  64
+set tree_fanout 8
+set leaf_cell   sg13g2_buf_2
+set trunk_cell  sg13g2_buf_4
+
+# Items are {x y pin}; each group of the result holds at most fanout
+# items, and all but a few hold exactly fanout.
+proc split_by_place {items fanout} {
+  set count [llength $items]
+  if {$count <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set split  [expr {(($count + $fanout - 1) / $fanout / 2) * $fanout}]
+  concat [split_by_place [lrange $sorted 0 [expr {$split - 1}]] $fanout] \
+    [split_by_place [lrange $sorted $split end] $fanout]
+}
+
+proc wide_net_tree {net tag} {
+  global tree_fanout leaf_cell trunk_cell units
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend items [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] \
+      [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  set level 0
+  set added 0
+  while {[llength $items] > $tree_fanout} {
+    set cell [expr {$level == 0 ? $leaf_cell : $trunk_cell}]
+    set next {}
+    foreach group [split_by_place $items $tree_fanout] {
+      set x 0.0
+      set y 0.0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 0] / [llength $group]}]
+        set y [expr {$y + [lindex $item 1] / [llength $group]}]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group {lindex $item 2}] \
+        -location [list $x $y] -buffer_name ${tag}_tree -net_name ${tag}_tree]
+      lappend next [list $x $y [get_pins "[get_full_name $buffer]/A"]]
+      incr added
+    }
+    set items $next
+    incr level
+  }
+  puts [format "FLOW-TREE: %s, %d buffers on %d levels" [$net getName] $added $level]
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $wide_loads || [$net isSpecial]} {
+    continue
+  }
+  set clocked 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(CLK|GATE|GATE_N)$} [[$iterm getMTerm] getName]]} {
+      set clocked 1
+      break
+    }
+  }
+  if {!$clocked} {
+    lappend wide_nets $net
+  }
+}
+set index 0
+foreach net $wide_nets {
+  wide_net_tree $net wide$index
+  incr index
+}
+detailed_placement
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
-# scan_en fans out to every flop; repair_design builds its buffer
-# tree against the library's fanout and slew limits.
 estimate_parasitics -placement
 repair_design
 
