@@ -15,9 +15,7 @@ set spine_min          257.7
 set north_margin       72.0
 set core_margin_x      4.80
 set core_margin_y      11.34
-if {![info exists block_halo]} {
-  set block_halo       4.0
-}
+set block_halo         12.0
 set site_width         0.48
 set row_height         3.78
 set utilization_target 0.55
@@ -109,6 +107,11 @@ check_macros $partitions
 
 # Rows stay in the spine alone, above the strip left free for the
 # TopMetal1 supply bars, so every rail crosses the straps of its net.
+# The partitions' pins spread along their south edges, and with rows up
+# to 4 um below them the global route overflowed by 1 to 4 Metal2 and
+# Metal3 tracks in the gcells where the pin wires turn. Rows stop
+# block_halo below the partitions, which leaves those gcells to the
+# wires.
 set row_low  [expr {round(($core_margin_y + $bar_zone) * $units)}]
 set row_high [expr {round(($part_y - $block_halo) * $units)}]
 foreach row [$block getRows] {
