@@ -44,9 +44,13 @@ set status_buffer    sg13g2_buf_4
 # test modes. The global-route estimate read it 0.27 ns above sign-off
 # in two trials (1.306 against 1.032 ns, 1.436 against 1.168 ns).
 set port_skew_cap    1.55
-if {![info exists ring_skew_cap]} {
-  set ring_skew_cap 1.10
-}
+
+# The ring's functional port skew is held to ring_skew_cap on the
+# estimate, against 1.2 ns at sign-off. The estimate has read both
+# above and below sign-off: 0.935 against 0.874 ns, 0.989 against
+# 1.256 ns, and 1.092 against 1.300 ns with the status registers behind
+# no delay cell.
+set ring_skew_cap    0.90
 set untimed_ports    {^(test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)$}
 set func_untimed     {^(scan_|test_mode|rst_n|ring_rst_n|pwr_mtd_ok|clk|ring_clk|scan_clk)}
 
