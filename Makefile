@@ -24,10 +24,9 @@ GRADE_SUFFIX := _fast
 TOP_DESIGN   := designs/mtd_top_fast.json
 CONSTRAINTS  := constraints/fast
 BUILD        := build/fast
-# On the netlist of the end-of-CPI report repairs, seed 1 overflows the
-# top's global route by 2 Metal3 tracks at partition 1's pin mouth, and
-# seeds 2 and 3 route without overflow. Seed 3 leaves less scan hop wire
-# (127,861 um against 131,105 um at seed 2, with 130,000 um allowed).
+# The top's global route leaves 1 track of overflow at seed 2, and 99%
+# and 93% of the tracks in the fullest gcell at seeds 1 and 3. The grade
+# is built at seed 3, the one with the most margin.
 TOP_PLACE_SEED ?= 3
 TOP_SEEDS      ?= 1 2
 else
