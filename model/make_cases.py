@@ -79,6 +79,12 @@ READY_RANDOM = 2
 READY_LOW    = 3
 READY_BURSTS = 4
 READY_SPARSE = 5
+READY_TAKE   = 6
+
+# The bench fails a take of end-of-CPI reports that lasts longer than
+# TAKE_CYCLES cycles plus TAKE_PER_END for each report.
+TAKE_CYCLES  = 2000
+TAKE_PER_END = 64
 
 # Record types
 RECORD_EXACT     = 0
@@ -427,6 +433,33 @@ class TopCase:
             for k in range(PARTITIONS):
                 waiting.marker(k, azimuth if took_part else 0)
             self.stopped = [waiting] if tail <= W + 1 else [waiting, StoppedPort()]
+
+    def ready_take(self, count):
+        """rpt_ready at 1 until the host has taken count end-of-CPI reports, then at 0 again."""
+        if not self.ready_low or not self.stopped:
+            raise ValueError("%s: a take needs the stopped-port model" % self.name)
+        limit = TAKE_CYCLES + TAKE_PER_END * count
+        self.commands.append(field(OP_READY, 56, 8) | field(READY_TAKE, 0, 8) | field(count, 8, 16)
+                             | field(limit, 24, 32))
+        self.estimate_ns += limit * CLOCK_NS
+
+        # Ends not among the stalled records were released before the stop
+        # and leave first.
+        outcomes = set()
+        for port in self.stopped:
+            earlier = port.ends - len(self.stalled)
+            if earlier < 0:
+                raise ValueError("%s: %d ends behind the stopped port, %d records" % (self.name, port.ends,
+                                                                                      len(self.stalled)))
+            port.take(count)
+            outcomes.add((max(count - earlier, 0), port.owed()))
+        if len(outcomes) != 1:
+            raise ValueError("%s: the take depends on a marker in flight as the port stops" % self.name)
+        stalled_taken, owed = outcomes.pop()
+        self.stalled = self.stalled[stalled_taken:]
+        self.stall_ends = max(self.stall_ends - count, 0)
+        if owed == 0:
+            self.skipping = False
 
     def drain(self):
         self.commands.append(field(OP_DRAIN, 56, 8))
@@ -1426,7 +1459,7 @@ def top_long_stall():
 
 
 def stall_skip_trials(case):
-    """Two host stalls over 300 CPIs of bare pulse starts, each past 255 owed reports."""
+    """Host stalls over runs of bare pulse starts, each past 255 owed reports."""
     case.set_scene(STRONG)
     empty = settings(range_first=1, range_last=0)
     case.ring_write(empty)
@@ -1496,9 +1529,67 @@ def stall_skip_trials(case):
     if flags != [1, 0, 0]:
         raise ValueError("stall_skip: skipped flags %s after the second run" % flags)
 
+    # The host takes all but the two reports in the port, so a third run
+    # ends with none owed. The first CPI after it then waits behind the
+    # full port while a fourth run starts, and its report must still
+    # carry the flag.
+    case.core_reset(both=True)
+    case.wait(20)
+    case.ring_write(empty)
+    case.ring_load()
+    case.wait_ready()
+    case.ready_mode(READY_LOW)
+    start = len(case.records)
+    count = 270
+    case.bare_cpis(0x304, count)
+    headers = record_headers(case, start)
+    if len(headers) != REPORTS_MAX + 2 or not case.skipping:
+        raise ValueError("stall_skip: %d end-of-CPI reports of %d CPIs" % (len(headers), count))
+    if (headers[-1] >> 28) & 0xFFF != 0x304 + 8 * (len(headers) - 1):
+        raise ValueError("stall_skip: the reports are not those of the first CPIs")
+
+    case.wait(500)
+    case.ready_take(REPORTS_MAX)
+    port = case.stopped[0]
+    if case.skipping or port.owed() or [word[0] for word in port.east[-1]] != ["marker", "marker"]:
+        raise ValueError("stall_skip: the take does not leave two reports in the port and none owed")
+
+    # the fourth run, its azimuths wrapping past 0xFFF without meeting 0
+    case.wait(600)
+    second = len(case.records)
+    case.bare_cpis(0xB74, count)
+    if len(record_headers(case, second)) != REPORTS_MAX or not case.skipping:
+        raise ValueError("stall_skip: %d end-of-CPI reports in the fourth run"
+                         % len(record_headers(case, second)))
+    case.wait(500)
+    case.ready_mode(READY_ALWAYS)
+    case.drain()
+    case.ring_write(short(2, 22, cfar_floor=0, cfar_scale=4))
+    case.ring_load()
+    last = len(case.records)
+    case.cpi(0x408, 8)
+    if not case.records[last] & 0xFFFF:
+        raise ValueError("stall_skip: no detections in the CPI after the fourth run")
+    flags = [header >> SKIPPED_BIT & 1 for header in record_headers(case, start)]
+    if flags != [0] * (REPORTS_MAX + 2) + [1] + [0] * (REPORTS_MAX - 1) + [1]:
+        raise ValueError("stall_skip: skipped flags at %s after the fourth run"
+                         % [n for n, flag in enumerate(flags) if flag])
+    case.ring_read(ready=0xF, dropped=True)
+
+
+def record_headers(case, start):
+    """Headers of the CPI records written since index start."""
+    headers = []
+    index = start
+    while index < len(case.records):
+        headers.append(case.records[index])
+        index += 1 + (case.records[index] & 0xFFFF)
+    return headers
+
 
 def top_stall_skip():
-    case = TopCase("stall_skip", "host stall over 300 CPIs of bare pulse starts, CPIs skipped past 255 owed reports")
+    case = TopCase("stall_skip", "host stalls over runs of bare pulse starts, CPIs skipped past 255 owed reports, "
+                   "and a run that ends with two reports in the port")
     stall_skip_trials(case)
     case.finish()
 

@@ -493,6 +493,23 @@ class StoppedPort:
         self.settle()
         return destroyed
 
+    def take(self, count):
+        """The host takes count end-of-CPI reports and the words ahead of them, then stops again."""
+        if count > self.ends:
+            raise ValueError("%d end-of-CPI reports taken, %d waiting" % (count, self.ends))
+        words = []
+        taken = 0
+        while taken < count:
+            self.settle()
+            if not self.east[-1]:
+                raise ValueError("the port runs dry after %d of %d end-of-CPI reports" % (taken, count))
+            words.append(self.east[-1].pop(0))
+            if words[-1][0] == "marker":
+                taken += 1
+        self.ends -= count
+        self.settle()
+        return words
+
     def drain(self):
         """Words in the order the port gives them once rpt_ready returns."""
         words = []

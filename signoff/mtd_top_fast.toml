@@ -185,9 +185,10 @@ patch = "tests/cases/faults/ring_holding_not_deferred.patch"
 fails = "bench"
 
 # faults of the end-of-CPI report repairs
-# A stall over more than 255 CPIs runs only in the extra bench's
-# stall_skip, and power-downs inside a CPI in power_cycle, power_glitch
-# and power_mid_cpi. The bench must catch each of these.
+# Stalls over more than 255 CPIs run in stall_skip and again in
+# power_cycle, the sign-off bench's run of them, and power-downs inside
+# a CPI in power_cycle, power_glitch and power_mid_cpi. The bench must
+# catch each of these.
 [[fault]]
 patch = "tests/cases/faults/report_skip_removed.patch"
 fails = "bench"
@@ -198,6 +199,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/report_skip_flag_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/report_skip_flag_held.patch"
 fails = "bench"
 
 [[fault]]
