@@ -59,6 +59,7 @@ NAME_RULES = [
     (r"^part\d+_input_buffer_\d+$", "interface", "partition input"),
     (r"^scan_lockup_\d+$", "scan", "lockup latch"),
     (r"^test_mode_feed_\d+$", "interface", "test_mode feed"),
+    (r"^wide\d+_tree\d+$", "fanout/slew/cap", "tree by place"),
     (r"^fanout\d+$", "fanout/slew/cap", "fanout"),
     (r"^load_slew\d+$", "fanout/slew/cap", "slew"),
     (r"^max_cap\d+$", "fanout/slew/cap", "capacitance"),
