@@ -286,14 +286,14 @@ stripe pitch, which keeps one strap pattern over all four (section
 
 Top cells are placed in the spine alone. Its rows start above a
 58 um strip at the foot of the spine that holds the TopMetal1 supply
-bars, and end 4 um below the partitions. The spine height is the
+bars, and end 12 um below the partitions (section 18.2). The spine height is the
 larger of a floor of 257.7 um and the rows that the top's expected area
 needs at 55% plus the margin, the bar strip and the halo. The top's
 cells (338,208 um2 synthesized, 441,121 um2 expected) need 122 um of
 rows, which with the margin, the strip and the halo come to 195 um, so
 the floor sets the spine at 260.82 um after snapping to rows. It holds
-48 rows, from y = 71.82 to 253.26 um, and the expected utilization of
-the rows is 36.9%.
+46 rows, from y = 71.82 to 245.70 um, and the expected utilization of
+the rows is 39.1% (release 3.2's netlist).
 
 The floor is set by the horizontal routing demand along the spine,
 not by cell area. Every signal between the ports, the spine logic and
@@ -579,8 +579,10 @@ follow the flop counts. The scan steps run in the order below.
 6. At the top, flops clocked through ``u_clk_mux`` come ahead of those
    clocked through ``u_ring_clk_mux`` (section 6.4), and step 8 keeps
    this order.
-7. repair_design builds the ``scan_en`` buffer tree against the
-   library's fanout limit of 8.
+7. At the top the placement step builds the ``scan_en`` buffer tree
+   by place, with eight loads a buffer, the library's fanout limit
+   (section 18.1). In the partition repair_design builds it against
+   the same limit.
 8. At the top, once the clock trees stand, ``scan_order.tcl`` rebuilds
    each chain. Core flops still come before ring flops, and the ring
    status registers end the ring's part, because the shift stage taps
@@ -1026,7 +1028,9 @@ Both levels run timing-driven global placement, buffers on the ports,
 repair_design (and setup repair where a miss remains), detailed
 placement with improvement, and a last repair_design on the final
 places. At the top the partition slice bands (section 3.4) are made
-before global placement. Every port that switches meets a buffer
+before global placement, the placer keeps none of its own repair
+buffers, and the nets of more than 64 loads that reach no clock pin get
+trees by place ahead of repair_design (section 18.1). Every port that switches meets a buffer
 first, as sign-off requires. buffer_ports leaves out the ports that
 case analysis holds still in the functional mode (``scan_out`` and
 ``ring_load`` at the top), so these get a buffer of their own, held
@@ -2526,13 +2530,14 @@ of lead on three map macros in this run).
 The top keeps the base's floorplan rules over the fast partition's
 abstract: four partitions in a row above the south spine, 20 um
 channels, the spine floor of 257.7 um and a north margin of 72 um. The
-fast top's step sets one rule of its own. Its rows stop 12 um below
-the partitions, where the base's stop 4 um below. The fast partition's
-pins spread over its whole south edge (section 16.9), and with rows up
-to 4 um below them the global route overflowed by 4 Metal3 tracks at
+fast top's rows were the first to stop 12 um below the partitions,
+where the base's then stopped 4 um below. The fast partition's pins
+spread over its whole south edge (section 16.9), and with rows up to
+4 um below them the global route overflowed by 4 Metal3 tracks at
 placement seed 1, in the gcells where the pin wires turn under the
 report and status pins of three partitions. With the rows 12 um lower
 the same seed routed without overflow, with its fullest area at 82%.
+Both grades now keep the 12 um (section 18.2).
 A lower fill of the clamp bands under the partitions was tried first
 and made it worse (1 and 10 tracks at seeds 1 and 2), because the
 bands then reached further down into the spine. The outline of the
@@ -2697,18 +2702,15 @@ Three steps of the fast top change.
   balanced. A cell that takes a port register more than 0.40 ns after
   clk's mean comes out again, since three such cells had put an input
   register 0.695 ns after the mean at sign-off, against 0.5 ns. The
-  rule leaves the base's layout unchanged.
+  rule holds in both grades.
 * The ring status registers move down the ring delay chain (section
   6.4) until the global-route estimate of the ring's functional port
-  skew is within 0.90 ns, against 1.10 ns in the base. The fast
-  grade's estimate read 0.989 ns where sign-off read 1.256 ns against
-  1.2 ns, while the base's read 0.935 ns where sign-off read 0.874 ns.
+  skew is within 0.90 ns. The fast grade's estimate read 0.989 ns
+  where sign-off read 1.256 ns against 1.2 ns. The base takes the same
+  cap (section 18.2).
 
-At placement seed 1 the global route overflows by 2 Metal3 tracks in
-the gcell at partition 1's ``clk`` pin (102% of what detailed routing
-can fill), and seeds 2 and 3 route without overflow (83% and 85%).
-The fast top is built at seed 3, which leaves 127,861 um of scan hop
-wire against 131,105 um at seed 2.
+The fast top is built at placement seed 3. Its global route at seeds
+1 to 3 on the present placement step is given in section 18.2.
 
 17.3 Results
 ------------
@@ -2740,7 +2742,91 @@ seed 1.
 
 The top's synthesis gives 320 more cells in the base (the owed count,
 the lost counters and the segment stages' flags), which with the repair
-cells takes the chip 332 instances over the requirements' 100,000. At
-seed 3 the base top's global route now leaves one track of overflow
-(95%) beside partition 1's pins, where seeds 1 and 2 route without
-overflow. Both are listed in signoff/pending.
+cells took the chip 332 instances over the requirements' 100,000. At
+seed 3 the base top's global route left one track of overflow (95%)
+beside partition 1's pins, where seeds 1 and 2 routed without
+overflow. Section 18 lays both tops out again and brings the chip
+back under the limit.
+
+18 Skipped-flag repair
+======================
+
+The repair of the skipped flag (specification, section 3.5) changes
+two registers' logic in the top's timing unit in both grades, which
+leaves the top's synthesis within one cell of release 3.1's. Both tops
+are laid out again from the new netlists, with the placement step and
+floorplan below, and both partitions rebuild as before (run record
+``skip_flag_repair``).
+
+18.1 Placement
+--------------
+
+Timing-driven global placement buffers and sizes the netlist in two
+passes of its own, and on release 3.1's base top it kept 3,496 buffers
+from them. repair_design then built ``scan_en`` and the core reset as
+repeater chains along the spine, up to 17 levels deep with four to six
+loads a buffer. The placer now keeps none of its repair buffers, and
+the nets of more than 64 loads that reach no clock pin and no
+partition get trees of their own before repair_design. The loads are
+split by place into groups of eight, the library's fanout limit, with
+a buffer at each group's centre, and the buffers are grouped again
+until eight or fewer remain. The trees are listed below for the base
+top.
+
+.. table:: Trees by place, base top
+
+   =========================== ====== ======= ======== =========================
+   Net                         Loads  Levels  Buffers  Final, after repairs
+   =========================== ====== ======= ======== =========================
+   ``scan_en``                 5,757  4       824      563
+   Core reset                  4,829  4       692      745 with both ring resets
+   Ring resets (two nets)      484,   2, 2    69, 61
+                               432
+   =========================== ====== ======= ======== =========================
+
+repair_design then buffers the long upper levels of the trees, and
+setup repair after the tree rebuffers part of ``scan_en``, so the
+``scan_en`` tree ends with 1,084 repeaters and the reset trees with
+1,279 (``make cell-report``). With the same netlist and the earlier
+placement step the top held 19,236 instances other than spares and
+818 delay cells. It now holds 18,525 and 548, and its hold-repair cells
+fall to 906 (452 buffers, 454 delay cells) from 1,208 in release 3.1.
+
+18.2 Rows and the ring status tap
+---------------------------------
+
+With the placer's buffers dropped, the base top's global route
+overflowed by 2 tracks at placement seed 1, in the gcell under
+partition 1's segment input pins, where the pin wires turn. The rows
+of both grades now stop 12 um below the partitions, as the fast
+grade's did since its first pass (section 16.11). The base's spine keeps its
+height of 260.82 um and holds 46 rows.
+
+The ring status registers move down the ring delay chain (section
+6.4) until the global-route estimate of the ring's functional port
+skew is within 0.90 ns in both grades. On the new base layout the
+former cap of 1.10 ns left them behind no delay cell with the estimate
+at 1.092 ns, and sign-off read 1.300 ns against 1.2 ns.
+
+``make grt-seeds`` gives the global route of both tops at placement
+seeds 1 to 3 as below. The base is built at seed 1 and the fast grade
+at seed 3.
+
+.. table:: Global route at three placement seeds
+
+   ======= ============================ ============================ ============================
+   Top     Seed 1                       Seed 2                       Seed 3
+   ======= ============================ ============================ ============================
+   Base    0 tracks, 93%                1 track, 90%                 0 tracks, 89%
+   Fast    0 tracks, 99%                1 track, 89%                 0 tracks, 93%
+   ======= ============================ ============================ ============================
+
+18.3 Scan order
+---------------
+
+A synchronizer's first stage may not be followed by a lockup latch
+(section 5). When such a stage already leads its group's run in a
+chain and the hop out of it needs a latch, the order step now moves
+it, within its chain, to the place of least added wire where the hop
+out of it needs none. One of the trial placements met this case with
+the ring reset's first stage, where the step used to stop.

@@ -15,6 +15,8 @@ and figures. The releases are listed below.
    ========= ======================== ==================================================================
    Release   Commit                   Change
    ========= ======================== ==================================================================
+   3.2       ``9131835``              Skipped flag of a run that ends while a later run is in progress;
+                                      new top layout with trees by place, partition of 2.0
    3.1       ``44cd7d2``              End-of-CPI reports: CPIs skipped past 255 owed reports, lost flag
                                       after a partition reset; new top layout, partition of 2.0
    3.0       ``9024bd8``              New top layout with release 2.1's change in the RTL, hold repair
@@ -31,13 +33,38 @@ and figures. The releases are listed below.
    1.0       ``9ea808a``              First release
    ========= ======================== ==================================================================
 
-The status, targets and results of release 3.1 are given in the
+The status, targets and results of release 3.2 are given in the
 README. Those of the earlier releases follow.
 
 2 Earlier releases
 ==================
 
-2.1 Release 3.0
+2.1 Release 3.1
+---------------
+
+Release 3.1 is commit ``44cd7d2``, with the test commit ``4611a33``
+after it. It skips CPIs past 255 owed end-of-CPI reports, flags the
+first report after skipped CPIs, and sets ``lost`` in the reports
+whose markers a partition reset destroyed (section 4.5). The top was
+laid out again over release 2.0's partition (physical design, section
+17).
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``44cd7d2`` signed off the partition (SIGNOFF PASS, 28 checks) and
+gave the top SIGNOFF FAIL with 28 checks passed
+(runs/cpi_report_repair.rst, run ``rel31``): 3 of its 15 planted faults
+went uncaught, because the skipped-CPI trials ran only in the extra
+bench, and the mutant bar was open at 24 of 30. On ``4611a33``, which
+moves those trials into ``power_cycle``, sign-off's test checks caught
+15 of 15 faults, with the mutant bar open at 25 of 30. The top's
+placed instances other than spares took the chip to 100,332 against
+100,000, its hold-repair cells were 1,208, its scan hop wire 131,112
+um with 6 delay cells, and its global route overflowed by 1 track at
+placement seed 3. A report taken while a later run of skipped CPIs was
+in progress neither carried nor cleared the flag of the run before it
+(section 4.6).
+
+2.2 Release 3.0
 ---------------
 
 Release 3.0 is commit ``9024bd8``. It lays the top out again over
@@ -66,7 +93,7 @@ with the partitions' markers until a core reset, and a CPI cut by a
 power fall could give an end-of-CPI report with azimuth 0 and lost at
 0 (section 4.5). Both hold for every release up to 3.0.
 
-2.2 Release 2.1
+2.3 Release 2.1
 ---------------
 
 Release 2.1 is commit ``a5b9105``. It mends a refusal of the
@@ -134,14 +161,14 @@ them: the tops' mutant bar, so neither top is signed off, the top's
 scan hop wire (173,735 um in release 2.0, 173,836 um after the change,
 against 130,000), the placed instances other than spares (100,703
 against 100,000, release 2.0's layout) and the weaknesses of section
-2.4.
+2.6.
 
 The commits after ``a5b9105`` mend two own checks (flat timing's
 reading of an open output, and the changed top's own checks run as
 separate targets) and change documents, run records and
 runs/signoff.csv.
 
-2.3 Release 2.0
+2.4 Release 2.0
 ---------------
 
 Release 2.0 is commit ``298adec``. It is a new base layout of both
@@ -204,7 +231,7 @@ Closed in release 2.0 (figures from its release run at commit
 
 Open: the top's mutant bar (24 of 30), so the top is not signed off,
 the top's scan hop wire, the placed instances other than spares, and
-the weaknesses of section 2.4.
+the weaknesses of section 2.6.
 
 The targets of the requirements and of release 2.0 are listed below
 against the results of that run. ``part_rel`` is the partition's whole
@@ -280,7 +307,7 @@ so those figures are estimates. The idle check takes each partition at
 its leakage in a blanked sector, since its root clock gate stays
 closed there, and at its own workload's power at full load.
 
-2.4 Instances against the estimate
+2.5 Instances against the estimate
 ----------------------------------
 
 The requirements estimate about 79,000 placed instances with 20 SRAM
@@ -325,7 +352,7 @@ each partition stays above its estimate by 3,268 instances and the
 top by 8,631, mostly the buffer trees, the clock trees and, at the
 top, the test-mode hold repair.
 
-2.5 Weaknesses of releases 2.0 and 2.1
+2.6 Weaknesses of releases 2.0 and 2.1
 --------------------------------------
 
 The points below were known in releases 2.0 and 2.1 and not mended
@@ -395,7 +422,7 @@ there. Those that still hold are also listed in the README.
   request (interface 5.3; design review 2.11, E1). Release 2.1 defers
   such a request instead.
 
-2.6 Releases 1.3 and older
+2.7 Releases 1.3 and older
 --------------------------
 
 Releases 1.3 (commit ``dbcb0a0``), 1.2 (``c0b1e3a``), 1.1
@@ -404,7 +431,7 @@ left the top open on the mutant bar alone (runs/release_1_0.rst to
 runs/release_1_3.rst). Release 1.3 left the top with 21 tracks of
 global-route overflow (design review 2.10, X2), 23 hold-repair delay
 cells on 7 scan hops, 224,576 um of scan hop wire and no spare cells
-(X4). Release 2.0 mended all but the hop wire (section 2.2).
+(X4). Release 2.0 mended all but the hop wire (section 2.4).
 
 3 Rebuilding an earlier release
 ===============================
@@ -424,7 +451,7 @@ databases, then makes the change on a copy of the routed top and signs
 it off in ``signoff/mtd_top_eco.toml``. The changed top alone came
 from ``make eco-sources eco-synth eco-layout`` in that commit, which
 builds the routed top that the change starts from. In that commit the
-changed top's flat timing stops on the open output of section 2.1,
+changed top's flat timing stops on the open output of section 2.3,
 and the recipe stops before the checks that follow it. Their mend is
 commit ``350d577``.
 
@@ -473,6 +500,10 @@ Release 3.1 lays the top out again, from the repaired RTL, over the
 same partition (physical design, section 17), so the top's views are
 new once more (integration notes, section 8.4).
 
+Release 3.2 lays the top out again over the same partition, with a new
+placement step (physical design, section 18), so the top's views are
+new once more (integration notes, section 8.5).
+
 4.3 Scan
 --------
 
@@ -482,7 +513,9 @@ lockup latches that add no shift cycle. The chain lengths are 711 to
 712 (711 before).
 
 In release 3.1 the top's own chains hold 5,752 flops, 719 a chain,
-with the registers of the end-of-CPI report repair.
+with the registers of the end-of-CPI report repair. Release 3.2 has
+one register fewer in the timing unit, so they hold 5,751, 718 to 719
+a chain.
 
 4.4 Load request after a completion
 -----------------------------------
@@ -536,3 +569,17 @@ markers a partition reset destroyed (interface, sections 4.2 and
 
 A host that reads reports at least as fast as CPIs end, and whose
 partitions stay powered, sees the same reports on both releases.
+
+4.6 Skipped flag
+----------------
+
+Release 3.2 puts the skipped flag of a run of skipped CPIs on the
+first end-of-CPI report that leaves the merge chain after that run has
+ended, also when a later run has begun by then (interface, section
+4.3). In release 3.1 a report that left during a later run neither
+carried nor cleared the flag of the run before it, so that run went
+unflagged and the flag moved on to the first report after the later
+run. A host sees a difference only when a second run begins before
+the first report after a run has left the merge chain, that is when
+the host stops again with that report behind full port registers and
+255 more CPIs end before it goes on.
