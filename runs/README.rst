@@ -211,6 +211,35 @@ the GDS trials are the functional mode's at the slow corner and the
 worst hold of sign-off's timing groups, whose shift and capture setup
 is 0.000 ns (latch borrow).
 
+The runs of the skipped-flag repair are listed below, for the rows of
+run record ``skip_flag_repair`` (section 3). The trials ran in the work
+tree, and rel32 and fast3 are the whole runs of both grades from commit
+``9131835``. Slacks are those of sign-off's timing groups where the
+row reached them, and the flow's own estimate at its final step
+otherwise.
+
+.. table:: Runs of the skipped-flag repair
+
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   Run                                       Stage                WNS (ns)     TNS (ns)     Hold     Overflow   DRC    Cell area (um2)
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+   skip_flag_repair a top                    GDS                  \-           \-           \-       0          \-     \-
+   skip_flag_repair b top                    clock tree (stopped) \-           \-           \-       \-         \-     \-
+   skip_flag_repair c top                    global route         \-           \-           \-       2          \-     \-
+   skip_flag_repair d top                    placement (stopped)  \-           \-           \-       \-         \-     \-
+   skip_flag_repair e top                    global route         \-           \-           \-       1          \-     \-
+   skip_flag_repair f top                    GDS, timing groups   0.000        0            +0.030   0, 1, 0    \-     \-
+   skip_flag_repair g top                    GDS, timing groups   0.000        0            +0.036   0          \-     514,161
+   skip_flag_repair h top                    GDS                  +2.07 est.   0 est.       +0.078   0          \-     \-
+   skip_flag_repair i top                    GDS, timing groups   0.000        0            +0.021   0, 1, 0    \-     \-
+   skip_flag_repair j top                    global route         +3.75 est.   0 est.       +0.031   0          \-     \-
+   skip_flag_repair fast top, seed 3         GDS, timing groups   0.000        0            +0.056   0, 1, 0    \-     \-
+   skip_flag_repair rel32 part               GDS                  +1.095       0            +0.050   0          0      555,963
+   skip_flag_repair rel32 top                GDS                  0.000        0            +0.021   0, 1, 0    0      510,799
+   skip_flag_repair fast3 part               GDS                  +0.282       0            +0.035   0          0      585,403
+   skip_flag_repair fast3 top                GDS                  0.000        0            +0.056   0, 1, 0    0      521,725
+   ========================================= ==================== ============ ============ ======== ========== ====== ================
+
 2 Records
 =========
 
@@ -255,4 +284,5 @@ is 0.000 ns (latch borrow).
    ``fast_budgets.rst``            Release 3.0 timed at the fast grade's constraints, path classes
    ``fast_first_pass.rst``         First full pass of the fast grade, sign-off of both levels, freeze
    ``cpi_report_repair.rst``       End-of-CPI report repairs: layout trials, whole runs of both grades
+   ``skip_flag_repair.rst``        Skipped flag after two runs, new top placement step, whole runs
    =============================== ==============================================================

@@ -32,20 +32,20 @@ mtd_top-peak,bench_peak_from_ns,1.13789e+07
 mtd_top-peak,bench_peak_to_ns,1.21305e+07
 mtd_top-peak,bench_report_latency_cycles,918
 mtd_top-peak,bench_window_side,12
-mtd_top-peak,cell_area_um2,517670
-mtd_top-peak,core_area_um2,1.19472e+06
+mtd_top-peak,cell_area_um2,510799
+mtd_top-peak,core_area_um2,1.14494e+06
 mtd_top-peak,die_area_um2,1.68751e+07
-mtd_top-peak,excepted_endpoints,25840
+mtd_top-peak,excepted_endpoints,25836
 mtd_top-peak,exceptions,18
-mtd_top-peak,hold_slack_ns,0.048598
+mtd_top-peak,hold_slack_ns,0.021334
 mtd_top-peak,max_delays_ns,15.847
 mtd_top-peak,period_ns,11.347
-mtd_top-peak,power_mw,40.6787
+mtd_top-peak,power_mw,40.9127
 mtd_top-peak,report_latency_margin,-102
 mtd_top-peak,setup_slack_ns,0
-mtd_top-peak,synth_cells,12208
-mtd_top-peak,timed_endpoints,71521
-mtd_top-peak,wire_length_um,2.46588e+06
+mtd_top-peak,synth_cells,12209
+mtd_top-peak,timed_endpoints,71541
+mtd_top-peak,wire_length_um,2.65255e+06
 mtd_top_eco-peak,bench_cell_cycles,68
 mtd_top_eco-peak,bench_idle_from_ns,1.21722e+07
 mtd_top_eco-peak,bench_idle_to_ns,1.27974e+07
@@ -74,17 +74,17 @@ mtd_top_fast-peak,bench_peak_from_ns,9.83873e+06
 mtd_top_fast-peak,bench_peak_to_ns,1.04881e+07
 mtd_top_fast-peak,bench_report_latency_cycles,918
 mtd_top_fast-peak,bench_window_side,12
-mtd_top_fast-peak,cell_area_um2,522968
+mtd_top_fast-peak,cell_area_um2,521725
 mtd_top_fast-peak,core_area_um2,1.20503e+06
 mtd_top_fast-peak,die_area_um2,1.89137e+07
-mtd_top_fast-peak,excepted_endpoints,25608
+mtd_top_fast-peak,excepted_endpoints,25836
 mtd_top_fast-peak,exceptions,18
-mtd_top_fast-peak,hold_slack_ns,0.042321
+mtd_top_fast-peak,hold_slack_ns,0.056232
 mtd_top_fast-peak,max_delays_ns,13.503
 mtd_top_fast-peak,period_ns,9.803
-mtd_top_fast-peak,power_mw,45.8505
+mtd_top_fast-peak,power_mw,46.4025
 mtd_top_fast-peak,report_latency_margin,-102
 mtd_top_fast-peak,setup_slack_ns,0
-mtd_top_fast-peak,synth_cells,11867
-mtd_top_fast-peak,timed_endpoints,71041
-mtd_top_fast-peak,wire_length_um,2.55266e+06
+mtd_top_fast-peak,synth_cells,12194
+mtd_top_fast-peak,timed_endpoints,71585
+mtd_top_fast-peak,wire_length_um,2.71626e+06
