@@ -704,6 +704,34 @@ Two clock-to-output arcs, ``rpt_data[29]`` and ``ring_out``, have new
 table sizes. The whole list, at all three corners, is written to
 ``build/mtd_top/views/compare_views.txt``.
 
+8.5 Release 3.2
+---------------
+
+Release 3.2 lays the top out again over release 2.0's partition, whose
+views are unchanged, with a new placement step (physical design,
+section 18). Its ports, budgets and report words are those of release
+3.1. What changes for chip integration against release 3.1 is listed
+below, from ``make compare-views`` on the build of run ``rel32``
+against the views of run ``rel31`` (run record ``skip_flag_repair``).
+
+.. table:: Views of release 3.2 against release 3.1
+
+   ================== ===============================================================
+   View               Release 3.2 against release 3.1
+   ================== ===============================================================
+   GDS, netlist, SPEF New top layout; the partition's are release 2.0's
+   LEF abstract, top  Same size (6594.24 x 2559.06 um), the same 229 signal pins on
+                      the same edges and layers, 199 of them with other shapes along
+                      their edge; the 3 supply taps unchanged
+   Liberty            New; 197 of 275 arcs at the slow corner move by more than
+                      0.05 ns, most of all the setup of scan_in, rst_n, scan_en and
+                      ring_en (up to 4.263 ns), the ring clock's minimum period
+                      (0.848 ns) and the sample inputs (up to 0.866 ns)
+   UPF                Unchanged
+   Clamp list         Unchanged in content: 276 clamps, checked on the final netlist
+   SDC                Unchanged
+   ================== ===============================================================
+
 9 Timing budgets
 ================
 

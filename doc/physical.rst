@@ -2830,3 +2830,37 @@ chain and the hop out of it needs a latch, the order step now moves
 it, within its chain, to the place of least added wire where the hop
 out of it needs none. One of the trial placements met this case with
 the ring reset's first stage, where the step used to stop.
+
+18.4 Results
+------------
+
+The results of both tops are listed below against release 3.1, from
+the whole runs ``rel32`` and ``fast3`` (run record
+``skip_flag_repair``), ``rel31``, ``rel31t``, ``fast2`` and ``fast2t``
+(run record ``cpi_report_repair``) and their own checks. The base is
+built at placement seed 1, the fast grade at seed 3.
+
+.. table:: Tops of releases 3.1 and 3.2
+
+   ====================================== ============= ============= ============= =============
+   Quantity                               Base 3.1      Base 3.2      Fast 3.1      Fast 3.2
+   ====================================== ============= ============= ============= =============
+   Synthesized cells, top                 12,208        12,209        12,191        12,194
+   Instances other than spares, top       19,260        18,525        not counted   19,720
+   Hold-repair cells, top                 1,208         906           not counted   1,606
+   Setup, func slow (ns)                  +3.380        +3.439        +1.652        +1.921
+   Hold, fast (ns)                        +0.049        +0.021        +0.056        +0.056
+   Port skew clk, ring_clk, scan_clk (ns) 0.331, 0.874, 0.319, 1.033, 0.363, 1.050, 0.367, 0.914,
+                                          1.075         0.931         1.303         0.854
+   Clock slew (ps)                        127.1         55.0          103.95        73.5
+   Scan hop wire (um)                     131,112       141,210       136,637       127,384
+   Delay cells on top hops                6             2             26            12
+   Global route, seeds 1, 2, 3            0, 0, 1       0, 1, 0       2, 0, 0       0, 1, 0
+   Power, peak window (mW)                40.679        40.913        46.08         46.40
+   ====================================== ============= ============= ============= =============
+
+The chip's placed instances other than spares come to 99,597 in the
+base, under the requirements' 100,000. The fast top's timing views
+miss the output hold budget of ``rpt_data`` on 46 arcs by up to
+0.066 ns at the fast corner, where sign-off's slack check passes; this
+and the other misses are listed in signoff/pending.
